@@ -1,0 +1,731 @@
+Interface of the write-group unit
+=================================
+
+The write-group unit (``wgu``) sits between the CXL transaction layer on its
+west edge and one DDR5 memory controller on its east edge. The host writes
+atomic groups of up to 16 aligned 64-byte lines, which are staged on chip and
+committed all-or-nothing. For each group a sealed intent record is written to
+a log on media and acknowledged before any line of the group is written in
+place. Host reads of a line that belongs to a sealed group are answered from
+staging, and every other read goes to media.
+
+This document gives every port and register, and the outcome wherever two
+requests can meet on one address or resource. Times are in cycles of the
+clock named for the interface. A transfer happens at a rising edge.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_core``
+     - in
+     - 1.0 GHz core clock. Host, return and staging logic.
+   * - ``clk_media``
+     - in
+     - 800 MHz clock of the memory controller, asynchronous to ``clk_core``.
+   * - ``pclk``
+     - in
+     - 100 MHz APB clock, asynchronous to both.
+   * - ``rst_core_n``
+     - in
+     - Core reset, active low, asynchronous input.
+   * - ``rst_media_n``
+     - in
+     - Media reset, active low, asynchronous input.
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous input.
+
+Each reset pin is synchronized into its own domain and into the other two.
+A reset pin must stay asserted for at least 100 ns so that every domain sees
+it. Internally every flop has a synchronous reset or none.
+
+Host write port (west, ``clk_core``)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``host_wr_valid``
+     - 1
+     - in
+     - Beat valid.
+   * - ``host_wr_ready``
+     - 1
+     - out
+     - The unit takes the beat at an edge where valid and ready are both 1.
+   * - ``host_wr_addr``
+     - 41
+     - in
+     - Byte address bits 45:5 of the 32-byte beat.
+   * - ``host_wr_tag``
+     - 5
+     - in
+     - Group tag, 0 to ``GROUPS``-1.
+   * - ``host_wr_open``
+     - 1
+     - in
+     - The beat opens a group.
+   * - ``host_wr_lines``
+     - 16
+     - in
+     - Expected line bitmap, read only on an opening beat.
+   * - ``host_wr_data``
+     - 256
+     - in
+     - Beat data, byte 0 in bits 7:0.
+
+A group covers one 1 KB aligned block of 16 lines. Its base is address bits
+45:10 of the opening beat, line ``i`` of the group is at base + 64i, and each
+line is two beats (``host_wr_addr[5]`` = 0 then 1, in any order). Within a
+beat, ``host_wr_addr[9:6]`` is the line and ``host_wr_addr[5]`` the beat.
+
+The tag names both the group and its staging slot. Slot ``t`` holds lines
+``16t`` to ``16t+15`` of staging, so staging holds 512 lines whatever
+``GROUPS`` is.
+
+Beats are checked in the order in which they are taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - outcome
+   * - opening, slot FREE, ``lines`` not zero and holding the beat's line
+     - The slot becomes OPEN with this base and bitmap, its open timer starts,
+       and the beat is written to staging.
+   * - opening, with an empty bitmap, a bitmap without the beat's line, or a
+       tag of ``GROUPS`` or more
+     - Dropped and counted in ``CNT_WRITE_ERRORS``. The slot is unchanged.
+   * - opening, slot not FREE, or the unit not enabled, or the number of
+       slots that are not FREE at ``OPEN_LIMIT``
+     - Waits at the head of the port, and every beat behind it waits too,
+       until the condition clears. An opening beat for a slot that is still
+       OPEN therefore waits until that group completes or times out.
+   * - not opening, slot OPEN and not complete, same base, line in the
+       bitmap
+     - Written to staging and marked received. A repeated beat overwrites the
+       earlier one.
+   * - not opening, any other case
+     - Dropped and counted in ``CNT_WRITE_ERRORS``. This covers a slot that is
+       FREE, SEALING or SEALED, a group that is already complete, another
+       base and a line outside the bitmap.
+
+A group is complete when both beats of every line in its expected bitmap have
+been received. Its open timer then stops.
+
+``host_wr_ready`` is a register output. The port takes one beat every cycle
+as long as nothing waits. ``host_wr_ready`` is 0 during a core reset and
+afterwards until the settings have been reloaded and every media write that
+was outstanding at the reset has been acknowledged (see `Resets of one
+domain`_).
+
+Host read request port (west, ``clk_core``)
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``host_rd_valid``
+     - 1
+     - in
+     - Request valid.
+   * - ``host_rd_ready``
+     - 1
+     - out
+     - The unit takes the request at an edge where valid and ready are 1.
+   * - ``host_rd_addr``
+     - 40
+     - in
+     - Byte address bits 45:6 of the 64-byte line.
+   * - ``host_rd_id``
+     - 12
+     - in
+     - Request identifier, returned with the response.
+
+Each request is matched in one cycle against every group that is SEALING or
+SEALED. A group matches when its base equals address bits 45:10 and its
+expected bitmap holds line ``addr[9:6]``. At most one group can match, because
+two groups that share a line are never SEALING or SEALED together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group matched
+     - outcome
+   * - SEALED
+     - Forwarded from staging on ``host_rsp``.
+   * - SEALING
+     - The request waits in the decision stage until the group is SEALED and
+       is then forwarded. Requests behind it wait too. Every waiting cycle is
+       counted in ``CNT_STALL_CYCLES``.
+   * - none (FREE or OPEN groups never match)
+     - Sent to media on ``media_rd`` with the same address and id. The data
+       comes back on the return bus and does not pass the unit's logic.
+
+A group that is OPEN, complete or not, never matches, so a read of a line
+that is being written returns the media's older data. A read decided as a
+forward always returns the staged data of that group, even if the group is
+released in the meantime, because a released slot is not reopened until
+every forward read decided against it has read staging.
+
+Responses on ``host_rsp`` come in the order in which their requests were
+decided. Forwarded and media responses are independent, so their order
+against each other is free.
+
+With ``host_rsp_ready`` held at 1 and no bank taken by a write, the first
+beat of a forwarded read transfers 5 cycles after its request transfers
+(input, decision, SRAM, bank mux and output registers), and at most 6. A
+stream of forwarded reads returns one line every two cycles.
+
+``host_rd_ready`` is 0 during a core reset and afterwards as for
+``host_wr_ready``, while the media read port is held in reset, and while the
+read pipeline is full.
+
+Forwarded read response (west, ``clk_core``)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``host_rsp_valid``
+     - 1
+     - out
+     - Beat valid.
+   * - ``host_rsp_ready``
+     - 1
+     - in
+     - The host takes the beat at an edge where valid and ready are 1.
+   * - ``host_rsp_id``
+     - 12
+     - out
+     - Identifier of the request.
+   * - ``host_rsp_last``
+     - 1
+     - out
+     - 1 on the second beat.
+   * - ``host_rsp_data``
+     - 256
+     - out
+     - Beat 0 (bytes 0 to 31 of the line), then beat 1.
+
+Note that ``host_rsp_ready`` and ``host_done_ready`` are the two inputs that
+are not registered. Each drives the enable of its port's output registers in
+the same cycle, within the 400 ps input budget, because a registered copy of
+ready would take a beat twice or lose one. Once valid is 1 the outputs hold
+until the beat transfers.
+
+Group completion (west, ``clk_core``)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``host_done_valid``
+     - 1
+     - out
+     - Completion valid.
+   * - ``host_done_ready``
+     - 1
+     - in
+     - The host takes the completion at an edge where valid and ready are 1.
+   * - ``host_done_tag``
+     - 5
+     - out
+     - Tag of the group.
+   * - ``host_done_status``
+     - 2
+     - out
+     - 0: committed. 1: aborted by the open timeout, nothing written to media.
+
+Completions queue in a FIFO of ``GROUPS`` entries, so they never stall the
+unit. A completion is queued when its slot becomes FREE. Completions come in
+the order in which slots are freed.
+
+Return bus (east to west, ``clk_core``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``return_in``
+     - 288
+     - in
+     - Read return from the memory controller, east edge.
+   * - ``return_out``
+     - 288
+     - out
+     - The same bus two ``clk_core`` cycles later, west edge.
+
+The bus passes through two register stages, one at each edge, and is
+otherwise untouched. Both stages are cleared to zero by the core reset and by
+nothing else.
+
+Media write port (east, ``clk_media``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``media_wr_valid``
+     - 1
+     - out
+     - One beat in this cycle.
+   * - ``media_wr_credit``
+     - 1
+     - in
+     - A one-cycle pulse returns one beat credit.
+   * - ``media_wr_addr``
+     - 41
+     - out
+     - Byte address bits 45:5 of the beat.
+   * - ``media_wr_log``
+     - 1
+     - out
+     - 1 for an intent record, 0 for a line beat.
+   * - ``media_wr_tag``
+     - 5
+     - out
+     - Tag of the group.
+   * - ``media_wr_data``
+     - 256
+     - out
+     - Beat data.
+
+The unit holds no credits after a media reset, and the controller returns its
+initial credits with ``media_wr_credit`` pulses. The unit sends a beat only
+while it holds a credit, and holds at most 63. Once it has credits and beats
+queued it sends one beat every cycle.
+
+Each line goes out as its two beats in consecutive cycles, beat 0 first. Both
+beats are held in ``clk_media`` registers before the first is sent, and a
+core reset clears neither these registers nor the logic that sends them, so
+a line that has started always finishes.
+
+Intent records
+~~~~~~~~~~~~~~
+
+A record is one beat with ``media_wr_log`` at 1, ``media_wr_addr`` at
+``LOG_BASE`` + index (in 32-byte units) and this data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 35:0
+     - base, address bits 45:10
+   * - 51:36
+     - expected line bitmap
+   * - 83:52
+     - sequence number
+   * - 88:84
+     - tag
+   * - 223:89
+     - zero
+   * - 255:224
+     - CRC-32 of bits 223:0
+
+The CRC is the one of IEEE 802.3 and zlib's ``crc32``: reflected polynomial
+0xEDB88320, initial value 0xFFFFFFFF, final inversion. It runs over bytes 0
+to 27 of the beat, byte ``k`` being bits ``8k+7:8k``.
+
+Order on the port
+~~~~~~~~~~~~~~~~~
+
+A group takes the next sequence number and the next log index when it enters
+SEALING. Records are sent in sequence order. A SEALED group's lines are sent
+in ascending line order once its own record has been acknowledged, groups in
+sequence order. A pending record goes ahead of pending lines, so that later
+records wait for their acknowledges while earlier groups' lines are written.
+An n-line group costs 2n line beats and one record beat, so with groups of
+five lines or more the port takes host beats at one per 1.4 core cycles or
+better.
+
+Media read request port (east, ``clk_media``)
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``media_rd_valid``
+     - 1
+     - out
+     - One request in this cycle.
+   * - ``media_rd_credit``
+     - 1
+     - in
+     - A one-cycle pulse returns one request credit.
+   * - ``media_rd_addr``
+     - 40
+     - out
+     - Byte address bits 45:6 of the line.
+   * - ``media_rd_id``
+     - 12
+     - out
+     - The host's request identifier.
+
+Credits work as for the write port, at most 63 held. Requests leave in the
+order in which they were decided.
+
+Media acknowledge (east, ``clk_media``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``media_ack_valid``
+     - 1
+     - in
+     - One acknowledge in this cycle. There is no flow control.
+   * - ``media_ack_log``
+     - 1
+     - in
+     - 1 acknowledges a record, 0 a line (both of its beats).
+   * - ``media_ack_tag``
+     - 5
+     - in
+     - Tag of the group.
+
+Acknowledges may return in any order and are matched by tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - acknowledge
+     - outcome
+   * - record, group SEALING, record sent
+     - The group becomes SEALED.
+   * - line, group SEALED, fewer lines acknowledged than sent
+     - Counted. When every expected line is acknowledged the group is
+       released, its slot is freed and a completion with status 0 is queued.
+   * - any other
+     - Dropped and counted in ``CNT_ACK_ERRORS``.
+
+The media domain keeps a count of writes sent and not yet acknowledged (a
+record or a whole line is one write). Only the media reset clears it.
+
+APB port (north, ``pclk``)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``apb_sel``
+     - 1
+     - in
+     - Select.
+   * - ``apb_enable``
+     - 1
+     - in
+     - Access phase.
+   * - ``apb_write``
+     - 1
+     - in
+     - Write.
+   * - ``apb_addr``
+     - 12
+     - in
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_wdata``
+     - 32
+     - in
+     - Write data.
+   * - ``apb_rdata``
+     - 32
+     - out
+     - Read data, valid with ``apb_ready``.
+   * - ``apb_ready``
+     - 1
+     - out
+     - Ends the access phase.
+   * - ``apb_slverr``
+     - 1
+     - out
+     - Error, valid with ``apb_ready``.
+
+Every access takes wait states. A write of a setting ends a few ``pclk``
+cycles later. A read of a register held in the core domain waits for a
+handshake with the core and ends about ten ``pclk`` cycles later. A read of a
+core register while the core is in reset ends with ``apb_slverr`` and data 0.
+An unmapped address, a write to a read-only register and a read of ``LOAD``
+end with ``apb_slverr``. ``apb_ready`` is 0 during ``presetn``.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``ENABLE``. Opening beats wait unless ``ENABLE`` is 1 and the
+       core is ``LOADED``. Groups already open run to their end.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 enable as the core holds it, bit 1 ``LOADED`` (the core holds a
+       sequence number and log index loaded since its own reset), bit 2
+       settings reloaded since the core reset, bit 3 media path in reset,
+       bits 13:8 slots not FREE.
+   * - 0x008
+     - ``LOAD``
+     - WO
+     - 
+     - Writing 1 to bit 0 copies ``SEQ_START`` and ``LOG_INDEX`` into the
+       core's sequence number and log index. Only this register moves them.
+   * - 0x00C
+     - ``SEQ_START``
+     - RW
+     - 0
+     - Sequence number taken by ``LOAD``.
+   * - 0x010
+     - ``LOG_BASE_LO``
+     - RW
+     - 0
+     - Log base, address bits 36:5.
+   * - 0x014
+     - ``LOG_BASE_HI``
+     - RW
+     - 0
+     - Bits 8:0, log base address bits 45:37.
+   * - 0x018
+     - ``LOG_SLOTS``
+     - RW
+     - 1024
+     - Bits 19:0, log size in 32-byte records. A value below 64 is taken as
+       64.
+   * - 0x01C
+     - ``LOG_INDEX``
+     - RW
+     - 0
+     - Bits 19:0, log index taken by ``LOAD``.
+   * - 0x020
+     - ``TIMEOUT``
+     - RW
+     - 1024
+     - Bits 15:0, open timeout in units of 64 ``clk_core`` cycles. 0 turns the
+       timeout off.
+   * - 0x024
+     - ``OPEN_LIMIT``
+     - RW
+     - ``GROUPS``
+     - Bits 5:0, the most slots that may be other than FREE. A value of 0 or
+       above ``GROUPS`` is taken as ``GROUPS``.
+   * - 0x040
+     - ``SEQ_CURRENT``
+     - RO
+     - 0
+     - Sequence number the next sealing group will take.
+   * - 0x044
+     - ``LOG_CURRENT``
+     - RO
+     - 0
+     - Log index the next record will take.
+   * - 0x050
+     - ``CNT_COMMITTED``
+     - RO
+     - 0
+     - Groups completed with status 0.
+   * - 0x054
+     - ``CNT_ABORTED``
+     - RO
+     - 0
+     - Groups aborted by the open timeout.
+   * - 0x058
+     - ``CNT_BEATS``
+     - RO
+     - 0
+     - Write beats written to staging.
+   * - 0x05C
+     - ``CNT_FORWARDED``
+     - RO
+     - 0
+     - Reads forwarded from staging.
+   * - 0x060
+     - ``CNT_MEDIA_READS``
+     - RO
+     - 0
+     - Reads sent towards media.
+   * - 0x064
+     - ``CNT_STALL_CYCLES``
+     - RO
+     - 0
+     - Cycles in which a read waited for a SEALING group.
+   * - 0x068
+     - ``CNT_WRITE_ERRORS``
+     - RO
+     - 0
+     - Write beats dropped.
+   * - 0x06C
+     - ``CNT_ACK_ERRORS``
+     - RO
+     - 0
+     - Acknowledges dropped.
+   * - 0x070
+     - ``CNT_READS_DROPPED``
+     - RO
+     - 0
+     - Reads dropped by a media reset.
+   * - 0x074
+     - ``CNT_MEDIA_RESETS``
+     - RO
+     - 0
+     - Media resets seen by the core, each followed by a replay.
+
+Counters are 32 bits and wrap. They are kept in the core domain and cleared
+by the core reset and by ``presetn``.
+
+The settings (``CTRL``, ``LOG_BASE``, ``LOG_SLOTS``, ``TIMEOUT``,
+``OPEN_LIMIT``) live in the APB domain and are copied to the core by a
+request and acknowledge handshake after every write, after the core reset and
+after ``presetn``. A new value takes effect in the core within 20 ``pclk``
+cycles of its write.
+
+Log
+~~~
+
+Record ``k`` of the log is at ``LOG_BASE`` + k (32-byte units), for k from 0
+to ``LOG_SLOTS``-1. After each record the index steps by one and wraps from
+``LOG_SLOTS``-1 to 0. A group may not enter SEALING while the index it would
+take belongs to a group that is SEALING or SEALED. It waits in OPEN until that
+group is released, so no live record is overwritten.
+
+The sequence number is 32 bits and wraps from 0xFFFFFFFF to 0. Recovery
+compares sequence numbers modulo 2^32. A record whose lines are not all on
+media when power is lost is found by recovery from its bitmap and CRC, and is
+not the unit's concern.
+
+Group life cycle
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+   * - FREE
+     - reset, release, abort
+   * - OPEN
+     - opening beat taken
+   * - SEALING
+     - complete, and the sealing conditions below hold
+   * - SEALED
+     - its record acknowledged
+
+A complete OPEN group enters SEALING when all of these hold:
+
+* no SEALING or SEALED group at the same base holds any of its lines
+* no complete OPEN group at the same base that holds any of its lines
+  completed before it
+* the log index it would take belongs to no SEALING or SEALED group
+
+One group enters SEALING per cycle. Among groups that share no line, the
+order is free. The second condition keeps in-place writes of one line in the
+order in which their groups completed, and prevents a group from being
+overtaken without limit by later overlapping groups.
+
+A SEALED group is released when all its line writes are acknowledged. An
+OPEN group is aborted when its timer passes ``TIMEOUT`` x 64 cycles before it
+completes. The abort happens between ``TIMEOUT`` x 64 and
+``TIMEOUT`` x 64 + 72 cycles after its opening beat was taken. An aborted
+group writes nothing to media and its completion has status 1. A timeout
+that falls in the same cycle as the beat that completes the group loses, and
+the group goes on to seal.
+
+Staging
+-------
+
+Staging has four banks. A line's beat ``b`` is in bank ``{line[0], b}`` at
+word ``{tag, line[3:1]}``, so a burst of beats rotates through the banks.
+Each bank serves one access a cycle: a host write first, then a forward
+read, then a commit read. A forwarded read that loses its bank to a write is
+delayed, and the six-cycle latency is stated without such contention.
+
+Resets of one domain
+--------------------
+
+No port takes a transfer while the logic behind it is in reset. Every
+crossing FIFO is cleared on both sides and held until both of its sides are
+out of reset, so no Gray pointer survives on one side alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - outcome
+   * - ``rst_core_n``
+     - Every group is dropped without a completion, and the queued media
+       writes and reads are lost. A line already started on ``media_wr``
+       finishes. The host ports stay not ready until the settings have been
+       reloaded from the registers and the media domain's count of
+       unacknowledged writes is zero, so that no late acknowledge meets a new
+       group with the same tag. The sequence number and log index are not
+       loaded, ``STATUS.LOADED`` is 0 and opening beats wait until software
+       writes ``LOAD``. ``ENABLE`` keeps its register value and still
+       applies. Counters clear.
+   * - ``rst_media_n``
+     - Both sides of every crossing FIFO, the credits and the unacknowledged
+       count are cleared. Reads queued towards media are dropped and
+       counted in ``CNT_READS_DROPPED`` (the entries that the core side held
+       when it saw the reset, which can include up to three that had just
+       left). ``host_rd_ready`` is 0 while the read path is held. Host writes
+       go on into staging. After the release the commit engine replays, in
+       sequence order, the record of every SEALING group and the lines of
+       every SEALED group with their acknowledge counts cleared.
+       Acknowledges for writes sent before the reset are not expected and
+       are dropped.
+   * - ``presetn``
+     - Registers return to their reset values, counters clear and the core
+       takes the reset settings, so ``ENABLE`` is 0 and opening beats wait.
+       Groups already open finish. The core's sequence number and log index
+       are left as they are.
