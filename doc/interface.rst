@@ -41,7 +41,8 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous input.
 
-Each reset pin is synchronized into its own domain and into the other two.
+Each reset pin is synchronized into its own domain and into every other domain
+that must see it.
 A reset pin must stay asserted for at least 100 ns so that every domain sees
 it. Internally every flop has a synchronous reset or none.
 
@@ -122,6 +123,13 @@ Beats are checked in the order in which they are taken.
 
 A group is complete when both beats of every line in its expected bitmap have
 been received. Its open timer then stops.
+
+Because beats behind a waiting opening beat wait too, a host that interleaves
+groups must not present an opening beat while ``OPEN_LIMIT`` of its groups
+have no completion yet and one of them still has beats to send, or while the
+unit is not enabled and one of its groups still has beats to send. Otherwise
+those groups complete only by the open timeout, and with ``TIMEOUT`` at 0 the
+port waits for good.
 
 ``host_wr_ready`` is a register output. The port takes one beat every cycle
 as long as nothing waits. ``host_wr_ready`` is 0 during a core reset and
@@ -365,7 +373,9 @@ Order on the port
 A group takes the next sequence number and the next log index when it enters
 SEALING. Records are sent in sequence order. A SEALED group's lines are sent
 in ascending line order once its own record has been acknowledged, groups in
-sequence order. A pending record goes ahead of pending lines, so that later
+sequence order: the lines of a group wait while an older group is still
+SEALING. This keeps the port's order simple to check, and costs throughput
+only when record acknowledges return far out of order. A pending record goes ahead of pending lines, so that later
 records wait for their acknowledges while earlier groups' lines are written.
 An n-line group costs 2n line beats and one record beat, so with groups of
 five lines or more the port takes host beats at one per 1.4 core cycles or
@@ -424,7 +434,9 @@ Media acknowledge (east, ``clk_media``)
      - in
      - Tag of the group.
 
-Acknowledges may return in any order and are matched by tag.
+Acknowledges may return in any order and are matched by tag. The controller
+must send no acknowledge, after its own reset, for a write it took before
+that reset.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +451,11 @@ Acknowledges may return in any order and are matched by tag.
    * - any other
      - Dropped and counted in ``CNT_ACK_ERRORS``.
 
-The media domain keeps a count of writes sent and not yet acknowledged (a
-record or a whole line is one write). Only the media reset clears it.
+The media domain keeps a count of writes that its sender has fetched and not
+yet seen acknowledged (a record or a whole line is one write). A write counts
+from the cycle it is fetched whole into the sender's registers, because the
+core reset does not clear those registers and the write will still be sent.
+Only the media reset clears the count.
 
 APB port (north, ``pclk``)
 --------------------------
@@ -521,8 +536,9 @@ Registers
      - ``LOAD``
      - WO
      - 
-     - Writing 1 to bit 0 copies ``SEQ_START`` and ``LOG_INDEX`` into the
-       core's sequence number and log index. Only this register moves them.
+     - Writing 1 to bit 0 copies ``SEQ_START``, ``LOG_INDEX``, ``LOG_BASE`` and
+       ``LOG_SLOTS`` into the core. Only this register moves the core's
+       sequence number, log index and log placement.
    * - 0x00C
      - ``SEQ_START``
      - RW
@@ -532,18 +548,18 @@ Registers
      - ``LOG_BASE_LO``
      - RW
      - 0
-     - Log base, address bits 36:5.
+     - Log base, address bits 36:5, taken by ``LOAD``.
    * - 0x014
      - ``LOG_BASE_HI``
      - RW
      - 0
-     - Bits 8:0, log base address bits 45:37.
+     - Bits 8:0, log base address bits 45:37, taken by ``LOAD``.
    * - 0x018
      - ``LOG_SLOTS``
      - RW
      - 1024
-     - Bits 19:0, log size in 32-byte records. A value below 64 is taken as
-       64.
+     - Bits 19:0, log size in 32-byte records, taken by ``LOAD``. A value
+       below 64 is taken as 64.
    * - 0x01C
      - ``LOG_INDEX``
      - RW
@@ -625,8 +641,7 @@ Registers
 Counters are 32 bits and wrap. They are kept in the core domain and cleared
 by the core reset and by ``presetn``.
 
-The settings (``CTRL``, ``LOG_BASE``, ``LOG_SLOTS``, ``TIMEOUT``,
-``OPEN_LIMIT``) live in the APB domain and are copied to the core by a
+The settings (``CTRL``, ``TIMEOUT``, ``OPEN_LIMIT``) live in the APB domain and are copied to the core by a
 request and acknowledge handshake after every write, after the core reset and
 after ``presetn``. A new value takes effect in the core within 20 ``pclk``
 cycles of its write.
@@ -688,8 +703,11 @@ Staging
 Staging has four banks. A line's beat ``b`` is in bank ``{line[0], b}`` at
 word ``{tag, line[3:1]}``, so a burst of beats rotates through the banks.
 Each bank serves one access a cycle: a host write first, then a forward
-read, then a commit read. A forwarded read that loses its bank to a write is
-delayed, and the six-cycle latency is stated without such contention.
+read, then a commit read. A commit read that has lost its bank to a forward
+read goes ahead of the next forward read of that bank, so forwards cannot
+hold a commit back for more than a cycle. A forwarded read can therefore be
+delayed by a write or by a commit beat on its bank, and the six-cycle latency
+is stated without such contention.
 
 Resets of one domain
 --------------------
@@ -727,5 +745,6 @@ out of reset, so no Gray pointer survives on one side alone.
    * - ``presetn``
      - Registers return to their reset values, counters clear and the core
        takes the reset settings, so ``ENABLE`` is 0 and opening beats wait.
-       Groups already open finish. The core's sequence number and log index
-       are left as they are.
+       Groups already open finish. The core's sequence number, log index,
+       log base and log size are left as they are, so records go on in the
+       same log.

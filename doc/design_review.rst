@@ -1,0 +1,229 @@
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it
+and recomputing its budgets. Each row gives a case that failed on the plan,
+its severity, the change that was made, and the testbench run or flow step
+that covers it. Runs are named as the testbench names them. No run or script
+in this table has been run yet, and each row says so.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Group A (tag 0, base X) has sent line 0 when group B (tag 1) opens at
+       base X. If B's opening beat is held, A's remaining beats queue behind
+       it on the in-order write port and A times out. Small groups that follow
+       each other at one base fall to 2.4 cycles a beat or worse.
+     - high
+     - Opening beats are always taken. A complete group waits to seal while a
+       SEALING or SEALED group at its base holds any of its lines, and the
+       matcher compares only those two states. The open timer stops once the
+       group is complete.
+     - ``test=same_base``, interleaved groups at the largest timeout both
+       completing in sealing order, and sequential groups at one base.
+       Planned, not yet run.
+   * - R2
+     - With an address register and a read capture register in the channels
+       added to input, decision, SRAM, bank mux and output, a forward takes
+       seven cycles.
+     - high
+     - Five registers. The SRAM address comes from the decision register
+       through the bank arbiter, and the channels hold no read capture
+       register.
+     - ``test=forward``, figure ``forward_latency_cycles`` at most 6 with idle
+       banks. The placed path report at SS (``report-paths`` step) for the
+       decision register to the SRAM address and the SRAM to the bank mux
+       register. Planned, not yet run.
+   * - R3
+     - A media reset clears only the media side of a Gray-pointer queue. With
+       both pointers at 72 and the core writing entry 73, the media side
+       restarts at 0 and sees 73 entries, so old lines and records go out
+       again, and old acknowledges mark a SEALING group SEALED before its own
+       record is acknowledged.
+     - high
+     - Each reset is synchronized into the domains that share a crossing
+       with it, and each side of every crossing queue is held while either
+       domain is in reset. Each
+       group's send and acknowledge progress is cleared and replay starts
+       after the release. Reads queued for media are dropped and counted.
+     - ``test=media_reset``, a media reset after the pointers have wrapped
+       with a group sealing during it and a host access in the first cycle
+       after release. The checker fails any write that is not a replay of a
+       live group, any line ahead of its record's acknowledge, and any read id
+       issued twice. Planned, not yet run.
+   * - R4
+     - Tag 3 is SEALING with its record at the controller when the core
+       resets alone. Tag 3 reopens and seals, and the late acknowledge of the
+       old record marks the new group SEALED before its own record is
+       acknowledged.
+     - high
+     - A count of unacknowledged writes in the ``clk_media`` domain, which the
+       core reset does not clear, must reach zero before the host ports are
+       ready again.
+     - ``test=core_reset``, acknowledges 200 cycles late and the same tags
+       reopened in the first cycle after release. The checker fails any
+       in-place write before the new record's acknowledge and any completion
+       before the group's own acknowledges. Planned, not yet run.
+   * - R5
+     - The sequence number restarts at zero after a core reset, so recovery
+       takes an incomplete old record (500) as newer than a complete new one
+       (0) at the same base.
+     - medium
+     - Software loads the sequence number and log index through the
+       registers, and after a core reset the unit waits for ``LOAD``. The
+       number is 32 bits and compared modulo 2^32.
+     - ``test=core_reset``, sequence numbers on log beats continue from the
+       loaded value. Planned, not yet run.
+   * - R6
+     - After a core reset alone the core's copy of the settings is back at
+       its reset values while the registers still read the programmed ones,
+       so an abandoned group is held for the default timeout.
+     - medium
+     - The core reloads every setting from the registers by the handshake
+       after its reset, and the host ports stay not ready until it has.
+     - ``test=timeout``, a short timeout programmed, the core reset alone, a
+       group opened in the first cycle after release and its beats withheld,
+       abort expected at the programmed timeout. Four-state reset check with
+       the core released before ``presetn``. Planned, not yet run.
+   * - R7
+     - The 80 ps skew target allows the 288 ``return_in`` registers to sit
+       54 ps from the port registers' mean, which fails sign-off's port
+       register check (30 ps on this kit).
+     - high
+     - Port and return registers of each clock are on balanced branches
+       within 30 ps of their own mean at every corner. The 80 ps target holds
+       for the other unscheduled sinks.
+     - Sign-off clocks check at each corner, and the skew script's list of
+       port register arrivals against their mean. Planned, not yet run.
+   * - R8
+     - Channels of 14 um leave rows of 259 sites or fewer, which get no tap
+       cells and must be blocked, so the channel registers and hold buffers
+       have no place.
+     - medium
+     - Channels of 20 um with rows of 16 um after 2 um halos, a west band of
+       20 um, and the register files in a column at the east edge with rows
+       beside them.
+     - Floorplan check (``check-floorplan`` step), channel report of row
+       length in sites and registers placed in each channel. Planned, not yet
+       run.
+   * - R9
+     - The one scheduled group (SRAM clock 60 ps early) had no path that
+       needed it, since the staging read had about 470 ps of slack
+       (estimate), and one offset does not hold at both corners (an 82 ps
+       stage at SS is 43 ps at FF).
+     - medium
+     - The SRAM clock and the register file write clock are scheduled early
+       for the hold at their inputs at FF, with the planned latency stated at
+       SS and at FF. Further groups come only from placed path reports.
+     - Schedule script at SS and FF, each group within 15 ps. FF hold report
+       on the SRAM inputs with and without the offset. Hold account by cause.
+       Planned, not yet run.
+   * - R10
+     - Only the SRAM clock pins were taken off before the tree, so the
+       register files' ``wclk`` and ``rclk`` would get a separate macro tree
+       about 150 ps early, beyond the 80 ps target and 150 ps off the write
+       path into the register files.
+     - medium
+     - All sixteen macro clock pins are taken off before the tree is built
+       and hung at their planned latency afterwards.
+     - Clock tree step's log, showing no macro tree. Skew script listing every
+       macro clock pin against the flop mean. Planned, not yet run.
+   * - R11
+     - One beat per 1.4 cycles holds only for groups of five lines or more.
+       An n-line group costs 1.25 x (2n+1)/2n core cycles a beat on the media
+       port, 1.875 for one line and 1.406 for four.
+     - low
+     - The condition is stated in *Specification of the write-group unit*,
+       section Media port rate, and the workload uses groups of 5 to 16 lines.
+     - ``test=workload``, figure ``sustained_cycles_per_1000_beats``.
+       ``test=group_sizes`` at 4, 5 and 16 lines, a figure each. Planned, not
+       yet run.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan found five more cases. Each is now settled in
+*Interface of the write-group unit*, and the fix below is the rule stated
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The media port has sent beat 0 of a line and beat 1 is still queued
+       when the core resets alone. Clearing the queue loses beat 1, and the
+       controller holds half a line that it never acknowledges. Counted at
+       beat 0, the unacknowledged count never reaches zero and the host ports
+       stay closed. Counted at beat 1, they reopen while the controller still
+       waits.
+     - high
+     - Both beats of a line are fetched into ``clk_media`` registers before
+       the first is sent, and the core reset clears neither these registers
+       nor the sender, so a started line always finishes. A write that is
+       only partly fetched is discarded.
+     - ``test=core_reset``, a core reset between the two beats of a line.
+       Planned, not yet run.
+   * - S2
+     - At one base, A (line 0) is SEALED and B (lines 0 and 1) is complete and
+       waits for it. C (line 1) completes later, overlaps nothing live and
+       seals first. Then D (line 0) seals once A is released, and so on. Under
+       steady updates B never seals, and with its timer stopped it never
+       completes. If traffic stops, B seals last and writes line 1 with data
+       older than C's.
+     - high
+     - A complete group also waits for every older complete group at its base
+       that holds any of its lines. The order of completion is recorded per
+       slot.
+     - ``test=same_base``, overlapping groups that must not overtake an older
+       complete group. Planned, not yet run.
+   * - S3
+     - With ``host_rsp_ready`` registered, the unit sees an acceptance one
+       edge late. A beat taken at one edge is offered again at the next, or
+       the unit moves on while the pin is 0 and a beat is lost. Offering each
+       beat for one cycle only halves the rate to one line per four cycles.
+       ``host_done`` has the same fault.
+     - high
+     - ``host_rsp_ready`` and ``host_done_ready`` drive the enable of their
+       port's output registers directly, within the 400 ps input budget.
+     - ``test=forward``, both ready inputs toggled at random. Planned, not yet
+       run.
+   * - S4
+     - The log has a start but no end. Five-line groups write about 2.3 GB/s
+       of records, so a 64 MiB log is full in about 29 ms. Counting on
+       overwrites host data, and a plain wrap overwrites records of groups
+       that are still being committed.
+     - high
+     - ``LOG_BASE`` and ``LOG_SLOTS`` set the log, the index wraps from
+       ``LOG_SLOTS``-1 to 0, and a group does not seal while the index it would
+       take belongs to a SEALING or SEALED group.
+     - ``test=log_wrap``, wrap at ``LOG_SLOTS`` and hold-back while the slot is
+       owned by a live group. Planned, not yet run.
+   * - S5
+     - ``presetn`` alone in mid-traffic returns the sequence number, log
+       position and enable to their reset values. If the core takes them, the
+       next record gets a reset sequence number at the reset log address, so
+       recovery orders it before older ones and the record overwrites what was
+       there. If a cleared enable stops the core, a half-written group stays
+       and reads stall.
+     - high
+     - ``presetn`` leaves the core's sequence number and log index as they
+       are, since only ``LOAD`` sets them. A cleared ``ENABLE`` only holds
+       opening beats, and groups already open finish.
+     - ``test=apb_reset``, sequence number and log index unchanged and open
+       groups finishing. Planned, not yet run.

@@ -1,0 +1,389 @@
+Protocol models of the write-group unit
+=======================================
+
+The ordering rules of the write-group unit are checked with two explicit-state
+models, written in Murphi and run with rumur. The message model follows every
+write beat, read, intent record, line write and acknowledge as a message
+between the host, the unit and the memory controller, one rule per message.
+The pipeline model follows the unit clock by clock, from the write and read
+input registers through the group table, the conflict decision, the staging
+banks and the commit engine to the media write port. Both are cut to the
+smallest size at which requests collide: two or three tags, two lines of one
+base, two log slots and one or two reads.
+
+The rules modelled are those of *Interface of the write-group unit* (sections
+Host write port, Host read request port, Order on the port, Media acknowledge,
+Log, Group life cycle and Resets of one domain) and of *Specification of the
+write-group unit* (sections Conflict decision, Staging banks and arbitration,
+Sealing and the intent record, Commit path). Three rules were changed after the
+models found counterexamples against them, and the models check the changed
+rules. Each earlier rule is kept behind a switch so that its counterexample can
+be shown again.
+
+Message model
+-------------
+
+The message model is ``model/wgu_messages.m``. Its state is the group table,
+staging, the host's view of its groups, the queues between the unit and the
+memory controller, and what media holds.
+
+The host presents one beat at a time at the head of the in-order write port,
+and a beat that waits holds every beat behind it. The opening beat of a group
+is beat 0 of its lowest line, and the other beats follow in address order,
+because the order of beats within a group changes no outcome the model checks.
+The host opens a tag again only after it has taken the completion of the
+previous group on that tag. It presents reads of any line at any time, one at
+a time.
+
+Each tag has an entry with its state, base, expected and received bitmaps,
+sequence number, log index, record flag and counts of lines sent and
+acknowledged. The completion order of complete OPEN groups is a list. A group
+enters SEALING by the three sealing conditions, and any eligible group may go
+first. The commit engine queues the oldest unsent record ahead of any line, and
+the next line of the oldest live group with unsent lines once that group is
+SEALED. Reads that match a SEALED group are queued for staging in decision
+order, and a slot is not reopened while such a read is pending. Other reads
+are queued for media.
+
+On the media side a write passes through the write queue, then the sender's
+registers, which hold one whole write, then the controller, which holds up to
+two writes and writes them in any order. Each written write returns an
+acknowledge, and acknowledges reach the unit in any order. The media domain
+counts writes from the cycle the sender fetches them until their acknowledge.
+A line is one message that stands for both of its beats.
+
+A core reset drops every group, the write queue, the read queues and the
+completion queue. The sender's registers, the controller and acknowledges on
+their way are kept, and the host ports stay not ready until the count of
+outstanding writes is zero. A media reset clears the write queue, the sender,
+the controller, the acknowledges, the count and the media reads, clears the
+record flag of every SEALING group and the line counts of every SEALED group,
+and lets the commit engine replay. Each reset takes one step, which stands for
+the whole time the reset is asserted. Any OPEN group that is not complete may
+time out at any step.
+
+A message that a state does not expect is an error. This covers a beat that is
+dropped although its group was not aborted, an acknowledge that matches no
+group unless it belongs to a write sent before a core reset, an acknowledge of
+such an old write that is matched to a new group, and a completion for a group
+that the host does not hold.
+
+Data are followed by identity rather than value. Each opening of a tag flips a
+generation bit, which every beat carries into staging, so a read or a commit
+read that finds another generation has read another group's data. Media holds,
+for each line, the sequence number of the last group that wrote it, and each
+log slot holds the sequence number of its record.
+
+Every rule of the message model changes the state, and the budgets of
+openings, reads, timeouts and resets only run down, so every run ends. A run
+that ends anywhere but in the quiescent state, with every slot FREE, every
+queue empty and the host idle, is reported as a deadlock. Every complete group
+therefore seals and every read is answered on every path, and no fairness
+assumption is needed.
+
+Pipeline model
+--------------
+
+The pipeline model is ``model/wgu_pipeline.m``. One rule is one ``clk_core``
+cycle, and its parameters choose the host's write beat, the host's read, the
+acknowledge that arrives and the group that times out. Group state is read as
+it stood at the rising edge and written at the next one. The model has two
+tags, two lines at one base, four banks and two log slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work in the cycle
+     - waits for
+   * - write input register
+     - takes a beat from the host
+     - a waiting opening beat
+   * - write decode
+     - checks the beat against its slot, opens the slot, sets the received bit
+       and loads the staging write register
+     - slot FREE with no forward pending, ``OPEN_LIMIT``
+   * - staging write
+     - writes bank ``{line[0], beat}``
+     - nothing, writes go first
+   * - forward read
+     - reads beat 0, then beat 1 in the next free cycle of its bank
+     - a write to its bank
+   * - commit read
+     - reads both beats of the next line of the oldest live group
+     - a write, or a forward that has not yet held it back
+   * - media write port
+     - takes one write a cycle, a pending record ahead of a read line
+     - two writes already in flight
+   * - acknowledge
+     - one a cycle, of any write in flight, SEALING to SEALED or a line count
+     - nothing
+   * - conflict decision
+     - stall, forward or media against SEALING and SEALED entries
+     - a SEALING match, the forward register still busy
+   * - sealing
+     - the lowest eligible tag enters SEALING and takes the sequence number
+       and log index
+     - the three sealing conditions
+   * - open timeout
+     - frees an OPEN group that is not complete after this cycle's beat
+     - once a run
+
+The only bypass is the one the forward stream needs: a new forward is decided
+in the cycle in which the previous one reads its second beat, so a stream
+returns one line every two cycles. A read that waits for a SEALING group stays
+in front of the decision and is decided again in every cycle, which gives the
+same order as holding it in the decision register.
+
+An idle cycle leaves the state as it was. Apart from idle cycles every cycle
+moves a budget, a group or a pipeline register forward, so a state that can
+only repeat itself is a deadlock unless it is quiescent. Rumur reports such a
+state. A group that waits for an acknowledge is not reported while the
+acknowledge can still arrive, which stands for the fairness of the memory
+controller. Starvation inside the unit is checked with a bounded counter
+instead: a commit read may lose its bank to forward reads in at most one cycle
+before it gets the bank.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - property
+     - models
+   * - ownership
+     - no two SEALING or SEALED groups at one base share a line
+     - both
+   * - data
+     - a forward returns the staged data of the group it matched, and that
+       group is the last to have sealed the line
+     - both
+   * - data
+     - a commit read returns the staged data of its own group
+     - both
+   * - data
+     - a media read returns data no older than the last group released before
+       the read was decided
+     - messages
+   * - data
+     - a line is written in place only while the log holds its group's record
+     - both
+   * - data
+     - a line write never carries a lower sequence number than media holds for
+       that line, so media holds lines in sealing order
+     - both
+   * - data
+     - no record overwrites the record of a SEALING or SEALED group
+     - both
+   * - data
+     - a completion with status 0 finds every line of its group on media
+     - messages
+   * - order
+     - records leave the sender in sequence order, lines in sequence and line
+       order, from each media reset on
+     - messages
+   * - order
+     - no complete group is overtaken by a later complete group that shares a
+       line with it (a counter that must stay at 0)
+     - messages
+   * - protocol
+     - no message arrives that its state does not expect
+     - both
+   * - deadlock
+     - every run ends quiescent, so every complete group seals and every read
+       is answered or dropped by a reset
+     - both
+   * - progress
+     - a commit read loses its bank to forward reads in at most one cycle
+     - pipeline
+
+Decisions
+---------
+
+The interface document leaves some behaviour to the implementation or to the
+system, and the models fix it as follows.
+
+* An acknowledge that reaches the core after a core reset for a write sent
+  before it is dropped and counted in ``CNT_ACK_ERRORS``. The model accepts it
+  and fails only if such an acknowledge is matched to a group.
+* A media reset makes the controller lose its queue, and the controller sends
+  no acknowledge after the reset for a write taken before it. If it did, the
+  line count of a SEALED group would take an old line acknowledge for a
+  replayed line and release the group before the replayed line is written.
+* A read dropped by a media reset or lost in a core reset is never answered,
+  and the host must issue it again. The models count such a read as finished.
+* After a core reset software loads a sequence number and log index that
+  continue the ones in use before it.
+* At a core reset the host withdraws the beat and the read it was presenting.
+* Among eligible groups the message model lets any group seal first, and the
+  pipeline model seals the lowest tag as the specification states.
+* The clock crossings, credits and the controller's latency are any number of
+  steps. The pipeline model's acknowledge can come in the cycle after its
+  write, which is earlier than any real crossing allows.
+
+Counterexamples
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - earlier rule
+     - rule checked now
+     - switch
+   * - late write after a core reset
+     - the media domain counts writes from the cycle they are sent
+     - the media domain counts writes from the cycle the sender fetches them
+     - ``COUNT_FROM_FETCH``
+   * - write port held by an opening beat
+     - no rule for the host
+     - the host presents no opening beat while ``OPEN_LIMIT`` of its groups
+       have no completion and one of them still has beats to send
+     - ``HOST_OPENS_WITHIN_LIMIT``
+   * - commit read starved
+     - a commit read always yields to a forward read
+     - a commit read that has lost its bank to a forward read goes ahead of the
+       next forward read of that bank
+     - ``COMMIT_READ_AGES``
+
+Late write after a core reset. Tag 0 holds a group with line 1 that enters
+SEALING, and the sender fetches its record while the controller returns no
+credit. The core is reset. Nothing had been sent, so the count of outstanding
+writes is zero and the host ports open. The host reopens tag 0 with line 0,
+which seals and queues its record behind the old one. When a credit arrives the
+old record is written and acknowledged, and the acknowledge (log, tag 0) finds
+the new group SEALING with its record sent. The new group becomes SEALED
+before its own record is acknowledged, and its line can reach media before its
+record. With the log wrapped the old record can also overwrite a live one. The
+trace has 19 steps. Counting a write from its fetch keeps the host ports
+closed until the old record has been sent and acknowledged.
+
+Write port held by an opening beat. With ``OPEN_LIMIT`` at 2 and ``TIMEOUT``
+at 0 the host opens tag 1 and tag 0 with one beat each and then presents the
+opening beat of tag 2. That beat waits for a free slot, the remaining beats of
+tags 0 and 1 wait behind it, and no slot is ever freed. With the timeout on,
+both groups are aborted instead. The trace has 8 steps. The unit cannot let
+beats pass a waiting opening beat, so the rule is placed on the host. An
+opening beat that waits for ``ENABLE`` holds the port in the same way, and a
+group already open then runs to its end only if its beats are ahead of that
+beat. This variant was found by reading and is not in the models.
+
+Commit read starved. Tag 0 with line 0 is SEALED and its commit read waits for
+bank 0 while forwards of line 0 stream from banks 0 and 1. A forward reads
+bank 0 in one cycle. In the next, a host write of beat 0 of line 0 of another
+group takes bank 0 while the forward reads bank 1 and the next forward is
+decided, and in the cycle after that the new forward reads bank 0. Bank 0 is
+then taken in every cycle, and the commit read loses it for as long as the
+pattern lasts (three cycles with the model's two reads). The group is not
+released, and overlapping groups and its log slot wait with it. With the
+changed rule a forward is delayed by at most one cycle for each commit beat on
+its bank. That delay is contention, which the six-cycle latency excludes.
+Host writes to one bank in every cycle can still hold a commit
+read back, and those need repeated beats.
+
+Results
+-------
+
+``make model`` ran every configuration with rumur 2025.02.02, two threads and
+the C compiled with ``-O2 -mcx16``. Every run found no error. Settings not
+listed are those in the model file: three tags, one base, two lines, two log
+slots, ``OPEN_LIMIT`` 3, one timeout, a write queue of three and two writes in
+the controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - states
+     - seconds
+   * - ``messages_traffic``
+     - 4 openings, 1 read, no reset
+     - 3,445,440
+     - 64
+   * - ``messages_reads``
+     - 3 openings, 2 reads, no reset
+     - 2,207,352
+     - 43
+   * - ``messages_bases``
+     - 3 openings, 1 read, 2 bases, no reset
+     - 7,688,976
+     - 168
+   * - ``messages_open_limit``
+     - 4 openings, 1 read, ``OPEN_LIMIT`` 2, no timeout
+     - 740,822
+     - 13
+   * - ``messages_core_reset``
+     - 3 openings, 1 read, 1 core reset
+     - 1,381,200
+     - 34
+   * - ``messages_media_reset``
+     - 3 openings, 1 read, 1 media reset
+     - 1,805,730
+     - 40
+   * - ``messages_both_resets``
+     - 2 tags, 3 openings, 1 read, 1 core and 1 media reset
+     - 2,402,159
+     - 30
+   * - ``pipeline``
+     - 2 tags, 3 openings, 2 reads, ``OPEN_LIMIT`` 2, one timeout
+     - 725,162
+     - 100
+
+``make model-counterexamples`` turns each switch off and passes only when the
+expected error appears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - error
+     - states
+   * - ``fault_unacked_from_send``
+     - 2 tags, 2 openings, 1 core reset
+     - stale record acknowledge accepted
+     - 12,166
+   * - ``fault_open_limit``
+     - ``OPEN_LIMIT`` 2, no timeout
+     - deadlock
+     - 121
+   * - ``fault_commit_starved``
+     - pipeline
+     - forwards hold a commit read back
+     - 160,632
+
+Two sizes ran past five minutes and were cut to the runs above: three tags
+with four openings and two reads, and three tags with three openings, two
+reads and both resets.
+
+What the models leave out
+-------------------------
+
+* Groups of more than two lines, more than three tags, and the pipeline model
+  with more than two tags or more than one base. The base compare itself is an
+  equality and is left to the testbench.
+* Repeated beats, malformed opening beats, beats for another base and tags of
+  ``GROUPS`` or more, which are dropped by rule and cannot change group state.
+* The two beats of a line on the media port, credits and their counts, which
+  are any delay in the models, and the CRC and record fields.
+* Back-pressure from ``host_rsp_ready`` and ``host_done_ready``, and the
+  completion queue in the pipeline model.
+* ``presetn``, ``ENABLE``, ``LOAD`` and the settings. The sequence number does
+  not wrap and the log has two slots instead of at least 64.
+* Resets in the pipeline model, and any step inside a reset. Each reset is one
+  step, so a transfer in the first cycle after a reset is left to the
+  testbench.
+* Timer values. A timeout may happen at any step, once a run.
+
+Running the models
+------------------
+
+``make model`` builds and runs every configuration in ``build/model`` and
+fails on any error, any deadlock or any run past 300 seconds, as it does when
+rumur is not installed. ``make model-counterexamples`` fails unless every
+earlier rule still shows its counterexample. Neither runs in CI. The models
+need the Debian package ``rumur`` and a C compiler, and each run uses two
+threads. A trace is left in ``build/model/NAME.log``.

@@ -1,0 +1,1110 @@
+Specification of the write-group unit
+=====================================
+
+The write-group unit (``wgu``) takes atomic groups of up to 16 aligned
+64-byte lines from the CXL transaction layer, holds them in on-chip staging
+and commits each group all-or-nothing to one DDR5 channel. Before any line of
+a group is written in place, a sealed intent record of the group is written
+to a log on media and acknowledged. Reads of a line that a sealed group holds
+are answered from staging, reads of a line that a sealing group holds wait,
+and every other read goes to media.
+
+The block is implemented flat on ASAP7 as one level named ``wgu``, at
+1.0 GHz, with about 50,000 placed cells, eight 256x128 single-port SRAMs for
+staging and four 64x64 two-clock register files for the media write queue.
+Three clocks (``clk_core``, ``clk_media``, ``pclk``) are asynchronous to each
+other.
+
+Ports, registers and the outcomes of requests are given in *Interface of
+the write-group unit* and are not repeated here. Figures marked *estimate*
+rest on the SRAM and register file views, which exist only for the typical
+corner. No figure in this document is measured unless a run is named with it.
+
+Data flow
+---------
+
+A write beat enters at the west edge, is decoded against the open-group table
+and is written into the staging bank that its line and beat select. When all
+the expected beats of a group have arrived and the sealing conditions hold, the
+group takes the next sequence number and log index, and the intent builder
+forms its record. The commit engine pushes the record into the media write
+queue, waits for its acknowledge, then reads the group's lines from staging and
+pushes them behind it. The media write port sends each entry on the east edge
+in the ``clk_media`` domain. Line acknowledges count down until the group is
+released and its completion is queued on ``host_done``.
+
+A read request enters at the west edge and is matched against the groups that
+are SEALING or SEALED. A forward reads the two beats of the line from staging
+and returns them on ``host_rsp``. A media read is queued to the media read
+port. Its data returns on the 288-bit return bus, which crosses the block from
+east to west through two registers and does not enter the unit's logic.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - contents
+   * - write ingress
+     - ``wgu_write_in``
+     - core
+     - port registers, beat decode and checks, staging write request
+   * - open-group table
+     - ``wgu_group_table``
+     - core
+     - ``GROUPS`` slots of state, base, bitmaps, timer, sequence number and
+       log index, line overlap and completion order, seal choice, completion
+       queue
+   * - conflict matcher
+     - ``wgu_conflict``
+     - core
+     - read input register, one-cycle decision, first bank grant
+   * - staging
+     - ``wgu_staging``, ``wgu_staging_bank``
+     - core
+     - four banks of two SRAMs, bank arbiter, forward and commit read muxes
+   * - read response
+     - ``wgu_read_out``
+     - core
+     - response queue and output registers
+   * - intent builder
+     - ``wgu_intent``, ``wgu_crc32``
+     - core
+     - record fields and CRC-32
+   * - commit engine
+     - ``wgu_commit``
+     - core
+     - record and line order, acknowledge counts, release, replay
+   * - media write port
+     - ``wgu_media_write``
+     - core to media
+     - 64-entry data queue in the register files, header queue in flops,
+       sender, credits, count of unacknowledged writes
+   * - media read port
+     - ``wgu_media_read``
+     - core to media
+     - 16-entry request queue in flops, credits
+   * - media acknowledge
+     - ``wgu_media_ack``
+     - media to core
+     - port registers, 8-entry queue to the core
+   * - return path
+     - ``wgu_return_path``
+     - core
+     - two 288-bit register stages
+   * - registers
+     - ``wgu_apb_regs``
+     - pclk and core
+     - register map, settings handshake, counters, read handshake
+   * - wrappers
+     - ``wgu_sram_256x128``, ``wgu_regfile_64x64``, ``wgu_clock_gate``,
+       ``wgu_sync``, ``wgu_reset_sync``, ``wgu_async_fifo``
+     - any
+     - the only modules that name kit cells or macros
+
+``GROUPS`` is set in the package ``wgu_pkg``. It is planned at 32 and may be
+set from 24 to 32 after the first synthesis to bring the placed cell count
+nearest 50,000. Staging is 512 lines whatever ``GROUPS`` is, and the tag ports
+stay 5 bits wide.
+
+Pipelines
+---------
+
+Write intake
+~~~~~~~~~~~~
+
+The host write port takes one beat per cycle while nothing waits. The beat is
+captured in the port register, checked against its slot (see *Interface of
+the write-group unit*, section Host write port) and passed to the staging
+write register of its bank. A beat of line ``i`` and beat ``b`` goes to
+bank ``{i[0], b}`` at word ``{tag, i[3:1]}``. A burst in line order visits
+banks 0, 1, 2, 3 in turn, and no bank sees two writes in a row.
+
+Opening beats are always taken into their slot whatever their base. This
+keeps the single in-order write port moving while an older group at the same
+base is still being written, which would otherwise block behind the waiting
+opening beat and time out.
+
+Conflict decision
+~~~~~~~~~~~~~~~~~
+
+The decision takes exactly one cycle, from the read input register to the
+decision register, because the bank arbiter needs it before the next beat.
+For each slot, the base compare (address bits 45:10 against 36 stored bits)
+and the bitmap bit select (``lines[addr[9:6]]``) run in parallel and are
+ANDed with the slot's SEALING and SEALED state bits. At most one slot can hit,
+since two groups that share a line are never live together, and the reduction
+is a plain OR tree that also encodes the tag. The decision register holds the
+outcome (stall, forward or media), the encoded tag and the address. The bank
+of each beat comes from the address (``{addr[6], beat}``) and the word from
+the tag and ``addr[9:7]``, so the bank arbiter starts straight from the
+decision register in the next cycle.
+
+The path at SS has 1,000 ps less 30 ps of uncertainty, less about 80 ps of
+clock-to-output and setup of the two registers and about 15 ps of derate on
+the unshared clock branches, which leaves about 875 ps. It holds about
+twelve gate levels: about three of buffering to fan the address out to 32
+slots, four for the 36-bit compare, three for the 32-way reduction and two for
+the outcome. At about 35 ps a level with wire (planning estimate) that is
+about 420 ps. The placed SS timing report of this path is
+planned and has not been run.
+
+A read that hits a SEALING group stays in the decision register with the
+group's tag and turns into a forward in the cycle after the group becomes
+SEALED. Requests behind it wait, and
+``host_rd_ready`` falls once the registers in front of the decision are full.
+
+Forwarded read
+~~~~~~~~~~~~~~
+
+A forwarded read passes five registers, with the cycle numbers counted from
+the edge at which the request transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - work before the edge
+   * - 0
+     - read input register
+     - request at the port
+   * - 1
+     - decision register
+     - match
+   * - 2
+     - SRAM address and enable
+     - bank grant and the channel address mux, straight from the decision
+       register
+   * - 3
+     - bank mux register
+     - SRAM access and the wires to the north band
+   * - 4
+     - output register
+     - response queue, bypassed when empty
+   * - 5
+     -
+     - first beat transfers at the port
+
+The first beat transfers 5 cycles after the request, and the limit is 6, so
+one cycle is spare. There is no address register and no read capture register
+in the channels, because either would add a cycle. The second beat is read
+from bank ``{addr[6], 1}`` one cycle after the first and follows it on the
+port. A stream of forwards returns one line every two cycles, which is the
+port's full rate.
+
+``host_rsp_ready`` reaches only the output registers and the read side of a
+four-beat response queue in front of them. A forward beat is issued only while
+every beat already between the SRAM stage and the port would still find a
+place if ready stayed low. No stall then has to travel back from the pin
+through the pipeline.
+
+Staging banks and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank is two 128-bit SRAMs that face each other across a channel and
+together hold a 256-bit word. A bank serves one access a cycle. The priority is
+fixed: the host write first, then the forward read, then the commit read. A
+forward that loses its bank to a write is delayed, and the six-cycle latency is
+stated without such contention. Writes take at most one bank in a cycle, and a
+forward loses one cycle for each write that falls on its bank. The commit read
+takes what is left, which under a full write burst is three cycles in four of
+each bank.
+
+The staging read is the path from the SRAM clock to the bank mux register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps at SS
+   * - period less setup uncertainty
+     - 970
+   * - SRAM clock to output, 218 ps derated 10% (estimate)
+     - -240
+   * - bank mux register setup
+     - -30
+   * - derate on the unshared clock branches
+     - -15
+   * - left for the wires, the 4:1 bank mux and their 5% derate
+     - 685
+
+The longest read wires run from the lower SRAMs' output pins near the south
+edge to the north band, about 175 um. On M5 that is about 3.4 kOhm and 30 fF,
+about 60 ps unbuffered, and the mux takes about two levels. The path keeps
+about 500 ps of margin (estimate). The early SRAM clock of the schedule gives
+about 90 ps more, which this derivation does not count on.
+
+Sealing and the intent record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sealing rules are those of *Interface of the write-group unit*, section
+Group life cycle. The table holds two relations between slots so that the seal
+choice does not compare bases in the same cycle. The overlap relation is set
+when a slot opens, from its base and bitmap against the other slots, and
+says that two slots share a base and at least one line. The completion order
+is recorded when a slot becomes complete, as the set of overlapping slots that
+were already complete and OPEN. A complete OPEN slot is eligible when no
+overlapping slot is live, no overlapping complete slot completed before it,
+and the log index to be taken belongs to no live slot. Among eligible slots
+the lowest tag seals, one per cycle.
+
+The record is one beat of base, bitmap, sequence number and tag, with the
+CRC-32 of bits 223:0 in bits 255:224. The record queue holds sealed groups in
+sequence order, and the record is ready two cycles after its fields are
+registered. The CRC is a flat XOR network of up to about 110 inputs on an
+output bit, about seven levels of two-input XOR. It must not be built as the
+bitwise loop of the CRC's definition, which is about a hundred levels deep. The
+log address is an adder of ``LOG_BASE`` and the index. Each takes one of those
+cycles.
+
+Commit path
+~~~~~~~~~~~
+
+The commit engine feeds one push port of the media write queue. A record is
+one push. A line is two pushes, beat 0 then beat 1, and no record is pushed
+between them. A pending record goes ahead of pending lines, and records go in
+sequence order. A SEALED group's lines go in ascending line order once its own
+record is acknowledged, and they wait until every older live group has sent
+all its lines. In-place writes therefore leave in sequence order. Line
+acknowledges count up per slot, and the slot is released when the count
+reaches the number of expected lines.
+
+The media write queue is 64 entries of 256 bits in the four register files
+(one 64-bit slice each, write clock ``clk_core``, read clock ``clk_media``),
+with a 64-entry header queue (address, log flag, tag) in flops. The sender in
+the ``clk_media`` domain fetches a whole write (a record, or both beats of a
+line) into its own registers before it sends the first beat, and it starts a
+line only while it holds two credits, which lets the two beats leave in
+consecutive cycles. It fetches the next write while sending, and back-to-back
+writes leave without a gap.
+
+Media port rate
+~~~~~~~~~~~~~~~
+
+The media write port sends one beat per ``clk_media`` cycle of 1.25 ns. An
+n-line group costs 2n line beats and one record beat there, and brings 2n
+host beats. The port therefore limits the sustained host rate to
+
+   1.25 x (2n+1) / 2n core cycles per host beat.
+
+The limit of 1.4 cycles a beat holds when 1.25 x (2n+1) <= 2.8n, that is for
+n >= 4.2, or groups of five lines or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lines per group
+     - core cycles per host beat
+   * - 1
+     - 1.875
+   * - 4
+     - 1.406
+   * - 5
+     - 1.375
+   * - 16
+     - 1.289
+
+The sustained workload uses groups of 5 to 16 lines. With the line count drawn
+evenly over that range the bound is 1.25 x 264 / 252 = 1.310 cycles a beat,
+1,310 cycles per 1,000 beats against the limit of 1,400. The port may lose
+about 6% of its cycles to credit stalls and queue gaps. A run of five-line
+groups alone leaves under 2%.
+
+Read response and completion ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port has one register between the pin and any logic, with two
+exceptions. ``host_rsp_ready`` and ``host_done_ready`` drive the load enable
+of their port's output registers directly in the same cycle. A registered copy
+of ready would make the unit act one edge late and take a beat twice or lose
+one, and offering each beat for one cycle only would halve the response rate.
+The enable fans out to 270 registers on ``host_rsp`` (256 data, 12 id, last and
+valid) and to 8 on ``host_done``, within the 570 ps that the 400 ps input
+budget leaves (see `Budgets across the boundaries`_).
+
+Completions queue in a FIFO of ``GROUPS`` entries. A slot that leaves SEALED
+at its release, or OPEN at its abort, passes an internal drain state until no
+forward decided against it is still to read staging and the completion queue
+has room. It then becomes FREE and its completion is queued. This is how a
+released slot is kept from reopening while a forward decided against it is
+still in flight.
+
+Return path
+~~~~~~~~~~~
+
+``return_in`` is captured in a 288-bit register next to the east pins and
+``return_out`` is driven from a second one next to the west pins. Between them
+the bus crosses about 130 um on M6 over the staging SRAMs, in one full cycle.
+Both stages are on the unskewed part of the ``clk_core`` tree and are cleared
+only by the core reset. The chip can therefore budget the bus as a fixed
+two-cycle delay.
+
+Group life cycle
+----------------
+
+The states, their entry conditions and the outcome of each beat, read and
+acknowledge are given in *Interface of the write-group unit*, sections Host
+write port, Host read request port, Media acknowledge and Group life cycle.
+This section gives the reasons for the rules.
+
+A complete group waits in OPEN while a live group at its base holds any of its
+lines. In-place writes of one line then leave in the order in which their
+groups seal, and at most one live group holds a given line, which keeps the
+matcher's hit one-hot.
+
+A complete group also waits for every older complete group at its base that
+holds any of its lines. Without this rule a group that overlaps two lines can
+be overtaken without limit by later groups that each overlap one of them, and
+if it seals last it overwrites a line with older data. Its open timer has
+stopped by then, and it would neither complete nor abort.
+
+The open timer stops once the group is complete, so that a complete group that
+waits to seal is never aborted. A timeout in the same cycle as the completing
+beat loses for the same reason.
+
+A group is sealed only while the log index that it would take belongs to no
+live group, so that a record is never overwritten while its group can still
+be replayed. ``LOG_SLOTS`` is at least 64, twice the largest ``GROUPS``, so
+the log always has more slots than the unit has groups and the hold-back only
+delays a seal until an older group is released.
+
+Only ``LOAD`` sets the sequence number and the log index, and neither the
+core reset nor ``presetn`` restarts them. Recovery orders records by sequence
+number modulo 2^32, and a record that restarted at zero would be taken as
+older than an incomplete record from before the reset at the same base.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - entry
+     - setup uncertainty
+   * - ``clk_core``
+     - 1.0 ns
+     - chip PLL
+     - middle of the west edge
+     - 30 ps
+   * - ``clk_media``
+     - 1.25 ns
+     - DDR5 controller
+     - middle of the east edge
+     - 37.5 ps
+   * - ``pclk``
+     - 10 ns
+     - APB
+     - north edge
+     - 300 ps
+
+Hold uncertainty is 8 ps for each clock. The clocks are asynchronous to each
+other and are not timed against each other (see `Crossings`_). Clock gates
+are instantiated only through ``wgu_clock_gate``, whose test enable is driven
+by ``scan_en``.
+
+Resets
+------
+
+Each reset pin is active low and asynchronous at the pin. Inside, every flop
+has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. Each pin has its own ``wgu_reset_sync`` in each domain that
+needs it, which gives seven synchronized resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - in clk_core
+     - in clk_media
+     - in pclk
+   * - ``rst_core_n``
+     - ``rst_core``
+     - ``core_reset_in_media``
+     - ``core_reset_in_apb``
+   * - ``rst_media_n``
+     - ``media_reset_in_core``
+     - ``rst_media``
+     -
+   * - ``presetn``
+     - ``apb_reset_in_core``
+     -
+     - ``rst_apb``
+
+All three clocks must run while a reset is asserted. The slowest synchronizer
+(``pclk``) asserts within three cycles, 30 ns, and the 100 ns minimum
+assertion of the interface gives each domain at least 70 ns of reset.
+
+Each side of a crossing queue is held while either domain is in reset.
+
+* core side: ``core_clear = rst_core | media_reset_in_core``
+* media side: ``media_clear = rst_media | core_reset_in_media``
+
+Both sides are therefore cleared together for most of the pulse, and neither
+leaves clear while the other still holds an old pointer. Each pin is
+synchronized into the far domain directly, not by passing on the near
+domain's synchronized reset. The far side's clear then takes two far-domain
+cycles from the pin, while the first pointer change caused by the near side's
+clear takes two near-domain cycles, a pointer register and two far-domain
+cycles. The far side is cleared before any such change reaches it and does
+not read a pointer that jumped.
+
+The outcome of each reset alone is given in *Interface of the write-group
+unit*, section Resets of one domain. The mechanisms behind it are these.
+
+* Core reset. The sender registers in ``clk_media``, the credits and the count
+  of unacknowledged writes are cleared by ``rst_media`` only. A line whose
+  first beat has left is therefore always finished, and a write that was only
+  partly fetched is discarded by ``media_clear``. The count is raised when a
+  record beat or a line's second beat leaves and lowered by each acknowledge,
+  which still arrive during a core reset. The host ports open only when the
+  core has seen the settings copied again (``settings_valid``) and the count at
+  zero (``core_unacked_zero``), and they then stay open until the next core
+  reset. No late acknowledge can then meet a new group with the same tag.
+  ``STATUS.LOADED`` is cleared, and opening beats wait for ``LOAD``.
+* Media reset. Both sides of each crossing queue are cleared, with the
+  credits, the count and the sender. The read request queue reports the
+  entries that its core side held when the clear began, and they are counted
+  in ``CNT_READS_DROPPED``, since the controller loses its queue in the
+  same reset. The commit engine clears each group's sent and acknowledged
+  progress and replays, in sequence order, the records of SEALING groups and
+  the lines of SEALED groups, which staging still holds. Acknowledges of writes
+  sent before the reset then find no matching progress and are dropped.
+* APB reset. The registers and counters take their reset values and the core
+  receives the reset settings by the handshake. ``ENABLE`` is then 0 and
+  opening beats wait, while groups already open run to their end. The core's
+  sequence number and log index are left as they are.
+
+In ``shift`` mode ``test_mode`` is 1 and each ``wgu_reset_sync`` passes its
+pin straight through, so that the tester controls the resets directly.
+
+Crossings
+---------
+
+Every control signal that crosses between clocks goes through ``wgu_sync``
+(two flops, nothing between them) as a Gray pointer, a handshake toggle or a
+slow level. Data that crosses is held stable until the pointer
+or toggle that announces it has been synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - structure
+     - depth
+   * - media write data
+     - core to media
+     - four register files, Gray pointers
+     - 64
+   * - media write header
+     - core to media
+     - flops, same pointers as the data
+     - 64
+   * - media read requests
+     - core to media
+     - flops, Gray pointers
+     - 16
+   * - media acknowledges
+     - media to core
+     - flops, Gray pointers, no flow control (the core drains faster than the
+       port can fill)
+     - 8
+   * - unacknowledged count is zero
+     - media to core
+     - level through ``wgu_sync``
+     -
+   * - settings and ``LOAD``
+     - pclk to core
+     - request and acknowledge toggles, data held while a request is open
+     -
+   * - core register reads
+     - core to pclk
+     - request and acknowledge toggles
+     -
+   * - resets
+     - pin to each domain
+     - ``wgu_reset_sync``
+     -
+
+Every crossing path keeps a bound in the constraints, a maximum delay of
+1.0 ns that ignores clock latency, with its hold check removed. For Gray
+pointer bits and handshake toggles the bound is one period of the faster clock,
+so that at most one bit of a pointer is in flight at a sample. Queue data and
+handshake data must settle before the signal that announces them, which takes
+at least two receiving cycles, and the same bound is ample for them. The reset
+pins are bounded at 1.0 ns to the first stage of each synchronizer. Each
+bound carries its reason as a comment in the constraints.
+
+Modes and scan
+--------------
+
+Two modes are constrained and signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk_core`` 1.0 ns, ``clk_media`` 1.25 ns, ``pclk`` 10 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - every clock at 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Scan flops replace the flops after the floorplan and are stitched into 20
+chains by location after the first global placement: 16 on ``clk_core``, 2 on
+``clk_media`` and 2 on ``pclk``. The chain count per clock follows its flop
+count so that chains are of similar length. Chains never mix clocks, and no
+lockup latch is needed. No chain ends on the first stage of a synchronizer,
+and no chain joins a flop with a scheduled clock directly to a return-path
+flop, to avoid a hold path across a planned skew next to the fixed return
+stages. The ASAP7 scan flop has an inverted output only.
+The data therefore inverts at each flop along a chain, as the scan shift
+simulation expects. SRAMs and register files are not in the chains.
+
+The scan ports are on the south edge. Chains 0 to 15 shift on ``clk_core``,
+16 and 17 on ``clk_media`` and 18 and 19 on ``pclk``. Each ``scan_in`` and
+``scan_out`` has an input or output budget of 40% of its chain clock's period
+in both modes. That is 4.0 ns in ``shift`` mode, and 400 ps, 500 ps and
+4.0 ns on the ``clk_core``, ``clk_media`` and ``pclk`` chains in ``func``
+mode.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 by case
+analysis. The reset pins, which then reach the flops directly, are bounded at
+5.0 ns, half the shift period, with no hold check. The functional ports keep
+the same fraction of the 10 ns period as of their functional period (4.0 ns in
+and 4.5 ns out on the host ports), so that their paths stay timed while the
+chains shift. The crossings keep their 1.0 ns bound, because the tester runs
+the clocks from separate pins.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.5 tall to 1 wide, sized from 52% utilization of
+cells and macros, and no narrower than the regions need across x. The die
+adds a margin of 2.16 um on each side. The figures below are planning figures
+from 6,500 um2 of cells and 12,172 um2 of macros (8 x 16.72 x 84.0 plus
+4 x 8.36 x 28.0). The floorplan script repeats the derivation with the area
+measured after synthesis.
+
+   (6,500 + 12,172) / 0.52 = 35,908 um2, so width = sqrt(35,908 / 1.5) =
+   154.7 um
+
+The regions across x need more than that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region across x
+     - um
+   * - west band, at least
+     - 20.00
+   * - staging block, 4 x 16.72 + 2 x 20 + 2
+     - 108.88
+   * - halo, rows, halo
+     - 2 + 17 + 2
+   * - register file column
+     - 8.36
+   * - total
+     - 158.24
+
+At the planning area the x budget binds. The core is then 158.27 um wide (on
+the 0.054 um site grid) and 237.6 um tall (on the 0.27 um row grid), and the
+starting utilization is 49.7%. Utilization of 52% binds once the cells exceed
+about 7,400 um2, since that width holds 0.52 x 1.5 x 158.24^2 = 19,530 um2 of
+cells and macros. Any width beyond the x budget goes to the west band, and
+any height to the north band. A count of the registers that the units hold
+(more than 16,000, over 6,000 um2 as scan flops, planning estimate) suggests
+that the measured area will pass that point.
+
+Rows outside the macros and halos come to about 23,000 um2 at the planning
+outline, and 6,500 um2 of cells fill under 30% of them, which leaves room for
+scan flops, the clock tree, hold buffers and repair.
+
+Regions
+~~~~~~~
+
+Coordinates are in um from the core's south-west corner, at the planning
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - west band
+     - x 0 to 20, full height
+     - host port registers, write ingress, read response, completion,
+       ``return_out`` stage
+   * - staging block
+     - x 20 to 128.88, y 0 to 168
+     - eight SRAMs in four columns, two channels
+   * - north band
+     - y 170 to 237.6, full width
+     - group table, conflict matcher, forward and commit read muxes, intent
+       builder, commit engine, registers, core side of the media queues
+   * - east band
+     - x 128.88 to 158.27, y 0 to 170
+     - register file column, media sender, credits and port registers,
+       ``return_in`` stage
+
+The host read request pins sit within 40 um of the north end of the west edge,
+next to the conflict matcher, so that the decision path starts close to its
+input register.
+
+Staging block
+~~~~~~~~~~~~~
+
+The eight SRAMs stand in four columns of two, the lower SRAM flush with the
+south core edge and the upper one abutting it. The columns form two facing
+pairs, each around a 20 um channel. The left column of a pair is mirrored (MY)
+and the right one is R0, so that the pins, which are all on one long edge on
+M4, face the channel. The two SRAMs of a bank face each other across the
+channel at the same height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x
+     - orientation
+     - banks (lower, upper)
+   * - 1
+     - 20.00 to 36.72
+     - MY
+     - 0, 1
+   * - channel west
+     - 36.72 to 56.72
+     -
+     -
+   * - 2
+     - 56.72 to 73.44
+     - R0
+     - 0, 1
+   * - blocked gap
+     - 73.44 to 75.44
+     -
+     -
+   * - 3
+     - 75.44 to 92.16
+     - MY
+     - 2, 3
+   * - channel east
+     - 92.16 to 112.16
+     -
+     -
+   * - 4
+     - 112.16 to 128.88
+     - R0
+     - 2, 3
+
+Each channel keeps a 2 um halo on each side, which leaves rows of 16 um, 296
+sites of 0.054 um. Rows shorter than 14 um (260 sites) get no tap cells, so
+every row is at least that long or lies under a placement blockage, and the
+2 um gap between the pairs is blocked. Tap cells stand every 25 um along the
+rows. A channel holds its two banks' write data registers, the bank arbiter's
+address mux and the hold buffers of the SRAM inputs, and no read capture
+register.
+
+The read data leave each channel northward on M5 and M7, which the SRAMs leave
+free, and cross under the return bus, which runs east to west on M6 over the
+SRAMs. Each channel carries 512 read wires (two banks of 256) and the write
+data bus. M5 alone gives about 400 tracks in the channel and about 700 more
+over the two SRAM columns of the pair, less the power straps.
+
+East band
+~~~~~~~~~
+
+The four register files stand in one column flush with the east core edge,
+R0 so that their pins face west, and centred on the staging height from y 28
+to 140. Between the staging block and the column lie 17 um of rows, with a
+2 um halo on each side. The media sender, credits and port
+registers and the ``return_in`` stage sit in those rows and above and below
+the column. The core side of the header queue (about 3,000 flops, about
+1,100 um2 as scan flops, planning estimate) is placed at the east end of the
+north band.
+
+Macro rules
+~~~~~~~~~~~
+
+Macros are R0 or MY only, on the manufacturing grid and flush with a core
+edge. The floorplan script finds them by query and places them as above. The
+floorplan check in CI holds the placed design to these rules, to the channel
+row lengths and to the pin sides.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+     - layers
+   * - west
+     - host write, read request, response, completion, ``return_out``,
+       ``clk_core``, ``rst_core_n``
+     - 945
+     - M4, M6
+   * - east
+     - media write, read request, acknowledge, ``return_in``, ``clk_media``,
+       ``rst_media_n``
+     - 656
+     - M4, M6
+   * - north
+     - APB, ``pclk``, ``presetn``
+     - 83
+     - M5
+   * - south
+     - scan
+     - 42
+     - M5
+
+The west edge offers about 4,900 M4 tracks and the pins need one in five.
+Each clock pin and its reset stand within 2 um of the middle of their edge.
+The scan pins may stand in front of the staging SRAMs, since M5 runs over
+them.
+
+Routing
+~~~~~~~
+
+Signals and clocks are routed on M2 to M7. M1 carries only the cell pins
+and the rails, and nothing is routed above M7.
+
+Clock tree and skew schedule
+----------------------------
+
+The ``clk_core`` tree is built with its wires on M5 and above and a bound on
+skew. The targets are these.
+
+* Insertion delay at most 350 ps at every ``clk_core`` sink at SS.
+* Skew at most 80 ps among the unscheduled sinks of each clock.
+* The port and return registers of each clock on balanced branches within
+  30 ps of their own mean at every corner, which sign-off's port register
+  check needs on this kit.
+* Each scheduled group within 15 ps of its planned latency at SS and at FF.
+
+All sixteen macro clock pins (eight SRAM ``clk``, four ``wclk``, four
+``rclk``) are taken off their nets before the tree is built, so that no
+separate macro tree is formed, and are hung on the register tree afterwards at
+their planned latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - planned latency
+     - path that needs it
+   * - SRAM ``clk`` (8)
+     - 50 ps before the mean flop arrival at FF, and what the same tap gives
+       at SS, about 90 ps before
+     - hold at the 1,104 SRAM inputs at FF
+   * - register file ``wclk`` (4)
+     - as for the SRAMs
+     - hold at the 284 timed register file write inputs at FF
+   * - register file ``rclk`` (4)
+     - the mean ``clk_media`` flop arrival
+     - none, an unscheduled sink
+
+The offset comes from tapping the macro pins higher in the tree, and it scales
+with buffer delay across corners. An 82 ps buffer stage at SS is about 43 ps at
+FF, a ratio of about 1.9, which turns 50 ps at FF into about 90 ps at SS.
+
+The hold need at an SRAM input at FF is the macro hold of 50 ps derated by 10%,
+55 ps, plus 8 ps of uncertainty, 63 ps (estimate). Without the offset, the 20
+to 30 ps of a channel flop's clock-to-output (estimate) leaves about 40 ps to
+be made up by several hold buffers on each of 1,104 inputs (eight SRAMs of 128
+data, 8 address, enable and write inputs). With the SRAM clock 50 ps early the
+need falls to 13 ps, which the flop's clock-to-output covers. The register
+files have 540 write inputs, of which the 256 mask inputs are tied high and
+have no hold path. The read side of each register file is left on the
+``clk_media`` mean, and its 28 read inputs take ordinary hold repair.
+
+The early SRAM clock costs the paths into the SRAMs about 90 ps at SS. The
+longest is from the decision register through the bank arbiter to the address
+pins, about 100 um from the north band to the lower SRAMs' address pins. It
+keeps 970 - 90 - 55 (setup, 50 ps derated, estimate) - 45 (clock to output) -
+15 (derate) = 765 ps for the arbiter, the channel address mux and the wire.
+The placed SS report of this path is planned and has not been run.
+
+Further groups, such as a late decision register, are added only from a placed
+path report, and never next to a return flop or a port register. The skew
+schedule document lists each group with its planned latency, its path, and the
+figure of the routed tree, and is not yet written.
+
+Power grid and IR budget
+------------------------
+
+The grid is planned as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - use
+   * - M1, M2
+     - 0.018 um
+     - rows
+     - rails
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - straps over the rows
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - straps, the block's supply pins
+   * - M5 over macros
+     - 0.12 um
+     - 2.16 um
+     - macro grids on the M4 supply pins of the SRAMs and register files
+
+The IR analysis feeds the M7 straps at points under the chip's M8 straps, at
+the pitch given in *Integration of the write-group unit*, section Power.
+
+The static drop limit is 3% per rail. The power analysis runs at the typical
+corner, 0.70 V, which makes the budget 21 mV on VDD and 21 mV on VSS. This is
+the block's share only. The chip's drop in M8, M9 and the bumps adds to it and
+comes out of the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current at 0.70 V
+   * - each 256x128 SRAM
+     - 5 mW
+     - 7.1 mA
+   * - each 64x64 register file
+     - 2 mW
+     - 2.9 mA
+   * - eight SRAMs in the staging block
+     - 40 mW
+     - 57 mA
+   * - four register files in the east band
+     - 8 mW
+     - 11 mA
+   * - logic
+     - from the workload run (``test=workload``) on the final netlist
+     -
+
+The macro powers are the specification's assumptions. The staging block draws
+the densest current, through the M5 straps of its macro grids and the M6 and
+M7 straps above. The measured drop is sign-off's IR figure, which has not
+been run.
+
+Budgets across the boundaries
+-----------------------------
+
+Port budgets are input and output delays against the interface's clock at the
+mean arrival of its port registers, which stands for the far end's clock. The
+block's part is what the period leaves after the budget and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget in / out
+     - inside, in / out
+     - what uses it
+   * - host ports
+     - clk_core
+     - 400 / 450 ps
+     - 570 / 520 ps
+     - pin to port register in the west band, register to pin
+   * - ``host_rsp_ready``, ``host_done_ready``
+     - clk_core
+     - 400 ps
+     - 570 ps
+     - buffer tree to 270 and 8 register enables
+   * - return bus
+     - clk_core
+     - 500 / 500 ps
+     - 470 / 470 ps
+     - pin to the stage beside it, stage to pin
+   * - media ports
+     - clk_media
+     - 550 / 550 ps
+     - 662 / 662 ps
+     - pin to port register in the east band, register to pin
+   * - APB
+     - pclk
+     - 4.0 / 4.0 ns
+     - 5.7 / 5.7 ns
+     - port registers in the north band
+   * - scan, shift mode
+     - chain clock at 10 ns
+     - 4.0 / 4.0 ns
+     - 5.7 / 5.7 ns
+     - south pins to the first and last flop of each chain
+
+The minimum input and output delays are 0. A port register may stand up to
+30 ps from the mean, and inputs can need a few picoseconds of hold repair at
+FF.
+
+Verification
+------------
+
+The reference model is written from this specification and from *Interface of
+the write-group unit* before the RTL, and the self-checking testbench compares
+the design against it at the ports. The testbench's runs are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``test=burst``
+     - write bursts, figure ``burst_cycles_per_1000_beats``
+   * - ``test=workload``
+     - sustained groups of 5 to 16 lines, figure
+       ``sustained_cycles_per_1000_beats``, activity for power
+   * - ``test=forward``
+     - forwarded read stream, figures ``forward_cycles_per_100_lines`` and
+       ``forward_latency_cycles``, both ready inputs toggled at random
+   * - ``test=read_states``
+     - reads against FREE, OPEN, SEALING and SEALED groups
+   * - ``test=timeout``
+     - timeouts, timeout against seal, a short timeout across a core reset
+   * - ``test=apb``
+     - every register, wait states, error cases, ``LOAD``
+   * - ``test=core_reset``
+     - core reset alone in mid-commit, also between the two beats of a line
+   * - ``test=media_reset``
+     - media reset alone after the pointers have wrapped, replay
+   * - ``test=apb_reset``
+     - ``presetn`` alone in mid-traffic
+   * - ``test=same_base``
+     - interleaved, overlapping and sequential groups at one base
+   * - ``test=group_sizes``
+     - sustained runs at 4, 5 and 16 lines, a figure each
+   * - ``test=log_wrap``
+     - log index wrap and hold-back
+
+Each reset run makes an access in the first cycle after the reset ends.
+
+The testbench's controller model gives 32 write credits and 16 read credits
+after each media reset, one pulse a cycle. It returns a write credit 12
+``clk_media`` cycles after it takes a beat and a read credit 20 cycles after it
+takes a request, which keeps both ports at full rate. It acknowledges each
+record and each line 40 cycles after its last beat, choosing at random among
+the first four acknowledges that are due. Acknowledges therefore return
+slightly out of order. ``test=core_reset`` raises the acknowledge latency to
+200 cycles.
+
+The four-state reset check simulates the netlist from unknown state and fails
+if any control output is unknown after reset, including with the core released
+before ``presetn``. The scan shift simulation flushes a pattern through each
+chain of the final netlist.
+
+Protocol models
+---------------
+
+The ordering rules are model-checked at the smallest size at which requests
+collide: three tags, two lines and two log slots. The message model covers
+host beats and reads, records, in-place writes, acknowledges in any order and
+one reset of each domain, and treats a message that a state does not expect as
+an error. It checks that no two live groups share a line, that no complete
+group is overtaken by a later overlapping one, the acknowledge counts, and
+freedom from deadlock. A second model, of the pipeline in which the matcher
+reads group state that the commit engine writes later, is planned. Results of
+the models, and the testbench runs that repeat their counterexamples, are not
+yet recorded here.
+
+Targets
+-------
+
+No target has been measured yet. Each is measured by the check named. The
+project's own scripts among them (skew, schedule, hold account, SLVT,
+floorplan check, scan shift simulation, four-state reset check) are planned
+and not yet written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - setup and hold, both modes, SS 0.63 V 100 C with OCV
+     - no violation
+     - sign-off slack check
+   * - hold, both modes, FF 0.77 V 0 C
+     - no violation
+     - sign-off slack check
+   * - port budgets
+     - as in `Budgets across the boundaries`_, unchanged
+     - sign-off sdc check
+   * - port and return registers
+     - within 30 ps of their mean
+     - sign-off clocks check, skew script
+   * - ``clk_core`` insertion delay
+     - at most 350 ps at every sink
+     - skew script
+   * - skew among unscheduled sinks
+     - at most 80 ps per clock
+     - skew script
+   * - scheduled groups
+     - within 15 ps of plan at SS and FF
+     - schedule script
+   * - hold buffer area
+     - under 10% of cell area, with its account by cause
+     - hold account script
+   * - SLVT cells
+     - at most 35% of cells
+     - SLVT script
+   * - static IR drop
+     - at most 3% per rail
+     - sign-off ir check
+   * - write bursts
+     - one beat a cycle, at most 1,000 cycles per 1,000 beats
+     - ``test=burst``
+   * - sustained writes
+     - at most 1,400 cycles per 1,000 beats
+     - ``test=workload``
+   * - forwarded reads
+     - at most 200 cycles per 100 lines
+     - ``test=forward``
+   * - forwarded read latency
+     - at most 6 cycles
+     - ``test=forward``
+   * - utilization, aspect, keep-outs, pin sides, macro orientation, routing
+       layers
+     - as in `Floorplan`_
+     - floorplan check
+   * - scan chains
+     - 20, every chain shifts
+     - floorplan check, scan shift simulation
+   * - no unknown control output after reset
+     -
+     - four-state reset check
+   * - placed cells
+     - about 50,000, at most 100,000
+     - sign-off placement check
+
+The remaining checks of sign-off (testbench on RTL and netlists, coverage,
+mutants, equivalence, crossings, slew, capacitance and fanout, placement,
+routing, antennas, grid, DRC and LVS) apply as they stand.
