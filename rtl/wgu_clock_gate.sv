@@ -5,4 +5,11 @@ module wgu_clock_gate (
   output logic gated_clk
 );
 
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
 endmodule

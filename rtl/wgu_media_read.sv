@@ -19,4 +19,117 @@ module wgu_media_read (
   output logic [11:0] media_rd_id
 );
 
+  localparam int ENTRY_WIDTH = 52;
+
+  logic                   accept;
+  logic [4:0]             write_binary;
+  logic [4:0]             write_binary_next;
+  logic [4:0]             write_gray;
+  logic [4:0]             write_gray_next;
+  logic [4:0]             read_gray_in_core;
+  logic [4:0]             read_binary_in_core;
+  logic                   full;
+  logic                   clear_seen;
+
+  logic [ENTRY_WIDTH-1:0] entries [16];
+
+  logic [4:0]             write_gray_in_media;
+  logic [4:0]             read_binary;
+  logic [4:0]             read_binary_next;
+  logic [4:0]             read_gray;
+  logic [4:0]             read_gray_next;
+  logic                   empty;
+  logic                   send;
+  logic                   credit_in;
+  logic [5:0]             credits;
+
+  // core side
+  assign push_ready = ~full & ~core_clear;
+  assign accept = push_valid & push_ready;
+  assign write_binary_next = write_binary + {4'd0, accept};
+  assign write_gray_next = write_binary_next ^ (write_binary_next >> 1);
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      write_binary <= '0;
+      write_gray <= '0;
+      full <= 1'b1;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray <= write_gray_next;
+      full <= write_gray_next == {~read_gray_in_core[4:3], read_gray_in_core[2:0]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (accept) begin
+      entries[write_binary[3:0]] <= {push_addr, push_id};
+    end
+  end
+
+  wgu_sync #(
+    .WIDTH (5)
+  ) u_read_pointer_sync (
+    .clk      (clk_core),
+    .rst      (core_clear),
+    .async_in (read_gray),
+    .sync_out (read_gray_in_core)
+  );
+
+  // count requests lost to a clear in its first cycle, before the pointers drop
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_gray_to_binary
+    assign read_binary_in_core[bit_index] = ^read_gray_in_core[4:bit_index];
+  end
+
+  always_ff @(posedge clk_core) begin
+    clear_seen <= core_clear;
+  end
+
+  assign dropped_valid = core_clear & ~clear_seen;
+  assign dropped_count = write_binary - read_binary_in_core;
+
+  // media side
+  assign send = ~empty & (credits != 6'd0);
+  assign read_binary_next = read_binary + {4'd0, send};
+  assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
+
+  always_ff @(posedge clk_media) begin
+    if (media_clear) begin
+      read_binary <= '0;
+      read_gray <= '0;
+      empty <= 1'b1;
+    end else begin
+      read_binary <= read_binary_next;
+      read_gray <= read_gray_next;
+      empty <= read_gray_next == write_gray_in_media;
+    end
+  end
+
+  wgu_sync #(
+    .WIDTH (5)
+  ) u_write_pointer_sync (
+    .clk      (clk_media),
+    .rst      (media_clear),
+    .async_in (write_gray),
+    .sync_out (write_gray_in_media)
+  );
+
+  // port registers and credits, cleared by the media reset alone
+  always_ff @(posedge clk_media) begin
+    if (rst_media) begin
+      credit_in <= 1'b0;
+      credits <= '0;
+      media_rd_valid <= 1'b0;
+      media_rd_addr <= '0;
+      media_rd_id <= '0;
+    end else begin
+      credit_in <= media_rd_credit;
+      credits <= credits + {5'd0, credit_in} - {5'd0, send};
+      media_rd_valid <= send;
+      if (send) begin
+        {media_rd_addr, media_rd_id} <= entries[read_binary[3:0]];
+      end
+    end
+  end
+
 endmodule

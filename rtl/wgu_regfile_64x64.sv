@@ -10,4 +10,17 @@ module wgu_regfile_64x64 (
   output logic [63:0] read_data
 );
 
+  // whole words only
+  fakeregfile_64x64 u_macro (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data)
+  );
+
 endmodule

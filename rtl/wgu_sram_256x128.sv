@@ -7,4 +7,13 @@ module wgu_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
 endmodule

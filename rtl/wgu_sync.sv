@@ -7,4 +7,16 @@ module wgu_sync #(
   output logic [WIDTH-1:0] sync_out
 );
 
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_stage <= '0;
+      sync_out <= '0;
+    end else begin
+      first_stage <= async_in;
+      sync_out <= first_stage;
+    end
+  end
+
 endmodule
