@@ -26,18 +26,47 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_media", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_media",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_media_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rst_media_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wgu_tb",
-    "files": ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_tb.sv"],
+    "files": [
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/wgu_ref.sv",
+      "tb/wgu_media_model.sv",
+      "tb/wgu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -58,9 +87,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/wgu_ref.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/wgu_func.sdc"]},
-  "goal": {"figure": "bench_sustained_cycles_per_1000_beats", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/wgu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_cycles_per_1000_beats",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -451,11 +451,11 @@ that reset.
    * - any other
      - Dropped and counted in ``CNT_ACK_ERRORS``.
 
-The media domain keeps a count of writes that its sender has fetched and not
-yet seen acknowledged (a record or a whole line is one write). A write counts
-from the cycle it is fetched whole into the sender's registers, because the
-core reset does not clear those registers and the write will still be sent.
-Only the media reset clears the count.
+The media domain keeps a count of writes sent and not yet acknowledged (a
+record or a whole line is one write). Only the media reset clears it. A write
+that is buffered on the media side but not yet started when the core reset
+arrives there is discarded, so it can never be sent after the host ports
+have opened again.
 
 APB port (north, ``pclk``)
 --------------------------
@@ -523,7 +523,8 @@ Registers
      - RW
      - 0
      - Bit 0 ``ENABLE``. Opening beats wait unless ``ENABLE`` is 1 and the
-       core is ``LOADED``. Groups already open run to their end.
+       core is ``LOADED``. Groups already open run to their end, as far as
+       their beats are not behind a waiting opening beat.
    * - 0x004
      - ``STATUS``
      - RO
