@@ -18,3 +18,5 @@ The block is described in these documents.
   receives.
 * *Design review*, the cases that failed on the plan, their fixes and the runs
   that cover them.
+* *Protocol models of the write-group unit*, the Murphi models of the ordering
+  rules, what they check, their counterexamples and their results.

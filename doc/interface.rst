@@ -746,6 +746,7 @@ out of reset, so no Gray pointer survives on one side alone.
    * - ``presetn``
      - Registers return to their reset values, counters clear and the core
        takes the reset settings, so ``ENABLE`` is 0 and opening beats wait.
-       Groups already open finish. The core's sequence number, log index,
+       Groups already open finish, as far as their beats are not behind a
+       waiting opening beat. The core's sequence number, log index,
        log base and log size are left as they are, so records go on in the
        same log.

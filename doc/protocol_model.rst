@@ -15,10 +15,10 @@ The rules modelled are those of *Interface of the write-group unit* (sections
 Host write port, Host read request port, Order on the port, Media acknowledge,
 Log, Group life cycle and Resets of one domain) and of *Specification of the
 write-group unit* (sections Conflict decision, Staging banks and arbitration,
-Sealing and the intent record, Commit path). Three rules were changed after the
-models found counterexamples against them, and the models check the changed
-rules. Each earlier rule is kept behind a switch so that its counterexample can
-be shown again.
+Sealing and the intent record, Commit path). Five rules were changed or added
+after the models found counterexamples against the earlier text, and the
+models check the rules as they now stand. Each earlier rule is kept behind a
+switch so that its counterexample can be shown again.
 
 Message model
 -------------
@@ -49,18 +49,28 @@ On the media side a write passes through the write queue, then the sender's
 registers, which hold one whole write, then the controller, which holds up to
 two writes and writes them in any order. Each written write returns an
 acknowledge, and acknowledges reach the unit in any order. The media domain
-counts writes from the cycle the sender fetches them until their acknowledge.
-A line is one message that stands for both of its beats.
+counts writes from the cycle they are sent until their acknowledge. A line is
+one message that stands for both of its beats, so a line that has started
+always finishes.
 
 A core reset drops every group, the write queue, the read queues and the
-completion queue. The sender's registers, the controller and acknowledges on
-their way are kept, and the host ports stay not ready until the count of
-outstanding writes is zero. A media reset clears the write queue, the sender,
-the controller, the acknowledges, the count and the media reads, clears the
-record flag of every SEALING group and the line counts of every SEALED group,
-and lets the commit engine replay. Each reset takes one step, which stands for
+completion queue, and it discards a write held in the sender's registers,
+which has not started. The controller and acknowledges on their way are kept,
+and the host ports stay not ready until the count of outstanding writes is
+zero. A media reset clears the write queue, the sender, the controller, the
+acknowledges, the count and the media reads, clears the record flag of every
+SEALING group and the line counts of every SEALED group, and lets the commit
+engine replay. Each reset takes one step, which stands for
 the whole time the reset is asserted. Any OPEN group that is not complete may
 time out at any step.
+
+Software may write ``ENABLE`` to 0 once a run, and opening beats wait while it
+is 0. Software writes it back to 1 when no group is OPEN, or earlier if an
+opening beat that the host presented before ``ENABLE`` fell waits at the head
+of the port, because the groups behind that beat cannot finish. The host
+presents no opening beat while ``ENABLE`` is 0 and one of its groups still has
+beats to send, and none while ``OPEN_LIMIT`` of its groups have no completion
+and one of them still has beats to send.
 
 A message that a state does not expect is an error. This covers a beat that is
 dropped although its group was not aborted, an acknowledge that matches no
@@ -72,12 +82,17 @@ Data are followed by identity rather than value. Each opening of a tag flips a
 generation bit, which every beat carries into staging, so a read or a commit
 read that finds another generation has read another group's data. Media holds,
 for each line, the sequence number of the last group that wrote it, and each
-log slot holds the sequence number of its record.
+log slot holds the sequence number of its record. The fields of a FREE entry,
+an empty register or queue place, and the staging of a FREE slot without a
+pending forward are undefined, so that idle state has a single value. The
+writes in the controller and the acknowledges on their way are kept sorted for
+the same reason, since their order carries no meaning.
 
-Every rule of the message model changes the state, and the budgets of
-openings, reads, timeouts and resets only run down, so every run ends. A run
-that ends anywhere but in the quiescent state, with every slot FREE, every
-queue empty and the host idle, is reported as a deadlock. Every complete group
+Every rule of the message model changes the state, except the one that marks
+the quiescent state, and the budgets of openings, reads, timeouts, resets and
+``ENABLE`` writes only run down, so every run ends. A run that ends anywhere
+but in the quiescent state, with every slot FREE, every queue empty and the
+host idle, is reported as a deadlock. Every complete group
 therefore seals and every read is answered on every path, and no fairness
 assumption is needed.
 
@@ -129,9 +144,9 @@ tags, two lines at one base, four banks and two log slots.
      - frees an OPEN group that is not complete after this cycle's beat
      - once a run
 
-The only bypass is the one the forward stream needs: a new forward is decided
-in the cycle in which the previous one reads its second beat, so a stream
-returns one line every two cycles. A read that waits for a SEALING group stays
+The only bypass is the one that the forward stream needs. A new forward is
+decided in the cycle in which the previous one reads its second beat, so a
+stream returns one line every two cycles. A read that waits for a SEALING group stays
 in front of the decision and is decided again in every cycle, which gives the
 same order as holding it in the decision register.
 
@@ -141,8 +156,8 @@ only repeat itself is a deadlock unless it is quiescent. Rumur reports such a
 state. A group that waits for an acknowledge is not reported while the
 acknowledge can still arrive, which stands for the fairness of the memory
 controller. Starvation inside the unit is checked with a bounded counter
-instead: a commit read may lose its bank to forward reads in at most one cycle
-before it gets the bank.
+instead, which fails when a commit read loses its bank to forward reads in
+more than one cycle.
 
 Properties
 ----------
@@ -217,6 +232,13 @@ system, and the models fix it as follows.
 * After a core reset software loads a sequence number and log index that
   continue the ones in use before it.
 * At a core reset the host withdraws the beat and the read it was presenting.
+* The core reset reaches the media side within its one step. A write that the
+  sender starts while the reset is on its way there is, in the model, sent
+  before that step, so it is counted and finishes like any started line.
+* Software sets ``ENABLE`` again only when no group is OPEN, and excepts only
+  the groups held behind an opening beat that was presented while ``ENABLE``
+  was 1. The ``CTRL`` row excepts every group held behind a waiting opening
+  beat, which would leave the host's own rule for ``ENABLE`` unchecked.
 * Among eligible groups the message model lets any group seal first, and the
   pipeline model seals the lowest tag as the specification states.
 * The clock crossings, credits and the controller's latency are any number of
@@ -234,41 +256,75 @@ Counterexamples
      - rule checked now
      - switch
    * - late write after a core reset
-     - the media domain counts writes from the cycle they are sent
-     - the media domain counts writes from the cycle the sender fetches them
-     - ``COUNT_FROM_FETCH``
+     - a write that the sender has fetched is sent after a core reset, and
+       writes are counted from the cycle they are sent
+     - a write that has not started when the core reset reaches the media side
+       is discarded, and writes are still counted from the cycle they are sent
+     - ``CORE_RESET_DISCARDS_UNSTARTED``
    * - write port held by an opening beat
      - no rule for the host
      - the host presents no opening beat while ``OPEN_LIMIT`` of its groups
        have no completion and one of them still has beats to send
      - ``HOST_OPENS_WITHIN_LIMIT``
+   * - write port held while ``ENABLE`` is 0
+     - groups already open run to their end, so software may wait for them
+       before it sets ``ENABLE`` again
+     - groups already open run to their end, as far as their beats are not
+       behind a waiting opening beat
+     - ``HELD_GROUPS_EXCEPTED``
+   * - opening beat presented while ``ENABLE`` is 0
+     - no rule for the host
+     - the host presents no opening beat while the unit is not enabled and one
+       of its groups still has beats to send
+     - ``HOST_OPENS_WHILE_ENABLED``
    * - commit read starved
      - a commit read always yields to a forward read
      - a commit read that has lost its bank to a forward read goes ahead of the
        next forward read of that bank
      - ``COMMIT_READ_AGES``
 
-Late write after a core reset. Tag 0 holds a group with line 1 that enters
-SEALING, and the sender fetches its record while the controller returns no
-credit. The core is reset. Nothing had been sent, so the count of outstanding
-writes is zero and the host ports open. The host reopens tag 0 with line 0,
-which seals and queues its record behind the old one. When a credit arrives the
-old record is written and acknowledged, and the acknowledge (log, tag 0) finds
+Late write after a core reset. A group enters SEALING, and the sender fetches
+its record into its registers while the controller returns no credit. The
+core is then reset. Nothing had been sent, so the count of outstanding writes
+is zero and the host ports open again. The host reopens the same tag, and the
+new group seals and queues its record behind the old one. When a credit
+arrives the old record is written and acknowledged, and its acknowledge finds
 the new group SEALING with its record sent. The new group becomes SEALED
-before its own record is acknowledged, and its line can reach media before its
-record. With the log wrapped the old record can also overwrite a live one. The
-trace has 19 steps. Counting a write from its fetch keeps the host ports
-closed until the old record has been sent and acknowledged.
+before its own record is acknowledged, and its lines can reach media before
+their record. With the log wrapped the old record can also overwrite a live
+one. The trace has 18 steps.
+
+The core reset now discards a write that is buffered on the media side and
+has not started when the reset arrives there. The old record is gone before
+the host ports reopen, so it can never be sent against the new group. A write
+that has started was counted when it was sent, and the host ports stay closed
+until its acknowledge has returned, so the count can still start at the send.
+Counting from the fetch also removes the trace, but it keeps the host ports
+closed until the controller returns credits, which the unit does not bound.
 
 Write port held by an opening beat. With ``OPEN_LIMIT`` at 2 and ``TIMEOUT``
 at 0 the host opens tag 1 and tag 0 with one beat each and then presents the
 opening beat of tag 2. That beat waits for a free slot, the remaining beats of
 tags 0 and 1 wait behind it, and no slot is ever freed. With the timeout on,
 both groups are aborted instead. The trace has 8 steps. The unit cannot let
-beats pass a waiting opening beat, so the rule is placed on the host. An
-opening beat that waits for ``ENABLE`` holds the port in the same way, and a
-group already open then runs to its end only if its beats are ahead of that
-beat. This variant was found by reading and is not in the models.
+beats pass a waiting opening beat, so the rule is placed on the host.
+
+Write port held while ``ENABLE`` is 0. The host opens tag 1 with one beat and
+presents the opening beat of tag 0, and software then writes ``ENABLE`` to 0.
+The opening beat waits and the rest of tag 1 waits behind it. Software that
+waits for the open group to run to its end before it sets ``ENABLE`` again
+waits for good with the timeout off. The trace has 7 steps. The host presented
+the opening beat before ``ENABLE`` fell and cannot take it back, so the
+``CTRL`` row now promises that open groups run to their end only as far as
+their beats are not behind a waiting opening beat. The model's software
+excepts such a group and sets ``ENABLE`` again.
+
+Opening beat presented while ``ENABLE`` is 0. The host opens tag 1 with one
+beat, software writes ``ENABLE`` to 0, and the host then presents the opening
+beat of tag 0. The rest of tag 1 waits behind that beat, and software that
+waits for tag 1 before it sets ``ENABLE`` again waits for good. The trace has
+7 steps. Here the host could have held the opening beat back, so the rule is
+placed on the host.
 
 Commit read starved. Tag 0 with line 0 is SEALED and its commit read waits for
 bank 0 while forwards of line 0 stream from banks 0 and 1. A forward reads
@@ -280,17 +336,17 @@ pattern lasts (three cycles with the model's two reads). The group is not
 released, and overlapping groups and its log slot wait with it. With the
 changed rule a forward is delayed by at most one cycle for each commit beat on
 its bank. That delay is contention, which the six-cycle latency excludes.
-Host writes to one bank in every cycle can still hold a commit
-read back, and those need repeated beats.
+Host writes to one bank in every cycle can still hold a commit read back, and
+those need repeated beats.
 
 Results
 -------
 
 ``make model`` ran every configuration with rumur 2025.02.02, two threads and
-the C compiled with ``-O2 -mcx16``. Every run found no error. Settings not
-listed are those in the model file: three tags, one base, two lines, two log
-slots, ``OPEN_LIMIT`` 3, one timeout, a write queue of three and two writes in
-the controller.
+the C compiled with ``-O2 -mcx16``, on a shared machine. Every run found no
+error. Settings not listed are those in the model file: three tags, one base,
+two lines, two log slots, ``OPEN_LIMIT`` 3, one timeout, no ``ENABLE`` write, a
+write queue of three and two writes in the controller.
 
 .. list-table::
    :header-rows: 1
@@ -302,38 +358,44 @@ the controller.
    * - ``messages_traffic``
      - 4 openings, 1 read, no reset
      - 3,445,440
-     - 64
+     - 75
    * - ``messages_reads``
      - 3 openings, 2 reads, no reset
      - 2,207,352
-     - 43
+     - 53
    * - ``messages_bases``
-     - 3 openings, 1 read, 2 bases, no reset
-     - 7,688,976
-     - 168
+     - 3 openings, 1 read, 2 bases, no timeout, no reset
+     - 3,901,096
+     - 85
    * - ``messages_open_limit``
      - 4 openings, 1 read, ``OPEN_LIMIT`` 2, no timeout
      - 740,822
      - 13
+   * - ``messages_enable``
+     - 3 openings, 1 read, one ``ENABLE`` write of 0
+     - 1,448,370
+     - 30
    * - ``messages_core_reset``
      - 3 openings, 1 read, 1 core reset
-     - 1,381,200
-     - 34
+     - 1,373,400
+     - 31
    * - ``messages_media_reset``
      - 3 openings, 1 read, 1 media reset
      - 1,805,730
-     - 40
+     - 41
    * - ``messages_both_resets``
      - 2 tags, 3 openings, 1 read, 1 core and 1 media reset
-     - 2,402,159
-     - 30
+     - 2,374,435
+     - 34
    * - ``pipeline``
      - 2 tags, 3 openings, 2 reads, ``OPEN_LIMIT`` 2, one timeout
      - 725,162
-     - 100
+     - 107
 
 ``make model-counterexamples`` turns each switch off and passes only when the
-expected error appears.
+expected error appears. The checker stops at the first error, so the length
+of its trace is given rather than a state count. The search runs on two
+threads, so a trace can differ in length from one run to the next.
 
 .. list-table::
    :header-rows: 1
@@ -341,23 +403,37 @@ expected error appears.
    * - run
      - settings
      - error
-     - states
-   * - ``fault_unacked_from_send``
+     - trace steps
+   * - ``fault_unstarted_write_kept``
      - 2 tags, 2 openings, 1 core reset
      - stale record acknowledge accepted
-     - 12,166
+     - 18
    * - ``fault_open_limit``
      - ``OPEN_LIMIT`` 2, no timeout
      - deadlock
-     - 121
+     - 8
+   * - ``fault_enable_wait``
+     - 2 tags, 2 openings, no timeout, software waits for every open group
+     - deadlock
+     - 7
+   * - ``fault_opening_while_disabled``
+     - 2 tags, 2 openings, no timeout, no host rule for ``ENABLE``
+     - deadlock
+     - 7
    * - ``fault_commit_starved``
      - pipeline
      - forwards hold a commit read back
-     - 160,632
+     - 10
 
-Two sizes ran past five minutes and were cut to the runs above: three tags
-with four openings and two reads, and three tags with three openings, two
-reads and both resets.
+Each kind of check was also seen to fail once on a copy of a model with one
+rule taken out: the reopen guard on pending forwards, the first sealing
+condition, the completion order, the replay after a media reset and the commit
+of lines. Those copies are not kept.
+
+Three sizes ran past five minutes and were cut to the runs above. They were
+the message model with three tags, four openings and two reads, the message
+model with three tags, three openings, two reads and both resets, and the
+pipeline model with three tags.
 
 What the models leave out
 -------------------------
@@ -368,11 +444,16 @@ What the models leave out
 * Repeated beats, malformed opening beats, beats for another base and tags of
   ``GROUPS`` or more, which are dropped by rule and cannot change group state.
 * The two beats of a line on the media port, credits and their counts, which
-  are any delay in the models, and the CRC and record fields.
+  are any delay in the models, and the CRC and record fields. A core reset
+  between the two beats of a line is left to the testbench.
 * Back-pressure from ``host_rsp_ready`` and ``host_done_ready``, and the
   completion queue in the pipeline model.
-* ``presetn``, ``ENABLE``, ``LOAD`` and the settings. The sequence number does
-  not wrap and the log has two slots instead of at least 64.
+* ``presetn``, ``LOAD`` and the settings other than ``ENABLE`` and
+  ``OPEN_LIMIT``. The ``presetn`` row says that groups already open finish,
+  but a group held behind a waiting opening beat is ended by the open
+  timeout, which the reset value of ``TIMEOUT`` turns on. This is not checked.
+* The sequence number does not wrap and the log has two slots instead of at
+  least 64.
 * Resets in the pipeline model, and any step inside a reset. Each reset is one
   step, so a transfer in the first cycle after a reset is left to the
   testbench.

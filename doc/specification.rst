@@ -1024,16 +1024,35 @@ chain of the final netlist.
 Protocol models
 ---------------
 
-The ordering rules are model-checked at the smallest size at which requests
-collide: three tags, two lines and two log slots. The message model covers
-host beats and reads, records, in-place writes, acknowledges in any order and
-one reset of each domain, and treats a message that a state does not expect as
-an error. It checks that no two live groups share a line, that no complete
-group is overtaken by a later overlapping one, the acknowledge counts, and
-freedom from deadlock. A second model, of the pipeline in which the matcher
-reads group state that the commit engine writes later, is planned. Results of
-the models, and the testbench runs that repeat their counterexamples, are not
-yet recorded here.
+The ordering rules of this specification and of *Interface of the write-group
+unit* are checked with two explicit-state models, described with their runs in
+*Protocol models of the write-group unit*. The message model follows every
+write beat, read, intent record, line write and acknowledge as a message, with
+acknowledges in any order, one reset of each domain and one write of
+``ENABLE``. The pipeline model follows the unit clock by clock from the input
+registers through the conflict decision, the staging banks and the commit
+engine to the media write port, with the matcher reading group state that the
+commit engine writes later. Both run at the smallest size at which requests
+collide: two or three tags, two lines, two log slots and one or two reads.
+
+The models check that no two live groups share a line, that forwards and
+commit reads return their own group's data, that no line is written in place
+before its record is acknowledged, that media holds lines in sealing order,
+that no complete group is overtaken by a later overlapping one and that no
+message arrives that its state does not expect. Every run must end quiescent,
+so every complete group seals, and a commit read may lose its bank to forward
+reads in at most one cycle. Every configuration passes, each in less than five
+minutes on two threads.
+
+Five rules were changed or added after the models found counterexamples
+against the earlier text. A core reset discards a media write that has not
+started, the host presents no opening beat that would hold its own groups
+behind it (at ``OPEN_LIMIT`` or while the unit is not enabled), the ``CTRL``
+row no longer promises that groups held behind a waiting opening beat run to
+their end, and a commit read that has lost its bank to a forward goes ahead of
+the next one. Each earlier rule still shows its counterexample when its switch
+in the model is turned off. Which testbench runs repeat these cases is not yet
+recorded.
 
 Targets
 -------
