@@ -1,0 +1,69 @@
+SYNTH_TOOL = gatesyn
+PNR_TOOL = laypnr
+SIM_TOOL = poppy
+EQUIV_TOOL = eqcheck
+
+BUILD ?= build/wgu
+THREADS ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# command lines
+SYNTH = $(SYNTH_TOOL) --run-record $(BUILD)/synth/run.json tools/synth.tcl
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+SIM = $(SIM_TOOL) sim
+EQUIV = tools/eqcheck/run.sh
+
+# a stamp file is rewritten only when the sums of its inputs change, so that
+# make redoes a stage for new content and never for a new date
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth eqcheck early content-stamps
+
+# synthesis
+SYNTH_INPUTS = $(RTL_FILES) constraints/wgu_func.sdc tools/synth.tcl
+
+$(BUILD)/synth.sum: content-stamps
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) --version)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	@mkdir -p $(BUILD)/synth
+	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(BUILD)/synth \
+	SYNTH_NETLIST=$@ SYNTH_SDC=constraints/wgu_func.sdc RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH) > $(BUILD)/synth/synth.log 2>&1 || { tail -n 20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(BUILD)/synth/synth.log || true
+	@awk '$$NF ~ /_ASAP7_75t_(L|R|SL)$$/ { split($$NF, name, "_"); count[name[4]] += $$1; total += $$1 } \
+	  END { printf "flavours: LVT %d, RVT %d, SLVT %d of %d cells (SLVT %.1f%%)\n", \
+	  count["L"], count["R"], count["SL"], total, 100 * count["SL"] / total }' \
+	  $(BUILD)/synth/cells.txt | tee $(BUILD)/synth/flavours.txt
+
+$(BUILD)/1_synth.sdc: $(BUILD)/synth.sum
+	@mkdir -p $(@D)
+	cp constraints/wgu_func.sdc $@
+
+synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
+
+# equivalence, on the synthesized netlist unless another is named
+EQ_NETLIST ?= $(BUILD)/1_synth.v
+EQ_DIR ?= $(BUILD)/eqcheck
+
+$(EQ_DIR)/inputs.sum: content-stamps
+	$(call content_stamp,$(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml,$(EQUIV_TOOL) --version)
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sum $(BUILD)/1_synth.v
+	@rm -f $@
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(EQUIV) $(EQ_NETLIST) $(BUILD)/synth/hints $(EQ_DIR) $(RTL_FILES)
+	@touch $@
+
+eqcheck: $(EQ_DIR)/pass
+
+# constraints against the limits, before routing
+EARLY_INPUT ?= $(BUILD)/1_synth.v
+
+early: $(EARLY_INPUT) $(BUILD)/1_synth.sdc
+	signoff run signoff/wgu.toml --early $(EARLY_INPUT)
