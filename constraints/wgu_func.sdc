@@ -1,0 +1,105 @@
+# clocks
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_media -period 1250 [get_ports clk_media]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 37.5 [get_clocks clk_media]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_media pclk}]
+
+# test controls
+# scan shift and the reset bypass are held off, so that every reset passes its synchronizer
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so their own delays take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+
+# host ports, west
+set core [at_mean_arrival clk_core]
+set host_in [get_ports -filter "direction == input" host_*]
+set host_out [get_ports -filter "direction == output" host_*]
+set_input_delay {*}$core -max 400 $host_in
+set_input_delay {*}$core -min 0 $host_in
+set_output_delay {*}$core -max 450 $host_out
+set_output_delay {*}$core -min 0 $host_out
+
+# return bus, east in and west out
+set_input_delay {*}$core -max 500 [get_ports return_in*]
+set_input_delay {*}$core -min 0 [get_ports return_in*]
+set_output_delay {*}$core -max 500 [get_ports return_out*]
+set_output_delay {*}$core -min 0 [get_ports return_out*]
+
+# media ports, east
+set media [at_mean_arrival clk_media]
+set media_in [get_ports -filter "direction == input" media_*]
+set media_out [get_ports -filter "direction == output" media_*]
+set_input_delay {*}$media -max 550 $media_in
+set_input_delay {*}$media -min 0 $media_in
+set_output_delay {*}$media -max 550 $media_out
+set_output_delay {*}$media -min 0 $media_out
+
+# apb, north
+set apb [at_mean_arrival pclk]
+set apb_in [get_ports -filter "direction == input" apb_*]
+set apb_out [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 4000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max 4000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# scan chains, south
+# chains 0 to 15 shift on clk_core, 16 and 17 on clk_media, 18 and 19 on pclk
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_chain_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 400 $core_chains
+set_input_delay {*}$core -min 0 $core_chains
+set_output_delay {*}$core -max 400 $core_chain_outs
+set_output_delay {*}$core -min 0 $core_chain_outs
+set_input_delay {*}$media -max 500 [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay {*}$media -min 0 [get_ports {scan_in[16] scan_in[17]}]
+set_output_delay {*}$media -max 500 [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay {*}$media -min 0 [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[18] scan_in[19]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[18] scan_in[19]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[18] scan_out[19]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[18] scan_out[19]}]
+
+# crossings between clk_core and clk_media
+# bound the Gray pointers, the unacknowledged-write flag and the FIFO words to one core period, which
+# keeps the skew between pointer bits under a cycle. Hold has no meaning between unrelated edges.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_media]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_media]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_media] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_media] -to [get_clocks clk_core]
+
+# crossings between clk_core and pclk
+# bound the handshake toggles and the settings and read data, held still while they cross, to one
+# core period. Hold has no meaning between unrelated edges.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# asynchronous resets
+# bound each reset pin to one core period at the first stages of its synchronizers, which sample it
+# like data. No clock times its hold.
+set resets [get_ports {rst_core_n rst_media_n presetn}]
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
