@@ -64,6 +64,7 @@
     "files": [
       "tb/models/fakeregfile_64x64.sv",
       "tb/wgu_ref.sv",
+      "tb/wgu_stimulus.sv",
       "tb/wgu_media_model.sv",
       "tb/wgu_tb.sv"
     ],

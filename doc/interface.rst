@@ -268,8 +268,11 @@ Group completion (west, ``clk_core``)
      - 0: committed. 1: aborted by the open timeout, nothing written to media.
 
 Completions queue in a FIFO of ``GROUPS`` entries, so they never stall the
-unit. A completion is queued when its slot becomes FREE. Completions come in
-the order in which slots are freed.
+unit. A completion is queued when its slot becomes FREE. After its release or
+abort a slot waits at least two cycles, and until every forward read decided
+against it has read staging, before it becomes FREE. So the order of
+completions follows the order in which slots become FREE, which can differ
+from the order of the last acknowledges.
 
 Return bus (east to west, ``clk_core``)
 ---------------------------------------
@@ -670,7 +673,8 @@ Group life cycle
    * - state
      - entered when
    * - FREE
-     - reset, release, abort
+     - reset, or after a release or abort once no forward read of the slot is
+       pending
    * - OPEN
      - opening beat taken
    * - SEALING
