@@ -22,7 +22,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth eqcheck early content-stamps
+.PHONY: synth equivalence early content-stamps
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) constraints/wgu_func.sdc tools/synth.tcl
@@ -49,7 +49,7 @@ synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
 
 # equivalence, on the synthesized netlist unless another is named
 EQ_NETLIST ?= $(BUILD)/1_synth.v
-EQ_DIR ?= $(BUILD)/eqcheck
+EQ_DIR ?= $(BUILD)/equivalence
 
 $(EQ_DIR)/inputs.sum: content-stamps
 	$(call content_stamp,$(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml,$(EQUIV_TOOL) --version)
@@ -60,10 +60,25 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sum $(BUILD)/1_synth.v
 	$(EQUIV) $(EQ_NETLIST) $(BUILD)/synth/hints $(EQ_DIR) $(RTL_FILES)
 	@touch $@
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # constraints against the limits, before routing
 EARLY_INPUT ?= $(BUILD)/1_synth.v
 
 early: $(EARLY_INPUT) $(BUILD)/1_synth.sdc
 	signoff run signoff/wgu.toml --early $(EARLY_INPUT)
+
+# four-state reset check: no control output unknown once each reset has acted
+XCHECK_FILES = $(RTL_FILES) tb/models/fakeregfile_64x64.sv \
+	$(PLATFORM_DIR)/verilog/fakeram_256x128.v \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	tb/wgu_xcheck_tb.sv
+
+.PHONY: xcheck
+
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	$(SIM) --top wgu_xcheck_tb -nospecify --seed 1 --threads 2 $(XCHECK_FILES) > $(BUILD)/xcheck/xcheck.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/xcheck/xcheck.log; exit 1; }
+	@grep -h 'XCHECK' $(BUILD)/xcheck/xcheck.log
+	@grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
