@@ -1,0 +1,82 @@
+DESIGN := wgu
+BUILD := build/$(DESIGN)
+export BUILD_DIR := $(BUILD)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+
+THREADS ?= 8
+PIN := taskset -c 0-$(shell echo $$(($(THREADS) - 1)))
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+SIGNOFF ?= signoff
+MAGICK ?= magick
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+
+.PHONY: synth floorplan place cts route image check-floorplan report-paths ci-flow ci
+
+# synthesis
+synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
+
+# floorplan, power grid, pins and scan flops
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/floorplan.sum: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc content-stamps
+	$(call content_stamp,$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(FLOORPLAN_SCRIPTS),$(PNR_TOOL) -version)
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sum
+	$(PIN) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+# placement, scan chains and placed timing
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/place.sum: $(BUILD)/2_floorplan.odb content-stamps
+	$(call content_stamp,$(BUILD)/floorplan.sum $(PLACE_SCRIPTS),$(PNR_TOOL) -version)
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.sdc $(BUILD)/3_place.v &: $(BUILD)/place.sum
+	$(PIN) $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
+
+# later stages
+ifneq ($(wildcard flow/stages.mk),)
+include flow/stages.mk
+else
+cts route:
+	@echo "$@: the stage is not written yet" >&2; exit 1
+endif
+
+# layout picture
+image: $(BUILD)/$(DESIGN)_place.png
+
+# Sixteen colours keep the picture small enough to commit.
+$(BUILD)/$(DESIGN)_place.png: $(BUILD)/3_place.def scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) scripts/layout_image.tcl
+	$(MAGICK) $@ -colors 16 $@
+
+# checks on the placed design
+check-floorplan: $(BUILD)/3_place.def
+	$(PIN) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+report-paths: $(BUILD)/3_place.odb
+	$(PIN) $(PNR_RUN) scripts/report_paths.tcl 2>&1 | tee $(BUILD)/report_paths.log
+
+# continuous integration: function checks, the flow through placement,
+# equivalence of the placed netlist, constraints, floorplan and reset checks
+ci-flow: place check-floorplan
+
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) xcheck
+	$(MAKE) ci-flow
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/3_place.v EQ_DIR=$(BUILD)/equivalence_place
+	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def
+	@echo "ci: 5 passed, 0 failed"

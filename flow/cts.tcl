@@ -1,0 +1,414 @@
+source flow/settings.tcl
+set load_db [setting CTS_INPUT $build_dir/3_place.odb]
+source flow/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+
+set_dont_use $dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
+set_max_fanout $max_fanout [current_design]
+
+# Macro clock latency is planned against the mean register arrival of its clock at each corner. The SRAM
+# and register file write clocks run early for the hold at their inputs at FF, and the SS figure is what
+# the same tap gives there.
+set macro_schedule {
+  clk  {clock clk_core ff -50 ss -75}
+  wclk {clock clk_core ff -50 ss -75}
+  rclk {clock clk_media ff 0 ss 0}
+}
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_skew 40
+set max_insertion 350.0
+set max_skew 80.0
+set max_port_offset 30.0
+set max_schedule_error 15.0
+set hold_margin [setting HOLD_MARGIN 5]
+
+# arrival of a rising clock edge, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return [list [expr {($early + $late) / 2}] $late]
+    }
+  }
+  return {}
+}
+
+# register clock pins, without macros and clock gates
+proc tree_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set cell [$pin instance]
+    if {[get_property $cell ref_name] in $::macro_masters} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {clock scene} {
+  set total 0.0
+  set count 0
+  foreach pin [tree_sinks $clock] {
+    set arrival [clock_arrival $pin $scene]
+    if {$arrival ne ""} {
+      set total [expr {$total + [lindex $arrival 0]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc odb_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# port registers and both return stages
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach group {west_port_registers east_port_registers north_port_registers} {
+    foreach inst [[$block findGroup $group] getInsts] {
+      dict set names [odb_name $inst] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $::return_flop_pattern [$inst getName]]} {
+      dict set names [odb_name $inst] 1
+    }
+  }
+  return $names
+}
+
+# tree figures at both corners, and the misses
+proc tree_figures {title} {
+  global corners macro_clocks macro_schedule max_insertion max_skew max_port_offset max_schedule_error
+  set ports [port_registers]
+  set misses {}
+  foreach clock {clk_core clk_media pclk} {
+    foreach scene $corners {
+      set arrivals {}
+      set port_arrivals {}
+      set latest 0.0
+      foreach pin [tree_sinks $clock] {
+        lassign [clock_arrival $pin $scene] arrival late
+        lappend arrivals $arrival
+        set latest [expr {max($latest, $late)}]
+        if {[dict exists $ports [get_full_name [$pin instance]]]} {
+          lappend port_arrivals $arrival
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+      set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+      set port_offset [expr {max([tcl::mathfunc::max {*}$port_arrivals] - $port_mean, $port_mean - [tcl::mathfunc::min {*}$port_arrivals])}]
+      puts [format "%s: %-9s %s mean %.1f ps, latest %.1f ps, skew %.1f ps, %d port registers within %.1f ps of their mean" \
+        $title $clock $scene $mean $latest $skew [llength $port_arrivals] $port_offset]
+      if {$clock eq "clk_core" && $scene eq "ss" && $latest > $max_insertion} {
+        lappend misses "$clock insertion $latest ps"
+      }
+      if {$skew > $max_skew} {
+        lappend misses "$clock skew $skew ps at $scene"
+      }
+      if {$port_offset > $max_port_offset} {
+        lappend misses "$clock port registers $port_offset ps from their mean at $scene"
+      }
+      set means($clock,$scene) $mean
+    }
+  }
+  foreach {inst pin} $macro_clocks {
+    set schedule [dict get $macro_schedule $pin]
+    set line [format "%s: %s/%s" $title $inst $pin]
+    foreach scene $corners {
+      set arrival [lindex [clock_arrival [get_pins $inst/$pin] $scene] 0]
+      if {$arrival eq ""} {
+        lappend misses "$inst/$pin on no tree"
+        break
+      }
+      set offset [expr {$arrival - $means([dict get $schedule clock],$scene)}]
+      append line [format ", %s %.1f ps (plan %d)" $scene $offset [dict get $schedule $scene]]
+      if {abs($offset - [dict get $schedule $scene]) > $max_schedule_error} {
+        lappend misses "$inst/$pin $offset ps at $scene"
+      }
+    }
+    puts $line
+  }
+  return $misses
+}
+
+proc timing_summary {title} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst [find_timing_paths -path_group $name -scenes ss -path_delay max -sort_by_slack]
+    set failing [find_timing_paths -path_group $name -scenes ss -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0]
+    set total 0.0
+    foreach path $failing {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    set hold [find_timing_paths -path_group $name -scenes ff -path_delay min -sort_by_slack]
+    if {[llength $worst] > 0 && [llength $hold] > 0} {
+      puts [format "%s: %-9s setup WNS %.1f ps, TNS %.1f ps over %d endpoints at SS, hold WNS %.1f ps at FF" \
+        $title $name [get_property [lindex $worst 0] slack] $total [llength $failing] \
+        [get_property [lindex $hold 0] slack]]
+    }
+  }
+}
+
+# macro clock pins off their nets
+# Taken off before the tree, so that the builder makes no separate macro tree; each is hung back below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $macro_schedule $pin] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [$inst getName] $pin
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off their nets"
+
+# clock trees
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $tree_skew -buf_list $tree_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $build_dir/reports/4_cts_tree.rpt
+tree_figures built
+
+# tree buffers ahead of any clock gate
+proc tree_taps {clock} {
+  set block [ord::get_db_block]
+  set taps {}
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+            || [string match macro_* [$inst getName]]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend taps $inst [$output getNet]
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $taps
+}
+
+# macro clock pins back on the register trees
+# Each pin gets two buffers of its own: one at the driver of a tree net, and one beside the pin. The wire
+# between them reaches no clock pin, so it is routed with the trunks on M5 and above. The tap is the tree
+# net whose arrival, with both buffers and that wire, comes nearest the plan at both corners, and the
+# delay of the pair is learnt from each try.
+set tap_reach 320.0
+set pair_delay {ss 24.0 ff 14.0}
+set trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+proc tune_macro_clock {index inst_name pin} {
+  global block dbu macro_schedule means candidates tap_reach pair_delay macro_clock_buffer trim_buffers hung
+  set schedule [dict get $macro_schedule $pin]
+  set clock [dict get $schedule clock]
+  set target_ss [expr {$means($clock,ss) + [dict get $schedule ss]}]
+  set target_ff [expr {$means($clock,ff) + [dict get $schedule ff]}]
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set wire_ss 0.2
+  set wire_ff 0.12
+  set pair_ss [dict get $pair_delay ss]
+  set pair_ff [dict get $pair_delay ff]
+  set best {}
+  set tried {}
+  if {[info exists hung($index)]} {
+    set driver [lindex $hung($index) 0]
+    set net [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    set got_ss [lindex [clock_arrival [get_pins $inst_name/$pin] ss] 0]
+    set got_ff [lindex [clock_arrival [get_pins $inst_name/$pin] ff] 0]
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set best [list [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}] $net $x $y $distance]
+    dict set tried $net 1
+  }
+  for {set try 0} {($try < 4 && ($best eq "" || [lindex $best 0] > 5.0)) || ($try < 8 && [lindex $best 0] > 10.0)} {incr try} {
+    set choice {}
+    set choice_cost 1e9
+    foreach candidate $candidates($clock) {
+      lassign $candidate tap net x y arrival_ss arrival_ff
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance > $tap_reach || [dict exists $tried $net]} {
+        continue
+      }
+      set cost [expr {max(abs($arrival_ss + $pair_ss + $wire_ss * $distance - $target_ss),
+                          abs($arrival_ff + $pair_ff + $wire_ff * $distance - $target_ff)) + 0.02 * $distance}]
+      if {$cost < $choice_cost} {
+        set choice [linsert $candidate end $distance]
+        set choice_cost $cost
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice tap net x y arrival_ss arrival_ff distance
+    dict set tried $net 1
+    if {![info exists hung($index)]} {
+      $iterm connect $net
+      set receiver [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $inst_name/$pin] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name macro_clock_$index -net_name macro_clock_$index]
+      set driver [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [get_full_name $receiver]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_trunk_$index -net_name macro_trunk_$index]
+      set hung($index) [list [$block findInst [get_full_name $driver]] [$block findInst [get_full_name $receiver]]]
+    } else {
+      set input [[lindex $hung($index) 0] findITerm A]
+      $input disconnect
+      $input connect $net
+      [lindex $hung($index) 0] setLocation $x $y
+    }
+    estimate_parasitics -placement
+    set got_ss [lindex [clock_arrival [get_pins $inst_name/$pin] ss] 0]
+    set got_ff [lindex [clock_arrival [get_pins $inst_name/$pin] ff] 0]
+    set error [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $x $y $distance]
+    }
+    if {$distance < 30.0} {
+      set pair_ss [expr {$got_ss - $arrival_ss - $wire_ss * $distance}]
+      set pair_ff [expr {$got_ff - $arrival_ff - $wire_ff * $distance}]
+    } else {
+      set wire_ss [expr {max(0.0, $got_ss - $arrival_ss - $pair_ss) / $distance}]
+      set wire_ff [expr {max(0.0, $got_ff - $arrival_ff - $pair_ff) / $distance}]
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net of $clock within $tap_reach um of $inst_name/$pin"
+  }
+  lassign $best error net x y distance
+  lassign $hung($index) driver receiver
+  set input [$driver findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+    $driver setLocation $x $y
+  }
+
+  # The driver's size trims what the choice of tap leaves.
+  if {$error > 5.0} {
+    set sizes [list [[$driver getMaster] getName]]
+    foreach size $trim_buffers {
+      lappend sizes $size
+    }
+    foreach size $sizes {
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set got_ss [lindex [clock_arrival [get_pins $inst_name/$pin] ss] 0]
+      set got_ff [lindex [clock_arrival [get_pins $inst_name/$pin] ff] 0]
+      set trimmed [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}]
+      if {$trimmed < $error} {
+        set error $trimmed
+        set kept $size
+      }
+    }
+    if {[info exists kept]} {
+      $driver swapMaster [[ord::get_db] findMaster $kept]
+    } else {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s/%s hung on %s, %.1f ps from the plan, %.0f um away" [odb_name [$iterm getInst]] $pin \
+    [$net getName] $error $distance]
+}
+
+# A second pass takes up the shift of the means that the first one caused.
+foreach pass {1 2} {
+  foreach clock {clk_core clk_media} {
+    foreach scene $corners {
+      set means($clock,$scene) [mean_arrival $clock $scene]
+    }
+    set candidates($clock) {}
+    foreach {inst net} [tree_taps $clock] {
+      set output [get_pins [$inst getName]/Y]
+      lassign [$inst getLocation] x y
+      lappend candidates($clock) [list $inst $net $x $y \
+        [lindex [clock_arrival $output ss] 0] [lindex [clock_arrival $output ff] 0]]
+    }
+  }
+  set index 0
+  foreach {inst_name pin} $macro_clocks {
+    tune_macro_clock $index $inst_name $pin
+    incr index
+  }
+}
+foreach index [array names hung] {
+  foreach inst $hung($index) {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+estimate_parasitics -placement
+
+# The tree is judged before any repair, so that a tree off its plan stops the stage here.
+set misses [tree_figures tree]
+if {[llength $misses] > 0} {
+  error "clock tree off its plan: [join $misses {; }]"
+}
+
+# timing repair on the built tree
+# The constraints are read again so that the port budgets count from the mean register arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+timing_summary tree
+
+# Hold repair also takes the shift paths into the scan inputs, which case analysis on scan_en hides in
+# functional mode. Hold does not depend on the period, so the functional trees serve for shift.
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# figures
+timing_summary repaired
+tree_figures repaired
+report_design_area
+set report $build_dir/reports/4_cts_timing.rpt
+report_checks -scenes ss -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -scenes ff -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $report
+report_clock_latency -scenes ss >> $report
+report_clock_latency -scenes ff >> $report
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+write_sdc $build_dir/4_cts.sdc

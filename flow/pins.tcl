@@ -1,0 +1,108 @@
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+set die [$block getDieArea]
+set die_height [expr {[$die dy] / double($dbu)}]
+set middle_y [expr {$die_height / 2}]
+
+# west edge
+set_io_pin_constraint -pin_names [port_names {host_rd_*}] -region left:[expr {$die_height - $read_pin_span}]-$die_height
+set_io_pin_constraint -pin_names [port_names {host_wr_* host_rsp_* host_done_* return_out*}] -region left:*
+set_io_pin_constraint -pin_names {clk_core rst_core_n} -region left:[expr {$middle_y - 2}]-[expr {$middle_y + 2}]
+
+# east edge
+set_io_pin_constraint -pin_names [port_names {media_* return_in*}] -region right:*
+set_io_pin_constraint -pin_names {clk_media rst_media_n} -region right:[expr {$middle_y - 2}]-[expr {$middle_y + 2}]
+
+# north edge
+set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region top:*
+
+# south edge
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:*
+
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
+
+# The register behind each port, through buffers and inverters.
+proc port_registers {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ($input && ![$iterm isInputSignal]) || (!$input && ![$iterm isOutputSignal])} {
+          continue
+        }
+        if {[is_flop $inst]} {
+          lappend found $inst
+        } elseif {[llength [signal_inputs $inst]] == 1} {
+          set pins [expr {$input ? [$inst getITerms] : [signal_inputs $inst]}]
+          foreach pin $pins {
+            if {$pin ne $iterm && [$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Port registers are held to a strip along their edge, so that the pin-to-register wires stay short. The
+# placer keeps every other cell out of such a region, so each strip is only as deep as its registers need.
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set staging_top [expr {$core_y0 + 2 * $ram_height}]
+set east_rows_x1 [expr {$core_x1 - $regfile_width - $macro_halo}]
+foreach {band patterns} {west {host_* return_out*} east {media_* return_in*} north {apb_*}} {
+  set members {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend members {*}[port_registers [$block findBTerm [get_full_name $port]]]
+    }
+  }
+  set members [lsort -unique $members]
+  set area 0.0
+  set widest 0.0
+  foreach inst $members {
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set area [expr {$area + $width * [[$inst getMaster] getHeight] / double($dbu)}]
+    set widest [expr {max($widest, $width)}]
+  }
+
+  # A row piece of the west or east strip holds whole registers beside its end cap, so it is at least three
+  # registers deep.
+  set least_depth [expr {3 * $widest + [[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+  switch $band {
+    west {
+      set depth [expr {ceil(max($least_depth, $area / $port_strip_density / ($core_y1 - $core_y0)) / $site_width) * $site_width}]
+      set box [list $core_x0 $core_y0 [expr {$core_x0 + $depth}] $core_y1]
+    }
+    east {
+      set depth [expr {ceil(max($least_depth, $area / $port_strip_density / ($staging_top - $core_y0)) / $site_width) * $site_width}]
+      set box [list [expr {$east_rows_x1 - $depth}] $core_y0 $east_rows_x1 $staging_top]
+    }
+    north {
+      set depth [expr {ceil($area / $port_strip_density / ($core_x1 - $core_x0) / $row_height) * $row_height}]
+      set box [list $core_x0 [expr {$core_y1 - $depth}] $core_x1 $core_y1]
+    }
+  }
+  set region [odb::dbRegion_create $block ${band}_ports]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region ${band}_port_registers]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "pins: %d port registers held to a %.2f um strip on the %s edge" [llength $members] $depth $band]
+}

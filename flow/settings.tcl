@@ -1,0 +1,77 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# setup
+set design wgu
+set build_dir [setting BUILD_DIR build/wgu]
+set netlist [setting NETLIST $build_dir/1_synth.v]
+set sdc_file [setting SDC_FILE $build_dir/1_synth.sdc]
+set platform_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set vt_list {R L SL}
+set corners {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+set macro_masters {fakeram_256x128 fakeregfile_64x64}
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.52
+set aspect_ratio 1.5
+set core_margin 2.16
+set macro_halo 2.0
+set channel_width 20.0
+set pair_gap 2.0
+set west_band_min 20.0
+set east_rows 17.0
+set min_row_sites 260
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 1.0
+
+# An M6 strap that crosses the staging block's top edge is clipped by the macro grid and gets no via, so the
+# straps are set off to clear that edge.
+set m6_offset 1.013
+set m6_m7_cut_pitch {0.34 0.08}
+set macro_strap_pitch 2.16
+
+# pins
+set pin_layers_hor {M4 M6}
+set pin_layers_ver {M5}
+set read_pin_span 40.0
+set port_strip_density [setting PORT_STRIP_DENSITY 0.5]
+
+# scan
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set scan_chains {clk_core 16 clk_media 2 pclk 2}
+set scan_strip_height 4.32
+set sync_first_pattern {*first_stage*}
+set return_flop_pattern {*u_return_path*}
+set scheduled_flop_patterns {}
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set place_density [setting PLACE_DENSITY 0.70]
+set place_timing_driven [setting PLACE_TIMING_DRIVEN 1]
+set max_fanout 24
+
+# placed timing report
+set decision_pattern {*u_conflict*decision*}
+set bank_mux_pattern {*u_staging*forward_data*}
+
+# routing
+set min_route_layer M2
+set max_route_layer M7

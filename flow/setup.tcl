@@ -1,0 +1,46 @@
+# liberty by corner
+define_corners {*}$corners
+foreach corner $corners {
+  set tag $corner_tag($corner)
+  foreach vt $vt_list {
+    foreach group {AO_%VT_%C_nldm_211120.lib.gz INVBUF_%VT_%C_nldm_220122.lib.gz OA_%VT_%C_nldm_211120.lib.gz
+                   SIMPLE_%VT_%C_nldm_211120.lib.gz SEQ_%VT_%C_nldm_220123.lib} {
+      set name [string map [list %VT ${vt}VT %C $tag] $group]
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+# layout views and netlist
+if {[info exists load_db]} {
+  read_db $load_db
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  read_verilog $netlist
+  link_design $design
+}
+
+# A constraint that matches nothing is only a warning to the timer, so the reader's messages are kept and
+# any such line stops the stage.
+sta::redirect_string_begin
+set sdc_failed [catch {read_sdc $sdc_file} sdc_error]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {$sdc_failed} {
+  error "constraints: $sdc_error"
+}
+if {[regexp -line {^.*(not found|does nothing|is empty|matches nothing).*$} $sdc_messages line]} {
+  error "constraints: $line"
+}
+
+# wire parasitics
+source $platform_dir/setRC.tcl

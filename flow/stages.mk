@@ -1,0 +1,42 @@
+CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
+FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
+
+.PHONY: cts route finish clock-report hold-account vt-share
+
+$(BUILD)/cts.sum: content-stamps
+	$(call content_stamp,$(CTS_SCRIPTS) $(BUILD)/1_synth.sdc,$(PNR_TOOL) -version)
+
+$(BUILD)/route.sum: content-stamps
+	$(call content_stamp,$(ROUTE_SCRIPTS) $(BUILD)/1_synth.sdc,$(PNR_TOOL) -version)
+
+$(BUILD)/finish.sum: content-stamps
+	$(call content_stamp,$(FINISH_SCRIPTS),$(PNR_TOOL) -version; klayout -v)
+
+# clock trees, macro clock schedule and repair
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/4_cts.sdc &: $(BUILD)/3_place.odb $(BUILD)/cts.sum
+	$(PIN) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/4_cts.log
+
+# global and detailed routing
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/4_cts.odb $(BUILD)/route.sum
+	$(PIN) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
+
+# fill, final checks, netlist and GDS
+finish: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/5_route.odb $(BUILD)/finish.sum
+	$(PIN) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
+
+# targets measured on the layout
+clock-report: $(BUILD)/5_route.odb
+	CLOCK_DB=$< $(PIN) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report.log
+
+hold-account: $(BUILD)/6_final.odb
+	HOLD_DB=$< $(PIN) $(PNR_RUN) scripts/hold_account.tcl 2>&1 | tee $(BUILD)/hold_account.log
+
+vt-share: $(BUILD)/6_final.odb
+	VT_DB=$< $(PIN) $(PNR_RUN) scripts/vt_share.tcl 2>&1 | tee $(BUILD)/vt_share.log
