@@ -21,6 +21,10 @@ set ram [[ord::get_db] findMaster fakeram_256x128]
 set regfile [[ord::get_db] findMaster fakeregfile_64x64]
 set ram_width [expr {[$ram getWidth] / double($dbu)}]
 set ram_height [expr {[$ram getHeight] / double($dbu)}]
+
+# The two SRAM rows stand three M4 pitches apart, because the lower macro's top pin needs its own track.
+set ram_row_gap [expr {3 * [[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
+set staging_height [expr {2 * $ram_height + $ram_row_gap}]
 set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
 set pair_width [expr {2 * $ram_width + $channel_width}]
@@ -57,8 +61,8 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, s
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: west band %.3f um, staging %.3f x %.3f um, east band %.3f um, north band %.3f um" \
-  $west_band $staging_width [expr {2 * $ram_height}] [expr {$core_width - $west_band - $staging_width}] \
-  [expr {$core_height - 2 * $ram_height - $macro_halo}]]
+  $west_band $staging_width $staging_height [expr {$core_width - $west_band - $staging_width}] \
+  [expr {$core_height - $staging_height - $macro_halo}]]
 
 source flow/macros.tcl
 

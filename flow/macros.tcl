@@ -28,7 +28,7 @@ foreach inst $rams {
   set bank [expr {$index / 2}]
   set half [expr {$index % 2}]
   set x [expr {$core_x + $west_band + ($bank / 2) * ($pair_width + $pair_gap) + $half * ($ram_width + $channel_width)}]
-  set y [expr {$core_y + ($bank % 2) * ($ram_height + 3 * [[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu))}]
+  set y [expr {$core_y + ($bank % 2) * ($ram_height + $ram_row_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$half ? "R0" : "MY"}] -exact
   $inst setPlacementStatus FIRM
   incr index
@@ -36,7 +36,7 @@ foreach inst $rams {
 
 # blocked gap between the pairs
 set gap_x [expr {$core_x + $west_band + $pair_width}]
-create_blockage -region [list $gap_x $core_y [expr {$gap_x + $pair_gap}] [expr {$core_y + 2 * $ram_height}]]
+create_blockage -region [list $gap_x $core_y [expr {$gap_x + $pair_gap}] [expr {$core_y + $staging_height}]]
 
 # The column of register files is centred on the staging height, its origin kept on the M4 pitch so that its
 # pins meet the tracks. It then moves up by that pitch until neither end lies under an M6 strap, which the
@@ -47,7 +47,7 @@ if {[llength $regfiles] != 4} {
 }
 set regfile_x [expr {[$core xMax] / double($dbu) - $regfile_width}]
 set m4_pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
-set regfile_y [expr {$core_y + floor((2 * $ram_height - 4 * $regfile_height) / 2 / $m4_pitch) * $m4_pitch}]
+set regfile_y [expr {$core_y + floor(($staging_height - 4 * $regfile_height) / 2 / $m4_pitch) * $m4_pitch}]
 set strap_step [expr {$m6_pitch / 2}]
 proc under_strap {y} {
   global core_y m6_offset m6_width strap_step

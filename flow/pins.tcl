@@ -63,7 +63,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set staging_top [expr {$core_y0 + 2 * $ram_height}]
+set staging_top [expr {$core_y0 + $staging_height}]
 set east_rows_x1 [expr {$core_x1 - $regfile_width - $macro_halo}]
 foreach {band patterns} {west {host_* return_out*} east {media_* return_in*} north {apb_*}} {
   set members {}

@@ -1,0 +1,137 @@
+Runs
+====
+
+Each row is one run of a stage that decided something. WNS and TNS are
+setup slack at SS with 5% OCV and the clock uncertainty, hold is the worst
+hold slack at FF, and area is the design area as the layout tool reads it
+(cells and macros). A dash is a figure that the stage does not give. RTL
+names the commit whose RTL the run used. Where the flow scripts of the run
+were not yet committed, the row says so and the record gives the state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``syn-groups`` (GROUPS 32)
+     - before 124f838
+     - synthesis
+     - -76 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23,890
+   * - ``syn-groups`` (GROUPS 24)
+     - 124f838
+     - synthesis
+     - -22 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,040
+   * - ``place-timing-driven`` (plain)
+     - before 124f838
+     - placement
+     - -381.4
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,344
+   * - ``place-timing-driven`` (timing driven)
+     - before 124f838
+     - placement
+     - -6.4
+     - -6.4
+     - \-
+     - \-
+     - \-
+     - 26,344
+   * - ``place-channels`` (channels capped)
+     - before 124f838
+     - placement
+     - -124.0
+     - -1,241.5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``place-port-strips`` (free)
+     - before 124f838
+     - placement
+     - -16.5
+     - -26.5
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``place-port-strips`` (strips)
+     - before 124f838
+     - placement
+     - +11.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``place-groups-24``
+     - 124f838
+     - placement
+     - +54.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 24,285
+   * - ``clock-schedule`` (cts3)
+     - 124f838
+     - clock tree
+     - +32.3
+     - 0
+     - +5.0
+     - \-
+     - \-
+     - 24,703
+   * - ``route-macro-pitch`` (route1)
+     - 124f838
+     - global route
+     - +21.3
+     - 0
+     - -18.6
+     - 1 edge
+     - \-
+     - \-
+   * - ``route-macro-pitch`` (fix1)
+     - 124f838
+     - detailed route
+     - +45.8
+     - 0
+     - +7.2
+     - 3 edges
+     - 7
+     - \-
+   * - ``route-macro-pitch`` (fix3)
+     - 124f838
+     - finish
+     - +119.3
+     - 0
+     - +3.7
+     - 4 edges
+     - 0
+     - 24,931
+
+The overflow column counts global-route edges over their adjusted capacity
+after repair. Each such edge still had free tracks, and detailed routing
+closed with the DRC count given.
+
+Each run named in the table has its record in this folder, in the file of
+that name (for example ``syn-groups.rst``).
