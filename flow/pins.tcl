@@ -65,7 +65,7 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set staging_top [expr {$core_y0 + $staging_height}]
 set east_rows_x1 [expr {$core_x1 - $regfile_width - $macro_halo}]
-foreach {band patterns} {west {host_* return_out*} east {media_* return_in*} north {apb_*}} {
+foreach {band patterns} [array get port_bands] {
   set members {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {

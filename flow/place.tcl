@@ -9,6 +9,26 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer
 set_max_fanout $max_fanout [current_design]
 
+# port buffers
+# Each port gets its own buffer, which joins the strip of the port's register so that the pin, the buffer and
+# the register stay together on the edge.
+buffer_ports -inputs -outputs
+foreach region [$block getRegions] {
+  set band [lindex [split [$region getName] _] 0]
+  set group [$block findGroup ${band}_port_registers]
+  foreach pattern $port_bands($band) {
+    foreach port [get_ports $pattern] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE" && [$inst getGroup] eq "NULL" && ![$inst isDoNotTouch]} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+}
+
 # global placement
 set placement_options [list -density $place_density]
 if {$place_timing_driven} {

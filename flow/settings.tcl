@@ -53,6 +53,7 @@ set pin_layers_hor {M4 M6}
 set pin_layers_ver {M5}
 set read_pin_span 40.0
 set port_strip_density [setting PORT_STRIP_DENSITY 0.5]
+array set port_bands {west {host_* return_out*} east {media_* return_in*} north {apb_*}}
 
 # scan
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
