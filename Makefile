@@ -69,6 +69,16 @@ check-floorplan: $(BUILD)/3_place.def
 report-paths: $(BUILD)/3_place.odb
 	$(PIN) $(PNR_RUN) scripts/report_paths.tcl 2>&1 | tee $(BUILD)/report_paths.log
 
+# full sign-off: every stage to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	for check in check-floorplan clock-report hold-account vt-share xcheck; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
 # continuous integration: function checks, the flow through placement,
 # equivalence of the placed netlist, constraints, floorplan and reset checks
 ci-flow: place check-floorplan

@@ -4,8 +4,10 @@ Design review
 Before design work the plan was checked by working concrete cases through it
 and recomputing its budgets. Each row gives a case that failed on the plan,
 its severity, the change that was made, and the testbench run or flow step
-that covers it. Runs are named as the testbench names them. No run or script
-in this table has been run yet, and each row says so.
+that covers it. Runs are named as the testbench names them. Each row says
+what the covering run gave and in which record of *Runs* it stands. The
+testbench results are those of the sign-off bench check on the RTL of commit
+124f838, where all twelve runs pass.
 
 First review of the plan
 ------------------------
@@ -31,7 +33,7 @@ First review of the plan
        group is complete.
      - ``test=same_base``, interleaved groups at the largest timeout both
        completing in sealing order, and sequential groups at one base.
-       Planned, not yet run.
+       Passes.
    * - R2
      - With an address register and a read capture register in the channels
        added to input, decision, SRAM, bank mux and output, a forward takes
@@ -43,7 +45,7 @@ First review of the plan
      - ``test=forward``, figure ``forward_latency_cycles`` at most 6 with idle
        banks. The placed path report at SS (``report-paths`` step) for the
        decision register to the SRAM address and the SRAM to the bank mux
-       register. Planned, not yet run.
+       register. ``forward_latency_cycles`` is 5. Placed at SS the two paths have +286.7 ps and +274.7 ps (``place-groups-24``).
    * - R3
      - A media reset clears only the media side of a Gray-pointer queue. With
        both pointers at 72 and the core writing entry 73, the media side
@@ -60,7 +62,7 @@ First review of the plan
        with a group sealing during it and a host access in the first cycle
        after release. The checker fails any write that is not a replay of a
        live group, any line ahead of its record's acknowledge, and any read id
-       issued twice. Planned, not yet run.
+       issued twice. Passes.
    * - R4
      - Tag 3 is SEALING with its record at the controller when the core
        resets alone. Tag 3 reopens and seals, and the late acknowledge of the
@@ -73,7 +75,7 @@ First review of the plan
      - ``test=core_reset``, acknowledges 200 cycles late and the same tags
        reopened in the first cycle after release. The checker fails any
        in-place write before the new record's acknowledge and any completion
-       before the group's own acknowledges. Planned, not yet run.
+       before the group's own acknowledges. Passes.
    * - R5
      - The sequence number restarts at zero after a core reset, so recovery
        takes an incomplete old record (500) as newer than a complete new one
@@ -83,7 +85,7 @@ First review of the plan
        registers, and after a core reset the unit waits for ``LOAD``. The
        number is 32 bits and compared modulo 2^32.
      - ``test=core_reset``, sequence numbers on log beats continue from the
-       loaded value. Planned, not yet run.
+       loaded value. Passes.
    * - R6
      - After a core reset alone the core's copy of the settings is back at
        its reset values while the registers still read the programmed ones,
@@ -94,7 +96,7 @@ First review of the plan
      - ``test=timeout``, a short timeout programmed, the core reset alone, a
        group opened in the first cycle after release and its beats withheld,
        abort expected at the programmed timeout. Four-state reset check with
-       the core released before ``presetn``. Planned, not yet run.
+       the core released before ``presetn``. Both pass.
    * - R7
      - The 80 ps skew target allows the 288 ``return_in`` registers to sit
        54 ps from the port registers' mean, which fails sign-off's port
@@ -104,7 +106,7 @@ First review of the plan
        within 30 ps of their own mean at every corner. The 80 ps target holds
        for the other unscheduled sinks.
      - Sign-off clocks check at each corner, and the skew script's list of
-       port register arrivals against their mean. Planned, not yet run.
+       port register arrivals against their mean. Routed and extracted, the port and return registers lie within 8.9 ps of their mean at SS and 7.6 ps at FF (``route-macro-pitch``). The sign-off clocks check on the final layout is in ``signoff-first-pass``.
    * - R8
      - Channels of 14 um leave rows of 259 sites or fewer, which get no tap
        cells and must be blocked, so the channel registers and hold buffers
@@ -114,8 +116,7 @@ First review of the plan
        20 um, and the register files in a column at the east edge with rows
        beside them.
      - Floorplan check (``check-floorplan`` step), channel report of row
-       length in sites and registers placed in each channel. Planned, not yet
-       run.
+       length in sites and registers placed in each channel. Passes, with rows of 295 sites and 1,397 and 1,804 registers in the two channels (``place-groups-24``).
    * - R9
      - The one scheduled group (SRAM clock 60 ps early) had no path that
        needed it, since the staging read had about 470 ps of slack
@@ -127,7 +128,7 @@ First review of the plan
        SS and at FF. Further groups come only from placed path reports.
      - Schedule script at SS and FF, each group within 15 ps. FF hold report
        on the SRAM inputs with and without the offset. Hold account by cause.
-       Planned, not yet run.
+       Every scheduled pin lies within 10.5 ps of its plan at SS and FF, and the hold account gives 2 buffers on macro paths (``route-macro-pitch``). The FF hold report without the offset was not run.
    * - R10
      - Only the SRAM clock pins were taken off before the tree, so the
        register files' ``wclk`` and ``rclk`` would get a separate macro tree
@@ -137,7 +138,7 @@ First review of the plan
      - All sixteen macro clock pins are taken off before the tree is built
        and hung at their planned latency afterwards.
      - Clock tree step's log, showing no macro tree. Skew script listing every
-       macro clock pin against the flop mean. Planned, not yet run.
+       macro clock pin against the flop mean. No macro tree forms, and the clock report lists every macro clock pin against the flop mean (``clock-schedule``).
    * - R11
      - One beat per 1.4 cycles holds only for groups of five lines or more.
        An n-line group costs 1.25 x (2n+1)/2n core cycles a beat on the media
@@ -146,8 +147,7 @@ First review of the plan
      - The condition is stated in *Specification of the write-group unit*,
        section Media port rate, and the workload uses groups of 5 to 16 lines.
      - ``test=workload``, figure ``sustained_cycles_per_1000_beats``.
-       ``test=group_sizes`` at 4, 5 and 16 lines, a figure each. Planned, not
-       yet run.
+       ``test=group_sizes`` at 4, 5 and 16 lines, a figure each. 1,320 cycles for the workload, 1,405 at 4 lines, 1,373 at 5 and 1,288 at 16.
 
 Second review of the plan
 -------------------------
@@ -178,7 +178,7 @@ there.
        nor the sender, so a started line always finishes. A write that is
        only partly fetched is discarded.
      - ``test=core_reset``, a core reset between the two beats of a line.
-       Planned, not yet run.
+       Passes. The run cuts the core reset at the first beat of a line three times.
    * - S2
      - At one base, A (line 0) is SEALED and B (lines 0 and 1) is complete and
        waits for it. C (line 1) completes later, overlaps nothing live and
@@ -191,7 +191,7 @@ there.
        that holds any of its lines. The order of completion is recorded per
        slot.
      - ``test=same_base``, overlapping groups that must not overtake an older
-       complete group. Planned, not yet run.
+       complete group. Passes, with a sweep over every ordered pair of slots.
    * - S3
      - With ``host_rsp_ready`` registered, the unit sees an acceptance one
        edge late. A beat taken at one edge is offered again at the next, or
@@ -201,8 +201,7 @@ there.
      - high
      - ``host_rsp_ready`` and ``host_done_ready`` drive the enable of their
        port's output registers directly, within the 400 ps input budget.
-     - ``test=forward``, both ready inputs toggled at random. Planned, not yet
-       run.
+     - ``test=forward``, both ready inputs toggled at random. Passes.
    * - S4
      - The log has a start but no end. Five-line groups write about 2.3 GB/s
        of records, so a 64 MiB log is full in about 29 ms. Counting on
@@ -213,7 +212,7 @@ there.
        ``LOG_SLOTS``-1 to 0, and a group does not seal while the index it would
        take belongs to a SEALING or SEALED group.
      - ``test=log_wrap``, wrap at ``LOG_SLOTS`` and hold-back while the slot is
-       owned by a live group. Planned, not yet run.
+       owned by a live group. Passes.
    * - S5
      - ``presetn`` alone in mid-traffic returns the sequence number, log
        position and enable to their reset values. If the core takes them, the
@@ -226,4 +225,4 @@ there.
        are, since only ``LOAD`` sets them. A cleared ``ENABLE`` only holds
        opening beats, and groups already open finish.
      - ``test=apb_reset``, sequence number and log index unchanged and open
-       groups finishing. Planned, not yet run.
+       groups finishing. Passes.

@@ -106,10 +106,11 @@ Units
      - any
      - the only modules that name kit cells or macros
 
-``GROUPS`` is set in the package ``wgu_pkg``. It is planned at 32 and may be
-set from 24 to 32 after the first synthesis to bring the placed cell count
-nearest 50,000. Staging is 512 lines whatever ``GROUPS`` is, and the tag ports
-stay 5 bits wide.
+``GROUPS`` is set in the package ``wgu_pkg``. It was planned at 32 and may be
+set from 24 to 32 to bring the placed cell count nearest 50,000. The first
+synthesis gave 80,871 cells at 32 and 70,322 at 24, about 1,320 cells a slot,
+so ``GROUPS`` is 24. Staging is 512 lines whatever ``GROUPS`` is, and the tag
+ports stay 5 bits wide.
 
 Pipelines
 ---------
@@ -150,8 +151,9 @@ the unshared clock branches, which leaves about 875 ps. It holds about
 twelve gate levels: about three of buffering to fan the address out to 32
 slots, four for the 36-bit compare, three for the 32-way reduction and two for
 the outcome. At about 35 ps a level with wire (planning estimate) that is
-about 420 ps. The placed SS timing report of this path is
-planned and has not been run.
+about 420 ps. No placed path of the decision is among the worst; the worst
+clk_core path at placement has +22 ps to +55 ps of slack depending on the
+run (see *Runs*).
 
 A read that hits a SEALING group stays in the decision register with the
 group's tag and turns into a forward in the cycle after the group becomes
@@ -595,15 +597,18 @@ Outline
 
 The core is a rectangle 1.5 tall to 1 wide, sized from 52% utilization of
 cells and macros, and no narrower than the regions need across x. The die
-adds a margin of 2.16 um on each side. The figures below are planning figures
-from 6,500 um2 of cells and 12,172 um2 of macros (8 x 16.72 x 84.0 plus
-4 x 8.36 x 28.0). The floorplan script repeats the derivation with the area
-measured after synthesis.
+adds a margin of 2.16 um on each side. The floorplan script derives the
+outline from the cell area of the synthesized netlist. With ``GROUPS`` at 24
+that is 10,115 um2 of cells and 12,172 um2 of macros (8 x 16.72 x 84.0 plus
+4 x 8.36 x 28.0):
 
-   (6,500 + 12,172) / 0.52 = 35,908 um2, so width = sqrt(35,908 / 1.5) =
-   154.7 um
+   (10,115 + 12,172) / 0.52 = 42,860 um2, so width = sqrt(42,860 / 1.5) =
+   169.0 um
 
-The regions across x need more than that.
+The core is 169.074 x 253.800 um (on the 0.054 um site grid and the 0.27 um
+row grid), 51.9% at the start and 56.6% once placed. The plan's figures
+(6,500 um2 of cells) gave 154.7 um, below the width that the regions need
+across x.
 
 .. list-table::
    :header-rows: 1
@@ -621,14 +626,11 @@ The regions across x need more than that.
    * - total
      - 158.24
 
-At the planning area the x budget binds. The core is then 158.27 um wide (on
-the 0.054 um site grid) and 237.6 um tall (on the 0.27 um row grid), and the
-starting utilization is 49.7%. Utilization of 52% binds once the cells exceed
-about 7,400 um2, since that width holds 0.52 x 1.5 x 158.24^2 = 19,530 um2 of
-cells and macros. Any width beyond the x budget goes to the west band, and
-any height to the north band. A count of the registers that the units hold
-(more than 16,000, over 6,000 um2 as scan flops, planning estimate) suggests
-that the measured area will pass that point.
+The x budget binds only below about 7,400 um2 of cells, since its width holds
+0.52 x 1.5 x 158.24^2 = 19,530 um2 of cells and macros. At the measured area
+utilization binds, and the width beyond the x budget goes to the west band
+(30.834 um), the height beyond the staging block to the north band
+(83.80 um).
 
 Rows outside the macros and halos come to about 23,000 um2 at the planning
 outline, and 6,500 um2 of cells fill under 30% of them, which leaves room for
@@ -670,7 +672,11 @@ Staging block
 ~~~~~~~~~~~~~
 
 The eight SRAMs stand in four columns of two, the lower SRAM flush with the
-south core edge and the upper one abutting it. The columns form two facing
+south core edge and the upper one three M4 pitches (0.144 um) above it. The
+gap gives the lower SRAM's top pin its own track, since with abutting macros
+detailed routing left spacing markers between them (run
+``route-macro-pitch``). The register files stand 28.080 um apart on the M4
+grid, for the same reason. The columns form two facing
 pairs, each around a 20 um channel. The left column of a pair is mirrored (MY)
 and the right one is R0, so that the pins, which are all on one long edge on
 M4, face the channel. The two SRAMs of a bank face each other across the
@@ -840,7 +846,8 @@ longest is from the decision register through the bank arbiter to the address
 pins, about 100 um from the north band to the lower SRAMs' address pins. It
 keeps 970 - 90 - 55 (setup, 50 ps derated, estimate) - 45 (clock to output) -
 15 (derate) = 765 ps for the arbiter, the channel address mux and the wire.
-The placed SS report of this path is planned and has not been run.
+Placed at SS with ideal clocks the path has +286.7 ps (run
+``place-groups-24``).
 
 Further groups, such as a late decision register, are added only from a placed
 path report, and never next to a return flop or a port register. The skew
@@ -921,7 +928,10 @@ Budgets across the boundaries
 Port budgets are input and output delays against the interface's clock at the
 mean arrival of its port registers, which stands for the far end's clock. The
 block's part is what the period leaves after the budget and the setup
-uncertainty.
+uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 4 fF, which the sign-off configuration states because the limits give
+no driver or load. In the ``shift`` mode each interface keeps its functional
+share of the period.
 
 .. list-table::
    :header-rows: 1
@@ -1057,10 +1067,9 @@ recorded.
 Targets
 -------
 
-No target has been measured yet. Each is measured by the check named. The
-project's own scripts among them (skew, schedule, hold account, SLVT,
-floorplan check, scan shift simulation, four-state reset check) are planned
-and not yet written.
+Each target is measured by the check named. The measured figures, with the
+run that made them, are in the README's table of targets. The scan shift
+simulation is not written yet.
 
 .. list-table::
    :header-rows: 1
