@@ -82,3 +82,21 @@ xcheck:
 	  || { tail -n 20 $(BUILD)/xcheck/xcheck.log; exit 1; }
 	@grep -h 'XCHECK' $(BUILD)/xcheck/xcheck.log
 	@grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
+
+# scan shift through every chain of a netlist, in the shift mode
+# The kit's cell models exist for RVT only, so the simulation copy maps every flavour to it.
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CELLS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
+.PHONY: scan-flush
+
+scan-flush: $(SCAN_NETLIST)
+	@mkdir -p $(BUILD)/scan
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(BUILD)/scan/netlist.v
+	$(SIM) --top wgu_scan_tb -nospecify --threads 4 +flops=$$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7' $(BUILD)/scan/netlist.v) \
+	  $(BUILD)/scan/netlist.v $(SCAN_CELLS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v \
+	  tb/models/fakeregfile_64x64.sv tb/wgu_scan_tb.sv > $(BUILD)/scan/scan.log 2>&1 \
+	  || { grep -h 'SCAN' $(BUILD)/scan/scan.log; exit 1; }
+	@grep -h 'SCAN' $(BUILD)/scan/scan.log
+	@grep -q '^SCAN PASS' $(BUILD)/scan/scan.log
