@@ -74,7 +74,7 @@ report-paths: $(BUILD)/3_place.odb
 signoff: finish
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
-	for check in check-floorplan clock-report hold-account vt-share xcheck; do \
+	for check in check-floorplan clock-report hold-account vt-share xcheck scan-flush; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

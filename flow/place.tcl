@@ -43,6 +43,7 @@ stitch_scan_chains
 # scan_en sits under case analysis in functional mode, and still needs its buffer tree for shift.
 estimate_parasitics -placement
 repair_design -case_ports
+join_port_strips
 detailed_placement
 check_placement -verbose
 

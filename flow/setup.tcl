@@ -44,3 +44,34 @@ if {[regexp -line {^.*(not found|does nothing|is empty|matches nothing).*$} $sdc
 
 # wire parasitics
 source $platform_dir/setRC.tcl
+
+# Repair adds buffers that belong to no group, and the legalizer can leave a few of them inside a port strip,
+# which check_placement then refuses. Each such cell joins the strip's group before legalization.
+proc join_port_strips {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "port strips: $joined repair cells joined their strip"
+}
