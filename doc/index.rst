@@ -20,3 +20,7 @@ The block is described in these documents.
   that cover them.
 * *Protocol models of the write-group unit*, the Murphi models of the ordering
   rules, what they check, their counterexamples and their results.
+* *Clock schedule of the write-group unit*, each early-clocked group with its
+  planned latency, the path that needs it and what the routed tree gives.
+* *Hold account of the write-group unit*, the hold buffers by cause against
+  their budget.

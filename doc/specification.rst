@@ -1031,6 +1031,15 @@ if any control output is unknown after reset, including with the core released
 before ``presetn``. The scan shift simulation flushes a pattern through each
 chain of the final netlist.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 124f838, where all twelve runs pass and the runs
+together cover 99.3% of the RTL's lines and 99.0% of its branches. From then
+on the RTL changes only for a reason from a report, a review or a failing
+test, and each change names that reason. Coverage is part of continuous
+integration.
+
 Protocol models
 ---------------
 
