@@ -33,7 +33,7 @@ write_verilog -remove_cells [list $tap_master FILLER*] $build_dir/6_final.v
 
 # GDS
 # The cells' layouts come from the kit's GDS. The macros have only an abstract, so they stand as empty
-# cells of their own name.
+# cells of their own name. The short KLayout script is written into the build folder at run time.
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 set gds_files {}
 foreach vt $vt_list {

@@ -36,9 +36,8 @@ proc timing_summary {title} {
 }
 
 # global route
-# M2 loses half its room to the rails and the row pins, and M3 a quarter to the channels' pin columns. M6 is
-# the one horizontal layer over the macros, where the return bus and the traffic between the channels cross
-# beside the macro grid's vias, so it keeps the most.
+# M2 is cut most, for the rails and the pin access of the rows. M6 is the one horizontal layer over the
+# macros, where the return bus and the traffic between the channels cross, so it is cut least.
 set layer_adjustments {M2 0.45 M3 0.25 M4 0.10 M5 0.20 M6 0.10 M7 0.20}
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
@@ -78,6 +77,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+join_port_strips
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,4 +1,4 @@
-CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl tools/hooks/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
 FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
 
