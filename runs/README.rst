@@ -129,6 +129,25 @@ were not yet committed, the row says so and the record gives the state.
      - 0
      - 24,931
 
+   * - ``route-port-buffers``
+     - 124f838
+     - finish
+     - +33.0
+     - 0
+     - +5.6
+     - 3 edges
+     - 0
+     - \-
+   * - ``signoff-first-pass``
+     - 124f838
+     - sign-off of fix3
+     - +117.4
+     - 0
+     - +2.3
+     - \-
+     - \-
+     - \-
+
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
 closed with the DRC count given.

@@ -1,0 +1,93 @@
+# Write-group unit
+
+The write-group unit (`wgu`) is the persistent atomic write block of a CXL 2.0
+memory expander, one per DDR5 channel. The host writes groups of up to 16
+aligned 64-byte lines; the unit stages them in eight SRAMs, writes a sealed
+intent record (base, line bitmap, sequence number, CRC-32) to a log on media,
+and writes the lines in place only after the record is acknowledged, so each
+group commits all-or-nothing. Reads of a sealed group's lines are forwarded
+from staging. The block is flat on ASAP7 at 1.0 GHz, with three asynchronous
+clocks (`clk_core` 1.0 GHz, `clk_media` 800 MHz, `pclk` 100 MHz), twelve
+macros and about 81,000 placed cells.
+
+![Routed layout](doc/images/wgu_layout.png)
+
+The design is **not signed off**. The open items and their figures are in
+`signoff/pending` and in the table below.
+
+## Targets
+
+Measured figures name the run (its record is in `runs/`) and the commit
+whose RTL and flow made it. `signoff-first-pass` is the sign-off command's
+full run on the routed layout of run `route-macro-pitch` (fix3).
+
+| target | limit | measured | run, commit | status |
+|---|---|---|---|---|
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +117.4 ps worst (`clk_core`, SS, `func`); +311 ps in `shift` | signoff-first-pass, 124f838 RTL, flow of 19b49ca | met |
+| hold, SS and FF 0.77 V 0 C, both modes | no negative slack | +2.3 ps worst at FF, +20.7 ps at SS | signoff-first-pass | met |
+| `clk_core` insertion delay at every sink | 350 ps | 255.2 ps latest at SS | route-macro-pitch (fix3) | met |
+| skew among unscheduled sinks, each clock | 80 ps | 36.0 ps at SS, 31.2 ps at FF (`clk_core`) | route-macro-pitch (fix3) | met |
+| port and return registers about their mean | 30 ps | 8.9 ps | route-macro-pitch (fix3) | met |
+| each scheduled group against its planned latency | 15 ps | 10.5 ps worst | route-macro-pitch (fix3) | met |
+| hold buffers | under 10% of cell area | 3.34% | route-macro-pitch (fix3) | met |
+| SLVT cells | at most 35% | 4.5% | route-macro-pitch (fix3) | met |
+| static IR drop per rail | 3% | 1.20% VDD, 1.18% VSS, fed over every M7 strap | signoff-first-pass | met, feed points to be given |
+| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | sign-off bench, d09448b | met |
+| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | sign-off bench, d09448b | met |
+| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | sign-off bench, d09448b | met |
+| forwarded read latency, port to port | 6 cycles | 5 | sign-off bench, d09448b | met |
+| coverage, lines and branches | 90% | 99.3%, 99.0% | sign-off coverage, bdc4bed | met |
+| starting utilization | 52% | 51.9% (core 169.074 x 253.800 um) | place-groups-24, 124f838 | met |
+| placed cells | about 50,000 planned, limit 100,000 | about 74,500 placed besides taps and macros (67,723 synthesized) | place-groups-24, 124f838 | over the plan, within the limit |
+| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, all 18,393 flops shift | scan flush on route-macro-pitch (fix3) | met |
+| sign-off command | SIGNOFF PASS | not yet run on a layout of the committed flow; the first pass failed `placement` and `electrical`, with the fixes in the flow but not yet judged | signoff-first-pass | open |
+
+
+## Test command
+
+```
+make ci
+```
+
+`make ci` runs, from a clean checkout, the sign-off command's function checks
+(`lock`, `design`, `bench`, `coverage`, `mutants`), the four-state reset check,
+the flow through placement with the floorplan check, the equivalence proof of
+the placed netlist against the RTL, and the sign-off command's early checks of
+the constraints and taps on the placed layout. `.ci/run` calls it.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes |
+| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
+| `make check-floorplan`, `clock-report`, `hold-account`, `vt-share`, `xcheck` | the project's own checks of targets that the sign-off command does not measure |
+| `make report-paths` | placed SS timing of the worst paths and of the staging read paths |
+| `make image` | the layout picture |
+| `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
+
+`build/` may be a link to a folder outside the checkout.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which alone
+decides sign-off, and the synthesis, layout, simulation and equivalence tools
+that `tools/README.rst` names with their versions and the steps they run.
+OpenROAD draws the pictures, KLayout merges the GDS, and Verilator runs the
+testbench inside the sign-off command. `rumur` is needed only for
+`make model`.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `wgu_pkg.sv` sets `GROUPS` |
+| `tb/` | reference model, testbench, media controller model, four-state reset bench, register-file model |
+| `model/` | protocol models in Murphi |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing and finishing scripts, and their settings |
+| `scripts/` | the project's own checks |
+| `tools/` | everything that names the tools, with their versions |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, design review, protocol models, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
