@@ -35,8 +35,25 @@ they stood before commit 077c538, with the macro placement that commit
    PASS  power        5 of 5 items passed
    PASS  ir           2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL (not signed off): 26 passed; failed: placement, electrical, record
 
-DRC_LINES
+   figures: synth_cells=67711 die_area_um2=44756 core_area_um2=42911
+   cell_area_um2=12554 wire_length_um=7.4342e+05 power_mw=124.17
+   setup_slack_ns=0.11739 hold_slack_ns=0.002312
+
+The run took 92 minutes on four cores, while other runs
+shared the machine. ASAP7 has no LVS deck, so the lvs check traced the GDS's
+metal and vias to the cells' pins, and the two macros, which have no layout,
+were taken as their LEF pins. In the rtl check 62 of 57,826 compare points
+rest on random cycles rather than on a proof.
 
 Setup and hold pass in both modes at SS and FF with extracted parasitics and
 5% OCV. The static drop is 1.20% on VDD and 1.18% on VSS, with the grid fed
@@ -62,6 +79,6 @@ brought only 20.8 ps short of their -50 ps plan at FF from the nearest tap,
 236 um of M5 away. The route stage still stops on its single-track
 overflows. Neither fix has therefore been judged by the sign-off command yet.
 
-Not run in this pass: the mutants check (it ran in CI, see the README), and
-``record``, since no run of the project's own configuration has reached the
-routed layout.
+``record`` failed because ``runs/signoff.csv`` has no row yet: no run of the
+project's own configuration has reached a routed layout, so none could be
+recorded.

@@ -31,7 +31,7 @@ full run on the routed layout of run `route-macro-pitch` (fix3).
 | each scheduled group against its planned latency | 15 ps | 10.5 ps worst | route-macro-pitch (fix3) | met |
 | hold buffers | under 10% of cell area | 3.34% | route-macro-pitch (fix3) | met |
 | SLVT cells | at most 35% | 4.5% | route-macro-pitch (fix3) | met |
-| static IR drop per rail | 3% | 1.20% VDD, 1.18% VSS, fed over every M7 strap | signoff-first-pass | met, feed points to be given |
+| static IR drop per rail | 3% | 1.20% VDD, 1.18% VSS at 124.2 mW, fed over every M7 strap | signoff-first-pass | met, feed points to be given |
 | write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | sign-off bench, d09448b | met |
 | sustained writes, groups of 5 to 16 lines | 1400 | 1320 | sign-off bench, d09448b | met |
 | forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | sign-off bench, d09448b | met |
@@ -40,7 +40,7 @@ full run on the routed layout of run `route-macro-pitch` (fix3).
 | starting utilization | 52% | 51.9% (core 169.074 x 253.800 um) | place-groups-24, 124f838 | met |
 | placed cells | about 50,000 planned, limit 100,000 | about 74,500 placed besides taps and macros (67,723 synthesized) | place-groups-24, 124f838 | over the plan, within the limit |
 | scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, all 18,393 flops shift | scan flush on route-macro-pitch (fix3) | met |
-| sign-off command | SIGNOFF PASS | not yet run on a layout of the committed flow; the first pass failed `placement` and `electrical`, with the fixes in the flow but not yet judged | signoff-first-pass | open |
+| sign-off command | SIGNOFF PASS | the first pass failed only `placement` and `electrical` (DRC, LVS, clocks, IR and every other check passed); the fixes are in the flow but not yet judged, and the committed flow does not yet route (see `signoff/pending`) | signoff-first-pass | open |
 
 
 ## Test command
