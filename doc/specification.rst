@@ -672,10 +672,12 @@ Staging block
 ~~~~~~~~~~~~~
 
 The eight SRAMs stand in four columns of two, the lower SRAM flush with the
-south core edge and the upper one three M4 pitches (0.144 um) above it. The
-gap gives the lower SRAM's top pin its own track, since with abutting macros
-detailed routing left spacing markers between them (run
-``route-macro-pitch``). The register files stand 28.080 um apart on the M4
+south core edge and the upper one 2.16 um (45 M4 pitches, 8 rows) above it.
+With abutting macros detailed routing left spacing markers between them (run
+``route-macro-pitch``), and with a gap of three M4 pitches global routing
+still overflowed at the SRAM pin edges, because M6 was the only horizontal
+layer that crossed the staging block. The 2.16 um gap lets M2 and M4 cross it
+between the rows (run ``route-congestion``). The register files stand 28.080 um apart on the M4
 grid, for the same reason. The columns form two facing
 pairs, each around a 20 um channel. The left column of a pair is mirrored (MY)
 and the right one is R0, so that the pins, which are all on one long edge on

@@ -22,8 +22,9 @@ set regfile [[ord::get_db] findMaster fakeregfile_64x64]
 set ram_width [expr {[$ram getWidth] / double($dbu)}]
 set ram_height [expr {[$ram getHeight] / double($dbu)}]
 
-# The two SRAM rows stand three M4 pitches apart, because the lower macro's top pin needs its own track.
-set ram_row_gap [expr {3 * [[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
+# The two SRAM rows stand 2.16 um apart (45 M4 pitches, 8 rows), so that M2 and M4 cross the staging block
+# between them, where M6 alone could not carry the traffic between the channels.
+set ram_row_gap 2.16
 set staging_height [expr {2 * $ram_height + $ram_row_gap}]
 set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile getHeight] / double($dbu)}]

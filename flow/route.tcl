@@ -38,7 +38,8 @@ proc timing_summary {title} {
 # global route
 # M2 is cut most, for the rails and the pin access of the rows. M6 is the one horizontal layer over the
 # macros, where the return bus and the traffic between the channels cross, so it is cut least.
-set layer_adjustments {M2 0.45 M3 0.25 M4 0.10 M5 0.20 M6 0.10 M7 0.20}
+# Every SRAM pin enters on M2 or M4 at the macro's edge, so those horizontal layers keep most of their tracks.
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.05 M5 0.20 M6 0.10 M7 0.20}
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }

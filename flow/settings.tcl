@@ -37,7 +37,8 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m5_offset 0.3
 set m6_width 0.288
-set m6_pitch 5.4
+# M6 is the only horizontal layer over the SRAMs, so its straps are kept sparse to leave it tracks.
+set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 1.0
@@ -65,7 +66,8 @@ set scheduled_flop_patterns {}
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set place_density [setting PLACE_DENSITY 0.70]
+# A lower density spreads the channel logic away from the SRAM pin edges, where global routing overflowed.
+set place_density [setting PLACE_DENSITY 0.62]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 1]
 set max_fanout 24
 
