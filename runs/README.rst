@@ -138,6 +138,15 @@ were not yet committed, the row says so and the record gives the state.
      - 3 edges
      - 0
      - \-
+   * - ``route-congestion``
+     - 124f838
+     - finish
+     - +48.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 24,954
    * - ``signoff-first-pass``
      - 124f838
      - sign-off of fix3
