@@ -66,5 +66,22 @@ all four changes.
      - 20 chains, all 18,393 flops
 
 The clock report, the hold account, the SLVT share and the scan shift check
-all pass on this layout. The grid now has half the M6 straps; its static
-drop has not yet been judged by the sign-off command.
+all pass on this layout. The sign-off command, run with ``--only
+placement,electrical,slack,routing,lvs`` through a copy of the configuration
+whose ``[files]`` named this layout:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+   PASS  slack        36 of 36 items passed
+   PASS  routing      5 of 5 items passed
+   figures: ... setup_slack_ns=0.056719 hold_slack_ns=0.004001
+
+The repair cells of the port strips and the slew on the ``scan_en`` tree, the
+two failures of ``signoff-first-pass``, are gone. The two scan outputs lack a
+buffer because the chains are stitched after the port buffers go in. The
+other checks (grid and drop with half the M6 straps, DRC, clocks, gatesim,
+equivalence and the rest) were not run on this layout.

@@ -25,15 +25,15 @@ state of the flow. `route-congestion` is the layout of the committed flow
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +117.4 ps worst (`clk_core`, SS, `func`); +311 ps in `shift` | signoff-first-pass, 124f838 RTL, flow of 19b49ca | met |
-| hold, SS and FF 0.77 V 0 C, both modes | no negative slack | +2.3 ps worst at FF, +20.7 ps at SS | signoff-first-pass | met |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +56.7 ps worst | sign-off slack on route-congestion, bc1bbbc | met |
+| hold, SS and FF 0.77 V 0 C, both modes | no negative slack | +4.0 ps worst | sign-off slack on route-congestion, bc1bbbc | met |
 | `clk_core` insertion delay at every sink | 350 ps | 246.3 ps latest at SS | route-congestion, bc1bbbc | met |
 | skew among unscheduled sinks, each clock | 80 ps | 29.9 ps at SS, 20.5 ps at FF (`clk_core`) | route-congestion, bc1bbbc | met |
 | port and return registers about their mean | 30 ps | 7.7 ps | route-congestion, bc1bbbc | met |
 | each scheduled group against its planned latency | 15 ps | 14.0 ps worst (register file 3 `wclk`) | route-congestion, bc1bbbc | met |
 | hold buffers | under 10% of cell area | 2.79% | route-congestion, bc1bbbc | met |
 | SLVT cells | at most 35% | 2.8% | route-congestion, bc1bbbc | met |
-| static IR drop per rail | 3% | 1.20% VDD, 1.18% VSS at 124.2 mW, fed over every M7 strap | signoff-first-pass | met, feed points to be given |
+| static IR drop per rail | 3% | 1.20% VDD, 1.18% VSS at 124.2 mW, fed over every M7 strap (earlier layout, twice the M6 straps) | signoff-first-pass | met there; not yet judged on route-congestion or at the chip's feed points |
 | write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | sign-off bench, d09448b | met |
 | sustained writes, groups of 5 to 16 lines | 1400 | 1320 | sign-off bench, d09448b | met |
 | forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | sign-off bench, d09448b | met |
@@ -42,7 +42,7 @@ state of the flow. `route-congestion` is the layout of the committed flow
 | starting utilization | 52% | 51.9% (core 169.074 x 253.800 um) | place-groups-24, 124f838 | met |
 | placed cells | about 50,000 planned, limit 100,000 | about 74,500 placed besides taps and macros (67,723 synthesized) | place-groups-24, 124f838 | over the plan, within the limit |
 | scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, all 18,393 flops shift | route-congestion, bc1bbbc | met |
-| sign-off command | SIGNOFF PASS | the first pass failed only `placement` and `electrical` (DRC, LVS, clocks, IR and every other check passed); the fixes are in the flow but not yet judged, and the committed flow does not yet route (see `signoff/pending`) | signoff-first-pass | open |
+| sign-off command | SIGNOFF PASS | first pass (earlier layout): 26 checks pass, placement, electrical and record fail; on route-congestion placement, slack, routing and LVS pass and electrical misses two scan output buffers; no whole run of the committed layout yet | signoff-first-pass, route-congestion | open |
 
 
 ## Test command
