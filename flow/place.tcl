@@ -38,6 +38,7 @@ global_placement {*}$placement_options
 
 # scan chains
 stitch_scan_chains
+buffer_scan_ports
 
 # repair and legalize
 # scan_en sits under case analysis in functional mode, and still needs its buffer tree for shift.

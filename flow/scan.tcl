@@ -275,3 +275,53 @@ proc stitch_scan_chains {} {
     }
   }
 }
+
+# Each scan port gets a buffer of its own beside its pin, as the functional ports get from buffer_ports: the
+# stitch joins scan_in to a chain's first flop and scan_out to its last flop's output, which also feeds logic.
+proc buffer_scan_ports {} {
+  global scan_port_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_port_buffer]
+  if {$master eq "NULL"} {
+    error "no cell $scan_port_buffer for the scan ports"
+  }
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "scan port $name is not connected"
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+    set inst [odb::dbInst_create $block $master scan_${direction}_buffer_$index]
+    set inner [odb::dbNet_create $block scan_${direction}_buffered_$index]
+    if {$direction eq "in"} {
+      # the port's loads move to the buffer's output
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    } else {
+      # the port leaves the chain's net for the buffer's output
+      $bterm disconnect
+      $bterm connect $inner
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $inner
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+  if {$count == 0} {
+    error "no scan ports to buffer"
+  }
+  puts "scan: $count scan port buffers"
+}

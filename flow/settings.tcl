@@ -59,6 +59,7 @@ array set port_bands {west {host_* return_out*} east {media_* return_in*} north 
 # scan
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set scan_chains {clk_core 16 clk_media 2 pclk 2}
+set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_strip_height 4.32
 set sync_first_pattern {*first_stage*}
 set return_flop_pattern {*u_return_path*}
