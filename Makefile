@@ -69,9 +69,16 @@ check-floorplan: $(BUILD)/3_place.def
 report-paths: $(BUILD)/3_place.odb
 	$(PIN) $(PNR_RUN) scripts/report_paths.tcl 2>&1 | tee $(BUILD)/report_paths.log
 
+# IR feed points under the chip's M8 straps, from the final layout's M7 straps
+.PHONY: feed-points
+feed-points: signoff/$(DESIGN).feed_points.toml
+
+signoff/$(DESIGN).feed_points.toml: $(BUILD)/6_final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $< $@
+
 # full sign-off: every stage to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff
-signoff: finish
+signoff: finish feed-points
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
 	for check in check-floorplan clock-report hold-account vt-share xcheck scan-flush; do \

@@ -1,4 +1,4 @@
-include = "signoff/wgu.limits.toml"
+include = ["signoff/wgu.limits.toml", "signoff/wgu.feed_points.toml"]
 design = "design.json"
 
 [files]
