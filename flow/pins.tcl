@@ -23,7 +23,10 @@ set_io_pin_constraint -pin_names {clk_media rst_media_n} -region right:[expr {$m
 set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region top:*
 
 # south edge
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:*
+# The scan pins stay east of the staging block. Under it their buffers were pushed into the mouth of the west
+# channel, beside an SRAM pin column, and M6 overflowed there.
+set scan_pins_from [expr {$gap_x + $pair_gap + $pair_width + 2}]
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:$scan_pins_from-[expr {$die_width - $core_margin}]
 
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 
