@@ -81,7 +81,7 @@ signoff/$(DESIGN).feed_points.toml: $(BUILD)/6_final.def scripts/feed_points.py
 signoff: finish feed-points
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
-	for check in check-floorplan clock-report hold-account vt-share xcheck scan-flush; do \
+	for check in check-floorplan clock-report hold-account macro-hold vt-share xcheck scan-flush; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

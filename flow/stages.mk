@@ -2,7 +2,7 @@ CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl tools/hooks/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
 FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
 
-.PHONY: cts route finish clock-report hold-account vt-share
+.PHONY: cts route finish clock-report hold-account macro-hold vt-share
 
 $(BUILD)/cts.sum: content-stamps
 	$(call content_stamp,$(CTS_SCRIPTS) $(BUILD)/1_synth.sdc,$(PNR_TOOL) -version)
@@ -37,6 +37,9 @@ clock-report: $(BUILD)/5_route.odb
 
 hold-account: $(BUILD)/6_final.odb
 	HOLD_DB=$< $(PIN) $(PNR_RUN) scripts/hold_account.tcl 2>&1 | tee $(BUILD)/hold_account.log
+
+macro-hold: $(BUILD)/6_final.odb
+	HOLD_DB=$< $(PIN) $(PNR_RUN) scripts/macro_hold.tcl 2>&1 | tee $(BUILD)/macro_hold.log
 
 vt-share: $(BUILD)/6_final.odb
 	VT_DB=$< $(PIN) $(PNR_RUN) scripts/vt_share.tcl 2>&1 | tee $(BUILD)/vt_share.log

@@ -1,0 +1,121 @@
+source flow/settings.tcl
+set load_db [setting HOLD_DB $build_dir/6_final.odb]
+source flow/setup.tcl
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# scheduled clock pin of each macro, and the clock it belongs to
+set scheduled_pins {fakeram_256x128 {clk clk_core} fakeregfile_64x64 {wclk clk_core}}
+set scene ff
+
+# parasitics
+set_propagated_clock [all_clocks]
+if {[[$block findNet clk_core] getWire] eq "NULL"} {
+  error "macro hold: $load_db is not routed"
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/reports/macro_hold.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/reports/macro_hold.spef
+}
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  return ""
+}
+
+# mean register arrival of clk_core at FF, the reference of the schedule
+set arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock clk_core -edge_triggered] {
+  set cell [$pin instance]
+  if {[get_property $cell ref_name] in $macro_masters} {
+    continue
+  }
+  set gate 0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[get_property $output is_clock]} {
+      set gate 1
+    }
+  }
+  if {!$gate} {
+    set arrival [clock_arrival $pin $scene]
+    if {$arrival eq ""} {
+      error "macro hold: no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# worst hold path into each macro's write side, as built and with its clock at the mean
+set lines {}
+set misses {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scheduled_pins $master]} {
+    continue
+  }
+  lassign [dict get $scheduled_pins $master] clock_pin clock
+  set name [string map {\\ ""} [$inst getName]]
+  set arrival [clock_arrival [get_pins [$inst getName]/$clock_pin] $scene]
+  if {$arrival eq ""} {
+    lappend misses "$name/$clock_pin has no $clock edge at FF"
+    continue
+  }
+  set offset [expr {$arrival - $mean}]
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set path ""
+  foreach candidate [find_timing_paths -to $inputs -path_delay min -scenes $scene -sort_by_slack \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    if {[string map {\\ ""} [get_full_name [get_property $candidate endpoint_clock_pin]]] eq "$name/$clock_pin"} {
+      set path $candidate
+      break
+    }
+  }
+  if {$path eq ""} {
+    lappend misses "$name has no hold path on $clock_pin at FF"
+    continue
+  }
+  set slack [get_property $path slack]
+  set end [get_full_name [get_property $path endpoint]]
+  # Moving the capture clock later by the offset takes the same time off the hold slack.
+  set without [expr {$slack + $offset}]
+  lappend lines [format "%-44s %-5s %8.1f %9.1f %9.1f  %s" $name $clock_pin $offset $slack $without \
+    [string map {\\ ""} $end]]
+  if {$slack < 0} {
+    lappend misses [format "%s hold %.1f ps at FF as built" $name $slack]
+  }
+}
+if {[llength $lines] == 0} {
+  lappend misses "no scheduled macro found in $load_db"
+}
+
+# report
+set report $build_dir/reports/macro_hold.txt
+set out [open $report w]
+foreach channel [list stdout $out] {
+  puts $channel "macro hold at FF of $load_db, extracted parasitics, clock offsets against the mean register arrival ([format %.1f $mean] ps)"
+  puts $channel ""
+  puts $channel [format "%-44s %-5s %8s %9s %9s  %s" macro clock offset "hold" "no offset" endpoint]
+  foreach line [lsort $lines] {
+    puts $channel $line
+  }
+  puts $channel ""
+  if {[llength $misses] == 0} {
+    puts $channel "macro hold: every macro input holds at FF as built"
+  } else {
+    foreach miss $misses {
+      puts $channel "MISS $miss"
+    }
+    puts $channel "macro hold: [llength $misses] misses"
+  }
+}
+close $out
+if {[llength $misses] > 0} {
+  exit 1
+}
