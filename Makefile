@@ -17,6 +17,7 @@ THREADS ?= 8
 PIN := taskset -c 0-$(shell echo $$(($(THREADS) - 1)))
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF ?= signoff
+SIGNOFF_ARGS ?= -j $(THREADS)
 MAGICK ?= magick
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
@@ -80,7 +81,7 @@ signoff/$(DESIGN).feed_points.toml: $(BUILD)/6_final.def scripts/feed_points.py
 .PHONY: signoff
 signoff: finish feed-points
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan clock-report hold-account macro-hold vt-share xcheck scan-flush; do \
 	  $(MAKE) $$check || status=1; \
 	done; \

@@ -11,11 +11,11 @@ and physical plan in *Specification of the write-group unit*.
 Outline and layers
 ------------------
 
-The planned core is 158.27 um wide and 237.6 um tall, with a 2.16 um margin to
-the die on each side, which gives a die of 162.59 um by 241.92 um. These are
-planning figures. The outline is sized again from the area measured at the
-first synthesis and will grow if the cells exceed about 7,400 um2 (see
-*Specification of the write-group unit*, section Floorplan).
+The core is 169.074 um wide and 253.800 um tall, with a 2.16 um margin to
+the die on each side, which gives a die of 173.394 um by 258.120 um
+(44,756 um2). The core was sized from the area of the first synthesis at 52%
+utilization of cells and macros (see *Specification of the write-group unit*,
+section Floorplan).
 
 The block uses M1 to M7 for signals, clocks and its grid. The chip can route
 over it on M8 and above.
@@ -45,7 +45,7 @@ Pins
      - APB, ``pclk``, ``presetn``
      - 83
      - M5
-   * - south
+   * - south, east of the staging block
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - 42
      - M5

@@ -574,7 +574,7 @@ stages. The ASAP7 scan flop has an inverted output only.
 The data therefore inverts at each flop along a chain, as the scan shift
 simulation expects. SRAMs and register files are not in the chains.
 
-The scan ports are on the south edge. Chains 0 to 15 shift on ``clk_core``,
+The scan ports are on the south edge, east of the staging block. Chains 0 to 15 shift on ``clk_core``,
 16 and 17 on ``clk_media`` and 18 and 19 on ``pclk``. Each ``scan_in`` and
 ``scan_out`` has an input or output budget of 40% of its chain clock's period
 in both modes. That is 4.0 ns in ``shift`` mode, and 400 ps, 500 ps and
@@ -785,8 +785,10 @@ Pins
 
 The west edge offers about 4,900 M4 tracks and the pins need one in five.
 Each clock pin and its reset stand within 2 um of the middle of their edge.
-The scan pins may stand in front of the staging SRAMs, since M5 runs over
-them.
+The scan pins stand east of the staging block. Each ``scan_in`` and
+``scan_out`` has a buffer beside its pin, and under the SRAMs those buffers
+were pushed into the mouth of the west channel, where global routing
+overflowed on M6.
 
 Routing
 ~~~~~~~
