@@ -9,14 +9,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 set_max_fanout $max_fanout [current_design]
 
-# Macro clock latency is planned against the mean register arrival of its clock at each corner. The SRAM
-# and register file write clocks run early for the hold at their inputs at FF, and the SS figure is what
-# the same tap gives there.
-set macro_schedule {
-  clk  {clock clk_core ff -50 ss -75}
-  wclk {clock clk_core ff -50 ss -75}
-  rclk {clock clk_media ff 0 ss 0}
-}
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
                   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -236,7 +228,7 @@ set pair_delay {ss 24.0 ff 14.0}
 set trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-proc tune_macro_clock {index inst_name pin} {
+proc tune_macro_clock {index inst_name pin {move 1}} {
   global block dbu macro_schedule means candidates tap_reach pair_delay macro_clock_buffer trim_buffers hung
   set schedule [dict get $macro_schedule $pin]
   set clock [dict get $schedule clock]
@@ -262,7 +254,7 @@ proc tune_macro_clock {index inst_name pin} {
     set best [list [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}] $net $x $y $distance]
     dict set tried $net 1
   }
-  for {set try 0} {($try < 4 && ($best eq "" || [lindex $best 0] > 5.0)) || ($try < 8 && [lindex $best 0] > 10.0)} {incr try} {
+  for {set try 0} {$move && (($try < 4 && ($best eq "" || [lindex $best 0] > 5.0)) || ($try < 8 && [lindex $best 0] > 10.0))} {incr try} {
     set choice {}
     set choice_cost 1e9
     foreach candidate $candidates($clock) {
@@ -324,6 +316,7 @@ proc tune_macro_clock {index inst_name pin} {
     $input connect $net
     $driver setLocation $x $y
   }
+  estimate_parasitics -placement
 
   # The driver's size trims what the choice of tap leaves.
   if {$error > 5.0} {
@@ -353,8 +346,27 @@ proc tune_macro_clock {index inst_name pin} {
     [$net getName] $error $distance]
 }
 
-# A second pass takes up the shift of the means that the first one caused.
-foreach pass {1 2} {
+# distance of a hung pin from its plan at the current means, the worse corner
+proc schedule_error {inst_name pin} {
+  global macro_schedule means corners
+  set schedule [dict get $macro_schedule $pin]
+  set error 0.0
+  foreach scene $corners {
+    set arrival [lindex [clock_arrival [get_pins $inst_name/$pin] $scene] 0]
+    if {$arrival eq ""} {
+      return 1e9
+    }
+    set offset [expr {$arrival - $means([dict get $schedule clock],$scene)}]
+    set error [expr {max($error, abs($offset - [dict get $schedule $scene]))}]
+  }
+  return $error
+}
+
+# Each pin loads the tap that it joins, and moving it shifts the means, so pins hung earlier drift off their
+# plan. Later passes take up that drift and tune again only the pins that are more than 5 ps off.
+set schedule_passes 5
+for {set pass 1} {$pass <= $schedule_passes} {incr pass} {
+  estimate_parasitics -placement
   foreach clock {clk_core clk_media} {
     foreach scene $corners {
       set means($clock,$scene) [mean_arrival $clock $scene]
@@ -373,9 +385,24 @@ foreach pass {1 2} {
     }
   }
   set index 0
+  set tuned 0
+  set worst 0.0
   foreach {inst_name pin} $macro_clocks {
-    tune_macro_clock $index $inst_name $pin
+    if {$pass > 1} {
+      set error [schedule_error $inst_name $pin]
+      set worst [expr {max($worst, $error)}]
+    }
+    if {$pass == 1 || $error > 5.0} {
+      tune_macro_clock $index $inst_name $pin
+      incr tuned
+    }
     incr index
+  }
+  if {$pass > 1} {
+    puts [format "cts: pass %d found the worst pin %.1f ps off its plan and tuned %d pins again" $pass $worst $tuned]
+  }
+  if {$tuned == 0} {
+    break
   }
 }
 foreach index [array names hung] {
@@ -408,6 +435,28 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 join_port_strips
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Repair and legalization move the macro clock buffers and their neighbours, so each pin more than 5 ps off
+# its plan gets its driver resized once more, and a pin more than 12 ps off may move to another tap.
+foreach clock {clk_core clk_media} {
+  foreach scene $corners {
+    set means($clock,$scene) [mean_arrival $clock $scene]
+  }
+}
+set index 0
+foreach {inst_name pin} $macro_clocks {
+  set error [schedule_error $inst_name $pin]
+  if {$error > 5.0} {
+    set driver [lindex $hung($index) 0]
+    $driver setDoNotTouch 0
+    tune_macro_clock $index $inst_name $pin [expr {$error > 12.0}]
+    $driver setDoNotTouch 1
+  }
+  incr index
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set load_db [setting FINISH_INPUT $build_dir/5_route.odb]
+set load_db [setting FINISH_INPUT $build_dir/5_1_eco.odb]
 source flow/setup.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/reports

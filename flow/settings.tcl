@@ -65,6 +65,16 @@ set sync_first_pattern {*first_stage*}
 set return_flop_pattern {*u_return_path*}
 set scheduled_flop_patterns {}
 
+# clock tree
+# Macro clock latency is planned against the mean register arrival of its clock at each corner. The SRAM
+# and register file write clocks run early for the hold at their inputs at FF, and the SS figure is what
+# the same tap gives there.
+set macro_schedule {
+  clk  {clock clk_core ff -50 ss -75}
+  wclk {clock clk_core ff -50 ss -75}
+  rclk {clock clk_media ff 0 ss 0}
+}
+
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # A lower density spreads the channel logic away from the SRAM pin edges, where global routing overflowed.

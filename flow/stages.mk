@@ -1,14 +1,18 @@
 CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl tools/hooks/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/eco.tcl
 FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
 
-.PHONY: cts route finish clock-report hold-account macro-hold vt-share
+.PHONY: cts route eco finish clock-report hold-account macro-hold vt-share
 
 $(BUILD)/cts.sum: content-stamps
 	$(call content_stamp,$(CTS_SCRIPTS) $(BUILD)/1_synth.sdc,$(PNR_TOOL) -version)
 
 $(BUILD)/route.sum: content-stamps
 	$(call content_stamp,$(ROUTE_SCRIPTS) $(BUILD)/1_synth.sdc,$(PNR_TOOL) -version)
+
+$(BUILD)/eco.sum: content-stamps
+	$(call content_stamp,$(ECO_SCRIPTS) $(BUILD)/1_synth.sdc,$(PNR_TOOL) -version)
 
 $(BUILD)/finish.sum: content-stamps
 	$(call content_stamp,$(FINISH_SCRIPTS),$(PNR_TOOL) -version; klayout -v)
@@ -22,17 +26,23 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/4_cts.sdc &: $(BUILD)/3_place.odb
 # global and detailed routing
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/4_cts.odb $(BUILD)/route.sum
+$(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.spef &: $(BUILD)/4_cts.odb $(BUILD)/route.sum
 	$(PIN) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
+
+# macro clock buffers trimmed on the routed database
+eco: $(BUILD)/5_1_eco.odb
+
+$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def &: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/eco.sum
+	$(PIN) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/5_1_eco.log
 
 # fill, final checks, netlist and GDS
 finish: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/5_route.odb $(BUILD)/finish.sum
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/5_1_eco.odb $(BUILD)/finish.sum
 	$(PIN) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log
 
 # targets measured on the layout
-clock-report: $(BUILD)/5_route.odb
+clock-report: $(BUILD)/5_1_eco.odb
 	CLOCK_DB=$< $(PIN) $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report.log
 
 hold-account: $(BUILD)/6_final.odb
