@@ -55,6 +55,9 @@ cts route:
 	@echo "$@: the stage is not written yet" >&2; exit 1
 endif
 
+# hand-off views from the final database
+include flow/views.mk
+
 # layout picture
 image: $(BUILD)/$(DESIGN)_place.png
 
