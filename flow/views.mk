@@ -1,10 +1,11 @@
 VIEWS := $(BUILD)/views
 FINAL_DB := $(BUILD)/6_final.odb
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: views views-lef views-spef
-.PRECIOUS: $(BUILD)/view_spef_%.sum
+.PHONY: views views-lef views-spef views-liberty
+.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum
 
-views: views-lef views-spef
+views: views-lef views-spef views-liberty
 
 # A tool run stops the target on a failed check, a crash or any error in its log.
 define view_run
@@ -29,3 +30,19 @@ $(BUILD)/view_spef_%.sum: $(FINAL_DB) content-stamps
 
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/view_spef_%.sum
 	VIEW_CORNER=$* $(call view_run,flow/view_spef.tcl,$(BUILD)/view_spef_$*.log)
+
+# timing models by corner, each in a session of its own
+# The models are written from the functional constraints without their driving cell, which would otherwise
+# be counted into every arc.
+views-liberty: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+
+$(BUILD)/views_model.sdc: constraints/wgu_func.sdc
+	grep -q '^set_driving_cell' $<
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/view_liberty_%.sum: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/views_model.sdc content-stamps
+	$(call content_stamp,$(FINAL_DB) $(VIEWS)/$(DESIGN)_$*.spef $(BUILD)/views_model.sdc $(SIGNOFF_SDC_HELPER) \
+	  $(FLOW_COMMON) flow/view_liberty.tcl,$(PNR_TOOL) -version)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/view_liberty_%.sum
+	VIEW_CORNER=$* $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
