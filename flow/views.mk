@@ -2,10 +2,10 @@ VIEWS := $(BUILD)/views
 FINAL_DB := $(BUILD)/6_final.odb
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: views views-lef views-spef views-liberty
-.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum
+.PHONY: views views-lef views-spef views-liberty views-netlist views-gds
+.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum
 
-views: views-lef views-spef views-liberty
+views: views-lef views-spef views-liberty views-netlist views-gds
 
 # A tool run stops the target on a failed check, a crash or any error in its log.
 define view_run
@@ -46,3 +46,33 @@ $(BUILD)/view_liberty_%.sum: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/view
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/view_liberty_%.sum
 	VIEW_CORNER=$* $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
+
+# routed netlist, and the constraints of both modes read on it
+views-netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+$(BUILD)/view_netlist.sum: $(BUILD)/6_final.v content-stamps
+	$(call content_stamp,$(BUILD)/6_final.v,true)
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/view_netlist.sum
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.v $@
+
+$(BUILD)/view_sdc_%.sum: $(VIEWS)/$(DESIGN).v content-stamps
+	$(call content_stamp,$(VIEWS)/$(DESIGN).v constraints/wgu_$*.sdc $(SIGNOFF_SDC_HELPER) $(FLOW_COMMON) \
+	  flow/view_sdc.tcl,$(PNR_TOOL) -version)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/view_sdc_%.sum
+	NETLIST=$(VIEWS)/$(DESIGN).v SDC_FILE=constraints/wgu_$*.sdc $(call view_run,flow/view_sdc.tcl,$(BUILD)/view_sdc_$*.log)
+	cp constraints/wgu_$*.sdc $@
+
+# layout
+views-gds: $(VIEWS)/$(DESIGN).gds
+
+$(BUILD)/view_gds.sum: $(BUILD)/6_final.gds $(BUILD)/6_final.def content-stamps
+	$(call content_stamp,$(BUILD)/6_final.gds $(BUILD)/6_final.def flow/view_gds.py,klayout -v)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/view_gds.sum
+	@mkdir -p $(@D)
+	klayout -b -r flow/view_gds.py -rd design=$(DESIGN) -rd gds=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def \
+	  -rd allow_empty='fake.*' 2>&1 | tee $(BUILD)/view_gds.log
+	cp $(BUILD)/6_final.gds $@
