@@ -184,45 +184,164 @@ global placement and are not known yet.
 Hand-off views
 --------------
 
-These views are built by the Makefile from the final routed database, once
-the flow reaches it.
+``make views`` writes the views below into ``build/wgu/views/`` from the
+final routed database and from the netlist and GDS of the finish stage, and
+each target can also be run alone. A target is redone only when the content
+of its inputs changes. Every view is checked as it is written, and a failed
+check, a crash or an error message in its log (``build/wgu/view_*.log``)
+stops the target and leaves no view behind. The skew schedule is not a file
+of the build and is given in *Clock schedule of the write-group unit*.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-   * - GDS
-     - merged layout, in which the SRAM and register file macros are empty
-       cells of their LEF size, because the kit has no layout for them
+     - file
+     - target
+     - check
    * - LEF
-     - abstract with pins, obstructions on M1 to M7 and the M7 supply straps
+     - ``wgu.lef``
+     - ``views-lef``
+     - size equal to the die, a pin with shapes and the port's direction for
+       each of the 1,726 ports, ``VDD`` and ``VSS`` with one M7 shape for
+       each of the 16 straps of their rail, and an obstruction over the
+       outline on each of M1 to M7
+   * - SPEF, SS and FF
+     - ``wgu_ss.spef``, ``wgu_ff.spef``
+     - ``views-spef``
+     - each of the 83,157 routed nets in the file with a capacitance, and no
+       net without a wire but a port that nothing reads (``apb_addr[1:0]``)
    * - Liberty, SS
-     - timing model at 0.63 V, 100 C
+     - ``wgu_ss.lib``
+     - ``views-liberty``
+     - 0.63 V and 100 C, one pin for each port, the three clocks as clock
+       pins with clock tree delays, and a clock arc on every output that is
+       not tied off (only ``host_done_status[1]`` is)
    * - Liberty, FF
-     - timing model at 0.77 V, 0 C
+     - ``wgu_ff.lib``
+     - ``views-liberty``
+     - as for SS, at 0.77 V and 0 C
    * - netlist
-     - routed Verilog netlist with the scan chains
-   * - SPEF
-     - extracted parasitics of the routed block
+     - ``wgu.v``
+     - ``views-netlist``
+     - linked against the kit's cells and macros (81,056 cells, 1,726 ports)
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - skew schedule
-     - planned latency of each scheduled sink group, its path and the routed
-       figure
+     - ``wgu_func.sdc``, ``wgu_shift.sdc``
+     - ``views-netlist``
+     - read on the routed netlist with no name that matches nothing, and
+       the three clocks defined
+   * - GDS
+     - ``wgu.gds``
+     - ``views-gds``
+     - one top cell ``wgu`` whose outline is the die (173.394 um by
+       258.12 um), and no empty cell but the SRAM and register file masters
 
-Each Liberty view is written in a session with its own corner alone, so that
-the fast view does not take the slow clock-to-output and hide hold misses at
-the chip. The views are written from constraints without a driving cell on the
-inputs, which would otherwise be counted into every arc.
+The GDS is the merged layout, in which the SRAM and register file macros are
+empty cells of their LEF size, because the kit has no layout for them. The
+netlist holds the scan chains and leaves out the tap and fill cells.
+
+The LEF blocks every layer that the block uses over the whole outline, the
+threshold implant layers included, so the chip routes over the block on M8
+and above only. The signal pins lie at the edges on M4, M5 and M6, and the
+supply pins are the M7 straps, which run the height of the core. Each pin
+lies inside the obstruction of its own layer, so a router that does not let
+a pin shape override that obstruction will need the M7 obstruction cut back
+around the straps.
+
+The kit's extraction rules hold a single model, so both SPEF files are
+extracted with it, each in a session with its own corner's libraries. They
+differ only in the last digits of 233 of their 4.3 million lines.
+
+The timing models are of the ``func`` mode. Each is written in a session
+that loads its own corner alone and reads its own SPEF, so that the fast
+model cannot take the slow clock-to-output and hide hold misses at the chip.
+They are written from a copy of the ``func`` constraints without
+``set_driving_cell``, because a driving cell on the inputs would be counted
+into every arc. The derates of the constraints (5% on cells and nets, 10% on
+the macros) are in the arcs. The model writer leaves out exceptions with
+``-through`` or ``-to``. In the ``func`` constraints these are only the
+bounds between clocks, and no path from or to a port crosses between clocks
+(checked at SS), so no arc of the models is affected.
+
+The figures below are read from the two models at a clock slew of 20 ps and
+an output load of 4 fF, on the layout of the committed flow at 09552b6. The
+clock tree delay runs from the clock pin to the registers, earliest to
+latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - clock tree at SS (ps)
+     - clock tree at FF (ps)
+   * - ``clk_core``
+     - 117.5 to 211.0
+     - 74.6 to 142.2
+   * - ``clk_media``
+     - 118.4 to 138.5
+     - 77.7 to 91.7
+   * - ``pclk``
+     - 56.0 to 66.4
+     - 36.8 to 48.0
+
+The clock-to-output of the port registers is given as the latest at SS,
+which bounds setup at the chip, and the earliest at FF, which bounds hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - latest at SS (ps)
+     - earliest at FF (ps)
+   * - host ports
+     - ``clk_core``
+     - 416.4 (``host_rsp_data[233]``)
+     - 177.5 (``host_rsp_data[150]``)
+   * - ``return_out``
+     - ``clk_core``
+     - 376.8 (``return_out[266]``)
+     - 176.3 (``return_out[92]``)
+   * - media ports
+     - ``clk_media``
+     - 283.3 (``media_wr_data[175]``)
+     - 138.0 (``media_wr_data[86]``)
+   * - APB
+     - ``pclk``
+     - 525.9 (``apb_rdata[14]``)
+     - 108.5 (``apb_rdata[5]``)
+   * - ``scan_out[15:0]``
+     - ``clk_core``
+     - 550.7 (``scan_out[12]``)
+     - 188.8 (``scan_out[0]``)
+   * - ``scan_out[17:16]``
+     - ``clk_media``
+     - 445.6 (``scan_out[17]``)
+     - 177.0 (``scan_out[16]``)
+   * - ``scan_out[19:18]``
+     - ``pclk``
+     - 654.9 (``scan_out[19]``)
+     - 220.9 (``scan_out[18]``)
+
+The SDC views are the committed constraints of the two modes. They source the
+sign-off command's helper (``/opt/signoff/sdc.tcl``), which sets the port
+budgets against the mean register arrival of the layout that they are read
+on, so the chip needs that helper to read them.
+
+Each check was seen to fail on a bad input: the LEF on a copy of the
+database with the pin shapes of ``host_wr_valid`` removed, the SPEF on a
+file written with only part of the nets, the FF model with the SS libraries
+loaded under the FF corner, the SDC on a netlist with ``rst_media_n``
+renamed, and the GDS on the kit's cell library in place of the block. Not
+checked are the views in a chip session, a model of the ``shift`` mode, which
+is not written, and the agreement of the models with flat timing of the
+block.
 
 Not yet delivered
 -----------------
 
-The block has not been synthesized, placed or routed, so no view above exists
-yet and no figure in these notes is measured. Still open are these items.
+These items are still open.
 
-* Every hand-off view and the Makefile step that builds it.
 * The measured outline, which replaces the planning figures above.
 * The clock latency of the port registers at SS and FF.
 * The skew schedule with the routed figures, and the hold account.

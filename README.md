@@ -65,6 +65,7 @@ Other targets:
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
 | `make check-floorplan`, `clock-report`, `hold-account`, `vt-share`, `xcheck` | the project's own checks of targets that the sign-off command does not measure |
 | `make report-paths` | placed SS timing of the worst paths and of the staging read paths |
+| `make views` | the hand-off views (LEF, SPEF and Liberty at SS and FF, netlist, SDC of both modes, GDS) in `build/wgu/views/`, each checked as it is written, and `views-lef`, `views-spef`, `views-liberty`, `views-netlist` or `views-gds` for one kind |
 | `make image` | the layout picture |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
 
