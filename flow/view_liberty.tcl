@@ -64,7 +64,8 @@ foreach line $lines {
     dict set arc type $type
   } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
     dict set arc early 1
-  } elseif {[regexp {^\s*(cell_rise|cell_fall)\((\S+)\)} $line -> table table_template]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint)\((\S+)\)} $line -> table table_template]
+            && ($table ne "rise_constraint" || [dict get $arc type] eq "minimum_period")} {
     set values ""
   } elseif {[info exists values] && [regexp {values\((.*)$} $line -> text]} {
     append values $text
@@ -110,6 +111,10 @@ proc table_value {templates table slew load} {
 
 # checks
 set faults {}
+set scenes [lmap scene [sta::scenes] {$scene name}]
+if {$scenes ne [list $view_corner]} {
+  lappend faults "the session holds the corners $scenes"
+}
 set voltages {ss 0.63 ff 0.77}
 set temperatures {ss 100.0 ff 0.0}
 if {$library ne "${design}_$view_corner"} {
@@ -139,6 +144,7 @@ if {[dict size $pins] != $ports} {
   lappend faults "[dict size $pins] pins for $ports ports"
 }
 
+set periods [dict create]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach source [get_property $clock sources] {
@@ -150,6 +156,9 @@ foreach clock [all_clocks] {
     set tree [lsearch -all -inline -index 3 [dict get $pins $name arcs] max_clock_tree_path]
     if {[llength $tree] == 0} {
       lappend faults "clock $clock_name has no clock tree delay"
+    }
+    foreach arc [lsearch -all -inline -index 3 [dict get $pins $name arcs] minimum_period] {
+      dict set periods $clock_name [lindex [dict get $arc rise_constraint] 1 0 0]
     }
   }
 }
@@ -215,6 +224,9 @@ puts [format "liberty: %s, nominal %s, %d pins for %d ports, tied outputs withou
   [dict size $pins] $ports [join $constant " "]]
 dict for {name sides} $clock_trees {
   puts [format "liberty: %s clock tree %.1f to %.1f ps" $name [dict get $sides early] [dict get $sides late]]
+}
+dict for {name period} $periods {
+  puts [format "liberty: %s minimum period %.1f ps" $name $period]
 }
 foreach key [lsort [dict keys $outputs]] {
   lassign $key interface clock side
