@@ -214,9 +214,10 @@ of the build and is given in *Clock schedule of the write-group unit*.
    * - Liberty, SS
      - ``wgu_ss.lib``
      - ``views-liberty``
-     - 0.63 V and 100 C, one pin for each port, the three clocks as clock
-       pins with clock tree delays, and a clock arc on every output that is
-       not tied off (only ``host_done_status[1]`` is)
+     - written in a session that holds the SS corner alone, 0.63 V and
+       100 C, one pin for each port, the three clocks as clock pins with
+       clock tree delays, and a clock arc on every output that is not tied
+       off (only ``host_done_status[1]`` is)
    * - Liberty, FF
      - ``wgu_ff.lib``
      - ``views-liberty``
@@ -254,7 +255,10 @@ differ only in the last digits of 233 of their 4.3 million lines.
 
 The timing models are of the ``func`` mode. Each is written in a session
 that loads its own corner alone and reads its own SPEF, so that the fast
-model cannot take the slow clock-to-output and hide hold misses at the chip.
+model takes nothing from the slow corner and hides no hold miss at the chip.
+With both corners loaded, the FF model took minimum periods of 889.3 ps
+(``clk_core``), 887.6 ps (``clk_media``) and 1136.1 ps (``pclk``) from the
+two corners together, while its other arcs were unchanged.
 They are written from a copy of the ``func`` constraints without
 ``set_driving_cell``, because a driving cell on the inputs would be counted
 into every arc. The derates of the constraints (5% on cells and nets, 10% on
@@ -266,7 +270,8 @@ bounds between clocks, and no path from or to a port crosses between clocks
 The figures below are read from the two models at a clock slew of 20 ps and
 an output load of 4 fF, on the layout of the committed flow at 09552b6. The
 clock tree delay runs from the clock pin to the registers, earliest to
-latest.
+latest. The minimum period is that of the paths inside the block, and the
+worst of these at SS run between flops for each clock.
 
 .. list-table::
    :header-rows: 1
@@ -274,15 +279,23 @@ latest.
    * - clock
      - clock tree at SS (ps)
      - clock tree at FF (ps)
+     - minimum period at SS (ps)
+     - minimum period at FF (ps)
    * - ``clk_core``
      - 117.5 to 211.0
      - 74.6 to 142.2
+     - 945.1
+     - 527.6
    * - ``clk_media``
      - 118.4 to 138.5
      - 77.7 to 91.7
+     - 1011.1
+     - 551.8
    * - ``pclk``
      - 56.0 to 66.4
      - 36.8 to 48.0
+     - 1611.1
+     - 916.6
 
 The clock-to-output of the port registers is given as the latest at SS,
 which bounds setup at the chip, and the earliest at FF, which bounds hold.
@@ -331,7 +344,8 @@ on, so the chip needs that helper to read them.
 Each check was seen to fail on a bad input: the LEF on a copy of the
 database with the pin shapes of ``host_wr_valid`` removed, the SPEF on a
 file written with only part of the nets, the FF model with the SS libraries
-loaded under the FF corner, the SDC on a netlist with ``rst_media_n``
+loaded under the FF corner and again with both corners loaded, the SDC on a
+netlist with ``rst_media_n``
 renamed, and the GDS on the kit's cell library in place of the block. Not
 checked are the views in a chip session, a model of the ``shift`` mode, which
 is not written, and the agreement of the models with flat timing of the
