@@ -336,10 +336,10 @@ which bounds setup at the chip, and the earliest at FF, which bounds hold.
      - 654.9 (``scan_out[19]``)
      - 220.9 (``scan_out[18]``)
 
-The SDC views are the committed constraints of the two modes. They source the
-sign-off command's helper (``/opt/signoff/sdc.tcl``), which sets the port
-budgets against the mean register arrival of the layout that they are read
-on, so the chip needs that helper to read them.
+The SDC views are the committed constraints of the two modes. They source
+``/opt/signoff/sdc.tcl`` of the sign-off command, whose procedures set the
+port budgets against the mean register arrival of the layout that they are
+read on, so the chip needs that file to read them.
 
 Each check was seen to fail on a bad input: the LEF on a copy of the
 database with the pin shapes of ``host_wr_valid`` removed, the SPEF on a

@@ -1,6 +1,6 @@
 VIEWS := $(BUILD)/views
 FINAL_DB := $(BUILD)/6_final.odb
-SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
 .PHONY: views views-lef views-spef views-liberty views-netlist views-gds
 .PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum
@@ -41,7 +41,7 @@ $(BUILD)/views_model.sdc: constraints/wgu_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(BUILD)/view_liberty_%.sum: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/views_model.sdc content-stamps
-	$(call content_stamp,$(FINAL_DB) $(VIEWS)/$(DESIGN)_$*.spef $(BUILD)/views_model.sdc $(SIGNOFF_SDC_HELPER) \
+	$(call content_stamp,$(FINAL_DB) $(VIEWS)/$(DESIGN)_$*.spef $(BUILD)/views_model.sdc $(SIGNOFF_SDC) \
 	  $(FLOW_COMMON) flow/view_liberty.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/view_liberty_%.sum
@@ -58,7 +58,7 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/view_netlist.sum
 	cp $(BUILD)/6_final.v $@
 
 $(BUILD)/view_sdc_%.sum: $(VIEWS)/$(DESIGN).v content-stamps
-	$(call content_stamp,$(VIEWS)/$(DESIGN).v constraints/wgu_$*.sdc $(SIGNOFF_SDC_HELPER) $(FLOW_COMMON) \
+	$(call content_stamp,$(VIEWS)/$(DESIGN).v constraints/wgu_$*.sdc $(SIGNOFF_SDC) $(FLOW_COMMON) \
 	  flow/view_sdc.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/view_sdc_%.sum
