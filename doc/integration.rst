@@ -259,7 +259,8 @@ model takes nothing from the slow corner and hides no hold miss at the chip.
 With both corners loaded, the FF model took minimum periods of 889.3 ps
 (``clk_core``), 887.6 ps (``clk_media``) and 1136.1 ps (``pclk``) from the
 two corners together, while its other arcs were unchanged.
-They are written from a copy of the ``func`` constraints without
+
+The models are written from a copy of the ``func`` constraints without
 ``set_driving_cell``, because a driving cell on the inputs would be counted
 into every arc. The derates of the constraints (5% on cells and nets, 10% on
 the macros) are in the arcs. The model writer leaves out exceptions with
@@ -345,11 +346,10 @@ Each check was seen to fail on a bad input: the LEF on a copy of the
 database with the pin shapes of ``host_wr_valid`` removed, the SPEF on a
 file written with only part of the nets, the FF model with the SS libraries
 loaded under the FF corner and again with both corners loaded, the SDC on a
-netlist with ``rst_media_n``
-renamed, and the GDS on the kit's cell library in place of the block. Not
-checked are the views in a chip session, a model of the ``shift`` mode, which
-is not written, and the agreement of the models with flat timing of the
-block.
+netlist with ``rst_media_n`` renamed, and the GDS on the kit's cell library
+in place of the block. Not checked are the views in a chip session, a model
+of the ``shift`` mode, which is not written, and the agreement of the models
+with flat timing of the block.
 
 Not yet delivered
 -----------------
