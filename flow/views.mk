@@ -1,0 +1,78 @@
+VIEWS := $(BUILD)/views
+FINAL_DB := $(BUILD)/6_final.odb
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+.PHONY: views views-lef views-spef views-liberty views-netlist views-gds
+.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum
+
+views: views-lef views-spef views-liberty views-netlist views-gds
+
+# A tool run stops the target on a failed check, a crash or any error in its log.
+define view_run
+	$(PIN) $(PNR_RUN) $(1) 2>&1 | tee $(2)
+	@! grep -E '^(\[ERROR|Error)' $(2)
+endef
+
+# abstract
+views-lef: $(VIEWS)/$(DESIGN).lef
+
+$(BUILD)/view_lef.sum: $(FINAL_DB) content-stamps
+	$(call content_stamp,$(FINAL_DB) $(FLOW_COMMON) flow/view_lef.tcl,$(PNR_TOOL) -version)
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/view_lef.sum
+	$(call view_run,flow/view_lef.tcl,$(BUILD)/view_lef.log)
+
+# parasitics by corner
+views-spef: $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+
+$(BUILD)/view_spef_%.sum: $(FINAL_DB) content-stamps
+	$(call content_stamp,$(FINAL_DB) $(FLOW_COMMON) flow/view_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_TOOL) -version)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/view_spef_%.sum
+	VIEW_CORNER=$* $(call view_run,flow/view_spef.tcl,$(BUILD)/view_spef_$*.log)
+
+# timing models by corner, each in a session of its own
+# The models are written from the functional constraints without their driving cell, which would otherwise
+# be counted into every arc.
+views-liberty: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+
+$(BUILD)/views_model.sdc: constraints/wgu_func.sdc
+	grep -q '^set_driving_cell' $<
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/view_liberty_%.sum: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/views_model.sdc content-stamps
+	$(call content_stamp,$(FINAL_DB) $(VIEWS)/$(DESIGN)_$*.spef $(BUILD)/views_model.sdc $(SIGNOFF_SDC) \
+	  $(FLOW_COMMON) flow/view_liberty.tcl,$(PNR_TOOL) -version)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/view_liberty_%.sum
+	VIEW_CORNER=$* $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
+
+# routed netlist, and the constraints of both modes read on it
+views-netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+$(BUILD)/view_netlist.sum: $(BUILD)/6_final.v content-stamps
+	$(call content_stamp,$(BUILD)/6_final.v,true)
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/view_netlist.sum
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.v $@
+
+$(BUILD)/view_sdc_%.sum: $(VIEWS)/$(DESIGN).v content-stamps
+	$(call content_stamp,$(VIEWS)/$(DESIGN).v constraints/wgu_$*.sdc $(SIGNOFF_SDC) $(FLOW_COMMON) \
+	  flow/view_sdc.tcl,$(PNR_TOOL) -version)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/view_sdc_%.sum
+	NETLIST=$(VIEWS)/$(DESIGN).v SDC_FILE=constraints/wgu_$*.sdc $(call view_run,flow/view_sdc.tcl,$(BUILD)/view_sdc_$*.log)
+	cp constraints/wgu_$*.sdc $@
+
+# layout
+views-gds: $(VIEWS)/$(DESIGN).gds
+
+$(BUILD)/view_gds.sum: $(BUILD)/6_final.gds $(BUILD)/6_final.def content-stamps
+	$(call content_stamp,$(BUILD)/6_final.gds $(BUILD)/6_final.def flow/view_gds.py,klayout -v)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/view_gds.sum
+	@mkdir -p $(@D)
+	klayout -b -r flow/view_gds.py -rd design=$(DESIGN) -rd gds=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def \
+	  -rd allow_empty='fake.*' 2>&1 | tee $(BUILD)/view_gds.log
+	cp $(BUILD)/6_final.gds $@
