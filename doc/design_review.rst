@@ -128,7 +128,7 @@ First review of the plan
        SS and at FF. Further groups come only from placed path reports.
      - Schedule script at SS and FF, each group within 15 ps. FF hold report
        on the SRAM inputs with and without the offset. Hold account by cause.
-       Every scheduled pin lies within 10.5 ps of its plan at SS and FF, and the hold account gives 2 buffers on macro paths (``route-macro-pitch``). The FF hold report without the offset was not run.
+       Every scheduled pin lies within 8.8 ps of its plan at SS and FF after the ECO stage, and the hold account gives 5 buffers on macro paths. The FF hold report gives +36.2 ps or more at every macro as built, and -15.8 to -8.3 ps at the register file write inputs without the offset (``clock-schedule-eco``).
    * - R10
      - Only the SRAM clock pins were taken off before the tree, so the
        register files' ``wclk`` and ``rclk`` would get a separate macro tree

@@ -7,7 +7,7 @@ shift paths are repaired too. The hold account (``make hold-account``) sorts
 every hold buffer by the cause at the start of the worst hold path through
 it, and holds the total to 10% of the cell area.
 
-Run ``route-macro-pitch`` (fix3), extracted at FF:
+Run ``clock-schedule-eco`` (commit 1c77fc5), extracted at FF:
 
 .. list-table::
    :header-rows: 1
@@ -21,25 +21,25 @@ Run ``route-macro-pitch`` (fix3), extracted at FF:
      - 0.00
      - 0.00%
    * - macro paths
-     - 2
-     - 0.15
+     - 5
+     - 0.36
      - 0.00%
    * - scan
-     - 3,166
-     - 244.65
-     - 1.95%
+     - 2,957
+     - 229.71
+     - 1.83%
    * - input ports
-     - 1,601
-     - 144.53
-     - 1.15%
+     - 849
+     - 83.76
+     - 0.67%
    * - other
-     - 359
-     - 29.85
-     - 0.24%
+     - 28
+     - 2.13
+     - 0.02%
    * - total
-     - 5,128
-     - 419.18
-     - 3.34% of 12,553.8 um2
+     - 3,839
+     - 315.96
+     - 2.52% of 12,537.8 um2
 
 The early macro clocks leave the SRAM and register file inputs with almost
 no hold buffers. Most buffers are on shift paths, where one scan flop feeds

@@ -46,11 +46,25 @@ No other group has been added. A further group is added only from a placed
 path report, and never next to a return-path flop or a port register, whose
 branches stay within 30 ps of their own mean.
 
+Tuning
+------
+
+The clock stage hangs each pin on the tap net whose arrival, with the two
+buffers and the trunk, comes nearest the plan at both corners. Each pin loads
+its tap, and moving a pin between the root nets and the next level shifts
+the means, so the stage tunes again, in up to five passes, every pin more
+than 5 ps off at the current means, and once more after timing repair and
+legalization. The routed extraction still moves a long trunk by up to 8 ps
+against the placement estimate. The ECO stage on the routed database
+(``make eco``) therefore gives the two buffers of each pin more than 8 ps
+off the threshold flavours that bring it nearest, which keeps the routing
+as it is (run ``clock-schedule-eco``).
+
 Figures of the routed tree
 --------------------------
 
-Run ``route-macro-pitch`` (fix3), extracted, measured by the clock report
-(``make clock-report``):
+Run ``clock-schedule-eco`` (commit 1c77fc5), extracted, after the ECO,
+measured by the clock report (``make clock-report``):
 
 .. list-table::
    :header-rows: 1
@@ -60,20 +74,51 @@ Run ``route-macro-pitch`` (fix3), extracted, measured by the clock report
      - FF, plan -50 / 0 ps
      - worst off plan
    * - SRAM ``clk``, 8 pins
-     - -68.9 to -79.2 ps
-     - -49.2 to -57.4 ps
-     - 7.4 ps
+     - -66.2 to -81.4 ps
+     - -44.8 to -56.4 ps
+     - 8.8 ps
    * - register file ``wclk``, 4 pins
-     - -77.4 to -85.5 ps
-     - -46.5 to -54.4 ps
-     - 10.5 ps
+     - -71.6 to -81.7 ps
+     - -48.1 to -53.2 ps
+     - 6.7 ps
    * - register file ``rclk``, 4 pins
-     - -5.4 to +3.6 ps
-     - -7.1 to +0.3 ps
-     - 7.1 ps
+     - -2.6 to +1.4 ps
+     - -6.1 to -3.1 ps
+     - 6.1 ps
 
 Every group is within the 15 ps allowed. The hold account of the same run
-gives two hold buffers on macro paths and none for scheduled skew.
+gives five hold buffers on macro paths and none for scheduled skew.
+
+Hold with and without the offset
+--------------------------------
+
+The macro hold report (``make macro-hold``) gives, for each macro, the worst
+hold slack at FF on its scheduled clock as built, and the same slack with the
+measured offset taken away, that is with the clock pin at the mean register
+arrival. Run ``clock-schedule-eco``, extracted at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - offset at FF
+     - hold as built
+     - hold without the offset
+   * - register file ``wclk``, 4 macros
+     - -48.1 to -53.2 ps
+     - +36.2 to +44.5 ps
+     - -15.8 to -8.3 ps
+   * - SRAM ``clk``, 8 macros
+     - -44.8 to -56.4 ps
+     - +51.4 to +69.0 ps
+     - +4.2 to +13.3 ps
+
+Without the offset every register file write input would need hold
+buffers, and the SRAM inputs would keep 4 to 13 ps. The report fails on a
+negative slack as built and on a macro clock pin without an edge. With one
+register file's ``wclk`` disconnected it gave "MISS
+u_media_write.g_data[0].u_regfile.u_macro/wclk has no clk_core edge at FF"
+and exit 1.
 
 The clock report fails on a group that is off its plan. Moving one SRAM's
 clock pin onto a leaf net of the tree gave "MISS ... bank[0].u_high ... clk

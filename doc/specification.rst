@@ -752,7 +752,9 @@ Macro rules
 Macros are R0 or MY only, on the manufacturing grid and flush with a core
 edge. The floorplan script finds them by query and places them as above. The
 floorplan check in CI holds the placed design to these rules, to the channel
-row lengths and to the pin sides.
+row lengths and to the pin sides. It fails on a bad input: on the placed DEF
+with one more row 400 um above the core, it gave a core aspect of 2.355 and
+a placed utilization of 36.2%, both FAIL, and exit 1.
 
 Pins
 ~~~~

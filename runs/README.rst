@@ -147,6 +147,42 @@ were not yet committed, the row says so and the record gives the state.
      - 0
      - 0
      - 24,954
+   * - ``route-scan-ports`` (pins under bank 0)
+     - 124f838
+     - global route
+     - \-
+     - \-
+     - \-
+     - 2 edges, stopped
+     - \-
+     - \-
+   * - ``route-scan-ports`` (pins east, 09552b6)
+     - 124f838
+     - finish
+     - +54.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - \-
+   * - ``clock-schedule-eco`` (five passes)
+     - 124f838
+     - finish
+     - +75.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - \-
+   * - ``clock-schedule-eco`` (1c77fc5, with the ECO)
+     - 124f838
+     - ECO and finish
+     - +65.6
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 24,915
    * - ``signoff-first-pass``
      - 124f838
      - sign-off of fix3
