@@ -19,9 +19,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # macro grids over the M4 supply pins
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_strap_pitch -offset $m5_offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width $m5_width -pitch $macro_strap_pitch -offset $m5_offset
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+define_pdn_grid -name regfiles -macro -cells fakeregfile_64x64 -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_m5_width -pitch $macro_strap_pitch -offset $m5_offset
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_stripe -grid regfiles -layer M6 -width $m6_width -pitch $regfile_m6_pitch -offset $regfile_m6_offset
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen

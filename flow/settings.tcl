@@ -39,7 +39,8 @@ set m5_offset 0.3
 set m6_width 0.288
 # M6 is the only horizontal layer over the SRAMs, so its straps are kept sparse to leave it tracks.
 set m6_pitch 10.8
-set m7_width 0.544
+# The M7 straps carry each feed point's current to the nearest M6 straps of its rail, up to 10.8 um away.
+set m7_width 1.088
 set m7_pitch 10.8
 set m7_offset 1.0
 
@@ -48,6 +49,11 @@ set m7_offset 1.0
 set m6_offset 1.013
 set m6_m7_cut_pitch {0.34 0.08}
 set macro_strap_pitch 2.16
+# Each register file draws its 2 mW through a column 8.4 um wide, and at the chip's feed points the thin M5
+# straps and the few M6 crossings over it dropped 27 mV. Its grid has wider M5 straps and M6 straps of its own.
+set regfile_m5_width 0.312
+set regfile_m6_pitch 5.4
+set regfile_m6_offset 1.35
 
 # pins
 set pin_layers_hor {M4 M6}
