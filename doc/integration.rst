@@ -209,7 +209,7 @@ of the build and is given in *Clock schedule of the write-group unit*.
    * - SPEF, SS and FF
      - ``wgu_ss.spef``, ``wgu_ff.spef``
      - ``views-spef``
-     - each of the 83,157 routed nets in the file with a capacitance, and no
+     - each of the 83,250 routed nets in the file with a capacitance, and no
        net without a wire but a port that nothing reads (``apb_addr[1:0]``)
    * - Liberty, SS
      - ``wgu_ss.lib``
@@ -225,7 +225,7 @@ of the build and is given in *Clock schedule of the write-group unit*.
    * - netlist
      - ``wgu.v``
      - ``views-netlist``
-     - linked against the kit's cells and macros (81,056 cells, 1,726 ports)
+     - linked against the kit's cells and macros (81,141 cells, 1,726 ports)
    * - SDC
      - ``wgu_func.sdc``, ``wgu_shift.sdc``
      - ``views-netlist``
@@ -256,7 +256,8 @@ differ only in the last digits of 233 of their 4.3 million lines.
 The timing models are of the ``func`` mode. Each is written in a session
 that loads its own corner alone and reads its own SPEF, so that the fast
 model takes nothing from the slow corner and hides no hold miss at the chip.
-With both corners loaded, the FF model took minimum periods of 889.3 ps
+In a trial on the layout of commit 09552b6 with both corners loaded, the FF
+model took minimum periods of 889.3 ps
 (``clk_core``), 887.6 ps (``clk_media``) and 1136.1 ps (``pclk``) from the
 two corners together, while its other arcs were unchanged.
 
@@ -269,7 +270,8 @@ bounds between clocks, and no path from or to a port crosses between clocks
 (checked at SS), so no arc of the models is affected.
 
 The figures below are read from the two models at a clock slew of 20 ps and
-an output load of 4 fF, on the layout of the committed flow at 09552b6. The
+an output load of 4 fF, on the layout of run ``clock-schedule-eco``
+(commit 1c77fc5). The
 clock tree delay runs from the clock pin to the registers, earliest to
 latest. The minimum period is that of the paths inside the block, and the
 worst of these at SS run between flops for each clock.
@@ -283,20 +285,20 @@ worst of these at SS run between flops for each clock.
      - minimum period at SS (ps)
      - minimum period at FF (ps)
    * - ``clk_core``
-     - 117.5 to 211.0
-     - 74.6 to 142.2
-     - 945.1
-     - 527.6
+     - 103.3 to 212.7
+     - 65.1 to 143.7
+     - 934.4
+     - 519.3
    * - ``clk_media``
-     - 118.4 to 138.5
-     - 77.7 to 91.7
-     - 1011.1
-     - 551.8
+     - 117.7 to 137.8
+     - 76.6 to 91.5
+     - 1082.6
+     - 582.7
    * - ``pclk``
-     - 56.0 to 66.4
-     - 36.8 to 48.0
-     - 1611.1
-     - 916.6
+     - 56.1 to 66.2
+     - 36.8 to 47.8
+     - 1734.2
+     - 981.1
 
 The clock-to-output of the port registers is given as the latest at SS,
 which bounds setup at the chip, and the earliest at FF, which bounds hold.
@@ -310,32 +312,32 @@ which bounds setup at the chip, and the earliest at FF, which bounds hold.
      - earliest at FF (ps)
    * - host ports
      - ``clk_core``
-     - 416.4 (``host_rsp_data[233]``)
-     - 177.5 (``host_rsp_data[150]``)
+     - 431.0 (``host_rsp_data[233]``)
+     - 178.5 (``host_rsp_data[84]``)
    * - ``return_out``
      - ``clk_core``
-     - 376.8 (``return_out[266]``)
-     - 176.3 (``return_out[92]``)
+     - 383.3 (``return_out[266]``)
+     - 177.2 (``return_out[92]``)
    * - media ports
      - ``clk_media``
-     - 283.3 (``media_wr_data[175]``)
-     - 138.0 (``media_wr_data[86]``)
+     - 284.8 (``media_wr_data[175]``)
+     - 137.6 (``media_wr_data[86]``)
    * - APB
      - ``pclk``
-     - 525.9 (``apb_rdata[14]``)
-     - 108.5 (``apb_rdata[5]``)
+     - 500.9 (``apb_rdata[8]``)
+     - 107.5 (``apb_rdata[5]``)
    * - ``scan_out[15:0]``
      - ``clk_core``
-     - 550.7 (``scan_out[12]``)
-     - 188.8 (``scan_out[0]``)
+     - 531.6 (``scan_out[12]``)
+     - 193.4 (``scan_out[0]``)
    * - ``scan_out[17:16]``
      - ``clk_media``
-     - 445.6 (``scan_out[17]``)
-     - 177.0 (``scan_out[16]``)
+     - 470.5 (``scan_out[17]``)
+     - 179.1 (``scan_out[16]``)
    * - ``scan_out[19:18]``
      - ``pclk``
-     - 654.9 (``scan_out[19]``)
-     - 220.9 (``scan_out[18]``)
+     - 480.4 (``scan_out[19]``)
+     - 217.3 (``scan_out[18]``)
 
 The SDC views are the committed constraints of the two modes. They source
 ``/opt/signoff/sdc.tcl`` of the sign-off command, whose procedures set the
