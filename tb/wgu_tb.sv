@@ -93,7 +93,7 @@ module wgu_tb;
   logic apb_ready;
   logic apb_slverr;
 
-  // scan, idle in every run
+  // scan, in function mode in every run
   logic scan_en = 0;
   logic test_mode = 0;
   logic [19:0] scan_in = '0;
@@ -322,6 +322,11 @@ module wgu_tb;
     end else begin
       host_rd_valid <= 0;
     end
+
+    // scan_in moves in every cycle and must change nothing, and the RTL ties scan_out low
+    if (scan_out !== '0)
+      fail($sformatf("scan_out reads %05h with scan_en at %0d and test_mode at %0d", scan_out, scan_en, test_mode));
+    scan_in <= 20'($urandom);
 
     host_rsp_ready <= $urandom_range(99) < rsp_ready_percent;
     host_done_ready <= $urandom_range(99) < done_ready_percent;
