@@ -163,6 +163,12 @@ module wgu_tb;
   int acks_seen = 0;
   int completions = 0;
   int records_in_order[$];
+  int request_cycle_by_id [int];
+  logic [45:6] request_addr_by_id [int];
+  int first_beat_latency [int];
+  int second_beat_latency [int];
+  bit logging_banks = 0;
+  logic [1:0] write_bank_at [int];
 
   // reset bookkeeping
   int core_reset_fall = 0;
@@ -217,6 +223,8 @@ module wgu_tb;
       last_beat_cycle = core_cycle;
       if (logging_beats)
         sustained_cycles.push_back(core_cycle);
+      if (logging_banks)
+        write_bank_at[core_cycle] = {host_wr_addr[6], host_wr_addr[5]};
       if (beats_taken == measure_first_beat)
         measure_first_cycle = core_cycle;
       if (beats_taken == measure_last_beat)
@@ -229,6 +237,8 @@ module wgu_tb;
       if (in_core_reset())
         fail("host read port takes a request during the core reset");
       model.host_read(host_rd_addr, host_rd_id);
+      request_cycle_by_id[host_rd_id] = core_cycle;
+      request_addr_by_id[host_rd_id] = host_rd_addr;
       reads_taken++;
       void'(read_queue.pop_front());
       read_taken = 1;
@@ -242,8 +252,11 @@ module wgu_tb;
       request_cycle = model.response(host_rsp_id, host_rsp_last, host_rsp_data);
       if (!host_rsp_last) begin
         last_forward_latency = core_cycle - request_cycle;
+        first_beat_latency[host_rsp_id] = last_forward_latency;
         if (last_forward_latency > max_forward_latency)
           max_forward_latency = last_forward_latency;
+      end else begin
+        second_beat_latency[host_rsp_id] = core_cycle - request_cycle;
       end
       if (response_beats == 0)
         first_response_cycle = core_cycle;
@@ -863,6 +876,13 @@ module wgu_tb;
                      tag));
   endtask
 
+  task automatic wait_tag_free(int tag, int limit_cycles);
+    for (int i = 0; i < limit_cycles && tag_busy[tag]; i++)
+      @(posedge clk_core);
+    if (tag_busy[tag])
+      fail($sformatf("tag %0d has no completion after %0d cycles", tag, limit_cycles));
+  endtask
+
   task automatic wait_reads_answered(int limit_cycles);
     for (int i = 0; i < limit_cycles; i++) begin
       if (read_queue.size() == 0 && !host_rd_valid && model.unresolved_reads() == 0)
@@ -874,6 +894,24 @@ module wgu_tb;
 
   function automatic int steady_figure(int beats);
     return ((measure_last_cycle - measure_first_cycle + 1) * 1000 + beats / 2) / beats;
+  endfunction
+
+  // cycles that a forward beat loses to host writes on its bank. A write takes its bank in the cycle after the
+  // staging write register, two edges after the port, and a forward beat asks in the cycle after the decision,
+  // so the write taken one edge before a read meets its first beat.
+  function automatic int cycles_lost(int first_write, logic [1:0] bank);
+    int lost;
+    lost = 0;
+    while (write_bank_at.exists(first_write + lost) && write_bank_at[first_write + lost] == bank)
+      lost++;
+    return lost;
+  endfunction
+
+  function automatic bit latency_seen(logic [11:0] id, string what);
+    if (first_beat_latency.exists(id) && second_beat_latency.exists(id))
+      return 1;
+    fail($sformatf("%s: read %03h has no response", what, id));
+    return 0;
   endfunction
 
   // tests
@@ -1024,9 +1062,14 @@ module wgu_tb;
     // its response, with host_rsp_ready at 1 and no write in the banks, the largest of ten single reads
     max_forward_latency = 0;
     for (int i = 0; i < 10; i++) begin
-      void'(push_read({bases[i % 8], 4'($urandom_range(15))}));
+      logic [11:0] id;
+      id = push_read({bases[i % 8], 4'($urandom_range(15))});
       wait_reads_answered(200);
       wait_core(10);
+      if (latency_seen(id, "read with idle banks") &&
+          (first_beat_latency[id] != 5 || second_beat_latency[id] != 6))
+        fail($sformatf("read %03h with idle banks gave its beats after %0d and %0d cycles, not 5 and 6", id,
+                       first_beat_latency[id], second_beat_latency[id]));
     end
     $display("FIGURE forward_latency_cycles %0d", max_forward_latency);
     if (max_forward_latency > 6)
@@ -1046,6 +1089,58 @@ module wgu_tb;
       fail($sformatf("the forwarded stream took %0d cycles per 100 lines, over one line every two cycles", figure));
     if (response_beats != 2 * lines_count)
       fail($sformatf("the stream gave %0d response beats for %0d lines", response_beats, lines_count));
+
+    // single reads under a write burst in line order, then a stream under the commit reads that follow it.
+    // The burst's groups stay SEALING until the single reads are done, so that no commit read takes a bank.
+    begin
+      logic [11:0] singles[$];
+      int contended;
+      for (int t = 8; t < GROUPS; t++)
+        media.hold_record[t] = 1;
+      write_bank_at.delete();
+      logging_banks = 1;
+      for (int t = 8; t < GROUPS; t++)
+        push_group(t, wgu_stimulus::random_base(), 16'hffff, 0);
+      wait_core(20);
+      for (int i = 0; i < 36; i++) begin
+        singles.push_back(push_read({bases[$urandom_range(7)], 4'($urandom_range(15))}));
+        wait_core(11 + $urandom_range(3));
+      end
+      wait_reads_answered(1000);
+      logging_banks = 0;
+      contended = 0;
+      foreach (singles[i]) begin
+        logic [11:0] id;
+        int request;
+        logic [45:6] addr;
+        int lost_first;
+        int lost_second;
+        id = singles[i];
+        if (!latency_seen(id, "read under a write burst"))
+          continue;
+        request = request_cycle_by_id[id];
+        addr = request_addr_by_id[id];
+        lost_first = cycles_lost(request - 1, {addr[6], 1'b0});
+        lost_second = cycles_lost(request + lost_first, {addr[6], 1'b1});
+        contended += lost_first + lost_second > 0;
+        if (first_beat_latency[id] != 5 + lost_first || second_beat_latency[id] != 6 + lost_first + lost_second)
+          fail($sformatf("read %03h under a write burst gave its beats after %0d and %0d cycles, expected %0d and %0d",
+                         id, first_beat_latency[id], second_beat_latency[id], 5 + lost_first,
+                         6 + lost_first + lost_second));
+      end
+      $display("reads under a write burst: %0d of %0d lost a cycle to a write on their bank", contended,
+               singles.size());
+      if (contended == 0)
+        fail("no read under the write burst met a write on its bank");
+      media.hold_record = '0;
+      for (int i = 0; i < 32; i++)
+        void'(push_read({bases[$urandom_range(7)], 4'($urandom_range(15))}));
+      wait_reads_answered(2000);
+      for (int t = 8; t < GROUPS; t++)
+        media.hold_line[t] = 0;
+      for (int t = 8; t < GROUPS; t++)
+        wait_tag_free(t, 5000);
+    end
 
     // ready toggled at random, with writes in the banks and groups released under the reads
     rsp_ready_percent = 60;
@@ -1149,7 +1244,11 @@ module wgu_tb;
     expect_read(stalled, FORWARDED, 3, "read that waited for SEALING tag 3");
     foreach (behind[i])
       expect_read(behind[i], TO_MEDIA, 0, "read behind the waiting read");
+    // each cycle in the decision register is counted once and delays the first beat by one cycle beyond five
     reg_read(REG_CNT_STALL_CYCLES, value);
+    if (latency_seen(stalled, "read that waited for SEALING tag 3") && value != first_beat_latency[stalled] - 5)
+      fail($sformatf("CNT_STALL_CYCLES reads %0d after a read that waited and took %0d cycles to its first beat, expected %0d",
+                     value, first_beat_latency[stalled], first_beat_latency[stalled] - 5));
     if (value < 250)
       fail($sformatf("CNT_STALL_CYCLES reads %0d after a read waited over 300 cycles", value));
 
