@@ -37,6 +37,7 @@ package wgu_ref_pkg;
   localparam int RELEASE_SLACK = 64;
   localparam int GHOST_CYCLES = 12;
   localparam int COUNT_SLACK = 24;
+  localparam real MEDIA_PERIOD_NS = 1.25;
 
   function automatic logic [31:0] crc32(logic [7:0] bytes[$]);
     logic [31:0] crc;
@@ -238,6 +239,7 @@ package wgu_ref_pkg;
     int ghost_until;
     bit ghost_pending;
     int core_release_cycle;
+    realtime core_release_time;
 
     wgu_group slot [GROUPS];
     wgu_group history[$];
@@ -775,11 +777,18 @@ package wgu_ref_pkg;
       if (verbose)
         $display("%0t ack %s tag %0d%s state %s", $realtime, log ? "record" : "line", tag, stale ? " stale" : "",
                  tag < GROUPS && slot[tag] != null ? slot[tag].state.name() : "none");
+      // stale acknowledges: the media side of their queue stays clear for a few clk_media cycles after the
+      // core reset pin rises, and the interface does not say in which of them it takes one again. One sampled
+      // during the reset is never counted, and one sampled more than three periods after the rise always is.
       if (stale) begin
-        if (core_in_reset || cycle <= core_release_cycle + COUNT_SLACK)
-          count(7, 1, 0);
-        else
-          count(7);
+        if (core_in_reset)
+          return;
+        if ($realtime > core_release_time + 3 * MEDIA_PERIOD_NS) begin
+          counters[7].low++;
+          counters[7].high++;
+        end else begin
+          counters[7].high++;
+        end
         return;
       end
       g = tag < GROUPS ? slot[tag] : null;
@@ -1090,6 +1099,7 @@ package wgu_ref_pkg;
     function void core_reset_release();
       core_in_reset = 0;
       core_release_cycle = cycle;
+      core_release_time = $realtime;
       counters_released();
     endfunction
 

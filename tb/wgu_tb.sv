@@ -896,6 +896,14 @@ module wgu_tb;
     return ((measure_last_cycle - measure_first_cycle + 1) * 1000 + beats / 2) / beats;
   endfunction
 
+  // every counter known exactly, except CNT_READS_DROPPED, whose range the interface states
+  function automatic void expect_exact_counters(string what);
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != 8 && model.counters[i].low != model.counters[i].high)
+        fail($sformatf("%s: counter at %03h is known only as %0d to %0d", what, REG_CNT_COMMITTED + 12'(4 * i),
+                       model.counters[i].low, model.counters[i].high));
+  endfunction
+
   // cycles that a forward beat loses to host writes on its bank. A write takes its bank in the cycle after the
   // staging write register, two edges after the port, and a forward beat asks in the cycle after the decision,
   // so the write taken one edge before a read meets its first beat.
@@ -1442,6 +1450,7 @@ module wgu_tb;
     wait_core(400);
     wait_until_idle(20000, "after the core reset with a short timeout");
     check_registers();
+    expect_exact_counters("after the core reset with a short timeout");
   endtask
 
   task automatic test_apb();
@@ -1721,6 +1730,7 @@ module wgu_tb;
     traffic_on = 0;
     wait_until_idle(40000, "after the media resets");
     check_registers();
+    expect_exact_counters("after the media resets");
   endtask
 
   task automatic test_apb_reset();
@@ -1783,6 +1793,7 @@ module wgu_tb;
     traffic_on = 0;
     wait_until_idle(40000, "after presetn");
     check_registers();
+    expect_exact_counters("after presetn");
   endtask
 
   task automatic test_same_base();
