@@ -29,6 +29,10 @@ module wgu_media_model (
   logic [31:0] hold_line = '0;
   bit quiet = 0;
   bit hold_read_credits = 0;
+  bit hold_write_credits = 0;
+  int write_credits_released = 0;
+  int read_credits_released = 0;
+  int initial_delay = 0;
 
   typedef struct {
     int due;
@@ -43,6 +47,7 @@ module wgu_media_model (
   int read_credit_due[$];
   int initial_write = 0;
   int initial_read = 0;
+  int initial_wait = 0;
   int cycle = 0;
   int generation = 0;
   int outstanding = 0;
@@ -91,6 +96,7 @@ module wgu_media_model (
       read_credits_held = 0;
       initial_write = write_credits;
       initial_read = read_credits;
+      initial_wait = initial_delay;
       in_reset = 1;
     end else begin
       in_reset = 0;
@@ -119,24 +125,32 @@ module wgu_media_model (
         read_credit_due.push_back(cycle + read_credit_latency);
       end
 
-      // credit returns, one pulse a cycle
-      if (initial_write > 0) begin
+      // credit returns, one pulse a cycle, the initial ones after initial_delay cycles
+      if (initial_wait > 0)
+        initial_wait--;
+      if (initial_wait == 0 && initial_write > 0) begin
         initial_write--;
         media_wr_credit <= 1;
         write_credits_held++;
-      end else if (write_credit_due.size() > 0 && write_credit_due[0] <= cycle) begin
+      end else if (write_credit_due.size() > 0 && write_credit_due[0] <= cycle &&
+                   (!hold_write_credits || write_credits_released > 0)) begin
         void'(write_credit_due.pop_front());
         media_wr_credit <= 1;
         write_credits_held++;
+        if (hold_write_credits)
+          write_credits_released--;
       end
-      if (initial_read > 0) begin
+      if (initial_wait == 0 && initial_read > 0) begin
         initial_read--;
         media_rd_credit <= 1;
         read_credits_held++;
-      end else if (!hold_read_credits && read_credit_due.size() > 0 && read_credit_due[0] <= cycle) begin
+      end else if (read_credit_due.size() > 0 && read_credit_due[0] <= cycle &&
+                   (!hold_read_credits || read_credits_released > 0)) begin
         void'(read_credit_due.pop_front());
         media_rd_credit <= 1;
         read_credits_held++;
+        if (hold_read_credits)
+          read_credits_released--;
       end
 
       // acknowledges in a random order within a window of due ones

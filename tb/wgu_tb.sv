@@ -169,6 +169,8 @@ module wgu_tb;
   int second_beat_latency [int];
   bit logging_banks = 0;
   logic [1:0] write_bank_at [int];
+  int watched_record_tag = -1;
+  int watched_record_beat = -1;
 
   // reset bookkeeping
   int core_reset_fall = 0;
@@ -381,6 +383,8 @@ module wgu_tb;
       end else if (media_wr_valid) begin
         media_write_beats++;
         if (media_wr_log) begin
+          if (media_wr_tag == watched_record_tag && watched_record_beat < 0)
+            watched_record_beat = media_write_beats - 1;
           model.media_record(media_wr_addr, media_wr_tag, media_wr_data);
           if (model.last_record_group != null && model.last_record_group.tag == media_wr_tag)
             records_in_order.push_back(media_wr_tag);
@@ -1731,6 +1735,101 @@ module wgu_tb;
     wait_until_idle(40000, "after the media resets");
     check_registers();
     expect_exact_counters("after the media resets");
+
+    // credit ceiling and record order. After this reset the controller grants 63 credits of each kind and
+    // returns none until told to, and the unit collects them all before any traffic. The first credit waits
+    // for the second clk_media edge after the release, when the unit's reset synchronizer lets its media
+    // side go.
+    begin
+      int ceiling_tags[$];
+      int writes_before;
+      int reads_before;
+      int record_tag;
+      int beats_at_seal;
+      int steps[3];
+      int position;
+      media.write_credits = 63;
+      media.read_credits = 63;
+      media.initial_delay = 2;
+      media.hold_write_credits = 1;
+      media.hold_read_credits = 1;
+      media_reset_on();
+      #(150ns);
+      writes_before = media_write_beats;
+      reads_before = media_read_requests;
+      media_reset_off();
+      wait_core(200);
+
+      // reads first, one credit each
+      for (int i = 0; i < 70; i++)
+        void'(push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))}));
+      wait_core(400);
+      if (media_read_requests - reads_before != 63 || media.read_credits_held != 0)
+        fail($sformatf("63 read credits sent %0d of 70 requests and left %0d, expected 63 and 0",
+                       media_read_requests - reads_before, media.read_credits_held));
+
+      // six records take six credits, and a line starts only on two, so the other 57 send 28 lines
+      for (int i = 0; i < 6; i++) begin
+        int tag;
+        take_tag(tag);
+        media.hold_record[tag] = 1;
+        push_group(tag, wgu_stimulus::random_base(), 16'hffff, 0);
+        ceiling_tags.push_back(tag);
+      end
+      foreach (ceiling_tags[i])
+        wait_sealing(ceiling_tags[i], 5000);
+      foreach (ceiling_tags[i])
+        media.hold_record[ceiling_tags[i]] = 0;
+      wait_core(600);
+      if (media_write_beats - writes_before != 62 || media.write_credits_held != 1)
+        fail($sformatf("63 write credits sent %0d beats, six of them records, and left %0d, expected 62 and 1",
+                       media_write_beats - writes_before, media.write_credits_held));
+
+      // a group sealed now puts its record ahead of the lines that wait for the queue, behind at most 73 line
+      // beats: 64 in the queue, two lines in the sender, four in the commit engine's push buffer and the
+      // second beat of a line already begun
+      take_tag(record_tag);
+      watched_record_tag = record_tag;
+      watched_record_beat = -1;
+      push_group(record_tag, wgu_stimulus::random_base(), 16'h0001, 0);
+      wait_core(100);
+      beats_at_seal = media_write_beats;
+
+      // credits one at a time: a line goes when the second arrives
+      foreach (steps[i]) begin
+        int sent;
+        sent = media_write_beats;
+        media.write_credits_released = 1;
+        wait_core(60);
+        steps[i] = media_write_beats - sent;
+      end
+      if (steps[0] != 2 || steps[1] != 0 || steps[2] != 2)
+        fail($sformatf("single write credits sent %0d, %0d and %0d beats, expected 2, 0 and 2", steps[0], steps[1],
+                       steps[2]));
+      reads_before = media_read_requests;
+      media.read_credits_released = 1;
+      wait_core(60);
+      if (media_read_requests - reads_before != 1)
+        fail($sformatf("a single read credit sent %0d requests", media_read_requests - reads_before));
+
+      media.hold_write_credits = 0;
+      media.hold_read_credits = 0;
+      wait_reads_answered(3000);
+      for (int i = 0; i < 3000 && watched_record_beat < 0; i++)
+        @(posedge clk_core);
+      position = watched_record_beat - beats_at_seal;
+      $display("record of tag %0d left after %0d line beats that were queued or waiting when it sealed", record_tag,
+               position);
+      if (watched_record_beat < 0)
+        fail($sformatf("the record of tag %0d never left", record_tag));
+      else if (position > 73)
+        fail($sformatf("the record of tag %0d left behind %0d line beats, more than the queue holds", record_tag,
+                       position));
+      watched_record_tag = -1;
+      wait_until_idle(40000, "after the credit ceiling");
+      check_registers();
+      expect_exact_counters("after the credit ceiling");
+    end
   endtask
 
   task automatic test_apb_reset();
