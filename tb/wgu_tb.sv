@@ -1830,6 +1830,44 @@ module wgu_tb;
       check_registers();
       expect_exact_counters("after the credit ceiling");
     end
+
+    // credits returned from the first clk_media cycle after the release, two for writes and one for reads,
+    // with a replayed line and a read waiting for them
+    begin
+      int tag;
+      int writes_before;
+      int reads_before;
+      take_tag(tag);
+      media.hold_line[tag] = 1;
+      push_group(tag, wgu_stimulus::random_base(), 16'h0001, 0);
+      wait_sealed(tag, 1, 5000);
+      wait_core(100);
+      media.quiet = 1;
+      wait_media(40);
+      media.write_credits = 2;
+      media.read_credits = 1;
+      media.initial_delay = 0;
+      media.hold_write_credits = 1;
+      media.hold_read_credits = 1;
+      media_reset_on();
+      #(150ns);
+      media.quiet = 0;
+      writes_before = media_write_beats;
+      reads_before = media_read_requests;
+      media_reset_off();
+      void'(push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))}));
+      wait_core(300);
+      if (media_write_beats - writes_before != 2 || media_read_requests - reads_before != 1)
+        fail($sformatf("credits returned from the first cycle after the media reset sent %0d write beats and %0d read requests, expected 2 and 1",
+                       media_write_beats - writes_before, media_read_requests - reads_before));
+      media.hold_write_credits = 0;
+      media.hold_read_credits = 0;
+      media.write_credits = 32;
+      media.read_credits = 16;
+      media.hold_line[tag] = 0;
+      wait_until_idle(40000, "after the first-cycle credits");
+      check_registers();
+    end
   endtask
 
   task automatic test_apb_reset();
