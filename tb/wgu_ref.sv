@@ -266,6 +266,8 @@ package wgu_ref_pkg;
     int aborts_seen;
     int forwards_seen;
     int media_reads_seen;
+    int commit_latency_min;
+    int commit_latency_max;
     logic [31:0] last_sequence;
     logic [19:0] last_index;
     wgu_group last_record_group;
@@ -287,6 +289,8 @@ package wgu_ref_pkg;
       aborts_seen = 0;
       forwards_seen = 0;
       media_reads_seen = 0;
+      commit_latency_min = 1 << 30;
+      commit_latency_max = 0;
       last_record_group = null;
       apb_defaults();
       core_defaults();
@@ -551,6 +555,19 @@ package wgu_ref_pkg;
 
     // completions
 
+    // the core releases the slot after its last acknowledge, and the slot waits two cycles before its
+    // completion is queued
+    function void commit_latency(wgu_group g);
+      int latency;
+      latency = cycle - g.release_cycle;
+      if (latency < 3)
+        fail($sformatf("completion of tag %0d taken %0d cycles after its last acknowledge", g.tag, latency));
+      if (latency < commit_latency_min)
+        commit_latency_min = latency;
+      if (latency > commit_latency_max)
+        commit_latency_max = latency;
+    endfunction
+
     function void completion(logic [4:0] tag, logic [1:0] status);
       int found;
       if (verbose)
@@ -572,6 +589,7 @@ package wgu_ref_pkg;
           end
           // a released slot waits for its pending forward reads, so the order among released slots is free
           if (found >= 0) begin
+            commit_latency(pending_done[found].group);
             pending_done.delete(found);
           end else begin
             fail($sformatf("completion status 0 for tag %0d, which has not had all its acknowledges",
@@ -579,6 +597,7 @@ package wgu_ref_pkg;
           end
           return;
         end
+        commit_latency(pending_done[found].group);
         pending_done.delete(found);
         commits_seen++;
         return;

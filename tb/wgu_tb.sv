@@ -2128,6 +2128,9 @@ module wgu_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     model.final_check();
+    if (model.commit_latency_max > 0)
+      $display("commit latency %0d to %0d cycles from the last line acknowledge to the completion taken",
+               model.commit_latency_min, model.commit_latency_max);
     $display("test %s: %0d beats, %0d reads (%0d forwarded, %0d to media, %0d dropped), %0d media write beats, %0d records, %0d lines, %0d commits, %0d aborts, %0d ns",
              test_name, beats_taken, reads_taken, model.forwards_seen, model.media_reads_seen, model.reads_lost,
              media_write_beats, model.records_seen, model.lines_seen, model.commits_seen, model.aborts_seen,
