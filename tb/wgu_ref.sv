@@ -1153,12 +1153,10 @@ package wgu_ref_pkg;
       media_in_reset = 0;
     endfunction
 
+    // groups already open keep the timeout that they opened with
     function void apb_reset_assert(int settle_cycles);
       apb_defaults();
       enable = 0;
-      foreach (slot[t])
-        if (slot[t] != null && slot[t].state == OPEN)
-          slot[t].timeout_cycles = 0;
       counters_cleared();
     endfunction
 

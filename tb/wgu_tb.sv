@@ -1931,6 +1931,76 @@ module wgu_tb;
     wait_until_idle(40000, "after presetn");
     check_registers();
     expect_exact_counters("after presetn");
+
+    // timeouts across presetn. Tag a opens under a timeout of 3 (192 cycles) and is left incomplete, the
+    // opening beat of tag b arrives during the reset and waits, and software writes the timeout and ENABLE
+    // again in the first pclk cycle after it. Each aborts 192 to 264 cycles after its own opening.
+    begin
+      host_beat_t beats_a[$];
+      host_beat_t beats_b[$];
+      host_beat_t beats_c[$];
+      int tag_a;
+      int tag_b;
+      int tag_c;
+      int aborts_before;
+      reg_write(REG_TIMEOUT, 3);
+      settle();
+      aborts_before = model.aborts_seen;
+      take_tag(tag_a);
+      wgu_stimulus::make_group(tag_a, wgu_stimulus::random_base(), 16'h0003, 0, beats_a);
+      write_queue.push_back(beats_a[0]);
+      write_queue.push_back(beats_a[1]);
+      wait_core(20);
+      apb_reset_on();
+      #(30ns);
+      take_tag(tag_b);
+      wgu_stimulus::make_group(tag_b, wgu_stimulus::random_base(), 16'h0001, 0, beats_b);
+      write_queue.push_back(beats_b[0]);
+      #(70ns);
+      apb_reset_off();
+      reg_write(REG_TIMEOUT, 3);
+      reg_write(REG_CTRL, 1);
+      apb_sync();
+      wait_core(500);
+      wait_until_idle(20000, "timeouts across presetn");
+      if (model.aborts_seen != aborts_before + 2)
+        fail($sformatf("%0d of the 2 groups timed out across presetn", model.aborts_seen - aborts_before));
+      check_registers();
+      expect_exact_counters("after the timeouts across presetn");
+
+      // the core then holds the reset timeout of 1024 x 64 cycles, not the 3 written before presetn
+      apb_reset_on();
+      #(100ns);
+      apb_reset_off();
+      reg_write(REG_CTRL, 1);
+      settle();
+      take_tag(tag_c);
+      wgu_stimulus::make_group(tag_c, wgu_stimulus::random_base(), 16'h0003, 0, beats_c);
+      write_queue.push_back(beats_c[0]);
+      write_queue.push_back(beats_c[1]);
+      wait_core(400);
+      if (!group_state_is(tag_c, OPEN))
+        fail($sformatf("tag %0d, opened after presetn, did not stay OPEN for 400 cycles", tag_c));
+      write_queue.push_back(beats_c[2]);
+      write_queue.push_back(beats_c[3]);
+      wait_until_idle(20000, "the group under the reset timeout");
+      check_registers();
+    end
+
+    // with test_mode at 1 each reset pin acts on its domain directly, and presetn still clears the registers
+    reg_write(REG_SEQ_START, 32'h1234_5678);
+    reg_write(REG_TIMEOUT, 77);
+    reg_write(REG_OPEN_LIMIT, 5);
+    settle();
+    test_mode = 1;
+    repeat (3) @(posedge pclk);
+    apb_reset_on();
+    #(100ns);
+    apb_reset_off();
+    repeat (3) @(posedge pclk);
+    test_mode = 0;
+    settle();
+    check_registers();
   endtask
 
   task automatic test_same_base();
