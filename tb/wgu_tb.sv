@@ -2103,6 +2103,32 @@ module wgu_tb;
     end
     media.ack_latency = 40;
 
+    // a completion order left from a slot's earlier group must not hold back a group that completed before
+    // the slot reopened. Tags 0 {1} and 1 {3} are SEALED and held, tag 2 {1,2} completes behind tag 0 and tag
+    // 3 {2,3} behind tags 1 and 2. Tag 2 then seals, is released and reopens as {2} behind tag 3, and releasing
+    // tag 1 must let tag 3 seal first.
+    base = wgu_stimulus::random_base();
+    records_in_order.delete();
+    media.hold_line[0] = 1;
+    media.hold_line[1] = 1;
+    push_group(0, base, 16'h0002, 0);
+    push_group(1, base, 16'h0008, 0);
+    wait_sealed(0, 1, 5000);
+    wait_sealed(1, 1, 5000);
+    push_group(2, base, 16'h0006, 0);
+    wait_core(30);
+    push_group(3, base, 16'h000c, 0);
+    wait_core(30);
+    media.hold_line[0] = 0;
+    wait_tag_free(0, 5000);
+    wait_tag_free(2, 5000);
+    push_group(2, base, 16'h0004, 0);
+    wait_core(100);
+    media.hold_line[1] = 0;
+    wait_until_idle(20000, "a slot reopened behind an older complete group");
+    if (records_in_order.size() != 5 || records_in_order[3] != 3 || records_in_order[4] != 2)
+      fail("tag 3 did not seal ahead of the reopened tag 2, which completed after it");
+
     // sequential groups on one base, disjoint and overlapping
     base = wgu_stimulus::random_base();
     for (int i = 0; i < 24; i++) begin
