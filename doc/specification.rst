@@ -997,27 +997,51 @@ the design against it at the ports. The testbench's runs are these.
        ``sustained_cycles_per_1000_beats``, activity for power
    * - ``test=forward``
      - forwarded read stream, figures ``forward_cycles_per_100_lines`` and
-       ``forward_latency_cycles``, both ready inputs toggled at random
+       ``forward_latency_cycles``, latency of each beat with idle banks and
+       under a write burst, a stream under commit reads, both ready inputs
+       toggled at random
    * - ``test=read_states``
-     - reads against FREE, OPEN, SEALING and SEALED groups
+     - reads against FREE, OPEN, SEALING and SEALED groups,
+       ``CNT_STALL_CYCLES`` against the latency of a waiting read
    * - ``test=timeout``
      - timeouts, timeout against seal, a short timeout across a core reset
    * - ``test=apb``
      - every register, wait states, error cases, ``LOAD``
    * - ``test=core_reset``
-     - core reset alone in mid-commit, also between the two beats of a line
+     - core reset alone in mid-commit, also between the two beats of a line,
+       acknowledges of writes from before the reset
    * - ``test=media_reset``
-     - media reset alone after the pointers have wrapped, replay
+     - media reset alone after the pointers have wrapped, replay, the
+       63-credit ceiling and single credits on both media ports, a record
+       ahead of queued lines, credits in the first cycle after the reset
    * - ``test=apb_reset``
-     - ``presetn`` alone in mid-traffic
+     - ``presetn`` alone in mid-traffic, timeouts across ``presetn``,
+       ``presetn`` with ``test_mode`` at 1
    * - ``test=same_base``
-     - interleaved, overlapping and sequential groups at one base
+     - interleaved, overlapping and sequential groups at one base, a slot
+       reopened behind an older complete group
    * - ``test=group_sizes``
      - sustained runs at 4, 5 and 16 lines, a figure each
    * - ``test=log_wrap``
      - log index wrap and hold-back
 
 Each reset run makes an access in the first cycle after the reset ends.
+
+Every run drives ``scan_in`` with a new random word in each core cycle while
+``scan_en`` and ``test_mode`` are 0, and fails if ``scan_out`` is other than
+0, as the RTL ties it before the chains are stitched.
+
+The model checks each committed group's completion to be taken at least three
+core cycles after the port saw its last line acknowledge, because the release
+follows that acknowledge and the slot then waits two cycles. The runs print
+the shortest and longest of these latencies (11 and 16 cycles).
+
+For the latency under contention the testbench takes a host write to use its
+bank two cycles after it transfers (port register, check, staging write
+register) and a forward beat to ask for its bank in the cycle after the
+decision. Each beat then loses one cycle for every write on its bank in its
+turn. The write burst's groups are held SEALING, so that no commit read takes
+a bank while these reads are measured.
 
 The testbench's controller model gives 32 write credits and 16 read credits
 after each media reset, one pulse a cycle. It returns a write credit 12
@@ -1026,12 +1050,61 @@ takes a request, which keeps both ports at full rate. It acknowledges each
 record and each line 40 cycles after its last beat, choosing at random among
 the first four acknowledges that are due. Acknowledges therefore return
 slightly out of order. ``test=core_reset`` raises the acknowledge latency to
-200 cycles.
+200 cycles. ``test=media_reset`` changes the grant to 63 credits of each kind,
+holds back the returns and releases them one at a time. For the ceiling the
+first credit comes at the second ``clk_media`` edge after the release, when
+the unit's reset synchronizer lets its media side go, and for the last check
+of the run it comes at the first.
 
 The four-state reset check simulates the netlist from unknown state and fails
 if any control output is unknown after reset, including with the core released
 before ``presetn``. The scan shift simulation flushes a pattern through each
 chain of the final netlist.
+
+Open points
+~~~~~~~~~~~
+
+These weaknesses and misses remain.
+
+* ``test=media_reset`` fails on the RTL. A credit pulse in the first
+  ``clk_media`` cycle after ``rst_media_n`` rises is dropped, because the
+  unit's media side is still held by its reset synchronizer. Two write credits
+  and one read credit returned from that cycle send no beat and no request.
+  *Interface of the write-group unit* lets the controller return its initial
+  credits at once, so either the RTL or the interface must change. Until then
+  the run stands on the pending list, and the mutants check cannot run.
+* On the final netlist the chains drive ``scan_out``, so the check that
+  ``scan_out`` stays 0 holds for the RTL and the synthesized netlist only. The
+  gate-level runs of the final netlist will fail on it.
+* A group open across ``presetn`` is taken to keep the timeout it opened with,
+  as the RTL does. The interface does not say which ``TIMEOUT`` applies to an
+  open group, and with ``TIMEOUT`` at 0 before ``presetn`` the reading of
+  *Protocol models of the write-group unit* (the reset value turns the timeout
+  on) differs from the RTL. That case is not tested.
+* The commit latency is checked only as a lower bound, because the interface
+  gives no upper figure.
+* ``CNT_ACK_ERRORS`` after a core reset is a range as wide as the
+  acknowledges of old writes that arrive in the first three ``clk_media``
+  periods after the release, since the interface does not say in which of
+  those cycles the acknowledge queue takes one again. An acknowledge sampled
+  at the second edge after the release is dropped without being counted.
+  Other events in the 24 core cycles after a reset release also count only as
+  possible, and the runs keep traffic out of that window.
+* ``CNT_STALL_CYCLES`` is exact after one waiting read. With reads of every
+  slot waiting in turn it is checked only as nonzero.
+* Forward latency is exact under host writes only. Under commit reads the
+  testbench checks data and order, not the cycle.
+* A record ahead of queued lines is checked against the 73 line beats that
+  the queue, the sender and the commit engine's push buffer can hold, not to
+  the cycle.
+* The bypass of the reset synchronizers in ``test_mode`` is tested for
+  ``presetn`` alone.
+* Two mutants are left that change an output only while its valid is 0:
+  ``media_rd_addr`` and ``media_rd_id`` loaded in every cycle instead of only
+  when a request is sent, and the staging bank mux register loaded in every
+  cycle of a core reset, which reaches ``host_rsp_data`` while
+  ``host_rsp_valid`` is 0. The interface defines neither output in those
+  cycles, so no test drawn from it can see them.
 
 RTL freeze
 ~~~~~~~~~~
