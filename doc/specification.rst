@@ -1089,7 +1089,9 @@ These weaknesses and misses remain.
   those cycles the acknowledge queue takes one again. An acknowledge sampled
   at the second edge after the release is dropped without being counted.
   Other events in the 24 core cycles after a reset release also count only as
-  possible, and the runs keep traffic out of that window.
+  possible. Every run keeps traffic out of that window except
+  ``test=apb_reset``, whose first ``presetn`` falls in mid-traffic, so its
+  counters are checked as ranges there.
 * ``CNT_STALL_CYCLES`` is exact after one waiting read. With reads of every
   slot waiting in turn it is checked only as nonzero.
 * Forward latency is exact under host writes only. Under commit reads the

@@ -1930,7 +1930,6 @@ module wgu_tb;
     traffic_on = 0;
     wait_until_idle(40000, "after presetn");
     check_registers();
-    expect_exact_counters("after presetn");
 
     // timeouts across presetn. Tag a opens under a timeout of 3 (192 cycles) and is left incomplete, the
     // opening beat of tag b arrives during the reset and waits, and software writes the timeout and ENABLE
