@@ -1018,8 +1018,8 @@ the design against it at the ports. The testbench's runs are these.
      - ``presetn`` alone in mid-traffic, timeouts across ``presetn``,
        ``presetn`` with ``test_mode`` at 1
    * - ``test=same_base``
-     - interleaved, overlapping and sequential groups at one base, a slot
-       reopened behind an older complete group
+     - interleaved, overlapping and sequential groups at one base, every
+       ordered pair of slots reopened behind an older complete group
    * - ``test=group_sizes``
      - sustained runs at 4, 5 and 16 lines, a figure each
    * - ``test=log_wrap``

@@ -2103,30 +2103,102 @@ module wgu_tb;
     media.ack_latency = 40;
 
     // a completion order left from a slot's earlier group must not hold back a group that completed before
-    // the slot reopened. Tags 0 {1} and 1 {3} are SEALED and held, tag 2 {1,2} completes behind tag 0 and tag
-    // 3 {2,3} behind tags 1 and 2. Tag 2 then seals, is released and reopens as {2} behind tag 3, and releasing
-    // tag 1 must let tag 3 seal first.
-    base = wgu_stimulus::random_base();
-    records_in_order.delete();
-    media.hold_line[0] = 1;
-    media.hold_line[1] = 1;
-    push_group(0, base, 16'h0002, 0);
-    push_group(1, base, 16'h0008, 0);
-    wait_sealed(0, 1, 5000);
-    wait_sealed(1, 1, 5000);
-    push_group(2, base, 16'h0006, 0);
-    wait_core(30);
-    push_group(3, base, 16'h000c, 0);
-    wait_core(30);
-    media.hold_line[0] = 0;
-    wait_tag_free(0, 5000);
-    wait_tag_free(2, 5000);
-    push_group(2, base, 16'h0004, 0);
-    wait_core(100);
-    media.hold_line[1] = 0;
-    wait_until_idle(20000, "a slot reopened behind an older complete group");
-    if (records_in_order.size() != 5 || records_in_order[3] != 3 || records_in_order[4] != 2)
-      fail("tag 3 did not seal ahead of the reopened tag 2, which completed after it");
+    // the slot reopened, for every ordered pair of slots. In each set of four at one base, g {1} and h {3} are
+    // SEALED and held, f {1,2} completes behind g and e {2,3} behind h and f. Releasing g lets f seal and
+    // finish, f reopens as {2} behind e, and releasing h must let e seal first.
+    media.ack_latency = 4;
+    foreach (covered[e, f])
+      covered[e][f] = e == f;
+    uncovered = GROUPS * (GROUPS - 1);
+    for (int round = 0; uncovered > 0 && round < 200; round++) begin
+      int waiting[$];
+      int reopened[$];
+      int first_blocker[$];
+      int second_blocker[$];
+      logic [35:0] bases[$];
+      bit used [GROUPS];
+      int open_pairs [GROUPS];
+
+      // slots with the most pairs left go first, and those with the fewest hold the blockers
+      foreach (used[t]) begin
+        used[t] = 0;
+        open_pairs[t] = 0;
+      end
+      foreach (covered[e, f])
+        if (!covered[e][f]) begin
+          open_pairs[e]++;
+          open_pairs[f]++;
+        end
+      for (int score = 4 * GROUPS; score >= 0; score--)
+        foreach (covered[e, f])
+          if (!covered[e][f] && !used[e] && !used[f] && open_pairs[e] + open_pairs[f] == score &&
+              waiting.size() < GROUPS / 4) begin
+            int spare[2];
+            used[e] = 1;
+            used[f] = 1;
+            foreach (spare[i]) begin
+              spare[i] = -1;
+              for (int t = 0; t < GROUPS; t++)
+                if (!used[t] && (spare[i] < 0 || open_pairs[t] < open_pairs[spare[i]]))
+                  spare[i] = t;
+              used[spare[i]] = 1;
+            end
+            waiting.push_back(e);
+            reopened.push_back(f);
+            first_blocker.push_back(spare[0]);
+            second_blocker.push_back(spare[1]);
+            bases.push_back(wgu_stimulus::random_base());
+            covered[e][f] = 1;
+            uncovered--;
+          end
+
+      foreach (waiting[k]) begin
+        media.hold_line[first_blocker[k]] = 1;
+        media.hold_line[second_blocker[k]] = 1;
+        push_group(first_blocker[k], bases[k], 16'h0002, 0);
+        push_group(second_blocker[k], bases[k], 16'h0008, 0);
+      end
+      foreach (waiting[k]) begin
+        wait_sealed(first_blocker[k], 1, 5000);
+        wait_sealed(second_blocker[k], 1, 5000);
+      end
+      foreach (waiting[k])
+        push_group(reopened[k], bases[k], 16'h0006, 0);
+      foreach (waiting[k])
+        push_group(waiting[k], bases[k], 16'h000c, 0);
+      wait_core(40);
+      foreach (waiting[k])
+        media.hold_line[first_blocker[k]] = 0;
+      foreach (waiting[k]) begin
+        wait_tag_free(first_blocker[k], 5000);
+        wait_tag_free(reopened[k], 5000);
+      end
+      foreach (waiting[k])
+        push_group(reopened[k], bases[k], 16'h0004, 0);
+      wait_core(40);
+      records_in_order.delete();
+      foreach (waiting[k])
+        media.hold_line[second_blocker[k]] = 0;
+      wait_until_idle(20000, "slots reopened behind older complete groups");
+      foreach (waiting[k]) begin
+        int waiting_at;
+        int reopened_at;
+        waiting_at = -1;
+        reopened_at = -1;
+        foreach (records_in_order[i]) begin
+          if (records_in_order[i] == waiting[k])
+            waiting_at = i;
+          if (records_in_order[i] == reopened[k])
+            reopened_at = i;
+        end
+        if (waiting_at < 0 || reopened_at < waiting_at)
+          fail($sformatf("tag %0d did not seal ahead of the reopened tag %0d, which completed after it", waiting[k],
+                         reopened[k]));
+      end
+    end
+    if (uncovered > 0)
+      fail($sformatf("%0d ordered pairs of slots were not reopened", uncovered));
+    media.ack_latency = 40;
 
     // sequential groups on one base, disjoint and overlapping
     base = wgu_stimulus::random_base();
