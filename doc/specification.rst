@@ -1072,7 +1072,8 @@ These weaknesses and misses remain.
   and one read credit returned from that cycle send no beat and no request.
   *Interface of the write-group unit* lets the controller return its initial
   credits at once, so either the RTL or the interface must change. Until then
-  the run stands on the pending list, and the mutants check cannot run.
+  the run stands on the pending list, and the coverage and mutants checks
+  cannot run.
 * On the final netlist the chains drive ``scan_out``, so the check that
   ``scan_out`` stays 0 holds for the RTL and the synthesized netlist only. The
   gate-level runs of the final netlist will fail on it.

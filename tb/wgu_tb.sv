@@ -2103,9 +2103,11 @@ module wgu_tb;
     media.ack_latency = 40;
 
     // a completion order left from a slot's earlier group must not hold back a group that completed before
-    // the slot reopened, for every ordered pair of slots. In each set of four at one base, g {1} and h {3} are
-    // SEALED and held, f {1,2} completes behind g and e {2,3} behind h and f. Releasing g lets f seal and
-    // finish, f reopens as {2} behind e, and releasing h must let e seal first.
+    // the slot reopened, for every ordered pair of slots. In each set of four at one base the first blocker
+    // {1} and the second {3} are SEALED and held, the reopened slot's group {1,2} completes behind the first
+    // blocker and the waiting group {2,3} behind the second and it. Releasing the first blocker lets {1,2}
+    // seal and finish, its slot reopens as {2} behind the waiting group, and releasing the second blocker
+    // must let the waiting group seal first.
     media.ack_latency = 4;
     foreach (covered[e, f])
       covered[e][f] = e == f;
