@@ -37,6 +37,7 @@ package wgu_ref_pkg;
   localparam int RELEASE_SLACK = 64;
   localparam int GHOST_CYCLES = 12;
   localparam int COUNT_SLACK = 24;
+  localparam real MEDIA_PERIOD_NS = 1.25;
 
   function automatic logic [31:0] crc32(logic [7:0] bytes[$]);
     logic [31:0] crc;
@@ -238,6 +239,7 @@ package wgu_ref_pkg;
     int ghost_until;
     bit ghost_pending;
     int core_release_cycle;
+    realtime core_release_time;
 
     wgu_group slot [GROUPS];
     wgu_group history[$];
@@ -264,6 +266,8 @@ package wgu_ref_pkg;
     int aborts_seen;
     int forwards_seen;
     int media_reads_seen;
+    int commit_latency_min;
+    int commit_latency_max;
     logic [31:0] last_sequence;
     logic [19:0] last_index;
     wgu_group last_record_group;
@@ -285,6 +289,8 @@ package wgu_ref_pkg;
       aborts_seen = 0;
       forwards_seen = 0;
       media_reads_seen = 0;
+      commit_latency_min = 1 << 30;
+      commit_latency_max = 0;
       last_record_group = null;
       apb_defaults();
       core_defaults();
@@ -549,6 +555,19 @@ package wgu_ref_pkg;
 
     // completions
 
+    // the core releases the slot after its last acknowledge, and the slot waits two cycles before its
+    // completion is queued
+    function void commit_latency(wgu_group g);
+      int latency;
+      latency = cycle - g.release_cycle;
+      if (latency < 3)
+        fail($sformatf("completion of tag %0d taken %0d cycles after its last acknowledge", g.tag, latency));
+      if (latency < commit_latency_min)
+        commit_latency_min = latency;
+      if (latency > commit_latency_max)
+        commit_latency_max = latency;
+    endfunction
+
     function void completion(logic [4:0] tag, logic [1:0] status);
       int found;
       if (verbose)
@@ -570,6 +589,7 @@ package wgu_ref_pkg;
           end
           // a released slot waits for its pending forward reads, so the order among released slots is free
           if (found >= 0) begin
+            commit_latency(pending_done[found].group);
             pending_done.delete(found);
           end else begin
             fail($sformatf("completion status 0 for tag %0d, which has not had all its acknowledges",
@@ -577,6 +597,7 @@ package wgu_ref_pkg;
           end
           return;
         end
+        commit_latency(pending_done[found].group);
         pending_done.delete(found);
         commits_seen++;
         return;
@@ -775,11 +796,18 @@ package wgu_ref_pkg;
       if (verbose)
         $display("%0t ack %s tag %0d%s state %s", $realtime, log ? "record" : "line", tag, stale ? " stale" : "",
                  tag < GROUPS && slot[tag] != null ? slot[tag].state.name() : "none");
+      // stale acknowledges: the media side of their queue stays clear for a few clk_media cycles after the
+      // core reset pin rises, and the interface does not say in which of them it takes one again. One sampled
+      // during the reset is never counted, and one sampled more than three periods after the rise always is.
       if (stale) begin
-        if (core_in_reset || cycle <= core_release_cycle + COUNT_SLACK)
-          count(7, 1, 0);
-        else
-          count(7);
+        if (core_in_reset)
+          return;
+        if ($realtime > core_release_time + 3 * MEDIA_PERIOD_NS) begin
+          counters[7].low++;
+          counters[7].high++;
+        end else begin
+          counters[7].high++;
+        end
         return;
       end
       g = tag < GROUPS ? slot[tag] : null;
@@ -1090,6 +1118,7 @@ package wgu_ref_pkg;
     function void core_reset_release();
       core_in_reset = 0;
       core_release_cycle = cycle;
+      core_release_time = $realtime;
       counters_released();
     endfunction
 
@@ -1124,12 +1153,10 @@ package wgu_ref_pkg;
       media_in_reset = 0;
     endfunction
 
+    // groups already open keep the timeout that they opened with
     function void apb_reset_assert(int settle_cycles);
       apb_defaults();
       enable = 0;
-      foreach (slot[t])
-        if (slot[t] != null && slot[t].state == OPEN)
-          slot[t].timeout_cycles = 0;
       counters_cleared();
     endfunction
 

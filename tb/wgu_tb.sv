@@ -93,7 +93,7 @@ module wgu_tb;
   logic apb_ready;
   logic apb_slverr;
 
-  // scan, idle in every run
+  // scan, in function mode in every run
   logic scan_en = 0;
   logic test_mode = 0;
   logic [19:0] scan_in = '0;
@@ -163,6 +163,14 @@ module wgu_tb;
   int acks_seen = 0;
   int completions = 0;
   int records_in_order[$];
+  int request_cycle_by_id [int];
+  logic [45:6] request_addr_by_id [int];
+  int first_beat_latency [int];
+  int second_beat_latency [int];
+  bit logging_banks = 0;
+  logic [1:0] write_bank_at [int];
+  int watched_record_tag = -1;
+  int watched_record_beat = -1;
 
   // reset bookkeeping
   int core_reset_fall = 0;
@@ -217,6 +225,8 @@ module wgu_tb;
       last_beat_cycle = core_cycle;
       if (logging_beats)
         sustained_cycles.push_back(core_cycle);
+      if (logging_banks)
+        write_bank_at[core_cycle] = {host_wr_addr[6], host_wr_addr[5]};
       if (beats_taken == measure_first_beat)
         measure_first_cycle = core_cycle;
       if (beats_taken == measure_last_beat)
@@ -229,6 +239,8 @@ module wgu_tb;
       if (in_core_reset())
         fail("host read port takes a request during the core reset");
       model.host_read(host_rd_addr, host_rd_id);
+      request_cycle_by_id[host_rd_id] = core_cycle;
+      request_addr_by_id[host_rd_id] = host_rd_addr;
       reads_taken++;
       void'(read_queue.pop_front());
       read_taken = 1;
@@ -242,8 +254,11 @@ module wgu_tb;
       request_cycle = model.response(host_rsp_id, host_rsp_last, host_rsp_data);
       if (!host_rsp_last) begin
         last_forward_latency = core_cycle - request_cycle;
+        first_beat_latency[host_rsp_id] = last_forward_latency;
         if (last_forward_latency > max_forward_latency)
           max_forward_latency = last_forward_latency;
+      end else begin
+        second_beat_latency[host_rsp_id] = core_cycle - request_cycle;
       end
       if (response_beats == 0)
         first_response_cycle = core_cycle;
@@ -323,6 +338,11 @@ module wgu_tb;
       host_rd_valid <= 0;
     end
 
+    // scan_in moves in every cycle and must change nothing, and the RTL ties scan_out low
+    if (scan_out !== '0)
+      fail($sformatf("scan_out reads %05h with scan_en at %0d and test_mode at %0d", scan_out, scan_en, test_mode));
+    scan_in <= 20'($urandom);
+
     host_rsp_ready <= $urandom_range(99) < rsp_ready_percent;
     host_done_ready <= $urandom_range(99) < done_ready_percent;
     if (core_cycle % 256 == 0)
@@ -363,6 +383,8 @@ module wgu_tb;
       end else if (media_wr_valid) begin
         media_write_beats++;
         if (media_wr_log) begin
+          if (media_wr_tag == watched_record_tag && watched_record_beat < 0)
+            watched_record_beat = media_write_beats - 1;
           model.media_record(media_wr_addr, media_wr_tag, media_wr_data);
           if (model.last_record_group != null && model.last_record_group.tag == media_wr_tag)
             records_in_order.push_back(media_wr_tag);
@@ -858,6 +880,13 @@ module wgu_tb;
                      tag));
   endtask
 
+  task automatic wait_tag_free(int tag, int limit_cycles);
+    for (int i = 0; i < limit_cycles && tag_busy[tag]; i++)
+      @(posedge clk_core);
+    if (tag_busy[tag])
+      fail($sformatf("tag %0d has no completion after %0d cycles", tag, limit_cycles));
+  endtask
+
   task automatic wait_reads_answered(int limit_cycles);
     for (int i = 0; i < limit_cycles; i++) begin
       if (read_queue.size() == 0 && !host_rd_valid && model.unresolved_reads() == 0)
@@ -869,6 +898,32 @@ module wgu_tb;
 
   function automatic int steady_figure(int beats);
     return ((measure_last_cycle - measure_first_cycle + 1) * 1000 + beats / 2) / beats;
+  endfunction
+
+  // every counter known exactly, except CNT_READS_DROPPED, whose range the interface states
+  function automatic void expect_exact_counters(string what);
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != 8 && model.counters[i].low != model.counters[i].high)
+        fail($sformatf("%s: counter at %03h is known only as %0d to %0d", what, REG_CNT_COMMITTED + 12'(4 * i),
+                       model.counters[i].low, model.counters[i].high));
+  endfunction
+
+  // cycles that a forward beat loses to host writes on its bank. A write takes its bank in the cycle after the
+  // staging write register, two edges after the port, and a forward beat asks in the cycle after the decision,
+  // so the write taken one edge before a read meets its first beat.
+  function automatic int cycles_lost(int first_write, logic [1:0] bank);
+    int lost;
+    lost = 0;
+    while (write_bank_at.exists(first_write + lost) && write_bank_at[first_write + lost] == bank)
+      lost++;
+    return lost;
+  endfunction
+
+  function automatic bit latency_seen(logic [11:0] id, string what);
+    if (first_beat_latency.exists(id) && second_beat_latency.exists(id))
+      return 1;
+    fail($sformatf("%s: read %03h has no response", what, id));
+    return 0;
   endfunction
 
   // tests
@@ -1019,9 +1074,14 @@ module wgu_tb;
     // its response, with host_rsp_ready at 1 and no write in the banks, the largest of ten single reads
     max_forward_latency = 0;
     for (int i = 0; i < 10; i++) begin
-      void'(push_read({bases[i % 8], 4'($urandom_range(15))}));
+      logic [11:0] id;
+      id = push_read({bases[i % 8], 4'($urandom_range(15))});
       wait_reads_answered(200);
       wait_core(10);
+      if (latency_seen(id, "read with idle banks") &&
+          (first_beat_latency[id] != 5 || second_beat_latency[id] != 6))
+        fail($sformatf("read %03h with idle banks gave its beats after %0d and %0d cycles, not 5 and 6", id,
+                       first_beat_latency[id], second_beat_latency[id]));
     end
     $display("FIGURE forward_latency_cycles %0d", max_forward_latency);
     if (max_forward_latency > 6)
@@ -1041,6 +1101,58 @@ module wgu_tb;
       fail($sformatf("the forwarded stream took %0d cycles per 100 lines, over one line every two cycles", figure));
     if (response_beats != 2 * lines_count)
       fail($sformatf("the stream gave %0d response beats for %0d lines", response_beats, lines_count));
+
+    // single reads under a write burst in line order, then a stream under the commit reads that follow it.
+    // The burst's groups stay SEALING until the single reads are done, so that no commit read takes a bank.
+    begin
+      logic [11:0] singles[$];
+      int contended;
+      for (int t = 8; t < GROUPS; t++)
+        media.hold_record[t] = 1;
+      write_bank_at.delete();
+      logging_banks = 1;
+      for (int t = 8; t < GROUPS; t++)
+        push_group(t, wgu_stimulus::random_base(), 16'hffff, 0);
+      wait_core(20);
+      for (int i = 0; i < 36; i++) begin
+        singles.push_back(push_read({bases[$urandom_range(7)], 4'($urandom_range(15))}));
+        wait_core(11 + $urandom_range(3));
+      end
+      wait_reads_answered(1000);
+      logging_banks = 0;
+      contended = 0;
+      foreach (singles[i]) begin
+        logic [11:0] id;
+        int request;
+        logic [45:6] addr;
+        int lost_first;
+        int lost_second;
+        id = singles[i];
+        if (!latency_seen(id, "read under a write burst"))
+          continue;
+        request = request_cycle_by_id[id];
+        addr = request_addr_by_id[id];
+        lost_first = cycles_lost(request - 1, {addr[6], 1'b0});
+        lost_second = cycles_lost(request + lost_first, {addr[6], 1'b1});
+        contended += lost_first + lost_second > 0;
+        if (first_beat_latency[id] != 5 + lost_first || second_beat_latency[id] != 6 + lost_first + lost_second)
+          fail($sformatf("read %03h under a write burst gave its beats after %0d and %0d cycles, expected %0d and %0d",
+                         id, first_beat_latency[id], second_beat_latency[id], 5 + lost_first,
+                         6 + lost_first + lost_second));
+      end
+      $display("reads under a write burst: %0d of %0d lost a cycle to a write on their bank", contended,
+               singles.size());
+      if (contended == 0)
+        fail("no read under the write burst met a write on its bank");
+      media.hold_record = '0;
+      for (int i = 0; i < 32; i++)
+        void'(push_read({bases[$urandom_range(7)], 4'($urandom_range(15))}));
+      wait_reads_answered(2000);
+      for (int t = 8; t < GROUPS; t++)
+        media.hold_line[t] = 0;
+      for (int t = 8; t < GROUPS; t++)
+        wait_tag_free(t, 5000);
+    end
 
     // ready toggled at random, with writes in the banks and groups released under the reads
     rsp_ready_percent = 60;
@@ -1144,7 +1256,11 @@ module wgu_tb;
     expect_read(stalled, FORWARDED, 3, "read that waited for SEALING tag 3");
     foreach (behind[i])
       expect_read(behind[i], TO_MEDIA, 0, "read behind the waiting read");
+    // each cycle in the decision register is counted once and delays the first beat by one cycle beyond five
     reg_read(REG_CNT_STALL_CYCLES, value);
+    if (latency_seen(stalled, "read that waited for SEALING tag 3") && value != first_beat_latency[stalled] - 5)
+      fail($sformatf("CNT_STALL_CYCLES reads %0d after a read that waited and took %0d cycles to its first beat, expected %0d",
+                     value, first_beat_latency[stalled], first_beat_latency[stalled] - 5));
     if (value < 250)
       fail($sformatf("CNT_STALL_CYCLES reads %0d after a read waited over 300 cycles", value));
 
@@ -1338,6 +1454,7 @@ module wgu_tb;
     wait_core(400);
     wait_until_idle(20000, "after the core reset with a short timeout");
     check_registers();
+    expect_exact_counters("after the core reset with a short timeout");
   endtask
 
   task automatic test_apb();
@@ -1617,6 +1734,140 @@ module wgu_tb;
     traffic_on = 0;
     wait_until_idle(40000, "after the media resets");
     check_registers();
+    expect_exact_counters("after the media resets");
+
+    // credit ceiling and record order. After this reset the controller grants 63 credits of each kind and
+    // returns none until told to, and the unit collects them all before any traffic. The first credit waits
+    // for the second clk_media edge after the release, when the unit's reset synchronizer lets its media
+    // side go.
+    begin
+      int ceiling_tags[$];
+      int writes_before;
+      int reads_before;
+      int record_tag;
+      int beats_at_seal;
+      int steps[3];
+      int position;
+      media.write_credits = 63;
+      media.read_credits = 63;
+      media.initial_delay = 2;
+      media.hold_write_credits = 1;
+      media.hold_read_credits = 1;
+      media_reset_on();
+      #(150ns);
+      writes_before = media_write_beats;
+      reads_before = media_read_requests;
+      media_reset_off();
+      wait_core(200);
+
+      // reads first, one credit each
+      for (int i = 0; i < 70; i++)
+        void'(push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))}));
+      wait_core(400);
+      if (media_read_requests - reads_before != 63 || media.read_credits_held != 0)
+        fail($sformatf("63 read credits sent %0d of 70 requests and left %0d, expected 63 and 0",
+                       media_read_requests - reads_before, media.read_credits_held));
+
+      // six records take six credits, and a line starts only on two, so the other 57 send 28 lines
+      for (int i = 0; i < 6; i++) begin
+        int tag;
+        take_tag(tag);
+        media.hold_record[tag] = 1;
+        push_group(tag, wgu_stimulus::random_base(), 16'hffff, 0);
+        ceiling_tags.push_back(tag);
+      end
+      foreach (ceiling_tags[i])
+        wait_sealing(ceiling_tags[i], 5000);
+      foreach (ceiling_tags[i])
+        media.hold_record[ceiling_tags[i]] = 0;
+      wait_core(600);
+      if (media_write_beats - writes_before != 62 || media.write_credits_held != 1)
+        fail($sformatf("63 write credits sent %0d beats, six of them records, and left %0d, expected 62 and 1",
+                       media_write_beats - writes_before, media.write_credits_held));
+
+      // a group sealed now puts its record ahead of the lines that wait for the queue, behind at most 73 line
+      // beats: 64 in the queue, two lines in the sender, four in the commit engine's push buffer and the
+      // second beat of a line already begun
+      take_tag(record_tag);
+      watched_record_tag = record_tag;
+      watched_record_beat = -1;
+      push_group(record_tag, wgu_stimulus::random_base(), 16'h0001, 0);
+      wait_core(100);
+      beats_at_seal = media_write_beats;
+
+      // credits one at a time: a line goes when the second arrives
+      foreach (steps[i]) begin
+        int sent;
+        sent = media_write_beats;
+        media.write_credits_released = 1;
+        wait_core(60);
+        steps[i] = media_write_beats - sent;
+      end
+      if (steps[0] != 2 || steps[1] != 0 || steps[2] != 2)
+        fail($sformatf("single write credits sent %0d, %0d and %0d beats, expected 2, 0 and 2", steps[0], steps[1],
+                       steps[2]));
+      reads_before = media_read_requests;
+      media.read_credits_released = 1;
+      wait_core(60);
+      if (media_read_requests - reads_before != 1)
+        fail($sformatf("a single read credit sent %0d requests", media_read_requests - reads_before));
+
+      media.hold_write_credits = 0;
+      media.hold_read_credits = 0;
+      wait_reads_answered(3000);
+      for (int i = 0; i < 3000 && watched_record_beat < 0; i++)
+        @(posedge clk_core);
+      position = watched_record_beat - beats_at_seal;
+      $display("record of tag %0d left after %0d line beats that were queued or waiting when it sealed", record_tag,
+               position);
+      if (watched_record_beat < 0)
+        fail($sformatf("the record of tag %0d never left", record_tag));
+      else if (position > 73)
+        fail($sformatf("the record of tag %0d left behind %0d line beats, more than the queue holds", record_tag,
+                       position));
+      watched_record_tag = -1;
+      wait_until_idle(40000, "after the credit ceiling");
+      check_registers();
+      expect_exact_counters("after the credit ceiling");
+    end
+
+    // credits returned from the first clk_media cycle after the release, two for writes and one for reads,
+    // with a replayed line and a read waiting for them
+    begin
+      int tag;
+      int writes_before;
+      int reads_before;
+      take_tag(tag);
+      media.hold_line[tag] = 1;
+      push_group(tag, wgu_stimulus::random_base(), 16'h0001, 0);
+      wait_sealed(tag, 1, 5000);
+      wait_core(100);
+      media.quiet = 1;
+      wait_media(40);
+      media.write_credits = 2;
+      media.read_credits = 1;
+      media.initial_delay = 0;
+      media.hold_write_credits = 1;
+      media.hold_read_credits = 1;
+      media_reset_on();
+      #(150ns);
+      media.quiet = 0;
+      writes_before = media_write_beats;
+      reads_before = media_read_requests;
+      media_reset_off();
+      void'(push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))}));
+      wait_core(300);
+      if (media_write_beats - writes_before != 2 || media_read_requests - reads_before != 1)
+        fail($sformatf("credits returned from the first cycle after the media reset sent %0d write beats and %0d read requests, expected 2 and 1",
+                       media_write_beats - writes_before, media_read_requests - reads_before));
+      media.hold_write_credits = 0;
+      media.hold_read_credits = 0;
+      media.write_credits = 32;
+      media.read_credits = 16;
+      media.hold_line[tag] = 0;
+      wait_until_idle(40000, "after the first-cycle credits");
+      check_registers();
+    end
   endtask
 
   task automatic test_apb_reset();
@@ -1678,6 +1929,76 @@ module wgu_tb;
     wait_core(800);
     traffic_on = 0;
     wait_until_idle(40000, "after presetn");
+    check_registers();
+
+    // timeouts across presetn. Tag a opens under a timeout of 3 (192 cycles) and is left incomplete, the
+    // opening beat of tag b arrives during the reset and waits, and software writes the timeout and ENABLE
+    // again in the first pclk cycle after it. Each aborts 192 to 264 cycles after its own opening.
+    begin
+      host_beat_t beats_a[$];
+      host_beat_t beats_b[$];
+      host_beat_t beats_c[$];
+      int tag_a;
+      int tag_b;
+      int tag_c;
+      int aborts_before;
+      reg_write(REG_TIMEOUT, 3);
+      settle();
+      aborts_before = model.aborts_seen;
+      take_tag(tag_a);
+      wgu_stimulus::make_group(tag_a, wgu_stimulus::random_base(), 16'h0003, 0, beats_a);
+      write_queue.push_back(beats_a[0]);
+      write_queue.push_back(beats_a[1]);
+      wait_core(20);
+      apb_reset_on();
+      #(30ns);
+      take_tag(tag_b);
+      wgu_stimulus::make_group(tag_b, wgu_stimulus::random_base(), 16'h0001, 0, beats_b);
+      write_queue.push_back(beats_b[0]);
+      #(70ns);
+      apb_reset_off();
+      reg_write(REG_TIMEOUT, 3);
+      reg_write(REG_CTRL, 1);
+      apb_sync();
+      wait_core(500);
+      wait_until_idle(20000, "timeouts across presetn");
+      if (model.aborts_seen != aborts_before + 2)
+        fail($sformatf("%0d of the 2 groups timed out across presetn", model.aborts_seen - aborts_before));
+      check_registers();
+      expect_exact_counters("after the timeouts across presetn");
+
+      // the core then holds the reset timeout of 1024 x 64 cycles, not the 3 written before presetn
+      apb_reset_on();
+      #(100ns);
+      apb_reset_off();
+      reg_write(REG_CTRL, 1);
+      settle();
+      take_tag(tag_c);
+      wgu_stimulus::make_group(tag_c, wgu_stimulus::random_base(), 16'h0003, 0, beats_c);
+      write_queue.push_back(beats_c[0]);
+      write_queue.push_back(beats_c[1]);
+      wait_core(400);
+      if (!group_state_is(tag_c, OPEN))
+        fail($sformatf("tag %0d, opened after presetn, did not stay OPEN for 400 cycles", tag_c));
+      write_queue.push_back(beats_c[2]);
+      write_queue.push_back(beats_c[3]);
+      wait_until_idle(20000, "the group under the reset timeout");
+      check_registers();
+    end
+
+    // with test_mode at 1 each reset pin acts on its domain directly, and presetn still clears the registers
+    reg_write(REG_SEQ_START, 32'h1234_5678);
+    reg_write(REG_TIMEOUT, 77);
+    reg_write(REG_OPEN_LIMIT, 5);
+    settle();
+    test_mode = 1;
+    repeat (3) @(posedge pclk);
+    apb_reset_on();
+    #(100ns);
+    apb_reset_off();
+    repeat (3) @(posedge pclk);
+    test_mode = 0;
+    settle();
     check_registers();
   endtask
 
@@ -1781,6 +2102,106 @@ module wgu_tb;
     end
     media.ack_latency = 40;
 
+    // a completion order left from a slot's earlier group must not hold back a group that completed before
+    // the slot reopened, for every ordered pair of slots. In each set of four at one base the first blocker
+    // {1} and the second {3} are SEALED and held, the reopened slot's group {1,2} completes behind the first
+    // blocker and the waiting group {2,3} behind the second and it. Releasing the first blocker lets {1,2}
+    // seal and finish, its slot reopens as {2} behind the waiting group, and releasing the second blocker
+    // must let the waiting group seal first.
+    media.ack_latency = 4;
+    foreach (covered[e, f])
+      covered[e][f] = e == f;
+    uncovered = GROUPS * (GROUPS - 1);
+    for (int round = 0; uncovered > 0 && round < 200; round++) begin
+      int waiting[$];
+      int reopened[$];
+      int first_blocker[$];
+      int second_blocker[$];
+      logic [35:0] bases[$];
+      bit used [GROUPS];
+      int open_pairs [GROUPS];
+
+      // slots with the most pairs left go first, and those with the fewest hold the blockers
+      foreach (used[t]) begin
+        used[t] = 0;
+        open_pairs[t] = 0;
+      end
+      foreach (covered[e, f])
+        if (!covered[e][f]) begin
+          open_pairs[e]++;
+          open_pairs[f]++;
+        end
+      for (int score = 4 * GROUPS; score >= 0; score--)
+        foreach (covered[e, f])
+          if (!covered[e][f] && !used[e] && !used[f] && open_pairs[e] + open_pairs[f] == score &&
+              waiting.size() < GROUPS / 4) begin
+            int spare[2];
+            used[e] = 1;
+            used[f] = 1;
+            foreach (spare[i]) begin
+              spare[i] = -1;
+              for (int t = 0; t < GROUPS; t++)
+                if (!used[t] && (spare[i] < 0 || open_pairs[t] < open_pairs[spare[i]]))
+                  spare[i] = t;
+              used[spare[i]] = 1;
+            end
+            waiting.push_back(e);
+            reopened.push_back(f);
+            first_blocker.push_back(spare[0]);
+            second_blocker.push_back(spare[1]);
+            bases.push_back(wgu_stimulus::random_base());
+            covered[e][f] = 1;
+            uncovered--;
+          end
+
+      foreach (waiting[k]) begin
+        media.hold_line[first_blocker[k]] = 1;
+        media.hold_line[second_blocker[k]] = 1;
+        push_group(first_blocker[k], bases[k], 16'h0002, 0);
+        push_group(second_blocker[k], bases[k], 16'h0008, 0);
+      end
+      foreach (waiting[k]) begin
+        wait_sealed(first_blocker[k], 1, 5000);
+        wait_sealed(second_blocker[k], 1, 5000);
+      end
+      foreach (waiting[k])
+        push_group(reopened[k], bases[k], 16'h0006, 0);
+      foreach (waiting[k])
+        push_group(waiting[k], bases[k], 16'h000c, 0);
+      wait_core(40);
+      foreach (waiting[k])
+        media.hold_line[first_blocker[k]] = 0;
+      foreach (waiting[k]) begin
+        wait_tag_free(first_blocker[k], 5000);
+        wait_tag_free(reopened[k], 5000);
+      end
+      foreach (waiting[k])
+        push_group(reopened[k], bases[k], 16'h0004, 0);
+      wait_core(40);
+      records_in_order.delete();
+      foreach (waiting[k])
+        media.hold_line[second_blocker[k]] = 0;
+      wait_until_idle(20000, "slots reopened behind older complete groups");
+      foreach (waiting[k]) begin
+        int waiting_at;
+        int reopened_at;
+        waiting_at = -1;
+        reopened_at = -1;
+        foreach (records_in_order[i]) begin
+          if (records_in_order[i] == waiting[k])
+            waiting_at = i;
+          if (records_in_order[i] == reopened[k])
+            reopened_at = i;
+        end
+        if (waiting_at < 0 || reopened_at < waiting_at)
+          fail($sformatf("tag %0d did not seal ahead of the reopened tag %0d, which completed after it", waiting[k],
+                         reopened[k]));
+      end
+    end
+    if (uncovered > 0)
+      fail($sformatf("%0d ordered pairs of slots were not reopened", uncovered));
+    media.ack_latency = 40;
+
     // sequential groups on one base, disjoint and overlapping
     base = wgu_stimulus::random_base();
     for (int i = 0; i < 24; i++) begin
@@ -1876,6 +2297,9 @@ module wgu_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     model.final_check();
+    if (model.commit_latency_max > 0)
+      $display("commit latency %0d to %0d cycles from the last line acknowledge to the completion taken",
+               model.commit_latency_min, model.commit_latency_max);
     $display("test %s: %0d beats, %0d reads (%0d forwarded, %0d to media, %0d dropped), %0d media write beats, %0d records, %0d lines, %0d commits, %0d aborts, %0d ns",
              test_name, beats_taken, reads_taken, model.forwards_seen, model.media_reads_seen, model.reads_lost,
              media_write_beats, model.records_seen, model.lines_seen, model.commits_seen, model.aborts_seen,
