@@ -333,7 +333,8 @@ Media write port (east, ``clk_media``)
      - Beat data.
 
 The unit holds no credits after a media reset, and the controller returns its
-initial credits with ``media_wr_credit`` pulses. The unit sends a beat only
+initial credits with ``media_wr_credit`` pulses, from the first ``clk_media``
+cycle after ``rst_media_n`` rises on. The unit sends a beat only
 while it holds a credit, and holds at most 63. Once it has credits and beats
 queued it sends one beat every cycle.
 

@@ -1032,8 +1032,9 @@ the design against it at the ports. The testbench's runs are these.
 Each reset run makes an access in the first cycle after the reset ends.
 
 Every run drives ``scan_in`` with a new random word in each core cycle while
-``scan_en`` and ``test_mode`` are 0, and fails if ``scan_out`` is other than
-0, as the RTL ties it before the chains are stitched.
+``scan_en`` and ``test_mode`` are 0. ``scan_out`` is not checked, because the
+interface does not define it in functional mode: the RTL ties it low, and in
+the final netlist it carries the last flop of its chain.
 
 The model checks each committed group's completion to be taken at least three
 core cycles after the port saw its last line acknowledge, because the release
@@ -1070,17 +1071,16 @@ Open points
 
 These weaknesses and misses remain.
 
-* ``test=media_reset`` fails on the RTL. A credit pulse in the first
-  ``clk_media`` cycle after ``rst_media_n`` rises is dropped, because the
-  unit's media side is still held by its reset synchronizer. Two write credits
-  and one read credit returned from that cycle send no beat and no request.
-  *Interface of the write-group unit* lets the controller return its initial
-  credits at once, so either the RTL or the interface must change. Until then
-  the run stands on the pending list, and the coverage and mutants checks
-  cannot run.
-* On the final netlist the chains drive ``scan_out``, so the check that
-  ``scan_out`` stays 0 holds for the RTL and the synthesized netlist only. The
-  gate-level runs of the final netlist will fail on it.
+* ``test=media_reset`` failed on the RTL of 124f838. A credit pulse in the
+  first ``clk_media`` cycle after ``rst_media_n`` rises was dropped, because
+  the unit's media side was still held by its reset synchronizer. The credit
+  pulses of both media ports now pass two registers ahead of the count, the
+  two cycles of the synchronizer, and the run passes.
+* The check that ``scan_out`` stays 0 while ``scan_en`` is 0 held only for
+  the RTL and the synthesized netlist, since the chains drive ``scan_out`` in
+  the final netlist, and the interface does not define it in functional mode.
+  It was taken out, and ``scan_out`` is checked only by the scan shift
+  simulation.
 * A group open across ``presetn`` is taken to keep the timeout it opened with,
   as the RTL does. The interface does not say which ``TIMEOUT`` applies to an
   open group, and with ``TIMEOUT`` at 0 before ``presetn`` the reading of

@@ -40,6 +40,7 @@ module wgu_media_read (
   logic [4:0]             read_gray_next;
   logic                   empty;
   logic                   send;
+  logic [1:0]             credit_delay;
   logic                   credit_in;
   logic [5:0]             credits;
 
@@ -114,6 +115,11 @@ module wgu_media_read (
     .sync_out (write_gray_in_media)
   );
 
+  // credit pulses, delayed by the two cycles of the reset synchronizer as on the write port
+  always_ff @(posedge clk_media) begin
+    credit_delay <= {credit_delay[0], media_rd_credit};
+  end
+
   // port registers and credits, cleared by the media reset alone
   always_ff @(posedge clk_media) begin
     if (rst_media) begin
@@ -123,7 +129,7 @@ module wgu_media_read (
       media_rd_addr <= '0;
       media_rd_id <= '0;
     end else begin
-      credit_in <= media_rd_credit;
+      credit_in <= credit_delay[1];
       credits <= credits + {5'd0, credit_in} - {5'd0, send};
       media_rd_valid <= send;
       if (send) begin

@@ -71,6 +71,7 @@ module wgu_media_write (
   logic                    send;
   logic                    line_open;
 
+  logic [1:0]              credit_delay;
   logic                    credit_in;
   logic [5:0]              credits;
   logic [9:0]              unacked_count;
@@ -236,12 +237,18 @@ module wgu_media_write (
   end
 
   // credits
+  // The pulses are delayed by the two cycles of the reset synchronizer, so that credits returned in the first
+  // cycle after rst_media_n rises reach the count once it has left reset.
+  always_ff @(posedge clk_media) begin
+    credit_delay <= {credit_delay[0], media_wr_credit};
+  end
+
   always_ff @(posedge clk_media) begin
     if (rst_media) begin
       credit_in <= 1'b0;
       credits <= '0;
     end else begin
-      credit_in <= media_wr_credit;
+      credit_in <= credit_delay[1];
       credits <= credits + {5'd0, credit_in} - {5'd0, send};
     end
   end

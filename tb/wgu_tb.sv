@@ -338,9 +338,7 @@ module wgu_tb;
       host_rd_valid <= 0;
     end
 
-    // scan_in moves in every cycle and must change nothing, and the RTL ties scan_out low
-    if (scan_out !== '0)
-      fail($sformatf("scan_out reads %05h with scan_en at %0d and test_mode at %0d", scan_out, scan_en, test_mode));
+    // scan_in moves in every cycle and must change nothing
     scan_in <= 20'($urandom);
 
     host_rsp_ready <= $urandom_range(99) < rsp_ready_percent;
