@@ -155,7 +155,7 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, brought out as its M7 straps,
-0.544 um wide at a 10.8 um pitch running north to south. The chip connects
+1.088 um wide at a 10.8 um pitch running north to south. The chip connects
 them from its M8 straps.
 
 The IR analysis of the block assumes that the chip's M8 straps run east to

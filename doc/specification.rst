@@ -882,16 +882,24 @@ The grid is planned as follows.
      - straps over the rows
    * - M6
      - 0.288 um
-     - 5.4 um
-     - straps
+     - 10.8 um
+     - straps, sparse to leave M6 tracks over the SRAMs
    * - M7
-     - 0.544 um
+     - 1.088 um
      - 10.8 um
      - straps, the block's supply pins
-   * - M5 over macros
+   * - M5 over the SRAMs
      - 0.12 um
      - 2.16 um
-     - macro grids on the M4 supply pins of the SRAMs and register files
+     - macro grids on the M4 supply pins
+   * - M5 over the register files
+     - 0.312 um
+     - 2.16 um
+     - macro grids on the M4 supply pins
+   * - M6 over the register files
+     - 0.288 um
+     - 5.4 um
+     - macro grids, joined to the M7 straps
 
 The IR analysis feeds the M7 straps at points under the chip's M8 straps, at
 the pitch given in *Integration of the write-group unit*, section Power.
@@ -924,9 +932,12 @@ comes out of the chip's own budget.
      -
 
 The macro powers are the specification's assumptions. The staging block draws
-the densest current, through the M5 straps of its macro grids and the M6 and
-M7 straps above. The measured drop is sign-off's IR figure, which has not
-been run.
+the most current, but each register file draws its 2 mW through a column
+only 8.4 um wide. With the SRAM grid over them and M7 straps 0.544 um wide,
+the register files dropped 27 mV on VDD and 29 mV on VSS at the feed points,
+against 7.6 mV anywhere else, so they have a grid of their own and the M7
+straps are twice as wide. The measured drop is sign-off's IR figure, given
+with its run in the README's table of targets.
 
 Budgets across the boundaries
 -----------------------------

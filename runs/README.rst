@@ -183,6 +183,24 @@ were not yet committed, the row says so and the record gives the state.
      - 0
      - 0
      - 24,915
+   * - ``ir-feed-points`` (register file grid, M7 0.544 um)
+     - 124f838
+     - finish
+     - +110.0
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - \-
+   * - ``ir-feed-points`` (e21a163, M7 1.088 um)
+     - 124f838
+     - finish
+     - +25.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - \-
    * - ``signoff-first-pass``
      - 124f838
      - sign-off of fix3
