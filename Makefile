@@ -24,7 +24,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
 
-.PHONY: synth floorplan place cts route image check-floorplan report-paths ci-flow ci
+.PHONY: synth floorplan place cts route image layout-image check-floorplan report-paths ci-flow ci
 
 # synthesis
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
@@ -63,6 +63,13 @@ image: $(BUILD)/$(DESIGN)_place.png
 
 # Sixteen colours keep the picture small enough to commit.
 $(BUILD)/$(DESIGN)_place.png: $(BUILD)/3_place.def scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) scripts/layout_image.tcl
+	$(MAGICK) $@ -colors 16 $@
+
+# picture of the final layout, as committed in doc/images
+layout-image: $(BUILD)/$(DESIGN)_layout.png
+
+$(BUILD)/$(DESIGN)_layout.png: $(BUILD)/6_final.def scripts/layout_image.tcl
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) scripts/layout_image.tcl
 	$(MAGICK) $@ -colors 16 $@
 
