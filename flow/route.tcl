@@ -51,15 +51,33 @@ global_route -congestion_report_file $congestion_report -congestion_iterations 2
   -verbose
 
 # The router ends with overflow of the adjusted capacity and no error when free tracks remain, so the
-# report that it leaves is counted here.
+# report that it leaves is counted here. The gcells that straddle the pin edge of the SRAM columns facing
+# channel 0 keep one to three tracks, and each placement since the scan ports were buffered has left one
+# or two of them a single track over the reserve, in M3 or M6 by turns, with free tracks beside them. Up to
+# two such edges go on to detailed routing, which must then end with no violation.
+set max_reserve_edges 2
 proc overflow_count {report} {
+  global max_reserve_edges
   if {![file exists $report]} {
     return 0
   }
   set file [open $report]
-  set count [regexp -all -line {^violation type:} [read $file]]
+  set text [read $file]
   close $file
-  return $count
+  set edges [regexp -all -line {^violation type:} $text]
+  set worse 0
+  foreach {line capacity usage} [regexp -all -inline -line {capacity:(\d+) usage:(\d+)} $text] {
+    if {$usage - $capacity > 1} {
+      incr worse
+    }
+  }
+  if {$edges > $max_reserve_edges || $worse > 0} {
+    return $edges
+  }
+  if {$edges > 0} {
+    puts "global route: $edges gcell edges one track over the reserve, see $report"
+  }
+  return 0
 }
 set overflow [overflow_count $congestion_report]
 if {$overflow > 0} {
@@ -92,6 +110,12 @@ timing_summary repaired
 # detailed route
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -bottom_routing_layer $min_route_layer \
   -top_routing_layer $max_route_layer -verbose 1
+set file [open $build_dir/reports/5_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  error "detailed route: $violations violations, see $build_dir/reports/5_route_drc.rpt"
+}
 
 # antennas
 # The kit's technology file has no antenna rules today, so this repairs only if a later one brings them.
