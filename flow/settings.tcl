@@ -39,8 +39,9 @@ set m5_offset 0.3
 set m6_width 0.288
 # M6 is the only horizontal layer over the SRAMs, so its straps are kept sparse to leave it tracks.
 set m6_pitch 10.8
-# The M7 straps carry each feed point's current to the nearest M6 straps of its rail, up to 10.8 um away.
-set m7_width 1.088
+# The M7 straps carry each feed point's current to the nearest M6 straps of its rail, up to 10.8 um away, and
+# the kit allows them 0.64 um at most (M7.W.2).
+set m7_width 0.64
 set m7_pitch 10.8
 set m7_offset 1.0
 
