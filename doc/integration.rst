@@ -11,9 +11,9 @@ and physical plan in *Specification of the write-group unit*.
 Outline and layers
 ------------------
 
-The core is 169.074 um wide and 253.800 um tall, with a 2.16 um margin to
-the die on each side, which gives a die of 173.394 um by 258.120 um
-(44,756 um2). The core was sized from the area of the first synthesis at 52%
+The core is 169.020 um wide and 253.530 um tall, with a 2.16 um margin to
+the die on each side, which gives a die of 173.340 um by 257.850 um
+(44,696 um2). The core was sized from the area of the first synthesis at 52%
 utilization of cells and macros (see *Specification of the write-group unit*,
 section Floorplan).
 
@@ -179,7 +179,9 @@ mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 10 ns. Each
 budget, 4.0 ns in shift mode. The scan flops have an inverting output, and a
 bit inverts at each flop along a chain. The SRAMs and register files are not
 in the chains. The chain lengths are fixed at stitching after the first
-global placement and are not known yet.
+global placement. In the final layout chains 0 to 14 hold 1,024 flops,
+chain 15 holds 1,023, chains 16 and 17 hold 890 and chains 18 and 19 hold 117
+(18,397 flops in all).
 
 Hand-off views
 --------------
@@ -234,8 +236,8 @@ of the build and is given in *Clock schedule of the write-group unit*.
    * - GDS
      - ``wgu.gds``
      - ``views-gds``
-     - one top cell ``wgu`` whose outline is the die (173.394 um by
-       258.12 um), and no empty cell but the SRAM and register file masters
+     - one top cell ``wgu`` whose outline is the die, and no empty cell but
+       the SRAM and register file masters
 
 The GDS is the merged layout, in which the SRAM and register file macros are
 empty cells of their LEF size, because the kit has no layout for them. The
@@ -353,15 +355,11 @@ in place of the block. Not checked are the views in a chip session, a model
 of the ``shift`` mode, which is not written, and the agreement of the models
 with flat timing of the block.
 
-Not yet delivered
------------------
+Open items
+----------
 
-These items are still open.
-
-* The measured outline, which replaces the planning figures above.
-* The clock latency of the port registers at SS and FF.
-* The skew schedule with the routed figures, and the hold account.
-* The scan chain lengths.
-* The block's power at the workload and its measured static drop.
-* Confirmation of the feed-point pitch against the chip's M8 grid.
-* Sign-off of the block in both modes.
+* The feed-point pitch and offset of the chip's M8 straps are this block's
+  assumption (see Power_) and must be confirmed against the chip's grid.
+* No timing model of the ``shift`` mode is written, the views have not been
+  read in a chip session, and the models have not been compared with flat
+  timing of the block.

@@ -605,8 +605,10 @@ that is 10,115 um2 of cells and 12,172 um2 of macros (8 x 16.72 x 84.0 plus
    (10,115 + 12,172) / 0.52 = 42,860 um2, so width = sqrt(42,860 / 1.5) =
    169.0 um
 
-The core is 169.074 x 253.800 um (on the 0.054 um site grid and the 0.27 um
-row grid), 51.9% at the start and 56.6% once placed. The plan's figures
+The core is 169.020 x 253.530 um (on the 0.054 um site grid and the 0.27 um
+row grid) for the 10,110 um2 of cells of the RTL of d244f5e, 52.0% at the
+start and 58.3% in the final layout (run ``signoff-clean-checkout``). The RTL
+of 124f838 gave 169.074 x 253.800 um. The plan's figures
 (6,500 um2 of cells) gave 154.7 um, below the width that the regions need
 across x.
 

@@ -201,6 +201,24 @@ were not yet committed, the row says so and the record gives the state.
      - 0
      - 0
      - \-
+   * - ``signoff-committed``
+     - 124f838
+     - sign-off of 1c77fc5
+     - +71.7
+     - 0
+     - +3.7
+     - \-
+     - 0
+     - \-
+   * - ``signoff-clean-checkout``
+     - d244f5e
+     - sign-off of 11a59c7
+     - +52.4
+     - 0
+     - +5.0
+     - 1 edge
+     - 0
+     - 24,991
    * - ``signoff-first-pass``
      - 124f838
      - sign-off of fix3

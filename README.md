@@ -12,38 +12,45 @@ macros and about 81,000 placed cells.
 
 ![Routed layout](doc/images/wgu_layout.png)
 
-The design is **not signed off**. The open items and their figures are in
-`signoff/pending` and in the table below.
+The picture is the final layout of run `signoff-clean-checkout`, drawn by
+`make layout-image` (scripts/layout_image.tcl) and reduced to 16 colours.
+
+The design is **not signed off**. The whole sign-off of a clean checkout
+(run `signoff-clean-checkout`, commit 11a59c7) passed 27 checks and failed
+DRC alone, on the 1.088 um M7 straps (rule M7.W.2, at most 0.64 um). The
+flow now draws them 0.64 um wide (9bbdc31); its whole sign-off is in run `signoff-m7-width`.
+
+The RTL was frozen at 124f838. It has changed once since then, at d244f5e,
+for a failing test: credit pulses in the first `clk_media` cycle after
+`rst_media_n` rises were lost (`test=media_reset`).
 
 ## Targets
 
 Measured figures name the run (its record is in `runs/`) and the commit
-whose RTL and flow made it. `signoff-first-pass` is the sign-off command's
-full run on the routed layout of run `route-macro-pitch` (fix3), an earlier
-state of the flow. `route-congestion` is the layout of the committed flow
-(bc1bbbc), measured by the project's own scripts. The picture shows it.
+of the flow that made it.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +56.7 ps worst | sign-off slack on route-congestion, bc1bbbc | met |
-| hold, SS and FF 0.77 V 0 C, both modes | no negative slack | +4.0 ps worst | sign-off slack on route-congestion, bc1bbbc | met |
-| `clk_core` insertion delay at every sink | 350 ps | 246.3 ps latest at SS | route-congestion, bc1bbbc | met |
-| skew among unscheduled sinks, each clock | 80 ps | 29.9 ps at SS, 20.5 ps at FF (`clk_core`) | route-congestion, bc1bbbc | met |
-| port and return registers about their mean | 30 ps | 7.7 ps | route-congestion, bc1bbbc | met |
-| each scheduled group against its planned latency | 15 ps | 14.0 ps worst (register file 3 `wclk`) | route-congestion, bc1bbbc | met |
-| hold buffers | under 10% of cell area | 2.79% | route-congestion, bc1bbbc | met |
-| SLVT cells | at most 35% | 2.8% | route-congestion, bc1bbbc | met |
-| static IR drop per rail | 3% | 1.20% VDD, 1.18% VSS at 124.2 mW, fed over every M7 strap (earlier layout, twice the M6 straps) | signoff-first-pass | met there; not yet judged on route-congestion or at the chip's feed points |
-| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | sign-off bench, d09448b | met |
-| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | sign-off bench, d09448b | met |
-| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | sign-off bench, d09448b | met |
-| forwarded read latency, port to port | 6 cycles | 5 | sign-off bench, d09448b | met |
-| coverage, lines and branches | 90% | 99.3%, 99.0% | sign-off coverage, bdc4bed | met |
-| starting utilization | 52% | 51.9% (core 169.074 x 253.800 um) | place-groups-24, 124f838 | met |
-| placed cells | about 50,000 planned, limit 100,000 | about 74,500 placed besides taps and macros (67,723 synthesized) | place-groups-24, 124f838 | over the plan, within the limit |
-| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, all 18,393 flops shift | route-congestion, bc1bbbc | met |
-| sign-off command | SIGNOFF PASS | first pass (earlier layout): 26 checks pass, placement, electrical and record fail; on route-congestion placement, slack, routing and LVS pass and electrical misses two scan output buffers; no whole run of the committed layout yet | signoff-first-pass, route-congestion | open |
-
+| sign-off command | SIGNOFF PASS | 27 checks pass, DRC fails (M7.W.2, 32 markers) | signoff-clean-checkout, 11a59c7 | open |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +52.4 ps (`func`), +294.2 ps (`shift`) | signoff-clean-checkout, 11a59c7 | met |
+| hold, FF 0.77 V 0 C, both modes | no negative slack | +5.0 ps | signoff-clean-checkout, 11a59c7 | met |
+| static IR drop per rail, at the chip's feed points | 3% | 2.61% (18.2 mV) at 125.6 mW | signoff-clean-checkout, 11a59c7 | met with M7 straps of 1.088 um, which break DRC |
+| DRC, LVS, routing | clean | DRC 32 markers of M7.W.2; LVS and routing pass | signoff-clean-checkout, 11a59c7 | DRC open |
+| `clk_core` insertion delay at every sink | 350 ps | 251.3 ps latest at SS | signoff-clean-checkout, 11a59c7 | met |
+| skew among unscheduled sinks, each clock | 80 ps | 27.7 ps at SS, 24.7 ps at FF (`clk_core`) | signoff-clean-checkout, 11a59c7 | met |
+| port and return registers about their mean | 30 ps | 8.2 ps | signoff-clean-checkout, 11a59c7 | met |
+| each scheduled group against its planned latency | 15 ps | 9.4 ps worst (SRAM `bank[3].u_high`) | signoff-clean-checkout, 11a59c7 | met |
+| hold buffers | under 10% of cell area | 2.61% | signoff-clean-checkout, 11a59c7 | met |
+| SLVT cells | at most 35% | 2.5% | signoff-clean-checkout, 11a59c7 | met |
+| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | signoff-clean-checkout, d244f5e | met |
+| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | signoff-clean-checkout, d244f5e | met |
+| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | signoff-clean-checkout, d244f5e | met |
+| forwarded read latency, port to port | 6 cycles | 5 | signoff-clean-checkout, d244f5e | met |
+| coverage, lines and branches | 90% | 99.3%, 99.5% | signoff-clean-checkout, d244f5e | met |
+| mutants | the command's bars | pass, 2 survivors equivalent at the interface | signoff-clean-checkout, d244f5e | met |
+| starting utilization | 52% | 52.0% (core 169.020 x 253.530 um) | signoff-clean-checkout, 11a59c7 | met |
+| placed cells | about 50,000 planned, limit 100,000 | 80,933 placed, 67,483 synthesized | signoff-clean-checkout, 11a59c7 | over the plan, within the limit |
+| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, all 18,397 flops shift | signoff-clean-checkout, 11a59c7 | met |
 
 ## Test command
 
@@ -61,12 +68,13 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` sets the threshold flavour of the macro clock buffers on the routed database |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
-| `make check-floorplan`, `clock-report`, `hold-account`, `vt-share`, `xcheck` | the project's own checks of targets that the sign-off command does not measure |
+| `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `vt-share`, `xcheck`, `scan-flush` | the project's own checks of targets that the sign-off command does not measure |
+| `make feed-points` | the IR analysis feed points under the chip's M8 straps, written from the final DEF into `signoff/wgu.feed_points.toml` |
 | `make report-paths` | placed SS timing of the worst paths and of the staging read paths |
 | `make views` | the hand-off views (LEF, SPEF and Liberty at SS and FF, netlist, SDC of both modes, GDS) in `build/wgu/views/`, each checked as it is written, and `views-lef`, `views-spef`, `views-liberty`, `views-netlist` or `views-gds` for one kind |
-| `make image` | the layout picture |
+| `make image`, `layout-image` | the placed and the final layout pictures |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder outside the checkout.
