@@ -89,6 +89,12 @@ measured by the clock report (``make clock-report``):
 Every group is within the 15 ps allowed. The hold account of the same run
 gives five hold buffers on macro paths and none for scheduled skew.
 
+The schedule is not yet robust to a new placement. In run
+``signoff-clean-checkout`` the worst pin was 9.4 ps off, but in run
+``signoff-m7-width`` both SRAMs of bank 0 are 17.4 and 18.1 ps late at SS
+(11.3 and 11.6 ps at FF), which misses the 15 ps. The ECO stage only slows a
+pin, and these were already on the fastest flavour. Their hold is met.
+
 Hold with and without the offset
 --------------------------------
 

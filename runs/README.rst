@@ -219,6 +219,15 @@ were not yet committed, the row says so and the record gives the state.
      - 1 edge
      - 0
      - 24,991
+   * - ``signoff-m7-width``
+     - d244f5e
+     - sign-off of 9bbdc31
+     - +101.0
+     - 0
+     - +3.8
+     - 1 edge
+     - 0
+     - \-
    * - ``signoff-first-pass``
      - 124f838
      - sign-off of fix3

@@ -12,13 +12,16 @@ macros and about 81,000 placed cells.
 
 ![Routed layout](doc/images/wgu_layout.png)
 
-The picture is the final layout of run `signoff-clean-checkout`, drawn by
+The picture is the final layout of run `signoff-m7-width`, drawn by
 `make layout-image` (scripts/layout_image.tcl) and reduced to 16 colours.
 
-The design is **not signed off**. The whole sign-off of a clean checkout
-(run `signoff-clean-checkout`, commit 11a59c7) passed 27 checks and failed
-DRC alone, on the 1.088 um M7 straps (rule M7.W.2, at most 0.64 um). The
-flow now draws them 0.64 um wide (9bbdc31); its whole sign-off is in run `signoff-m7-width`.
+The sign-off command gives **SIGNOFF PASS** for the layout of commit 9bbdc31
+built by `make signoff` from a clean checkout (run `signoff-m7-width`), and
+`signoff/pending` is empty. One of the project's own targets is missed: the
+clock report finds the two SRAM clocks of staging bank 0 17.4 and 18.1 ps
+later than their planned latency at SS, against 15 ps allowed (11.3 and
+11.6 ps at FF), so `make signoff` ends with that error. The hold at their
+inputs is met.
 
 The RTL was frozen at 124f838. It has changed once since then, at d244f5e,
 for a failing test: credit pulses in the first `clk_media` cycle after
@@ -27,30 +30,30 @@ for a failing test: credit pulses in the first `clk_media` cycle after
 ## Targets
 
 Measured figures name the run (its record is in `runs/`) and the commit
-of the flow that made it.
+of the flow that made it. The RTL of every figure is d244f5e.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | 27 checks pass, DRC fails (M7.W.2, 32 markers) | signoff-clean-checkout, 11a59c7 | open |
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +52.4 ps (`func`), +294.2 ps (`shift`) | signoff-clean-checkout, 11a59c7 | met |
-| hold, FF 0.77 V 0 C, both modes | no negative slack | +5.0 ps | signoff-clean-checkout, 11a59c7 | met |
-| static IR drop per rail, at the chip's feed points | 3% | 2.61% (18.2 mV) at 125.6 mW | signoff-clean-checkout, 11a59c7 | met with M7 straps of 1.088 um, which break DRC |
-| DRC, LVS, routing | clean | DRC 32 markers of M7.W.2; LVS and routing pass | signoff-clean-checkout, 11a59c7 | DRC open |
-| `clk_core` insertion delay at every sink | 350 ps | 251.3 ps latest at SS | signoff-clean-checkout, 11a59c7 | met |
-| skew among unscheduled sinks, each clock | 80 ps | 27.7 ps at SS, 24.7 ps at FF (`clk_core`) | signoff-clean-checkout, 11a59c7 | met |
-| port and return registers about their mean | 30 ps | 8.2 ps | signoff-clean-checkout, 11a59c7 | met |
-| each scheduled group against its planned latency | 15 ps | 9.4 ps worst (SRAM `bank[3].u_high`) | signoff-clean-checkout, 11a59c7 | met |
-| hold buffers | under 10% of cell area | 2.61% | signoff-clean-checkout, 11a59c7 | met |
-| SLVT cells | at most 35% | 2.5% | signoff-clean-checkout, 11a59c7 | met |
-| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | signoff-clean-checkout, d244f5e | met |
-| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | signoff-clean-checkout, d244f5e | met |
-| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | signoff-clean-checkout, d244f5e | met |
-| forwarded read latency, port to port | 6 cycles | 5 | signoff-clean-checkout, d244f5e | met |
-| coverage, lines and branches | 90% | 99.3%, 99.5% | signoff-clean-checkout, d244f5e | met |
-| mutants | the command's bars | pass, 2 survivors equivalent at the interface | signoff-clean-checkout, d244f5e | met |
-| starting utilization | 52% | 52.0% (core 169.020 x 253.530 um) | signoff-clean-checkout, 11a59c7 | met |
-| placed cells | about 50,000 planned, limit 100,000 | 80,933 placed, 67,483 synthesized | signoff-clean-checkout, 11a59c7 | over the plan, within the limit |
-| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, all 18,397 flops shift | signoff-clean-checkout, 11a59c7 | met |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 5 not applicable | signoff-m7-width, 9bbdc31 | met |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +101.0 ps (`func`), +269.6 ps (`shift`) | signoff-m7-width, 9bbdc31 | met |
+| hold, FF 0.77 V 0 C, both modes | no negative slack | +3.8 ps | signoff-m7-width, 9bbdc31 | met |
+| static IR drop per rail, at the chip's feed points | 3% | 2.64% (18.5 mV) at 125.3 mW | signoff-m7-width, 9bbdc31 | met |
+| DRC, LVS, routing | clean | clean, 0 router markers | signoff-m7-width, 9bbdc31 | met |
+| `clk_core` insertion delay at every sink | 350 ps | 251.1 ps latest at SS | signoff-m7-width, 9bbdc31 | met |
+| skew among unscheduled sinks, each clock | 80 ps | 28.6 ps at SS, 27.6 ps at FF (`clk_core`) | signoff-m7-width, 9bbdc31 | met |
+| port and return registers about their mean | 30 ps | 10.9 ps | signoff-m7-width, 9bbdc31 | met |
+| each scheduled group against its planned latency | 15 ps | 18.1 ps (SRAM `bank[0].u_low` at SS); 9.4 ps worst in signoff-clean-checkout | signoff-m7-width, 9bbdc31 | **missed** at 2 pins |
+| hold buffers | under 10% of cell area | 2.65% | signoff-m7-width, 9bbdc31 | met |
+| SLVT cells | at most 35% | 4.0% | signoff-m7-width, 9bbdc31 | met |
+| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | signoff-m7-width | met |
+| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | signoff-m7-width | met |
+| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | signoff-m7-width | met |
+| forwarded read latency, port to port | 6 cycles | 5 | signoff-m7-width | met |
+| coverage, lines and branches | 90% | 99.3%, 99.5% | signoff-m7-width | met |
+| mutants | the command's bars | 30 of 30, 18 of 20 control; survivors 105 and 106 equivalent at the interface | signoff-m7-width | met |
+| starting utilization | 52% | 52.0% (core 169.020 x 253.530 um) | signoff-m7-width, 9bbdc31 | met |
+| placed cells | about 50,000 planned, limit 100,000 | 80,908 placed, 67,483 synthesized | signoff-m7-width, 9bbdc31 | over the plan, within the limit |
+| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, 18,397 flops | signoff-m7-width, 9bbdc31 | met, every chain shifts |
 
 ## Test command
 
