@@ -1130,7 +1130,11 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 124f838, where all twelve runs pass and the runs
-together cover 99.3% of the RTL's lines and 99.0% of its branches. From then
+together cover 99.3% of the RTL's lines and 99.0% of its branches. It has
+changed once since, at d244f5e, because ``test=media_reset`` failed: credit
+pulses in the first ``clk_media`` cycle after ``rst_media_n`` rises were
+lost. With that change the runs cover 99.3% of the lines and 99.5% of the
+branches (run ``signoff-m7-width``). From then
 on the RTL changes only for a reason from a report, a review or a failing
 test, and each change names that reason. Coverage is part of continuous
 integration.
