@@ -97,3 +97,8 @@ max = 200
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 6
+
+# outline of the 52% starting utilization, 1.5 tall to 1 wide, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 44700
