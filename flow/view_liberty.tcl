@@ -1,15 +1,17 @@
 source flow/settings.tcl
+set view_mode [setting VIEW_MODE func]
 set view_corner [setting VIEW_CORNER ss]
 
 # Only the view's own corner is loaded. With both, the fast model takes the slow clock-to-output and hides
 # hold misses at the chip.
 set corners [list $view_corner]
 set load_db [setting VIEW_INPUT $build_dir/6_final.odb]
-set sdc_file [setting VIEW_SDC $build_dir/views_model.sdc]
+set sdc_file [setting VIEW_SDC $build_dir/views_model_$view_mode.sdc]
 source flow/setup.tcl
 set block [ord::get_db_block]
 set spef_file $build_dir/views/${design}_$view_corner.spef
-set lib_file $build_dir/views/${design}_$view_corner.lib
+set library_name ${design}_${view_mode}_$view_corner
+set lib_file $build_dir/views/$library_name.lib
 
 # timing on the routed tree
 read_spef -corner $view_corner $spef_file
@@ -23,7 +25,7 @@ read_spef -corner $view_corner $spef_file
 report_checks -scenes $view_corner -path_delay max -group_path_count 1 -digits 1 -format end
 report_checks -scenes $view_corner -path_delay min -group_path_count 1 -digits 1 -format end
 
-write_timing_model -scene $view_corner -library_name ${design}_$view_corner $lib_file
+write_timing_model -scene $view_corner -library_name $library_name $lib_file
 
 # read back
 set file [open $lib_file]
@@ -46,7 +48,7 @@ foreach line $lines {
   } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
     unset -nocomplain template
     set depth 1
-    dict set pins $pin {direction "" clock 0 arcs {}}
+    dict set pins $pin {direction "" capacitance 0.0 clock 0 arcs {}}
     continue
   }
   if {$pin eq ""} {
@@ -54,6 +56,8 @@ foreach line $lines {
   }
   if {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction] && $depth == 1} {
     dict set pins $pin direction $direction
+  } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.]+)} $line -> capacitance] && $depth == 1} {
+    dict set pins $pin capacitance $capacitance
   } elseif {[regexp {^\s*clock\s*:\s*true} $line]} {
     dict set pins $pin clock 1
   } elseif {[regexp {^\s*timing\(\)} $line]} {
@@ -117,7 +121,7 @@ if {$scenes ne [list $view_corner]} {
 }
 set voltages {ss 0.63 ff 0.77}
 set temperatures {ss 100.0 ff 0.0}
-if {$library ne "${design}_$view_corner"} {
+if {$library ne $library_name} {
   lappend faults "library $library"
 }
 if {![dict exists $conditions voltage] || abs([dict get $conditions voltage] - [dict get $voltages $view_corner]) > 0.001
@@ -163,7 +167,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# clock to output, and the clock tree, at one clock slew and the load of the constraints
+# clock to output, and the clock tree, at one clock slew and the load of the constraints beside the pin's own
 set model_clock_slew 20.0
 set model_load 4.0
 set untimed {}
@@ -187,7 +191,8 @@ dict for {name pin} $pins {
     set delays {}
     foreach table {cell_rise cell_fall} {
       if {[dict exists $arc $table]} {
-        lappend delays [table_value $templates [dict get $arc $table] $model_clock_slew $model_load]
+        lappend delays [table_value $templates [dict get $arc $table] $model_clock_slew \
+          [expr {[dict get $pin capacitance] + $model_load}]]
       }
     }
     if {[llength $delays] == 0} {

@@ -1,9 +1,13 @@
 VIEWS := $(BUILD)/views
 FINAL_DB := $(BUILD)/6_final.odb
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 
 .PHONY: views views-lef views-spef views-liberty views-netlist views-gds
-.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum
+.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum \
+  $(BUILD)/views_model_%.sdc
 
 views: views-lef views-spef views-liberty views-netlist views-gds
 
@@ -13,39 +17,55 @@ define view_run
 	@! grep -E '^(\[ERROR|Error)' $(2)
 endef
 
+# mode and corner of a scene such as func_ss
+scene_mode = $(word 1,$(subst _, ,$(1)))
+scene_corner = $(word 2,$(subst _, ,$(1)))
+
+# The large inputs are summed once. A corner's parasitics follow from their own stamp, which stands for
+# them in the stamps of later views.
+DB_STAMP := $(BUILD)/view_db.sum
+spef_stamp = $(BUILD)/view_spef_$(call scene_corner,$(1)).sum
+
+$(DB_STAMP): $(FINAL_DB) content-stamps
+	$(call content_stamp,$(FINAL_DB),true)
+
+.SECONDEXPANSION:
+
 # abstract
 views-lef: $(VIEWS)/$(DESIGN).lef
 
-$(BUILD)/view_lef.sum: $(FINAL_DB) content-stamps
-	$(call content_stamp,$(FINAL_DB) $(FLOW_COMMON) flow/view_lef.tcl,$(PNR_TOOL) -version)
+$(BUILD)/view_lef.sum: $(DB_STAMP) content-stamps
+	$(call content_stamp,$(DB_STAMP) $(FLOW_COMMON) flow/view_lef.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/view_lef.sum
 	$(call view_run,flow/view_lef.tcl,$(BUILD)/view_lef.log)
 
 # parasitics by corner
-views-spef: $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+views-spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
-$(BUILD)/view_spef_%.sum: $(FINAL_DB) content-stamps
-	$(call content_stamp,$(FINAL_DB) $(FLOW_COMMON) flow/view_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_TOOL) -version)
+$(BUILD)/view_spef_%.sum: $(DB_STAMP) content-stamps
+	$(call content_stamp,$(DB_STAMP) $(FLOW_COMMON) flow/view_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/view_spef_%.sum
 	VIEW_CORNER=$* $(call view_run,flow/view_spef.tcl,$(BUILD)/view_spef_$*.log)
 
-# timing models by corner, each in a session of its own
-# The models are written from the functional constraints without their driving cell, which would otherwise
-# be counted into every arc.
-views-liberty: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+# timing models by mode and corner, each in a session of its own
+# The models are written from the constraints without their driving cell, which would otherwise be counted
+# into every arc.
+views-liberty: $(foreach scene,$(VIEW_SCENES),$(VIEWS)/$(DESIGN)_$(scene).lib)
 
-$(BUILD)/views_model.sdc: constraints/wgu_func.sdc
+$(BUILD)/views_model_%.sdc: constraints/wgu_%.sdc
 	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/view_liberty_%.sum: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/views_model.sdc content-stamps
-	$(call content_stamp,$(FINAL_DB) $(VIEWS)/$(DESIGN)_$*.spef $(BUILD)/views_model.sdc $(SIGNOFF_SDC) \
+$(BUILD)/view_liberty_%.sum: $(DB_STAMP) $$(VIEWS)/$(DESIGN)_$$(call scene_corner,$$*).spef \
+  $$(BUILD)/views_model_$$(call scene_mode,$$*).sdc content-stamps
+	$(call content_stamp,$(DB_STAMP) $(call spef_stamp,$*) $(BUILD)/views_model_$(call scene_mode,$*).sdc $(SIGNOFF_SDC) \
 	  $(FLOW_COMMON) flow/view_liberty.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/view_liberty_%.sum
-	VIEW_CORNER=$* $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
 
 # routed netlist, and the constraints of both modes read on it
 views-netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
