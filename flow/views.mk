@@ -1,15 +1,17 @@
 VIEWS := $(BUILD)/views
+CHIP := $(BUILD)/views_chip
 FINAL_DB := $(BUILD)/6_final.odb
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 
-.PHONY: views views-lef views-spef views-liberty views-netlist views-gds
+.PHONY: views views-lef views-spef views-liberty views-netlist views-sdc views-gds
 .PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum \
-  $(BUILD)/views_model_%.sdc
+  $(BUILD)/view_sdc_check_%.sum \
+  $(VIEWS)/$(DESIGN)_%.sdc $(BUILD)/views_model_%.sdc
 
-views: views-lef views-spef views-liberty views-netlist views-gds
+views: views-lef views-spef views-liberty views-netlist views-sdc views-gds
 
 # A tool run stops the target on a failed check, a crash or any error in its log.
 define view_run
@@ -67,8 +69,8 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/view_liberty_%.sum
 	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
 	  $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
 
-# routed netlist, and the constraints of both modes read on it
-views-netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+# routed netlist
+views-netlist: $(VIEWS)/$(DESIGN).v
 
 $(BUILD)/view_netlist.sum: $(BUILD)/6_final.v content-stamps
 	$(call content_stamp,$(BUILD)/6_final.v,true)
@@ -77,13 +79,29 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/view_netlist.sum
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.v $@
 
-$(BUILD)/view_sdc_%.sum: $(VIEWS)/$(DESIGN).v content-stamps
-	$(call content_stamp,$(VIEWS)/$(DESIGN).v constraints/wgu_$*.sdc $(SIGNOFF_SDC) $(FLOW_COMMON) \
-	  flow/view_sdc.tcl,$(PNR_TOOL) -version)
+# hand-off constraints by mode and corner, with the budgets against far-end clocks
+# Each session also records the port slacks of the committed constraints, and the check reads the hand-off
+# constraints back on the netlist and holds them to that record. It writes the flat timing of the netlist,
+# which the chip session is compared with.
+views-sdc: $(foreach scene,$(VIEW_SCENES),$(VIEWS)/$(DESIGN)_$(scene).sdc $(CHIP)/$(scene)_flat.txt)
+
+$(BUILD)/view_sdc_%.sum: $(DB_STAMP) $$(VIEWS)/$(DESIGN)_$$(call scene_corner,$$*).spef \
+  constraints/wgu_$$(call scene_mode,$$*).sdc content-stamps
+	$(call content_stamp,$(DB_STAMP) $(call spef_stamp,$*) constraints/wgu_$(call scene_mode,$*).sdc $(SIGNOFF_SDC) \
+	  $(FLOW_COMMON) flow/view_sdc.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/view_sdc_%.sum
-	NETLIST=$(VIEWS)/$(DESIGN).v SDC_FILE=constraints/wgu_$*.sdc $(call view_run,flow/view_sdc.tcl,$(BUILD)/view_sdc_$*.log)
-	cp constraints/wgu_$*.sdc $@
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_sdc.tcl,$(BUILD)/view_sdc_$*.log)
+
+$(BUILD)/view_sdc_check_%.sum: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v \
+  $$(VIEWS)/$(DESIGN)_$$(call scene_corner,$$*).spef content-stamps
+	$(call content_stamp,$(VIEWS)/$(DESIGN)_$*.sdc $(BUILD)/view_sdc_$*.ports $(BUILD)/view_netlist.sum \
+	  $(call spef_stamp,$*) $(FLOW_COMMON) flow/view_sdc_check.tcl,$(PNR_TOOL) -version)
+
+$(CHIP)/%_flat.txt: $(BUILD)/view_sdc_check_%.sum
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_sdc_check.tcl,$(BUILD)/view_sdc_check_$*.log)
 
 # layout
 views-gds: $(VIEWS)/$(DESIGN).gds
