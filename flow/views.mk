@@ -6,12 +6,12 @@ VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 
-.PHONY: views views-lef views-spef views-liberty views-netlist views-sdc views-gds
+.PHONY: views views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds
 .PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum \
-  $(BUILD)/view_sdc_check_%.sum \
+  $(BUILD)/view_sdc_check_%.sum $(BUILD)/view_schedule_%.sum \
   $(VIEWS)/$(DESIGN)_%.sdc $(BUILD)/views_model_%.sdc
 
-views: views-lef views-spef views-liberty views-netlist views-sdc views-gds
+views: views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds
 
 # A tool run stops the target on a failed check, a crash or any error in its log.
 define view_run
@@ -102,6 +102,25 @@ $(BUILD)/view_sdc_check_%.sum: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v \
 $(CHIP)/%_flat.txt: $(BUILD)/view_sdc_check_%.sum
 	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
 	  $(call view_run,flow/view_sdc_check.tcl,$(BUILD)/view_sdc_check_$*.log)
+
+# skew schedule, measured on the views and held to the clock report
+# The clock report is run again when the database after the ECO stage is newer than its log. Its own misses
+# of targets are no fault here, but a run that ends without its summary is.
+views-schedule: $(VIEWS)/$(DESIGN)_schedule.txt
+
+$(BUILD)/clock_report.log: $(BUILD)/5_1_eco.odb
+	$(MAKE) clock-report || grep -q '^clock report: [0-9]* misses$$' $@
+
+$(BUILD)/view_schedule_%.sum: $(DB_STAMP) $(VIEWS)/$(DESIGN)_%.spef content-stamps
+	$(call content_stamp,$(DB_STAMP) $(BUILD)/view_spef_$*.sum constraints/wgu_func.sdc $(FLOW_COMMON) \
+	  flow/view_schedule.tcl,$(PNR_TOOL) -version)
+
+$(BUILD)/view_schedule_%.txt: $(BUILD)/view_schedule_%.sum
+	VIEW_CORNER=$* $(call view_run,flow/view_schedule.tcl,$(BUILD)/view_schedule_$*.log)
+
+$(VIEWS)/$(DESIGN)_schedule.txt: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/view_schedule_$(corner).txt) \
+  $(BUILD)/clock_report.log flow/settings.tcl flow/view_schedule_table.tcl
+	tclsh flow/view_schedule_table.tcl 2>&1 | tee $(BUILD)/view_schedule.log
 
 # layout
 views-gds: $(VIEWS)/$(DESIGN).gds
