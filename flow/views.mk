@@ -6,12 +6,13 @@ VIEW_MODES := func shift
 VIEW_CORNERS := ss ff
 VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 
-.PHONY: views views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds
+.PHONY: views views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds views-check \
+  views-check-shifted views-table
 .PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum \
-  $(BUILD)/view_sdc_check_%.sum $(BUILD)/view_schedule_%.sum \
+  $(BUILD)/view_sdc_check_%.sum $(BUILD)/view_schedule_%.sum $(BUILD)/view_chip_%.sum \
   $(VIEWS)/$(DESIGN)_%.sdc $(BUILD)/views_model_%.sdc
 
-views: views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds
+views: views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds views-check
 
 # A tool run stops the target on a failed check, a crash or any error in its log.
 define view_run
@@ -133,3 +134,45 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/view_gds.sum
 	klayout -b -r flow/view_gds.py -rd design=$(DESIGN) -rd gds=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def \
 	  -rd allow_empty='fake.*' 2>&1 | tee $(BUILD)/view_gds.log
 	cp $(BUILD)/6_final.gds $@
+
+# chip session: a top of the block's abstract and model in the hand-off constraints, against flat timing
+# of the netlist and its parasitics in the same constraints
+views-check: $(BUILD)/views_check.txt
+
+$(CHIP)/$(DESIGN)_top.v: $(VIEWS)/$(DESIGN).lef flow/view_top.tcl
+	tclsh flow/view_top.tcl
+
+$(BUILD)/view_chip_%.sum: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).lef \
+  $(CHIP)/$(DESIGN)_top.v content-stamps
+	$(call content_stamp,$(filter-out content-stamps,$^) $(FLOW_COMMON) flow/view_chip.tcl,$(PNR_TOOL) -version)
+
+$(CHIP)/%_model.txt: $(BUILD)/view_chip_%.sum
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_chip.tcl,$(BUILD)/view_chip_$*.log)
+
+$(BUILD)/views_check.txt: $(foreach scene,$(VIEW_SCENES),$(CHIP)/$(scene)_model.txt $(CHIP)/$(scene)_flat.txt) \
+  flow/view_compare.tcl
+	tclsh flow/view_compare.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+views-table: $(BUILD)/views_check.txt
+	@VIEW_FORMAT=rst tclsh flow/view_compare.tcl
+
+# The comparison is seen to fail on a model with one arc shifted. This target passes only when it does, on
+# that port's group.
+SHIFT_SCENE ?= func_ss
+SHIFT_PIN ?= host_wr_valid
+SHIFT_ARC ?= setup_rising
+SHIFT_PS ?= 30
+
+views-check-shifted: $(BUILD)/views_check.txt
+	SHIFT_MODEL=$(VIEWS)/$(DESIGN)_$(SHIFT_SCENE).lib SHIFT_OUTPUT=$(CHIP)/shifted.lib SHIFT_PIN='$(SHIFT_PIN)' \
+	  SHIFT_ARC=$(SHIFT_ARC) SHIFT_PS=$(SHIFT_PS) tclsh flow/view_shift_arc.tcl
+	VIEW_MODE=$(call scene_mode,$(SHIFT_SCENE)) VIEW_CORNER=$(call scene_corner,$(SHIFT_SCENE)) \
+	  VIEW_MODEL=$(CHIP)/shifted.lib VIEW_RESULT=$(CHIP)/shifted_model.txt \
+	  $(call view_run,flow/view_chip.tcl,$(BUILD)/view_chip_shifted.log)
+	status=0; VIEW_REPLACED='$(SHIFT_SCENE) $(CHIP)/shifted_model.txt' tclsh flow/view_compare.tcl \
+	  > $(BUILD)/views_check_shifted.txt 2>&1 || status=$$?; \
+	grep '^MISS\|^compare:' $(BUILD)/views_check_shifted.txt; \
+	test $$status -eq 1 && grep -q '^MISS $(SHIFT_SCENE) $(firstword $(subst _, ,$(SHIFT_PIN)))_\* ' $(BUILD)/views_check_shifted.txt
