@@ -12,8 +12,9 @@ set checks {
 }
 
 # The model gives each input its whole port net as one capacitance at the pin, where flat timing sees part
-# of it behind the wire's resistance, and the model's setup arcs are written a few picoseconds early at
-# slow pin slews. Inputs are allowed both, outputs only the rounding and interpolation of the tables.
+# of it behind the wire's resistance, so a driver at the pin is late by up to 9 ps at SS. Inputs are
+# allowed that and the interpolation of the tables, outputs only the clock pins' share and the
+# interpolation.
 set bounds {input 10.0 output 3.0}
 
 # slacks by port: direction, setup, hold
