@@ -1,11 +1,18 @@
 VIEWS := $(BUILD)/views
+CHIP := $(BUILD)/views_chip
 FINAL_DB := $(BUILD)/6_final.odb
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_SCENES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 
-.PHONY: views views-lef views-spef views-liberty views-netlist views-gds
-.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum
+.PHONY: views views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds views-check \
+  views-check-shifted views-table
+.PRECIOUS: $(BUILD)/view_spef_%.sum $(BUILD)/view_liberty_%.sum $(BUILD)/view_sdc_%.sum \
+  $(BUILD)/view_sdc_check_%.sum $(BUILD)/view_schedule_%.sum $(BUILD)/view_chip_%.sum \
+  $(VIEWS)/$(DESIGN)_%.sdc $(BUILD)/views_model_%.sdc
 
-views: views-lef views-spef views-liberty views-netlist views-gds
+views: views-lef views-spef views-liberty views-netlist views-sdc views-schedule views-gds views-check
 
 # A tool run stops the target on a failed check, a crash or any error in its log.
 define view_run
@@ -13,42 +20,58 @@ define view_run
 	@! grep -E '^(\[ERROR|Error)' $(2)
 endef
 
+# mode and corner of a scene such as func_ss
+scene_mode = $(word 1,$(subst _, ,$(1)))
+scene_corner = $(word 2,$(subst _, ,$(1)))
+
+# The large inputs are summed once. A corner's parasitics follow from their own stamp, which stands for
+# them in the stamps of later views.
+DB_STAMP := $(BUILD)/view_db.sum
+spef_stamp = $(BUILD)/view_spef_$(call scene_corner,$(1)).sum
+
+$(DB_STAMP): $(FINAL_DB) content-stamps
+	$(call content_stamp,$(FINAL_DB),true)
+
+.SECONDEXPANSION:
+
 # abstract
 views-lef: $(VIEWS)/$(DESIGN).lef
 
-$(BUILD)/view_lef.sum: $(FINAL_DB) content-stamps
-	$(call content_stamp,$(FINAL_DB) $(FLOW_COMMON) flow/view_lef.tcl,$(PNR_TOOL) -version)
+$(BUILD)/view_lef.sum: $(DB_STAMP) content-stamps
+	$(call content_stamp,$(DB_STAMP) $(FLOW_COMMON) flow/view_lef.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/view_lef.sum
 	$(call view_run,flow/view_lef.tcl,$(BUILD)/view_lef.log)
 
 # parasitics by corner
-views-spef: $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef
+views-spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
-$(BUILD)/view_spef_%.sum: $(FINAL_DB) content-stamps
-	$(call content_stamp,$(FINAL_DB) $(FLOW_COMMON) flow/view_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_TOOL) -version)
+$(BUILD)/view_spef_%.sum: $(DB_STAMP) content-stamps
+	$(call content_stamp,$(DB_STAMP) $(FLOW_COMMON) flow/view_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/view_spef_%.sum
 	VIEW_CORNER=$* $(call view_run,flow/view_spef.tcl,$(BUILD)/view_spef_$*.log)
 
-# timing models by corner, each in a session of its own
-# The models are written from the functional constraints without their driving cell, which would otherwise
-# be counted into every arc.
-views-liberty: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+# timing models by mode and corner, each in a session of its own
+# The models are written from the constraints without their driving cell, which would otherwise be counted
+# into every arc.
+views-liberty: $(foreach scene,$(VIEW_SCENES),$(VIEWS)/$(DESIGN)_$(scene).lib)
 
-$(BUILD)/views_model.sdc: constraints/wgu_func.sdc
+$(BUILD)/views_model_%.sdc: constraints/wgu_%.sdc
 	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/view_liberty_%.sum: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/views_model.sdc content-stamps
-	$(call content_stamp,$(FINAL_DB) $(VIEWS)/$(DESIGN)_$*.spef $(BUILD)/views_model.sdc $(SIGNOFF_SDC) \
+$(BUILD)/view_liberty_%.sum: $(DB_STAMP) $$(VIEWS)/$(DESIGN)_$$(call scene_corner,$$*).spef \
+  $$(BUILD)/views_model_$$(call scene_mode,$$*).sdc content-stamps
+	$(call content_stamp,$(DB_STAMP) $(call spef_stamp,$*) $(BUILD)/views_model_$(call scene_mode,$*).sdc $(SIGNOFF_SDC) \
 	  $(FLOW_COMMON) flow/view_liberty.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/view_liberty_%.sum
-	VIEW_CORNER=$* $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_liberty.tcl,$(BUILD)/view_liberty_$*.log)
 
-# routed netlist, and the constraints of both modes read on it
-views-netlist: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+# routed netlist
+views-netlist: $(VIEWS)/$(DESIGN).v
 
 $(BUILD)/view_netlist.sum: $(BUILD)/6_final.v content-stamps
 	$(call content_stamp,$(BUILD)/6_final.v,true)
@@ -57,13 +80,48 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/view_netlist.sum
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.v $@
 
-$(BUILD)/view_sdc_%.sum: $(VIEWS)/$(DESIGN).v content-stamps
-	$(call content_stamp,$(VIEWS)/$(DESIGN).v constraints/wgu_$*.sdc $(SIGNOFF_SDC) $(FLOW_COMMON) \
-	  flow/view_sdc.tcl,$(PNR_TOOL) -version)
+# hand-off constraints by mode and corner, with the budgets against far-end clocks
+# Each session also records the port slacks of the committed constraints, and the check reads the hand-off
+# constraints back on the netlist and holds them to that record. It writes the flat timing of the netlist,
+# which the chip session is compared with.
+views-sdc: $(foreach scene,$(VIEW_SCENES),$(VIEWS)/$(DESIGN)_$(scene).sdc $(CHIP)/$(scene)_flat.txt)
+
+$(BUILD)/view_sdc_%.sum: $(DB_STAMP) $$(VIEWS)/$(DESIGN)_$$(call scene_corner,$$*).spef \
+  constraints/wgu_$$(call scene_mode,$$*).sdc content-stamps
+	$(call content_stamp,$(DB_STAMP) $(call spef_stamp,$*) constraints/wgu_$(call scene_mode,$*).sdc $(SIGNOFF_SDC) \
+	  $(FLOW_COMMON) flow/view_sdc.tcl,$(PNR_TOOL) -version)
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/view_sdc_%.sum
-	NETLIST=$(VIEWS)/$(DESIGN).v SDC_FILE=constraints/wgu_$*.sdc $(call view_run,flow/view_sdc.tcl,$(BUILD)/view_sdc_$*.log)
-	cp constraints/wgu_$*.sdc $@
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_sdc.tcl,$(BUILD)/view_sdc_$*.log)
+
+$(BUILD)/view_sdc_check_%.sum: $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).v \
+  $$(VIEWS)/$(DESIGN)_$$(call scene_corner,$$*).spef content-stamps
+	$(call content_stamp,$(VIEWS)/$(DESIGN)_$*.sdc $(BUILD)/view_sdc_$*.ports $(BUILD)/view_netlist.sum \
+	  $(call spef_stamp,$*) $(FLOW_COMMON) flow/view_sdc_check.tcl,$(PNR_TOOL) -version)
+
+$(CHIP)/%_flat.txt: $(BUILD)/view_sdc_check_%.sum
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_sdc_check.tcl,$(BUILD)/view_sdc_check_$*.log)
+
+# skew schedule, measured on the views and held to the clock report
+# The clock report is run again when the database after the ECO stage is newer than its log. Its own misses
+# of targets are no fault here, but a run that ends without its summary is.
+views-schedule: $(VIEWS)/$(DESIGN)_schedule.txt
+
+$(BUILD)/clock_report.log: $(BUILD)/5_1_eco.odb
+	$(MAKE) clock-report || grep -q '^clock report: [0-9]* misses$$' $@
+
+$(BUILD)/view_schedule_%.sum: $(DB_STAMP) $(VIEWS)/$(DESIGN)_%.spef content-stamps
+	$(call content_stamp,$(DB_STAMP) $(BUILD)/view_spef_$*.sum constraints/wgu_func.sdc $(FLOW_COMMON) \
+	  flow/view_schedule.tcl,$(PNR_TOOL) -version)
+
+$(BUILD)/view_schedule_%.txt: $(BUILD)/view_schedule_%.sum
+	VIEW_CORNER=$* $(call view_run,flow/view_schedule.tcl,$(BUILD)/view_schedule_$*.log)
+
+$(VIEWS)/$(DESIGN)_schedule.txt: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/view_schedule_$(corner).txt) \
+  $(BUILD)/clock_report.log flow/settings.tcl flow/view_schedule_table.tcl
+	tclsh flow/view_schedule_table.tcl 2>&1 | tee $(BUILD)/view_schedule.log
 
 # layout
 views-gds: $(VIEWS)/$(DESIGN).gds
@@ -76,3 +134,45 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/view_gds.sum
 	klayout -b -r flow/view_gds.py -rd design=$(DESIGN) -rd gds=$(BUILD)/6_final.gds -rd def_file=$(BUILD)/6_final.def \
 	  -rd allow_empty='fake.*' 2>&1 | tee $(BUILD)/view_gds.log
 	cp $(BUILD)/6_final.gds $@
+
+# chip session: a top of the block's abstract and model in the hand-off constraints, against flat timing
+# of the netlist and its parasitics in the same constraints
+views-check: $(BUILD)/views_check.txt
+
+$(CHIP)/$(DESIGN)_top.v: $(VIEWS)/$(DESIGN).lef flow/view_top.tcl
+	tclsh flow/view_top.tcl
+
+$(BUILD)/view_chip_%.sum: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.sdc $(VIEWS)/$(DESIGN).lef \
+  $(CHIP)/$(DESIGN)_top.v content-stamps
+	$(call content_stamp,$(filter-out content-stamps,$^) $(FLOW_COMMON) flow/view_chip.tcl,$(PNR_TOOL) -version)
+
+$(CHIP)/%_model.txt: $(BUILD)/view_chip_%.sum
+	VIEW_MODE=$(call scene_mode,$*) VIEW_CORNER=$(call scene_corner,$*) \
+	  $(call view_run,flow/view_chip.tcl,$(BUILD)/view_chip_$*.log)
+
+$(BUILD)/views_check.txt: $(foreach scene,$(VIEW_SCENES),$(CHIP)/$(scene)_model.txt $(CHIP)/$(scene)_flat.txt) \
+  flow/view_compare.tcl
+	tclsh flow/view_compare.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+views-table: $(BUILD)/views_check.txt
+	@VIEW_FORMAT=rst tclsh flow/view_compare.tcl
+
+# The comparison is seen to fail on a model with one arc shifted. This target passes only when it does, on
+# that port's group.
+SHIFT_SCENE ?= func_ss
+SHIFT_PIN ?= host_wr_valid
+SHIFT_ARC ?= setup_rising
+SHIFT_PS ?= 30
+
+views-check-shifted: $(BUILD)/views_check.txt
+	SHIFT_MODEL=$(VIEWS)/$(DESIGN)_$(SHIFT_SCENE).lib SHIFT_OUTPUT=$(CHIP)/shifted.lib SHIFT_PIN='$(SHIFT_PIN)' \
+	  SHIFT_ARC=$(SHIFT_ARC) SHIFT_PS=$(SHIFT_PS) tclsh flow/view_shift_arc.tcl
+	VIEW_MODE=$(call scene_mode,$(SHIFT_SCENE)) VIEW_CORNER=$(call scene_corner,$(SHIFT_SCENE)) \
+	  VIEW_MODEL=$(CHIP)/shifted.lib VIEW_RESULT=$(CHIP)/shifted_model.txt \
+	  $(call view_run,flow/view_chip.tcl,$(BUILD)/view_chip_shifted.log)
+	status=0; VIEW_REPLACED='$(SHIFT_SCENE) $(CHIP)/shifted_model.txt' tclsh flow/view_compare.tcl \
+	  > $(BUILD)/views_check_shifted.txt 2>&1 || status=$$?; \
+	grep '^MISS\|^compare:' $(BUILD)/views_check_shifted.txt; \
+	test $$status -eq 1 && grep -q '^MISS $(SHIFT_SCENE) $(firstword $(subst _, ,$(SHIFT_PIN)))_\* ' $(BUILD)/views_check_shifted.txt
