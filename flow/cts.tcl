@@ -9,7 +9,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 set_max_fanout $max_fanout [current_design]
 
-set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+# The buffer beside each macro pin is LVT, so that the ECO stage can move the pin either way by threshold flavour.
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
                   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
@@ -21,7 +22,6 @@ set max_insertion 350.0
 set max_skew 80.0
 set max_port_offset 30.0
 set max_schedule_error 15.0
-set hold_margin [setting HOLD_MARGIN 5]
 
 # arrival of a rising clock edge, midway between early and late
 proc clock_arrival {pin scene} {
@@ -220,20 +220,48 @@ proc tree_taps {clock} {
 
 # macro clock pins back on the register trees
 # Each pin gets two buffers of its own: one at the driver of a tree net, and one beside the pin. The wire
-# between them reaches no clock pin, so it is routed with the trunks on M5 and above. The tap is the tree
-# net whose arrival, with both buffers and that wire, comes nearest the plan at both corners, and the
+# between them reaches no clock pin, so it is routed with the trunks on M5 and above. The taps tried are the
+# tree nets whose arrival, with both buffers and that wire, comes nearest the plan at both corners, and the
 # delay of the pair is learnt from each try.
 set tap_reach 320.0
-set pair_delay {ss 24.0 ff 14.0}
-set trim_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-                  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set pair_delay {ss 28.0 ff 16.0}
+
+# At each tap the driver's size and flavour trim what the tap leaves. Flavour changes SS far more than FF, and
+# the trunk wire less than the tree's buffers, so tap and trim together can meet both corners.
+set trim_buffers {}
+foreach size {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24} {
+  foreach flavour {SL L R} {
+    lappend trim_buffers ${size}_ASAP7_75t_$flavour
+  }
+}
+
+proc pin_error {pin target_ss target_ff} {
+  set got_ss [lindex [clock_arrival $pin ss] 0]
+  set got_ff [lindex [clock_arrival $pin ff] 0]
+  return [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}]
+}
+
+# best driver for the tap that the pin hangs on now; sizes share the placement, so no new estimate is needed
+proc trim_driver {driver pin target_ss target_ff} {
+  set best [list [pin_error $pin $target_ss $target_ff] [[$driver getMaster] getName]]
+  foreach size $::trim_buffers {
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    set error [pin_error $pin $target_ss $target_ff]
+    if {$error < [lindex $best 0]} {
+      set best [list $error $size]
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  return $best
+}
 
 proc tune_macro_clock {index inst_name pin {move 1}} {
-  global block dbu macro_schedule means candidates tap_reach pair_delay macro_clock_buffer trim_buffers hung
+  global block dbu macro_schedule means candidates tap_reach pair_delay macro_clock_buffer hung
   set schedule [dict get $macro_schedule $pin]
   set clock [dict get $schedule clock]
   set target_ss [expr {$means($clock,ss) + [dict get $schedule ss]}]
   set target_ff [expr {$means($clock,ff) + [dict get $schedule ff]}]
+  set sta_pin [get_pins $inst_name/$pin]
   set iterm [[$block findInst $inst_name] findITerm $pin]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -243,18 +271,20 @@ proc tune_macro_clock {index inst_name pin {move 1}} {
   set pair_ss [dict get $pair_delay ss]
   set pair_ff [dict get $pair_delay ff]
   set best {}
+  set taps {}
   set tried {}
   if {[info exists hung($index)]} {
     set driver [lindex $hung($index) 0]
     set net [[$driver findITerm A] getNet]
     lassign [$driver getLocation] x y
-    set got_ss [lindex [clock_arrival [get_pins $inst_name/$pin] ss] 0]
-    set got_ff [lindex [clock_arrival [get_pins $inst_name/$pin] ff] 0]
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set best [list [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}] $net $x $y $distance]
+    set error [pin_error $sta_pin $target_ss $target_ff]
+    set size [[$driver getMaster] getName]
+    set best [list $error $net $x $y $distance $size]
+    lappend taps $best
     dict set tried $net 1
   }
-  for {set try 0} {$move && (($try < 4 && ($best eq "" || [lindex $best 0] > 5.0)) || ($try < 8 && [lindex $best 0] > 10.0))} {incr try} {
+  for {set try 0} {$move && (($try < 4 && ($best eq "" || [lindex $best 0] > 3.0)) || ($try < 8 && [lindex $best 0] > 8.0))} {incr try} {
     set choice {}
     set choice_cost 1e9
     foreach candidate $candidates($clock) {
@@ -277,7 +307,7 @@ proc tune_macro_clock {index inst_name pin {move 1}} {
     dict set tried $net 1
     if {![info exists hung($index)]} {
       $iterm connect $net
-      set receiver [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $inst_name/$pin] \
+      set receiver [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $sta_pin \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
         -buffer_name macro_clock_$index -net_name macro_clock_$index]
       set driver [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [get_full_name $receiver]/A] \
@@ -290,13 +320,11 @@ proc tune_macro_clock {index inst_name pin {move 1}} {
       $input connect $net
       [lindex $hung($index) 0] setLocation $x $y
     }
+    set driver [lindex $hung($index) 0]
+    $driver swapMaster [[ord::get_db] findMaster $macro_clock_buffer]
     estimate_parasitics -placement
-    set got_ss [lindex [clock_arrival [get_pins $inst_name/$pin] ss] 0]
-    set got_ff [lindex [clock_arrival [get_pins $inst_name/$pin] ff] 0]
-    set error [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net $x $y $distance]
-    }
+    set got_ss [lindex [clock_arrival $sta_pin ss] 0]
+    set got_ff [lindex [clock_arrival $sta_pin ff] 0]
     if {$distance < 30.0} {
       set pair_ss [expr {$got_ss - $arrival_ss - $wire_ss * $distance}]
       set pair_ff [expr {$got_ff - $arrival_ff - $wire_ff * $distance}]
@@ -304,46 +332,50 @@ proc tune_macro_clock {index inst_name pin {move 1}} {
       set wire_ss [expr {max(0.0, $got_ss - $arrival_ss - $pair_ss) / $distance}]
       set wire_ff [expr {max(0.0, $got_ff - $arrival_ff - $pair_ff) / $distance}]
     }
+    set error [pin_error $sta_pin $target_ss $target_ff]
+    lappend taps [list $error $net $x $y $distance $macro_clock_buffer]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $x $y $distance $macro_clock_buffer]
+    }
   }
   if {$best eq ""} {
     error "no tree net of $clock within $tap_reach um of $inst_name/$pin"
   }
-  lassign $best error net x y distance
+
+  # the two nearest taps are trimmed, and the better stays
   lassign $hung($index) driver receiver
   set input [$driver findITerm A]
+  set best {}
+  foreach tap [lrange [lsort -real -index 0 $taps] 0 1] {
+    if {$best ne "" && [lindex $best 0] <= 3.0} {
+      break
+    }
+    lassign $tap error net x y distance size
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+      $driver setLocation $x $y
+      estimate_parasitics -placement
+    }
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    if {$error > 3.0} {
+      lassign [trim_driver $driver $sta_pin $target_ss $target_ff] error size
+    }
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $x $y $distance $size]
+    }
+  }
+  lassign $best error net x y distance size
   if {[$input getNet] ne $net} {
     $input disconnect
     $input connect $net
     $driver setLocation $x $y
   }
+  $driver swapMaster [[ord::get_db] findMaster $size]
   estimate_parasitics -placement
-
-  # The driver's size trims what the choice of tap leaves.
-  if {$error > 5.0} {
-    set sizes [list [[$driver getMaster] getName]]
-    foreach size $trim_buffers {
-      lappend sizes $size
-    }
-    foreach size $sizes {
-      $driver swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set got_ss [lindex [clock_arrival [get_pins $inst_name/$pin] ss] 0]
-      set got_ff [lindex [clock_arrival [get_pins $inst_name/$pin] ff] 0]
-      set trimmed [expr {max(abs($got_ss - $target_ss), abs($got_ff - $target_ff))}]
-      if {$trimmed < $error} {
-        set error $trimmed
-        set kept $size
-      }
-    }
-    if {[info exists kept]} {
-      $driver swapMaster [[ord::get_db] findMaster $kept]
-    } else {
-      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
-    }
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s/%s hung on %s, %.1f ps from the plan, %.0f um away" [odb_name [$iterm getInst]] $pin \
-    [$net getName] $error $distance]
+  set error [pin_error $sta_pin $target_ss $target_ff]
+  puts [format "cts: %s/%s hung on %s by %s, %.1f ps from the plan, %.0f um away" [odb_name [$iterm getInst]] $pin \
+    [$net getName] $size $error $distance]
 }
 
 # distance of a hung pin from its plan at the current means, the worse corner
@@ -432,7 +464,7 @@ timing_summary tree
 # functional mode. Hold does not depend on the period, so the functional trees serve for shift.
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_tree
 set_case_analysis 0 [get_ports scan_en]
 join_port_strips
 detailed_placement

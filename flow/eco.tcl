@@ -34,8 +34,9 @@ proc driver_of {net} {
 }
 
 # mean register arrival of each clock, without macros and clock gates
+set sinks(clk_core) {}
+set sinks(clk_media) {}
 foreach clock {clk_core clk_media} {
-  set sinks {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
     set cell [$pin instance]
     if {[get_property $cell ref_name] in $macro_masters} {
@@ -48,15 +49,21 @@ foreach clock {clk_core clk_media} {
       }
     }
     if {!$gate} {
-      lappend sinks $pin
+      lappend sinks($clock) $pin
     }
   }
-  foreach scene $corners {
-    set total 0.0
-    foreach pin $sinks {
-      set total [expr {$total + [clock_arrival $pin $scene]}]
+}
+
+proc measure_means {} {
+  global sinks corners means
+  foreach clock {clk_core clk_media} {
+    foreach scene $corners {
+      set total 0.0
+      foreach pin $sinks($clock) {
+        set total [expr {$total + [clock_arrival $pin $scene]}]
+      }
+      set means($clock,$scene) [expr {$total / [llength $sinks($clock)]}]
     }
-    set means($clock,$scene) [expr {$total / [llength $sinks]}]
   }
 }
 
@@ -73,13 +80,17 @@ proc schedule_offsets {pin} {
   return [list $error {*}$offsets]
 }
 
-# macro clock buffers to threshold flavour
-# The routed extraction moves a macro clock pin up to 10 ps from the figure that the tree stage tuned it to.
-# The pair of buffers of each pin more than 8 ps off its plan takes the flavours that bring it nearest. The
-# flavours share one footprint, so the routing stands as it is.
-set flavours {SL L R}
-set changed 0
-set lines {}
+proc read_extraction {name} {
+  global build_dir platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# scheduled pins and their two buffers
+set scheduled {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
@@ -98,61 +109,153 @@ foreach inst [$block getInsts] {
     if {$driver eq "" || ![string match macro_trunk_* [$driver getName]]} {
       error "eco: the buffer of $pin has no trunk buffer of its own"
     }
-    set before [schedule_offsets $pin]
-    if {[lindex $before 0] <= 8.0} {
-      continue
-    }
-    set buffers [list $driver $receiver]
-    set bases {}
-    foreach buffer $buffers {
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$buffer getMaster] getName] -> base flavour]} {
+    foreach buffer [list $driver $receiver] {
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$buffer getMaster] getName]]} {
         error "eco: [$buffer getName] is no kit buffer"
       }
-      lappend bases $base
-      $buffer setDoNotTouch 0
     }
-    set best [list [lindex $before 0] [[$driver getMaster] getName] [[$receiver getMaster] getName]]
-    foreach driver_flavour $flavours {
-      foreach receiver_flavour $flavours {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $bases 0]$driver_flavour]
-        $receiver swapMaster [[ord::get_db] findMaster [lindex $bases 1]$receiver_flavour]
-        set error [lindex [schedule_offsets $pin] 0]
-        if {$error < [lindex $best 0]} {
-          set best [list $error [[$driver getMaster] getName] [[$receiver getMaster] getName]]
-        }
-      }
-    }
-    $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    $receiver swapMaster [[ord::get_db] findMaster [lindex $best 2]]
-    foreach buffer $buffers {
-      $buffer setDoNotTouch 1
-    }
-    set after [schedule_offsets $pin]
-    lappend lines [format "%-48s %7.1f %7.1f  ->  %7.1f %7.1f  %s %s" [string map {\\ ""} $pin] \
-      {*}[lrange $before 1 end] {*}[lrange $after 1 end] [lindex $best 1] [lindex $best 2]]
-    incr changed
+    lappend scheduled [list $pin $driver $receiver]
   }
 }
+
+# macro clock retune on the routed extraction
+# The routed extraction moves a macro clock pin up to 15 ps from the figure that the tree stage tuned it to.
+# Each pin more than 4 ps off its plan first tries the threshold flavours of its two buffers, which share a
+# footprint and leave the routing as it is. A pin still off tries the trunk driver's sizes too, and the
+# resized drivers are placed and their nets routed again, after which every pin is measured anew. Flavour
+# moves SS far more than FF, and size moves both alike, so together they can meet both corners.
+set flavours {SL L R}
+set driver_sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+set retune_error 4.0
+set retune_rounds 3
+source tools/hooks/eco.tcl
+
+proc try_masters {pin driver receiver driver_masters receiver_masters} {
+  set best [list [lindex [schedule_offsets $pin] 0] [[$driver getMaster] getName] [[$receiver getMaster] getName]]
+  foreach driver_master $driver_masters {
+    foreach receiver_master $receiver_masters {
+      $driver swapMaster [[ord::get_db] findMaster $driver_master]
+      $receiver swapMaster [[ord::get_db] findMaster $receiver_master]
+      set error [lindex [schedule_offsets $pin] 0]
+      if {$error < [lindex $best 0] - 0.05} {
+        set best [list $error $driver_master $receiver_master]
+      }
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  $receiver swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+  return $best
+}
+
+measure_means
+set lines {}
+foreach entry $scheduled {
+  lassign $entry pin driver receiver
+  set start($pin) [schedule_offsets $pin]
+  set start_masters($pin) "[[$driver getMaster] getName] [[$receiver getMaster] getName]"
+}
+open_routed_edits
+for {set round 1} {$round <= $retune_rounds} {incr round} {
+  set resized 0
+  set worst 0.0
+  foreach entry $scheduled {
+    lassign $entry pin driver receiver
+    set before [schedule_offsets $pin]
+    set worst [expr {max($worst, [lindex $before 0])}]
+    if {[lindex $before 0] <= $retune_error} {
+      continue
+    }
+    foreach buffer [list $driver $receiver] {
+      $buffer setDoNotTouch 0
+    }
+    regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$driver getMaster] getName] -> driver_base
+    regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$receiver getMaster] getName] -> receiver_base
+    set old_driver [[$driver getMaster] getName]
+    set best [try_masters $pin $driver $receiver [lmap flavour $flavours {string cat $driver_base $flavour}] \
+      [lmap flavour $flavours {string cat $receiver_base $flavour}]]
+    if {[lindex $best 0] > $retune_error} {
+      set sized {}
+      foreach size $driver_sizes {
+        foreach flavour $flavours {
+          lappend sized ${size}_ASAP7_75t_$flavour
+        }
+      }
+      set best [try_masters $pin $driver $receiver $sized [list [lindex $best 2]]]
+    }
+    if {[[$driver getMaster] getWidth] != [[[ord::get_db] findMaster $old_driver] getWidth]} {
+      incr resized
+    }
+    foreach buffer [list $driver $receiver] {
+      $buffer setDoNotTouch 1
+    }
+  }
+  puts [format "eco: round %d found the worst pin %.1f ps off its plan, %d trunk drivers resized" $round $worst $resized]
+  if {$resized == 0} {
+    break
+  }
+  route_edits $platform_dir/rcx_patterns.rules
+  read_extraction 5_1_eco
+  measure_means
+}
+close_routed_edits
 
 # report
 set report $build_dir/reports/5_1_eco.txt
 set out [open $report w]
+set final_worst 0.0
 foreach channel [list stdout $out] {
-  puts $channel [format "eco: %d macro clock pins more than 8 ps off their plan" $changed]
   puts $channel [format "%-48s %7s %7s      %7s %7s  %s" "pin" "SS" "FF" "SS" "FF" "driver and buffer"]
-  foreach line $lines {
+}
+foreach entry $scheduled {
+  lassign $entry pin driver receiver
+  set after [schedule_offsets $pin]
+  set final_worst [expr {max($final_worst, [lindex $after 0])}]
+  set line [format "%-48s %7.1f %7.1f  ->  %7.1f %7.1f  %s -> %s %s" [string map {\\ ""} $pin] \
+    {*}[lrange $start($pin) 1 end] {*}[lrange $after 1 end] $start_masters($pin) [[$driver getMaster] getName] \
+    [[$receiver getMaster] getName]]
+  foreach channel [list stdout $out] {
     puts $channel $line
   }
 }
+foreach channel [list stdout $out] {
+  puts $channel [format "eco: worst scheduled pin %.1f ps off its plan after the retune" $final_worst]
+}
 close $out
 
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set worst [find_timing_paths -path_group $name -scenes ss -path_delay max -sort_by_slack]
-  set hold [find_timing_paths -path_group $name -scenes ff -path_delay min -sort_by_slack]
-  puts [format "eco: %-9s setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $name \
-    [get_property [lindex $worst 0] slack] [get_property [lindex $hold 0] slack]]
+proc timing_summary {title} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst [find_timing_paths -path_group $name -scenes ss -path_delay max -sort_by_slack]
+    set hold [find_timing_paths -path_group $name -scenes ff -path_delay min -sort_by_slack]
+    puts [format "%s: %-9s setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $title $name \
+      [get_property [lindex $worst 0] slack] [get_property [lindex $hold 0] slack]]
+  }
 }
+timing_summary "eco clocks"
+
+# hold on the extraction
+# scan_en is freed, as in the earlier repairs, so that the shift paths into the scan inputs are repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_routed_hold $hold_margin_routed $platform_dir/rcx_patterns.rules
+set_case_analysis 0 [get_ports scan_en]
+set drc_report $build_dir/reports/5_1_eco_drc.rpt
+drt::check_drc -output_file $drc_report
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  error "eco: $violations routing violations after the hold repair, see $drc_report"
+}
+
+read_extraction 5_1_eco
+measure_means
+timing_summary "eco hold"
+set out [open $report a]
+foreach entry $scheduled {
+  set pin [lindex $entry 0]
+  puts $out [format "%-48s %7.1f %7.1f  after the hold repair" [string map {\\ ""} $pin] {*}[lrange [schedule_offsets $pin] 1 end]]
+}
+close $out
 
 write_db $build_dir/5_1_eco.odb
 write_def $build_dir/5_1_eco.def

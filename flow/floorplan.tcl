@@ -22,9 +22,6 @@ set regfile [[ord::get_db] findMaster fakeregfile_64x64]
 set ram_width [expr {[$ram getWidth] / double($dbu)}]
 set ram_height [expr {[$ram getHeight] / double($dbu)}]
 
-# The two SRAM rows stand 2.16 um apart (45 M4 pitches, 8 rows), so that M2 and M4 cross the staging block
-# between them, where M6 alone could not carry the traffic between the channels.
-set ram_row_gap 2.16
 set staging_height [expr {2 * $ram_height + $ram_row_gap}]
 set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
@@ -49,6 +46,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect_ratio * $core_width / $row_height) * $row_height}]
+if {[info exists core_size]} {
+  puts [format "floorplan: the area gives a core of %.3f x %.3f um, the outline keeps %.3f x %.3f um" \
+    $core_width $core_height {*}$core_size]
+  lassign $core_size core_width core_height
+  if {$core_width < $min_width} {
+    error "floorplan: a core $core_width um wide is narrower than the bands and the staging block ($min_width um)"
+  }
+}
 set west_band [expr {floor(($core_width - $staging_width - $east_band) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -109,3 +109,35 @@ foreach {band patterns} [array get port_bands] {
   }
   puts [format "pins: %d port registers held to a %.2f um strip on the %s edge" [llength $members] $depth $band]
 }
+
+# return_in stage
+# The return_in pins lie on the east edge above the staging block, and the stage behind them is reached through
+# the reset gate, which port_registers does not follow. The stage gets a box of the east region beside those
+# pins. Held in the strip below, its port buffers sent the whole bus up through one corner of the east rows.
+set return_ys {}
+foreach port [get_ports return_in*] {
+  set pin_box [[$block findBTerm [get_full_name $port]] getBBox]
+  lappend return_ys [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+}
+set return_stage {}
+set area 0.0
+foreach inst [$block getInsts] {
+  if {[string match $return_stage_pattern [$inst getName]]} {
+    lappend return_stage $inst
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+  }
+}
+if {[llength $return_stage] != [llength $return_ys]} {
+  error "pins: [llength $return_stage] return_in stage registers for [llength $return_ys] return_in pins"
+}
+set y0 [expr {floor(([tcl::mathfunc::min {*}$return_ys] - $return_box_margin - $core_y0) / $row_height) * $row_height + $core_y0}]
+set y1 [expr {ceil(([tcl::mathfunc::max {*}$return_ys] + $return_box_margin - $core_y0) / $row_height) * $row_height + $core_y0}]
+set depth [expr {ceil($area / $port_strip_density / ($y1 - $y0) / $site_width) * $site_width}]
+set region [$block findRegion east_ports]
+odb::dbBox_create $region {*}[lmap value [list [expr {$core_x1 - $depth}] $y0 $core_x1 $y1] {expr {round($value * $dbu)}}]
+set group [$block findGroup east_port_registers]
+foreach inst $return_stage {
+  $group addInst $inst
+}
+puts [format "pins: %d return_in stage registers held to a %.2f um box from y %.2f to %.2f on the east edge" \
+  [llength $return_stage] $depth $y0 $y1]

@@ -29,12 +29,37 @@ foreach region [$block getRegions] {
   }
 }
 
+# channel density at the gap mouths
+# The read data of every bank meets in the bank mux, which the placer puts in a channel at the height of the
+# gap between the SRAM rows, where the wires from the far pair enter. Global routing then ran over at the
+# mouth of that gap. Cells near the mouth are held to a lower density during global placement only.
+set dbu [$block getDbUnitsPerMicron]
+set mouth_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $macro_masters 0] || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y_max [expr {[$box yMax] / double($dbu)}]
+  if {$y_max > [expr {[[$block getCoreArea] yMax] / double($dbu)}] - 1.0} {
+    continue
+  }
+  set x_max [expr {[$box xMin] / double($dbu)}]
+  set region [list [expr {$x_max - $channel_width}] [expr {$y_max - $mouth_span}] $x_max \
+    [expr {$y_max + $ram_row_gap + $mouth_span}]]
+  lappend mouth_blockages [create_blockage -region $region -max_density $mouth_density]
+}
+puts "place: [llength $mouth_blockages] gap mouths held to $mouth_density% during global placement"
+
 # global placement
 set placement_options [list -density $place_density]
 if {$place_timing_driven} {
   lappend placement_options -timing_driven
 }
 global_placement {*}$placement_options
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # scan chains
 stitch_scan_chains

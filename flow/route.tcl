@@ -7,7 +7,6 @@ file mkdir $build_dir/reports
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 set_max_fanout $max_fanout [current_design]
-set hold_margin [setting HOLD_MARGIN 5]
 
 # constraints on the built tree
 set ::clock_tree_built 1
@@ -43,43 +42,45 @@ set layer_adjustments {M2 0.30 M3 0.25 M4 0.05 M5 0.20 M6 0.10 M7 0.20}
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# gap mouths
+# The box reaches gap_mouth_reach into the channel, over the macro and along it, from the corner at the gap.
+set dbu [$block getDbUnitsPerMicron]
+lassign $gap_mouth_reach into_channel over_macro along
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $macro_masters 0]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] / double($dbu)}]
+  set x_max [expr {[$box xMax] / double($dbu)}]
+  set y_min [expr {[$box yMin] / double($dbu)}]
+  set y_max [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set x_range [list [expr {$x_min - $into_channel}] [expr {$x_min + $over_macro}]]
+  } else {
+    set x_range [list [expr {$x_max - $over_macro}] [expr {$x_max + $into_channel}]]
+  }
+  foreach y [list $y_min $y_max] {
+    set region [list [lindex $x_range 0] [expr {$y - $along}] [lindex $x_range 1] [expr {$y + $along}]]
+    foreach {layer share} $gap_mouth_adjustment {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $share
+    }
+  }
+}
+
+source flow/route_checks.tcl
+source tools/hooks/route.tcl
 set congestion_report $build_dir/reports/5_route_congestion.rpt
 file delete -force $congestion_report
 # Layers are chosen by room alone, because the timing-driven choice left overflow at the macro edges and
 # the worst setup path has slack to spare.
-global_route -congestion_report_file $congestion_report -congestion_iterations 200 -critical_nets_percentage 0 \
-  -verbose
-
-# The router ends with overflow of the adjusted capacity and no error when free tracks remain, so the
-# report that it leaves is counted here. The gcells that straddle the pin edge of the SRAM columns facing
-# channel 0 keep one to three tracks, and each placement since the scan ports were buffered has left one
-# or two of them a single track over the reserve, in M3 or M6 by turns, with free tracks beside them. Up to
-# two such edges go on to detailed routing, which must then end with no violation.
-set max_reserve_edges 2
-proc overflow_count {report} {
-  global max_reserve_edges
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set edges [regexp -all -line {^violation type:} $text]
-  set worse 0
-  foreach {line capacity usage} [regexp -all -inline -line {capacity:(\d+) usage:(\d+)} $text] {
-    if {$usage - $capacity > 1} {
-      incr worse
-    }
-  }
-  if {$edges > $max_reserve_edges || $worse > 0} {
-    return $edges
-  }
-  if {$edges > 0} {
-    puts "global route: $edges gcell edges one track over the reserve, see $report"
-  }
-  return 0
+with_output_to_variable router_log {
+  global_route -congestion_report_file $congestion_report -congestion_iterations 200 -critical_nets_percentage 0 \
+    -verbose
 }
-set overflow [overflow_count $congestion_report]
+puts $router_log
+set overflow [overflow_count $congestion_report $router_log]
 if {$overflow > 0} {
   error "global route: $overflow gcell edges over capacity, see $congestion_report"
 }
@@ -94,13 +95,22 @@ repair_timing -setup
 # and the functional case analysis would hide its loads from repair_design.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_route
 set_case_analysis 0 [get_ports scan_en]
 join_port_strips
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-set overflow [overflow_count $congestion_report]
+
+# The incremental update routes the repaired nets around the old ones and left one track over the reserve at
+# the gap mouths, so global routing is done again in full, which takes seconds.
+file delete -force $congestion_report
+with_output_to_variable router_log {
+  global_route -congestion_report_file $congestion_report -congestion_iterations 200 -critical_nets_percentage 0 \
+    -verbose
+}
+puts $router_log
+set overflow [overflow_count $congestion_report $router_log]
 if {$overflow > 0} {
   error "global route after repair: $overflow gcell edges over capacity, see $congestion_report"
 }

@@ -21,10 +21,15 @@ set macro_masters {fakeram_256x128 fakeregfile_64x64}
 set site asap7sc7p5t
 set utilization 0.52
 set aspect_ratio 1.5
+# The core that 52% of the netlist of the RTL freeze gave is kept, so that later netlists keep the outline.
+set core_size {169.020 253.530}
 set core_margin 2.16
 set macro_halo 2.0
 set channel_width 20.0
 set pair_gap 2.0
+# The two SRAM rows stand 2.16 um apart (45 M4 pitches, 8 rows), so that M2 and M4 cross the staging block
+# between them, where M6 alone could not carry the traffic between the channels.
+set ram_row_gap 2.16
 set west_band_min 20.0
 set east_rows 17.0
 set min_row_sites 260
@@ -70,6 +75,8 @@ set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_strip_height 4.32
 set sync_first_pattern {*first_stage*}
 set return_flop_pattern {*u_return_path*}
+set return_stage_pattern {*u_return_path.east_stage*}
+set return_box_margin 4.0
 set scheduled_flop_patterns {}
 
 # clock tree
@@ -87,12 +94,27 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # A lower density spreads the channel logic away from the SRAM pin edges, where global routing overflowed.
 set place_density [setting PLACE_DENSITY 0.62]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 1]
+set mouth_density 40
+set mouth_span 6.0
 set max_fanout 24
 
 # placed timing report
 set decision_pattern {*u_conflict*decision*}
 set bank_mux_pattern {*u_staging*forward_data*}
 
+# hold margins, in ps
+# Sign-off must keep 10 ps of hold at FF for the chip (see the specification, section Timing closure). Global
+# routing reads hold about 4 ps better than the routed extraction, so the repairs before detailed routing aim
+# higher, and the ECO stage tops up on the extraction itself.
+set hold_margin_tree 10
+set hold_margin_route 15
+set hold_margin_routed 12
+
 # routing
 set min_route_layer M2
 set max_route_layer M7
+# The SRAMs of one column stand 2.16 um apart, and traffic between the channels that crosses the column in
+# that gap climbed along the pin edge at its mouth, one track over the reserve. Half of M3 is held back there,
+# so that global routing takes those wires up and down in the channel.
+set gap_mouth_adjustment {M3 0.5}
+set gap_mouth_reach {2.0 0.6 1.5}

@@ -1,6 +1,6 @@
 CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl tools/hooks/cts.tcl
-ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl
-ECO_SCRIPTS := $(FLOW_COMMON) flow/eco.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl flow/route_checks.tcl tools/hooks/route.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/eco.tcl tools/hooks/eco.tcl
 FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
 
 .PHONY: cts route eco finish clock-report hold-account macro-hold vt-share
@@ -29,10 +29,10 @@ route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.spef &: $(BUILD)/4_cts.odb $(BUILD)/route.sum
 	$(PIN) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
-# macro clock buffers trimmed on the routed database
+# macro clock buffers trimmed and hold repaired on the routed database
 eco: $(BUILD)/5_1_eco.odb
 
-$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def &: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/eco.sum
+$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def $(BUILD)/5_1_eco.spef &: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/eco.sum
 	$(PIN) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BUILD)/5_1_eco.log
 
 # fill, final checks, netlist and GDS

@@ -1,0 +1,45 @@
+source flow/route_checks.tcl
+source tools/hooks/route.tcl
+
+set work [file join [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/wgu"}] route_checks]
+file mkdir $work
+set missing $work/missing.rpt
+file delete -force $missing
+set final_table "Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion\n"
+set clean_log "${final_table}Total          5657951       1397815           24.71%             0 /  0 /  0\n"
+set congested_log "${final_table}Total          5659057       1397285           24.69%             0 /  1 /  1\n"
+set one_edge $work/one_edge.rpt
+set file [open $one_edge w]
+puts $file "violation type: Vertical congestion\n\tsrcs: net:a net:b\n\tcomment: capacity:13 usage:14 congestion:1"
+puts $file "\tbbox = (69.5400, 85.5000) - (70.1100, 86.0700) on Layer -"
+close $file
+set empty $work/empty.rpt
+close [open $empty w]
+
+# case, report, router log, expected count or error
+set cases [list \
+  "no report, clean log" $missing $clean_log 0 \
+  "no report, congested log" $missing $congested_log 1 \
+  "no report, no final table" $missing "routing done\n" error \
+  "report with one edge" $one_edge $clean_log 1 \
+  "empty report" $empty $clean_log error]
+
+set failed 0
+foreach {name report log expected} $cases {
+  if {[catch {overflow_count $report $log} result]} {
+    set got error
+  } else {
+    set got $result
+  }
+  if {$got eq $expected} {
+    puts "route checks: $name gives $got, as expected"
+  } else {
+    puts "route checks: $name gives $got, expected $expected"
+    incr failed
+  }
+}
+if {$failed > 0} {
+  puts "route checks: $failed of [expr {[llength $cases] / 4}] cases wrong"
+  exit 1
+}
+puts "route checks: all [expr {[llength $cases] / 4}] cases right"
