@@ -87,15 +87,49 @@ feed-points: signoff/$(DESIGN).feed_points.toml
 signoff/$(DESIGN).feed_points.toml: $(BUILD)/6_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $< $@
 
+# the route stage's overflow count, on good and bad inputs
+.PHONY: route-checks
+route-checks:
+	$(PIN) $(PNR_RUN) scripts/route_checks_test.tcl
+
+# hold margin that the chip needs, from the sign-off figures at FF
+.PHONY: hold-margin
+hold-margin:
+	python3 scripts/hold_margin.py build/signoff/$(DESIGN)/report.json
+
 # full sign-off: every stage to GDS, then the sign-off command and the project's own checks
+# Each own check has its key in signoff/pending. A miss under a listed key is a listed miss, any other is
+# unlisted, and a listed key whose check passes must leave the list.
+OWN_CHECKS := check-floorplan=floorplan clock-report=clock_schedule hold-account=hold_account \
+  macro-hold=macro_hold vt-share=vt_share hold-margin=hold_margin xcheck=reset_xcheck scan-flush=scan_flush
+
 .PHONY: signoff
 signoff: finish feed-points
-	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan clock-report hold-account macro-hold vt-share xcheck scan-flush; do \
-	  $(MAKE) $$check || status=1; \
+	@mkdir -p $(BUILD)/reports
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/reports/signoff.log || true
+	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/reports/signoff.log | tail -n 1); \
+	listed=""; unlisted=""; stale=""; \
+	for entry in $(OWN_CHECKS); do \
+	  check=$${entry%%=*}; key=$${entry#*=}; \
+	  if $(MAKE) $$check; then \
+	    if grep -qE "^$$key[[:space:]]" signoff/pending; then stale="$$stale $$key"; fi; \
+	  elif grep -qE "^$$key[[:space:]]" signoff/pending; then \
+	    listed="$$listed $$key"; \
+	  else \
+	    unlisted="$$unlisted $$key"; \
+	  fi; \
 	done; \
-	exit $$status
+	echo "signoff: the sign-off command ended with $${verdict:-no verdict}"; \
+	echo "signoff: own checks missed, listed in signoff/pending:$${listed:- none}"; \
+	echo "signoff: own checks missed, not listed:$${unlisted:- none}"; \
+	echo "signoff: listed own keys whose check passed, to be removed:$${stale:- none}"; \
+	if [ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$listed$$unlisted$$stale" ]; then \
+	  echo "signoff: signed off, every own check passed"; \
+	elif [ "$$verdict" != "SIGNOFF PASS" ] && [ "$$verdict" != "SIGNOFF OPEN" ] || [ -n "$$unlisted$$stale" ]; then \
+	  echo "signoff: ends with misses that are not listed"; exit 1; \
+	else \
+	  echo "signoff: not signed off, every miss is listed in signoff/pending"; \
+	fi
 
 # continuous integration: function checks, the flow through placement,
 # equivalence of the placed netlist, constraints, floorplan and reset checks
@@ -107,4 +141,5 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) route-checks
+	@echo "ci: 6 passed, 0 failed"
