@@ -862,6 +862,27 @@ path report, and never next to a return flop or a port register. The skew
 schedule document lists each group with its planned latency, its path, and the
 figure of the routed tree, and is not yet written.
 
+Hold margin
+-----------
+
+Sign-off must keep at least 10 ps of hold slack at FF in both modes, because
+two effects at the chip take hold from paths that the block meets alone.
+
+* Flat timing of a block inside a chip has read hold 4 to 6 ps worse than the
+  block alone, from the chip's clock arrival at the ports and the parasitics
+  across the boundary. The upper figure, 6 ps, is kept.
+* The SRAM and register file views carry typical figures only, derated at the
+  corners, so their hold times and clock pin loads are estimates. Another
+  4 ps, about 8% of the 50 ps macro hold, is kept for them.
+
+The repairs aim above the 10 ps because each one reads parasitics that differ
+from sign-off's. Global routing read the worst hold about 4 ps better than
+the routed extraction in the first pass (8.0 ps against 4.6 ps, run
+``signoff-m7-width``), so the repair after global routing aims at 15 ps, the
+tree stage at 10 ps, and the ECO stage repairs on the routed extraction
+itself to 12 ps, rerouting the nets that it changes. The buffers go into the
+hold account by cause, against 10% of the cell area.
+
 Power grid and IR budget
 ------------------------
 
@@ -1189,8 +1210,11 @@ simulation is not written yet.
      - no violation
      - sign-off slack check
    * - hold, both modes, FF 0.77 V 0 C
-     - no violation
-     - sign-off slack check
+     - at least +10 ps, as in `Hold margin`_
+     - sign-off slack check, hold margin script
+   * - die area
+     - at most 44,700 um2, the outline fixed at RTL freeze
+     - sign-off goal
    * - port budgets
      - as in `Budgets across the boundaries`_, unchanged
      - sign-off sdc check
