@@ -43,8 +43,38 @@ Clocks and resets
 
 Each reset pin is synchronized into its own domain and into every other domain
 that must see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domains it resets
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_media``, ``pclk``
+   * - ``rst_media_n``
+     - ``clk_core``, ``clk_media``
+   * - ``presetn``
+     - ``clk_core``, ``pclk``
+
 A reset pin must stay asserted for at least 100 ns so that every domain sees
 it. Internally every flop has a synchronous reset or none.
+
+Each synchronizer has two flops, so a domain sees a change of the pin two edges
+of its own clock late. Edges are counted from the first one that samples the
+pin's new level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - first edge held in reset after the pin falls
+     - last edge held in reset after the pin rises
+   * - 0
+     - third
+     - second
+   * - 1
+     - first
+     - none, the domain runs from the first edge
 
 Host write port (west, ``clk_core``)
 ------------------------------------
@@ -442,6 +472,35 @@ Acknowledges may return in any order and are matched by tag. The controller
 must send no acknowledge, after its own reset, for a write it took before
 that reset.
 
+An acknowledge sampled at an edge at which the media domain is held in the
+core reset or in the media reset (see `Clocks and resets`_) is dropped and not
+counted. Every other acknowledge has the outcome in the table below. After
+``rst_core_n`` rises no group can match an acknowledge until the host ports
+have opened again, so ``CNT_ACK_ERRORS`` counts exactly these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - acknowledge sampled
+     - ``CNT_ACK_ERRORS`` with ``test_mode`` 0
+     - ``CNT_ACK_ERRORS`` with ``test_mode`` 1
+   * - while ``rst_core_n`` is low
+     - not counted
+     - not counted
+   * - at the first ``clk_media`` edge after ``rst_core_n`` rises
+     - not counted
+     - counted
+   * - at the second edge
+     - not counted
+     - counted
+   * - at the third edge or later
+     - counted
+     - counted
+
+The same edges apply after ``rst_media_n`` rises. The count of unacknowledged
+writes in the media domain is lowered by every acknowledge sampled outside the
+media reset, including those dropped here during and after a core reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -575,7 +634,8 @@ Registers
      - RW
      - 1024
      - Bits 15:0, open timeout in units of 64 ``clk_core`` cycles. 0 turns the
-       timeout off.
+       timeout off. Each group keeps the value that applied when it opened
+       (see `Group life cycle`_).
    * - 0x024
      - ``OPEN_LIMIT``
      - RW
@@ -665,6 +725,39 @@ compares sequence numbers modulo 2^32. A record whose lines are not all on
 media when power is lost is found by recovery from its bitmap and CRC, and is
 not the unit's concern.
 
+Test ports (south)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``scan_en``
+     - 1
+     - in
+     - Shift enable of every scan chain. It also opens every clock gate.
+   * - ``test_mode``
+     - 1
+     - in
+     - 1 bypasses every reset synchronizer.
+   * - ``scan_in``
+     - 20
+     - in
+     - Chain inputs.
+   * - ``scan_out``
+     - 20
+     - out
+     - Chain outputs, not defined while ``scan_en`` is 0.
+
+The chains and their clocks are given in *Integration of the write-group
+unit*, section Scan. In functional operation ``scan_en`` is 0. With
+``test_mode`` at 1 each reset pin acts on every domain that it resets without
+the synchronizer's two edges (see `Clocks and resets`_), and nothing else
+changes.
+
 Group life cycle
 ----------------
 
@@ -697,7 +790,12 @@ overtaken without limit by later overlapping groups.
 
 A SEALED group is released when all its line writes are acknowledged. An
 OPEN group is aborted when its timer passes ``TIMEOUT`` x 64 cycles before it
-completes. The abort happens between ``TIMEOUT`` x 64 and
+completes. The ``TIMEOUT`` that applies is the one the core holds when the
+opening beat is taken, and the group keeps it until it completes or aborts,
+whatever is later written to ``TIMEOUT`` and across ``presetn``. A group that
+opened with ``TIMEOUT`` at 0 therefore never times out, also once ``presetn``
+has restored the reset value, and a group that opened with a nonzero value
+aborts at that value even if ``TIMEOUT`` is 0 by then. The abort happens between ``TIMEOUT`` x 64 and
 ``TIMEOUT`` x 64 + 72 cycles after its opening beat was taken. An aborted
 group writes nothing to media and its completion has status 1. A timeout
 that falls in the same cycle as the beat that completes the group loses, and
@@ -752,6 +850,8 @@ out of reset, so no Gray pointer survives on one side alone.
      - Registers return to their reset values, counters clear and the core
        takes the reset settings, so ``ENABLE`` is 0 and opening beats wait.
        Groups already open finish, as far as their beats are not behind a
-       waiting opening beat. The core's sequence number, log index,
-       log base and log size are left as they are, so records go on in the
-       same log.
+       waiting opening beat, each under the timeout it opened with. A group
+       whose beats wait behind an opening beat ends by that timeout or, if it
+       opened with ``TIMEOUT`` at 0, once software sets ``ENABLE`` again. The
+       core's sequence number, log index, log base and log size are left as
+       they are, so records go on in the same log.
