@@ -1929,59 +1929,67 @@ module wgu_tb;
     wait_until_idle(40000, "after presetn");
     check_registers();
 
-    // timeouts across presetn. Tag a opens under a timeout of 3 (192 cycles) and is left incomplete, the
-    // opening beat of tag b arrives during the reset and waits, and software writes the timeout and ENABLE
-    // again in the first pclk cycle after it. Each aborts 192 to 264 cycles after its own opening.
-    begin
+    // timeouts across presetn. A group keeps the timeout that the core held when it opened. In each round tag z
+    // opens with the timeout off and tag a under TIMEOUT 16 (1,024 cycles), both incomplete, and presetn follows.
+    // In the first round the core then holds the reset value of 1,024 (65,536 cycles) and tag b opens under it,
+    // and tag z must still be OPEN when tag b aborts. In the second round the opening beat of tag b arrives during
+    // presetn and waits, software writes TIMEOUT 1 (64 cycles) and ENABLE after it, and tag z must stay OPEN for
+    // 1,500 cycles. Tag a aborts 1,024 to 1,096 cycles after its opening in both rounds, which the model checks.
+    for (int round = 0; round < 2; round++) begin
+      host_beat_t beats_z[$];
       host_beat_t beats_a[$];
       host_beat_t beats_b[$];
-      host_beat_t beats_c[$];
+      int tag_z;
       int tag_a;
       int tag_b;
-      int tag_c;
       int aborts_before;
-      reg_write(REG_TIMEOUT, 3);
-      settle();
       aborts_before = model.aborts_seen;
+      reg_write(REG_TIMEOUT, 0);
+      settle();
+      take_tag(tag_z);
+      wgu_stimulus::make_group(tag_z, wgu_stimulus::random_base(), 16'h0003, 0, beats_z);
+      write_queue.push_back(beats_z[0]);
+      write_queue.push_back(beats_z[1]);
+      wait_core(20);
+      reg_write(REG_TIMEOUT, 16);
+      settle();
       take_tag(tag_a);
       wgu_stimulus::make_group(tag_a, wgu_stimulus::random_base(), 16'h0003, 0, beats_a);
       write_queue.push_back(beats_a[0]);
       write_queue.push_back(beats_a[1]);
       wait_core(20);
+
       apb_reset_on();
       #(30ns);
       take_tag(tag_b);
       wgu_stimulus::make_group(tag_b, wgu_stimulus::random_base(), 16'h0001, 0, beats_b);
-      write_queue.push_back(beats_b[0]);
+      if (round == 1)
+        write_queue.push_back(beats_b[0]);
       #(70ns);
       apb_reset_off();
-      reg_write(REG_TIMEOUT, 3);
-      reg_write(REG_CTRL, 1);
-      apb_sync();
-      wait_core(500);
-      wait_until_idle(20000, "timeouts across presetn");
-      if (model.aborts_seen != aborts_before + 2)
-        fail($sformatf("%0d of the 2 groups timed out across presetn", model.aborts_seen - aborts_before));
-      check_registers();
-      expect_exact_counters("after the timeouts across presetn");
-
-      // the core then holds the reset timeout of 1024 x 64 cycles, not the 3 written before presetn
-      apb_reset_on();
-      #(100ns);
-      apb_reset_off();
+      if (round == 1)
+        reg_write(REG_TIMEOUT, 1);
       reg_write(REG_CTRL, 1);
       settle();
-      take_tag(tag_c);
-      wgu_stimulus::make_group(tag_c, wgu_stimulus::random_base(), 16'h0003, 0, beats_c);
-      write_queue.push_back(beats_c[0]);
-      write_queue.push_back(beats_c[1]);
-      wait_core(400);
-      if (!group_state_is(tag_c, OPEN))
-        fail($sformatf("tag %0d, opened after presetn, did not stay OPEN for 400 cycles", tag_c));
-      write_queue.push_back(beats_c[2]);
-      write_queue.push_back(beats_c[3]);
-      wait_until_idle(20000, "the group under the reset timeout");
+      if (round == 0)
+        write_queue.push_back(beats_b[0]);
+      wait_tag_free(tag_a, 3000);
+      if (round == 0) begin
+        wait_tag_free(tag_b, 70000);
+      end else begin
+        wait_tag_free(tag_b, 500);
+        wait_core(1500);
+      end
+      if (!group_state_is(tag_z, OPEN))
+        fail($sformatf("tag %0d, opened with TIMEOUT at 0 before presetn, did not stay OPEN", tag_z));
+      write_queue.push_back(beats_z[2]);
+      write_queue.push_back(beats_z[3]);
+      wait_until_idle(20000, "the groups open across presetn");
+      if (model.aborts_seen != aborts_before + 2)
+        fail($sformatf("%0d groups aborted around presetn in round %0d, expected tags %0d and %0d", model.aborts_seen - aborts_before,
+                       round, tag_a, tag_b));
       check_registers();
+      expect_exact_counters("after the timeouts across presetn");
     end
 
     // with test_mode at 1 each reset pin acts on its domain directly, and presetn still clears the registers
