@@ -57,6 +57,11 @@ module wgu_media_model (
   int acks_sent = 0;
   bit in_reset = 1;
 
+  // one acknowledge driven in the next cycle whatever the controller's state, for checks at a given edge
+  bit forced_ack = 0;
+  bit forced_log = 0;
+  logic [4:0] forced_tag = '0;
+
   initial begin
     media_wr_credit = 0;
     media_rd_credit = 0;
@@ -154,7 +159,7 @@ module wgu_media_model (
       end
 
       // acknowledges in a random order within a window of due ones
-      if (!quiet) begin
+      if (!quiet && !forced_ack) begin
         int eligible[$];
         eligible.delete();
         foreach (acks[i])
@@ -174,6 +179,14 @@ module wgu_media_model (
         end
       end
     end
+
+    if (forced_ack) begin
+      media_ack_valid <= 1;
+      media_ack_log <= forced_log;
+      media_ack_tag <= forced_tag;
+      forced_ack = 0;
+      acks_sent++;
+    end
   end
 
   function automatic int pending_acks();
@@ -189,6 +202,12 @@ module wgu_media_model (
     ack.generation = generation;
     ack.injected = 1;
     acks.push_back(ack);
+  endfunction
+
+  function automatic void present_ack(bit log, logic [4:0] tag);
+    forced_ack = 1;
+    forced_log = log;
+    forced_tag = tag;
   endfunction
 
 endmodule

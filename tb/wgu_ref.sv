@@ -37,7 +37,9 @@ package wgu_ref_pkg;
   localparam int RELEASE_SLACK = 64;
   localparam int GHOST_CYCLES = 12;
   localparam int COUNT_SLACK = 24;
-  localparam real MEDIA_PERIOD_NS = 1.25;
+
+  // clk_media edges for which a reset synchronizer holds the media side after its pin rises
+  localparam int RESET_SYNC_EDGES = 2;
 
   function automatic logic [31:0] crc32(logic [7:0] bytes[$]);
     logic [31:0] crc;
@@ -236,10 +238,10 @@ package wgu_ref_pkg;
 
     bit core_in_reset;
     bit media_in_reset;
+    bit reset_bypass;
     int ghost_until;
     bit ghost_pending;
     int core_release_cycle;
-    realtime core_release_time;
 
     wgu_group slot [GROUPS];
     wgu_group history[$];
@@ -296,6 +298,7 @@ package wgu_ref_pkg;
       core_defaults();
       core_in_reset = 0;
       media_in_reset = 0;
+      reset_bypass = 0;
       ghost_pending = 0;
       count_mode = 2;
       count_settle_until = 0;
@@ -790,24 +793,22 @@ package wgu_ref_pkg;
       g.lines_sent++;
     endfunction
 
-    // acknowledges delivered at the port, where stale ones belong to writes sent before a core reset
-    function void media_ack(bit log, logic [4:0] tag, bit stale);
+    // acknowledges sampled at the port, where stale ones belong to writes sent before a core reset. The edges
+    // count clk_media edges since rst_core_n and rst_media_n rose, 1 for the first and 0 while the pin is low.
+    function void media_ack(bit log, logic [4:0] tag, bit stale, int core_edges, int media_edges);
       wgu_group g;
+      int held;
       if (verbose)
         $display("%0t ack %s tag %0d%s state %s", $realtime, log ? "record" : "line", tag, stale ? " stale" : "",
                  tag < GROUPS && slot[tag] != null ? slot[tag].state.name() : "none");
-      // stale acknowledges: the media side of their queue stays clear for a few clk_media cycles after the
-      // core reset pin rises, and the interface does not say in which of them it takes one again. One sampled
-      // during the reset is never counted, and one sampled more than three periods after the rise always is.
-      if (stale) begin
-        if (core_in_reset)
-          return;
-        if ($realtime > core_release_time + 3 * MEDIA_PERIOD_NS) begin
-          counters[7].low++;
-          counters[7].high++;
-        end else begin
-          counters[7].high++;
-        end
+      held = reset_bypass ? 0 : RESET_SYNC_EDGES;
+      if (core_edges <= held || media_edges <= held)
+        return;
+      // one that can match nothing after a core reset reaches counters that have left the reset, so its count
+      // is exact while other events still count only as possible
+      if (stale || (cycle <= core_release_cycle + COUNT_SLACK && (tag >= GROUPS || slot[tag] == null))) begin
+        counters[7].low++;
+        counters[7].high++;
         return;
       end
       g = tag < GROUPS ? slot[tag] : null;
@@ -1118,7 +1119,6 @@ package wgu_ref_pkg;
     function void core_reset_release();
       core_in_reset = 0;
       core_release_cycle = cycle;
-      core_release_time = $realtime;
       counters_released();
     endfunction
 

@@ -354,10 +354,19 @@ module wgu_tb;
   logic [255:0] line_data;
   event line_started;
 
+  // clk_media edges since each reset pin last changed, 1 at the first edge after the change
+  int core_rise_edges = 0;
+  int core_fall_edges = 0;
+  int media_rise_edges = 0;
+
   always @(posedge clk_media) begin
     media_cycle++;
+    core_rise_edges = rst_core_n ? core_rise_edges + 1 : 0;
+    core_fall_edges = rst_core_n ? 0 : core_fall_edges + 1;
+    media_rise_edges = rst_media_n ? media_rise_edges + 1 : 0;
     if (!rst_media_n) begin
-      if (media_cycle > media_reset_fall + RESET_LAG && (media_wr_valid || media_rd_valid))
+      // with test_mode at 1 the media side is in reset from the first edge after the pin falls
+      if (media_cycle > media_reset_fall + (test_mode ? 1 : RESET_LAG) && (media_wr_valid || media_rd_valid))
         fail("a media port sends during the media reset");
       // a request sent before the unit saw the reset has left it, though the controller drops it
       if (media_rd_valid && media_reset_rise >= 0 && media_cycle <= media_reset_fall + RESET_LAG) begin
@@ -380,6 +389,10 @@ module wgu_tb;
         line_open = 0;
       end else if (media_wr_valid) begin
         media_write_beats++;
+        // a write that had not started is discarded at the first edge of the core reset in test mode
+        if (test_mode && !rst_core_n && core_fall_edges >= 2)
+          fail($sformatf("a media write began at the clk_media edge %0d after rst_core_n fell with test_mode at 1",
+                         core_fall_edges));
         if (media_wr_log) begin
           if (media_wr_tag == watched_record_tag && watched_record_beat < 0)
             watched_record_beat = media_write_beats - 1;
@@ -402,7 +415,7 @@ module wgu_tb;
       end
       if (media_ack_valid) begin
         acks_seen++;
-        model.media_ack(media_ack_log, media_ack_tag, media_ack_stale);
+        model.media_ack(media_ack_log, media_ack_tag, media_ack_stale, core_rise_edges, media_rise_edges);
       end
     end
   end
@@ -424,10 +437,12 @@ module wgu_tb;
   int apb_waits = 0;
   logic [31:0] apb_result_data = '0;
   bit apb_result_error = 0;
+  int apb_result_waits = 0;
+  int apb_result_cycle = 0;
 
   always @(posedge pclk) begin
     pclk_cycle++;
-    if (!presetn && pclk_cycle > apb_reset_fall + RESET_LAG && apb_ready)
+    if (!presetn && pclk_cycle > apb_reset_fall + (test_mode ? 1 : RESET_LAG) && apb_ready)
       fail("apb_ready is 1 during presetn");
     if (presetn && pclk_cycle > apb_reset_fall + 3 * RESET_LAG && $isunknown(apb_ready))
       fail("apb_ready is unknown after reset");
@@ -455,6 +470,8 @@ module wgu_tb;
             fail($sformatf("apb access to %03h ended without a wait state", apb_commands[0].addr));
           apb_result_data = apb_rdata;
           apb_result_error = apb_slverr;
+          apb_result_waits = apb_waits;
+          apb_result_cycle = pclk_cycle;
           apb_finish(apb_commands[0]);
           apb_sel <= 0;
           apb_enable <= 0;
@@ -698,6 +715,66 @@ module wgu_tb;
     host_rd_valid = 0;
     foreach (tag_busy[t])
       tag_busy[t] = 0;
+  endtask
+
+  // releases the core reset so that an acknowledge that matches nothing is sampled at the given clk_media edge
+  // after the release, 0 being the last edge before it
+  task automatic release_core_with_ack(int sample_edge);
+    if (sample_edge <= 1) begin
+      @(posedge clk_media);
+      #0.2ns;
+      media.present_ack(0, 5'd31);
+      repeat (2 - sample_edge) @(posedge clk_media);
+      #0.2ns;
+      core_reset_off();
+    end else begin
+      @(posedge clk_media);
+      #0.2ns;
+      core_reset_off();
+      repeat (sample_edge - 2) @(posedge clk_media);
+      #0.2ns;
+      media.present_ack(0, 5'd31);
+    end
+  endtask
+
+  task automatic release_media_with_ack(int sample_edge);
+    if (sample_edge <= 1) begin
+      @(posedge clk_media);
+      #0.2ns;
+      media.present_ack(0, 5'd31);
+      repeat (2 - sample_edge) @(posedge clk_media);
+      #0.2ns;
+      media_reset_off();
+    end else begin
+      @(posedge clk_media);
+      #0.2ns;
+      media_reset_off();
+      repeat (sample_edge - 2) @(posedge clk_media);
+      #0.2ns;
+      media.present_ack(0, 5'd31);
+    end
+  endtask
+
+  task automatic wait_ports_open(string what);
+    for (int i = 0; i < 5000 && ports_closed; i++)
+      @(posedge clk_core);
+    if (ports_closed)
+      fail($sformatf("host ports never opened after %s", what));
+  endtask
+
+  // queues a register read and returns just after the pclk edge before the one at which the unit decodes its
+  // access phase, so that a reset pin changed 1 ns later meets the decode at its first edge
+  task automatic read_before_decode(logic [11:0] addr);
+    apb_sync();
+    repeat (4) @(posedge pclk);
+    #0.3ns;
+    reg_check(addr, 0);
+    repeat (3) @(posedge pclk);
+  endtask
+
+  task automatic set_test_mode(bit value);
+    test_mode = value;
+    model.reset_bypass = value;
   endtask
 
   task automatic start_unit();
@@ -1660,6 +1737,117 @@ module wgu_tb;
     traffic_on = 0;
     wait_until_idle(40000, "after the core resets");
     check_registers();
+
+    // an acknowledge that matches nothing, sampled at each clk_media edge around the release: dropped without a
+    // count while the synchronizer holds the media side, counted from the edge after it
+    media.ack_latency = 40;
+    for (int sample_edge = 0; sample_edge <= 5; sample_edge++)
+      ack_across_core_reset(sample_edge, sample_edge >= 3);
+    set_test_mode(1);
+    for (int sample_edge = 0; sample_edge <= 2; sample_edge++)
+      ack_across_core_reset(sample_edge, sample_edge >= 1);
+    core_reset_bypass();
+    set_test_mode(0);
+    reg_write(REG_SEQ_START, model.last_sequence + 1);
+    reg_write(REG_LOAD, 1);
+    settle();
+    push_group(0, wgu_stimulus::random_base(), 16'h00ff, 1);
+    wait_until_idle(5000, "after the core resets in test mode");
+    check_registers();
+  endtask
+
+  task automatic ack_across_core_reset(int sample_edge, bit counted);
+    logic [31:0] value;
+    string mode;
+    mode = "";
+    if (test_mode)
+      mode = " with test_mode at 1";
+    core_reset_on();
+    #(20ns);
+    host_forgets();
+    #(80ns);
+    release_core_with_ack(sample_edge);
+    wait_ports_open("a core reset");
+    reg_read(REG_CNT_ACK_ERRORS, value);
+    if (value != 32'(counted))
+      fail($sformatf("CNT_ACK_ERRORS reads %0d after an acknowledge sampled at the clk_media edge %0d after rst_core_n rose%s, expected %0d",
+                     value, sample_edge, mode, counted));
+    check_registers();
+  endtask
+
+  // rst_core_n with test_mode at 1, in each of its three domains. The first pulse falls while a line is being
+  // sent: return_out is zero after the first clk_core edge, and no media write begins after the first clk_media
+  // edge. The second pulse falls and rises 1 ns after a pclk edge, so that core register reads meet the unit's
+  // decode at the first pclk edge after each change. The first read ends with slverr as soon as a read of CTRL,
+  // and the second waits for the core and ends without slverr. An acknowledge sampled at the first clk_media edge
+  // after the rise is counted, and return_out passes return_in from the second clk_core edge after each rise.
+  task automatic core_reset_bypass();
+    logic [287:0] sampled;
+    logic [31:0] value;
+    int local_waits;
+
+    // the first pulse, in a stream of line writes
+    reg_write(REG_SEQ_START, model.last_sequence + 1);
+    reg_write(REG_LOAD, 1);
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      int tag;
+      take_tag(tag);
+      push_group(tag, wgu_stimulus::random_base(), 16'hffff, 0);
+    end
+    @(line_started);
+    #0.2ns;
+    core_reset_on();
+    @(posedge clk_core);
+    #0.02ns;
+    if (return_out != '0)
+      fail("return_out is not zero after the first clk_core edge of the core reset with test_mode at 1");
+    #(20ns);
+    host_forgets();
+    #(80ns);
+    @(posedge clk_core);
+    #0.2ns;
+    core_reset_off();
+    sampled = return_in;
+    repeat (2) @(posedge clk_core);
+    #0.02ns;
+    if (return_out != sampled)
+      fail("return_out does not pass return_in from the second clk_core edge after the core reset with test_mode at 1");
+    wait_ports_open("the core reset in a line stream");
+    wait_until_idle(20000, "the core reset in a line stream");
+
+    // the second pulse, timed to pclk
+    reg_check(REG_CTRL, 0);
+    apb_sync();
+    local_waits = apb_result_waits;
+    read_before_decode(REG_CNT_COMMITTED);
+    #1ns;
+    core_reset_on();
+    apb_sync();
+    if (apb_result_waits != local_waits)
+      fail($sformatf("a core register read decoded at the first pclk edge of the core reset took %0d wait states with test_mode at 1, a read of CTRL %0d",
+                     apb_result_waits, local_waits));
+    host_forgets();
+    #(100ns);
+    read_before_decode(REG_CNT_COMMITTED);
+    @(posedge clk_media);
+    #0.2ns;
+    media.present_ack(0, 5'd31);
+    @(posedge clk_media);
+    #0.2ns;
+    core_reset_off();
+    sampled = return_in;
+    repeat (2) @(posedge clk_core);
+    #0.02ns;
+    if (return_out != sampled)
+      fail("return_out does not pass return_in from the second clk_core edge after the core reset with test_mode at 1");
+    apb_sync();
+    wait_ports_open("the core reset timed to pclk");
+    reg_read(REG_CNT_ACK_ERRORS, value);
+    if (value != 1)
+      fail($sformatf("CNT_ACK_ERRORS reads %0d after an acknowledge sampled at the first clk_media edge after rst_core_n rose with test_mode at 1, expected 1",
+                     value));
+    check_registers();
   endtask
 
   task automatic test_media_reset();
@@ -1866,6 +2054,77 @@ module wgu_tb;
       wait_until_idle(40000, "after the first-cycle credits");
       check_registers();
     end
+
+    // an acknowledge that matches nothing, sampled at the first three clk_media edges after the release, then with
+    // test_mode at 1 at the last edge before it and the first after it
+    for (int sample_edge = 1; sample_edge <= 3; sample_edge++)
+      ack_across_media_reset(sample_edge, sample_edge >= 3);
+    set_test_mode(1);
+    for (int sample_edge = 0; sample_edge <= 1; sample_edge++)
+      ack_across_media_reset(sample_edge, sample_edge >= 1);
+    media_reset_bypass();
+    set_test_mode(0);
+    wait_until_idle(40000, "after the media resets in test mode");
+    check_registers();
+  endtask
+
+  task automatic ack_across_media_reset(int sample_edge, bit counted);
+    logic [31:0] count_before;
+    logic [31:0] value;
+    string mode;
+    mode = "";
+    if (test_mode)
+      mode = " with test_mode at 1";
+    reg_read(REG_CNT_ACK_ERRORS, count_before);
+    media_reset_on();
+    #(100ns);
+    release_media_with_ack(sample_edge);
+    wait_core(100);
+    reg_read(REG_CNT_ACK_ERRORS, value);
+    if (value - count_before != 32'(counted))
+      fail($sformatf("CNT_ACK_ERRORS rose by %0d after an acknowledge sampled at the clk_media edge %0d after rst_media_n rose%s, expected %0d",
+                     value - count_before, sample_edge, mode, counted));
+    check_registers();
+  endtask
+
+  // rst_media_n with test_mode at 1, in both of its domains. It falls while a line is being sent: host_rd_ready
+  // is 0 after the first clk_core edge and the media ports send nothing after the first clk_media edge. It rises
+  // with an acknowledge sampled at the first clk_media edge after it, which is counted, and host_rd_ready is 1
+  // after the first clk_core edge.
+  task automatic media_reset_bypass();
+    logic [31:0] count_before;
+    logic [31:0] value;
+    reg_read(REG_CNT_ACK_ERRORS, count_before);
+    for (int i = 0; i < 3; i++) begin
+      int tag;
+      take_tag(tag);
+      push_group(tag, wgu_stimulus::random_base(), 16'hffff, 0);
+    end
+    @(line_started);
+    #0.2ns;
+    if (!host_rd_ready)
+      fail("host_rd_ready is 0 before the media reset with no read waiting");
+    media_reset_on();
+    @(posedge clk_core);
+    #0.02ns;
+    if (host_rd_ready)
+      fail("host_rd_ready is 1 after the first clk_core edge of the media reset with test_mode at 1");
+    #(100ns);
+    @(posedge clk_media);
+    #0.2ns;
+    media.present_ack(0, 5'd31);
+    @(posedge clk_media);
+    #0.2ns;
+    media_reset_off();
+    @(posedge clk_core);
+    #0.02ns;
+    if (!host_rd_ready)
+      fail("host_rd_ready is 0 after the first clk_core edge after the media reset with test_mode at 1");
+    wait_until_idle(20000, "the media reset in a line stream");
+    reg_read(REG_CNT_ACK_ERRORS, value);
+    if (value - count_before != 1)
+      fail($sformatf("CNT_ACK_ERRORS rose by %0d after an acknowledge sampled at the first clk_media edge after rst_media_n rose with test_mode at 1, expected 1",
+                     value - count_before));
   endtask
 
   task automatic test_apb_reset();
@@ -1992,20 +2251,93 @@ module wgu_tb;
       expect_exact_counters("after the timeouts across presetn");
     end
 
-    // with test_mode at 1 each reset pin acts on its domain directly, and presetn still clears the registers
-    reg_write(REG_SEQ_START, 32'h1234_5678);
-    reg_write(REG_TIMEOUT, 77);
-    reg_write(REG_OPEN_LIMIT, 5);
-    settle();
-    test_mode = 1;
-    repeat (3) @(posedge pclk);
-    apb_reset_on();
-    #(100ns);
-    apb_reset_off();
-    repeat (3) @(posedge pclk);
-    test_mode = 0;
-    settle();
-    check_registers();
+    // presetn with test_mode at 1, in both of its domains. Each pulse falls during a stream of repeated beats to
+    // an open group and rises 1 ns after a pclk edge, and a read of TIMEOUT is held open across the rise. Without
+    // and with test_mode the pclk edges from the rise to the end of that read, and CNT_BEATS less the beats taken
+    // after the rise, must differ by exactly two. With test_mode at 1 the read is decoded at the first pclk edge
+    // after presetn falls, and it must not end before presetn rises. Every register then holds its reset value.
+    begin
+      int read_end [2];
+      int beat_offset [2];
+      for (int mode = 0; mode < 2; mode++) begin
+        host_beat_t beats[$];
+        int tag;
+        int release_cycle;
+        int release_pclk;
+        int beats_before;
+        int gaps;
+        logic [31:0] value;
+        reg_write(REG_SEQ_START, 32'h1234_5678);
+        reg_write(REG_TIMEOUT, 77);
+        reg_write(REG_OPEN_LIMIT, 5);
+        settle();
+        take_tag(tag);
+        wgu_stimulus::make_group(tag, wgu_stimulus::random_base(), 16'hffff, 0, beats);
+        for (int i = 0; i < 30; i++)
+          write_queue.push_back(beats[i]);
+        for (int i = 0; i < 400; i++) begin
+          host_beat_t repeated;
+          repeated = beats[2 + i % 28];
+          repeated.data = wgu_stimulus::random_data();
+          write_queue.push_back(repeated);
+        end
+        sustained_cycles.delete();
+        logging_beats = 1;
+        set_test_mode(mode);
+        wait_beats(beats_taken + 100, 1000, "the stream before presetn");
+        if (mode == 1) begin
+          read_before_decode(REG_TIMEOUT);
+          #1ns;
+          apb_reset_on();
+        end else begin
+          @(posedge pclk);
+          #1ns;
+          apb_reset_on();
+          #(50ns);
+          reg_check(REG_TIMEOUT, 0);
+        end
+        #(100ns);
+        @(posedge pclk);
+        #1ns;
+        release_cycle = core_cycle;
+        release_pclk = pclk_cycle;
+        beats_before = beats_taken;
+        apb_reset_off();
+        apb_sync();
+        read_end[mode] = apb_result_cycle - release_pclk;
+        while (write_queue.size() > 0 || host_wr_valid)
+          @(posedge clk_core);
+        wait_core(20);
+        logging_beats = 0;
+        gaps = 0;
+        for (int c = release_cycle - 8; c <= release_cycle + 8; c++) begin
+          bit taken;
+          taken = 0;
+          foreach (sustained_cycles[i])
+            taken |= sustained_cycles[i] == c;
+          gaps += !taken;
+        end
+        if (gaps > 0)
+          fail($sformatf("the stream of beats had %0d gaps around the release of presetn", gaps));
+        reg_read(REG_CNT_BEATS, value);
+        beat_offset[mode] = int'(value) - (beats_taken - beats_before);
+        write_queue.push_back(beats[30]);
+        write_queue.push_back(beats[31]);
+        wait_until_idle(20000, "the stream across presetn");
+        set_test_mode(0);
+        check_registers();
+        reg_write(REG_CTRL, 1);
+        settle();
+      end
+      $display("presetn: a read held across the release ends %0d and %0d pclk edges after it, CNT_BEATS less the beats after it %0d and %0d, without and with test_mode",
+               read_end[0], read_end[1], beat_offset[0], beat_offset[1]);
+      if (read_end[1] != read_end[0] - 2)
+        fail($sformatf("with test_mode at 1 a read held across presetn ended %0d pclk edges after the release, without it %0d",
+                       read_end[1], read_end[0]));
+      if (beat_offset[1] != beat_offset[0] + 2)
+        fail($sformatf("with test_mode at 1 CNT_BEATS counted %0d beats against those taken after presetn rose, without it %0d",
+                       beat_offset[1], beat_offset[0]));
+    end
   endtask
 
   task automatic test_same_base();
