@@ -62,7 +62,7 @@ acknowledges, the count and the media reads, clears the record flag of every
 SEALING group and the line counts of every SEALED group, and lets the commit
 engine replay. Each reset takes one step, which stands for
 the whole time the reset is asserted. Any OPEN group that is not complete may
-time out at any step.
+time out at any step, if it opened with the timeout on.
 
 Software may write ``ENABLE`` to 0 once a run, and opening beats wait while it
 is 0. Software writes it back to 1 when no group is OPEN, or earlier if an
@@ -71,6 +71,12 @@ of the port, because the groups behind that beat cannot finish. The host
 presents no opening beat while ``ENABLE`` is 0 and one of its groups still has
 beats to send, and none while ``OPEN_LIMIT`` of its groups have no completion
 and one of them still has beats to send.
+
+A ``presetn`` also takes ``ENABLE`` to 0, and it sets the core's ``TIMEOUT`` to
+its reset value, which is not 0. Each group takes the timeout setting, on or
+off, that the core holds when it opens, and only a group that opened with the
+timeout on can time out. Software may also turn the timeout on or off once a
+run.
 
 A message that a state does not expect is an error. This covers a beat that is
 dropped although its group was not aborted, an acknowledge that matches no
@@ -241,6 +247,12 @@ system, and the models fix it as follows.
   beat, which would leave the host's own rule for ``ENABLE`` unchecked.
 * Among eligible groups the message model lets any group seal first, and the
   pipeline model seals the lowest tag as the specification states.
+* A group keeps the ``TIMEOUT`` that the core held when it opened, also
+  across ``presetn``, as *Interface of the write-group unit* states in section
+  Group life cycle. A group that opened with the timeout off and whose beats
+  wait behind an opening beat after ``presetn`` is therefore not ended by the
+  reset value of ``TIMEOUT``, and it finishes only because software sets
+  ``ENABLE`` again.
 * The clock crossings, credits and the controller's latency are any number of
   steps. The pipeline model's acknowledge can come in the cycle after its
   write, which is earlier than any real crossing allows.
@@ -277,6 +289,14 @@ Counterexamples
      - the host presents no opening beat while the unit is not enabled and one
        of its groups still has beats to send
      - ``HOST_OPENS_WHILE_ENABLED``
+   * - group held across ``presetn``
+     - the reset value of ``TIMEOUT`` ends a group held behind a waiting
+       opening beat after ``presetn``, so software may wait for every open
+       group
+     - a group keeps the ``TIMEOUT`` it opened with, and software excepts a
+       group held behind an opening beat that was presented while ``ENABLE``
+       was 1
+     - ``HELD_GROUPS_EXCEPTED``
    * - commit read starved
      - a commit read always yields to a forward read
      - a commit read that has lost its bank to a forward read goes ahead of the
@@ -326,6 +346,17 @@ waits for tag 1 before it sets ``ENABLE`` again waits for good. The trace has
 7 steps. Here the host could have held the opening beat back, so the rule is
 placed on the host.
 
+Group held across ``presetn``. This earlier rule was a reading of this
+document, not of the interface, which did not say which ``TIMEOUT`` applies to
+an open group. The host opens tag 1 with one beat while the timeout is off and
+presents the opening beat of tag 0, and ``presetn`` then takes ``ENABLE`` to 0
+before the unit takes that beat. The beat waits and the rest of tag 1 waits
+behind it. Tag 1 keeps the timeout off that it opened with, so software that
+waits for every open group before it sets ``ENABLE`` again waits for good. The
+trace has 7 steps. It is the trace of the write port held while ``ENABLE`` is
+0, with ``presetn`` in place of the write, and the same exception in
+software's rule removes it.
+
 Commit read starved. Tag 0 with line 0 is SEALED and its commit read waits for
 bank 0 while forwards of line 0 stream from banks 0 and 1. A forward reads
 bank 0 in one cycle. In the next, a host write of beat 0 of line 0 of another
@@ -345,8 +376,9 @@ Results
 ``make model`` ran every configuration with rumur 2025.02.02, two threads and
 the C compiled with ``-O2 -mcx16``, on a shared machine. Every run found no
 error. Settings not listed are those in the model file: three tags, one base,
-two lines, two log slots, ``OPEN_LIMIT`` 3, one timeout, no ``ENABLE`` write, a
-write queue of three and two writes in the controller.
+two lines, two log slots, ``OPEN_LIMIT`` 3, one timeout, no ``ENABLE`` write, no
+``presetn``, the timeout on, a write queue of three and two writes in the
+controller.
 
 .. list-table::
    :header-rows: 1
@@ -358,39 +390,44 @@ write queue of three and two writes in the controller.
    * - ``messages_traffic``
      - 4 openings, 1 read, no reset
      - 3,445,440
-     - 75
+     - 76
    * - ``messages_reads``
      - 3 openings, 2 reads, no reset
      - 2,207,352
-     - 53
+     - 52
    * - ``messages_bases``
      - 3 openings, 1 read, 2 bases, no timeout, no reset
      - 3,901,096
-     - 85
+     - 91
    * - ``messages_open_limit``
      - 4 openings, 1 read, ``OPEN_LIMIT`` 2, no timeout
      - 740,822
-     - 13
+     - 16
    * - ``messages_enable``
      - 3 openings, 1 read, one ``ENABLE`` write of 0
      - 1,448,370
-     - 30
+     - 37
    * - ``messages_core_reset``
      - 3 openings, 1 read, 1 core reset
      - 1,373,400
-     - 31
+     - 37
    * - ``messages_media_reset``
      - 3 openings, 1 read, 1 media reset
      - 1,805,730
-     - 41
+     - 47
    * - ``messages_both_resets``
      - 2 tags, 3 openings, 1 read, 1 core and 1 media reset
      - 2,374,435
-     - 34
+     - 35
+   * - ``messages_apb_reset``
+     - 3 openings, 1 read, 1 ``presetn``, the timeout off at the start and
+       written once
+     - 8,131,244
+     - 193
    * - ``pipeline``
      - 2 tags, 3 openings, 2 reads, ``OPEN_LIMIT`` 2, one timeout
      - 725,162
-     - 107
+     - 112
 
 ``make model-counterexamples`` turns each switch off and passes only when the
 expected error appears. The checker stops at the first error, so the length
@@ -418,6 +455,11 @@ threads, so a trace can differ in length from one run to the next.
      - 7
    * - ``fault_opening_while_disabled``
      - 2 tags, 2 openings, no timeout, no host rule for ``ENABLE``
+     - deadlock
+     - 7
+   * - ``fault_presetn_enable_wait``
+     - 2 tags, 2 openings, 1 ``presetn``, the timeout off at the start,
+       software waits for every open group
      - deadlock
      - 7
    * - ``fault_commit_starved``
@@ -448,10 +490,9 @@ What the models leave out
   between the two beats of a line is left to the testbench.
 * Back-pressure from ``host_rsp_ready`` and ``host_done_ready``, and the
   completion queue in the pipeline model.
-* ``presetn``, ``LOAD`` and the settings other than ``ENABLE`` and
-  ``OPEN_LIMIT``. The ``presetn`` row says that groups already open finish,
-  but a group held behind a waiting opening beat is ended by the open
-  timeout, which the reset value of ``TIMEOUT`` turns on. This is not checked.
+* ``LOAD``, the counters and the settings other than ``ENABLE``,
+  ``OPEN_LIMIT`` and whether ``TIMEOUT`` is 0. ``presetn`` is modelled only
+  by its effect on ``ENABLE`` and ``TIMEOUT``, in one configuration.
 * The sequence number does not wrap and the log has two slots instead of at
   least 64.
 * Resets in the pipeline model, and any step inside a reset. Each reset is one

@@ -14,6 +14,7 @@ MODEL_RUNS := \
   messages_core_reset \
   messages_media_reset \
   messages_both_resets \
+  messages_apb_reset \
   pipeline
 
 messages_traffic.source := wgu_messages.m
@@ -40,6 +41,9 @@ messages_media_reset.set := TAGS=3 OPENINGS=3 READS=1 CORE_RESETS=0 MEDIA_RESETS
 messages_both_resets.source := wgu_messages.m
 messages_both_resets.set := TAGS=2 OPENINGS=3 READS=1 CORE_RESETS=1 MEDIA_RESETS=1
 
+messages_apb_reset.source := wgu_messages.m
+messages_apb_reset.set := TAGS=3 OPENINGS=3 READS=1 CORE_RESETS=0 MEDIA_RESETS=0 APB_RESETS=1 TIMEOUT_ON=false TIMEOUT_WRITES=1
+
 pipeline.source := wgu_pipeline.m
 pipeline.set :=
 
@@ -49,6 +53,7 @@ MODEL_FAULTS := \
   fault_open_limit \
   fault_enable_wait \
   fault_opening_while_disabled \
+  fault_presetn_enable_wait \
   fault_commit_starved
 
 fault_unstarted_write_kept.source := wgu_messages.m
@@ -66,6 +71,10 @@ fault_enable_wait.expect := deadlock
 fault_opening_while_disabled.source := wgu_messages.m
 fault_opening_while_disabled.set := TAGS=2 OPENINGS=2 READS=1 CORE_RESETS=0 MEDIA_RESETS=0 TIMEOUTS=0 DISABLES=1 HOST_OPENS_WHILE_ENABLED=false
 fault_opening_while_disabled.expect := deadlock
+
+fault_presetn_enable_wait.source := wgu_messages.m
+fault_presetn_enable_wait.set := TAGS=2 OPENINGS=2 READS=1 CORE_RESETS=0 MEDIA_RESETS=0 APB_RESETS=1 TIMEOUT_ON=false HELD_GROUPS_EXCEPTED=false
+fault_presetn_enable_wait.expect := deadlock
 
 fault_commit_starved.source := wgu_pipeline.m
 fault_commit_starved.set := COMMIT_READ_AGES=false

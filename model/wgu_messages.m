@@ -11,6 +11,9 @@ const
   CORE_RESETS: 0;
   MEDIA_RESETS: 0;
   DISABLES: 0;
+  APB_RESETS: 0;
+  TIMEOUT_ON: true;
+  TIMEOUT_WRITES: 0;
   QUEUE_DEPTH: 3;
   FLIGHT_DEPTH: 2;
 
@@ -48,6 +51,7 @@ type
     lines_sent: 0..LINES;
     lines_acked: 0..LINES;
     overtaken: 0..TAGS;
+    timed: boolean;
   end;
 
   kind_t: enum { LOG, LINE };
@@ -122,6 +126,7 @@ var
   core_ready: boolean;
   core_epoch: epoch_t;
   enabled: boolean;
+  timeout_on: boolean;
 
   queue: array [0..QUEUE_DEPTH-1] of write_t;
   queue_count: 0..QUEUE_DEPTH;
@@ -154,6 +159,8 @@ var
   core_resets: 0..CORE_RESETS;
   media_resets: 0..MEDIA_RESETS;
   disables: 0..DISABLES;
+  apb_resets: 0..APB_RESETS;
+  timeout_writes: 0..TIMEOUT_WRITES;
   timeouts: 0..TIMEOUTS;
 
   -- media contents and history
@@ -473,6 +480,7 @@ begin
   core_ready := true;
   core_epoch := 0;
   enabled := true;
+  timeout_on := TIMEOUT_ON;
 
   undefine queue;
   queue_count := 0;
@@ -501,6 +509,8 @@ begin
   core_resets := 0;
   media_resets := 0;
   disables := 0;
+  apb_resets := 0;
+  timeout_writes := 0;
   timeouts := 0;
 
   for a: base_t do
@@ -605,6 +615,7 @@ begin
   group[t].received[write_head.line][write_head.beat] := true;
   group[t].generation := write_head.generation;
   group[t].overtaken := 0;
+  group[t].timed := timeout_on;
   staging[t][write_head.line][write_head.beat] := write_head.generation;
   if complete(t) then
     complete_order[complete_count] := t;
@@ -641,10 +652,10 @@ begin
   write_head_valid := false;
 end;
 
--- open timeout
+-- open timeout, under the setting that the group opened with
 ruleset t: tag_t do
   rule "open timeout"
-    timeouts < TIMEOUTS & group[t].state = OPEN & !complete(t)
+    timeouts < TIMEOUTS & group[t].state = OPEN & !complete(t) & group[t].timed
   ==>
   begin
     timeouts := timeouts + 1;
@@ -1039,6 +1050,25 @@ begin
   last_record := 0;
   last_line_seq := 0;
   last_line := 0;
+end;
+
+-- presetn takes ENABLE to 0 and TIMEOUT to its reset value, which is not 0.
+-- open groups keep the timeout that they opened with.
+rule "APB reset"
+  apb_resets < APB_RESETS
+==>
+begin
+  apb_resets := apb_resets + 1;
+  enabled := false;
+  timeout_on := true;
+end;
+
+rule "software writes TIMEOUT"
+  timeout_writes < TIMEOUT_WRITES
+==>
+begin
+  timeout_writes := timeout_writes + 1;
+  timeout_on := !timeout_on;
 end;
 
 -- ENABLE written by software
