@@ -472,11 +472,30 @@ Acknowledges may return in any order and are matched by tag. The controller
 must send no acknowledge, after its own reset, for a write it took before
 that reset.
 
+.. list-table::
+   :header-rows: 1
+
+   * - acknowledge
+     - outcome
+   * - record, group SEALING, record sent
+     - The group becomes SEALED.
+   * - line, group SEALED, fewer lines acknowledged than sent
+     - Counted. When every expected line is acknowledged the group is
+       released, its slot is freed and a completion with status 0 is queued.
+   * - any other
+     - Dropped and counted in ``CNT_ACK_ERRORS``.
+
+The media domain keeps a count of writes sent and not yet acknowledged (a
+record or a whole line is one write). Only the media reset clears it. A write
+that is buffered on the media side but not yet started when the core reset
+arrives there is discarded, so it can never be sent after the host ports
+have opened again.
+
 An acknowledge sampled at an edge at which the media domain is held in the
 core reset or in the media reset (see `Clocks and resets`_) is dropped and not
-counted. Every other acknowledge has the outcome in the table below. After
-``rst_core_n`` rises no group can match an acknowledge until the host ports
-have opened again, so ``CNT_ACK_ERRORS`` counts exactly these.
+counted. Every other acknowledge has the outcome above. After ``rst_core_n``
+rises no group can match an acknowledge until the host ports have opened
+again, so ``CNT_ACK_ERRORS`` then counts exactly as the table below shows.
 
 .. list-table::
    :header-rows: 1
@@ -500,25 +519,6 @@ have opened again, so ``CNT_ACK_ERRORS`` counts exactly these.
 The same edges apply after ``rst_media_n`` rises. The count of unacknowledged
 writes in the media domain is lowered by every acknowledge sampled outside the
 media reset, including those dropped here during and after a core reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - acknowledge
-     - outcome
-   * - record, group SEALING, record sent
-     - The group becomes SEALED.
-   * - line, group SEALED, fewer lines acknowledged than sent
-     - Counted. When every expected line is acknowledged the group is
-       released, its slot is freed and a completion with status 0 is queued.
-   * - any other
-     - Dropped and counted in ``CNT_ACK_ERRORS``.
-
-The media domain keeps a count of writes sent and not yet acknowledged (a
-record or a whole line is one write). Only the media reset clears it. A write
-that is buffered on the media side but not yet started when the core reset
-arrives there is discarded, so it can never be sent after the host ports
-have opened again.
 
 APB port (north, ``pclk``)
 --------------------------
@@ -795,8 +795,9 @@ opening beat is taken, and the group keeps it until it completes or aborts,
 whatever is later written to ``TIMEOUT`` and across ``presetn``. A group that
 opened with ``TIMEOUT`` at 0 therefore never times out, also once ``presetn``
 has restored the reset value, and a group that opened with a nonzero value
-aborts at that value even if ``TIMEOUT`` is 0 by then. The abort happens between ``TIMEOUT`` x 64 and
-``TIMEOUT`` x 64 + 72 cycles after its opening beat was taken. An aborted
+aborts at that value even if ``TIMEOUT`` is 0 by then. The abort happens
+between ``TIMEOUT`` x 64 and ``TIMEOUT`` x 64 + 72 cycles after its opening
+beat was taken. An aborted
 group writes nothing to media and its completion has status 1. A timeout
 that falls in the same cycle as the beat that completes the group loses, and
 the group goes on to seal.
