@@ -1756,15 +1756,20 @@ module wgu_tb;
     check_registers();
   endtask
 
+  // each pulse also meets a core register read that the unit decodes at the first pclk edge after the fall, which
+  // must end with slverr and 0 whether it is still waiting for the core or not yet started
   task automatic ack_across_core_reset(int sample_edge, bit counted);
     logic [31:0] value;
     string mode;
     mode = "";
     if (test_mode)
       mode = " with test_mode at 1";
+    read_before_decode(REG_CNT_BEATS);
+    #1ns;
     core_reset_on();
     #(20ns);
     host_forgets();
+    apb_sync();
     #(80ns);
     release_core_with_ack(sample_edge);
     wait_ports_open("a core reset");
