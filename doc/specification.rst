@@ -1026,14 +1026,22 @@ the design against it at the ports. The testbench's runs are these.
      - every register, wait states, error cases, ``LOAD``
    * - ``test=core_reset``
      - core reset alone in mid-commit, also between the two beats of a line,
-       acknowledges of writes from before the reset
+       acknowledges of writes from before the reset, ``CNT_ACK_ERRORS`` after
+       an acknowledge at each ``clk_media`` edge from the last before the
+       release to the fifth after it, a core register read decoded at the
+       first ``pclk`` edge of the reset, ``test_mode`` at 1 in all three
+       domains of ``rst_core_n``
    * - ``test=media_reset``
      - media reset alone after the pointers have wrapped, replay, the
        63-credit ceiling and single credits on both media ports, a record
-       ahead of queued lines, credits in the first cycle after the reset
+       ahead of queued lines, credits in the first cycle after the reset,
+       acknowledges at the first three ``clk_media`` edges after the release,
+       ``test_mode`` at 1 in both domains of ``rst_media_n``
    * - ``test=apb_reset``
-     - ``presetn`` alone in mid-traffic, timeouts across ``presetn``,
-       ``presetn`` with ``test_mode`` at 1
+     - ``presetn`` alone in mid-traffic, groups opened with ``TIMEOUT`` 16 and
+       0 and kept open across ``presetn``, under the reset value and under a
+       value written after it, ``test_mode`` at 1 in both domains of
+       ``presetn``
    * - ``test=same_base``
      - interleaved, overlapping and sequential groups at one base, every
        ordered pair of slots reopened behind an older complete group
@@ -1072,7 +1080,45 @@ slightly out of order. ``test=core_reset`` raises the acknowledge latency to
 holds back the returns and releases them one at a time. For the ceiling the
 first credit comes at the second ``clk_media`` edge after the release, when
 the unit's reset synchronizer lets its media side go, and for the last check
-of the run it comes at the first.
+of the run it comes at the first. For the checks at a given edge the model
+drives one acknowledge in a chosen cycle, also during its own reset.
+
+The bypass of the reset synchronizers is checked at the ports, for each pin
+in every domain that it resets, with ``test_mode`` at 1 and functional
+traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin and domain
+     - pin falls
+     - pin rises
+   * - ``rst_core_n``, ``clk_core``
+     - ``return_out`` is 0 after the first edge
+     - after the second edge ``return_out`` carries the ``return_in`` of the
+       first
+   * - ``rst_core_n``, ``clk_media``
+     - no write begins on ``media_wr`` after the first edge
+     - an acknowledge at the first edge is counted
+   * - ``rst_core_n``, ``pclk``
+     - a core register read decoded at the first edge ends with
+       ``apb_slverr`` after as many wait states as a read of ``CTRL``
+     - a core register read decoded at the first edge ends without
+       ``apb_slverr``
+   * - ``rst_media_n``, ``clk_core``
+     - ``host_rd_ready`` is 0 after the first edge
+     - ``host_rd_ready`` is 1 after the first edge
+   * - ``rst_media_n``, ``clk_media``
+     - neither media port sends after the first edge
+     - an acknowledge at the first edge is counted
+   * - ``presetn``, ``pclk``
+     - a read decoded at the first edge does not end before the pin rises
+     - a read held across the rise ends two edges sooner than with
+       ``test_mode`` at 0
+   * - ``presetn``, ``clk_core``
+     - not checked
+     - ``CNT_BEATS`` counts two more beats of a gap-free stream than with
+       ``test_mode`` at 0
 
 The four-state reset check simulates the netlist from unknown state and fails
 if any control output is unknown after reset, including with the core released
@@ -1094,22 +1140,34 @@ These weaknesses and misses remain.
   the final netlist, and the interface does not define it in functional mode.
   It was taken out, and ``scan_out`` is checked only by the scan shift
   simulation.
-* A group open across ``presetn`` is taken to keep the timeout it opened with,
-  as the RTL does. The interface does not say which ``TIMEOUT`` applies to an
-  open group, and with ``TIMEOUT`` at 0 before ``presetn`` the reading of
-  *Protocol models of the write-group unit* (the reset value turns the timeout
-  on) differs from the RTL. That case is not tested.
+* A group keeps the ``TIMEOUT`` that it opened with, across ``presetn`` too,
+  as the interface now states and the RTL does. ``test=apb_reset`` checks a
+  group opened with ``TIMEOUT`` 16 and one opened with it at 0, both open
+  across ``presetn``, once under the reset value and once under a value
+  written after it. The message model follows the same rule. A write of
+  ``TIMEOUT`` while a group is open, without ``presetn``, is not tested on its
+  own, and the group opened with ``TIMEOUT`` at 0 is held open past the
+  reset value's 65,536 cycles only once.
 * The commit latency is checked only as a lower bound, because the interface
   gives no upper figure.
-* ``CNT_ACK_ERRORS`` after a core reset is a range as wide as the
-  acknowledges of old writes that arrive in the first three ``clk_media``
-  periods after the release, since the interface does not say in which of
-  those cycles the acknowledge queue takes one again. An acknowledge sampled
-  at the second edge after the release is dropped without being counted.
-  Other events in the 24 core cycles after a reset release also count only as
-  possible. Every run keeps traffic out of that window except
-  ``test=apb_reset``, whose first ``presetn`` falls in mid-traffic, so its
-  counters are checked as ranges there.
+* ``CNT_ACK_ERRORS`` after a core reset is now exact. By the interface an
+  acknowledge sampled at the first or second ``clk_media`` edge after
+  ``rst_core_n`` or ``rst_media_n`` rises, the two edges of the synchronizer,
+  is dropped without a count, and one sampled from the third edge on is
+  counted when it matches nothing. ``test=core_reset`` reads the counter
+  after an acknowledge at each edge from the last before the release to the
+  fifth after it and finds 0, 0, 0, 1, 1, 1, and with ``test_mode`` at 1 it
+  finds 0, 1, 1 for the last edge before and the first two after.
+  ``test=media_reset`` finds 0, 0, 1 after a media reset and 0, 1 with
+  ``test_mode`` at 1. The RTL meets the rule at every edge (testbench of
+  293117b, see `RTL freeze`_). Note that an
+  acknowledge sampled at the second edge reaches the acknowledge queue at the
+  third, once the queue has left its clear, and is lost only because the
+  queue reports full for one edge after the clear. Other events in the 24 core
+  cycles after a reset release still count only as possible. Every run keeps
+  traffic out of that window except ``test=apb_reset``, whose first
+  ``presetn`` falls in mid-traffic, so its counters are checked as ranges
+  there.
 * ``CNT_STALL_CYCLES`` is exact after one waiting read. With reads of every
   slot waiting in turn it is checked only as nonzero.
 * Forward latency is exact under host writes only. Under commit reads the
@@ -1117,8 +1175,16 @@ These weaknesses and misses remain.
 * A record ahead of queued lines is checked against the 73 line beats that
   the queue, the sender and the commit engine's push buffer can hold, not to
   the cycle.
-* The bypass of the reset synchronizers in ``test_mode`` is tested for
-  ``presetn`` alone.
+* The bypass of the reset synchronizers is tested for every pin in every
+  domain that it resets, on both edges of the pin, except the fall of
+  ``presetn`` in the ``clk_core`` domain. That fall shows at the ports only
+  when an opening beat meets ``ENABLE`` at 0 in the first core cycles of
+  ``presetn``, which the reference model does not follow to the cycle. The
+  rise of ``presetn`` is checked in both its domains against the same pulse
+  with ``test_mode`` at 0, two edges apart, because the interface gives no
+  absolute cycle for the end of an APB access or for the first beat counted.
+  Each check was seen to fail on a copy of the RTL whose synchronizer for
+  that pin and domain had no bypass.
 * Two mutants are left that change an output only while its valid is 0:
   ``media_rd_addr`` and ``media_rd_id`` loaded in every cycle instead of only
   when a request is sent, and the staging bank mux register loaded in every
@@ -1138,6 +1204,34 @@ branches (run ``signoff-m7-width``). From then
 on the RTL changes only for a reason from a report, a review or a failing
 test, and each change names that reason. Coverage is part of continuous
 integration.
+
+The checks of ``TIMEOUT`` across ``presetn``, of acknowledges by edge and of
+``test_mode`` were added without an RTL change, and all twelve runs pass on
+the RTL of d244f5e. The sign-off command's groups ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants``, run on the testbench of commit
+293117b, gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-m7-width``
+     - testbench of 293117b
+   * - lines covered
+     - 99.3%
+     - 99.8% (1,023 of 1,025)
+   * - branches covered
+     - 99.5%
+     - 99.8% (404 of 405)
+   * - mutants caught
+     - 30 of 30
+     - 30 of 30
+   * - control mutants caught
+     - 18 of 20
+     - 18 of 20, survivors 105 and 106 as before
+
+The branch left is the ``default`` item of the slot state ``case`` in
+``wgu_group_table``, which no state code reaches.
 
 Protocol models
 ---------------
