@@ -44,7 +44,8 @@ foreach {layer share} $layer_adjustments {
 }
 
 # gap mouths
-# The box reaches gap_mouth_reach into the channel, over the macro and along it, from the corner at the gap.
+# The box reaches gap_mouth_reach into the channel, towards the pin edge (short of it where negative) and
+# along the edge, from the corner at the gap.
 set dbu [$block getDbUnitsPerMicron]
 lassign $gap_mouth_reach into_channel over_macro along
 foreach inst [$block getInsts] {

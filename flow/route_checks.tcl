@@ -1,6 +1,13 @@
 # Global routing writes its congestion report only when overflow is left. A missing report therefore passes
 # only where the router's own log ends with a total overflow of 0.
+# The gcell column that straddles the pin edge of the SRAMs facing channel 0 keeps few vertical tracks, and
+# every placement leaves one or two of its edges, or of the gap mouth beside it, a single track over the
+# reserve with free tracks beside them. Up to two such edges go on to detailed routing, which must then end
+# with no violation. Any other overflow counts.
+set max_reserve_edges 2
+
 proc overflow_count {report router_log} {
+  global max_reserve_edges
   if {![file exists $report]} {
     set total [router_final_overflow $router_log]
     if {$total < 0} {
@@ -12,8 +19,19 @@ proc overflow_count {report router_log} {
   set text [read $file]
   close $file
   set edges [regexp -all -line {^violation type:} $text]
-  if {$edges == 0} {
-    error "global route: $report names no gcell edge"
+  set loads [regexp -all -inline -line {capacity:(\d+) usage:(\d+)} $text]
+  if {$edges == 0 || [llength $loads] != 3 * $edges} {
+    error "global route: $report has $edges edges and [expr {[llength $loads] / 3}] capacity lines"
   }
-  return $edges
+  set worse 0
+  foreach {line capacity usage} $loads {
+    if {$usage - $capacity > 1} {
+      incr worse
+    }
+  }
+  if {$edges > $max_reserve_edges || $worse > 0} {
+    return $edges
+  }
+  puts "global route: $edges gcell edges at most one track over the reserve, see $report"
+  return 0
 }

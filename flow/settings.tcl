@@ -114,7 +114,8 @@ set hold_margin_routed 12
 set min_route_layer M2
 set max_route_layer M7
 # The SRAMs of one column stand 2.16 um apart, and traffic between the channels that crosses the column in
-# that gap climbed along the pin edge at its mouth, one track over the reserve. Half of M3 is held back there,
-# so that global routing takes those wires up and down in the channel.
+# that gap climbed along the pin edge at its mouth, one track over the reserve. Half of M3 is held back in the
+# channel beside the mouth, up to the gcell column over the pin edge, which keeps its own tracks for the pins,
+# so that global routing takes those wires up and down further out in the channel.
 set gap_mouth_adjustment {M3 0.5}
-set gap_mouth_reach {2.0 0.6 1.5}
+set gap_mouth_reach {2.0 -0.15 1.5}

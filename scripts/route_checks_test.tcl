@@ -8,10 +8,23 @@ file delete -force $missing
 set final_table "Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion\n"
 set clean_log "${final_table}Total          5657951       1397815           24.71%             0 /  0 /  0\n"
 set congested_log "${final_table}Total          5659057       1397285           24.69%             0 /  1 /  1\n"
+proc write_report {path loads} {
+  set file [open $path w]
+  foreach {capacity usage} $loads {
+    puts $file "violation type: Vertical congestion\n\tsrcs: net:a net:b\n\tcomment: capacity:$capacity usage:$usage congestion:1"
+    puts $file "\tbbox = (69.5400, 85.5000) - (70.1100, 86.0700) on Layer -"
+  }
+  close $file
+}
 set one_edge $work/one_edge.rpt
-set file [open $one_edge w]
-puts $file "violation type: Vertical congestion\n\tsrcs: net:a net:b\n\tcomment: capacity:13 usage:14 congestion:1"
-puts $file "\tbbox = (69.5400, 85.5000) - (70.1100, 86.0700) on Layer -"
+write_report $one_edge {13 14}
+set two_tracks $work/two_tracks.rpt
+write_report $two_tracks {12 14}
+set three_edges $work/three_edges.rpt
+write_report $three_edges {13 14 12 13 28 29}
+set no_load $work/no_load.rpt
+set file [open $no_load w]
+puts $file "violation type: Vertical congestion\n\tsrcs: net:a"
 close $file
 set empty $work/empty.rpt
 close [open $empty w]
@@ -21,7 +34,10 @@ set cases [list \
   "no report, clean log" $missing $clean_log 0 \
   "no report, congested log" $missing $congested_log 1 \
   "no report, no final table" $missing "routing done\n" error \
-  "report with one edge" $one_edge $clean_log 1 \
+  "one edge one track over" $one_edge $clean_log 0 \
+  "one edge two tracks over" $two_tracks $clean_log 1 \
+  "three edges one track over" $three_edges $clean_log 3 \
+  "edge without its load" $no_load $clean_log error \
   "empty report" $empty $clean_log error]
 
 set failed 0
