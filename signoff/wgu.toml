@@ -99,12 +99,6 @@ to = ["u_rst_core.first_stage", "u_rst_media.first_stage", "u_rst_apb.first_stag
 modes = ["func"]
 reason = "each reset pin is synchronized into every domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_media_n"]
-modes = ["func"]
-reason = "synthesis builds the test_mode bypass of the media reset as a hazard-free mux whose consensus term reads the pin, and that term cannot change the reset while test_mode is 0"
-
 # scan and test controls
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
