@@ -57,6 +57,7 @@ endif
 
 # hand-off views from the final database
 include flow/views.mk
+include doc/docs.mk
 
 # layout picture
 image: $(BUILD)/$(DESIGN)_place.png
