@@ -1,4 +1,4 @@
-.PHONY: schedule-neighbors
+.PHONY: docs docs-names docs-schedule docs-hold schedule-neighbors
 
 # no schedule offset next to a port register or return flop, in either mode
 schedule-neighbors: $(BUILD)/6_final.odb
@@ -8,3 +8,37 @@ schedule-neighbors: $(BUILD)/6_final.odb
 	    | tee $(BUILD)/schedule_neighbors_$$mode.log || status=1; \
 	done; \
 	exit $$status
+
+# generated documents
+docs: docs-schedule docs-hold
+
+# The documents name the run and the commit of the layout that they are made from, which make cannot see,
+# so they are written again at every call.
+docs-names:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || \
+	  { echo "docs: name the layout, as in make docs RUN=views-handoff COMMIT=9bbdc31" >&2; exit 1; }
+
+# A report that lists its misses goes into the documents as it is. One that ends without its summary fails
+# the target. The clock report's own rule is in flow/views.mk.
+$(BUILD)/macro_hold.log: $(BUILD)/6_final.odb scripts/macro_hold.tcl $(FLOW_COMMON)
+	HOLD_DB=$< $(PIN) $(PNR_RUN) scripts/macro_hold.tcl 2>&1 | tee $@ || grep -q '^macro hold: [0-9]* misses$$' $@
+
+$(BUILD)/hold_account.log: $(BUILD)/6_final.odb scripts/hold_account.tcl $(FLOW_COMMON)
+	HOLD_DB=$< $(PIN) $(PNR_RUN) scripts/hold_account.tcl 2>&1 | tee $@ || \
+	  grep -q '^hold account: hold buffers take .* over the budget$$' $@
+
+$(BUILD)/schedule_neighbors_%.log: $(BUILD)/6_final.odb constraints/wgu_%.sdc scripts/schedule_neighbors.tcl \
+  $(FLOW_COMMON)
+	NEIGHBOR_DB=$< NEIGHBOR_MODE=$* $(PIN) $(PNR_RUN) scripts/schedule_neighbors.tcl 2>&1 | tee $@ || \
+	  grep -q '^schedule neighbors: [0-9]* misses$$' $@
+
+docs-schedule: docs-names $(BUILD)/clock_report.log $(BUILD)/macro_hold.log
+	python3 scripts/schedule_doc.py --run '$(RUN)' --commit '$(COMMIT)' --settings flow/settings.tcl \
+	  --clock-report $(BUILD)/clock_report.log --macro-hold $(BUILD)/macro_hold.log --output doc/schedule.rst
+
+docs-hold: docs-names $(BUILD)/hold_account.log $(BUILD)/clock_report.log $(BUILD)/schedule_neighbors_func.log \
+  $(BUILD)/schedule_neighbors_shift.log
+	python3 scripts/hold_account_doc.py --run '$(RUN)' --commit '$(COMMIT)' \
+	  --hold-account $(BUILD)/hold_account.log --clock-report $(BUILD)/clock_report.log \
+	  --neighbors $(BUILD)/schedule_neighbors_func.log $(BUILD)/schedule_neighbors_shift.log \
+	  --output doc/hold_account.rst
