@@ -1,4 +1,4 @@
-.PHONY: docs docs-names docs-schedule docs-hold schedule-neighbors
+.PHONY: docs docs-names docs-schedule docs-hold floorplan-image schedule-neighbors
 
 # no schedule offset next to a port register or return flop, in either mode
 schedule-neighbors: $(BUILD)/6_final.odb
@@ -10,7 +10,7 @@ schedule-neighbors: $(BUILD)/6_final.odb
 	exit $$status
 
 # generated documents
-docs: docs-schedule docs-hold
+docs: docs-schedule docs-hold floorplan-image
 
 # The documents name the run and the commit of the layout that they are made from, which make cannot see,
 # so they are written again at every call.
@@ -42,3 +42,15 @@ docs-hold: docs-names $(BUILD)/hold_account.log $(BUILD)/clock_report.log $(BUIL
 	  --hold-account $(BUILD)/hold_account.log --clock-report $(BUILD)/clock_report.log \
 	  --neighbors $(BUILD)/schedule_neighbors_func.log $(BUILD)/schedule_neighbors_shift.log \
 	  --output doc/hold_account.rst
+
+# floorplan picture for the README
+# The layout viewer sets colours and highlights only with its window open, which the offscreen platform
+# allows without a display. An error in the script ends the session with exit 1.
+floorplan-image: $(BUILD)/$(DESIGN)_floorplan.png
+
+$(BUILD)/$(DESIGN)_floorplan.png: $(BUILD)/6_final.def scripts/floorplan_image.tcl flow/settings.tcl
+	@rm -f $@
+	FLOORPLAN_DEF=$< FLOORPLAN_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -gui -no_settings \
+	  scripts/floorplan_image.tcl
+	$(MAGICK) $@ -colors 16 $@
+	$(MAGICK) identify -format '$@: %w x %h pixels, %k colours, %b\n' $@
