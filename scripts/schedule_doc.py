@@ -240,7 +240,7 @@ def main():
     out += heading("Checks seen to fail", "-")
     out += paragraph(
         "The clock report fails on a pin off its plan, as it did on the missed pins above. On an earlier "
-        "layout it also failed, with one SRAM clock pin moved onto a leaf net of the tree, on that pin.")
+        "layout it failed on one SRAM clock pin that had been moved onto a leaf net of the tree.")
     out += paragraph(
         "The macro hold report was seen to fail on the layout of run ``views-handoff`` with the ``rclk`` "
         "pin of one register file disconnected. It listed the other 15 pins and ended with "
