@@ -45,7 +45,7 @@ docs-hold: docs-names $(BUILD)/hold_account.log $(BUILD)/clock_report.log $(BUIL
 
 # floorplan picture for the README
 # The layout viewer sets colours and highlights only with its window open, which the offscreen platform
-# allows without a display. An error in the script ends the session with exit 1.
+# allows without a display. An error in the script stops the viewer with exit 1.
 floorplan-image: $(BUILD)/$(DESIGN)_floorplan.png
 
 $(BUILD)/$(DESIGN)_floorplan.png: $(BUILD)/6_final.def scripts/floorplan_image.tcl flow/settings.tcl
