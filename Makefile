@@ -102,7 +102,8 @@ hold-margin:
 # Each own check has its key in signoff/pending. A miss under a listed key is a listed miss, any other is
 # unlisted, and a listed key whose check passes must leave the list.
 OWN_CHECKS := check-floorplan=floorplan clock-report=clock_schedule hold-account=hold_account \
-  macro-hold=macro_hold vt-share=vt_share hold-margin=hold_margin xcheck=reset_xcheck scan-flush=scan_flush
+  macro-hold=macro_hold schedule-neighbors=schedule_neighbors vt-share=vt_share hold-margin=hold_margin \
+  xcheck=reset_xcheck scan-flush=scan_flush
 
 .PHONY: signoff
 signoff: finish feed-points
