@@ -237,6 +237,24 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``route-gap-mouth``
+     - bc48470
+     - global route, scratch copies
+     - \-
+     - \-
+     - \-
+     - 0 to 3 edges
+     - \-
+     - \-
+   * - ``closure-eco-retune``
+     - bc48470
+     - GDS of 8b8eb84, slack, electrical and crossings
+     - +74.5
+     - 0
+     - +13.5
+     - 1 edge
+     - 0
+     - 25,439
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
