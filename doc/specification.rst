@@ -858,9 +858,23 @@ Placed at SS with ideal clocks the path has +286.7 ps (run
 ``place-groups-24``).
 
 Further groups, such as a late decision register, are added only from a placed
-path report, and never next to a return flop or a port register. The skew
-schedule document lists each group with its planned latency, its path, and the
-figure of the routed tree, and is not yet written.
+path report, and never next to a return flop or a port register. The SRAM
+group already reads from one port register, ``u_read_out.host_rsp_valid``,
+which drives the enable and address of every SRAM. The early SRAM clock gives
+those 72 paths more hold and takes the planned 75 ps from their setup at SS,
+which the slack check covers. ``make schedule-neighbors`` checks in
+both modes that no offset takes hold from a path of a port register or return
+flop. *Skew schedule of the write-group unit* lists each group with its
+planned latency, its path, and the figure of the routed tree.
+
+The tree stage hangs each macro clock pin on the tap and driver that bring it
+nearest its plan at both corners. The routed extraction moves a pin by up to
+about 16 ps, so the ECO stage tunes every pin more than 4 ps off its plan
+again on the routed database, first by the threshold flavours of its two
+buffers and then by the trunk driver's size, reroutes the resized drivers and
+measures anew. Flavour moves a pin about three times as far at SS as at FF,
+and size moves both corners alike, so together they can bring a pin earlier
+or later at either corner.
 
 Hold margin
 -----------

@@ -41,8 +41,10 @@ def main():
             "   Edit the generator, not this file.", ""]
     out += heading("Hold account of the write-group unit", "=")
     out += paragraph(
-        "Hold is repaired at FF (0.77 V, 0 C) with both corners loaded, in the clock stage and again after "
-        "global routing, with ``scan_en`` left free so that the shift paths are repaired too. The hold buffers "
+        "Hold is repaired at FF (0.77 V, 0 C) with both corners loaded, in the clock stage to 10 ps, after "
+        "global routing to 15 ps, and in the ECO stage on the routed extraction to 12 ps, with ``scan_en`` left "
+        "free so that the shift paths are repaired too. Sign-off must keep 10 ps at FF (see *Specification of "
+        "the write-group unit*, section Hold margin). The hold buffers "
         f"must stay under {account['budget']:.0f}% of the cell area.")
     out += paragraph(
         "The hold account (``make hold-account``) follows every hold buffer of the final database to the "
