@@ -1376,3 +1376,26 @@ simulation is not written yet.
 The remaining checks of sign-off (testbench on RTL and netlists, coverage,
 mutants, equivalence, crossings, slew, capacitance and fanout, placement,
 routing, antennas, grid, DRC and LVS) apply as they stand.
+
+Open points of the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global routing after the repairs leaves one gcell edge one track over the
+  reserve at the pin edge of bank 0's lower SRAM (run
+  ``closure-eco-retune``), and the route stage lets up to two such edges
+  through when detailed routing ends clean. The attempts at the gap mouth are
+  in run ``route-gap-mouth``. Buffering each ``wd_in`` bit once per SRAM pair,
+  or placing the bank mux by region away from the gap, would change the
+  traffic there and was not tried.
+* With 15 ps aimed at after global routing, the hold buffers doubled to
+  5.52% of cell area, 4.17% of it on the shift paths (run
+  ``closure-eco-retune``), within the 10% budget.
+* The port strip groups take every flop that global placement leaves inside
+  a strip, such as ``u_media_write.stage_data[15]``, so the clock report's
+  figure for the port registers includes a few flops that are not at a port.
+* The M8 feed-point pitch of the IR analysis is this block's assumption and
+  must be confirmed against the chip's grid.
+* The timing models read input hold up to 7.7 ps optimistic at SS and
+  5.8 ps at FF against flat timing, their delay arcs carry no derate, and
+  the hand-off constraints give outputs no reconvergence credit (see
+  *Integration of the write-group unit*, section Hand-off views).
