@@ -612,6 +612,11 @@ of 124f838 gave 169.074 x 253.800 um. The plan's figures
 (6,500 um2 of cells) gave 154.7 um, below the width that the regions need
 across x.
 
+That outline is kept from then on (``core_size`` in the flow settings), so a
+later netlist does not move the die: the RTL of bc48470 is 54 um2 larger and
+starts at 52.1%, and the rule above would have grown the die to 44,845 um2,
+over the 44,700 um2 that the outline goal allows.
+
 .. list-table::
    :header-rows: 1
 
@@ -663,8 +668,7 @@ outline.
        builder, commit engine, registers, core side of the media queues
    * - east band
      - x 128.88 to 158.27, y 0 to 170
-     - register file column, media sender, credits and port registers,
-       ``return_in`` stage
+     - register file column, media sender, credits and port registers
 
 The host read request pins sit within 40 um of the north end of the west edge,
 next to the conflict matcher, so that the decision path starts close to its
@@ -743,8 +747,12 @@ The four register files stand in one column flush with the east core edge,
 R0 so that their pins face west, and centred on the staging height from y 28
 to 140. Between the staging block and the column lie 17 um of rows, with a
 2 um halo on each side. The media sender, credits and port
-registers and the ``return_in`` stage sit in those rows and above and below
-the column. The core side of the header queue (about 3,000 flops, about
+registers sit in those rows and above and below the column. The ``return_in``
+stage sits in its own box of the east port region at the core edge, beside
+its pins above the staging block (y 209.8 to 250.3 in run
+``closure-eco-retune``). Held in the east strip below, its port buffers sent
+the whole bus north through one corner of the east rows, where global routing
+ran over. The core side of the header queue (about 3,000 flops, about
 1,100 um2 as scan flops, planning estimate) is placed at the east end of the
 north band.
 
@@ -922,7 +930,7 @@ The grid is planned as follows.
      - 10.8 um
      - straps, sparse to leave M6 tracks over the SRAMs
    * - M7
-     - 1.088 um
+     - 0.64 um
      - 10.8 um
      - straps, the block's supply pins
    * - M5 over the SRAMs
@@ -973,7 +981,7 @@ the most current, but each register file draws its 2 mW through a column
 only 8.4 um wide. With the SRAM grid over them and M7 straps 0.544 um wide,
 the register files dropped 27 mV on VDD and 29 mV on VSS at the feed points,
 against 7.6 mV anywhere else, so they have a grid of their own and the M7
-straps are twice as wide. The measured drop is sign-off's IR figure, given
+straps are 0.64 um wide, the widest that the kit allows (M7.W.2). The measured drop is sign-off's IR figure, given
 with its run in the README's table of targets.
 
 Budgets across the boundaries
