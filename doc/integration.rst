@@ -8,20 +8,30 @@ contains eight 256x128 SRAMs and four 64x64 register files. Its behaviour at
 the ports is given in *Interface of the write-group unit*, and its structure
 and physical plan in *Specification of the write-group unit*.
 
+The figures of these notes are from the release layout, run ``release-1.0``
+(commit 6376c5c), unless another run is named.
+
 Outline and layers
 ------------------
 
 The core is 169.020 um wide and 253.530 um tall, with a 2.16 um margin to
 the die on each side, which gives a die of 173.340 um by 257.850 um
-(44,696 um2). The core was sized from the area of the first synthesis at 52%
-utilization of cells and macros (see *Specification of the write-group unit*,
-section Floorplan).
+(44,696 um2). The core size was fixed at RTL freeze and is kept by the
+floorplan (``core_size`` in ``flow/settings.tcl``), not derived again from
+each netlist, so the outline does not move when the netlist changes. In run
+``release-1.0`` the netlist had 10,164 um2 of cells and 12,172 um2 of macros,
+52.1% of the core at the start, and the area alone would have given a core of
+169.236 um by 254.070 um.
 
-The block uses M1 to M7 for signals, clocks and its grid. The chip can route
-over it on M8 and above.
+Signals and clocks are routed on M2 to M7. M1 carries only the cell pins and
+the rails. The straps of the grid are on M1, M2 and M5 to M7. The chip can
+route over the block on M8 and above.
 
 Pins
 ----
+
+The pins below were counted in the final DEF of run ``release-1.0``.
+Positions are in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -29,28 +39,44 @@ Pins
    * - edge
      - interfaces
      - pins
-     - layers
+     - M4
+     - M5
+     - M6
    * - west
-     - host write, host read request (within 40 um of the north end),
-       forwarded read response, group completion, ``return_out``,
-       ``clk_core`` and ``rst_core_n`` (at the middle)
+     - host write, host read request, forwarded read response, group
+       completion, ``return_out``, ``clk_core``, ``rst_core_n``
      - 945
-     - M4, M6
+     - 560
+     -
+     - 385
    * - east
      - media write, media read request, media acknowledge, ``return_in``,
-       ``clk_media`` and ``rst_media_n`` (at the middle)
+       ``clk_media``, ``rst_media_n``
      - 656
-     - M4, M6
+     - 401
+     -
+     - 255
    * - north
      - APB, ``pclk``, ``presetn``
      - 83
-     - M5
-   * - south, east of the staging block
+     -
+     - 83
+     -
+   * - south
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - 42
-     - M5
+     -
+     - 42
+     -
 
-The supply pins ``VDD`` and ``VSS`` are the block's M7 straps (see Power_).
+The host read request pins lie from y 219.0 to 234.3, within 40 um of the
+north end of the west edge. The ``return_out`` pins lie from y 213.6 to 246.7
+on the west edge and the ``return_in`` pins from y 213.8 to 246.2 on the east
+edge, level with the north band. ``clk_core`` with ``rst_core_n`` and
+``clk_media`` with ``rst_media_n`` stand within 2 um of the middle of their
+edges (y 128.9). The scan pins lie from x 143.8 to 169.9, east of the
+staging block. The supply pins ``VDD`` and ``VSS`` are the block's M7 straps
+(see Power_).
 
 Clocks
 ------
@@ -76,45 +102,136 @@ Clocks
      - north edge
 
 The three clocks are asynchronous to each other, and the block needs no
-relation between them. The ``clk_core`` insertion delay inside the block is
-planned at no more than 350 ps at SS. The latency of the port registers at
-each corner is carried by the timing views, and the chip's tree must bring its
-own registers at the far end of each interface to that latency. In scan shift
-every clock runs at 100 MHz.
+relation between them. In scan shift every clock runs at 100 MHz.
+
+The table gives the arrivals of the block's trees at its registers in run
+``release-1.0`` (``make clock-report`` on the database after the ECO stage,
+with extracted parasitics), in ps and midway between early and late. They
+count from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints place
+before every input pin, the clock pins included. The port and return
+registers are those behind the pins of each interface, with both stages of
+the return bus on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - latest
+     - mean
+     - port and return registers
+     - their mean
+     - largest offset from their mean
+   * - ``clk_core``
+     - SS
+     - 16,383
+     - 257.3
+     - 221.1
+     - 1,228
+     - 219.8
+     - 6.0
+   * - ``clk_core``
+     - FF
+     - 16,383
+     - 161.2
+     - 140.8
+     - 1,228
+     - 141.8
+     - 3.6
+   * - ``clk_media``
+     - SS
+     - 1,780
+     - 150.8
+     - 136.0
+     - 359
+     - 136.1
+     - 5.1
+   * - ``clk_media``
+     - FF
+     - 1,780
+     - 96.8
+     - 86.6
+     - 359
+     - 86.7
+     - 5.8
+   * - ``pclk``
+     - SS
+     - 234
+     - 104.7
+     - 94.4
+     - 77
+     - 95.3
+     - 2.4
+   * - ``pclk``
+     - FF
+     - 234
+     - 67.9
+     - 60.3
+     - 77
+     - 61.1
+     - 2.2
+
+The chip's tree must bring its registers at the far end of each interface to
+the mean arrival of the port and return registers of that clock, at each
+corner. The budgets count from the mean of all the registers of the clock
+(see `Hand-off constraints`_), which lies within 1.3 ps of it. The latest
+``clk_core`` arrival, 257.3 ps at SS, is the insertion delay that the
+specification limits to 350 ps.
 
 Port budgets
 ------------
 
 Each budget is the time that the chip has outside the block, as an input or
-output delay against the interface's clock at the mean arrival of the block's
-port registers. The block meets the rest of the period on its own (see
+output delay against the interface's clock at the block's mean register
+arrival. The block meets the rest of the period on its own (see
 *Specification of the write-group unit*, section Budgets across the
 boundaries). The budgets are fixed and are not to be traded between the block
-and the chip.
+and the chip. The table gives them as the committed constraints of the two
+modes set them.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - clock
-     - input
-     - output
+     - ``func``, input / output
+     - ``shift``, input / output
    * - host write, read request, response, completion
      - ``clk_core``
-     - 400 ps
-     - 450 ps
+     - 400 / 450 ps
+     - 4.0 / 4.5 ns
    * - ``return_in``, ``return_out``
      - ``clk_core``
-     - 500 ps
-     - 500 ps
+     - 500 / 500 ps
+     - 5.0 / 5.0 ns
    * - media write, read request, acknowledge
      - ``clk_media``
-     - 550 ps
-     - 550 ps
+     - 550 / 550 ps
+     - 4.4 / 4.4 ns
    * - APB
      - ``pclk``
-     - 4.0 ns
-     - 4.0 ns
+     - 4.0 / 4.0 ns
+     - 4.0 / 4.0 ns
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``
+     - 400 / 400 ps
+     - 4.0 / 4.0 ns
+   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``clk_media``
+     - 500 / 500 ps
+     - 4.0 / 4.0 ns
+   * - ``scan_in[19:18]``, ``scan_out[19:18]``
+     - ``pclk``
+     - 4.0 / 4.0 ns
+     - 4.0 / 4.0 ns
+
+In ``shift`` every clock has a 10 ns period. The functional ports keep the
+share of the period that they have in ``func``, and each scan port has 40% of
+its chain clock's period in both modes. The minimum input and output delays
+are 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 4 fF. ``scan_en`` and ``test_mode`` are held by case analysis and have
+no budget. The reset pins are bounded instead (see Resets_).
 
 Every port has one register between the pin and any logic, except
 ``host_rsp_ready`` and ``host_done_ready``, which drive output register
@@ -127,10 +244,14 @@ Return bus
 
 The controller's 288-bit read return bus enters on ``return_in`` at the east
 edge and leaves on ``return_out`` at the west edge exactly two ``clk_core``
-cycles later, untouched. Both register stages are on the unskewed part of
-the block's ``clk_core`` tree, and the chip budgets them as ordinary flops at
-the mean port register arrival, with no offset. The stages are cleared to zero
-by the core reset and by nothing else.
+cycles later, untouched. The ``return_in`` stage is placed in a box of the
+east port region beside its pins, 5.24 um deep at the east core edge from
+y 209.79 to 250.29, above the staging block. The ``return_out`` stage lies in
+the 4.21 um strip of port registers along the west edge. Both stages are on
+the unskewed part of the block's ``clk_core`` tree with the port registers
+(see Clocks_), and the chip budgets them as ordinary flops at the mean
+register arrival, with no offset. The stages are cleared to zero by the core
+reset and by nothing else.
 
 Resets
 ------
@@ -141,6 +262,10 @@ be asserted alone, at any time and in any order with the others. The outcome of
 each is given in *Interface of the write-group unit*, section Resets of one
 domain. The chip must observe these rules.
 
+* At power-up the three resets are asserted together and may be released in
+  any order. Software then writes ``SEQ_START``, ``LOG_BASE_LO``,
+  ``LOG_BASE_HI``, ``LOG_SLOTS`` and ``LOG_INDEX``, writes 1 to ``LOAD`` and
+  sets ``ENABLE``. Opening beats wait until both are done.
 * ``rst_media_n`` is asserted whenever the controller loses its request queue,
   and the controller returns its initial credits on ``media_wr_credit`` and
   ``media_rd_credit`` after the reset. The block drops its queued media reads
@@ -151,37 +276,99 @@ domain. The chip must observe these rules.
 * ``scan_en`` and ``test_mode`` are held at 0 in functional operation, because
   ``test_mode`` takes the resets straight from the pins.
 
+The reset pins have no budget against a clock. Inside the block each is
+bounded to 1.0 ns to the first stages of its synchronizers in ``func``, and
+to 5.0 ns to every reset flop in ``shift``, with no hold check.
+
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, brought out as its M7 straps,
-1.088 um wide at a 10.8 um pitch running north to south. The chip connects
-them from its M8 straps.
+The block has one supply, ``VDD`` and ``VSS``, brought out as its M7 straps.
+The grid as built in run ``release-1.0`` is given below (settings in
+``flow/settings.tcl``, grid in ``flow/pdn.tcl``). Each pitch is that of one
+rail, and the ``VDD`` and ``VSS`` straps of a layer alternate at half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+   * - M1, M2
+     - east to west
+     - 0.018 um
+     - every row
+   * - M5
+     - north to south
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - east to west
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - north to south
+     - 0.64 um
+     - 10.8 um
+
+The macros have grids of their own on M5 (0.12 um straps at 2.16 um over the
+SRAMs, 0.312 um over the register files) and on M6 over the register files
+(0.288 um at 5.4 um). Each rail has 16 M7 straps, which run from y 2.15 to
+255.70, with ``VDD`` centred at x 8.56 to 170.56 and ``VSS`` at x 3.16 to
+165.16. The chip connects them from its M8 straps.
 
 The IR analysis of the block assumes that the chip's M8 straps run east to
-west over the block, one ``VDD`` and one ``VSS`` strap in every 21.6 um, and
-feeds each M7 strap where an M8 strap of its own rail crosses it. This gives
-feed points every 10.8 um across and 21.6 um up on each rail. This pitch is
-the plan's assumption and must be confirmed against the chip's grid. The
-block's static drop is held to 3% of the supply on each rail from those points,
-at the stated macro powers (5 mW for each SRAM, 2 mW for each register file)
-and the power of the block's own workload. The chip's drop in M8, M9 and the
-bumps adds to it and must fit in the rest of the chip's budget.
+west over the block, one ``VDD`` and one ``VSS`` strap in every 21.6 um
+(``VDD`` at y 5.4, ``VSS`` at y 16.2, then every 21.6 um), and feeds each M7
+strap where an M8 strap of its own rail crosses it. This gives 12 points on
+each strap, 192 on each rail, which ``make feed-points`` writes from the final
+DEF into ``signoff/wgu.feed_points.toml`` (``scripts/feed_points.py``). The
+file in the repository is the one that the DEF of run ``release-1.0`` gives.
+This pitch and offset are the block's assumption and must be confirmed against
+the chip's grid.
+
+The block's static drop is held to 3% of the supply on each rail from those
+points, at the stated macro powers (5 mW for each SRAM, 2 mW for each register
+file) and the power of the block's own workload. The static drop and power of
+run ``release-1.0`` are IR FIGURES OF RELEASE RUN. The chip's drop in M8, M9
+and the bumps adds to the block's and must fit in the rest of the chip's
+budget.
 
 Scan
 ----
 
 The block has 20 scan chains, each between ``scan_in[i]`` and
-``scan_out[i]``. Chains 0 to 15 shift on ``clk_core``, 16 and 17 on
-``clk_media``, and 18 and 19 on ``pclk``, and no chain mixes clocks. In shift
-mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 10 ns. Each
-``scan_in`` and ``scan_out`` has 40% of its chain clock's period as its
-budget, 4.0 ns in shift mode. The scan flops have an inverting output, and a
-bit inverts at each flop along a chain. The SRAMs and register files are not
-in the chains. The chain lengths are fixed at stitching after the first
-global placement. In the final layout chains 0 to 14 hold 1,024 flops,
-chain 15 holds 1,023, chains 16 and 17 hold 890 and chains 18 and 19 hold 117
-(18,397 flops in all).
+``scan_out[i]``, and no chain mixes clocks. In shift mode ``scan_en`` and
+``test_mode`` are 1 and every clock runs at 10 ns. The scan flops have an
+inverting output, and a bit inverts at each flop along a chain. The SRAMs and
+register files are not in the chains. The chain lengths are fixed at
+stitching after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 14
+     - ``clk_core``
+     - 1,024
+   * - 15
+     - ``clk_core``
+     - 1,023
+   * - 16, 17
+     - ``clk_media``
+     - 890
+   * - 18, 19
+     - ``pclk``
+     - 117
+
+In run ``release-1.0`` the scan shift simulation (``make scan-flush``) shifted
+a pattern through every chain of the final netlist and counted the lengths
+above, 18,397 flops in all ("SCAN PASS: 20 chains, 18397 flops"). A trace of
+the same netlist from each ``scan_in`` to its ``scan_out`` gave the same
+lengths.
 
 Hand-off views
 --------------
@@ -191,12 +378,10 @@ final routed database and from the netlist and GDS of the finish stage, and
 each target can also be run alone. A target is redone only when the content
 of its inputs changes. Every view is checked as it is written, and a failed
 check, a crash or an error message in its log (``build/wgu/view_*.log``)
-stops the target and leaves no view behind. From an empty views folder the
-whole target took 4 min 10 s at ``THREADS=4``.
+stops the target and leaves no view behind.
 
-The figures of this section are from run ``views-handoff`` (commit 9c8cffe),
-on the routed layout of the current flow in the build area, whose clock report
-gives the schedule figures of run ``signoff-m7-width``.
+The figures of this section are from the views that ``make views`` wrote in
+run ``release-1.0`` and from their logs.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +400,7 @@ gives the schedule figures of run ``signoff-m7-width``.
    * - SPEF, SS and FF
      - ``wgu_ss.spef``, ``wgu_ff.spef``
      - ``views-spef``
-     - each of the 83,016 routed nets in the file with a capacitance, and no
+     - each of the 89,167 routed nets in the file with a capacitance, and no
        net without a wire but a port that nothing reads (``apb_addr[1:0]``)
    * - Liberty, both modes at SS and FF
      - ``wgu_func_ss.lib``, ``wgu_func_ff.lib``, ``wgu_shift_ss.lib``,
@@ -229,7 +414,7 @@ gives the schedule figures of run ``signoff-m7-width``.
      - ``wgu.v``
      - ``views-netlist``
      - linked against the kit's cells and macros by the constraint check
-       below (80,920 cells, 1,726 ports)
+       below (87,078 cells, 1,726 ports)
    * - SDC, both modes at SS and FF
      - ``wgu_func_ss.sdc``, ``wgu_func_ff.sdc``, ``wgu_shift_ss.sdc``,
        ``wgu_shift_ff.sdc``
@@ -246,7 +431,7 @@ gives the schedule figures of run ``signoff-m7-width``.
      - ``wgu.gds``
      - ``views-gds``
      - one top cell ``wgu`` whose outline is the die, and no empty cell but
-       the SRAM and register file masters
+       the SRAM and register file masters (251 cells)
 
 ``make views`` also runs the chip session of ``make views-check`` (see
 `Chip session`_).
@@ -265,7 +450,9 @@ around the straps.
 
 The kit's extraction rules hold a single model, so both SPEF files are
 extracted with it, each in a session with its own corner's libraries. They
-differ only in the last digits of 641 of their 4.3 million lines.
+give every net the same total capacitance (144.0 pF in all) and differ in 298
+of their 4.45 million lines, in the last digits of a value or in how a few
+nets are split into nodes.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -280,24 +467,26 @@ its other arcs were unchanged.
 
 The models are written from a copy of the mode's constraints without
 ``set_driving_cell``, because a driving cell on the inputs would be counted
-into every arc. The model writer leaves out exceptions with ``-through`` or
-``-to``. In the constraints of both modes these are only the bounds between
-clocks. No path from or to a port crosses between clocks (checked at SS in
-``func``), and the chip session below would show a port whose timing they
-change.
+into every arc. The clock tree delays of a model therefore count from the
+clock pin, and the chip adds its own clock driver. The model writer leaves out
+exceptions with ``-through`` or ``-to``. In the constraints of both modes
+these are only the bounds between clocks. In run ``views-handoff`` no path
+from or to a port crossed between clocks (checked at SS in ``func``).
 
 The setup and hold arcs of a model hold the block's derates (5% on cells and
 nets, 10% on the macros). Its delay arcs, the clock to output and the clock
 tree, are written without them, and take the chip's derates like any cell.
 With the 5% of the hand-off constraints the chip session gives the outputs
-within 1.2 ps of flat timing. In a trial with the model's instance held at no
-derate, ``apb_ready`` read 11.6 ps more setup slack and 11.1 ps more hold
-slack than flat timing (``func`` at SS). The chip must therefore derate the
-model as it derates its own cells.
+within 1.0 ps of flat timing (``apb_rdata[4]``, ``func`` at SS). In a trial of
+run ``views-handoff`` with the model's instance held at no derate,
+``apb_ready`` read 11.6 ps more setup slack and 11.1 ps more hold slack than
+flat timing (``func`` at SS). The chip must therefore derate the model as it
+derates its own cells.
 
 The clock tree delay runs from the clock pin to the registers, earliest to
-latest, and is the same in both modes. The minimum period is that of the
-paths inside the block.
+latest. The figures below are those of the ``func`` models, and the ``shift``
+models give the same within 0.2 ps. The minimum period is that of the paths
+inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -308,20 +497,20 @@ paths inside the block.
      - minimum period, ``func`` at SS / FF (ps)
      - minimum period, ``shift`` at SS / FF (ps)
    * - ``clk_core``
-     - 109.7 to 218.6
-     - 65.8 to 148.0
-     - 902.9 / 520.3
-     - 1172.9 / 790.3
+     - 129.9 to 236.0
+     - 81.2 to 156.3
+     - 930.8 / 527.6
+     - 1200.8 / 797.6
    * - ``clk_media``
-     - 112.0 to 131.2
-     - 70.7 to 86.9
-     - 965.4 / 499.3
-     - 1227.9 / 761.8
+     - 119.1 to 140.7
+     - 76.0 to 93.9
+     - 1123.1 / 570.6
+     - 1385.6 / 833.1
    * - ``pclk``
-     - 73.8 to 86.5
-     - 50.5 to 59.3
-     - 2238.7 / 1223.4
-     - 2238.7 / 1223.4
+     - 79.3 to 92.4
+     - 53.6 to 64.6
+     - 1748.6 / 1000.4
+     - 1748.6 / 1000.4
 
 The clock-to-output of the port registers is read from the ``func`` models
 at a clock slew of 20 ps and a load of 4 fF beside the pin's own capacitance,
@@ -337,32 +526,32 @@ setup at the chip, and the earliest at FF, which bounds hold.
      - earliest at FF (ps)
    * - host ports
      - ``clk_core``
-     - 467.7 (``host_rsp_data[27]``)
-     - 183.3 (``host_done_tag[1]``)
+     - 495.6 (``host_rsp_data[233]``)
+     - 192.7 (``host_rsp_data[167]``)
    * - ``return_out``
      - ``clk_core``
-     - 375.4 (``return_out[15]``)
-     - 177.0 (``return_out[200]``)
+     - 383.3 (``return_out[78]``)
+     - 193.0 (``return_out[230]``)
    * - media ports
      - ``clk_media``
-     - 315.4 (``media_rd_id[0]``)
-     - 134.2 (``media_wr_data[212]``)
+     - 378.1 (``media_rd_addr[45]``)
+     - 138.6 (``media_wr_data[254]``)
    * - APB
      - ``pclk``
-     - 566.2 (``apb_rdata[17]``)
-     - 116.3 (``apb_rdata[30]``)
+     - 486.3 (``apb_rdata[2]``)
+     - 127.8 (``apb_rdata[23]``)
    * - ``scan_out[15:0]``
      - ``clk_core``
-     - 535.7 (``scan_out[5]``)
-     - 208.3 (``scan_out[0]``)
+     - 574.4 (``scan_out[9]``)
+     - 219.2 (``scan_out[0]``)
    * - ``scan_out[17:16]``
      - ``clk_media``
-     - 449.7 (``scan_out[17]``)
-     - 187.9 (``scan_out[16]``)
+     - 397.8 (``scan_out[17]``)
+     - 180.8 (``scan_out[16]``)
    * - ``scan_out[19:18]``
      - ``pclk``
-     - 539.6 (``scan_out[19]``)
-     - 226.5 (``scan_out[18]``)
+     - 524.0 (``scan_out[19]``)
+     - 246.3 (``scan_out[18]``)
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -394,20 +583,20 @@ the tree is the same.
      - mean register arrival, FF (ps)
      - source latency, FF, early / late (ps)
    * - ``clk_core_far``
-     - 215.3
-     - 196.493 / 234.050
-     - 134.3
-     - 123.978 / 144.549
+     - 221.1
+     - 202.641 / 239.578
+     - 140.7
+     - 130.203 / 151.273
    * - ``clk_media_far``
-     - 127.8
-     - 117.695 / 137.888
-     - 80.8
-     - 74.682 / 86.838
+     - 136.0
+     - 125.755 / 146.300
+     - 86.6
+     - 80.228 / 92.927
    * - ``pclk_far``
-     - 83.9
-     - 76.887 / 91.002
-     - 54.7
-     - 50.433 / 58.883
+     - 94.4
+     - 86.925 / 101.875
+     - 60.3
+     - 55.837 / 64.809
 
 Each file is read back on the routed netlist with the SPEF of its corner
 (``flow/view_sdc_check.tcl``), and every port must have the setup and hold
@@ -420,11 +609,11 @@ without a check are ``scan_en``, ``test_mode``, ``apb_addr[1:0]`` and
 The check is made with the credit for clock reconvergence off on both sides.
 The committed constraints time an output against a register of the block's
 tree, so an output earns credit for the part of the tree that its launching
-register shares with that register, up to 37.2 ps at SS (``scan_out[9]``)
-and 14.3 ps at FF (``scan_out[3]``). A far-end clock shares nothing with the
-block, so at the chip an output has up to that much less slack than sign-off
-reports. In the hand-off constraints every output group still has positive
-slack (the flat figures in `Chip session`_).
+register shares with that register, up to 24.5 ps at SS (``scan_out[3]``)
+and 17.4 ps at FF (``host_rsp_data[236]``). A far-end clock shares nothing
+with the block, so at the chip an output has up to that much less slack than
+sign-off reports. In the hand-off constraints every output group still has
+positive slack (the flat figures in `Chip session`_).
 
 The files keep the Tcl of the committed constraints, with its variables and
 port filters (``-filter "direction == input"``). They were read by the layout
@@ -445,11 +634,10 @@ or differs from the clock report by more than 0.5 ps at either corner. The
 clock report prints tenths of a picosecond and measures the same tree before
 the finish stage, so the bound is its rounding with some room. The clock
 report is run again when it is older than the database after the ECO stage.
-In run ``views-handoff`` the two agreed within 0.05 ps.
+In run ``release-1.0`` the two agreed within 0.05 ps.
 
-The file shows the schedule as built, with its miss. The SRAM clocks of
-staging bank 0 are 17.4 and 18.1 ps off their plan at SS (see *Clock schedule
-of the write-group unit*), and every other pin is within 7.7 ps.
+Every pin of the schedule is within 3.2 ps of its plan at SS and 5.0 ps at
+FF (see *Clock schedule of the write-group unit*).
 
 Chip session
 ~~~~~~~~~~~~
@@ -465,11 +653,13 @@ in the same constraints, which the read-back of the SDC check gives. For each
 port group it takes the worst input setup, input hold, output setup and
 output hold slack of the model and of flat timing, and it compares every port
 alone as well. At an output the difference is that of the clock to output.
+The clock and reset pins and ``test_mode`` belong to no group, and
+``scan_en`` has no timed path in either, so none of them is compared.
 
 Flat timing is taken on the block alone, whose ports are those of the top.
-Read into the top as a hierarchy, the port nets of the SPEF lost their
-resistance at the boundary, which moved the hold slack of ``apb_enable`` by
-14.1 ps (``func`` at SS).
+In a trial of run ``views-handoff``, read into the top as a hierarchy, the
+port nets of the SPEF lost their resistance at the boundary, which moved the
+hold slack of ``apb_enable`` by 14.1 ps (``func`` at SS).
 
 The comparison fails on a difference of more than 10 ps at an input or 3 ps
 at an output, in a group's worst slack or at any one port. The bounds are
@@ -478,31 +668,31 @@ flat timing by construction.
 
 * The model gives each input its whole port net as one capacitance at the
   pin. A driver at the chip then sees all of it, where flat timing sees part
-  of it behind the wire's resistance. At ``return_in[219]`` (19.8 fF) the
-  hand-off driver took 37.8 ps into the model's pin and 28.9 ps into the
-  routed net on the late side at SS, and 29.4 and 21.5 ps on the early side.
-  This makes the model late at an input, so its setup reads pessimistic and
-  its hold optimistic. The clock pins have the same effect on a smaller
-  scale, because their port nets are short (7.2 fF at most).
+  of it behind the wire's resistance. This makes the model late at an input,
+  so its setup reads pessimistic and its hold optimistic. The largest port
+  net of the release layout, 21.5 fF at ``apb_addr[7]``, gives the largest
+  difference, 8.8 ps less setup slack and 7.9 ps more hold slack in the model
+  than flat (``func`` at SS). The clock pins have the same effect on a
+  smaller scale, because their port nets are short (3.0 fF at most).
 * The model's setup arcs come out early by a few picoseconds at slow pin
-  slews. With an ideal input slew in place of the driver, at the table
-  points of 20 and 80 ps, setup read up to 2.0 and 6.0 ps optimistic, while
-  hold and the outputs agreed within 0.9 ps (``func`` at SS).
+  slews. In a trial of run ``views-handoff`` with an ideal input slew in place
+  of the driver, at the table points of 20 and 80 ps, setup read up to 2.0
+  and 6.0 ps optimistic, while hold and the outputs agreed within 0.9 ps
+  (``func`` at SS).
 
 The second effect acts against the first on setup, so an input differs by
-at most the first, 8.9 ps in this layout. The 10 ps allowed at inputs add
-about 1 ps for interpolation between table points. At an output only the
+at most the first, 8.8 ps in the release layout. The 10 ps allowed at inputs
+add about 1 ps for interpolation between table points. At an output only the
 clock pins' share of the first effect and the interpolation remain, and 3 ps
 is allowed there. Both bounds fail on the faults that a view is known to
-have, such as the driving cell counted into the arcs (the clock port's driver
-takes 24.1 ps at SS), delay arcs written with the derates, which the chip
-would then apply twice (5% of the shortest clock to output, 6 ps), or a wrong
-corner. A later layout with longer input nets can need the input bound
-raised by the same reasoning.
+have, such as the driving cell counted into the arcs, delay arcs written with
+the derates, which the chip would then apply twice (5% of the shortest clock
+to output, 127.8 ps at FF, is 6.4 ps), or a wrong corner. A later layout with
+longer input nets can need the input bound raised by the same reasoning.
 
-Run ``views-handoff`` gave the table below (model / flat, with the
-difference, in ps). The last column is the largest difference at one port of
-the group in any of the four checks. ``make views-table`` prints it.
+Run ``release-1.0`` gave the table below (model / flat, with the difference,
+in ps). The last column is the largest difference at one port of the group in
+any of the four checks. ``make views-table`` prints it.
 
 .. list-table::
    :header-rows: 1
@@ -518,175 +708,182 @@ the group in any of the four checks. ``make views-table`` prints it.
    * - ``func``
      - SS
      - ``host_*``
-     - 97.4 / 97.0 (+0.4)
-     - 42.0 / 42.5 (-0.5)
-     - 196.0 / 197.2 (-1.2)
-     - 75.4 / 74.8 (+0.5)
-     - -1.2 (host_rsp_data[27])
+     - 90.5 / 90.8 (-0.3)
+     - 50.3 / 50.4 (-0.1)
+     - 189.6 / 190.5 (-0.9)
+     - 66.9 / 66.8 (+0.1)
+     - -1.0 (host_rd_addr[37])
    * - ``func``
      - SS
      - ``return_*``
-     - 174.8 / 183.7 (-8.9)
-     - 65.7 / 64.0 (+1.7)
-     - 242.9 / 243.9 (-1.0)
-     - 63.8 / 63.3 (+0.5)
-     - -8.9 (return_in[219])
+     - 221.3 / 221.3 (-0.1)
+     - 72.8 / 70.2 (+2.5)
+     - 257.5 / 258.0 (-0.5)
+     - 66.9 / 66.7 (+0.1)
+     - -3.9 (return_in[131])
    * - ``func``
      - SS
      - ``media_*``
-     - 442.4 / 444.0 (-1.6)
-     - 64.8 / 64.7 (+0.1)
-     - 439.4 / 439.6 (-0.2)
-     - 81.2 / 81.0 (+0.2)
-     - -3.0 (media_rd_credit)
+     - 490.3 / 490.5 (-0.2)
+     - 71.4 / 71.4 (-0.1)
+     - 382.2 / 382.8 (-0.6)
+     - 82.7 / 82.5 (+0.2)
+     - -0.6 (media_wr_addr[38])
    * - ``func``
      - SS
      - ``apb_*``
-     - 5308.7 / 5311.3 (-2.6)
-     - 35.4 / 34.0 (+1.4)
-     - 5175.6 / 5175.6 (-0.0)
-     - 99.9 / 99.8 (+0.1)
-     - -6.8 (apb_enable)
+     - 5242.1 / 5244.5 (-2.4)
+     - 54.9 / 54.0 (+1.0)
+     - 5263.2 / 5263.7 (-0.5)
+     - 115.8 / 115.4 (+0.4)
+     - -8.8 (apb_addr[7])
    * - ``func``
      - SS
      - ``scan_*``
-     - 250.2 / 249.7 (+0.5)
-     - 15.6 / 15.2 (+0.4)
-     - 174.9 / 175.8 (-1.0)
-     - 119.2 / 118.7 (+0.5)
-     - -8.1 (scan_in[3])
+     - 208.0 / 208.0 (+0.0)
+     - 59.1 / 59.3 (-0.2)
+     - 156.8 / 157.6 (-0.8)
+     - 115.1 / 115.0 (+0.1)
+     - -0.9 (scan_out[18])
    * - ``func``
      - FF
      - ``host_*``
-     - 324.6 / 324.1 (+0.5)
-     - 5.6 / 6.2 (-0.6)
-     - 359.6 / 360.7 (-1.0)
-     - 31.9 / 31.4 (+0.4)
-     - -1.1 (host_rsp_data[199])
+     - 318.6 / 318.7 (-0.1)
+     - 13.9 / 13.5 (+0.5)
+     - 356.9 / 357.4 (-0.5)
+     - 27.5 / 27.4 (+0.1)
+     - -0.7 (host_rd_id[5])
    * - ``func``
      - FF
      - ``return_*``
-     - 320.7 / 326.5 (-5.8)
-     - 21.9 / 21.2 (+0.7)
-     - 357.1 / 358.0 (-0.9)
-     - 25.9 / 25.4 (+0.4)
-     - -5.8 (return_in[219])
+     - 353.7 / 353.7 (+0.0)
+     - 21.9 / 20.6 (+1.3)
+     - 362.6 / 362.8 (-0.3)
+     - 27.7 / 27.6 (+0.1)
+     - +3.2 (return_in[131])
    * - ``func``
      - FF
      - ``media_*``
-     - 554.1 / 555.5 (-1.5)
-     - 17.9 / 17.9 (+0.0)
-     - 550.8 / 551.0 (-0.1)
-     - 35.2 / 35.1 (+0.1)
-     - +2.8 (media_rd_credit)
+     - 574.9 / 575.0 (-0.1)
+     - 24.5 / 24.6 (-0.1)
+     - 526.8 / 527.1 (-0.3)
+     - 33.1 / 33.0 (+0.1)
+     - -0.4 (media_wr_addr[19])
    * - ``func``
      - FF
      - ``apb_*``
-     - 5515.6 / 5518.3 (-2.7)
-     - 8.9 / 7.4 (+1.5)
-     - 5461.6 / 5461.6 (+0.1)
-     - 44.6 / 44.5 (+0.1)
-     - -6.1 (apb_enable)
+     - 5454.0 / 5455.9 (-1.9)
+     - 17.1 / 17.2 (-0.2)
+     - 5481.1 / 5481.5 (-0.4)
+     - 52.5 / 52.1 (+0.4)
+     - -6.1 (apb_addr[7])
    * - ``func``
      - FF
      - ``scan_*``
-     - 401.8 / 401.3 (+0.6)
-     - 2.6 / 2.4 (+0.2)
-     - 364.0 / 365.0 (-1.1)
-     - 55.6 / 55.0 (+0.6)
-     - -5.7 (scan_in[3])
+     - 382.4 / 382.4 (+0.0)
+     - 20.1 / 20.3 (-0.1)
+     - 353.7 / 354.2 (-0.4)
+     - 52.6 / 52.5 (+0.1)
+     - -0.9 (scan_out[19])
    * - ``shift``
      - SS
      - ``host_*``
-     - 5227.4 / 5227.0 (+0.4)
-     - 42.0 / 42.5 (-0.5)
-     - 4876.0 / 4877.2 (-1.2)
-     - 75.4 / 74.8 (+0.5)
-     - -1.2 (host_rsp_data[27])
+     - 5220.5 / 5220.8 (-0.3)
+     - 50.3 / 50.4 (-0.1)
+     - 4869.6 / 4870.5 (-0.9)
+     - 66.9 / 66.8 (+0.1)
+     - -1.0 (host_rd_addr[37])
    * - ``shift``
      - SS
      - ``return_*``
-     - 4404.8 / 4413.7 (-8.9)
-     - 65.7 / 64.0 (+1.7)
-     - 4472.9 / 4473.9 (-1.0)
-     - 63.8 / 63.3 (+0.5)
-     - -8.9 (return_in[219])
+     - 4451.3 / 4451.3 (-0.1)
+     - 72.8 / 70.2 (+2.5)
+     - 4487.5 / 4488.0 (-0.5)
+     - 66.9 / 66.7 (+0.1)
+     - -3.9 (return_in[131])
    * - ``shift``
      - SS
      - ``media_*``
-     - 5079.9 / 5081.5 (-1.6)
-     - 64.8 / 64.7 (+0.1)
-     - 5076.9 / 5077.1 (-0.2)
-     - 81.2 / 81.0 (+0.2)
-     - -3.0 (media_rd_credit)
+     - 5127.8 / 5128.0 (-0.2)
+     - 71.4 / 71.4 (-0.1)
+     - 5019.7 / 5020.3 (-0.6)
+     - 82.7 / 82.5 (+0.2)
+     - -0.6 (media_wr_addr[38])
    * - ``shift``
      - SS
      - ``apb_*``
-     - 5308.7 / 5311.3 (-2.6)
-     - 35.4 / 34.0 (+1.4)
-     - 5175.6 / 5175.6 (-0.0)
-     - 99.9 / 99.8 (+0.1)
-     - -6.8 (apb_enable)
+     - 5242.1 / 5244.5 (-2.4)
+     - 54.9 / 54.0 (+1.0)
+     - 5263.2 / 5263.7 (-0.5)
+     - 115.8 / 115.4 (+0.4)
+     - -8.8 (apb_addr[7])
    * - ``shift``
      - SS
      - ``scan_*``
-     - 5378.4 / 5379.7 (-1.3)
-     - 15.6 / 15.2 (+0.4)
-     - 5203.6 / 5203.9 (-0.3)
-     - 119.2 / 118.7 (+0.5)
-     - -8.1 (scan_in[3])
+     - 5338.0 / 5338.0 (+0.0)
+     - 59.1 / 59.3 (-0.2)
+     - 5223.7 / 5224.6 (-0.9)
+     - 115.1 / 115.0 (+0.1)
+     - -0.9 (scan_out[18])
    * - ``shift``
      - FF
      - ``host_*``
-     - 5454.6 / 5454.1 (+0.5)
-     - 5.6 / 6.2 (-0.6)
-     - 5039.6 / 5040.7 (-1.0)
-     - 31.9 / 31.4 (+0.4)
-     - -1.1 (host_rsp_data[199])
+     - 5448.6 / 5448.7 (-0.1)
+     - 13.9 / 13.5 (+0.5)
+     - 5036.9 / 5037.4 (-0.5)
+     - 27.5 / 27.4 (+0.1)
+     - -0.7 (host_rd_id[5])
    * - ``shift``
      - FF
      - ``return_*``
-     - 4550.7 / 4556.5 (-5.8)
-     - 21.9 / 21.2 (+0.7)
-     - 4587.1 / 4588.0 (-0.9)
-     - 25.9 / 25.4 (+0.4)
-     - -5.8 (return_in[219])
+     - 4583.7 / 4583.7 (+0.0)
+     - 21.9 / 20.6 (+1.3)
+     - 4592.6 / 4592.8 (-0.3)
+     - 27.7 / 27.6 (+0.1)
+     - +3.2 (return_in[131])
    * - ``shift``
      - FF
      - ``media_*``
-     - 5191.6 / 5193.0 (-1.5)
-     - 17.9 / 17.9 (+0.0)
-     - 5188.3 / 5188.5 (-0.1)
-     - 35.2 / 35.1 (+0.1)
-     - +2.8 (media_rd_credit)
+     - 5212.4 / 5212.5 (-0.1)
+     - 24.5 / 24.6 (-0.1)
+     - 5164.3 / 5164.6 (-0.3)
+     - 33.1 / 33.0 (+0.1)
+     - -0.4 (media_wr_addr[19])
    * - ``shift``
      - FF
      - ``apb_*``
-     - 5515.6 / 5518.3 (-2.7)
-     - 8.9 / 7.4 (+1.5)
-     - 5461.6 / 5461.6 (+0.1)
-     - 44.6 / 44.5 (+0.1)
-     - -6.1 (apb_enable)
+     - 5454.0 / 5455.9 (-1.9)
+     - 17.1 / 17.2 (-0.2)
+     - 5481.1 / 5481.5 (-0.4)
+     - 52.5 / 52.1 (+0.4)
+     - -6.1 (apb_addr[7])
    * - ``shift``
      - FF
      - ``scan_*``
-     - 5531.8 / 5531.3 (+0.6)
-     - 2.6 / 2.4 (+0.2)
-     - 5440.6 / 5440.9 (-0.4)
-     - 55.6 / 55.0 (+0.6)
-     - -5.7 (scan_in[3])
+     - 5512.4 / 5512.4 (+0.0)
+     - 20.1 / 20.3 (-0.1)
+     - 5446.5 / 5447.4 (-0.9)
+     - 52.6 / 52.5 (+0.1)
+     - -0.9 (scan_out[19])
 
 No group or port is beyond its bound. The largest differences are at inputs,
-and the model's input hold is up to 7.7 ps optimistic at SS
-(``return_in[219]``) and 5.8 ps at FF (``apb_enable``). The chip's hold at the
-block's inputs through the model therefore needs that margin, or flat timing.
+and the model's input hold is up to 7.9 ps optimistic at SS and 5.6 ps at FF,
+both at ``apb_addr[7]``. The chip's hold at the block's inputs through the
+model therefore needs that margin, or flat timing.
+
+The reset pins are outside the comparison, and on their bound the model reads
+more slack than flat timing, up to 117.3 ps at ``rst_media_n`` (``func`` at
+SS, 874.5 ps against 757.2 ps). The model's setup arc at a reset pin has the
+clock latency of the synchronizer's first stage taken off, which the bound,
+set to ignore clock latency, does not add back. The chip must therefore time
+the reset bound flat.
 
 ``make views-check-shifted`` moves one arc of a model by 30 ps (by default
 the setup arc of ``host_wr_valid`` in the ``func`` model at SS), times it in
 the chip session and passes only when the comparison fails on that port's
-group. In run ``views-handoff`` it gave "MISS func_ss host_* input setup:
-model 97.4 ps, flat 97.0 ps, port host_wr_valid off by -29.6 ps, bound
-10 ps" and exit 1 from the comparison.
+group. In run ``release-1.0`` it gave "MISS func_ss host_* input setup:
+model 90.5 ps, flat 90.8 ps, port host_wr_valid off by -30.0 ps, bound
+10 ps" and exit 1 from the comparison, so the target passed.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -699,12 +896,13 @@ on the kit's cell library in place of the block (all on earlier layouts). In
 run ``views-handoff`` the SDC check failed on ``wgu_func_ss.sdc`` with the
 late latency of ``clk_core_far`` raised by 1 ps (1,262 port slacks differ)
 and with the host input hold budget set against ``clk_core`` instead of its
-far-end clock (750 differ). The schedule check failed on a copy of the clock
-report with one pin moved by 0.6 ps ("MISS u_staging.bank[2].u_bank.u_high.u_macro/clk
-at ss: -67.27 ps in the views, -66.7 ps in the clock report") and on a copy
-without one pin ("is not in the clock report"). The models of the ``shift``
-mode run through the same checks as those of ``func``, which were not made
-to fail again.
+far-end clock (750 differ). In the same run the schedule check failed on a
+copy of the clock report with one pin moved by 0.6 ps ("MISS
+u_staging.bank[2].u_bank.u_high.u_macro/clk at ss: -67.27 ps in the views,
+-66.7 ps in the clock report") and on a copy without one pin ("is not in the
+clock report"). The comparison failed on the release views as given under
+`Chip session`_. The models of the ``shift`` mode run through the same checks
+as those of ``func``, which were not made to fail again.
 
 Not checked are the views in tools other than the layout tool, the LEF in a
 chip router and the GDS in a chip's merge.
@@ -716,7 +914,10 @@ Open items
   assumption (see Power_) and must be confirmed against the chip's grid.
 * The hand-off constraints have been read by the layout tool only. Other
   tools may spell their port filters differently.
-* The model's input hold reads up to 7.7 ps optimistic at SS and 5.8 ps at
+* The model's input hold reads up to 7.9 ps optimistic at SS and 5.6 ps at
   FF against flat timing (see `Chip session`_), and output slacks at the chip
-  lack the reconvergence credit of sign-off, up to 37.2 ps (see `Hand-off
+  lack the reconvergence credit of sign-off, up to 24.5 ps (see `Hand-off
   constraints`_).
+* The chip session compares no clock, reset or test control pin, and the
+  model reads the reset bound up to 117.3 ps optimistic (see `Chip
+  session`_).
