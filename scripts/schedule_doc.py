@@ -78,9 +78,10 @@ def main():
     out += paragraph(
         "Every register of a clock sits at that clock's mean arrival within the skew target. The macro clock "
         "pins are the exception. The clock stage takes all of them off their nets before the trees are built, "
-        "so that no separate macro tree forms, and hangs each pin afterwards from a trunk of its own (a buffer "
-        "at a tap net of the right arrival, a repeater where the trunk is long, and a buffer beside the pin), "
-        "routed on M5 to M7. Each group of pins has a planned latency against the mean register arrival of its "
+        "so that no separate macro tree forms, and hangs each pin afterwards from a trunk of its own (a driver "
+        "at a tap net of the right arrival and a buffer beside the pin), routed on M5 to M7. The ECO stage tunes "
+        "each pin again on the routed extraction by the threshold flavours of its two buffers and the size of "
+        "its driver. Each group of pins has a planned latency against the mean register arrival of its "
         f"clock at SS and at FF, which the routed tree must meet within {MAX_ERROR:.0f} ps at both corners.")
     out += paragraph(
         f"The figures of this document are from run ``{args.run}``, on the routed layout of commit "
@@ -228,19 +229,23 @@ def main():
     out += heading("Tuning", "-")
     out += paragraph(
         "The clock stage hangs each pin on the tap net whose arrival, with the two buffers and the trunk, "
-        "comes nearest the plan at both corners. Each pin loads its tap, and moving a pin between the root "
-        "nets and the next level shifts the means, so the stage tunes again, in up to five passes, every pin "
-        "more than 5 ps off at the current means, and once more after timing repair and legalization. The "
-        "routed extraction still moved a long trunk by up to 8 ps against the placement estimate (run "
-        "``clock-schedule-eco``). The ECO stage on the routed database (``make eco``) therefore gives the two "
-        "buffers of each pin more than 8 ps off the threshold flavours that bring it nearest, which keeps the "
-        "routing as it is.")
+        "comes nearest the plan at both corners, and trims the driver's size and threshold flavour at the two "
+        "best taps. Each pin loads its tap, and moving a pin between the root nets and the next level shifts "
+        "the means, so the stage tunes again, in up to five passes, every pin more than 5 ps off at the "
+        "current means, and once more after timing repair and legalization. The routed extraction still "
+        "moved a pin by up to 16 ps against the placement estimate (run ``closure-eco-retune``). The ECO "
+        "stage on the routed database (``make eco``) therefore tunes every pin more than 4 ps off its plan "
+        "again: first by the threshold flavours of its two buffers, which share a footprint, then by the "
+        "driver's size, after which the resized drivers are placed and routed again and every pin is "
+        "measured anew, in up to three rounds. A flavour moves a pin about three times as far at SS as at FF, "
+        "and a size moves both corners alike, so a pin can be moved earlier or later at either corner.")
 
     # checks
     out += heading("Checks seen to fail", "-")
     out += paragraph(
-        "The clock report fails on a pin off its plan, as it did on the missed pins above. On an earlier "
-        "layout it failed on one SRAM clock pin that had been moved onto a leaf net of the tree.")
+        "The clock report fails on a pin off its plan. On the layout of run ``signoff-m7-width`` it failed on "
+        "the two SRAM clocks of bank 0, 17.4 and 18.1 ps late at SS, and on an earlier layout on one SRAM clock "
+        "pin that had been moved onto a leaf net of the tree.")
     out += paragraph(
         "The macro hold report was seen to fail on the layout of run ``views-handoff`` with the ``rclk`` "
         "pin of one register file disconnected. It listed the other 15 pins and ended with "
