@@ -255,6 +255,15 @@ were not yet committed, the row says so and the record gives the state.
      - 1 edge
      - 0
      - 25,439
+   * - ``release-1.0``
+     - bc48470
+     - sign-off of 6376c5c
+     - +74.5
+     - 0
+     - +13.5
+     - 1 edge
+     - 0
+     - 25,439
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

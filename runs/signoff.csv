@@ -6,16 +6,16 @@ wgu,bench_sustained_16_lines_cycles_per_1000_beats,1288
 wgu,bench_sustained_4_lines_cycles_per_1000_beats,1405
 wgu,bench_sustained_5_lines_cycles_per_1000_beats,1373
 wgu,bench_sustained_cycles_per_1000_beats,1320
-wgu,cell_area_um2,12571.9
+wgu,cell_area_um2,13061.9
 wgu,core_area_um2,42851.6
 wgu,die_area_um2,44695.7
-wgu,excepted_endpoints,9646
+wgu,excepted_endpoints,9138
 wgu,exceptions,24
-wgu,hold_slack_ns,0.003781
+wgu,hold_slack_ns,0.013514
 wgu,max_delays_ns,6
 wgu,period_ns,1
-wgu,power_mw,125.297
-wgu,setup_slack_ns,0.100978
-wgu,synth_cells,67483
-wgu,timed_endpoints,78525
-wgu,wire_length_um,799002
+wgu,power_mw,126.245
+wgu,setup_slack_ns,0.074518
+wgu,synth_cells,68060
+wgu,timed_endpoints,78528
+wgu,wire_length_um,818889
