@@ -264,6 +264,15 @@ were not yet committed, the row says so and the record gives the state.
      - 1 edge
      - 0
      - 25,439
+   * - ``release-1.0-bars``
+     - bc48470
+     - sign-off of 76d24be, release bars
+     - +74.5
+     - 0
+     - +13.5
+     - 1 edge
+     - 0
+     - 25,439
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

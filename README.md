@@ -19,7 +19,13 @@ east edge, the west, east and north bands, the port strips and the
 draws it with the signal routing hidden. The routed layout is in
 `doc/images/wgu_layout.png` (`make layout-image`).
 
-## Status
+## Release 1.0
+
+Release 1.0 is commit 76d24be, tagged `v1.0`. `make signoff
+SIGNOFF_ARGS="-j 8 --release"` on a clean checkout of it gives **SIGNOFF
+PASS** under the release bars, with the record check against
+`runs/signoff.csv`, and every own check passes (run `release-1.0-bars`, on
+the build of run `release-1.0`, whose stage inputs are the same).
 
 The sign-off command gives **SIGNOFF PASS** for the layout that `make signoff`
 builds from a clean checkout of commit 6376c5c (run `release-1.0`), and every
@@ -27,9 +33,9 @@ one of the project's own checks passes: clock report with every scheduled pin
 within 15 ps of its plan at SS and FF (5.0 ps worst), hold account, macro
 hold, schedule neighbours, SLVT share, hold margin (+13.5 ps at FF in both
 modes), floorplan check, scan flush and four-state reset check.
-`signoff/pending` is empty. The release bars of the sign-off command are
-judged on the same layout in run `release-1.0-bars`. Open items are listed at
-the end of this file.
+`signoff/pending` is empty. Commit 76d24be adds to 6376c5c only documents,
+run records and the `runs/signoff.csv` that run `release-1.0` wrote. Open
+items are listed at the end of this file.
 
 The RTL was frozen at 124f838. It has changed twice since then, each time for
 a failing check: at d244f5e, credit pulses in the first `clk_media` cycle after
