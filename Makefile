@@ -105,8 +105,26 @@ OWN_CHECKS := check-floorplan=floorplan clock-report=clock_schedule hold-account
   macro-hold=macro_hold schedule-neighbors=schedule_neighbors vt-share=vt_share hold-margin=hold_margin \
   xcheck=reset_xcheck scan-flush=scan_flush
 
+# Release 1.0's layout, rebuilt from its tag (commit 76d24be) in a folder of its own, is the start of the frozen check of ports,
+# pin shapes and order and outline. Its stages are redone only when their inputs' content differs.
+V10_SRC := build/v1.0/src
+V10_COMMIT := 76d24be
+V10_THREADS ?= $(THREADS)
+V10_PIN ?= $(PIN)
+
+.PHONY: v1.0-layout
+v1.0-layout:
+	@if git rev-parse -q --verify 'v1.0^{commit}' >/dev/null && \
+	  [ "$$(git rev-parse 'v1.0^{commit}')" != "$$(git rev-parse '$(V10_COMMIT)^{commit}')" ]; then \
+	  echo "v1.0-layout: tag v1.0 is not commit $(V10_COMMIT)"; exit 1; \
+	fi
+	@if [ ! -f $(V10_SRC)/Makefile ]; then \
+	  mkdir -p $(V10_SRC) && git archive $(V10_COMMIT) | tar -x -C $(V10_SRC); \
+	fi
+	$(MAKE) -C $(V10_SRC) finish THREADS=$(V10_THREADS) PIN="$(V10_PIN)"
+
 .PHONY: signoff
-signoff: finish feed-points
+signoff: finish feed-points v1.0-layout
 	@mkdir -p $(BUILD)/reports
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/reports/signoff.log || true
 	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/reports/signoff.log | tail -n 1); \

@@ -5,7 +5,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $build_dir/reports
 
-set max_share 10.0
+# Release 1.1 holds hold buffers to 3.0% of cell area; the requirements allow 10%.
+set max_share 3.0
 
 # Hold repair names its buffers hold and a number.
 set hold_pattern {hold[0-9]*}

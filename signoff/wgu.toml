@@ -115,3 +115,20 @@ reason = "the APB port ignores byte address bits 1:0"
 what = "constant_output"
 names = ["host_done_status[1]"]
 reason = "completion status has the codes 0 (committed) and 1 (aborted), so its upper bit stays 0"
+
+# release 1.1 targets beside the locked ones
+# logic power at the workload: the total less each macro's Liberty power and its stated power
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.7
+
+[[goal]]
+figure = "placed_cells"
+max = 80000
+
+# drop-in replacement for release 1.0: ports, pin shapes and order, die and core unchanged
+[frozen]
+start = "build/v1.0/src/build/wgu/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the chip takes the block in place of release 1.0, whose layout make v1.0-layout rebuilds from its tag"
