@@ -58,9 +58,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the clock gate that a register's clock passes, through tree buffers and inverters, or none
+proc gate_of_net {net} {
+  global gate_cache
+  set name [$net getName]
+  if {[info exists gate_cache($name)]} {
+    return $gate_cache($name)
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [string map {\\ ""} [$inst getName]]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set gate [gate_of_net [$input getNet]]
+      }
+    }
+  }
+  set gate_cache($name) $gate
+  return $gate
+}
+
+set odb_insts {}
+foreach inst [$block getInsts] {
+  dict set odb_insts [string map {\\ ""} [$inst getName]] $inst
+}
+
 # sinks by kind
 set misses {}
 set lines {}
+set gate_lines {}
 foreach clock {clk_core clk_media pclk} {
   set sinks {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
@@ -80,6 +113,21 @@ foreach clock {clk_core clk_media pclk} {
   }
   if {[llength $sinks] == 0} {
     error "clock report: $clock reaches no register"
+  }
+  set gated {}
+  foreach pin $sinks {
+    set iterm [[dict get $odb_insts [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "clock report: no clock net at [get_full_name $pin]"
+    }
+    set gate [gate_of_net [$iterm getNet]]
+    if {$gate ne ""} {
+      dict lappend gated $gate $pin
+    }
+  }
+  set gated_count 0
+  foreach gate [dict keys $gated] {
+    incr gated_count [llength [dict get $gated $gate]]
   }
 
   foreach scene $corners {
@@ -103,6 +151,28 @@ foreach clock {clk_core clk_media pclk} {
     set port_offset [expr {max([tcl::mathfunc::max {*}$port_arrivals] - $port_mean,
                                $port_mean - [tcl::mathfunc::min {*}$port_arrivals])}]
     set means($clock,$scene) $mean
+    if {[dict size $gated] > 0} {
+      set low 1e9
+      set high -1e9
+      set total 0.0
+      foreach gate [dict keys $gated] {
+        set sum 0.0
+        foreach pin [dict get $gated $gate] {
+          set sum [expr {$sum + [lindex [clock_arrival $pin $scene] 0]}]
+        }
+        set offset [expr {$sum / [llength [dict get $gated $gate]] - $port_mean}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+        set total [expr {$total + $sum}]
+      }
+      lappend gate_lines [format "%-10s %-6s %7d %7d %6.1f%% %9.1f %9.1f %9.1f" $clock $scene [dict size $gated] \
+        $gated_count [expr {100.0 * $gated_count / [llength $sinks]}] [expr {$total / $gated_count - $port_mean}] \
+        $low $high]
+    } else {
+      lappend gate_lines [format "%-10s %-6s %7d %7d %6.1f%% %9s %9s %9s" $clock $scene 0 0 0.0 - - -]
+    }
+    incr all_sinks($scene) [llength $sinks]
+    incr all_gated($scene) $gated_count
     lappend lines [format "%-10s %-6s %7d %9.1f %9.1f %9.1f %7d %9.1f %9.1f" $clock $scene [llength $sinks] \
       $mean $latest $skew [llength $port_arrivals] $port_mean $port_offset]
     if {$clock eq "clk_core" && $scene eq "ss" && $latest > $max_insertion} {
@@ -160,6 +230,15 @@ foreach channel [list stdout $out] {
   foreach line $lines {
     puts $channel $line
   }
+  puts $channel ""
+  puts $channel "registers behind clock gates, and each gate's mean register arrival against the port registers' mean (ps)"
+  puts $channel [format "%-10s %-6s %7s %7s %7s %9s %9s %9s" clock corner gates gated share "mean off" earliest latest]
+  foreach line $gate_lines {
+    puts $channel $line
+  }
+  set scene [lindex $corners 0]
+  puts $channel [format "all clocks: %d of %d registers behind a clock gate (%.1f%%)" $all_gated($scene) \
+    $all_sinks($scene) [expr {100.0 * $all_gated($scene) / $all_sinks($scene)}]]
   puts $channel ""
   puts $channel [format "%-48s %-9s %7s %7s %7s %7s" "scheduled pin" clock "SS" "plan" "FF" "plan"]
   foreach line $schedule_lines {
