@@ -98,6 +98,10 @@ set mouth_density 40
 set mouth_span 6.0
 set max_fanout 24
 
+# clock gates, and how far ahead of its registers a gate's clock pin is taken to arrive before the tree (ps)
+set clock_gate_master ICGx1_ASAP7_75t_R
+set gate_lead 60
+
 # placed timing report
 set decision_pattern {*u_conflict*decision*}
 set bank_mux_pattern {*u_staging*forward_data*}
