@@ -25,7 +25,133 @@ read_spef -corner $view_corner $spef_file
 report_checks -scenes $view_corner -path_delay max -group_path_count 1 -digits 1 -format end
 report_checks -scenes $view_corner -path_delay min -group_path_count 1 -digits 1 -format end
 
+# inputs bounded with the clock latency ignored
+# The reset pins are bounded this way to the first stages of their synchronizers. The model takes the
+# latency of the capturing clock off every setup arc, as it must for a clocked input, and a chip that
+# ignores latency on the same bound would read that latency as slack. These arcs are written again below
+# from the paths timed here.
+proc latency_ignored {end} {
+  return [expr {[$end is_path_delay] && [get_property $end startpoint_clock] eq ""
+    && [get_property $end endpoint_clock] ne ""
+    && abs([$end data_required_time] + [$end margin] - [$end target_clk_time]) < 1e-15}]
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set bounded_ports {}
+foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 \
+               -endpoint_path_count 1] {
+  if {[latency_ignored $end]} {
+    lappend bounded_ports [get_full_name [get_property $end startpoint]]
+  }
+}
+
+# worst data arrival with setup time for each clock and input edge, in ps
+set bounds [dict create]
+foreach port [lsort -unique $bounded_ports] {
+  foreach edge {rise fall} {
+    foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000000 \
+                   -endpoint_path_count 1] {
+      if {![latency_ignored $end]} {
+        continue
+      }
+      set clock [get_name [get_property $end endpoint_clock]]
+      set setup [expr {([$end data_arrival_time] + [$end margin]) * 1e12}]
+      if {![dict exists $bounds $port $clock $edge] || $setup > [lindex [dict get $bounds $port $clock $edge] 0]} {
+        set latency [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e12}]
+        dict set bounds $port $clock $edge [list $setup $latency [get_full_name [get_property $end endpoint]]]
+      }
+    }
+  }
+}
+
 write_timing_model -scene $view_corner -library_name $library_name $lib_file
+
+# bounded arcs written again
+# Each table's first entry, at no slew on the clock pin or the input, is the case timed above and takes
+# its figure. The rest of the first row keeps the model's change with the input's slew, and every other
+# row repeats it, because the clock's slew at the pin acts only through the latency that the bound ignores.
+set file [open $lib_file]
+set lines [split [read $file] "\n"]
+close $file
+
+set written {}
+set axes_template ""
+set axes [dict create]
+set pin ""
+set rewritten [dict create]
+foreach line $lines {
+  if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> axes_template]} {
+  } elseif {$axes_template ne "" && [regexp {^\s*(variable_1|index_1|index_2)\s*[:(]\s*"?([^",;]+)} $line -> key value]} {
+    dict set axes $axes_template $key $value
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    set axes_template ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    if {[dict exists $bounds $pin] && $type ne "setup_rising"} {
+      error "liberty: $pin has a $type arc to $related, which the bound does not explain"
+    }
+  } elseif {[dict exists $bounds $pin] && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> edge table_template]} {
+    if {![dict exists $bounds $pin $related $edge]} {
+      error "liberty: $pin has a setup arc to $related that no bounded path gives"
+    }
+    if {[dict get $axes $table_template variable_1] ne "related_pin_transition"
+        || [dict get $axes $table_template index_1] != 0 || [dict get $axes $table_template index_2] != 0} {
+      error "liberty: template $table_template does not start at no slew on the clock and the pin"
+    }
+    set values {}
+    lappend written $line
+    continue
+  }
+
+  if {[info exists values]} {
+    append values $line
+    if {![string match {*);*} $line]} {
+      continue
+    }
+    set rows [lmap row [regexp -all -inline {"[^"]*"} $values] {split [string trim $row \"] ,}]
+    set first [lindex $rows 0]
+    lassign [dict get $bounds $pin $related $edge] setup latency endpoint
+    set shift [expr {$setup - [lindex $first 0]}]
+    set row [join [lmap value $first {format %.2f [expr {$value + $shift}]}] ,]
+    set count [llength $rows]
+    for {set index 0} {$index < $count} {incr index} {
+      set head [expr {$index == 0 ? " values(\"" : " \""}]
+      set tail [expr {$index == $count - 1 ? "\");" : "\",\\"}]
+      lappend written "$head$row$tail"
+    }
+    dict set rewritten $pin $related $edge [list [lindex $first 0] $setup $latency $endpoint]
+    unset values
+    continue
+  }
+  lappend written $line
+}
+
+dict for {port by_clock} $bounds {
+  dict for {clock by_edge} $by_clock {
+    foreach edge [dict keys $by_edge] {
+      if {![dict exists $rewritten $port $clock $edge]} {
+        error "liberty: the model has no $edge setup arc of $port to $clock"
+      }
+      lassign [dict get $rewritten $port $clock $edge] model setup latency endpoint
+      puts [format "liberty: %s %s to %s, setup arc %.2f ps, %.2f ps with the latency ignored (%s, latency %.2f ps)" \
+        $port $edge $clock $model $setup $endpoint $latency]
+    }
+  }
+}
+set file [open $lib_file w]
+puts -nonewline $file [join $written "\n"]
+close $file
 
 # read back
 set file [open $lib_file]
