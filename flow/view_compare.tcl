@@ -3,13 +3,23 @@ set chip_dir $build_dir/views_chip
 set format [setting VIEW_FORMAT text]
 set modes [setting VIEW_MODES {func shift}]
 set replaced [setting VIEW_REPLACED ""]
-set groups {host return media apb scan}
+set groups {
+  host_*   host_*
+  return_* return_*
+  media_*  media_*
+  apb_*    apb_*
+  scan_*   scan_*
+  resets   {rst_* presetn}
+}
 set checks {
   input_setup  {input 0 "input setup"}
   input_hold   {input 1 "input hold"}
   output_setup {output 0 "output setup"}
   output_hold  {output 1 "output hold"}
 }
+
+# The reset pins are bounded for setup alone, and have no hold check and no output.
+set group_checks {resets input_setup}
 
 # The model gives each input its whole port net as one capacitance at the pin, where flat timing sees part
 # of it behind the wire's resistance, so a driver at the pin is late by up to 9 ps at SS. Inputs are
@@ -51,16 +61,23 @@ foreach mode $modes {
       continue
     }
 
-    foreach group $groups {
+    dict for {group patterns} $groups {
       dict set largest_at $mode $corner_tag($corner) $group {0.0 ""}
       foreach {check setting} $checks {
+        if {[dict exists $group_checks $group] && $check ni [dict get $group_checks $group]} {
+          continue
+        }
         lassign $setting direction side label
         set worst_model ""
         set worst_flat ""
         set largest 0.0
         set largest_port ""
         dict for {port model_entry} $model {
-          if {![string match ${group}_* $port] || [lindex $model_entry 0] ne $direction} {
+          set member 0
+          foreach pattern $patterns {
+            set member [expr {$member || [string match $pattern $port]}]
+          }
+          if {!$member || [lindex $model_entry 0] ne $direction} {
             continue
           }
           set model_slack [lindex $model_entry $side+1]
@@ -83,13 +100,13 @@ foreach mode $modes {
           }
         }
         if {$worst_model eq ""} {
-          lappend misses "$key ${group}_* $label: no timed port"
+          lappend misses "$key $group $label: no timed port"
           continue
         }
         set bound [dict get $bounds $direction]
         set difference [expr {$worst_model - $worst_flat}]
         if {abs($difference) > $bound || abs($largest) > $bound} {
-          lappend misses [format "%s %s_* %s: model %.1f ps, flat %.1f ps, port %s off by %.1f ps, bound %.0f ps" \
+          lappend misses [format "%s %s %s: model %.1f ps, flat %.1f ps, port %s off by %.1f ps, bound %.0f ps" \
             $key $group $label $worst_model $worst_flat $largest_port $largest $bound]
         }
         dict set results $mode $corner_tag($corner) $group $check [list $worst_model $worst_flat $difference]
@@ -109,12 +126,12 @@ set lines {}
 dict for {mode by_corner} $results {
   dict for {corner by_group} $by_corner {
     dict for {group by_check} $by_group {
-      set cells [list $mode $corner ${group}_*]
+      set cells [list $mode $corner $group]
       foreach {check setting} $checks {
         if {[dict exists $by_check $check]} {
           lappend cells [format "%.1f / %.1f (%+.1f)" {*}[dict get $by_check $check]]
         } else {
-          lappend cells "none"
+          lappend cells "-"
         }
       }
       lassign [dict get $largest_at $mode $corner $group] largest port
@@ -132,8 +149,12 @@ if {$format eq "rst"} {
   foreach cells [linsert $lines 0 $headings] {
     set first 1
     foreach cell $cells {
-      if {[string match {*_\*} $cell] || $cell in {func shift}} {
+      if {[dict exists $groups $cell]} {
+        set cell [join [lmap pattern [dict get $groups $cell] {string cat ``$pattern``}] ", "]
+      } elseif {$cell in {func shift}} {
         set cell "``$cell``"
+      } elseif {$cell eq "-"} {
+        set cell "\\-"
       }
       puts [expr {$first ? "   * - $cell" : "     - $cell"}]
       set first 0
@@ -152,7 +173,7 @@ foreach miss $misses {
   puts $channel "MISS $miss"
 }
 puts $channel [format "compare: %d groups in %d scenes, model / flat (difference) in ps, bounds %.0f ps at inputs and %.0f ps at outputs, %d misses" \
-  [llength $lines] [expr {[llength $lines] / [llength $groups]}] [dict get $bounds input] [dict get $bounds output] [llength $misses]]
+  [llength $lines] [expr {[llength $lines] / [dict size $groups]}] [dict get $bounds input] [dict get $bounds output] [llength $misses]]
 if {[llength $misses] > 0} {
   exit 1
 }
