@@ -868,8 +868,8 @@ any of the four checks. ``make views-table`` prints it.
 
 No group or port is beyond its bound. The largest differences are at inputs,
 and the model's input hold is up to 7.9 ps optimistic at SS and 5.6 ps at FF,
-both at ``apb_addr[7]``. The chip's hold at the block's inputs through the
-model therefore needs that margin, or flat timing.
+both at ``apb_addr[7]`` in run ``release-1.0``. The chip's hold at the
+block's inputs through the model therefore needs that margin, or flat timing.
 
 The reset pins are outside the comparison, and on their bound the model reads
 more slack than flat timing, up to 117.3 ps at ``rst_media_n`` (``func`` at
@@ -915,9 +915,9 @@ Open items
 * The hand-off constraints have been read by the layout tool only. Other
   tools may spell their port filters differently.
 * The model's input hold reads up to 7.9 ps optimistic at SS and 5.6 ps at
-  FF against flat timing (see `Chip session`_), and output slacks at the chip
-  lack the reconvergence credit of sign-off, up to 24.5 ps (see `Hand-off
-  constraints`_).
+  FF against flat timing (``apb_addr[7]``, run ``release-1.0``, see `Chip
+  session`_), and output slacks at the chip lack the reconvergence credit of
+  sign-off, up to 24.5 ps (see `Hand-off constraints`_).
 * The chip session compares no clock, reset or test control pin, and the
   model reads the reset bound up to 117.3 ps optimistic (see `Chip
   session`_).

@@ -1403,7 +1403,8 @@ Open points of the layout
   figure for the port registers includes a few flops that are not at a port.
 * The M8 feed-point pitch of the IR analysis is this block's assumption and
   must be confirmed against the chip's grid.
-* The timing models read input hold up to 7.7 ps optimistic at SS and
-  5.8 ps at FF against flat timing, their delay arcs carry no derate, and
-  the hand-off constraints give outputs no reconvergence credit (see
-  *Integration of the write-group unit*, section Hand-off views).
+* The timing models read input hold up to 7.9 ps optimistic at SS and
+  5.6 ps at FF against flat timing (``apb_addr[7]``, run ``release-1.0``),
+  their delay arcs carry no derate, and the hand-off constraints give outputs
+  no reconvergence credit (see *Integration of the write-group unit*, section
+  Hand-off views).
