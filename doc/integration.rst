@@ -278,7 +278,10 @@ domain. The chip must observe these rules.
 
 The reset pins have no budget against a clock. Inside the block each is
 bounded to 1.0 ns to the first stages of its synchronizers in ``func``, and
-to 5.0 ns to every reset flop in ``shift``, with no hold check.
+to 5.0 ns to every reset flop in ``shift``, with no hold check. The bound
+ignores clock latency, and the timing models carry it as setup arcs that hold
+no clock latency (see `Timing models`_), so the chip must time it with the
+clock latency ignored, as the hand-off constraints do.
 
 Power
 -----
@@ -381,7 +384,7 @@ check, a crash or an error message in its log (``build/wgu/view_*.log``)
 stops the target and leaves no view behind.
 
 The figures of this section are from the views that ``make views`` wrote in
-run ``release-1.0`` and from their logs.
+run ``release-1.0`` and from their logs, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +475,20 @@ clock pin, and the chip adds its own clock driver. The model writer leaves out
 exceptions with ``-through`` or ``-to``. In the constraints of both modes
 these are only the bounds between clocks. In run ``views-handoff`` no path
 from or to a port crossed between clocks (checked at SS in ``func``).
+
+A model counts every setup arc from its clock pin, so it takes the latency of
+the capturing register's clock off the arc. On the reset bound, which ignores
+clock latency, the chip would read that latency as slack. The model writer
+therefore finds every input whose bound ignores clock latency and writes its
+setup arcs again from the worst data arrival and setup time that the session
+times to each clock, for each edge of the input. That figure is the table's
+entry at no slew on the clock pin and the input. The first row keeps the
+model's change with the input's slew, and every other row repeats it, because
+the slew at the clock pin acts only through the latency. In run
+``views-reset-bound`` this added the latency of the synchronizer's clock to
+each reset arc, 73.5 to 196.2 ps at SS and 50.9 to 128.7 ps at FF in
+``func``. A chip that times a reset pin against its clock with the latency
+counted will find these arcs pessimistic by the same amount.
 
 The setup and hold arcs of a model hold the block's derates (5% on cells and
 nets, 10% on the macros). Its delay arcs, the clock to output and the clock
@@ -653,8 +670,10 @@ in the same constraints, which the read-back of the SDC check gives. For each
 port group it takes the worst input setup, input hold, output setup and
 output hold slack of the model and of flat timing, and it compares every port
 alone as well. At an output the difference is that of the clock to output.
-The clock and reset pins and ``test_mode`` belong to no group, and
-``scan_en`` has no timed path in either, so none of them is compared.
+The reset pins (``rst_*`` and ``presetn``) form a group with the input setup
+check alone, because their bound has no hold check. The clock pins and
+``test_mode`` belong to no group, and ``scan_en`` has no timed path in
+either, so none of them is compared.
 
 Flat timing is taken on the block alone, whose ports are those of the top.
 In a trial of run ``views-handoff``, read into the top as a hierarchy, the
@@ -690,9 +709,11 @@ the derates, which the chip would then apply twice (5% of the shortest clock
 to output, 127.8 ps at FF, is 6.4 ps), or a wrong corner. A later layout with
 longer input nets can need the input bound raised by the same reasoning.
 
-Run ``release-1.0`` gave the table below (model / flat, with the difference,
-in ps). The last column is the largest difference at one port of the group in
-any of the four checks. ``make views-table`` prints it.
+Run ``views-reset-bound``, which wrote the views of the release layout
+again with the reset arcs of `Timing models`_, gave the table below (model /
+flat, with the difference, in ps). The rows of the other groups are exactly
+those of run ``release-1.0``. The last column is the largest difference at
+one port of the group in any of its checks. ``make views-table`` prints it.
 
 .. list-table::
    :header-rows: 1
@@ -746,6 +767,14 @@ any of the four checks. ``make views-table`` prints it.
      - 115.1 / 115.0 (+0.1)
      - -0.9 (scan_out[18])
    * - ``func``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 756.4 / 757.2 (-0.8)
+     - \-
+     - \-
+     - \-
+     - -1.1 (rst_core_n)
+   * - ``func``
      - FF
      - ``host_*``
      - 318.6 / 318.7 (-0.1)
@@ -785,6 +814,14 @@ any of the four checks. ``make views-table`` prints it.
      - 353.7 / 354.2 (-0.4)
      - 52.6 / 52.5 (+0.1)
      - -0.9 (scan_out[19])
+   * - ``func``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 885.8 / 886.5 (-0.7)
+     - \-
+     - \-
+     - \-
+     - -1.0 (rst_core_n)
    * - ``shift``
      - SS
      - ``host_*``
@@ -826,6 +863,14 @@ any of the four checks. ``make views-table`` prints it.
      - 115.1 / 115.0 (+0.1)
      - -0.9 (scan_out[18])
    * - ``shift``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 3743.4 / 3744.5 (-1.1)
+     - \-
+     - \-
+     - \-
+     - -1.1 (rst_core_n)
+   * - ``shift``
      - FF
      - ``host_*``
      - 5448.6 / 5448.7 (-0.1)
@@ -865,18 +910,24 @@ any of the four checks. ``make views-table`` prints it.
      - 5446.5 / 5447.4 (-0.9)
      - 52.6 / 52.5 (+0.1)
      - -0.9 (scan_out[19])
+   * - ``shift``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 4391.4 / 4392.4 (-0.9)
+     - \-
+     - \-
+     - \-
+     - -0.9 (rst_core_n)
 
 No group or port is beyond its bound. The largest differences are at inputs,
 and the model's input hold is up to 7.9 ps optimistic at SS and 5.6 ps at FF,
 both at ``apb_addr[7]`` in run ``release-1.0``. The chip's hold at the
 block's inputs through the model therefore needs that margin, or flat timing.
 
-The reset pins are outside the comparison, and on their bound the model reads
-more slack than flat timing, up to 117.3 ps at ``rst_media_n`` (``func`` at
-SS, 874.5 ps against 757.2 ps). The model's setup arc at a reset pin has the
-clock latency of the synchronizer's first stage taken off, which the bound,
-set to ignore clock latency, does not add back. The chip must therefore time
-the reset bound flat.
+The reset pins read 0.1 to 1.1 ps less slack in the model than flat, in both
+modes at both corners. The models of run ``release-1.0`` read up to 117.3 ps
+more (``rst_media_n``, ``func`` at SS, 874.5 ps against 757.2 ps), because
+their reset arcs held the latency of the synchronizer's clock.
 
 ``make views-check-shifted`` moves one arc of a model by 30 ps (by default
 the setup arc of ``host_wr_valid`` in the ``func`` model at SS), times it in
@@ -901,8 +952,13 @@ copy of the clock report with one pin moved by 0.6 ps ("MISS
 u_staging.bank[2].u_bank.u_high.u_macro/clk at ss: -67.27 ps in the views,
 -66.7 ps in the clock report") and on a copy without one pin ("is not in the
 clock report"). The comparison failed on the release views as given under
-`Chip session`_. The models of the ``shift`` mode run through the same checks
-as those of ``func``, which were not made to fail again.
+`Chip session`_. The comparison of the reset pins failed in every scene on
+the chip session of the models of run ``release-1.0``, which held the clock
+latency in their reset arcs ("MISS func_ss resets input setup: model
+874.5 ps, flat 757.2 ps, port rst_media_n off by 117.3 ps, bound 10 ps"), and
+in run ``views-reset-bound`` on that ``func`` model at SS timed again in
+place of the new one. The models of the ``shift`` mode run through the same
+checks as those of ``func``, which were not made to fail again.
 
 Not checked are the views in tools other than the layout tool, the LEF in a
 chip router and the GDS in a chip's merge.
@@ -918,6 +974,5 @@ Open items
   FF against flat timing (``apb_addr[7]``, run ``release-1.0``, see `Chip
   session`_), and output slacks at the chip lack the reconvergence credit of
   sign-off, up to 24.5 ps (see `Hand-off constraints`_).
-* The chip session compares no clock, reset or test control pin, and the
-  model reads the reset bound up to 117.3 ps optimistic (see `Chip
+* The chip session compares no clock or test control pin (see `Chip
   session`_).

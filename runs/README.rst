@@ -273,6 +273,15 @@ were not yet committed, the row says so and the record gives the state.
      - 1 edge
      - 0
      - 25,439
+   * - ``views-reset-bound``
+     - bc48470
+     - timing models and chip session on the layout of 6376c5c
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
