@@ -47,17 +47,18 @@ $(BUILD)/1_synth.sdc: $(BUILD)/synth.sum
 
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
 
-# equivalence, on the synthesized netlist unless another is named
+# equivalence, on the synthesized netlist unless another is named, against the RTL unless another is named
 EQ_NETLIST ?= $(BUILD)/1_synth.v
 EQ_DIR ?= $(BUILD)/equivalence
+EQ_REF_FILES ?= $(RTL_FILES)
 
 $(EQ_DIR)/inputs.sum: content-stamps
-	$(call content_stamp,$(EQ_NETLIST) $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml,$(EQUIV_TOOL) --version)
+	$(call content_stamp,$(EQ_NETLIST) $(EQ_REF_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml,$(EQUIV_TOOL) --version)
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sum $(BUILD)/1_synth.v
 	@rm -f $@
 	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(EQUIV) $(EQ_NETLIST) $(BUILD)/synth/hints $(EQ_DIR) $(RTL_FILES)
+	$(EQUIV) $(EQ_NETLIST) $(BUILD)/synth/hints $(EQ_DIR) $(EQ_REF_FILES)
 	@touch $@
 
 equivalence: $(EQ_DIR)/pass
