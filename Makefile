@@ -112,8 +112,8 @@ V10_COMMIT := 76d24be
 V10_THREADS ?= $(THREADS)
 V10_PIN ?= $(PIN)
 
-.PHONY: v1.0-layout
-v1.0-layout:
+.PHONY: v1.0-source v1.0-layout equivalence-1.0
+v1.0-source:
 	@if git rev-parse -q --verify 'v1.0^{commit}' >/dev/null && \
 	  [ "$$(git rev-parse 'v1.0^{commit}')" != "$$(git rev-parse '$(V10_COMMIT)^{commit}')" ]; then \
 	  echo "v1.0-layout: tag v1.0 is not commit $(V10_COMMIT)"; exit 1; \
@@ -121,7 +121,15 @@ v1.0-layout:
 	@if [ ! -f $(V10_SRC)/Makefile ]; then \
 	  mkdir -p $(V10_SRC) && git archive $(V10_COMMIT) | tar -x -C $(V10_SRC); \
 	fi
+
+v1.0-layout: v1.0-source
 	$(MAKE) -C $(V10_SRC) finish THREADS=$(V10_THREADS) PIN="$(V10_PIN)"
+
+# The synthesized netlist against release 1.0's RTL: each clock gate must load its registers exactly where the
+# multiplexers of release 1.0 did.
+equivalence-1.0: v1.0-source
+	$(MAKE) equivalence EQ_DIR=$(BUILD)/equivalence_v1.0 \
+	  EQ_REF_FILES="$$(cd $(V10_SRC) && python3 -c 'import json; print(" ".join("$(V10_SRC)/" + f for f in json.load(open("design.json"))["files"]))')"
 
 .PHONY: signoff
 signoff: finish feed-points v1.0-layout
