@@ -408,9 +408,316 @@ Clocks
      - 300 ps
 
 Hold uncertainty is 8 ps for each clock. The clocks are asynchronous to each
-other and are not timed against each other (see `Crossings`_). Clock gates
-are instantiated only through ``wgu_clock_gate``, whose test enable is driven
-by ``scan_en``.
+other and are not timed against each other (see `Crossings`_). Registers
+that load on an enable are clocked through gates, as given in
+`Clock gating`_.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register that loads on an enable is clocked through a clock gate, where
+otherwise it would recirculate its output through a multiplexer on its data
+input. The gate's enable is exactly the condition under which the register
+loaded in release 1.0, so the function is unchanged cycle for cycle and the
+multiplexer has only moved into the clock. Where registers with different load
+conditions share a gate, its enable is the OR of those conditions and each
+register keeps its own hold term on its data input. At the workload a flop
+on a free-running ``clk_core`` takes about 1.2 uW and one behind a gate about
+0.34 uW (run ``release-1.0``), and a gate costs about the area of one flop.
+
+Every gate is a ``wgu_clock_gate``, which wraps ICGx1_ASAP7_75t_R, and no
+other clock gate is instantiated or inferred. The test enable of every gate
+is ``scan_en``, so that in ``shift`` mode every gate is open and every flop
+shifts. Every reset inside the unit is synchronous (see `Resets`_), so the
+reset of a gated register is ORed into its gate's enable, and the register
+takes its reset value at the same edge as in release 1.0. Without that term
+the register would have to stay ungated. An asynchronous reset would need no
+clock, but the unit has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register
+     - bits
+     - gates
+     - enable term
+   * - media write port
+     - ``headers``, one gate per entry
+     - 3,008
+     - 64
+     - ``stage_valid`` at the entry's ``stage_index``
+   * - media write port (``clk_media``)
+     - ``buffer_data`` and ``buffer_header``, one gate per entry
+     - 1,212
+     - 4
+     - ``fetch_pending`` at the entry's ``buffer_write_index``
+   * - media read port
+     - ``entries``, one gate per entry
+     - 832
+     - 16
+     - ``accept`` at the entry's write pointer
+   * - media acknowledge (``clk_media``)
+     - queue ``entries``, one gate per entry
+     - 48
+     - 8
+     - a push that finds the queue not full, at the entry's write pointer
+   * - commit engine
+     - ``buffer``, one gate per entry
+     - 1,212
+     - 4
+     - ``read_valid`` at the entry's ``buffer_write``
+   * - commit engine
+     - ``group_tag``, ``group_base``
+     - 41
+     - 1
+     - ``line_pop``
+   * - commit engine
+     - ``group_remaining``
+     - 16
+     - 1
+     - ``line_pop`` or ``group_take``
+   * - commit engine
+     - ``issue_tag``, ``issue_base``, ``issue_line``
+     - 45
+     - 1
+     - ``issue_free`` while no line is half issued
+   * - commit engine
+     - ``line_head``
+     - 5
+     - 1
+     - ``line_pop``, or ``line_push`` into an empty queue
+   * - commit engine
+     - ``line_queue``, one gate per entry
+     - 120
+     - 24
+     - ``line_push`` at the entry's ``line_write``
+   * - commit engine
+     - ``line_write``, ``line_read``, one gate each
+     - 10
+     - 2
+     - reset or ``media_hold``, or ``line_push`` and ``line_pop``
+   * - commit engine
+     - ``live_tag``, one gate per entry
+     - 120
+     - 24
+     - ``seal_valid`` at the entry's ``live_insert``, or the entry's
+       ``live_gone``
+   * - commit engine
+     - ``lines_sent``, one gate per group
+     - 120
+     - 24
+     - reset or ``media_hold``, the group's seal, or a second beat of the
+       group granted
+   * - commit engine
+     - ``lines_acked``, one gate per group
+     - 120
+     - 24
+     - reset or ``media_hold``, the group's seal, or ``line_ack`` of the group
+   * - commit engine
+     - ``walk_index``
+     - 6
+     - 1
+     - reset, or ``hold_last`` or ``walk_step`` outside ``media_hold``
+   * - conflict matcher
+     - decision register (``decision_addr``, ``decision_id``,
+       ``decision_tag``, ``decision_hit``)
+     - 81
+     - 1
+     - ``decision_load``
+   * - conflict matcher
+     - ``skid_first``, ``skid_second``, one gate each
+     - 104
+     - 2
+     - ``skid_pop`` or a push into the empty buffer, and a push into the
+       second place
+   * - write ingress
+     - ``head_beat``
+     - 319
+     - 1
+     - ``head_load``
+   * - write ingress
+     - ``skid_first``, ``skid_second``, one gate each
+     - 638
+     - 2
+     - as in the conflict matcher
+   * - read response
+     - ``buffer``, one gate per entry
+     - 1,076
+     - 4
+     - ``buffer_push`` at the entry's ``buffer_write``
+   * - staging
+     - bank mux register ``forward_data``
+     - 256
+     - 1
+     - ``forward_read``
+   * - intent builder
+     - ``record_tag`` and the ``build_*`` fields
+     - 109
+     - 1
+     - ``queue_pop``
+   * - intent builder
+     - ``queue``, one gate per entry
+     - 120
+     - 24
+     - ``queue_push`` at the entry's ``queue_write``
+   * - intent builder
+     - ``queue_write``, ``queue_read``, one gate each
+     - 10
+     - 2
+     - reset or ``flush``, or ``queue_push`` and ``queue_pop``
+   * - open-group table
+     - slot fields (``base_q``, ``lines_q``, ``count_q``, ``deadline_q``,
+       ``received_q``, ``sequence_q``, ``log_q``), three gates per slot,
+       as in release 1.0
+     - 3,768
+     - 72
+     - ``open_early``, ``beat_early`` and ``seal_early`` of the slot
+   * - open-group table
+     - ``sequence_current``, ``log_current``
+     - 52
+     - 1
+     - reset, ``load_pulse`` or ``seal_now``
+   * - open-group table
+     - ``tick_count``
+     - 16
+     - 1
+     - reset or ``tick``
+   * - open-group table
+     - ``older``, one gate per row
+     - 576
+     - 24
+     - ``complete_new`` of the row, or any bit of ``opened_hit``
+   * - open-group table
+     - ``overlap_upper``
+     - 276
+     - 1
+     - any bit of ``opened_hit``
+   * - open-group table
+     - ``done_entry``, one gate per entry
+     - 144
+     - 24
+     - ``free_now`` at the entry's ``done_write``
+   * - open-group table
+     - ``done_write``, ``done_read``, one gate each
+     - 10
+     - 2
+     - reset, or ``free_now`` and ``done_pop``
+   * - registers (``clk_core``)
+     - ``cfg_enable``, ``cfg_timeout``, ``open_limit_shadow``
+     - 23
+     - 1
+     - either reset of the core side, or ``copy_arrived``
+   * - registers (``clk_core``)
+     - ``cfg_log_base``, ``log_slots_shadow``
+     - 61
+     - 1
+     - ``rst_core``, or ``copy_arrived`` with ``copy_load``
+   * - registers (``clk_core``)
+     - ``load_sequence``, ``load_log_index``
+     - 52
+     - 1
+     - ``copy_arrived`` with ``copy_load``
+   * - registers (``clk_core``)
+     - ``core_read_data``
+     - 32
+     - 1
+     - a read request that is not yet acknowledged
+   * - registers (``clk_core``)
+     - the ten ``count_*`` counters, one gate each
+     - 320
+     - 10
+     - either reset of the core side, or the counter's event bit
+   * - registers (``pclk``)
+     - ``seq_start``, ``log_base_low``, ``log_base_high``, ``log_slots``,
+       ``log_index``, ``timeout``, ``open_limit``, one gate each
+     - 135
+     - 7
+     - ``rst_apb``, or ``write_now`` at the register's offset
+   * - registers (``pclk``)
+     - ``read_select``
+     - 5
+     - 1
+     - ``core_read_start``
+
+A counter of events in release 1.0 added its event bit in every cycle. Behind
+its gate it adds one when the gate is open, which gives the same value in
+every cycle.
+
+These registers stay on their free-running clock.
+
+* Port registers, whose data input or output meets a port with no logic
+  between. They are the input registers of every port and the output
+  registers ``host_rsp_*``, ``host_done_*``, ``media_wr_*``, ``media_rd_*``,
+  ``apb_rdata`` and ``apb_slverr``. They stay on the unskewed, balanced
+  branch from which the port budgets are counted (see `Budgets across the
+  boundaries`_), and the output registers of ``host_rsp`` and ``host_done``
+  keep their load enable straight from the ready pins.
+* Both stages of the return path (``u_return_path``), which load in every
+  cycle and stay on the unskewed branch (see `Return path`_).
+* The stages of every synchronizer and reset synchronizer, which must sample
+  at every edge.
+* Registers of fewer than four bits behind one enable, such as the slot
+  states, ``armed``, ``expired``, ``aborted``, ``record_sent``, the decision
+  flags and the valid bits. There a gate would cost about as much as the
+  multiplexers that it saves.
+* Registers that load in every cycle without a valid term, such as the
+  staging write register, the media write stage, the CRC stages and the
+  event registers.
+
+The enable is sampled by the gate's latch while the clock is low, and the
+gate's clock pin arrives about 30 to 40 ps before the clock of its registers,
+so an enable path has that much less time than a data path to the same
+registers. Most enables come from registers through one or two gates. The
+deepest are ``line_pop`` and ``line_ack`` of the commit engine,
+``decision_load`` of the conflict matcher, ``head_load`` of the write
+ingress and ``free_now`` and ``seal_now`` of the open-group table. Each of
+them fed the data multiplexers of its registers in release 1.0 through fewer
+than about twelve levels. The enables of the read response buffer and of
+``done_read`` start at the ``host_rsp_ready`` and ``host_done_ready`` pins
+and pass about four levels within the 570 ps that the input budget leaves.
+The placed timing must show every gate enable path met at SS.
+
+Each gate is placed beside its registers and is a sink of its clock's tree.
+The tree stage builds the branch below each gate before it balances the
+tree, so that the balanced tree takes the gate's input pin as a sink with the
+delay of its branch already known, and the gated registers arrive within the
+skew bound of the free-running ones. The port registers and the return
+stages are behind no gate and stay on the unskewed branch. The macro clock
+pins are scheduled against the mean arrival of all registers of their clock,
+gated ones included (see `Clock tree and skew schedule`_).
+
+As planned, the registers behind a gate are these, counted from the
+registers of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - gates
+     - gated bits
+     - register bits
+     - share
+   * - ``clk_core``
+     - 364
+     - 13,698
+     - 16,383
+     - 83.6%
+   * - ``clk_media``
+     - 12
+     - 1,260
+     - 1,780
+     - 70.8%
+   * - ``pclk``
+     - 8
+     - 140
+     - 234
+     - 59.8%
+   * - all
+     - 384
+     - 15,098
+     - 18,397
+     - 82.1%
 
 Resets
 ------
