@@ -488,6 +488,7 @@ module wgu #(
   wgu_media_write u_media_write (
     .clk_core          (clk_core),
     .core_clear        (core_clear),
+    .test_enable       (scan_en),
     .push_valid        (push_valid),
     .push_ready        (push_ready),
     .push_data         (push_data),
@@ -511,6 +512,7 @@ module wgu #(
   wgu_media_read u_media_read (
     .clk_core        (clk_core),
     .core_clear      (core_clear),
+    .test_enable     (scan_en),
     .push_valid      (media_read_valid),
     .push_ready      (media_read_ready),
     .push_addr       (media_read_addr),
@@ -530,6 +532,7 @@ module wgu #(
   wgu_media_ack u_media_ack (
     .clk_media       (clk_media),
     .media_clear     (media_clear),
+    .test_enable     (scan_en),
     .rst_media       (rst_media),
     .media_ack_valid (media_ack_valid),
     .media_ack_log   (media_ack_log),

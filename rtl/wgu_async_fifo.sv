@@ -4,6 +4,7 @@ module wgu_async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_clear,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
@@ -18,6 +19,13 @@ module wgu_async_fifo #(
   localparam int DEPTH = 2 ** DEPTH_LOG2;
 
   logic [WIDTH-1:0]    entries [DEPTH];
+
+  // The store is read through a function that takes it whole, so that no tool takes it for a memory, which
+  // could not have a write clock for each entry.
+  function automatic logic [WIDTH-1:0] entry_at(input logic [WIDTH-1:0] store [DEPTH],
+                                               input logic [DEPTH_LOG2-1:0] index);
+    return store[index];
+  endfunction
 
   logic [DEPTH_LOG2:0] write_binary;
   logic [DEPTH_LOG2:0] write_binary_next;
@@ -53,9 +61,18 @@ module wgu_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push & ~full) begin
-      entries[write_binary[DEPTH_LOG2-1:0]] <= push_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : queue_entry
+    logic entry_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (push & ~full & (write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_data;
     end
   end
 
@@ -86,7 +103,7 @@ module wgu_async_fifo #(
     end
   end
 
-  assign pop_data = entries[read_binary[DEPTH_LOG2-1:0]];
+  assign pop_data = entry_at(entries, read_binary[DEPTH_LOG2-1:0]);
 
   wgu_sync #(
     .WIDTH (DEPTH_LOG2 + 1)

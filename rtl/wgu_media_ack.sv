@@ -2,6 +2,7 @@ module wgu_media_ack (
   // media side
   input  logic       clk_media,
   input  logic       media_clear,
+  input  logic       test_enable,
   input  logic       rst_media,
   input  logic       media_ack_valid,
   input  logic       media_ack_log,
@@ -45,6 +46,7 @@ module wgu_media_ack (
   ) u_fifo (
     .write_clk   (clk_media),
     .write_clear (media_clear),
+    .test_enable (test_enable),
     .push        (push),
     .push_data   ({port_log, port_tag}),
     .full        (full),

@@ -2,6 +2,7 @@ module wgu_media_read (
   // core side
   input  logic        clk_core,
   input  logic        core_clear,
+  input  logic        test_enable,
   input  logic        push_valid,
   output logic        push_ready,
   input  logic [45:6] push_addr,
@@ -33,6 +34,13 @@ module wgu_media_read (
 
   logic [ENTRY_WIDTH-1:0] entries [16];
 
+  // The store is read through a function that takes it whole, so that no tool takes it for a memory, which
+  // could not have a write clock for each entry.
+  function automatic logic [ENTRY_WIDTH-1:0] entry_at(input logic [ENTRY_WIDTH-1:0] store [16],
+                                                      input logic [3:0] index);
+    return store[index];
+  endfunction
+
   logic [4:0]             write_gray_in_media;
   logic [4:0]             read_binary;
   logic [4:0]             read_binary_next;
@@ -62,9 +70,18 @@ module wgu_media_read (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (accept) begin
-      entries[write_binary[3:0]] <= {push_addr, push_id};
+  for (genvar entry = 0; entry < 16; entry++) begin : request_entry
+    logic entry_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (accept & (write_binary[3:0] == 4'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= {push_addr, push_id};
     end
   end
 
@@ -133,7 +150,7 @@ module wgu_media_read (
       credits <= credits + {5'd0, credit_in} - {5'd0, send};
       media_rd_valid <= send;
       if (send) begin
-        {media_rd_addr, media_rd_id} <= entries[read_binary[3:0]];
+        {media_rd_addr, media_rd_id} <= entry_at(entries, read_binary[3:0]);
       end
     end
   end

@@ -2,6 +2,7 @@ module wgu_media_write (
   // core side
   input  logic         clk_core,
   input  logic         core_clear,
+  input  logic         test_enable,
   input  logic         push_valid,
   output logic         push_ready,
   input  logic [255:0] push_data,
@@ -80,6 +81,22 @@ module wgu_media_write (
   logic                    unacked_decrement;
   logic                    unacked_zero;
 
+  // Each store is read through a function that takes it whole, so that no tool takes it for a memory, which
+  // could not have a write clock for each entry.
+  function automatic logic [HEADER_WIDTH-1:0] header_at(input logic [HEADER_WIDTH-1:0] store [64],
+                                                       input logic [5:0] index);
+    return store[index];
+  endfunction
+
+  function automatic logic [255:0] buffered_data_at(input logic [255:0] store [4], input logic [1:0] index);
+    return store[index];
+  endfunction
+
+  function automatic logic [HEADER_WIDTH-1:0] buffered_header_at(input logic [HEADER_WIDTH-1:0] store [4],
+                                                                input logic [1:0] index);
+    return store[index];
+  endfunction
+
   // core side pointer
   assign push_ready = ~full & ~core_clear;
   assign accept = push_valid & push_ready;
@@ -123,9 +140,18 @@ module wgu_media_write (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (stage_valid) begin
-      headers[stage_index] <= stage_header;
+  for (genvar entry = 0; entry < 64; entry++) begin : header_entry
+    logic header_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (stage_valid & (stage_index == 6'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      headers[entry] <= stage_header;
     end
   end
 
@@ -180,19 +206,28 @@ module wgu_media_write (
   end
 
   always_ff @(posedge clk_media) begin
-    fetch_header <= headers[read_binary[5:0]];
+    fetch_header <= header_at(headers, read_binary[5:0]);
   end
 
-  always_ff @(posedge clk_media) begin
-    if (fetch_pending) begin
-      buffer_data[buffer_write_index] <= fetch_data;
-      buffer_header[buffer_write_index] <= fetch_header;
+  for (genvar entry = 0; entry < 4; entry++) begin : buffer_entry
+    logic buffer_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk_media),
+      .enable      (fetch_pending & (buffer_write_index == 2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_data[entry] <= fetch_data;
+      buffer_header[entry] <= fetch_header;
     end
   end
 
   // a line starts only when both its beats are buffered and two credits are held
-  assign head_data = buffer_data[buffer_read_index];
-  assign {head_addr, head_log, head_tag} = buffer_header[buffer_read_index];
+  assign head_data = buffered_data_at(buffer_data, buffer_read_index);
+  assign {head_addr, head_log, head_tag} = buffered_header_at(buffer_header, buffer_read_index);
   assign head_pair = ~head_log & ~head_addr[5];
   assign head_ready = head_pair ? buffer_count >= 3'd2 : buffer_count != 3'd0;
   assign credit_ok = head_pair ? credits >= 6'd2 : credits != 6'd0;
