@@ -282,6 +282,7 @@ module wgu #(
   ) u_write_in (
     .clk               (clk_core),
     .rst               (rst_core),
+    .test_enable       (scan_en),
     .ports_open        (ports_open),
     .open_allowed      (open_allowed),
     .host_wr_valid     (host_wr_valid),
@@ -332,6 +333,7 @@ module wgu #(
   ) u_conflict (
     .clk              (clk_core),
     .rst              (rst_core),
+    .test_enable      (scan_en),
     .ports_open       (ports_open),
     .media_hold       (media_reset_in_core),
     .host_rd_valid    (host_rd_valid),
@@ -368,6 +370,7 @@ module wgu #(
   wgu_staging u_staging (
     .clk             (clk_core),
     .rst             (rst_core),
+    .test_enable     (scan_en),
     .write_valid     (stage_write_valid),
     .write_bank      (stage_write_bank),
     .write_word      (stage_write_word),
@@ -388,6 +391,7 @@ module wgu #(
   wgu_read_out u_read_out (
     .clk            (clk_core),
     .rst            (rst_core),
+    .test_enable    (scan_en),
     .issue          (forward_grant),
     .issue_id       (forward_id),
     .issue_last     (forward_last),

@@ -5,6 +5,7 @@ module wgu_conflict
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    test_enable,
   input  logic                    ports_open,
   input  logic                    media_hold,
 
@@ -73,6 +74,10 @@ module wgu_conflict
   logic                    source_take;
   logic                    skid_pop;
   logic                    skid_push;
+  logic                    first_load;
+  logic                    second_load;
+  logic                    first_clk;
+  logic                    second_clk;
 
   assign source_valid = skid_filled | in_valid;
   assign source = skid_filled ? skid_first : in_request;
@@ -90,15 +95,29 @@ module wgu_conflict
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid_first <= (skid_count == 2'd2) ? skid_second : in_request;
-    end else if (skid_push & (skid_count == 2'd0)) begin
-      skid_first <= in_request;
-    end
-    if (skid_push & (skid_count == (skid_pop ? 2'd2 : 2'd1))) begin
-      skid_second <= in_request;
-    end
+  assign first_load = skid_pop | (skid_push & (skid_count == 2'd0));
+  assign second_load = skid_push & (skid_count == (skid_pop ? 2'd2 : 2'd1));
+
+  wgu_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    skid_first <= (skid_count == 2'd2) ? skid_second : in_request;
+  end
+
+  wgu_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    skid_second <= in_request;
   end
 
   // ready counts the request that the present ready may still bring, so a taken request always has a place
@@ -153,6 +172,7 @@ module wgu_conflict
   logic        decision_done;
   logic        decision_load;
   logic        stall_release;
+  logic        decision_clk;
 
   assign decision_done = decision_valid
                        & ((decision_forward & decision_phase & forward_grant)
@@ -182,13 +202,18 @@ module wgu_conflict
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decision_load) begin
-      decision_hit <= hit;
-      decision_tag <= hit_tag;
-      decision_addr <= source_addr;
-      decision_id <= source_id;
-    end
+  wgu_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_load),
+    .test_enable (test_enable),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    decision_hit <= hit;
+    decision_tag <= hit_tag;
+    decision_addr <= source_addr;
+    decision_id <= source_id;
   end
 
   // staging read, beat 0 then beat 1

@@ -1,6 +1,7 @@
 module wgu_read_out (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // beat read from staging, data one cycle behind the bank mux
   input  logic         issue,
@@ -51,6 +52,12 @@ module wgu_read_out (
   logic                  output_load;
   logic [ENTRY_BITS-1:0] mux_entry;
 
+  // The buffer is read through a function that takes it whole, so that no tool takes it for a memory, which
+  // could not have a write clock for each entry.
+  function automatic logic [ENTRY_BITS-1:0] entry_at(input logic [ENTRY_BITS-1:0] store [4], input logic [1:0] index);
+    return store[index];
+  endfunction
+
   assign mux_entry = {mux_tag, forward_data};
   assign buffer_empty = buffer_count == 3'd0;
   assign output_load = ~host_rsp_valid | host_rsp_ready;
@@ -69,9 +76,19 @@ module wgu_read_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer[buffer_write] <= mux_entry;
+  // these enables start at the ready pin
+  for (genvar entry = 0; entry < 4; entry++) begin : buffer_entry
+    logic entry_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_push & (buffer_write == 2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer[entry] <= mux_entry;
     end
   end
 
@@ -81,7 +98,7 @@ module wgu_read_out (
   // output registers, enabled straight from the ready pin
   logic [ENTRY_BITS-1:0] output_entry;
 
-  assign output_entry = buffer_empty ? mux_entry : buffer[buffer_read];
+  assign output_entry = buffer_empty ? mux_entry : entry_at(buffer, buffer_read);
 
   always_ff @(posedge clk) begin
     if (rst) begin

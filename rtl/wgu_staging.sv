@@ -1,6 +1,7 @@
 module wgu_staging (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // host writes
   input  logic         write_valid,
@@ -66,10 +67,17 @@ module wgu_staging (
   end
 
   // forward bank mux register, while the commit mux feeds the media write buffer directly
-  always_ff @(posedge clk) begin
-    if (forward_read) begin
-      forward_data <= bank_data[forward_read_bank];
-    end
+  logic forward_clk;
+
+  wgu_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (forward_read),
+    .test_enable (test_enable),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_data <= bank_data[forward_read_bank];
   end
 
   assign commit_data = bank_data[commit_read_bank];

@@ -5,6 +5,7 @@ module wgu_write_in
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    test_enable,
   input  logic                    ports_open,
   input  logic                    open_allowed,
 
@@ -77,6 +78,11 @@ module wgu_write_in
   logic [BEAT_BITS-1:0] head_beat;
   logic                 head_take;
   logic                 head_load;
+  logic                 first_load;
+  logic                 second_load;
+  logic                 first_clk;
+  logic                 second_clk;
+  logic                 head_clk;
 
   assign head_load = ~head_valid | head_take;
   assign skid_pop = head_load & (skid_count != 2'd0);
@@ -90,15 +96,29 @@ module wgu_write_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid_first <= (skid_count == 2'd2) ? skid_second : in_beat;
-    end else if (skid_push & (skid_count == 2'd0)) begin
-      skid_first <= in_beat;
-    end
-    if (skid_push & (skid_count == (skid_pop ? 2'd2 : 2'd1))) begin
-      skid_second <= in_beat;
-    end
+  assign first_load = skid_pop | (skid_push & (skid_count == 2'd0));
+  assign second_load = skid_push & (skid_count == (skid_pop ? 2'd2 : 2'd1));
+
+  wgu_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    skid_first <= (skid_count == 2'd2) ? skid_second : in_beat;
+  end
+
+  wgu_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    skid_second <= in_beat;
   end
 
   // head register, where each beat is checked
@@ -110,10 +130,15 @@ module wgu_write_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_beat <= (skid_count != 2'd0) ? skid_first : in_beat;
-    end
+  wgu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_beat <= (skid_count != 2'd0) ? skid_first : in_beat;
   end
 
   // ready counts the beat that the present ready may still bring, so a taken beat always has a place
