@@ -419,6 +419,7 @@ module wgu #(
   ) u_intent (
     .clk             (clk_core),
     .rst             (rst_core),
+    .test_enable     (scan_en),
     .flush           (media_reset_in_core),
     .cfg_log_base    (cfg_log_base),
     .queue_push      (queue_push),
@@ -453,6 +454,7 @@ module wgu #(
     .clk              (clk_core),
     .rst              (rst_core),
     .media_hold       (media_reset_in_core),
+    .test_enable      (scan_en),
     .seal_valid       (seal_valid),
     .seal_tag         (seal_tag),
     .entry_state      (entry_state),

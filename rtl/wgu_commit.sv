@@ -6,6 +6,7 @@ module wgu_commit
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    media_hold,
+  input  logic                    test_enable,
 
   // group table
   input  logic                    seal_valid,
@@ -73,6 +74,23 @@ module wgu_commit
     return spread;
   endfunction
 
+  // Each store is read through a function that takes it whole, so that no tool takes it for a memory, which
+  // could not have a write clock for each entry.
+  function automatic logic [4:0] tag_at(input logic [4:0] store [GROUPS], input logic [QUEUE_BITS-1:0] index);
+    return store[index];
+  endfunction
+
+  function automatic logic [4:0] live_at(input logic [4:0] store [GROUPS], input logic [QUEUE_BITS:0] index);
+    logic [4:0] tag;
+    tag = 5'd0;
+    for (int i = 0; i < GROUPS; i++) begin
+      if (index == (QUEUE_BITS + 1)'(i)) begin
+        tag = tag | store[i];
+      end
+    end
+    return tag;
+  endfunction
+
   // groups from sealing to release, oldest first
   logic [4:0]          live_tag [GROUPS];
   logic [QUEUE_BITS:0] live_count;
@@ -113,13 +131,21 @@ module wgu_commit
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < GROUPS; i++) begin
-      if (seal_valid & (live_insert == (QUEUE_BITS + 1)'(i))) begin
-        live_tag[i] <= seal_tag;
-      end else if (live_gone[i]) begin
-        live_tag[i] <= (i == GROUPS - 1) ? 5'd0 : live_tag[(i + 1) % GROUPS];
-      end
+  for (genvar entry = 0; entry < GROUPS; entry++) begin : live_entry
+    logic insert;
+    logic entry_clk;
+
+    assign insert = seal_valid & (live_insert == (QUEUE_BITS + 1)'(entry));
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (insert | live_gone[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      live_tag[entry] <= insert ? seal_tag : ((entry == GROUPS - 1) ? 5'd0 : live_tag[(entry + 1) % GROUPS]);
     end
   end
 
@@ -134,6 +160,7 @@ module wgu_commit
   logic                direct_push;
   logic                line_push;
   logic [4:0]          line_push_tag;
+  logic                walk_clk;
 
   assign walk_step = rebuilding & (walk_index < live_count);
   assign direct_push = seal_valid & ~media_hold & ~hold_last & ~rebuilding;
@@ -142,7 +169,6 @@ module wgu_commit
     if (rst) begin
       hold_last <= 1'b0;
       rebuilding <= 1'b0;
-      walk_index <= '0;
       walk_push <= 1'b0;
     end else begin
       hold_last <= media_hold;
@@ -151,12 +177,24 @@ module wgu_commit
         rebuilding <= 1'b0;
       end else if (hold_last) begin
         rebuilding <= 1'b1;
-        walk_index <= '0;
-      end else if (walk_step) begin
-        walk_index <= walk_index + 1'b1;
-      end else if (~seal_valid) begin
+      end else if (~walk_step & ~seal_valid) begin
         rebuilding <= 1'b0;
       end
+    end
+  end
+
+  wgu_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (rst | (~media_hold & (hold_last | walk_step))),
+    .test_enable (test_enable),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (rst | hold_last) begin
+      walk_index <= '0;
+    end else begin
+      walk_index <= walk_index + 1'b1;
     end
   end
 
@@ -165,13 +203,8 @@ module wgu_commit
   logic       walk_read_sealing;
 
   always_comb begin
-    walk_read = 5'd0;
+    walk_read = live_at(live_tag, walk_index);
     walk_read_sealing = 1'b0;
-    for (int i = 0; i < GROUPS; i++) begin
-      if (walk_index == (QUEUE_BITS + 1)'(i)) begin
-        walk_read = walk_read | live_tag[i];
-      end
-    end
     for (int e = 0; e < GROUPS; e++) begin
       if (walk_read == 5'(e)) begin
         walk_read_sealing = walk_read_sealing | (entry_state[e] == STATE_SEALING);
@@ -198,6 +231,10 @@ module wgu_commit
   logic [QUEUE_BITS-1:0] line_read_next;
   logic [4:0]            line_head;
   logic                  line_head_sealed;
+  logic                  engine_clear;
+  logic                  line_write_clk;
+  logic                  line_read_clk;
+  logic                  line_head_clk;
 
   assign line_read_next = (line_read == QUEUE_BITS'(GROUPS - 1)) ? '0 : line_read + 1'b1;
   logic        head_sealed;
@@ -219,35 +256,71 @@ module wgu_commit
 
   assign line_head_sealed = (line_count != '0) & head_sealed;
 
+  assign engine_clear = rst | media_hold;
+
   always_ff @(posedge clk) begin
-    if (rst | media_hold) begin
-      line_write <= '0;
-      line_read <= '0;
+    if (engine_clear) begin
       line_count <= '0;
     end else begin
       line_count <= line_count + (QUEUE_BITS + 1)'(line_push) - (QUEUE_BITS + 1)'(line_pop);
-      if (line_push) begin
-        line_write <= (line_write == QUEUE_BITS'(GROUPS - 1)) ? '0 : line_write + 1'b1;
-      end
-      if (line_pop) begin
-        line_read <= line_read_next;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_push) begin
-      line_queue[line_write] <= line_push_tag;
+  wgu_clock_gate u_line_write_gate (
+    .clk         (clk),
+    .enable      (engine_clear | line_push),
+    .test_enable (test_enable),
+    .gated_clk   (line_write_clk)
+  );
+
+  always_ff @(posedge line_write_clk) begin
+    if (engine_clear) begin
+      line_write <= '0;
+    end else begin
+      line_write <= (line_write == QUEUE_BITS'(GROUPS - 1)) ? '0 : line_write + 1'b1;
+    end
+  end
+
+  wgu_clock_gate u_line_read_gate (
+    .clk         (clk),
+    .enable      (engine_clear | line_pop),
+    .test_enable (test_enable),
+    .gated_clk   (line_read_clk)
+  );
+
+  always_ff @(posedge line_read_clk) begin
+    if (engine_clear) begin
+      line_read <= '0;
+    end else begin
+      line_read <= line_read_next;
+    end
+  end
+
+  for (genvar entry = 0; entry < GROUPS; entry++) begin : line_entry
+    logic entry_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_push & (line_write == QUEUE_BITS'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line_queue[entry] <= line_push_tag;
     end
   end
 
   // head kept in its own register, so the state lookup starts from a flop
-  always_ff @(posedge clk) begin
-    if (line_pop) begin
-      line_head <= (line_count > (QUEUE_BITS + 1)'(1)) ? line_queue[line_read_next] : line_push_tag;
-    end else if (line_push & (line_count == '0)) begin
-      line_head <= line_push_tag;
-    end
+  wgu_clock_gate u_line_head_gate (
+    .clk         (clk),
+    .enable      (line_pop | (line_push & (line_count == '0))),
+    .test_enable (test_enable),
+    .gated_clk   (line_head_clk)
+  );
+
+  always_ff @(posedge line_head_clk) begin
+    line_head <= (line_count > (QUEUE_BITS + 1)'(1)) ? tag_at(line_queue, line_read_next) : line_push_tag;
   end
 
   // group whose lines are being sent
@@ -259,6 +332,8 @@ module wgu_commit
   logic [3:0]  group_line;
   logic        group_take;
   logic        group_last;
+  logic        group_clk;
+  logic        remaining_clk;
 
   assign group_lowest = group_remaining & ~lower_lines(group_remaining);
 
@@ -282,14 +357,27 @@ module wgu_commit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_pop) begin
-      group_tag <= line_head;
-      group_base <= head_base;
-      group_remaining <= head_lines;
-    end else if (group_take) begin
-      group_remaining <= group_remaining & ~group_lowest;
-    end
+  wgu_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (line_pop),
+    .test_enable (test_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_tag <= line_head;
+    group_base <= head_base;
+  end
+
+  wgu_clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (line_pop | group_take),
+    .test_enable (test_enable),
+    .gated_clk   (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
+    group_remaining <= line_pop ? head_lines : group_remaining & ~group_lowest;
   end
 
   // next line beat
@@ -300,10 +388,13 @@ module wgu_commit
   logic        issue_beat;
   logic        issue_free;
   logic        issue_record;
+  logic        issue_load;
+  logic        issue_clk;
   logic        space;
 
   assign issue_free = ~issue_valid | commit_grant;
-  assign group_take = issue_free & ~(issue_valid & ~issue_beat) & group_valid;
+  assign issue_load = issue_free & ~(issue_valid & ~issue_beat);
+  assign group_take = issue_load & group_valid;
 
   always_ff @(posedge clk) begin
     if (rst | media_hold) begin
@@ -315,15 +406,21 @@ module wgu_commit
 
   always_ff @(posedge clk) begin
     if (issue_free) begin
-      if (issue_valid & ~issue_beat) begin
-        issue_beat <= 1'b1;
-      end else begin
-        issue_tag <= group_tag;
-        issue_base <= group_base;
-        issue_line <= group_line;
-        issue_beat <= 1'b0;
-      end
+      issue_beat <= issue_valid & ~issue_beat;
     end
+  end
+
+  wgu_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_tag <= group_tag;
+    issue_base <= group_base;
+    issue_line <= group_line;
   end
 
   // a record goes first unless a line is half sent
@@ -365,6 +462,10 @@ module wgu_commit
   logic                  buffer_pop;
   logic [255:0]          read_data;
 
+  function automatic logic [ENTRY_BITS-1:0] entry_at(input logic [ENTRY_BITS-1:0] store [4], input logic [1:0] index);
+    return store[index];
+  endfunction
+
   assign read_data = read_record ? {read_fields[120:89], 135'd0, read_fields[88:0]} : commit_data;
   assign buffer_pop = push_valid & push_ready;
   assign space = ({2'd0, read_valid} + buffer_count) <= 3'd3;
@@ -381,14 +482,23 @@ module wgu_commit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      buffer[buffer_write] <= {read_record, read_tag, read_addr, read_data};
+  for (genvar entry = 0; entry < 4; entry++) begin : buffer_entry
+    logic entry_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid & (buffer_write == 2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer[entry] <= {read_record, read_tag, read_addr, read_data};
     end
   end
 
   assign push_valid = buffer_count != 3'd0;
-  assign {push_log, push_tag, push_addr, push_data} = buffer[buffer_read];
+  assign {push_log, push_tag, push_addr, push_data} = entry_at(buffer, buffer_read);
 
   // send and acknowledge progress per group
   logic [GROUPS-1:0]      record_sent;
@@ -450,27 +560,58 @@ module wgu_commit
   end
 
   always_ff @(posedge clk) begin
-    if (rst | media_hold) begin
+    if (engine_clear) begin
       record_sent <= '0;
-      lines_sent <= '0;
-      lines_acked <= '0;
     end else begin
       for (int e = 0; e < GROUPS; e++) begin
         if (seal_valid & (seal_tag == 5'(e))) begin
           record_sent[e] <= 1'b0;
-          lines_sent[e] <= 5'd0;
-          lines_acked[e] <= 5'd0;
-        end else begin
-          if (issue_record & (record_tag == 5'(e))) begin
-            record_sent[e] <= 1'b1;
-          end
-          if (commit_grant & issue_beat & (issue_tag == 5'(e))) begin
-            lines_sent[e] <= lines_sent[e] + 5'd1;
-          end
-          if (line_ack & (ack_seen_tag == 5'(e))) begin
-            lines_acked[e] <= lines_acked[e] + 5'd1;
-          end
+        end else if (issue_record & (record_tag == 5'(e))) begin
+          record_sent[e] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // line counts, one gate per group and count
+  for (genvar e = 0; e < GROUPS; e++) begin : progress
+    logic restart;
+    logic sent_step;
+    logic acked_step;
+    logic sent_clk;
+    logic acked_clk;
+
+    assign restart = engine_clear | (seal_valid & (seal_tag == 5'(e)));
+    assign sent_step = commit_grant & issue_beat & (issue_tag == 5'(e));
+    assign acked_step = line_ack & (ack_seen_tag == 5'(e));
+
+    wgu_clock_gate u_sent_gate (
+      .clk         (clk),
+      .enable      (restart | sent_step),
+      .test_enable (test_enable),
+      .gated_clk   (sent_clk)
+    );
+
+    always_ff @(posedge sent_clk) begin
+      if (restart) begin
+        lines_sent[e] <= 5'd0;
+      end else begin
+        lines_sent[e] <= lines_sent[e] + 5'd1;
+      end
+    end
+
+    wgu_clock_gate u_acked_gate (
+      .clk         (clk),
+      .enable      (restart | acked_step),
+      .test_enable (test_enable),
+      .gated_clk   (acked_clk)
+    );
+
+    always_ff @(posedge acked_clk) begin
+      if (restart) begin
+        lines_acked[e] <= 5'd0;
+      end else begin
+        lines_acked[e] <= lines_acked[e] + 5'd1;
       end
     end
   end

@@ -4,6 +4,7 @@ module wgu_intent
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    test_enable,
   input  logic                    flush,
   input  logic [45:5]             cfg_log_base,
 
@@ -35,28 +36,69 @@ module wgu_intent
   logic [QUEUE_BITS:0]   queue_count;
   logic                  queue_pop;
   logic [4:0]            queue_head;
+  logic                  queue_clear;
+  logic                  write_clk;
+  logic                  read_clk;
 
-  assign queue_head = queue[queue_read];
+  // The queue is read through a function that takes it whole, so that no tool takes it for a memory, which
+  // could not have a write clock for each entry.
+  function automatic logic [4:0] tag_at(input logic [4:0] store [GROUPS], input logic [QUEUE_BITS-1:0] index);
+    return store[index];
+  endfunction
+
+  assign queue_head = tag_at(queue, queue_read);
+  assign queue_clear = rst | flush;
 
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      queue_write <= '0;
-      queue_read <= '0;
+    if (queue_clear) begin
       queue_count <= '0;
     end else begin
       queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_push) - (QUEUE_BITS + 1)'(queue_pop);
-      if (queue_push) begin
-        queue_write <= (queue_write == QUEUE_BITS'(GROUPS - 1)) ? '0 : queue_write + 1'b1;
-      end
-      if (queue_pop) begin
-        queue_read <= (queue_read == QUEUE_BITS'(GROUPS - 1)) ? '0 : queue_read + 1'b1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= queue_tag;
+  wgu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (queue_clear | queue_push),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (queue_clear) begin
+      queue_write <= '0;
+    end else begin
+      queue_write <= (queue_write == QUEUE_BITS'(GROUPS - 1)) ? '0 : queue_write + 1'b1;
+    end
+  end
+
+  wgu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (queue_clear | queue_pop),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (queue_clear) begin
+      queue_read <= '0;
+    end else begin
+      queue_read <= (queue_read == QUEUE_BITS'(GROUPS - 1)) ? '0 : queue_read + 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < GROUPS; entry++) begin : queue_entry
+    logic entry_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push & (queue_write == QUEUE_BITS'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= queue_tag;
     end
   end
 
@@ -71,6 +113,7 @@ module wgu_intent
   logic [15:0] build_lines;
   logic [31:0] build_sequence;
   logic [19:0] build_log_index;
+  logic        build_clk;
 
   assign queue_pop = (queue_count != '0) & (~build_valid | record_take) & ~flush;
 
@@ -103,14 +146,19 @@ module wgu_intent
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      record_tag <= queue_head;
-      build_base <= head_base;
-      build_lines <= head_lines;
-      build_sequence <= head_sequence;
-      build_log_index <= head_log_index;
-    end
+  wgu_clock_gate u_build_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (test_enable),
+    .gated_clk   (build_clk)
+  );
+
+  always_ff @(posedge build_clk) begin
+    record_tag <= queue_head;
+    build_base <= head_base;
+    build_lines <= head_lines;
+    build_sequence <= head_sequence;
+    build_log_index <= head_log_index;
   end
 
   // crc and log address, both ready two cycles after the fields
