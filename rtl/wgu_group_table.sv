@@ -107,6 +107,7 @@ module wgu_group_table
   logic        loaded;
   logic        seal_now;
   logic [19:0] log_last;
+  logic        sequence_clk;
 
   assign log_last = cfg_log_slots - 20'd1;
 
@@ -118,14 +119,21 @@ module wgu_group_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  wgu_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (rst | load_pulse | seal_now),
+    .test_enable (test_enable),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (rst) begin
       sequence_current <= 32'd0;
       log_current <= 20'd0;
     end else if (load_pulse) begin
       sequence_current <= load_sequence;
       log_current <= load_log_index;
-    end else if (seal_now) begin
+    end else begin
       sequence_current <= sequence_current + 32'd1;
       log_current <= (log_current >= log_last) ? 20'd0 : log_current + 20'd1;
     end
@@ -140,18 +148,30 @@ module wgu_group_table
   logic        tick;
   logic [15:0] tick_count;
   logic [15:0] head_deadline;
+  logic        tick_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prescale <= 6'd0;
       tick <= 1'b0;
-      tick_count <= 16'd0;
     end else begin
       prescale <= prescale + 6'd1;
       tick <= prescale == 6'd63;
-      if (tick) begin
-        tick_count <= tick_count + 16'd1;
-      end
+    end
+  end
+
+  wgu_clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (rst | tick),
+    .test_enable (test_enable),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk) begin
+    if (rst) begin
+      tick_count <= 16'd0;
+    end else begin
+      tick_count <= tick_count + 16'd1;
     end
   end
 
@@ -331,8 +351,19 @@ module wgu_group_table
 
   // the relation is symmetric, so only the cells above the diagonal are stored
   logic [GROUPS-1:0][GROUPS-1:0] overlap_upper;
+  logic                          opened_any;
+  logic                          overlap_clk;
 
-  always_ff @(posedge clk) begin
+  assign opened_any = |opened_hit;
+
+  wgu_clock_gate u_overlap_gate (
+    .clk         (clk),
+    .enable      (opened_any),
+    .test_enable (test_enable),
+    .gated_clk   (overlap_clk)
+  );
+
+  always_ff @(posedge overlap_clk) begin
     for (int e = 0; e < GROUPS; e++) begin
       for (int f = e + 1; f < GROUPS; f++) begin
         if (opened_hit[e]) begin
@@ -358,9 +389,18 @@ module wgu_group_table
     end
   end
 
-  // completion order among overlapping open groups
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < GROUPS; e++) begin
+  // completion order among overlapping open groups, one gate per row
+  for (genvar e = 0; e < GROUPS; e++) begin : older_row
+    logic row_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (complete_new[e] | opened_any),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       for (int f = 0; f < GROUPS; f++) begin
         if (opened_hit[e] | opened_hit[f]) begin
           older[e][f] <= 1'b0;
@@ -423,6 +463,8 @@ module wgu_group_table
   logic                 done_full;
   logic                 done_load;
   logic                 done_pop;
+  logic                 done_write_clk;
+  logic                 done_read_clk;
 
   assign done_full = done_count == (DONE_BITS + 1)'(GROUPS);
 
@@ -457,22 +499,54 @@ module wgu_group_table
   always_ff @(posedge clk) begin
     if (rst) begin
       done_count <= '0;
-      done_write <= '0;
-      done_read <= '0;
     end else begin
       done_count <= done_count + (DONE_BITS + 1)'(free_now) - (DONE_BITS + 1)'(done_pop);
-      if (free_now) begin
-        done_write <= (done_write == DONE_BITS'(GROUPS - 1)) ? '0 : done_write + 1'b1;
-      end
-      if (done_pop) begin
-        done_read <= (done_read == DONE_BITS'(GROUPS - 1)) ? '0 : done_read + 1'b1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (free_now) begin
-      done_entry[done_write] <= {free_status, free_tag};
+  wgu_clock_gate u_done_write_gate (
+    .clk         (clk),
+    .enable      (rst | free_now),
+    .test_enable (test_enable),
+    .gated_clk   (done_write_clk)
+  );
+
+  always_ff @(posedge done_write_clk) begin
+    if (rst) begin
+      done_write <= '0;
+    end else begin
+      done_write <= (done_write == DONE_BITS'(GROUPS - 1)) ? '0 : done_write + 1'b1;
+    end
+  end
+
+  // the enable starts at the ready pin
+  wgu_clock_gate u_done_read_gate (
+    .clk         (clk),
+    .enable      (rst | done_pop),
+    .test_enable (test_enable),
+    .gated_clk   (done_read_clk)
+  );
+
+  always_ff @(posedge done_read_clk) begin
+    if (rst) begin
+      done_read <= '0;
+    end else begin
+      done_read <= (done_read == DONE_BITS'(GROUPS - 1)) ? '0 : done_read + 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < GROUPS; entry++) begin : done_slot
+    logic entry_clk;
+
+    wgu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (free_now & (done_write == DONE_BITS'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      done_entry[entry] <= {free_status, free_tag};
     end
   end
 
@@ -485,12 +559,21 @@ module wgu_group_table
     end
   end
 
-  logic done_aborted;
+  // The queue is read through a function that takes it whole, so that no tool takes it for a memory, which
+  // could not have a write clock for each entry.
+  function automatic logic [5:0] done_at(input logic [5:0] store [GROUPS], input logic [DONE_BITS-1:0] index);
+    return store[index];
+  endfunction
+
+  logic       done_aborted;
+  logic [5:0] done_head;
+
+  assign done_head = done_at(done_entry, done_read);
 
   always_ff @(posedge clk) begin
     if (done_pop) begin
-      host_done_tag <= done_entry[done_read][4:0];
-      done_aborted <= done_entry[done_read][5];
+      host_done_tag <= done_head[4:0];
+      done_aborted <= done_head[5];
     end
   end
 
