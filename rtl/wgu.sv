@@ -557,6 +557,7 @@ module wgu #(
   ) u_apb_regs (
     .pclk                (pclk),
     .rst_apb             (rst_apb),
+    .test_enable         (scan_en),
     .core_reset_in_apb   (core_reset_in_apb),
     .apb_sel             (apb_sel),
     .apb_enable          (apb_enable),

@@ -4,6 +4,7 @@ module wgu_apb_regs #(
   // apb side
   input  logic         pclk,
   input  logic         rst_apb,
+  input  logic         test_enable,
   input  logic         core_reset_in_apb,
   input  logic         apb_sel,
   input  logic         apb_enable,
@@ -103,6 +104,13 @@ module wgu_apb_regs #(
   logic [19:0]           log_index;
   logic [15:0]           timeout;
   logic [5:0]            open_limit;
+  logic                  seq_start_clk;
+  logic                  log_base_low_clk;
+  logic                  log_base_high_clk;
+  logic                  log_slots_clk;
+  logic                  log_index_clk;
+  logic                  timeout_clk;
+  logic                  open_limit_clk;
 
   logic                  copy_request;
   logic                  copy_ack_in_apb;
@@ -113,6 +121,7 @@ module wgu_apb_regs #(
   logic                  read_request;
   logic                  read_ack_in_apb;
   logic [4:0]            read_select;
+  logic                  read_select_clk;
 
   // core side
 
@@ -141,6 +150,21 @@ module wgu_apb_regs #(
   logic [31:0]           count_ack_errors;
   logic [31:0]           count_reads_dropped;
   logic [31:0]           count_media_resets;
+  logic                  count_committed_clk;
+  logic                  count_aborted_clk;
+  logic                  count_beats_clk;
+  logic                  count_forwarded_clk;
+  logic                  count_media_reads_clk;
+  logic                  count_stall_cycles_clk;
+  logic                  count_write_errors_clk;
+  logic                  count_ack_errors_clk;
+  logic                  count_reads_dropped_clk;
+  logic                  count_media_resets_clk;
+
+  logic                  settings_clk;
+  logic                  placement_clk;
+  logic                  load_clk;
+  logic                  core_read_clk;
 
   // apb side, pclk
 
@@ -250,25 +274,113 @@ module wgu_apb_regs #(
   always_ff @(posedge pclk) begin
     if (rst_apb) begin
       ctrl_enable <= 1'b0;
+    end else if (write_now && in_index == CTRL) begin
+      ctrl_enable <= in_wdata[0];
+    end
+  end
+
+  wgu_clock_gate u_seq_start_gate (
+    .clk         (pclk),
+    .enable      (rst_apb | (write_now && in_index == SEQ_START)),
+    .test_enable (test_enable),
+    .gated_clk   (seq_start_clk)
+  );
+
+  always_ff @(posedge seq_start_clk) begin
+    if (rst_apb) begin
       seq_start <= '0;
+    end else begin
+      seq_start <= in_wdata;
+    end
+  end
+
+  wgu_clock_gate u_log_base_low_gate (
+    .clk         (pclk),
+    .enable      (rst_apb | (write_now && in_index == LOG_BASE_LO)),
+    .test_enable (test_enable),
+    .gated_clk   (log_base_low_clk)
+  );
+
+  always_ff @(posedge log_base_low_clk) begin
+    if (rst_apb) begin
       log_base_low <= '0;
+    end else begin
+      log_base_low <= in_wdata;
+    end
+  end
+
+  wgu_clock_gate u_log_base_high_gate (
+    .clk         (pclk),
+    .enable      (rst_apb | (write_now && in_index == LOG_BASE_HI)),
+    .test_enable (test_enable),
+    .gated_clk   (log_base_high_clk)
+  );
+
+  always_ff @(posedge log_base_high_clk) begin
+    if (rst_apb) begin
       log_base_high <= '0;
+    end else begin
+      log_base_high <= in_wdata[8:0];
+    end
+  end
+
+  wgu_clock_gate u_log_slots_gate (
+    .clk         (pclk),
+    .enable      (rst_apb | (write_now && in_index == LOG_SLOTS)),
+    .test_enable (test_enable),
+    .gated_clk   (log_slots_clk)
+  );
+
+  always_ff @(posedge log_slots_clk) begin
+    if (rst_apb) begin
       log_slots <= 20'd1024;
+    end else begin
+      log_slots <= in_wdata[19:0];
+    end
+  end
+
+  wgu_clock_gate u_log_index_gate (
+    .clk         (pclk),
+    .enable      (rst_apb | (write_now && in_index == LOG_INDEX)),
+    .test_enable (test_enable),
+    .gated_clk   (log_index_clk)
+  );
+
+  always_ff @(posedge log_index_clk) begin
+    if (rst_apb) begin
       log_index <= '0;
+    end else begin
+      log_index <= in_wdata[19:0];
+    end
+  end
+
+  wgu_clock_gate u_timeout_gate (
+    .clk         (pclk),
+    .enable      (rst_apb | (write_now && in_index == TIMEOUT)),
+    .test_enable (test_enable),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    if (rst_apb) begin
       timeout <= 16'd1024;
+    end else begin
+      timeout <= in_wdata[15:0];
+    end
+  end
+
+  wgu_clock_gate u_open_limit_gate (
+    .clk         (pclk),
+    .enable      (rst_apb | (write_now && in_index == OPEN_LIMIT)),
+    .test_enable (test_enable),
+    .gated_clk   (open_limit_clk)
+  );
+
+  always_ff @(posedge open_limit_clk) begin
+    if (rst_apb) begin
       open_limit <= GROUPS_LIMIT;
-    end else if (write_now) begin
-      case (in_index)
-        CTRL:        ctrl_enable <= in_wdata[0];
-        SEQ_START:   seq_start <= in_wdata;
-        LOG_BASE_LO: log_base_low <= in_wdata;
-        LOG_BASE_HI: log_base_high <= in_wdata[8:0];
-        LOG_SLOTS:   log_slots <= in_wdata[19:0];
-        LOG_INDEX:   log_index <= in_wdata[19:0];
-        TIMEOUT:     timeout <= in_wdata[15:0];
-        OPEN_LIMIT:  open_limit <= in_wdata[5:0];
-        default:     ;
-      endcase
+    end else begin
+      open_limit <= in_wdata[5:0];
     end
   end
 
@@ -305,10 +417,15 @@ module wgu_apb_regs #(
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (core_read_start) begin
-      read_select <= in_index[4:0];
-    end
+  wgu_clock_gate u_read_select_gate (
+    .clk         (pclk),
+    .enable      (core_read_start),
+    .test_enable (test_enable),
+    .gated_clk   (read_select_clk)
+  );
+
+  always_ff @(posedge read_select_clk) begin
+    read_select <= in_index[4:0];
   end
 
   wgu_sync #(
@@ -352,39 +469,62 @@ module wgu_apb_regs #(
     end
   end
 
-  // shadow settings, back to reset values with either reset
   always_ff @(posedge clk_core) begin
+    if (core_side_clear) begin
+      load_pulse <= 1'b0;
+    end else begin
+      load_pulse <= copy_arrived && copy_load;
+    end
+  end
+
+  // shadow settings, back to reset values with either reset
+  wgu_clock_gate u_settings_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | copy_arrived),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (core_side_clear) begin
       cfg_enable <= 1'b0;
       cfg_timeout <= 16'd1024;
       open_limit_shadow <= GROUPS_LIMIT;
-      load_pulse <= 1'b0;
     end else begin
-      load_pulse <= copy_arrived && copy_load;
-      if (copy_arrived) begin
-        cfg_enable <= ctrl_enable;
-        cfg_timeout <= timeout;
-        open_limit_shadow <= open_limit;
-      end
+      cfg_enable <= ctrl_enable;
+      cfg_timeout <= timeout;
+      open_limit_shadow <= open_limit;
     end
   end
 
   // log placement moves only with a load, so presetn leaves records in the same log
-  always_ff @(posedge clk_core) begin
+  wgu_clock_gate u_placement_gate (
+    .clk         (clk_core),
+    .enable      (rst_core | (copy_arrived && copy_load)),
+    .test_enable (test_enable),
+    .gated_clk   (placement_clk)
+  );
+
+  always_ff @(posedge placement_clk) begin
     if (rst_core) begin
       cfg_log_base <= '0;
       log_slots_shadow <= 20'd1024;
-    end else if (copy_arrived && copy_load) begin
+    end else begin
       cfg_log_base <= {log_base_high, log_base_low};
       log_slots_shadow <= log_slots;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (copy_arrived && copy_load) begin
-      load_sequence <= seq_start;
-      load_log_index <= log_index;
-    end
+  wgu_clock_gate u_load_gate (
+    .clk         (clk_core),
+    .enable      (copy_arrived && copy_load),
+    .test_enable (test_enable),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_sequence <= seq_start;
+    load_log_index <= log_index;
   end
 
   assign cfg_log_slots = log_slots_shadow < 20'd64 ? 20'd64 : log_slots_shadow;
@@ -402,31 +542,154 @@ module wgu_apb_regs #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // one gate per counter
+  wgu_clock_gate u_count_committed_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[9]),
+    .test_enable (test_enable),
+    .gated_clk   (count_committed_clk)
+  );
+
+  always_ff @(posedge count_committed_clk) begin
     if (core_side_clear) begin
       count_committed <= '0;
+    end else begin
+      count_committed <= count_committed + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_aborted_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[8]),
+    .test_enable (test_enable),
+    .gated_clk   (count_aborted_clk)
+  );
+
+  always_ff @(posedge count_aborted_clk) begin
+    if (core_side_clear) begin
       count_aborted <= '0;
+    end else begin
+      count_aborted <= count_aborted + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_beats_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[7]),
+    .test_enable (test_enable),
+    .gated_clk   (count_beats_clk)
+  );
+
+  always_ff @(posedge count_beats_clk) begin
+    if (core_side_clear) begin
       count_beats <= '0;
+    end else begin
+      count_beats <= count_beats + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_forwarded_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[6]),
+    .test_enable (test_enable),
+    .gated_clk   (count_forwarded_clk)
+  );
+
+  always_ff @(posedge count_forwarded_clk) begin
+    if (core_side_clear) begin
       count_forwarded <= '0;
+    end else begin
+      count_forwarded <= count_forwarded + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_media_reads_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[5]),
+    .test_enable (test_enable),
+    .gated_clk   (count_media_reads_clk)
+  );
+
+  always_ff @(posedge count_media_reads_clk) begin
+    if (core_side_clear) begin
       count_media_reads <= '0;
+    end else begin
+      count_media_reads <= count_media_reads + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_stall_cycles_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[4]),
+    .test_enable (test_enable),
+    .gated_clk   (count_stall_cycles_clk)
+  );
+
+  always_ff @(posedge count_stall_cycles_clk) begin
+    if (core_side_clear) begin
       count_stall_cycles <= '0;
+    end else begin
+      count_stall_cycles <= count_stall_cycles + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_write_errors_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[3]),
+    .test_enable (test_enable),
+    .gated_clk   (count_write_errors_clk)
+  );
+
+  always_ff @(posedge count_write_errors_clk) begin
+    if (core_side_clear) begin
       count_write_errors <= '0;
+    end else begin
+      count_write_errors <= count_write_errors + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_ack_errors_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[2]),
+    .test_enable (test_enable),
+    .gated_clk   (count_ack_errors_clk)
+  );
+
+  always_ff @(posedge count_ack_errors_clk) begin
+    if (core_side_clear) begin
       count_ack_errors <= '0;
+    end else begin
+      count_ack_errors <= count_ack_errors + 32'd1;
+    end
+  end
+
+  wgu_clock_gate u_count_reads_dropped_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[1]),
+    .test_enable (test_enable),
+    .gated_clk   (count_reads_dropped_clk)
+  );
+
+  always_ff @(posedge count_reads_dropped_clk) begin
+    if (core_side_clear) begin
       count_reads_dropped <= '0;
+    end else begin
+      count_reads_dropped <= count_reads_dropped + {27'd0, dropped_reads};
+    end
+  end
+
+  wgu_clock_gate u_count_media_resets_gate (
+    .clk         (clk_core),
+    .enable      (core_side_clear | events[0]),
+    .test_enable (test_enable),
+    .gated_clk   (count_media_resets_clk)
+  );
+
+  always_ff @(posedge count_media_resets_clk) begin
+    if (core_side_clear) begin
       count_media_resets <= '0;
     end else begin
-      count_committed <= count_committed + {31'd0, events[9]};
-      count_aborted <= count_aborted + {31'd0, events[8]};
-      count_beats <= count_beats + {31'd0, events[7]};
-      count_forwarded <= count_forwarded + {31'd0, events[6]};
-      count_media_reads <= count_media_reads + {31'd0, events[5]};
-      count_stall_cycles <= count_stall_cycles + {31'd0, events[4]};
-      count_write_errors <= count_write_errors + {31'd0, events[3]};
-      count_ack_errors <= count_ack_errors + {31'd0, events[2]};
-      count_media_resets <= count_media_resets + {31'd0, events[0]};
-      if (events[1]) begin
-        count_reads_dropped <= count_reads_dropped + {27'd0, dropped_reads};
-      end
+      count_media_resets <= count_media_resets + 32'd1;
     end
   end
 
@@ -459,10 +722,15 @@ module wgu_apb_regs #(
   end
 
   // the read value has no reset, so a core reset never moves it while the apb side takes it
-  always_ff @(posedge clk_core) begin
-    if (read_request_in_core != read_ack) begin
-      core_read_data <= core_read_value;
-    end
+  wgu_clock_gate u_core_read_gate (
+    .clk         (clk_core),
+    .enable      (read_request_in_core != read_ack),
+    .test_enable (test_enable),
+    .gated_clk   (core_read_clk)
+  );
+
+  always_ff @(posedge core_read_clk) begin
+    core_read_data <= core_read_value;
   end
 
   always_ff @(posedge clk_core) begin
