@@ -282,6 +282,7 @@ module wgu #(
   ) u_write_in (
     .clk               (clk_core),
     .rst               (rst_core),
+    .test_enable       (scan_en),
     .ports_open        (ports_open),
     .open_allowed      (open_allowed),
     .host_wr_valid     (host_wr_valid),
@@ -332,6 +333,7 @@ module wgu #(
   ) u_conflict (
     .clk              (clk_core),
     .rst              (rst_core),
+    .test_enable      (scan_en),
     .ports_open       (ports_open),
     .media_hold       (media_reset_in_core),
     .host_rd_valid    (host_rd_valid),
@@ -368,6 +370,7 @@ module wgu #(
   wgu_staging u_staging (
     .clk             (clk_core),
     .rst             (rst_core),
+    .test_enable     (scan_en),
     .write_valid     (stage_write_valid),
     .write_bank      (stage_write_bank),
     .write_word      (stage_write_word),
@@ -388,6 +391,7 @@ module wgu #(
   wgu_read_out u_read_out (
     .clk            (clk_core),
     .rst            (rst_core),
+    .test_enable    (scan_en),
     .issue          (forward_grant),
     .issue_id       (forward_id),
     .issue_last     (forward_last),
@@ -415,6 +419,7 @@ module wgu #(
   ) u_intent (
     .clk             (clk_core),
     .rst             (rst_core),
+    .test_enable     (scan_en),
     .flush           (media_reset_in_core),
     .cfg_log_base    (cfg_log_base),
     .queue_push      (queue_push),
@@ -449,6 +454,7 @@ module wgu #(
     .clk              (clk_core),
     .rst              (rst_core),
     .media_hold       (media_reset_in_core),
+    .test_enable      (scan_en),
     .seal_valid       (seal_valid),
     .seal_tag         (seal_tag),
     .entry_state      (entry_state),
@@ -488,6 +494,7 @@ module wgu #(
   wgu_media_write u_media_write (
     .clk_core          (clk_core),
     .core_clear        (core_clear),
+    .test_enable       (scan_en),
     .push_valid        (push_valid),
     .push_ready        (push_ready),
     .push_data         (push_data),
@@ -511,6 +518,7 @@ module wgu #(
   wgu_media_read u_media_read (
     .clk_core        (clk_core),
     .core_clear      (core_clear),
+    .test_enable     (scan_en),
     .push_valid      (media_read_valid),
     .push_ready      (media_read_ready),
     .push_addr       (media_read_addr),
@@ -530,6 +538,7 @@ module wgu #(
   wgu_media_ack u_media_ack (
     .clk_media       (clk_media),
     .media_clear     (media_clear),
+    .test_enable     (scan_en),
     .rst_media       (rst_media),
     .media_ack_valid (media_ack_valid),
     .media_ack_log   (media_ack_log),
@@ -548,6 +557,7 @@ module wgu #(
   ) u_apb_regs (
     .pclk                (pclk),
     .rst_apb             (rst_apb),
+    .test_enable         (scan_en),
     .core_reset_in_apb   (core_reset_in_apb),
     .apb_sel             (apb_sel),
     .apb_enable          (apb_enable),
