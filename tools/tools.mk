@@ -73,6 +73,8 @@ early: $(EARLY_INPUT) $(BUILD)/1_synth.sdc
 XCHECK_FILES = $(RTL_FILES) tb/models/fakeregfile_64x64.sv \
 	$(PLATFORM_DIR)/verilog/fakeram_256x128.v \
 	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	tb/wgu_xcheck_tb.sv
 
 .PHONY: xcheck
