@@ -14,9 +14,9 @@ module wgu_reset_sync (
     second_stage <= first_stage;
   end
 
-  // Kept as a module of its own so that synthesis builds a plain mux. Merged with the reset logic around
-  // it, the mux got a consensus term that reads the pin, and the pin then reached the domain's flops
-  // while test_mode is 0.
+  // The bypass is a mux of kit cells. Left to synthesis, even in a module of its own, it was built at times
+  // with a consensus term that reads the pin, and the pin then reached the domain's flops while test_mode
+  // is 0.
   wgu_reset_bypass u_bypass (
     .test_mode  (test_mode),
     .pin_reset  (~rst_n_pin),
@@ -34,6 +34,19 @@ module wgu_reset_bypass (
   output logic rst
 );
 
-  assign rst = test_mode ? pin_reset : sync_reset;
+  logic sync_select;
+
+  INVx1_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (sync_select)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (sync_select),
+    .B2 (sync_reset),
+    .Y  (rst)
+  );
 
 endmodule
