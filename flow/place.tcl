@@ -9,6 +9,20 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer
 set_max_fanout $max_fanout [current_design]
 
+# reset bypass muxes
+# Each is a mux of kit cells from the RTL (see the specification, section Resets). Repair may buffer their
+# outputs but neither sizes nor rebuilds them, since a rebuilt cone could read the reset pin again.
+set bypass_cells 0
+foreach inst [$block getInsts] {
+  if {[string match $bypass_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr bypass_cells
+  }
+}
+if {$bypass_cells != 14} {
+  error "expected 14 cells of the seven reset bypass muxes, found $bypass_cells"
+}
+
 # port buffers
 # Each port gets its own buffer, which joins the strip of the port's register so that the pin, the buffer and
 # the register stay together on the edge.

@@ -74,6 +74,7 @@ set scan_chains {clk_core 16 clk_media 2 pclk 2}
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_strip_height 4.32
 set sync_first_pattern {*first_stage*}
+set bypass_pattern {*u_bypass/u_*}
 set return_flop_pattern {*u_return_path*}
 set return_stage_pattern {*u_return_path.east_stage*}
 set return_box_margin 4.0
