@@ -226,3 +226,133 @@ there.
        opening beats, and groups already open finish.
      - ``test=apb_reset``, sequence number and log index unchanged and open
        groups finishing. Passes.
+
+Review of the clock gating plan
+-------------------------------
+
+The plan of section *Clock gating* of the specification (release 1.1) was
+reviewed in the same way, by working concrete registers, cycles and modes
+through it and recomputing its counts, with only the requirements and the
+plan in hand. The counts held (384 gates, 15,098 of 18,397 register bits,
+82.1%), as did the reset release of a gated counter, the skid buffers and the
+line queue bypass, the age matrix rows, scan shift and capture with every test
+enable on ``scan_en``, the gate latch's timing, and the crossing queues whose
+storage is written through a gate. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate that clocks many flops leads them by the gate and the buffers of
+       its branch, not 30 to 40 ps: ``head_beat`` has 319 flops behind one
+       gate, and 178 gates clock more than 32 flops. ``head_load`` loses that
+       lead from its enable path, against +74.5 ps of setup slack in release
+       1.0.
+     - medium
+     - The tree stage builds each gate's branch and times the enables with
+       propagated clocks before repair; an enable path that fails there is
+       repaired like any other path.
+     - Tree stage timing and sign-off setup at SS. In run ``gate-trial-1`` the
+       worst path after the tree was the enable of ``u_write_in``'s first skid
+       gate, -98.9 ps before repair, and the stage's setup repair ended at
+       +21.0 ps.
+   * - G2
+     - At placement the clocks are ideal, so a gate's clock pin arrives with
+       its registers and the enable paths are timed without the lead.
+     - medium
+     - Placement sets each gate's clock pin 60 ps early while clocks are ideal
+       (``gate_lead``).
+     - The placed timing report. Run ``gate-trial-1``: 384 gates set early,
+       placed worst slack +18.5 ps at SS.
+   * - G3
+     - The deepest enables (``line_pop``, ``line_ack``, ``decision_load``,
+       ``head_load``, ``free_now``, ``seal_now``) are argued by logic depth
+       only, with no slack figure.
+     - medium
+     - Their paths are timed after the tree; an earlier, wider enable is used
+       only where a path report calls for it.
+     - Tree stage and sign-off setup at SS (G1).
+   * - G4
+     - The 570 ps left by the input budget of ``host_rsp_ready`` is counted at
+       a register, but the read response gates lead their registers and add
+       the gate's setup.
+     - low
+     - The budget is timed at the gate's enable pin by the port constraints,
+       like any input path.
+     - Sign-off setup at SS on the ``host_*`` input group.
+   * - G5
+     - The balance rule "within the skew bound of the free-running ones"
+       allows a gated branch 80 ps after a free-running one that is itself
+       40 ps from the earliest, 120 ps in all; and a skew figure taken at the
+       tree's sinks sees the gates, not the 13,698 registers behind them.
+     - medium
+     - Skew is judged over every register clock pin of a clock, gated or not,
+       against 80 ps, and the clock report prints each gate's mean register
+       arrival against the port registers' mean.
+     - Clock report on the routed database. Run ``gate-trial-1``: 18,397
+       register pins, ``clk_core`` skew 33.1 ps at SS, gated branches -8.0 to
+       +13.8 ps from the port mean.
+   * - G6
+     - Hold at FF gets worse between branches: a chain stitched by rows joins
+       flops of different gates, and the write ingress stages (319 bits each)
+       run from free-running to gated registers.
+     - medium
+     - Scan chains are stitched again in tree order after the tree is built,
+       and each repair aims at a margin derived from what the later stages
+       took (see section Hold margin of the specification).
+     - Hold account and sign-off hold at FF. Run ``gate-trial-1`` (chains by
+       rows): 19,071 hold buffers, 12.64% of cell area, 15,426 of them on shift
+       paths. Run ``gate-trial-2`` (chains in tree order): 4,058, 3.17%, 341 on
+       shift paths.
+   * - G7
+     - The macro schedule is measured against the mean of all registers, 83.6%
+       of them gated on ``clk_core``, so a gated offset moves the reference of
+       the SRAM clocks, while the SRAM inputs come from free-running
+       registers.
+     - medium
+     - The schedule stays on the mean of all registers; the clock report shows
+       how far the gated branches lie from the port registers' mean, and the
+       macro hold check times every SRAM and register file input.
+     - Clock report and macro hold check on the routed database.
+   * - G8
+     - Registers that take data from another clock (``load_sequence``,
+       ``load_log_index``, the ``cfg_*`` shadows, ``buffer_header``) now have
+       their qualifier on a gate's enable, not on a data mux; the crossings
+       check might not see it as qualified.
+     - medium
+     - Kept gated; the crossings check is to show each such crossing as
+       qualified.
+     - Sign-off crossings check. On the netlist of run ``gate-trial-1`` it
+       matched 139 settings bits to the ``u_apb_regs.ctrl_enable`` entry and
+       3,888 header bits to the ``u_media_write.headers`` entry, with no
+       unqualified data crossing.
+   * - G9
+     - Equivalence proves the netlist against the gated RTL, so a wrong
+       enable term would pass it.
+     - medium
+     - The synthesized netlist is also proved against the RTL of release 1.0
+       (``make equivalence-1.0``), with every gate taken as a load enable.
+     - Equivalence against release 1.0's RTL: equivalent, exit 0.
+   * - G10
+     - ``stage_index``, the header read index and the media read pointers load
+       on an enable but are neither in the table nor under an exception.
+     - low
+     - None needed: ``stage_index`` loads in every cycle and the pointers add
+       the accept bit in every cycle, so all of them fall under the plan's
+       exception for registers that load in every cycle. The specification
+       names them there.
+     - Specification, section Clock gating; equivalence against release 1.0's
+       RTL (G9).
+   * - G11
+     - The 0.34 uW of a gated flop in release 1.0 does not hold for stages
+       that load on most beats, such as ``head_beat`` and the skids.
+     - low
+     - The saving is judged on the sign-off power of the routed layout, not
+       on a per-flop estimate.
+     - Sign-off power at the workload.

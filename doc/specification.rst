@@ -662,8 +662,9 @@ These registers stay on their free-running clock.
   flags and the valid bits. There a gate would cost about as much as the
   multiplexers that it saves.
 * Registers that load in every cycle without a valid term, such as the
-  staging write register, the media write stage, the CRC stages and the
-  event registers.
+  staging write register, the media write stage and its ``stage_index``, the
+  CRC stages, the event registers, and the binary and Gray pointers of the
+  crossing queues, which add their accept or take bit in every cycle.
 
 The enable is sampled by the gate's latch while the clock is low, and the
 gate's clock pin arrives about 30 to 40 ps before the clock of its registers,
