@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set load_db [setting CTS_INPUT $build_dir/3_place.odb]
 source flow/setup.tcl
+source flow/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $build_dir/reports
@@ -451,6 +452,24 @@ set misses [tree_figures tree]
 if {[llength $misses] > 0} {
   error "clock tree off its limits: [join $misses {; }]"
 }
+
+# scan chains in tree order
+# The placement stitch follows rows, so half of its shift paths joined flops on different branches of the tree,
+# where the derates on the clock paths that the two flops do not share took the hold that the flop's
+# clock-to-output leaves. The chains are stitched again along the built tree before any repair sees them, and
+# their new wires to the scan ports are buffered as at placement.
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    set arrival [lindex [clock_arrival [get_pins [$inst getName]/CLK] ff] 0]
+    if {$arrival ne ""} {
+      lappend arrivals [$inst getName] $arrival
+    }
+  }
+}
+restitch_scan_chains $arrivals
+estimate_parasitics -placement
+repair_design
 
 # timing repair on the built tree
 # The constraints are read again so that the port budgets count from the mean register arrival.

@@ -20,32 +20,37 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
+# The net one step nearer the clock port: through a buffer or inverter to its input, through a clock gate
+# to its clock pin. Empty where any other cell drives the net, or none.
+proc clock_parent {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  set clock_pin [$driver findITerm CLK]
+  set inputs [signal_inputs $driver]
+  if {$clock_pin ne "NULL"} {
+    return [$clock_pin getNet]
+  } elseif {[llength $inputs] == 1} {
+    return [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # The clock port behind a clock pin, through buffers, inverters and clock gates.
 proc clock_root {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne ""} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set clock_pin [$driver findITerm CLK]
-    set inputs [signal_inputs $driver]
-    if {$clock_pin ne "NULL"} {
-      set net [$clock_pin getNet]
-    } elseif {[llength $inputs] == 1} {
-      set net [[lindex $inputs 0] getNet]
-    } else {
-      return ""
-    }
+    set net [clock_parent $net]
   }
   return ""
 }
@@ -146,14 +151,11 @@ proc swap_scan_flops {} {
   puts "scan: $swapped flops swapped to scan flops"
 }
 
-proc stitch_scan_chains {} {
-  global scan_chains scan_strip_height sync_first_pattern return_flop_pattern
+# Chain units by clock. A unit is a flop, or the two stages of a synchronizer, which shift in their own order
+# so that no chain ends on a first stage.
+proc scan_units {} {
+  global sync_first_pattern return_flop_pattern
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set strip [expr {round($scan_strip_height * $dbu)}]
-
-  # flops by clock
-  set units [dict create]
   set second_stages [dict create]
   foreach inst [$block getInsts] {
     if {![is_flop $inst]} {
@@ -167,6 +169,8 @@ proc stitch_scan_chains {} {
       dict set second_stages [lindex $behind 0] $inst
     }
   }
+
+  set units [dict create]
   foreach inst [$block getInsts] {
     if {![is_flop $inst] || [dict exists $second_stages $inst]} {
       continue
@@ -183,12 +187,72 @@ proc stitch_scan_chains {} {
         }
       }
     }
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $strip}]
-    set key [expr {$row % 2 ? -$x : $x}]
     set kind [expr {[string match $return_flop_pattern [$inst getName]] ? "return" : "other"}]
-    dict lappend units $clock [list $row $key $members $kind]
+    dict lappend units $clock [list $members $kind]
   }
+  return $units
+}
+
+# ordered units cut into chains of similar length
+proc split_chains {ordered count} {
+  set total 0
+  foreach unit $ordered {
+    incr total [llength [lindex $unit 0]]
+  }
+  set chains {}
+  set chain {}
+  set length 0
+  set placed 0
+  foreach unit $ordered {
+    lappend chain $unit
+    incr length [llength [lindex $unit 0]]
+    incr placed [llength [lindex $unit 0]]
+    if {[llength $chains] < $count - 1 && $length >= double($total - $placed + $length) / ($count - [llength $chains])} {
+      lappend chains $chain
+      set chain {}
+      set length 0
+    }
+  }
+  lappend chains $chain
+  return $chains
+}
+
+# Keep return flops off the macro-side flops, whose clocks are scheduled, so no shift path spans that skew.
+proc separate_return_flops {chains clock} {
+  set fixed {}
+  foreach chain $chains {
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set before [lindex $chain [expr {$i - 1}]]
+      set after [lindex $chain $i]
+      if {[lindex $before 1] eq [lindex $after 1]} {
+        continue
+      }
+      set other [expr {[lindex $before 1] eq "return" ? [lindex $after 0 0] : [lindex $before 0 end]}]
+      if {![macro_side $other]} {
+        continue
+      }
+      for {set j [expr {$i + 1}]} {$j < [llength $chain]} {incr j} {
+        set unit [lindex $chain $j]
+        if {[lindex $unit 1] ne "return" && ![macro_side [lindex $unit 0 0]] && ![macro_side [lindex $unit 0 end]]} {
+          break
+        }
+      }
+      if {$j >= [llength $chain]} {
+        error "scan: no plain flop left to separate a return flop on $clock"
+      }
+      set chain [linsert [lreplace $chain $j $j] $i [lindex $chain $j]]
+    }
+    lappend fixed $chain
+  }
+  return $fixed
+}
+
+proc stitch_scan_chains {} {
+  global scan_chains scan_strip_height
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip [expr {round($scan_strip_height * $dbu)}]
+  set units [scan_units]
 
   # chains by location
   set first_port 0
@@ -196,62 +260,20 @@ proc stitch_scan_chains {} {
     if {![dict exists $units $clock]} {
       error "no flops on $clock"
     }
-    set ordered [lsort -integer -index 1 [dict get $units $clock]]
-    set ordered [lsort -integer -index 0 $ordered]
-    set total 0
-    foreach unit $ordered {
-      incr total [llength [lindex $unit 2]]
+    set keyed {}
+    foreach unit [dict get $units $clock] {
+      lassign [[lindex $unit 0 0] getLocation] x y
+      set row [expr {$y / $strip}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
     }
-
-    set chains {}
-    set chain {}
-    set length 0
-    set placed 0
-    foreach unit $ordered {
-      lappend chain $unit
-      incr length [llength [lindex $unit 2]]
-      incr placed [llength [lindex $unit 2]]
-      if {[llength $chains] < $count - 1 && $length >= double($total - $placed + $length) / ($count - [llength $chains])} {
-        lappend chains $chain
-        set chain {}
-        set length 0
-      }
-    }
-    lappend chains $chain
-
-    # Keep return flops off the macro-side flops, whose clocks are scheduled, so no shift path spans that skew.
-    set fixed {}
-    foreach chain $chains {
-      for {set i 1} {$i < [llength $chain]} {incr i} {
-        set before [lindex $chain [expr {$i - 1}]]
-        set after [lindex $chain $i]
-        if {[lindex $before 3] eq [lindex $after 3]} {
-          continue
-        }
-        set other [expr {[lindex $before 3] eq "return" ? [lindex $after 2 0] : [lindex $before 2 end]}]
-        if {![macro_side $other]} {
-          continue
-        }
-        for {set j [expr {$i + 1}]} {$j < [llength $chain]} {incr j} {
-          set unit [lindex $chain $j]
-          if {[lindex $unit 3] ne "return" && ![macro_side [lindex $unit 2 0]] && ![macro_side [lindex $unit 2 end]]} {
-            break
-          }
-        }
-        if {$j >= [llength $chain]} {
-          error "scan: no plain flop left to separate a return flop on $clock"
-        }
-        set chain [linsert [lreplace $chain $j $j] $i [lindex $chain $j]]
-      }
-      lappend fixed $chain
-    }
+    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
     # stitch
-    foreach chain $fixed {
+    foreach chain [separate_return_flops [split_chains $ordered $count] $clock] {
       set net [port_net scan_in\[$first_port\]]
       set flops 0
       foreach unit $chain {
-        foreach inst [lindex $unit 2] {
+        foreach inst [lindex $unit 0] {
           [$inst findITerm SI] connect $net
           set net [[$inst findITerm QN] getNet]
           incr flops
@@ -324,4 +346,235 @@ proc buffer_scan_ports {} {
     error "no scan ports to buffer"
   }
   puts "scan: $count scan port buffers"
+}
+
+# The net that carries scan_in into its chain, behind the port buffer.
+proc scan_head_net {index} {
+  set net [port_net scan_in\[$index\]]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_flop $inst]} {
+        return $net
+      }
+      if {[llength [signal_inputs $inst]] == 1} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  error "scan_in\[$index\] reaches no flop through buffers"
+}
+
+# The buffer pin that takes a chain's last flop output towards scan_out.
+proc scan_tail_pin {index} {
+  set net [port_net scan_out\[$index\]]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_flop $driver] || [llength [signal_inputs $driver]] != 1} {
+      break
+    }
+    set input [lindex [signal_inputs $driver] 0]
+    set net [$input getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
+        return $input
+      }
+    }
+  }
+  error "scan_out\[$index\] is not buffered from a flop"
+}
+
+proc unit_position {unit end} {
+  set box [[lindex $unit 0 $end] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Walks a clock tree from a net and appends its units. The branches of each net go latest first by mean
+# arrival, so that a shift path between two of them runs toward the earlier clock, and the units on one net
+# follow each other nearest first.
+proc tree_walk {net order_name} {
+  global tree_below tree_units tree_sum tree_count tree_arrival
+  upvar $order_name order
+  set items {}
+  if {[dict exists $tree_below $net]} {
+    foreach child [dict get $tree_below $net] {
+      lappend items [list [expr {[dict get $tree_sum $child] / [dict get $tree_count $child]}] $child branch]
+    }
+  }
+  if {[dict exists $tree_units $net]} {
+    set own [dict get $tree_units $net]
+    set mean [expr {[tcl::mathop::+ {*}[lmap unit $own {dict get $tree_arrival [lindex $unit 0 0]}]] / [llength $own]}]
+    lappend items [list $mean $net units]
+  }
+  foreach item [lsort -real -decreasing -index 0 [lsort -index 1 $items]] {
+    lassign $item mean name kind
+    if {$kind eq "branch"} {
+      tree_walk $name order
+      continue
+    }
+    set left [dict get $tree_units $name]
+    while {[llength $left] > 0} {
+      set choice 0
+      if {[llength $order] > 0} {
+        lassign [unit_position [lindex $order end] end] x y
+        set nearest ""
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [unit_position [lindex $left $i] 0] ux uy
+          set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set choice $i
+          }
+        }
+      }
+      lappend order [lindex $left $choice]
+      set left [lreplace $left $choice $choice]
+    }
+  }
+}
+
+# Chains again in clock tree order once the tree is built, with the ports, clocks and lengths of the stitch.
+# Each chain walks through the leaf nets of one part of the tree, so that most shift paths join two flops
+# of one leaf net and the rest join nearby branches, whose common clock path keeps the pessimism of the
+# derates small. The arrivals are each flop's clock arrival at the fast corner, by instance name.
+proc restitch_scan_chains {arrivals} {
+  global scan_chains tree_below tree_units tree_sum tree_count tree_arrival
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set units [scan_units]
+  set tree_arrival [dict create]
+  foreach {name arrival} $arrivals {
+    dict set tree_arrival [$block findInst $name] $arrival
+  }
+
+  # chain ends and old links
+  set heads {}
+  set tails {}
+  set first_port 0
+  foreach {clock count} $scan_chains {
+    for {set i 0} {$i < $count} {incr i} {
+      lappend heads [scan_head_net $first_port]
+      lappend tails [scan_tail_pin $first_port]
+      incr first_port
+    }
+  }
+  set old_nets {}
+  foreach unit [concat {*}[dict values $units]] {
+    foreach inst [lindex $unit 0] {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        lappend old_nets [[$si getNet] getName]
+        $si disconnect
+      }
+    }
+  }
+
+  set first_port 0
+  foreach {clock count} $scan_chains {
+    if {![dict exists $units $clock]} {
+      error "no flops on $clock"
+    }
+
+    # clock tree of the clock's units
+    set tree_below [dict create]
+    set tree_units [dict create]
+    set tree_sum [dict create]
+    set tree_count [dict create]
+    set root ""
+    foreach unit [dict get $units $clock] {
+      set first [lindex $unit 0 0]
+      if {![dict exists $tree_arrival $first]} {
+        error "scan: no clock arrival at [$first getName]"
+      }
+      set arrival [dict get $tree_arrival $first]
+      set net [[$first findITerm CLK] getNet]
+      dict lappend tree_units [$net getName] $unit
+      while {$net ne "" && $net ne "NULL"} {
+        set name [$net getName]
+        if {![dict exists $tree_sum $name]} {
+          dict set tree_sum $name 0.0
+        }
+        dict set tree_sum $name [expr {[dict get $tree_sum $name] + $arrival}]
+        dict incr tree_count $name
+        set parent [clock_parent $net]
+        if {$parent eq "" || $parent eq "NULL"} {
+          set root $name
+          break
+        }
+        set parent_name [$parent getName]
+        if {![dict exists $tree_below $parent_name] || $name ni [dict get $tree_below $parent_name]} {
+          dict lappend tree_below $parent_name $name
+        }
+        set net $parent
+      }
+    }
+    set ordered {}
+    tree_walk $root ordered
+
+    # stitch
+    foreach chain [separate_return_flops [split_chains $ordered $count] $clock] {
+      set net [lindex $heads $first_port]
+      set flops 0
+      set joined 0
+      set length 0
+      set previous ""
+      foreach unit $chain {
+        foreach inst [lindex $unit 0] {
+          [$inst findITerm SI] connect $net
+          if {$previous ne ""} {
+            if {[[$previous findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+              incr joined
+            }
+            lassign [$previous getLocation] x0 y0
+            lassign [$inst getLocation] x1 y1
+            incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+          }
+          set net [[$inst findITerm QN] getNet]
+          set previous $inst
+          incr flops
+        }
+      }
+      set tail [lindex $tails $first_port]
+      $tail disconnect
+      $tail connect $net
+      puts [format "scan: chain %d on %s, %d flops, %d shift paths within a leaf net, %.0f um" $first_port $clock \
+        $flops $joined [expr {$length / double($dbu)}]]
+      incr first_port
+    }
+  }
+
+  # Repair buffers that fed a scan input alone now drive nothing.
+  set removed 0
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {[is_flop $driver] || [[$driver getMaster] isBlock] || [llength [signal_inputs $driver]] != 1} {
+        break
+      }
+      set input [[lindex [signal_inputs $driver] 0] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  puts "scan: $removed buffers left without loads removed"
 }
