@@ -103,12 +103,12 @@ set decision_pattern {*u_conflict*decision*}
 set bank_mux_pattern {*u_staging*forward_data*}
 
 # hold margins, in ps
-# Sign-off must keep 10 ps of hold at FF for the chip (see the specification, section Timing closure). Global
-# routing reads hold about 4 ps better than the routed extraction, so the repairs before detailed routing aim
-# higher, and the ECO stage tops up on the extraction itself.
-set hold_margin_tree 10
-set hold_margin_route 15
-set hold_margin_routed 12
+# Sign-off keeps 10 ps at FF, and read up to 0.7 ps less than the routed extraction, so the ECO stage aims at
+# 11 ps. Each earlier repair aims lower by what the next stage gave back to nearly all the ends that it had
+# repaired, so that it buys no buffer that the next stage would not need.
+set hold_margin_tree 6.5
+set hold_margin_route 9.5
+set hold_margin_routed 11
 
 # routing
 set min_route_layer M2
