@@ -574,6 +574,34 @@ stages. The ASAP7 scan flop has an inverted output only.
 The data therefore inverts at each flop along a chain, as the scan shift
 simulation expects. SRAMs and register files are not in the chains.
 
+The tree stage stitches the chains again once the clock trees are built and
+the macro clock pins are hung, before any repair. Each chain keeps its ports,
+its clock, its length and the rules above. The flops of each clock are taken
+in the order of a walk through its tree, which passes through buffers,
+inverters and clock gates. At every tree net the branches follow each other
+latest first by their mean arrival at FF, and the flops of one leaf net
+follow each other nearest first. The walk is then cut into that clock's
+chains. The wires from the new chain ends to the scan port buffers are
+buffered as at placement.
+
+The order comes from the hold slack of a shift path at FF before any repair.
+On the placement and tree of run ``release-1.0`` it was about
+
+.. code-block:: text
+
+   17.7 ps + (launch arrival - capture arrival) - 0.05 x (unshared clock path)
+
+where the unshared clock path is the sum of the two flops' clock delays below
+the last tree net that they share, on which the 5% derates count early for one
+flop and late for the other. Two flops on one leaf net lose almost nothing and
+kept at least 15.2 ps (99% of 9,968 paths). Flops on branches that part four
+or five nets above the leaves lose about 8 ps, and more than half of those
+paths had less than 10 ps. The length of a path changes its slack by about
+1 ps below 5 um, where nearly all paths are. The walk therefore keeps each shift
+path inside one leaf net wherever it can, and between leaf nets keeps it under
+the nearest common branch and running toward the earlier clock (run
+``scan-order-hold``).
+
 The scan ports are on the south edge, east of the staging block. Chains 0 to 15 shift on ``clk_core``,
 16 and 17 on ``clk_media`` and 18 and 19 on ``pclk``. Each ``scan_in`` and
 ``scan_out`` has an input or output budget of 40% of its chain clock's period
@@ -897,13 +925,55 @@ two effects at the chip take hold from paths that the block meets alone.
   corners, so their hold times and clock pin loads are estimates. Another
   4 ps, about 8% of the 50 ps macro hold, is kept for them.
 
-The repairs aim above the 10 ps because each one reads parasitics that differ
-from sign-off's. Global routing read the worst hold about 4 ps better than
-the routed extraction in the first pass (8.0 ps against 4.6 ps, run
-``signoff-m7-width``), so the repair after global routing aims at 15 ps, the
-tree stage at 10 ps, and the ECO stage repairs on the routed extraction
-itself to 12 ps, rerouting the nets that it changes. The buffers go into the
-hold account by cause, against 10% of the cell area.
+Hold is repaired three times, with ``scan_en`` left free so that the shift
+paths are repaired too: at the tree stage on placement parasitics, after
+global routing on the global routes, and in the ECO stage on the routed
+extraction, rerouting the nets that it changes. Each reading differs from
+the next, and each later stage repairs again, so each stage aims at what the
+next one needs from it. The change was measured on the databases of run
+``release-1.0`` at FF, for the ends that each stage had left near its margin
+of that release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - next reading
+     - ends near the margin
+     - next reading against this one
+     - margin
+   * - ECO stage, routed extraction
+     - sign-off
+     - 841, at 12 to 16 ps
+     - 0.3 ps worse in the median, never more than 0.7 ps worse
+     - 11 ps
+   * - after global routing, global routes
+     - routed extraction
+     - 1,524, at 15 to 16 ps
+     - 0.2 ps better in the median, more than 1.6 ps better for 5%
+     - 9.5 ps
+   * - tree stage, placement
+     - global routes
+     - 445, at 10 to 11 ps
+     - 0.1 ps worse in the median, more than 3.0 ps better for 5%
+     - 6.5 ps
+
+The ECO stage is the last repair, so it aims at the 10 ps and the worst loss
+to sign-off, 10.7 ps, rounded up to 11 ps. An earlier stage aims at the next
+stage's margin less the gain that 95% of its ends stay within, 11 - 1.6 =
+9.4 ps (rounded to 9.5 ps) after global routing and 9.5 - 3.0 = 6.5 ps at the
+tree stage. A buffer that a stage buys is then one that the next stage would
+have needed, and an end that the next reading takes slack from is repaired
+there. With the margins of release 1.0 (10, 15 and 12 ps), 2,560 of the 4,257
+ends under 15 ps at global routing were at 12 ps or more, which the routed
+extraction read about alike and the ECO stage would have left alone. Most of
+them (2,485) were shift paths.
+
+The repair on the routed extraction also raises ends that meet its margin by
+up to about 4 ps. On the routed database of run ``release-1.0`` at a 12 ps
+margin it bought 1,505 buffers, against 10 when it raised only the ends under
+the margin. The buffers go into the hold account by cause, against 10% of the
+cell area.
 
 Power grid and IR budget
 ------------------------

@@ -273,6 +273,15 @@ were not yet committed, the row says so and the record gives the state.
      - 1 edge
      - 0
      - 25,439
+   * - ``scan-order-hold``
+     - bc48470
+     - GDS of 5a69220, sign-off slack check
+     - +45.7
+     - 0
+     - +12.9
+     - 1 edge
+     - 0
+     - 24,918
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
