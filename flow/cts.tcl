@@ -483,7 +483,7 @@ timing_summary tree
 # functional mode. Hold does not depend on the period, so the functional trees serve for shift.
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin_tree
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin_tree}
 set_case_analysis 0 [get_ports scan_en]
 join_port_strips
 detailed_placement

@@ -236,7 +236,7 @@ timing_summary "eco clocks"
 # hold on the extraction
 # scan_en is freed, as in the earlier repairs, so that the shift paths into the scan inputs are repaired too.
 unset_case_analysis [get_ports scan_en]
-repair_routed_hold $hold_margin_routed $platform_dir/rcx_patterns.rules
+with_hold_cells {repair_routed_hold $hold_margin_routed $platform_dir/rcx_patterns.rules}
 set_case_analysis 0 [get_ports scan_en]
 set drc_report $build_dir/reports/5_1_eco_drc.rpt
 drt::check_drc -output_file $drc_report

@@ -96,7 +96,7 @@ repair_timing -setup
 # and the functional case analysis would hide its loads from repair_design.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -hold -hold_margin $hold_margin_route
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin_route}
 set_case_analysis 0 [get_ports scan_en]
 join_port_strips
 detailed_placement

@@ -107,6 +107,16 @@ set gate_lead 60
 set decision_pattern {*u_conflict*decision*}
 set bank_mux_pattern {*u_staging*forward_data*}
 
+# The kit's delay cells, which the *xp* pattern bars, are freed for hold repair alone: at FF one HB4xp67 delays
+# about 41 ps in 0.102 um2, where a BUFx2 gives 19 ps in 0.073 um2, so hold takes about a third less area.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc with_hold_cells {body} {
+  unset_dont_use $::hold_cells
+  set status [catch {uplevel 1 $body} result options]
+  set_dont_use $::hold_cells
+  return -options $options $result
+}
+
 # hold margins, in ps
 # Sign-off keeps 10 ps at FF, and read up to 0.7 ps less than the routed extraction, so the ECO stage aims at
 # 11 ps. Each earlier repair aims lower by what the next stage gave back to nearly all the ends that it had
