@@ -377,7 +377,9 @@ proc scan_head_net {index} {
   error "scan_in\[$index\] reaches no flop through buffers"
 }
 
-# The buffer pin that takes a chain's last flop output towards scan_out.
+# The buffer pin that takes a chain's last flop output towards scan_out. The walk back from the port goes on
+# only through buffers whose input net carries nothing else, so that the pin returned is on the scan path alone:
+# a repair buffer that also feeds logic is left on the flop.
 proc scan_tail_pin {index} {
   set net [port_net scan_out\[$index\]]
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -392,13 +394,78 @@ proc scan_tail_pin {index} {
     }
     set input [lindex [signal_inputs $driver] 0]
     set net [$input getNet]
+    set flop_driven 0
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
-        return $input
+      if {[$iterm isOutputSignal]} {
+        set flop_driven [is_flop [$iterm getInst]]
+      } else {
+        incr loads
       }
+    }
+    if {$flop_driven || $loads > 1} {
+      return $input
     }
   }
   error "scan_out\[$index\] is not buffered from a flop"
+}
+
+# True where an instance's output reaches a scan_out port alone, through buffers that drive nothing else.
+proc scan_path_only {inst} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return 0
+    }
+    set bterms [$net getBTerms]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $bterms] == 1 && [llength $loads] == 0} {
+      return [string match scan_out* [[lindex $bterms 0] getName]]
+    }
+    if {[llength $bterms] > 0 || [llength $loads] != 1} {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[llength [signal_inputs $inst]] != 1} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Every input pin but the scan inputs, with the pin that drives it. A restitch may change scan inputs and the
+# pins of the scan path alone, and these must come out the same.
+proc logic_connections {} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      continue
+    }
+    set from ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set from "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set from [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        dict set drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $from
+      }
+    }
+  }
+  return $drivers
 }
 
 proc unit_position {unit end} {
@@ -464,6 +531,8 @@ proc restitch_scan_chains {arrivals} {
     dict set tree_arrival [$block findInst $name] $arrival
   }
 
+  set logic_before [logic_connections]
+
   # chain ends and old links
   set heads {}
   set tails {}
@@ -473,6 +542,12 @@ proc restitch_scan_chains {arrivals} {
       lappend heads [scan_head_net $first_port]
       lappend tails [scan_tail_pin $first_port]
       incr first_port
+    }
+  }
+  set tail_names {}
+  foreach tail $tails {
+    if {[scan_path_only [$tail getInst]]} {
+      lappend tail_names [string cat [[$tail getInst] getName] / [[$tail getMTerm] getName]]
     }
   }
   set old_nets {}
@@ -577,4 +652,20 @@ proc restitch_scan_chains {arrivals} {
     }
   }
   puts "scan: $removed buffers left without loads removed"
+
+  # The restitch may move scan inputs and the scan path's own buffers, and nothing else.
+  set logic_after [logic_connections]
+  set moved {}
+  dict for {pin from} $logic_before {
+    if {![dict exists $logic_after $pin]} {
+      continue
+    }
+    if {[dict get $logic_after $pin] ne $from && $pin ni $tail_names} {
+      lappend moved "$pin from $from to [dict get $logic_after $pin]"
+    }
+  }
+  if {[llength $moved] > 0} {
+    error "scan: the restitch moved [llength $moved] logic inputs, such as [lrange $moved 0 2]"
+  }
+  puts "scan: every logic input keeps its driver"
 }
