@@ -1362,6 +1362,34 @@ against 7.6 mV anywhere else, so they have a grid of their own and the M7
 straps are 0.64 um wide, the widest that the kit allows (M7.W.2). The measured drop is sign-off's IR figure, given
 with its run in the README's table of targets.
 
+Power at the workload
+---------------------
+
+Sign-off's power figure is that of the final netlist with its extracted
+parasitics, at the typical corner, on the activity of the workload run
+(``test=workload``) in ``func`` mode. It holds two parts.
+
+* The macros. Each SRAM and register file counts twice over: the internal
+  power of its Liberty view at the workload's activity, and the power that
+  the specification states for it (5 mW an SRAM, 2 mW a register file, 48 mW
+  in all), which the sign-off configuration adds to each instance for the IR
+  analysis. Together they are ``macro_power_mw``: 91.6 mW in release 1.0
+  (43.6 mW of Liberty power and 48.0 mW stated, run ``release-1.0``).
+* The logic: flops, clock network, combinational cells, hold buffers and
+  leakage, ``power_mw - macro_power_mw``. Release 1.0 drew 34.7 mW: 19.05 mW
+  in the 18,397 flops, 8.84 mW in the clock network and 6.78 mW in
+  combinational cells, hold buffers (0.71 mW) included.
+
+Release 1.1 holds the logic part to at most 27.7 mW, 20% less than release
+1.0, as a goal of the sign-off configuration. The saving comes from the clock
+gates of section `Clock gating`_: a flop on free-running ``clk_core`` took
+about 1.2 uW at the workload in release 1.0 and one behind a gate about
+0.34 uW, so the store and buffer entries, which load a few times in a
+thousand cycles, draw little, and the leaf nets of the tree below a closed
+gate do not switch. Removing the recirculating multiplexers also removes
+their cells and their share of the combinational power. The measured figure
+is given with its run in the README's table of targets.
+
 Budgets across the boundaries
 -----------------------------
 
