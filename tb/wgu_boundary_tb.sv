@@ -142,6 +142,7 @@ module wgu_boundary_tb;
   int request_cycle [int];
   int first_beat_cycle [int];
   int second_beat_cycle [int];
+  int read_taken_cycle[$];
 
   // outputs held while not taken
   bit rsp_waiting = 0;
@@ -166,6 +167,7 @@ module wgu_boundary_tb;
 
     if (host_rd_valid && host_rd_ready) begin
       request_cycle[host_rd_id] = core_cycle;
+      read_taken_cycle.push_back(core_cycle);
       reads_taken++;
       void'(read_queue.pop_front());
       read_taken = 1;
@@ -222,9 +224,12 @@ module wgu_boundary_tb;
 
   // media side
   int media_cycle = 0;
+  int media_reads = 0;
 
   always @(posedge clk_media) begin
     media_cycle++;
+    if (rst_media_n && media_rd_valid)
+      media_reads++;
   end
 
   initial begin
@@ -506,12 +511,53 @@ module wgu_boundary_tb;
                        completions[i].status));
   endtask
 
+  // reads of lines that no group holds are taken one a cycle, and acknowledges one a clk_media cycle are each
+  // counted
+  task automatic test_rates();
+    logic [31:0] count_before;
+    logic [31:0] value;
+    int first;
+    start_unit();
+    configure(1024);
+
+    read_taken_cycle.delete();
+    for (int i = 0; i < 12; i++)
+      push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))});
+    for (int i = 0; i < 200 && read_taken_cycle.size() < 12; i++)
+      @(posedge clk_core);
+    if (read_taken_cycle.size() != 12) begin
+      fail($sformatf("%0d of 12 reads taken", read_taken_cycle.size()));
+    end else begin
+      first = read_taken_cycle[0];
+      foreach (read_taken_cycle[i])
+        if (read_taken_cycle[i] != first + i)
+          fail($sformatf("read %0d of a stream to media taken at cycle %0d, expected %0d", i,
+                         read_taken_cycle[i], first + i));
+    end
+    wait_core(200);
+    if (media_reads != 12)
+      fail($sformatf("%0d media read requests for 12 reads", media_reads));
+
+    reg_read(REG_CNT_ACK_ERRORS, count_before);
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk_media);
+      #0.2ns;
+      media.present_ack(i % 2, 5'd31);
+    end
+    wait_core(100);
+    reg_read(REG_CNT_ACK_ERRORS, value);
+    if (value - count_before != 200)
+      fail($sformatf("CNT_ACK_ERRORS rose by %0d for 200 acknowledges in consecutive clk_media cycles",
+                     value - count_before));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "done_full";
     case (test_name)
       "done_full": test_done_full();
       "timeout_write": test_timeout_write();
+      "rates": test_rates();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("test %s: %0d beats, %0d reads, %0d completions in the last step, %0d ns", test_name, beats_taken,
