@@ -144,6 +144,15 @@ module wgu_boundary_tb;
   int second_beat_cycle [int];
   int read_taken_cycle[$];
 
+  // return path as the interface gives it: two stages, both cleared at every clk_core edge at which the core
+  // domain is held in reset
+  logic [287:0] return_east = '0;
+  logic [287:0] return_expected = '0;
+  bit return_known = 0;
+  logic core_pin_one_back = 0;
+  logic core_pin_two_back = 0;
+  int return_checked = 0;
+
   // outputs held while not taken
   bit rsp_waiting = 0;
   logic [268:0] rsp_held;
@@ -153,6 +162,7 @@ module wgu_boundary_tb;
   always @(posedge clk_core) begin
     bit write_taken;
     bit read_taken;
+    bit core_held;
     core_cycle++;
     write_taken = 0;
     read_taken = 0;
@@ -195,6 +205,26 @@ module wgu_boundary_tb;
     end
     done_waiting = host_done_valid && !host_done_ready && rst_core_n;
     done_held = {host_done_tag, host_done_status};
+
+    // the synchronizer acts on the pin sampled two edges before, the bypass on the pin at this edge
+    core_held = test_mode ? !rst_core_n : !core_pin_two_back;
+    core_pin_two_back = core_pin_one_back;
+    core_pin_one_back = rst_core_n;
+    if (return_known) begin
+      return_checked++;
+      if (return_out !== return_expected)
+        fail($sformatf("return_out differs from the two-stage model at clk_core cycle %0d (test_mode %0d, bits %0h)",
+                       core_cycle - 1, test_mode, return_out ^ return_expected));
+    end
+    if (core_held) begin
+      return_east = '0;
+      return_expected = '0;
+      return_known = 1;
+    end else begin
+      return_expected = return_east;
+      return_east = return_in;
+    end
+    return_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
 
     // drivers
     if (host_wr_valid && !write_taken) begin
@@ -551,6 +581,57 @@ module wgu_boundary_tb;
                      value - count_before));
   endtask
 
+  // return_out is checked against the model at every clk_core edge while each reset pin falls and rises at
+  // several phases, in both values of test_mode
+  task automatic test_return_path();
+    start_unit();
+    configure(1024);
+    for (int k = 0; k < 4; k++) begin
+      test_mode = k % 2;
+      push_group(1 + k, wgu_stimulus::random_base(), wgu_stimulus::random_lines(4));
+      push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))});
+      wait_core(30);
+      @(posedge clk_core);
+      #(0.1ns + 0.25ns * k);
+      rst_core_n = 0;
+      #20ns;
+      write_queue.delete();
+      read_queue.delete();
+      host_wr_valid = 0;
+      host_rd_valid = 0;
+      #80ns;
+      @(posedge clk_core);
+      #(0.9ns - 0.25ns * k);
+      rst_core_n = 1;
+      wait_ports_open("a core reset");
+      test_mode = 0;
+      reg_write(REG_LOAD, 1);
+      settle();
+      wait_status(3'b111);
+    end
+
+    // the other two resets leave the bus alone
+    for (int k = 0; k < 2; k++) begin
+      test_mode = k;
+      push_group(8, wgu_stimulus::random_base(), wgu_stimulus::random_lines(4));
+      wait_core(30);
+      rst_media_n = 0;
+      #100ns;
+      rst_media_n = 1;
+      wait_core(100);
+      presetn = 0;
+      #100ns;
+      presetn = 1;
+      test_mode = 0;
+      settle();
+      reg_write(REG_CTRL, 1);
+      settle();
+      wait_core(500);
+    end
+    if (return_checked < 1000)
+      fail($sformatf("return_out checked at only %0d edges", return_checked));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "done_full";
@@ -558,6 +639,7 @@ module wgu_boundary_tb;
       "done_full": test_done_full();
       "timeout_write": test_timeout_write();
       "rates": test_rates();
+      "return_path": test_return_path();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("test %s: %0d beats, %0d reads, %0d completions in the last step, %0d ns", test_name, beats_taken,
