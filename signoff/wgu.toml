@@ -6,12 +6,13 @@ synth = "build/wgu/1_synth.v"
 def = "build/wgu/6_final.def"
 gds = "build/wgu/6_final.gds"
 
-# full completion queue, TIMEOUT written while groups are open, port rates and the return path at reset edges
+# full completion queue, TIMEOUT written while groups are open, port rates, the return path at reset edges and
+# the first forward read after a core reset
 [[extra_bench]]
 top = "wgu_boundary_tb"
 files = ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_stimulus.sv", "tb/wgu_media_model.sv",
          "tb/wgu_boundary_tb.sv"]
-plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=return_path"]
+plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=return_path", "+test=first_commit"]
 
 [[mode]]
 name = "func"

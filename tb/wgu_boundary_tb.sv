@@ -144,6 +144,13 @@ module wgu_boundary_tb;
   int second_beat_cycle [int];
   int read_taken_cycle[$];
 
+  // one read placed a given number of edges after the edge that takes the last queued write beat
+  bit timed_read_armed = 0;
+  int timed_read_gap = 0;
+  int timed_read_countdown = -1;
+  int timed_read_due = -1;
+  read_request_t timed_read;
+
   // return path as the interface gives it: two stages, both cleared at every clk_core edge at which the core
   // domain is held in reset
   logic [287:0] return_east = '0;
@@ -173,13 +180,24 @@ module wgu_boundary_tb;
       beats_taken++;
       void'(write_queue.pop_front());
       write_taken = 1;
+      if (write_queue.size() == 0 && timed_read_armed) begin
+        timed_read_armed = 0;
+        timed_read_countdown = timed_read_gap - 1;
+        timed_read_due = core_cycle + timed_read_gap;
+      end
     end
 
     if (host_rd_valid && host_rd_ready) begin
       request_cycle[host_rd_id] = core_cycle;
       read_taken_cycle.push_back(core_cycle);
       reads_taken++;
-      void'(read_queue.pop_front());
+      if (timed_read_due >= 0 && host_rd_id == timed_read.id) begin
+        if (core_cycle != timed_read_due)
+          fail($sformatf("the timed read was taken at cycle %0d, planned for %0d", core_cycle, timed_read_due));
+        timed_read_due = -1;
+      end else begin
+        void'(read_queue.pop_front());
+      end
       read_taken = 1;
     end
 
@@ -240,13 +258,19 @@ module wgu_boundary_tb;
     end
 
     if (host_rd_valid && !read_taken) begin
-    end else if (read_queue.size() > 0) begin
+    end else if (timed_read_countdown == 0) begin
+      host_rd_valid <= 1;
+      host_rd_addr <= timed_read.addr;
+      host_rd_id <= timed_read.id;
+    end else if (read_queue.size() > 0 && timed_read_due < 0) begin
       host_rd_valid <= 1;
       host_rd_addr <= read_queue[0].addr;
       host_rd_id <= read_queue[0].id;
     end else begin
       host_rd_valid <= 0;
     end
+    if (timed_read_countdown >= 0)
+      timed_read_countdown--;
 
     host_done_ready <= done_ready_level;
     scan_in <= 20'($urandom);
@@ -255,9 +279,12 @@ module wgu_boundary_tb;
   // media side
   int media_cycle = 0;
   int media_reads = 0;
+  bit record_seen [32];
 
   always @(posedge clk_media) begin
     media_cycle++;
+    if (rst_media_n && media_wr_valid && media_wr_log)
+      record_seen[media_wr_tag] = 1;
     if (rst_media_n && media_rd_valid)
       media_reads++;
   end
@@ -360,6 +387,33 @@ module wgu_boundary_tb;
     reg_write(REG_OPEN_LIMIT, 0);
     reg_write(REG_LOAD, 1);
     reg_write(REG_CTRL, 1);
+    settle();
+    wait_status(3'b111);
+  endtask
+
+  // pulses rst_core_n 0.3 ns after a clk_core edge, drops what the host had queued, and loads the
+  // sequence number and log index again, which a core reset does not keep
+  task automatic core_reset_pulse(bit bypass);
+    test_mode = bypass;
+    @(posedge clk_core);
+    #0.3ns;
+    rst_core_n = 0;
+    #20ns;
+    write_queue.delete();
+    read_queue.delete();
+    host_wr_valid = 0;
+    host_rd_valid = 0;
+    timed_read_armed = 0;
+    timed_read_countdown = -1;
+    timed_read_due = -1;
+    #80ns;
+    @(posedge clk_core);
+    #0.6ns;
+    rst_core_n = 1;
+    wait_ports_open("a core reset");
+    test_mode = 0;
+    reg_write(REG_SEQ_START, $urandom);
+    reg_write(REG_LOAD, 1);
     settle();
     wait_status(3'b111);
   endtask
@@ -632,14 +686,88 @@ module wgu_boundary_tb;
       fail($sformatf("return_out checked at only %0d edges", return_checked));
   endtask
 
+  // After a core reset no commit read has lost its bank to a forward read, so the first forward read that meets
+  // a commit read on its bank goes first, even when that commit read has waited behind host writes. For each bank
+  // in turn a group's commit read is held on the bank by repeated writes of another group's beat, and a read of
+  // the committing line is placed so that its beat on that bank asks in the first cycle without a write.
+  task automatic test_first_commit();
+    int tag_commit;
+    int tag_write;
+    int commit_line;
+    int write_line;
+    logic [35:0] commit_base;
+    logic [35:0] write_base;
+    logic [15:0] write_lines;
+    start_unit();
+    configure(1024);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank > 0)
+        core_reset_pulse(bank == 2);
+      tag_commit = 1 + bank;
+      tag_write = 10 + bank;
+      commit_line = 4 + bank / 2;
+      write_line = 2 + bank / 2;
+      commit_base = wgu_stimulus::random_base();
+      write_base = wgu_stimulus::random_base();
+      write_lines = (16'd1 << write_line) | 16'h0100;
+
+      // the committing group waits in SEALING
+      record_seen[tag_commit] = 0;
+      media.hold_record[tag_commit] = 1;
+      push_group(tag_commit, commit_base, 16'd1 << commit_line);
+      for (int i = 0; i < 2000 && !record_seen[tag_commit]; i++)
+        @(posedge clk_core);
+      if (!record_seen[tag_commit])
+        fail($sformatf("bank %0d: the record of tag %0d never left", bank, tag_commit));
+
+      // writes on the bank in every cycle, and the record acknowledged early in them
+      push_beat(tag_write, write_base, write_lines, write_line, bank % 2, 1);
+      for (int i = 0; i < 160; i++)
+        push_beat(tag_write, write_base, write_lines, write_line, bank % 2, 0);
+      timed_read.addr = {commit_base, 4'(commit_line)};
+      timed_read.id = new_read_id();
+      timed_read_gap = bank % 2 ? 1 : 2;
+      timed_read_armed = 1;
+      wait_core(20);
+      media.hold_record[tag_commit] = 0;
+      wait_writes_taken(400, $sformatf("bank %0d: writes on the bank", bank));
+      wait_core(40);
+
+      if (!first_beat_cycle.exists(timed_read.id) || !second_beat_cycle.exists(timed_read.id)) begin
+        fail($sformatf("bank %0d: read %03h has no response", bank, timed_read.id));
+      end else if (first_beat_cycle[timed_read.id] - request_cycle[timed_read.id] != 5 ||
+                   second_beat_cycle[timed_read.id] - request_cycle[timed_read.id] != 6) begin
+        fail($sformatf("bank %0d: the first forward read after the core reset gave its beats after %0d and %0d cycles, not 5 and 6",
+                       bank, first_beat_cycle[timed_read.id] - request_cycle[timed_read.id],
+                       second_beat_cycle[timed_read.id] - request_cycle[timed_read.id]));
+      end else begin
+        $display("bank %0d: beats after 5 and 6 cycles", bank);
+      end
+    end
+
+    // the last writing group completes, and both groups of the last bank commit
+    completions.delete();
+    push_beat(13, write_base, write_lines, 3, 0, 0);
+    push_beat(13, write_base, write_lines, 8, 0, 0);
+    push_beat(13, write_base, write_lines, 8, 1, 0);
+    wait_completions(2, 4000, "groups of the last bank");
+    foreach (completions[i])
+      if (completions[i].status != 0 || (completions[i].tag != 4 && completions[i].tag != 13))
+        fail($sformatf("completion of tag %0d status %0d after the last bank, expected tags 4 and 13 committed",
+                       completions[i].tag, completions[i].status));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "done_full";
+    foreach (record_seen[i])
+      record_seen[i] = 0;
     case (test_name)
       "done_full": test_done_full();
       "timeout_write": test_timeout_write();
       "rates": test_rates();
       "return_path": test_return_path();
+      "first_commit": test_first_commit();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("test %s: %0d beats, %0d reads, %0d completions in the last step, %0d ns", test_name, beats_taken,
