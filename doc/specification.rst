@@ -1470,6 +1470,41 @@ traffic.
      - ``CNT_BEATS`` counts two more beats of a gap-free stream than with
        ``test_mode`` at 0
 
+A second testbench, ``wgu_boundary_tb``, covers limits of the interface that
+the runs above do not reach. It is an extra bench of the sign-off
+configuration, so it counts for coverage and mutants but not at a release. It
+reuses the controller model and the stimulus of the main testbench and checks
+each case against the interface directly, without the reference model. Its
+``return_out`` check runs at every ``clk_core`` edge of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``test=done_full``
+     - ``host_done_ready`` held at 0 until the completion queue holds
+       ``GROUPS`` completions behind the output register and one more group
+       waits in DRAIN, at each of the queue's 24 write positions, then every
+       completion once and in order
+   * - ``test=timeout_write``
+     - every slot opened under ``TIMEOUT`` 16 and the register then written
+       to 0, each group aborted 1,024 to 1,096 cycles after its opening
+       beat, and every slot opened under 0 and the register then written to
+       2, no group aborted
+   * - ``test=rates``
+     - 12 reads to media taken in 12 consecutive cycles, 200 acknowledges in
+       consecutive ``clk_media`` cycles each counted in ``CNT_ACK_ERRORS``
+   * - ``test=return_path``
+     - ``return_out`` against two stages cleared at the reset edges of
+       *Interface of the write-group unit*, section Clocks and resets, for
+       core resets at four phases with ``test_mode`` at 0 and 1, and across a
+       media reset and ``presetn``
+   * - ``test=first_commit``
+     - after each core reset, for each bank, a forward read whose beat meets
+       a commit read that host writes have held on that bank, beats after 5
+       and 6 cycles
+
 The four-state reset check simulates the netlist from unknown state and fails
 if any control output is unknown after reset, including with the core released
 before ``presetn``. The scan shift simulation flushes a pattern through each
@@ -1540,7 +1575,25 @@ These weaknesses and misses remain.
   when a request is sent, and the staging bank mux register loaded in every
   cycle of a core reset, which reaches ``host_rsp_data`` while
   ``host_rsp_valid`` is 0. The interface defines neither output in those
-  cycles, so no test drawn from it can see them.
+  cycles, so no test drawn from it can see them. On the gated RTL the second
+  one is mutant 109 of the default draw. ``host_rsp_data`` then differs from
+  the fifth ``clk_core`` edge after ``rst_core_n`` falls (the third with
+  ``test_mode`` at 1) until the first forwarded beat after the release, in
+  cycles where ``host_rsp_valid`` is 0.
+* Three mutants of the draws with seeds 2 and 3 change no port. Mutant 23 of
+  seed 2 moves the count bound of one entry of the commit engine's live list
+  by one. Entries at or above the count are read by nothing before an insert
+  writes them, and the release's match below the count already shifts every
+  entry above it. Mutant 106 of seed 2 never raises the acknowledge queue's
+  full flag from its pointers. The core pops one entry a cycle, faster than
+  the port can push, and each pointer jump of a clear reaches the far side
+  only after that side is cleared, so the pointers never show the queue
+  full. The flag after a clear comes from the clear itself. Mutant 93 of
+  seed 3 keeps the settings copy pending for one ``pclk`` cycle after its
+  request toggles, while the open request blocks every reader of it. On
+  copies of the RTL with each of these mutants, and with each of the four
+  entries that mutant 23 can mean, the seventeen runs of both testbenches
+  gave the RTL's port values in every ``clk_core`` cycle.
 
 RTL freeze
 ~~~~~~~~~~
