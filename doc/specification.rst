@@ -720,6 +720,13 @@ registers of release 1.0.
      - 18,397
      - 82.1%
 
+The synthesized netlist of the release RTL has these 384 gates, and the clock
+report of the routed layout finds the same 15,098 registers behind them
+(``make clock-report``, which also gives each gate's mean register arrival
+against the port registers' mean). The design review of this plan is in
+*Design review*, section Review of the clock gating
+plan.
+
 Resets
 ------
 

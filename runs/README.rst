@@ -291,6 +291,33 @@ were not yet committed, the row says so and the record gives the state.
      - 1 edge
      - 0
      - 24,918
+   * - ``gate-trial-1``
+     - gated, before 90faabd
+     - GDS of 95459c8, route tolerance raised
+     - +90.6
+     - 0
+     - +12.2
+     - 1 edge
+     - 0
+     - 24,752
+   * - ``gate-trial-2``
+     - gated, before 90faabd
+     - GDS of 95459c8 with cb76847 and 5a69220, route tolerance raised
+     - +92.4
+     - 0
+     - +11.8
+     - 4 edges
+     - 0
+     - 23,526
+   * - ``gate-trial-3``
+     - 31bfa92
+     - GDS with the flow of 6869f5e, route tolerance raised
+     - +34.5
+     - 0
+     - +13.6
+     - 1 edge
+     - 0
+     - 23,397
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
