@@ -21,7 +21,7 @@ SIGNOFF_ARGS ?= -j $(THREADS)
 MAGICK ?= magick
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_1.0.txt flow/pdn.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
 
 .PHONY: synth floorplan place cts route image layout-image check-floorplan report-paths ci-flow ci
@@ -124,6 +124,11 @@ v1.0-source:
 
 v1.0-layout: v1.0-source
 	$(MAKE) -C $(V10_SRC) finish THREADS=$(V10_THREADS) PIN="$(V10_PIN)"
+
+# The pin table of release 1.0, which the floorplan reproduces (a generated file, committed)
+.PHONY: pin-table
+pin-table: v1.0-layout
+	python3 scripts/pin_table.py $(V10_SRC)/build/wgu/6_final.def flow/pins_1.0.txt
 
 # The synthesized netlist against release 1.0's RTL: each clock gate must load its registers exactly where the
 # multiplexers of release 1.0 did.

@@ -11,24 +11,38 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set middle_y [expr {$die_height / 2}]
 
 # west edge
-set_io_pin_constraint -pin_names [port_names {host_rd_*}] -region left:[expr {$die_height - $read_pin_span}]-$die_height
-set_io_pin_constraint -pin_names [port_names {host_wr_* host_rsp_* host_done_* return_out*}] -region left:*
-set_io_pin_constraint -pin_names {clk_core rst_core_n} -region left:[expr {$middle_y - 2}]-[expr {$middle_y + 2}]
-
-# east edge
-set_io_pin_constraint -pin_names [port_names {media_* return_in*}] -region right:*
-set_io_pin_constraint -pin_names {clk_media rst_media_n} -region right:[expr {$middle_y - 2}]-[expr {$middle_y + 2}]
-
-# north edge
-set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] -region top:*
-
-# south edge
-# The scan pins stay east of the staging block. Under it their buffers were pushed into the mouth of the west
-# channel, beside an SRAM pin column, and M6 overflowed there.
-set scan_pins_from [expr {$gap_x + $pair_gap + $pair_width + 2}]
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:$scan_pins_from-[expr {$die_width - $core_margin}]
-
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
+# The pins stand where release 1.0 put them, since the chip takes this block in its place. The table is written
+# from the layout of release 1.0 (make pin-table), whose pins the tool's pin placer had put in these regions:
+# host_rd_* at the top of the west edge within read_pin_span, the other host_* and return_out* on the west edge,
+# media_* and return_in* on the east edge, apb_*, pclk and presetn on the north edge, scan_* and test_mode on the
+# south edge east of the staging block, and each clock with its reset at the middle of its edge.
+set tech [[ord::get_db] getTech]
+set file [open $pin_table]
+set placed 0
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: $name of $pin_table is not a port"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  $bpin setPlacementStatus PLACED
+  incr placed
+}
+close $file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+    error "pins: port [$bterm getName] has no pin in $pin_table"
+  }
+}
+puts "pins: $placed pins placed from $pin_table"
 
 # The register behind each port, through buffers and inverters.
 proc port_registers {bterm} {

@@ -62,6 +62,7 @@ set regfile_m6_pitch 5.4
 set regfile_m6_offset 1.35
 
 # pins
+set pin_table flow/pins_1.0.txt
 set pin_layers_hor {M4 M6}
 set pin_layers_ver {M5}
 set read_pin_span 40.0
