@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
 source flow/route_checks.tcl
 source tools/hooks/route.tcl
 set congestion_report $build_dir/reports/5_route_congestion.rpt
+clear_route_markers
 file delete -force $congestion_report
 # Layers are chosen by room alone, because the timing-driven choice left overflow at the macro edges and
 # the worst setup path has slack to spare.
@@ -105,6 +106,7 @@ global_route -end_incremental
 
 # The incremental update routes the repaired nets around the old ones and left one track over the reserve at
 # the gap mouths, so global routing is done again in full, which takes seconds.
+clear_route_markers
 file delete -force $congestion_report
 with_output_to_variable router_log {
   global_route -congestion_report_file $congestion_report -congestion_iterations 200 -critical_nets_percentage 0 \

@@ -6,6 +6,16 @@
 # with no violation. Any other overflow counts.
 set max_reserve_edges 2
 
+# The router keeps the congestion markers of its last route that left overflow in the database, and writes them
+# into the report of a later route: after the repairs a report listed an edge at 12 tracks of 13. They are
+# removed before each route, so that a report holds only the edges of its own route.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
 proc overflow_count {report router_log} {
   global max_reserve_edges
   if {![file exists $report]} {
