@@ -16,8 +16,12 @@ proc clear_route_markers {} {
   }
 }
 
-proc overflow_count {report router_log} {
+# The route after the repairs, which detailed routing takes, is held to no overflow at all (tolerated 0).
+proc overflow_count {report router_log {tolerated -1}} {
   global max_reserve_edges
+  if {$tolerated < 0} {
+    set tolerated $max_reserve_edges
+  }
   if {![file exists $report]} {
     set total [router_final_overflow $router_log]
     if {$total < 0} {
@@ -39,7 +43,7 @@ proc overflow_count {report router_log} {
       incr worse
     }
   }
-  if {$edges > $max_reserve_edges || $worse > 0} {
+  if {$edges > $tolerated || $worse > 0} {
     return $edges
   }
   puts "global route: $edges gcell edges at most one track over the reserve, see $report"
