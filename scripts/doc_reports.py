@@ -60,11 +60,33 @@ def clock_report(path):
     header = re.match(r"clock report of (\S+), (\w+) parasitics", lines[0])
     if not header:
         raise LogError(f"{path}: header not understood: {lines[0]!r}")
-    report = {"database": header.group(1), "parasitics": header.group(2), "clocks": {}, "pins": {}}
+    report = {"database": header.group(1), "parasitics": header.group(2), "clocks": {}, "pins": {}, "gates": {},
+              "gated": None}
     section = None
     for line in lines[1:]:
         if re.match(r"clock\s+corner\s+sinks\s+mean\s+latest\s+skew\s+ports\s+port mean\s+port off$", line):
             section = "clocks"
+        elif line.startswith("registers behind clock gates, and each gate's mean register arrival"):
+            section = "gates title"
+        elif section == "gates title" and re.match(r"clock\s+corner\s+gates\s+gated\s+share\s+mean off\s+earliest\s+latest$", line):
+            section = "gates"
+        elif not line.strip():
+            section = None
+        elif section == "gates" and line.startswith("all clocks: "):
+            found = re.match(r"all clocks: (\d+) of (\d+) registers behind a clock gate \(([0-9.]+)%\)$", line)
+            if not found:
+                raise LogError(f"{path}: gated share line not understood: {line!r}")
+            report["gated"] = {"gated": int(found.group(1)), "registers": int(found.group(2)),
+                               "share": float(found.group(3))}
+        elif section == "gates":
+            fields = line.split()
+            if len(fields) != 8 or not fields[4].endswith("%"):
+                raise LogError(f"{path}: clock gate line not understood: {line!r}")
+            clock, corner, gates, gated, share = fields[:5]
+            offsets = [None if value == "-" else float(value) for value in fields[5:]]
+            report["gates"][(clock, corner)] = {"gates": int(gates), "gated": int(gated),
+                                                "share": float(share[:-1]), "mean": offsets[0],
+                                                "earliest": offsets[1], "latest": offsets[2]}
         elif re.match(r"scheduled pin\s+clock\s+SS\s+plan\s+FF\s+plan$", line):
             section = "pins"
         elif not line.strip():
@@ -89,7 +111,7 @@ def clock_report(path):
                 "ff": None if ff == "none" else float(ff), "ff_plan": int(ff_plan)}
         elif not (line.startswith("MISS ") or line.startswith("clock report: ")):
             raise LogError(f"{path}: line not understood: {line!r}")
-    if not report["clocks"] or not report["pins"]:
+    if not report["clocks"] or not report["pins"] or not report["gates"] or report["gated"] is None:
         raise LogError(f"{path}: a table of the report is missing")
     report["misses"] = summary(path, lines, "clock report", "every target met")
     return report

@@ -86,6 +86,13 @@ def main():
     out += paragraph(
         f"The figures of this document are from run ``{args.run}``, on the routed layout of commit "
         f"{args.commit}.")
+    gated = clocks["gated"]
+    core = clocks["gates"][("clk_core", "ss")]
+    out += paragraph(
+        f"{gated['gated']:,} of the {gated['registers']:,} registers ({gated['share']:.1f}%) are behind clock "
+        f"gates, and the means are taken over all of them. On ``clk_core`` at SS the {core['gates']} gates' "
+        f"registers arrive on average {core['mean']:+.1f} ps from the port registers' mean, each gate's between "
+        f"{core['earliest']:+.1f} and {core['latest']:+.1f} ps.")
 
     # groups
     out += heading("Groups", "-")
