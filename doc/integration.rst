@@ -8,8 +8,9 @@ contains eight 256x128 SRAMs and four 64x64 register files. Its behaviour at
 the ports is given in *Interface of the write-group unit*, and its structure
 and physical plan in *Specification of the write-group unit*.
 
-The figures of these notes are from the release layout, run ``release-1.0``
-(commit 6376c5c), unless another run is named.
+The figures of these notes are from the release 1.0 layout, run
+``release-1.0`` (commit 6376c5c), unless another run is named. Section
+`Release 1.1`_ gives what changed for the chip with release 1.1.
 
 Outline and layers
 ------------------
@@ -963,6 +964,67 @@ checks as those of ``func``, which were not made to fail again.
 Not checked are the views in tools other than the layout tool, the LEF in a
 chip router and the GDS in a chip's merge.
 
+Release 1.1
+-----------
+
+Release 1.1 (run ``release-1.1``, commit f885e3c) is a drop-in replacement
+for release 1.0: its ports, pin shapes, pin order, die and core are those of
+release 1.0, which the sign-off command's frozen check shows against the
+layout that ``make v1.0-layout`` rebuilds from commit 76d24be. The floorplan
+places every pin from ``flow/pins_1.0.txt``, written from that layout. The
+port and pass-through budgets, the supplies, the feed points and the skew
+schedule are unchanged; registers that load on an enable are clocked through
+gates (see *Specification of the write-group unit*, section Clock gating),
+which the chip does not see.
+
+The views were rebuilt from the release 1.1 layout (``make views`` on the
+build of run ``release-1.1``). The chip session gave the table below (model /
+flat, with the difference, in ps). The reset pins are now compared, for
+input setup, since the model writer gives their arcs without the clock
+latency that their bound ignores (run ``views-reset-bound``).
+
+.. code-block:: text
+
+   mode   corner ports     input setup              input hold               output setup             output hold              largest at one port
+   func   SS     host_*    114.4 / 113.6 (+0.8)     48.2 / 49.2 (-1.0)       252.1 / 253.6 (-1.5)     61.7 / 60.8 (+0.9)       -1.7 (host_rsp_data[4])
+   func   SS     return_*  221.3 / 220.5 (+0.8)     62.0 / 60.0 (+2.0)       256.0 / 257.7 (-1.7)     57.8 / 56.9 (+0.9)       -3.1 (return_in[56])
+   func   SS     media_*   442.6 / 442.4 (+0.2)     93.7 / 93.9 (-0.3)       394.7 / 395.6 (-0.9)     76.9 / 76.5 (+0.4)       -2.7 (media_rd_credit)
+   func   SS     apb_*     5341.8 / 5343.9 (-2.1)   67.1 / 65.1 (+2.0)       5290.5 / 5290.9 (-0.5)   97.7 / 97.5 (+0.2)       -4.4 (apb_wdata[7])
+   func   SS     scan_*    230.8 / 230.1 (+0.7)     37.1 / 34.4 (+2.7)       196.6 / 198.0 (-1.5)     106.7 / 106.3 (+0.5)     -10.0 (scan_in[13])
+   func   SS     resets    692.7 / 693.1 (-0.3)     -                        -                        -                        -0.6 (rst_media_n)
+   func   FF     host_*    331.9 / 330.9 (+1.0)     16.2 / 17.5 (-1.3)       386.2 / 387.9 (-1.8)     25.9 / 25.1 (+0.8)       -1.8 (host_rsp_data[40])
+   func   FF     return_*  355.7 / 355.7 (-0.1)     14.7 / 13.0 (+1.6)       354.3 / 356.1 (-1.8)     27.4 / 26.6 (+0.8)       -2.4 (return_in[56])
+   func   FF     media_*   560.7 / 560.4 (+0.4)     28.4 / 28.8 (-0.4)       524.8 / 525.5 (-0.7)     35.8 / 35.3 (+0.5)       -2.2 (media_rd_credit)
+   func   FF     apb_*     5535.0 / 5535.8 (-0.8)   25.1 / 23.1 (+2.0)       5492.4 / 5492.8 (-0.3)   44.3 / 44.1 (+0.2)       -4.2 (apb_wdata[7])
+   func   FF     scan_*    383.5 / 382.6 (+0.9)     16.8 / 14.9 (+1.9)       355.5 / 357.4 (-1.8)     47.5 / 47.0 (+0.5)       -6.2 (scan_in[13])
+   func   FF     resets    852.5 / 852.7 (-0.2)     -                        -                        -                        -0.5 (rst_media_n)
+   shift  SS     host_*    5244.4 / 5243.6 (+0.8)   48.2 / 49.2 (-1.0)       4932.1 / 4933.6 (-1.5)   61.7 / 60.8 (+0.9)       -1.7 (host_rsp_data[4])
+   shift  SS     return_*  4451.3 / 4450.5 (+0.8)   62.0 / 60.0 (+2.0)       4486.0 / 4487.7 (-1.7)   57.8 / 56.9 (+0.9)       -3.1 (return_in[56])
+   shift  SS     media_*   5080.1 / 5079.9 (+0.2)   93.7 / 93.9 (-0.3)       5032.2 / 5033.1 (-0.9)   76.9 / 76.5 (+0.4)       -2.7 (media_rd_credit)
+   shift  SS     apb_*     5341.8 / 5343.9 (-2.1)   67.1 / 65.1 (+2.0)       5290.5 / 5290.9 (-0.5)   97.7 / 97.5 (+0.2)       -4.4 (apb_wdata[7])
+   shift  SS     scan_*    5360.8 / 5360.1 (+0.7)   37.1 / 34.4 (+2.7)       5285.3 / 5285.9 (-0.6)   106.7 / 106.3 (+0.5)     -10.0 (scan_in[13])
+   shift  SS     resets    3903.4 / 3903.5 (-0.1)   -                        -                        -                        -0.6 (rst_media_n)
+   shift  FF     host_*    5461.9 / 5460.9 (+1.0)   16.2 / 17.5 (-1.3)       5066.2 / 5067.9 (-1.8)   25.9 / 25.1 (+0.8)       -1.8 (host_rsp_data[40])
+   shift  FF     return_*  4585.7 / 4585.8 (-0.1)   14.7 / 13.0 (+1.6)       4584.3 / 4586.1 (-1.8)   27.4 / 26.6 (+0.8)       -2.4 (return_in[56])
+   shift  FF     media_*   5198.2 / 5197.9 (+0.4)   28.4 / 28.8 (-0.4)       5162.3 / 5163.1 (-0.7)   35.8 / 35.3 (+0.5)       -2.2 (media_rd_credit)
+   shift  FF     apb_*     5535.0 / 5535.8 (-0.8)   25.1 / 23.1 (+2.0)       5492.4 / 5492.8 (-0.3)   44.3 / 44.1 (+0.2)       -4.2 (apb_wdata[7])
+   shift  FF     scan_*    5513.5 / 5512.6 (+0.9)   16.8 / 14.9 (+1.9)       5478.1 / 5478.7 (-0.5)   47.5 / 47.0 (+0.5)       -6.2 (scan_in[13])
+   shift  FF     resets    4471.6 / 4471.7 (-0.1)   -                        -                        -                        -0.5 (rst_media_n)
+   MISS func_ss scan_* input setup: model 230.8 ps, flat 230.1 ps, port scan_in[13] off by -10.0 ps, bound 10 ps
+   MISS shift_ss scan_* input setup: model 5360.8 ps, flat 5360.1 ps, port scan_in[13] off by -10.0 ps, bound 10 ps
+   compare: 24 groups in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs and 3 ps at outputs, 2 misses
+
+Every group is within its bounds but one port. At ``scan_in[13]`` the model
+reads input setup 10.0 ps worse than flat timing at SS in both modes, against
+the bound of 10 ps, so the comparison fails there. The chain is stitched again
+after the tree in release 1.1, and its new first flop lies about 99 um from the
+pin; setup repair then moved the port's buffer to that flop, so the port net
+runs 99 um on M4 and M5, and the model gives that net's capacitance to the
+chip's driver whole (the first effect in `Chip session`_). The difference
+makes the model pessimistic for setup, so the chip's timing through it is
+safe, but the check is not met and stands as an open item. Keeping each scan
+port's buffer beside its pin, as placement puts it, would remove the cause.
+
 Open items
 ----------
 
@@ -976,3 +1038,6 @@ Open items
   sign-off, up to 24.5 ps (see `Hand-off constraints`_).
 * The chip session compares no clock or test control pin (see `Chip
   session`_).
+* Release 1.1: the model reads input setup at ``scan_in[13]`` 10.0 ps
+  pessimistic against flat timing, at the bound of 10 ps (see
+  `Release 1.1`_).

@@ -1151,6 +1151,14 @@ Routing
 Signals and clocks are routed on M2 to M7. M1 carries only the cell pins
 and the rails, and nothing is routed above M7.
 
+The route stage routes globally, repairs timing on the global routes, and
+routes globally again in full before detailed routing. That second route,
+which detailed routing takes, must leave no gcell edge over its adjusted
+capacity. The first route may leave up to two edges one track over, since
+its wires are replaced. The router's congestion markers are cleared before
+each route, because it wrote the markers of an earlier route into the report
+of a later one.
+
 Clock tree and skew schedule
 ----------------------------
 
@@ -1854,16 +1862,14 @@ routing, antennas, grid, DRC and LVS) apply as they stand.
 Open points of the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Global routing after the repairs leaves one gcell edge one track over the
-  reserve at the pin edge of bank 0's lower SRAM (run
-  ``closure-eco-retune``), and the route stage lets up to two such edges
-  through when detailed routing ends clean. The attempts at the gap mouth are
-  in run ``route-gap-mouth``. Buffering each ``wd_in`` bit once per SRAM pair,
-  or placing the bank mux by region away from the gap, would change the
-  traffic there and was not tried.
-* With 15 ps aimed at after global routing, the hold buffers doubled to
-  5.52% of cell area, 4.17% of it on the shift paths (run
-  ``closure-eco-retune``), within the 10% budget.
+* The first global route, before the repairs, still leaves one gcell edge
+  one track over the reserve at the pin edge of bank 0's lower SRAM (run
+  ``release-1.1``); the route after the repairs leaves none. The attempts at
+  the gap mouth are in run ``route-gap-mouth``.
+* Hold buffers are 1.87% of cell area in the gate trials' last layout (run
+  ``gate-trial-3`` gave 1.96%); the input ports now hold most of them, since
+  each input needs about 20 ps at FF against a clock that arrives at the
+  port registers' mean.
 * The port strip groups take every flop that global placement leaves inside
   a strip, such as ``u_media_write.stage_data[15]``, so the clock report's
   figure for the port registers includes a few flops that are not at a port.
