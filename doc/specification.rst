@@ -1866,10 +1866,9 @@ Open points of the layout
   one track over the reserve at the pin edge of bank 0's lower SRAM (run
   ``release-1.1``); the route after the repairs leaves none. The attempts at
   the gap mouth are in run ``route-gap-mouth``.
-* Hold buffers are 1.87% of cell area in the gate trials' last layout (run
-  ``gate-trial-3`` gave 1.96%); the input ports now hold most of them, since
-  each input needs about 20 ps at FF against a clock that arrives at the
-  port registers' mean.
+* Hold buffers are 1.46% of cell area (2,426 buffers, run ``release-1.1``);
+  the input ports hold most of them (0.72%), since each input needs about
+  20 ps at FF against a clock that arrives at the port registers' mean.
 * The port strip groups take every flop that global placement leaves inside
   a strip, such as ``u_media_write.stage_data[15]``, so the clock report's
   figure for the port registers includes a few flops that are not at a port.
