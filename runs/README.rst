@@ -318,6 +318,15 @@ were not yet committed, the row says so and the record gives the state.
      - 1 edge
      - 0
      - 23,397
+   * - ``release-1.1``
+     - 31bfa92
+     - sign-off of f885e3c, SIGNOFF PASS, record written
+     - +116.7
+     - 0
+     - +13.5
+     - 0 after the repairs
+     - 0
+     - 23,332
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

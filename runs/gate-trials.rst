@@ -45,7 +45,10 @@ As gate-trial-1, with the chains stitched again in tree order and the margins
   route stage stopped.
 * 64,151 placed cells.
 * The power check's workload failed on the final netlist (a forwarded read's
-  data differed from the staged data), see gate-trial-3.
+  data differed from the staged data). The same restitch wrote this layout's
+  chains as gate-trial-3's (see its diagnosis), but this failure was not
+  traced; the release run, with the restitch checked, passed every
+  gate-level run.
 
 Diagnosis: the input ports now hold most hold buffers, each input needing
 about two BUFx2 at FF.

@@ -8,7 +8,8 @@ and writes the lines in place only after the record is acknowledged, so each
 group commits all-or-nothing. Reads of a sealed group's lines are forwarded
 from staging. The block is flat on ASAP7 at 1.0 GHz, with three asynchronous
 clocks (`clk_core` 1.0 GHz, `clk_media` 800 MHz, `pclk` 100 MHz), twelve
-macros and about 87,000 placed cells.
+macros and about 62,000 placed cells. Registers that load on an enable are
+clocked through 384 clock gates.
 
 ![Floorplan](doc/images/wgu_floorplan.png)
 
@@ -19,59 +20,84 @@ east edge, the west, east and north bands, the port strips and the
 draws it with the signal routing hidden. The routed layout is in
 `doc/images/wgu_layout.png` (`make layout-image`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 76d24be, tagged `v1.0`. `make signoff
-SIGNOFF_ARGS="-j 8 --release"` on a clean checkout of it gives **SIGNOFF
-PASS** under the release bars, with the record check against
-`runs/signoff.csv`, and every own check passes (run `release-1.0-bars`, on
-the build of run `release-1.0`, whose stage inputs are the same).
+Release 1.1 is the same block with less power and fewer cells, and takes the
+place of release 1.0 in the chip: its ports, pin shapes, pin order, die and
+core are those of release 1.0, and its port and pass-through budgets are
+unchanged. The registers that loaded on an enable through a recirculating
+multiplexer are clocked through gates (`wgu_clock_gate`), one gate per store
+or buffer entry and one per pipeline stage, setting or counter: 384 gates
+hold 15,098 of the 18,397 registers (82.1%). The plan is in the
+specification (section Clock gating) and its review in the design review
+(section Review of the clock gating plan). The scan chains are stitched again
+in clock tree order after the tree, hold repair may use the kit's delay
+cells, each repair aims at a margin derived from what the later stages took,
+and the floorplan places the pins from the table of release 1.0.
 
-The sign-off command gives **SIGNOFF PASS** for the layout that `make signoff`
-builds from a clean checkout of commit 6376c5c (run `release-1.0`), and every
-one of the project's own checks passes: clock report with every scheduled pin
-within 15 ps of its plan at SS and FF (5.0 ps worst), hold account, macro
-hold, schedule neighbours, SLVT share, hold margin (+13.5 ps at FF in both
-modes), floorplan check, scan flush and four-state reset check.
-`signoff/pending` is empty. Commit 76d24be adds to 6376c5c only documents,
-run records and the `runs/signoff.csv` that run `release-1.0` wrote. Open
-items are listed at the end of this file.
+`make signoff SIGNOFF_ARGS="-j 8 --record"` on a clean checkout of commit
+f885e3c gave **SIGNOFF PASS** (29 checks pass; antenna, rebuilt, levels and
+faults not applicable; record not judged in a recording run) and every own
+check passed (run `release-1.1`, record in `runs/release-1.1.rst`; the run
+wrote `runs/signoff.csv`). The logic power fell from 34.7 mW to 17.75 mW, the
+placed cells from 87,066 to 61,952 and the hold buffers from 5.52% to 1.46% of
+cell area. Two items are open: the run under the release bars
+(`--release`) was not made for release 1.1, and the chip session misses its
+bound at one scan input (listed in `signoff/pending`). Release 1.1 is
+therefore not tagged.
 
-The RTL was frozen at 124f838. It has changed twice since then, each time for
-a failing check: at d244f5e, credit pulses in the first `clk_media` cycle after
-`rst_media_n` rises were lost (`test=media_reset`), and at bc48470 the
-`test_mode` bypass of the reset synchronizers became a kept mux, because the
-crossings check found the raw media reset reaching `clk_media` flops through a
-consensus term of the merged bypass.
+### Release 1.0
+
+Release 1.0 is commit 76d24be, tagged `v1.0` (run `release-1.0-bars`: SIGNOFF
+PASS under the release bars). `make v1.0-layout` unpacks that commit into
+`build/v1.0/src` and builds its layout there with its own flow, which the
+frozen check of release 1.1 compares against; `make equivalence-1.0` proves
+the synthesized netlist of release 1.1 against the RTL of release 1.0, and
+`make pin-table` writes the pin table from that layout.
+
+The RTL was frozen at 124f838. Before release 1.1 it changed twice, each time
+for a failing check: at d244f5e, credit pulses in the first `clk_media` cycle
+after `rst_media_n` rises were lost (`test=media_reset`), and at bc48470 the
+`test_mode` bypass of the reset synchronizers became a kept mux. For release
+1.1 the gates came in (90faabd), and at 31bfa92 the bypass became a mux of
+kit cells, because synthesis of the gated RTL had built it again with a
+consensus term that reads the reset pin.
 
 ## Targets
 
 Each figure names the run (its record is in `runs/`) and the commit that made
-it. The RTL of every layout figure is bc48470.
+it. The RTL of every layout figure of release 1.1 is that of 31bfa92.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | release-1.0, 6376c5c | met |
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +74.5 ps (`func`), +249.8 ps (`shift`) | release-1.0, 6376c5c | met |
-| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +13.5 ps | release-1.0, 6376c5c | met |
-| static IR drop per rail, at the chip's feed points | 3% | 2.64% on VDD (18.5 mV), 2.29% on VSS, at 126.2 mW | release-1.0, 6376c5c | met |
-| DRC, LVS, routing | clean | clean, 0 detailed routing markers | release-1.0, 6376c5c | met |
-| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | release-1.0, 6376c5c | met |
-| `clk_core` insertion delay at every sink | 350 ps | 257.3 ps latest at SS | release-1.0, 6376c5c | met |
-| skew among unscheduled sinks, each clock | 80 ps | `clk_core` 25.8 / 17.6 ps, `clk_media` 9.4 / 9.9 ps, `pclk` 4.5 / 4.6 ps (SS / FF) | release-1.0, 6376c5c | met |
-| port and return registers about their mean | 30 ps | 6.0 ps | release-1.0, 6376c5c | met |
-| each scheduled group against its planned latency | 15 ps | 3.2 ps at SS, 5.0 ps at FF (worst pin) | release-1.0, 6376c5c | met |
-| hold buffers | under 10% of cell area | 5.52% (scan 4.17%, input ports 1.32%) | release-1.0, 6376c5c | met |
-| SLVT cells | at most 35% | 2.8% | release-1.0, 6376c5c | met |
-| global routing overflow | none (route stage) | 0 at the first route, 1 edge one track over the reserve after the repairs, let through | release-1.0, 6376c5c | **open**, see `runs/route-gap-mouth.rst` |
-| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | release-1.0 | met |
-| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | release-1.0 | met |
-| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | release-1.0 | met |
-| forwarded read latency, port to port | 6 cycles | 5 | release-1.0 | met |
-| coverage, lines and branches | 90% | 99.8%, 99.8% | release-1.0 | met |
-| mutants | the command's bars | 100%, 90% of the control mutants | release-1.0 | met |
-| placed cells | about 50,000 planned, limit 100,000 | 87,066 placed, 68,060 synthesized, 59.4% utilization | release-1.0, 6376c5c | over the plan, within the limit |
-| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, 18,397 flops | release-1.0, 6376c5c | met, every chain shifts |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | release-1.1, f885e3c | met |
+| sign-off command under the release bars | SIGNOFF PASS with `--release` | not run for release 1.1 | - | **open** |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +116.7 ps (`func`), +394.7 ps (`shift`) | release-1.1, f885e3c | met |
+| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +13.5 ps | release-1.1, f885e3c | met |
+| logic power at the workload, `power_mw - macro_power_mw` | at most 27.7 mW (release 1.0: 34.7 mW) | 17.75 mW (flops 7.65, clock network 4.48, combinational 5.63 mW); total 109.3 mW with 91.5 mW of macros | release-1.1, f885e3c | met |
+| static IR drop per rail, at the chip's feed points | 3% | 2.64% (18.4 mV) on the worse rail, at 109.3 mW | release-1.1, f885e3c | met |
+| DRC, LVS, routing | clean | clean, 0 detailed routing markers | release-1.1, f885e3c | met |
+| global routing overflow after the repairs | none; the route stage fails on any edge | none (the first route, which is done again after the repairs, left 1 edge one track over) | release-1.1, f885e3c | met |
+| ports, pin shapes and order, outline | unchanged from release 1.0 (frozen check) | unchanged, against the layout that `make v1.0-layout` rebuilds | release-1.1, f885e3c | met |
+| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | release-1.1, f885e3c | met |
+| placed cells | at most 80,000 (release 1.0: 87,066) | 61,952 placed, 50,541 synthesized, 54.4% utilization | release-1.1, f885e3c | met |
+| hold buffers, with the +10 ps margin | at most 3.0% of cell area (release 1.0: 5.52%) | 1.46%, 2,426 buffers (input ports 0.72%, shift paths 0.18%) | release-1.1, f885e3c | met |
+| `clk_core` insertion delay at every sink | 350 ps | 272.2 ps latest at SS | release-1.1, f885e3c | met |
+| skew among unscheduled sinks, each clock, gated registers included | 80 ps | `clk_core` 39.6 / 22.0 ps, `clk_media` 13.5 / 17.9 ps, `pclk` 10.4 / 16.4 ps (SS / FF) | release-1.1, f885e3c | met |
+| port and return registers about their mean | 30 ps | 12.1 ps | release-1.1, f885e3c | met |
+| each scheduled group against its planned latency | 15 ps | 3.5 ps at SS, 5.0 ps at FF (worst pin) | release-1.1, f885e3c | met |
+| SLVT cells | at most 35% | 5.9% | release-1.1, f885e3c | met |
+| registers behind clock gates | (reported) | 15,098 of 18,397 (82.1%), 384 gates; gated branches -12.8 to +20.1 ps from the port registers' mean at SS | release-1.1, f885e3c | reported |
+| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | release-1.1 | met |
+| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | release-1.1 | met |
+| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | release-1.1 | met |
+| forwarded read latency, port to port | 6 cycles | 5 | release-1.1 | met |
+| coverage, lines and branches | 90% | 99.8%, 99.7% | release-1.1 | met |
+| mutants | the command's bars | 100%, 95% of the control mutants | release-1.1 | met |
+| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, 18,397 flops | release-1.1, f885e3c | met, every chain shifts |
+| hand-off views, chip session | within 10 ps at inputs, 3 ps at outputs | 22 of 24 group comparisons within; `scan_in[13]` input setup 10.0 ps pessimistic at SS (both modes) | release-1.1, f885e3c | **open**, see `doc/integration.rst`, Release 1.1 |
+
+Release 1.0's figures are in `runs/release-1.0.rst`.
 
 ## Test command
 
@@ -85,16 +111,17 @@ the flow through placement with the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks of
 the constraints and taps on the placed layout, and the route stage's overflow
 count on good and bad inputs. `.ci/run` calls it; on a clean clone of
-ed47e22 it passed in 14.5 minutes.
+270731d it passed in 13.2 minutes.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 12 ps, rerouting what it changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 11 ps, rerouting what it changes |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks; it prints which own checks missed under a key listed in `signoff/pending` and which did not, and fails on an unlisted miss |
 | `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush` | the project's own checks of targets that the sign-off command does not measure |
-| `make route-checks` | the route stage's overflow count on eight good and bad inputs |
+| `make route-checks` | the route stage's overflow count on ten good and bad inputs |
+| `make v1.0-layout`, `equivalence-1.0`, `pin-table` | release 1.0's layout rebuilt from commit 76d24be in `build/v1.0/src`; the synthesized netlist proved against release 1.0's RTL; the pin table `flow/pins_1.0.txt` written from release 1.0's layout |
 | `make feed-points` | the IR analysis feed points under the chip's M8 straps, written from the final DEF into `signoff/wgu.feed_points.toml` |
 | `make report-paths` | placed SS timing of the worst paths and of the staging read paths |
 | `make views` | the hand-off views in `build/wgu/views/` (GDS, LEF, SPEF at SS and FF, Liberty of both modes at SS and FF, netlist, stand-alone SDC of both modes at SS and FF, skew schedule), each checked as it is written, and the chip session that compares the models with flat timing; `views-lef`, `views-spef`, `views-liberty`, `views-netlist`, `views-sdc`, `views-schedule`, `views-gds` or `views-check` for one part, `views-check-shifted` to see the comparison fail on a shifted arc, `views-table` for its table |
@@ -130,17 +157,25 @@ testbench inside the sign-off command. `rumur` is needed only for
 
 ## Open items
 
-- Global routing after the repairs leaves one gcell edge one track over the
-  reserve at the pin edge of bank 0's lower SRAM, and the route stage lets up
-  to two such edges through when detailed routing ends clean. The attempts
-  are in `runs/route-gap-mouth.rst`; a change of the write data fan-out or of
-  the bank mux placement was not tried.
+- The sign-off run under the release bars (`make signoff SIGNOFF_ARGS="-j 8
+  --release"`) was not made for release 1.1, so release 1.1 is not tagged.
+  `runs/signoff.csv` holds the figures of run `release-1.1` for it to compare.
+- The chip session reads input setup at `scan_in[13]` 10.0 ps pessimistic
+  against flat timing at SS, at its bound of 10 ps: setup repair moved that
+  scan port's buffer 99 um from its pin to the restitched chain's first flop.
+  It is listed in `signoff/pending` (`views_check`). Keeping each scan port's
+  buffer beside its pin would remove the cause; it was not tried.
+- The first global route still leaves one edge one track over the reserve at
+  the pin edge of bank 0's lower SRAM, which the stage lets through because
+  the route after the repairs replaces it; that route leaves none.
 - The chip's M8 feed-point pitch and offset are this block's assumption and
   must be confirmed at the chip.
 - The timing models read input hold up to 7.9 ps optimistic against flat
-  timing, their delay arcs carry no derate, and the reset pins and
-  `test_mode` are not in the model-against-flat comparison (see
-  `doc/integration.rst`, Hand-off views).
-- The testbench's remaining weaknesses are listed in `doc/specification.rst`
-  (Verification, Open points), and the layout's in the same document (Open
-  points of the layout).
+  timing (run `release-1.0`), their delay arcs carry no derate, and
+  `test_mode` and the clocks are not in the model-against-flat comparison
+  (see `doc/integration.rst`, Hand-off views). The reset pins are now
+  compared (run `views-reset-bound`).
+- Four mutants of the gated RTL (one of the default draw, three of other
+  draws) change no port value that the interface defines; they are listed
+  with their reasoning in `doc/specification.rst` (Verification). The
+  testbench's and the layout's other open points are in the same document.
