@@ -897,7 +897,10 @@ inverters and clock gates. At every tree net the branches follow each other
 latest first by their mean arrival at FF, and the flops of one leaf net
 follow each other nearest first. The walk is then cut into that clock's
 chains. The wires from the new chain ends to the scan port buffers are
-buffered as at placement.
+buffered as at placement. The old end of a chain is found by walking back
+from its ``scan_out`` buffer only through nets that carry nothing but the scan
+path, and the restitch checks that every input pin other than a scan input
+keeps its driver (run ``gate-trial-3`` records the fault that this stops).
 
 The order comes from the hold slack of a shift path at FF before any repair.
 On the placement and tree of run ``release-1.0`` it was about
