@@ -327,6 +327,15 @@ were not yet committed, the row says so and the record gives the state.
      - 0 after the repairs
      - 0
      - 23,332
+   * - ``release-1.1-bars``
+     - 31bfa92
+     - sign-off of 059d588, release bars
+     - +116.7
+     - 0
+     - +13.5
+     - 0 after the repairs
+     - 0
+     - 23,332
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

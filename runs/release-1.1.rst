@@ -91,7 +91,8 @@ session gave 2 misses, both at ``scan_in[13]`` input setup at SS (10.0 ps
 pessimistic against a bound of 10 ps), see *Integration of the write-group
 unit*, section Release 1.1. It is listed in ``signoff/pending``.
 
-Not run
--------
+Release bars
+------------
 
-The run under the release bars (``--release``) was not made for this layout.
+The run under the release bars is run ``release-1.1-bars``: SIGNOFF PASS, with
+the record of this run compared (23 of 23).

@@ -41,10 +41,13 @@ faults not applicable; record not judged in a recording run) and every own
 check passed (run `release-1.1`, record in `runs/release-1.1.rst`; the run
 wrote `runs/signoff.csv`). The logic power fell from 34.7 mW to 17.75 mW, the
 placed cells from 87,066 to 61,952 and the hold buffers from 5.52% to 1.46% of
-cell area. Two items are open: the run under the release bars
-(`--release`) was not made for release 1.1, and the chip session misses its
-bound at one scan input (listed in `signoff/pending`). Release 1.1 is
-therefore not tagged.
+cell area. `make signoff THREADS=8 SIGNOFF_ARGS="-j 12 --release"` on a clean
+checkout of 059d588, the commit that holds that `runs/signoff.csv`, on the
+build of run `release-1.1` (the same stage inputs), gave **SIGNOFF PASS**
+under the release bars: 30 checks pass, the record compares 23 of 23 figures
+(run `release-1.1-bars`). Later commits change only documents. Release 1.1 is
+tagged `v1.1`. One item is open: the chip session misses its bound at one
+scan input (listed in `signoff/pending`, see Open items).
 
 ### Release 1.0
 
@@ -71,7 +74,7 @@ it. The RTL of every layout figure of release 1.1 is that of 31bfa92.
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | release-1.1, f885e3c | met |
-| sign-off command under the release bars | SIGNOFF PASS with `--release` | not run for release 1.1 | - | **open** |
+| sign-off command under the release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks pass, record 23 of 23 | release-1.1-bars, 059d588 | met |
 | setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +116.7 ps (`func`), +394.7 ps (`shift`) | release-1.1, f885e3c | met |
 | hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +13.5 ps | release-1.1, f885e3c | met |
 | logic power at the workload, `power_mw - macro_power_mw` | at most 27.7 mW (release 1.0: 34.7 mW) | 17.75 mW (flops 7.65, clock network 4.48, combinational 5.63 mW); total 109.3 mW with 91.5 mW of macros | release-1.1, f885e3c | met |
@@ -157,9 +160,6 @@ testbench inside the sign-off command. `rumur` is needed only for
 
 ## Open items
 
-- The sign-off run under the release bars (`make signoff SIGNOFF_ARGS="-j 8
-  --release"`) was not made for release 1.1, so release 1.1 is not tagged.
-  `runs/signoff.csv` holds the figures of run `release-1.1` for it to compare.
 - The chip session reads input setup at `scan_in[13]` 10.0 ps pessimistic
   against flat timing at SS, at its bound of 10 ps: setup repair moved that
   scan port's buffer 99 um from its pin to the restitched chain's first flop.
