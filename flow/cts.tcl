@@ -468,6 +468,7 @@ foreach inst [$block getInsts] {
   }
 }
 restitch_scan_chains $arrivals
+buffer_scan_wires $scan_wire_span
 estimate_parasitics -placement
 repair_design
 
@@ -513,6 +514,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # figures
+check_scan_port_buffers $scan_port_reach
 timing_summary repaired
 tree_figures repaired
 report_design_area

@@ -95,6 +95,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 join_port_strips
 detailed_placement
+hold_scan_port_buffers
 check_placement -verbose
 
 # macros

@@ -348,66 +348,158 @@ proc buffer_scan_ports {} {
   puts "scan: $count scan port buffers"
 }
 
-# The net that carries scan_in into its chain, behind the port buffer.
-proc scan_head_net {index} {
-  set net [port_net scan_in\[$index\]]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[is_flop $inst]} {
-        return $net
-      }
-      if {[llength [signal_inputs $inst]] == 1} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      break
-    }
-    set net $next
+# The buffer that buffer_scan_ports put beside a scan port's pin.
+proc scan_port_buffer {direction index} {
+  set inst [[ord::get_db_block] findInst scan_${direction}_buffer_$index]
+  if {$inst eq "NULL"} {
+    error "scan_${direction}\[$index\] has no port buffer"
   }
-  error "scan_in\[$index\] reaches no flop through buffers"
+  return $inst
 }
 
-# The buffer pin that takes a chain's last flop output towards scan_out. The walk back from the port goes on
-# only through buffers whose input net carries nothing else, so that the pin returned is on the scan path alone:
-# a repair buffer that also feeds logic is left on the flop.
+# The net that carries scan_in into its chain: the port buffer's output. Repair buffers that the placement put
+# between it and the old first flop are left without loads by the restitch and removed.
+proc scan_head_net {index} {
+  set net [[[scan_port_buffer in $index] findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    error "the port buffer of scan_in\[$index\] drives no net"
+  }
+  return $net
+}
+
+# The pin that takes a chain's last flop output towards scan_out: the port buffer's input. The buffers between
+# it and the old last flop are left without loads by the restitch and removed; a repair buffer that also feeds
+# logic keeps its loads and stays.
 proc scan_tail_pin {index} {
-  set net [port_net scan_out\[$index\]]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [is_flop $driver] || [llength [signal_inputs $driver]] != 1} {
-      break
-    }
-    set input [lindex [signal_inputs $driver] 0]
-    set net [$input getNet]
-    set flop_driven 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set flop_driven [is_flop [$iterm getInst]]
-      } else {
-        incr loads
-      }
-    }
-    if {$flop_driven || $loads > 1} {
-      return $input
+  return [[scan_port_buffer out $index] findITerm A]
+}
+
+# Scan port buffers stay beside their pins through every later stage, as the functional port buffers stay in
+# their strips: legalized once, then fixed and kept from repair.
+proc hold_scan_port_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^scan_(in|out)_buffer_\d+$} [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+      incr count
     }
   }
-  error "scan_out\[$index\] is not buffered from a flop"
+  if {$count == 0} {
+    error "no scan port buffers to hold"
+  }
+  puts "scan: $count scan port buffers fixed beside their pins"
+}
+
+# Distance from a pin of an instance to a port's pin, in um.
+proc pin_distance {iterm bterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set a [$iterm getBBox]
+  set b [$bterm getBBox]
+  set dx [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2}]
+  set dy [expr {abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+  return [expr {($dx + $dy) / double($dbu)}]
+}
+
+# Every scan port buffer lies within max_distance of its pin, and the port's net reaches that buffer alone.
+proc check_scan_port_buffers {max_distance} {
+  set block [ord::get_db_block]
+  set misses {}
+  set worst 0.0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} {
+      continue
+    }
+    set inst [$block findInst scan_${direction}_buffer_$index]
+    if {$inst eq "NULL"} {
+      lappend misses "[$bterm getName] has no port buffer"
+      continue
+    }
+    set pin [$inst findITerm [expr {$direction eq "in" ? "A" : "Y"}]]
+    set iterms [[$bterm getNet] getITerms]
+    if {[$pin getNet] ne [$bterm getNet] || [llength $iterms] != 1} {
+      lappend misses "[$bterm getName] reaches [llength $iterms] pins, not its port buffer alone"
+      continue
+    }
+    set distance [pin_distance $pin $bterm]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $max_distance} {
+      lappend misses [format "%s buffer %.1f um from its pin" [$bterm getName] $distance]
+    }
+    incr count
+  }
+  if {$count == 0 && [llength $misses] == 0} {
+    error "scan port buffers: no scan ports found"
+  }
+  if {[llength $misses] > 0} {
+    error "scan port buffers: [llength $misses] misses, such as [join [lrange $misses 0 3] {; }]"
+  }
+  puts [format "scan port buffers: %d within %.1f um of their pins, the furthest %.1f um" $count $max_distance $worst]
+}
+
+# The wire from a scan_in port buffer to its chain's first flop, and from a chain's last flop to the scan_out
+# port buffer, gets a buffer every span um, so that the port buffer drives a short net and the chain's end
+# can lie anywhere.
+proc buffer_scan_wires {span} {
+  global scan_port_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set longest 0.0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index]} {
+      continue
+    }
+    set port_buffer [scan_port_buffer $direction $index]
+    if {$direction eq "in"} {
+      set loads {}
+      foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "scan_in\[$index\] port buffer drives [llength $loads] pins"
+      }
+      set far [lindex $loads 0]
+      set near [$port_buffer findITerm Y]
+    } else {
+      set far ""
+      foreach iterm [[[$port_buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set far $iterm
+        }
+      }
+      if {$far eq ""} {
+        error "scan_out\[$index\] port buffer has no driver"
+      }
+      set near [$port_buffer findITerm A]
+    }
+    set box [$near getBBox]
+    set nx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ny [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [$far getBBox]
+    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($fx - $nx) + abs($fy - $ny)) / double($dbu)}]
+    set longest [expr {max($longest, $distance)}]
+    set count [expr {int(ceil($distance / $span)) - 1}]
+    # Buffers go in from the port buffer outwards on an in-port and inwards on an out-port, each taking the
+    # pin that the last one drives, or feeds, as its load.
+    set load [expr {$direction eq "in" ? $far : $near}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set share [expr {$direction eq "in" ? double($count + 1 - $k) / ($count + 1) : double($k) / ($count + 1)}]
+      set x [expr {($nx + $share * ($fx - $nx)) / double($dbu)}]
+      set y [expr {($ny + $share * ($fy - $ny)) / double($dbu)}]
+      set sta_load [get_pins [string cat [[$load getInst] getName] / [[$load getMTerm] getName]]]
+      set buffer [insert_buffer -buffer_cell $scan_port_buffer -load_pins $sta_load -location [list $x $y] \
+        -buffer_name scan_${direction}_wire_${index}_$k -net_name scan_${direction}_wire_${index}_$k]
+      set load [[$block findInst [get_full_name $buffer]] findITerm A]
+      incr added
+    }
+  }
+  puts [format "scan: %d buffers on the wires to the scan port buffers, the longest wire %.0f um" $added $longest]
 }
 
 # True where an instance's output reaches a scan_out port alone, through buffers that drive nothing else.
@@ -627,6 +719,9 @@ proc restitch_scan_chains {arrivals} {
         }
       }
       set tail [lindex $tails $first_port]
+      if {[$tail getNet] ne "NULL"} {
+        lappend old_nets [[$tail getNet] getName]
+      }
       $tail disconnect
       $tail connect $net
       puts [format "scan: chain %d on %s, %d flops, %d shift paths within a leaf net, %.0f um" $first_port $clock \
@@ -635,7 +730,7 @@ proc restitch_scan_chains {arrivals} {
     }
   }
 
-  # Repair buffers that fed a scan input alone now drive nothing.
+  # Repair buffers that fed a scan input or the scan_out port buffer alone now drive nothing.
   set removed 0
   foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]

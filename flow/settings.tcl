@@ -73,6 +73,12 @@ array set port_bands {west {host_* return_out*} east {media_* return_in*} north 
 set scan_twins {DFFHQN SDFH DFFLQN SDFL}
 set scan_chains {clk_core 16 clk_media 2 pclk 2}
 set scan_port_buffer BUFx2_ASAP7_75t_R
+# Each scan port buffer stays beside its pin, as the functional port buffers do, so that the chip sees one
+# buffer input at each scan port; after the chains are stitched again in tree order, the wire from the buffer
+# to the chain's end gets a buffer every scan_wire_span um. Release 1.1 let setup repair move the scan_in[13]
+# buffer 99 um towards its chain, and the timing model then gave the chip's driver that whole wire.
+set scan_wire_span 30.0
+set scan_port_reach 10.0
 set scan_strip_height 4.32
 set sync_first_pattern {*first_stage*}
 set bypass_pattern {*u_bypass/u_*}

@@ -53,3 +53,8 @@ macro-hold: $(BUILD)/6_final.odb
 
 vt-share: $(BUILD)/6_final.odb
 	VT_DB=$< $(PIN) $(PNR_RUN) scripts/vt_share.tcl 2>&1 | tee $(BUILD)/vt_share.log
+
+# scan port buffers beside their pins on the final database
+.PHONY: scan-ports
+scan-ports: $(BUILD)/6_final.odb
+	SCAN_PORT_DB=$< $(PIN) $(PNR_RUN) scripts/scan_port_check.tcl 2>&1 | tee $(BUILD)/scan_ports.log
