@@ -94,10 +94,11 @@ SCAN_CELLS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
 
 .PHONY: scan-flush
 
+# Spare flops (spare_*) are left out of the chains, so the count of flops that shift leaves them out too.
 scan-flush: $(SCAN_NETLIST)
 	@mkdir -p $(BUILD)/scan
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(BUILD)/scan/netlist.v
-	$(SIM) --top wgu_scan_tb -nospecify --threads 4 +flops=$$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7' $(BUILD)/scan/netlist.v) \
+	$(SIM) --top wgu_scan_tb -nospecify --threads 4 +flops=$$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7' $(BUILD)/scan/netlist.v | grep -cvE '\sspare_') \
 	  $(BUILD)/scan/netlist.v $(SCAN_CELLS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v \
 	  tb/models/fakeregfile_64x64.sv tb/wgu_scan_tb.sv > $(BUILD)/scan/scan.log 2>&1 \
 	  || { grep -h 'SCAN' $(BUILD)/scan/scan.log; exit 1; }
