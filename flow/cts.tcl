@@ -469,6 +469,7 @@ foreach inst [$block getInsts] {
 }
 restitch_scan_chains $arrivals
 buffer_scan_wires $scan_wire_span
+hold_scan_port_buffers 1
 estimate_parasitics -placement
 repair_design
 

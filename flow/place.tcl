@@ -95,7 +95,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 join_port_strips
 detailed_placement
-hold_scan_port_buffers
+hold_scan_port_buffers 0
 check_placement -verbose
 
 # macros

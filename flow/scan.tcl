@@ -375,13 +375,13 @@ proc scan_tail_pin {index} {
 }
 
 # Scan port buffers stay beside their pins through every later stage, as the functional port buffers stay in
-# their strips: legalized once, then fixed and kept from repair.
-proc hold_scan_port_buffers {} {
+# their strips: fixed once legalized, and kept from repair once the restitch has joined the chains to them.
+proc hold_scan_port_buffers {keep} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^scan_(in|out)_buffer_\d+$} [$inst getName]]} {
       $inst setPlacementStatus FIRM
-      $inst setDoNotTouch 1
+      $inst setDoNotTouch $keep
       incr count
     }
   }
