@@ -186,7 +186,18 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off their
 # clock trees
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# The tree builder stops on a sink that is dont_touch, so spare flops are free while it runs.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_pattern [$inst getName]] && [is_flop $inst]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis {*}$tree_tool_options -buf_list $tree_buffers
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $build_dir/reports/4_cts_tree.rpt

@@ -85,6 +85,9 @@ foreach blockage $mouth_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# spare cells
+source flow/spares.tcl
+
 # scan chains
 stitch_scan_chains
 buffer_scan_ports
@@ -96,6 +99,11 @@ repair_design -case_ports
 join_port_strips
 detailed_placement
 hold_scan_port_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match $spare_pattern [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 
 # macros
@@ -157,6 +165,10 @@ set setup_messages [sta::redirect_string_end]
 set open_ends {}
 foreach line [split $setup_messages "\n"] {
   if {[regexp {^\s+(\S+)$} $line -> name]} {
+    # Spare flops have tied inputs and no path into them.
+    if {[string match $spare_pattern $name]} {
+      continue
+    }
     set end [expr {[string match */* $name] ? [get_pins $name] : [get_ports $name]}]
     if {[llength [find_timing_paths -to $end -path_delay max]] == 0} {
       lappend open_ends $name

@@ -170,9 +170,10 @@ proc scan_units {} {
     }
   }
 
+  # Spare flops stay off the chains, with their scan inputs tied.
   set units [dict create]
   foreach inst [$block getInsts] {
-    if {![is_flop $inst] || [dict exists $second_stages $inst]} {
+    if {![is_flop $inst] || [dict exists $second_stages $inst] || [string match $::spare_pattern [$inst getName]]} {
       continue
     }
     set clock [clock_root [[$inst findITerm CLK] getNet]]

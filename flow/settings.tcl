@@ -106,6 +106,29 @@ set mouth_density 40
 set mouth_span 6.0
 set max_fanout 24
 
+# spare cells
+# A with-reset spare is a flop and one of the AND2 or NOR2 gates, since the registers reset through logic.
+set spare_control_units {u_conflict u_group_table u_commit u_intent u_apb_regs}
+set spare_unit_registers 800
+set spare_tile 30.0
+set spare_cover 30.0
+set spare_reach 40.0
+set spare_mix {
+  INVx1_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  AO22x2_ASAP7_75t_L 2
+  AO32x1_ASAP7_75t_L 1
+  OA332x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+  SDFHx2_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 12
+set spare_pattern spare_*
+
 # clock gates, and how far ahead of its registers a gate's clock pin is taken to arrive before the tree (ps)
 set clock_gate_master ICGx1_ASAP7_75t_R
 set gate_lead 60

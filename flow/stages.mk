@@ -58,3 +58,14 @@ vt-share: $(BUILD)/6_final.odb
 .PHONY: scan-ports
 scan-ports: $(BUILD)/6_final.odb
 	SCAN_PORT_DB=$< $(PIN) $(PNR_RUN) scripts/scan_port_check.tcl 2>&1 | tee $(BUILD)/scan_ports.log
+
+# spare cells by cluster and their reach on the final database
+.PHONY: spare-check spare-check-fail
+spare-check: $(BUILD)/6_final.odb
+	SPARE_DB=$< $(PIN) $(PNR_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/spare_check.log
+
+# The same check on a copy that lacks the conflict decision's cluster, which must fail.
+spare-check-fail: $(BUILD)/6_final.odb
+	SPARE_DB=$< SPARE_DROP=spare_conflict_0_* $(PIN) $(PNR_RUN) scripts/spare_drop.tcl
+	SPARE_DB=$(BUILD)/spare_drop.odb $(PIN) $(PNR_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/spare_check_fail.log; \
+	  test $${PIPESTATUS[0]} -ne 0

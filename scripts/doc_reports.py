@@ -164,6 +164,8 @@ def hold_account(path):
         if match:
             cause, count, area, share = match.groups()
             report["causes"][cause] = {"buffers": int(count), "area": float(area), "share": float(share)}
+        elif spare := re.fullmatch(r"spare cells (\d+), ([0-9.]+) um2, left out of the cell area", line):
+            report["spares"] = {"cells": int(spare.group(1)), "area": float(spare.group(2))}
         elif budget:
             report["cell_area"] = float(budget.group(1))
             report["budget"] = float(budget.group(2))

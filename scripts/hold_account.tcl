@@ -66,11 +66,19 @@ proc endpoints {inst} {
   return $found
 }
 
-# cell area
+# cell area, spare cells apart
 set cell_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + [area $inst]}]
+  } else {
     set cell_area [expr {$cell_area + [area $inst]}]
   }
 }
@@ -142,6 +150,7 @@ foreach cause {scheduled macro scan ports other} {
 set share [expr {100.0 * $total_area / $cell_area}]
 foreach channel [list stdout $out] {
   puts $channel [format "%-32s %8d %10.2f %7.2f%%" total $total_count $total_area $share]
+  puts $channel [format "spare cells %d, %.2f um2, left out of the cell area" $spare_count $spare_area]
   puts $channel [format "cell area %.1f um2, budget %.0f%% (%.1f um2)" $cell_area $max_share \
     [expr {$cell_area * $max_share / 100.0}]]
   if {$share > $max_share} {

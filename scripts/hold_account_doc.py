@@ -65,6 +65,10 @@ def main():
         rows.append([cause, f"{entry['buffers']:,}", f"{entry['area']:,.2f}", share])
     out += table(["cause", "buffers", "area (um2)", "share of cell area"], rows)
 
+    if "spares" in account:
+        out += paragraph(
+            f"The {account['spares']['cells']:,} spare and tie cells ({account['spares']['area']:,.2f} um2) are "
+            "neither hold buffers nor logic, and the cell area leaves them out.")
     total = account["causes"]["total"]
     budget_area = account["cell_area"] * account["budget"] / 100
     out += paragraph(
