@@ -896,11 +896,24 @@ in the order of a walk through its tree, which passes through buffers,
 inverters and clock gates. At every tree net the branches follow each other
 latest first by their mean arrival at FF, and the flops of one leaf net
 follow each other nearest first. The walk is then cut into that clock's
-chains. The wires from the new chain ends to the scan port buffers are
-buffered as at placement. The old end of a chain is found by walking back
-from its ``scan_out`` buffer only through nets that carry nothing but the scan
-path, and the restitch checks that every input pin other than a scan input
-keeps its driver (run ``gate-trial-3`` records the fault that this stops).
+chains. The restitch joins each chain's new first flop to the output of its
+``scan_in`` port buffer and its new last flop to the input of its ``scan_out``
+port buffer. Repair buffers that fed only the old chain ends then drive
+nothing and are removed, and the restitch checks that every input pin other
+than a scan input keeps its driver (run ``gate-trial-3`` records the fault
+that this stops).
+
+Each scan port buffer is placed beside its pin at placement and fixed there,
+as the functional port buffers are held in their strips. Once the restitch
+has joined the chains to them, the buffers are also kept from repair, so that
+no later stage moves, resizes or removes them. The wire between a port buffer
+and its chain's end can then be long, because the chain ends follow the tree
+and not the pins, so it gets a buffer every 30 um. The chip sees one buffer pin
+at each scan port wherever the chain begins or ends. The final database is
+held to every scan port buffer within 10 um of its pin, with the port's net
+reaching that buffer alone (``make scan-ports``). In release 1.1 setup repair
+moved the ``scan_in[13]`` buffer 99 um from its pin to the chain's new first
+flop, and the chip's model then gave the port's driver that whole wire.
 
 The order comes from the hold slack of a shift path at FF before any repair.
 On the placement and tree of run ``release-1.0`` it was about
