@@ -2,6 +2,11 @@ source flow/settings.tcl
 read_db [setting SPARE_DB $build_dir/6_final.odb]
 set block [ord::get_db_block]
 set dropped 0
+foreach net [$block getNets] {
+  if {[string match $env(SPARE_DROP) [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match $env(SPARE_DROP) [$inst getName]]} {
     $inst setDoNotTouch 0
