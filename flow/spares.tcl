@@ -130,7 +130,7 @@ foreach cluster $clusters {
     $tie setLocation {*}$location
     $tie setPlacementStatus PLACED
     lappend spares $tie
-    set net [odb::dbNet_create $block spare_${name}_tie_$tie_index]
+    set net [odb::dbNet_create $block spare_${name}_low_$tie_index]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
       $iterm connect $net

@@ -200,9 +200,10 @@ foreach row [$block getRows] {
 }
 result "rows under $min_row_sites sites, unblocked" $short_rows 0 [expr {$short_rows == 0}]
 
+# spare flops stand apart from the registers and off the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop $inst]} {
+  if {[is_flop $inst] && ![string match $spare_pattern [$inst getName]]} {
     lappend flops $inst
   }
 }
