@@ -105,8 +105,7 @@ check_placement -verbose
 global_route -end_incremental
 
 # The incremental update routes the repaired nets around the old ones and left one track over the reserve at
-# the gap mouths, so global routing is done again in full, which takes seconds. Detailed routing takes this
-# route, so it may leave no edge over its adjusted capacity at all.
+# the gap mouths, so global routing is done again in full, which takes seconds.
 clear_route_markers
 file delete -force $congestion_report
 with_output_to_variable router_log {
@@ -114,7 +113,7 @@ with_output_to_variable router_log {
     -verbose
 }
 puts $router_log
-set overflow [overflow_count $congestion_report $router_log 0]
+set overflow [overflow_count $congestion_report $router_log]
 if {$overflow > 0} {
   error "global route after repair: $overflow gcell edges over capacity, see $congestion_report"
 }

@@ -29,22 +29,20 @@ close $file
 set empty $work/empty.rpt
 close [open $empty w]
 
-# case, report, router log, tolerated edges (-1: the first route's tolerance), expected count or error
+# case, report, router log, expected count or error
 set cases [list \
-  "no report, clean log" $missing $clean_log -1 0 \
-  "no report, congested log" $missing $congested_log -1 1 \
-  "no report, no final table" $missing "routing done\n" -1 error \
-  "one edge one track over" $one_edge $clean_log -1 0 \
-  "one edge two tracks over" $two_tracks $clean_log -1 1 \
-  "three edges one track over" $three_edges $clean_log -1 3 \
-  "edge without its load" $no_load $clean_log -1 error \
-  "empty report" $empty $clean_log -1 error \
-  "one edge one track over, after the repairs" $one_edge $clean_log 0 1 \
-  "no report, clean log, after the repairs" $missing $clean_log 0 0]
+  "no report, clean log" $missing $clean_log 0 \
+  "no report, congested log" $missing $congested_log 1 \
+  "no report, no final table" $missing "routing done\n" error \
+  "overflowed first route" $one_edge $clean_log 1 \
+  "one edge two tracks over" $two_tracks $clean_log 1 \
+  "three edges one track over" $three_edges $clean_log 3 \
+  "edge without its load" $no_load $clean_log error \
+  "empty report" $empty $clean_log error]
 
 set failed 0
-foreach {name report log tolerated expected} $cases {
-  if {[catch {overflow_count $report $log $tolerated} result]} {
+foreach {name report log expected} $cases {
+  if {[catch {overflow_count $report $log} result]} {
     set got error
   } else {
     set got $result
@@ -57,7 +55,7 @@ foreach {name report log tolerated expected} $cases {
   }
 }
 if {$failed > 0} {
-  puts "route checks: $failed of [expr {[llength $cases] / 5}] cases wrong"
+  puts "route checks: $failed of [expr {[llength $cases] / 4}] cases wrong"
   exit 1
 }
-puts "route checks: all [expr {[llength $cases] / 5}] cases right"
+puts "route checks: all [expr {[llength $cases] / 4}] cases right"
