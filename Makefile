@@ -22,7 +22,7 @@ MAGICK ?= magick
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_1.0.txt flow/pdn.tcl flow/scan.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/write_data.tcl flow/scan.tcl
 
 .PHONY: synth floorplan place cts route image layout-image check-floorplan report-paths ci-flow ci
 

@@ -89,6 +89,9 @@ foreach blockage $mouth_blockages {
 stitch_scan_chains
 buffer_scan_ports
 
+# write data buffers
+source flow/write_data.tcl
+
 # repair and legalize
 # scan_en sits under case analysis in functional mode, and still needs its buffer tree for shift.
 estimate_parasitics -placement
