@@ -1080,6 +1080,17 @@ rows. A channel holds its two banks' write data registers, the bank arbiter's
 address mux and the hold buffers of the SRAM inputs, and no read capture
 register.
 
+Each write data bit drives the same ``wd_in`` pin of the four SRAMs that hold
+its half of the line, two in each row. After global placement the place stage
+finds by query every net that drives ``wd_in`` pins in both rows and gives
+each row a buffer of its own (BUFx4), put down beside the pin edge of that
+row's SRAM nearest the driver and driving only that row's pins. No write data
+net then runs along the pin edge from one bank to the next or through the gap
+between the rows, where global routing ran over (run
+``route-first-overflow``). The buffers are kept from repair, because setup
+repair takes buffers out of failing paths and would join the rows again. Hold
+repair can still add buffers behind them.
+
 The read data leave each channel northward on M5 and M7, which the SRAMs leave
 free, and cross under the return bus, which runs east to west on M6 over the
 SRAMs. Each channel carries 512 read wires (two banks of 256) and the write
@@ -1155,12 +1166,12 @@ Signals and clocks are routed on M2 to M7. M1 carries only the cell pins
 and the rails, and nothing is routed above M7.
 
 The route stage routes globally, repairs timing on the global routes, and
-routes globally again in full before detailed routing. That second route,
-which detailed routing takes, must leave no gcell edge over its adjusted
-capacity. The first route may leave up to two edges one track over, since
-its wires are replaced. The router's congestion markers are cleared before
-each route, because it wrote the markers of an earlier route into the report
-of a later one.
+routes globally again in full before detailed routing. Neither route may
+leave a gcell edge over its adjusted capacity, and the stage stops at the
+first that does, as it does on a congestion report that it cannot read. The
+router's congestion markers are cleared before each route, because it wrote
+the markers of an earlier route into the report of a later one. Detailed
+routing must end with no marker.
 
 Clock tree and skew schedule
 ----------------------------
@@ -1865,10 +1876,12 @@ routing, antennas, grid, DRC and LVS) apply as they stand.
 Open points of the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The first global route, before the repairs, still leaves one gcell edge
-  one track over the reserve at the pin edge of bank 0's lower SRAM (run
-  ``release-1.1``); the route after the repairs leaves none. The attempts at
-  the gap mouth are in run ``route-gap-mouth``.
+* Since the write data are buffered once per SRAM row, both global routes
+  leave no gcell edge over capacity (run ``route-first-overflow``), where
+  release 1.1's first route left one edge one track over at the pin edge of
+  bank 0's lower SRAM. That pin edge is still the tightest area of both
+  routes, at 121% and 122% of what detailed routing can fill, so a later
+  placement can bring the overflow back, and the stage then stops.
 * Hold buffers are 1.46% of cell area (2,426 buffers, run ``release-1.1``);
   the input ports hold most of them (0.72%), since each input needs about
   20 ps at FF against a clock that arrives at the port registers' mean.

@@ -336,6 +336,15 @@ were not yet committed, the row says so and the record gives the state.
      - 0 after the repairs
      - 0
      - 23,332
+   * - ``route-first-overflow`` (write data per SRAM row)
+     - 0c7d09c
+     - route
+     - +59.1
+     - 0.0
+     - +8.2
+     - 0 at both routes
+     - 0
+     - 23,693
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

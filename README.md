@@ -123,7 +123,7 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 11 ps, rerouting what it changes |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks; it prints which own checks missed under a key listed in `signoff/pending` and which did not, and fails on an unlisted miss |
 | `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush` | the project's own checks of targets that the sign-off command does not measure |
-| `make route-checks` | the route stage's overflow count on ten good and bad inputs |
+| `make route-checks` | the route stage's overflow count on eight good and bad inputs |
 | `make v1.0-layout`, `equivalence-1.0`, `pin-table` | release 1.0's layout rebuilt from commit 76d24be in `build/v1.0/src`; the synthesized netlist proved against release 1.0's RTL; the pin table `flow/pins_1.0.txt` written from release 1.0's layout |
 | `make feed-points` | the IR analysis feed points under the chip's M8 straps, written from the final DEF into `signoff/wgu.feed_points.toml` |
 | `make report-paths` | placed SS timing of the worst paths and of the staging read paths |
@@ -165,9 +165,12 @@ testbench inside the sign-off command. `rumur` is needed only for
   scan port's buffer 99 um from its pin to the restitched chain's first flop.
   It is listed in `signoff/pending` (`views_check`). Keeping each scan port's
   buffer beside its pin would remove the cause; it was not tried.
-- The first global route still leaves one edge one track over the reserve at
-  the pin edge of bank 0's lower SRAM, which the stage lets through because
-  the route after the repairs replaces it; that route leaves none.
+- Release 1.1's first global route left one edge one track over the reserve
+  at the pin edge of bank 0's lower SRAM. With the write data buffered once
+  per SRAM row both routes left none (run `route-first-overflow`, taken to
+  the route stage only), and the route stage now fails on any edge over
+  capacity at either route. That layout has not been through the later
+  stages or the sign-off command.
 - The chip's M8 feed-point pitch and offset are this block's assumption and
   must be confirmed at the chip.
 - The timing models read input hold up to 7.9 ps optimistic against flat
