@@ -1186,6 +1186,93 @@ router's congestion markers are cleared before each route, because it wrote
 the markers of an earlier route into the report of a later one. Detailed
 routing must end with no marker.
 
+Spare cells
+-----------
+
+The layout carries spare cells so that a late change of function can be made
+in the metal layers alone. They are placed in clusters after global
+placement (``flow/spares.tcl``) and are named ``spare_<cluster>_<kind>_<n>``.
+
+Each cluster holds the kinds that a small change needs most: the inverters,
+buffers and complex gates that the netlist uses most, a multiplexer, and the
+flops that its registers use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - per cluster
+     - use
+   * - INVx1
+     - 2
+     - inversion, polarity of an enable
+   * - BUFx2
+     - 1
+     - a longer new wire
+   * - AND2x2, NOR2x1, NAND2x1
+     - 1 each
+     - gating, and the synchronous reset of a spare flop
+   * - AO22x2
+     - 2
+     - two-input multiplexer (the kit has no multiplexer cell)
+   * - AO32x1, OA332x1
+     - 1 each
+     - the complex gates that the netlist uses most after the inverters
+   * - SDFHx1
+     - 2
+     - register, the kind that holds nearly every register
+   * - SDFHx2
+     - 1
+     - register with a larger load
+   * - TIELOx1
+     - 4
+     - ties, each driving at most 12 spare inputs
+
+Every register resets synchronously through logic and no flop has an
+asynchronous reset, so a spare register with reset is a spare flop and one
+spare AND2 or NOR2. Clock gates are not among the spares: a new enable is
+made with an AO22 in front of a spare flop.
+
+Clusters go where the control logic lies. The conflict decision
+(``u_conflict``), the group table (``u_group_table``), the commit engine
+(``u_commit``), the intent builder (``u_intent``) and the APB registers
+(``u_apb_regs``) get one cluster for about 800 of their registers, placed at
+the centre of each group of registers along the unit's longer side, which
+gives 1, 6, 3, 1 and 1 clusters. The rest of the rows are cut into 30 um tiles,
+and a tile gets a cluster where one of its registers lies further than 30 um
+from every cluster so far. On the netlist of release 1.1 this gave 52
+clusters and 884 cells, 676 spares and 208 ties. The rule that binds is that
+every register lies within 40 um (Manhattan) of a spare of each kind, which
+``make spare-check`` holds on the final database. Run ``spare-cells``
+(commit 3099412) measured the worst register 34.2 um from its nearest NOR2x1,
+and 95% of registers within 21.2 um.
+
+Every spare input is tied low and every output is left open. The cells are
+fixed after detailed placement and kept from repair, so that no stage
+moves, resizes or removes them, and the scan stitcher leaves the spare flops
+off the chains. A spare flop's clock pin is connected to the port net of the
+clock that most registers of its cluster use, so the tree builder takes it as
+a sink of that clock and balances it with the registers around it. The flops
+are free while the tree is built, since the builder stops on a sink that is
+kept from change, and kept from repair again after it. The timer sees the
+spare flops as clock sinks with no data path, and the combinational spares as
+cells without a timing path.
+
+The spares take 118.27 um2, about 1.1% of the 11,050 um2 of cells, and raise
+the utilization by the same share (run ``spare-cells``). Their leakage and the
+clock power of the 156 spare flops were not measured. The hold account and
+the cell counts give the spares apart from the logic.
+
+A late change in the conflict decision, for example a new register that
+holds a forward's outcome for one more cycle and a few gates in the cone in
+front of the decision register, would take from the cluster
+``spare_conflict_0`` one SDFHx1 for the register, one AO22x2 for its load
+enable, one NOR2x1 for its reset and up to two INVx1 and one AND2x2 for the
+new terms. Since the cluster stands at the centre of the unit's registers,
+the new wires run at most the distance from those registers to the cluster,
+which the check holds within 40 um. The individual wire lengths of such a
+change were not measured.
+
 Clock tree and skew schedule
 ----------------------------
 

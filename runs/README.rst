@@ -337,7 +337,7 @@ were not yet committed, the row says so and the record gives the state.
      - 0
      - 23,332
    * - ``route-first-overflow`` (write data per SRAM row)
-     - 0c7d09c
+     - 31bfa92
      - route
      - +59.1
      - 0.0
@@ -345,6 +345,42 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at both routes
      - 0
      - 23,693
+   * - ``scan-port-buffers`` (route rule loosened in a scratch copy)
+     - 31bfa92
+     - views
+     - +47.6
+     - 0.0
+     - +13.0
+     - 2 at both routes
+     - 0
+     - \-
+   * - ``spare-cells``
+     - 31bfa92
+     - finish
+     - +47.2
+     - 0.0
+     - +13.5
+     - 2 at the first route, 0 after the repairs
+     - 0
+     - \-
+   * - ``release-1.1.1-try-1``
+     - 31bfa92
+     - sign-off (fail)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``route-spares`` (write data per SRAM row with the spare cells, da252fb)
+     - 31bfa92
+     - finish
+     - +69.2
+     - 0.0
+     - +12.7
+     - 0 at both routes
+     - 0
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

@@ -33,7 +33,9 @@ The spare check was seen to fail on a copy of the final database without the con
   spare check: no cluster in u_conflict
   Error: spare_check.tcl, 113 spare check: 1 faults
 
-Not run: the equivalence of ``3_place.v`` against the RTL, the early check, and any sign-off check. The
-specification has no section on the spare cells yet, so the worked change in the conflict decision's cone
-and the leakage and clock power of the spares are still to be measured. There is no run
-without spares on this netlist to compare with.
+Not run in this record: the sign-off command (see run ``release-1.1.1-try-1``,
+which found the tie nets named as their tie cells). The equivalence of
+``3_place.v`` against the RTL and the early check were run afterwards on this
+build and passed (equivalent, with ``scan_en`` held at 0; early check 4 of 4).
+The leakage and clock power of the spares were not measured, and there is no
+run without spares on this netlist to compare with.

@@ -20,6 +20,36 @@ east edge, the west, east and north bands, the port strips and the
 draws it with the signal routing hidden. The routed layout is in
 `doc/images/wgu_layout.png` (`make layout-image`).
 
+## Release 1.1.1 (in progress, not signed off)
+
+Release 1.1.1 is meant to take the place of releases 1.0 and 1.1 in the chip
+with the same RTL (31bfa92), constraints, budgets and pins as release 1.1.
+Three changes are in the flow:
+
+- Every scan port buffer is fixed beside its pin and kept from repair once the
+  chains are stitched again in tree order, and the wire to the chain's end is
+  buffered every 30 um (specification, section Modes and scan; `make
+  scan-ports`). On the layout of run `scan-port-buffers` the chip session gave
+  0 misses in both modes at SS and FF.
+- Spare cells: 52 clusters of 13 spares and 4 ties, denser in the control
+  units, every register within 40 um of a spare of each kind (specification,
+  section Spare cells; `make spare-check`, and `make spare-check-fail`, which
+  passes only when the check fails on a copy without the conflict cluster).
+  884 of the 64,234 placed cells of run `spare-cells` are spares and ties.
+- The write data of the SRAMs is buffered once per SRAM row, and the route
+  stage fails on any gcell edge over capacity at either global route (`make
+  route-checks` has the case of an overflowed first route). Run `route-spares`
+  (da252fb) routed with no overflow at either route and no DRC violation, with
+  `clk_core` at +69.2 ps setup and +12.7 ps hold after the ECO stage.
+
+The first sign-off of these changes (run `release-1.1.1-try-1`, without the
+write data buffering) failed: the spare tie nets had the names of their tie
+cells, which the sign-off's netlist reader refuses, and the floorplan check
+counted the spare flops as flops the chains miss. Both are corrected in the
+flow, but no sign-off, own-check or views run has been made on a layout of
+the current commit, so release 1.1.1 has no figures for its targets yet and
+is not tagged. Release 1.1 (below) is the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 is the same block with less power and fewer cells, and takes the
@@ -160,17 +190,20 @@ testbench inside the sign-off command. `rumur` is needed only for
 
 ## Open items
 
-- The chip session reads input setup at `scan_in[13]` 10.0 ps pessimistic
-  against flat timing at SS, at its bound of 10 ps: setup repair moved that
-  scan port's buffer 99 um from its pin to the restitched chain's first flop.
-  It is listed in `signoff/pending` (`views_check`). Keeping each scan port's
-  buffer beside its pin would remove the cause; it was not tried.
-- Release 1.1's first global route left one edge one track over the reserve
-  at the pin edge of bank 0's lower SRAM. With the write data buffered once
-  per SRAM row both routes left none (run `route-first-overflow`, taken to
-  the route stage only), and the route stage now fails on any edge over
-  capacity at either route. That layout has not been through the later
-  stages or the sign-off command.
+- Release 1.1.1 is not signed off: `make signoff`, the own checks and `make
+  views` have not been run on a layout of the current commit, and the one
+  sign-off of its changes failed on the spare tie net names (run
+  `release-1.1.1-try-1`, corrected since). The specification's worked change
+  in the conflict decision gives no measured wire lengths, and the leakage and
+  clock power of the spares were not measured.
+- The chip session read input setup at `scan_in[13]` 10.0 ps pessimistic
+  against flat timing at SS in release 1.1 (`views_check` in
+  `signoff/pending`). The scan port buffers are now held beside their pins,
+  and run `scan-port-buffers` gave 0 misses, but on a scratch layout whose
+  route rule was loosened, so the row stays until the views of a committed
+  layout pass.
+- The hold loss of -87.4 ps at the first route in run `route-first-overflow`
+  has no known cause; it did not come back in run `route-spares`.
 - The chip's M8 feed-point pitch and offset are this block's assumption and
   must be confirmed at the chip.
 - The timing models read input hold up to 7.9 ps optimistic against flat
