@@ -69,3 +69,13 @@ spare-check-fail: $(BUILD)/6_final.odb
 	SPARE_DB=$< SPARE_DROP=spare_conflict_0_* $(PIN) $(PNR_RUN) scripts/spare_drop.tcl
 	SPARE_DB=$(BUILD)/spare_drop.odb $(PIN) $(PNR_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/spare_check_fail.log; \
 	  test $${PIPESTATUS[0]} -ne 0
+
+# the specification's worked change, measured on the final database
+.PHONY: spare-example spare-power
+spare-example: $(BUILD)/6_final.odb
+	SPARE_DB=$< $(PIN) $(PNR_RUN) scripts/spare_example.tcl 2>&1 | tee $(BUILD)/spare_example.log
+
+# the spares' share of the sign-off power, from the power check's per-instance table
+SIGNOFF_POWER_TABLE ?= build/signoff/$(DESIGN)/power/instances.tsv
+spare-power:
+	python3 scripts/spare_power.py $(SIGNOFF_POWER_TABLE) 2>&1 | tee $(BUILD)/spare_power.log
