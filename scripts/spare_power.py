@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """The spare cells' share of the sign-off power.
 
-Reads the power check's per-instance table (a header row, then one row per instance with its name and its power
-columns), sums every numeric column over the spare flops, the combinational spares and the spare ties, and over
-the whole block, and prints each sum and the spares' share of the block. It fails on a missing or empty table, a
-row that does not parse, a table without spares, or a table without a leakage or internal power column.
+Reads the power check's per-instance table (a header row, then one row per instance with its name, its cell and
+its power columns in watts), sums each power column over the spare flops, the combinational spares and the spare
+ties, and over the logic (every instance but the macros, as the logic power counts it), and prints each sum and
+the spares' share of the logic. It fails on a missing or empty table, a row that does not parse, a table without
+spares, or a table without an instance, cell, internal, leakage or total power column.
 """
 import re
 import sys
 
+MACROS = ("fakeram", "fakeregfile")
 SPARE = re.compile(r"^spare_(.+)_([A-Za-z0-9]+)_[0-9]+$")
 
 
@@ -17,7 +19,7 @@ def group_of(name):
     if not match:
         return None
     kind = match.group(2)
-    if kind.startswith("TIE"):
+    if kind.lower().startswith("tie"):
         return "spare ties"
     if kind.startswith(("SDF", "DFF")):
         return "spare flops"
@@ -33,53 +35,53 @@ def main(path):
     if len(rows) < 2:
         sys.exit(f"spare power: {path} has no instance rows")
     header = rows[0].split("\t")
-    name_col = next((i for i, col in enumerate(header) if col.lower() in ("instance", "name", "inst")), None)
-    if name_col is None:
+    if "instance" not in header:
         sys.exit(f"spare power: no instance column in the header of {path}: {header}")
-    numeric = {}
-    for i, col in enumerate(header):
-        if i == name_col:
-            continue
-        numeric[i] = col
-    groups = ["spare flops", "spare gates", "spare ties", "block"]
-    sums = {group: {i: 0.0 for i in numeric} for group in groups}
+    name_col = header.index("instance")
+    # power columns are in watts and named *_w
+    columns = [i for i, col in enumerate(header) if col.endswith("_w")]
+    for needed in ("internal_w", "leakage_w", "total_w"):
+        if needed not in header:
+            sys.exit(f"spare power: no {needed} column in the header of {path}: {header}")
+    # logic is every instance but the macros, as the sign-off's logic power counts it
+    groups = ["spare flops", "spare gates", "spare ties", "logic"]
+    if "cell" not in header:
+        sys.exit(f"spare power: no cell column in the header of {path}: {header}")
+    cell_col = header.index("cell")
+    sums = {group: {i: 0.0 for i in columns} for group in groups}
     counts = {group: 0 for group in groups}
     for number, line in enumerate(rows[1:], start=2):
         fields = line.split("\t")
         if len(fields) != len(header):
             sys.exit(f"spare power: {path} row {number} has {len(fields)} fields, not {len(header)}")
-        values = {}
-        for i in numeric:
-            try:
-                values[i] = float(fields[i])
-            except ValueError:
-                if i in values or fields[i] == "":
-                    sys.exit(f"spare power: {path} row {number}: {header[i]} is empty")
-                values[i] = None
-        for target in ("block", group_of(fields[name_col])):
+        try:
+            values = {i: float(fields[i]) for i in columns}
+        except ValueError:
+            sys.exit(f"spare power: {path} row {number} does not parse: {line}")
+        logic = None if fields[cell_col].startswith(MACROS) else "logic"
+        for target in (logic, group_of(fields[name_col])):
             if target is None:
                 continue
             counts[target] += 1
             for i, value in values.items():
-                if value is not None:
-                    sums[target][i] += value
-    # columns that hold text (a cell name, a module) are left out
-    columns = [i for i in numeric if any(sums["block"][i] != 0.0 for _ in [0])]
-    if not any(re.search("leak", numeric[i], re.I) for i in columns):
-        sys.exit(f"spare power: no leakage column in {path}: {header}")
-    if not any(re.search("internal", numeric[i], re.I) for i in columns):
-        sys.exit(f"spare power: no internal power column in {path}: {header}")
+                sums[target][i] += value
     spares = counts["spare flops"] + counts["spare gates"] + counts["spare ties"]
     if spares == 0:
         sys.exit(f"spare power: no spare cell in {path}")
-    print(f"spare power from {path}")
-    print(f"{'group':<12} {'cells':>7} " + " ".join(f"{numeric[i]:>14}" for i in columns))
+    names = [header[i][:-2] + " uW" for i in columns]
+    print(f"spare power from {path}, in uW")
+    print(f"{'group':<12} {'cells':>7} " + " ".join(f"{name:>14}" for name in names))
     for group in groups:
-        print(f"{group:<12} {counts[group]:>7} " + " ".join(f"{sums[group][i]:>14.6g}" for i in columns))
-    print(f"{'share %':<12} {100.0 * spares / counts['block']:>7.2f} " + " ".join(
-        f"{100.0 * sum(sums[g][i] for g in groups[:3]) / sums['block'][i] if sums['block'][i] else 0.0:>14.3f}"
-        for i in columns))
-
+        print(f"{group:<12} {counts[group]:>7} " + " ".join(f"{1e6 * sums[group][i]:>14.3f}" for i in columns))
+    shares = []
+    for i in columns:
+        spare_sum = sum(sums[g][i] for g in groups[:3])
+        shares.append(100.0 * spare_sum / sums["logic"][i] if sums["logic"][i] else 0.0)
+    print(f"{'spares %':<12} {'-':>7} " + " ".join(f"{x:>14.3f}" for x in shares))
+    total = header.index("total_w")
+    spare_total = sum(sums[g][total] for g in groups[:3])
+    print(f"spare power: {spares} spare and tie cells take {1e6 * spare_total:.3f} uW, "
+          f"{shares[columns.index(total)]:.3f}% of the logic's {1e3 * sums['logic'][total]:.3f} mW")
 
 if __name__ == "__main__":
     if len(sys.argv) != 2:
