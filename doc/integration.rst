@@ -10,7 +10,8 @@ and physical plan in *Specification of the write-group unit*.
 
 The figures of these notes are from the release 1.0 layout, run
 ``release-1.0`` (commit 6376c5c), unless another run is named. Section
-`Release 1.1`_ gives what changed for the chip with release 1.1.
+`Release 1.1`_ gives what changed for the chip with release 1.1, and
+`Release 1.1.1`_ what changed with release 1.1.1.
 
 Outline and layers
 ------------------
@@ -1025,6 +1026,106 @@ makes the model pessimistic for setup, so the chip's timing through it is
 safe, but the check is not met and stands as an open item. Keeping each scan
 port's buffer beside its pin, as placement puts it, would remove the cause.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 (run ``release-1.1.1``, commit 0dc1ab6) takes the place of
+releases 1.0 and 1.1 in the chip. Nothing changes at the boundary: its ports,
+pin shapes, pin order, die and core are those of release 1.0, which the
+sign-off command's frozen check shows against the layout that ``make
+v1.0-layout`` rebuilds from commit 76d24be, and the RTL, the port and
+pass-through budgets, the supplies, the feed points and the skew schedule are
+those of release 1.1. Inside, three things changed, none of which the chip
+sees at its pins:
+
+* Each scan port's buffer is fixed beside its pin and kept from repair, and
+  the wire from it to the chain's first or last flop is buffered every 30 um
+  (see *Specification of the write-group unit*, section Modes and scan). In
+  run ``release-1.1.1`` the 40 buffers stood within 3.6 um of their pins
+  (``make scan-ports``).
+* The block carries 884 spare and tie cells in 52 clusters for metal-only
+  changes (see *Specification of the write-group unit*, section Spare cells).
+  The spare flops are sinks of the block's clock trees, which the arrivals
+  below include. A metal-only change inside the block changes none of its
+  base layers and, unless it touches a boundary register, none of its views.
+* The SRAMs' write data is buffered once per SRAM row, and the route stage
+  fails on any overflow at either global route.
+
+The views were rebuilt from the release 1.1.1 layout (``make views`` on the
+build of run ``release-1.1.1``), each timing model in a session that loads
+its corner alone. The chip session gave the table below (model / flat, with
+the difference, in ps), with no miss. ``scan_in[13]``, which missed the input
+bound in release 1.1, is now within 0.9 ps in the ``scan_*`` group.
+
+.. code-block:: text
+
+   mode   corner ports     input setup              input hold               output setup             output hold              largest at one port
+   func   SS     host_*    61.9 / 61.8 (+0.1)       62.0 / 62.1 (-0.1)       228.4 / 229.0 (-0.6)     64.5 / 64.3 (+0.2)       -1.8 (host_rd_id[10])
+   func   SS     return_*  185.9 / 185.8 (+0.1)     83.7 / 83.8 (-0.1)       243.4 / 244.2 (-0.8)     51.6 / 51.4 (+0.2)       -3.7 (return_in[132])
+   func   SS     media_*   433.0 / 432.8 (+0.1)     102.1 / 101.7 (+0.4)     396.9 / 397.8 (-0.9)     79.3 / 78.8 (+0.5)       -3.7 (media_rd_credit)
+   func   SS     apb_*     5334.3 / 5335.3 (-1.0)   54.1 / 50.7 (+3.4)       5277.5 / 5278.0 (-0.5)   113.1 / 113.0 (+0.1)     -3.9 (apb_addr[11])
+   func   SS     scan_*    158.4 / 158.2 (+0.1)     92.6 / 92.8 (-0.2)       154.5 / 155.2 (-0.7)     129.5 / 129.0 (+0.5)     -0.9 (scan_out[17])
+   func   SS     resets    675.6 / 675.9 (-0.3)     -                        -                        -                        -0.8 (rst_media_n)
+   func   FF     host_*    309.2 / 309.2 (+0.1)     21.1 / 21.3 (-0.2)       376.0 / 376.7 (-0.7)     25.9 / 25.8 (+0.1)       -1.7 (host_rd_id[10])
+   func   FF     return_*  339.5 / 340.6 (-1.1)     21.9 / 22.1 (-0.2)       356.3 / 356.8 (-0.5)     22.1 / 22.0 (+0.1)       +3.5 (return_in[132])
+   func   FF     media_*   559.6 / 559.4 (+0.2)     30.3 / 30.7 (-0.4)       524.9 / 525.6 (-0.7)     38.6 / 38.1 (+0.4)       -3.2 (media_rd_credit)
+   func   FF     apb_*     5530.6 / 5531.2 (-0.7)   17.0 / 16.5 (+0.5)       5487.6 / 5487.9 (-0.3)   51.6 / 51.5 (+0.2)       -3.5 (apb_addr[11])
+   func   FF     scan_*    367.6 / 367.4 (+0.1)     34.2 / 34.4 (-0.2)       347.9 / 348.5 (-0.6)     58.1 / 57.7 (+0.4)       -0.7 (scan_out[17])
+   func   FF     resets    848.9 / 849.1 (-0.2)     -                        -                        -                        -0.7 (rst_media_n)
+   shift  SS     host_*    5191.9 / 5191.8 (+0.1)   62.0 / 62.1 (-0.1)       4908.4 / 4909.0 (-0.6)   64.5 / 64.3 (+0.2)       -1.8 (host_rd_id[10])
+   shift  SS     return_*  4415.9 / 4415.8 (+0.1)   83.7 / 83.8 (-0.1)       4473.4 / 4474.2 (-0.8)   51.6 / 51.4 (+0.2)       -3.7 (return_in[132])
+   shift  SS     media_*   5070.5 / 5070.3 (+0.1)   102.1 / 101.7 (+0.4)     5034.4 / 5035.3 (-0.9)   79.3 / 78.8 (+0.5)       -3.7 (media_rd_credit)
+   shift  SS     apb_*     5334.3 / 5335.3 (-1.0)   54.1 / 50.7 (+3.4)       5277.5 / 5278.0 (-0.5)   113.1 / 113.0 (+0.1)     -3.9 (apb_addr[11])
+   shift  SS     scan_*    5128.2 / 5128.1 (+0.1)   92.6 / 92.8 (-0.2)       5017.1 / 5017.8 (-0.7)   129.5 / 129.0 (+0.5)     -0.9 (scan_out[17])
+   shift  SS     resets    3924.8 / 3924.9 (-0.1)   -                        -                        -                        -0.8 (rst_media_n)
+   shift  FF     host_*    5439.2 / 5439.2 (+0.1)   21.1 / 21.3 (-0.2)       5056.0 / 5056.7 (-0.7)   25.9 / 25.8 (+0.1)       -1.7 (host_rd_id[10])
+   shift  FF     return_*  4569.5 / 4570.6 (-1.1)   21.9 / 22.1 (-0.2)       4586.3 / 4586.8 (-0.5)   22.1 / 22.0 (+0.1)       +3.5 (return_in[132])
+   shift  FF     media_*   5197.1 / 5196.9 (+0.2)   30.3 / 30.7 (-0.4)       5162.4 / 5163.1 (-0.7)   38.6 / 38.1 (+0.4)       -3.2 (media_rd_credit)
+   shift  FF     apb_*     5530.6 / 5531.2 (-0.7)   17.0 / 16.5 (+0.5)       5487.6 / 5487.9 (-0.3)   51.6 / 51.5 (+0.2)       -3.5 (apb_addr[11])
+   shift  FF     scan_*    5424.1 / 5423.9 (+0.1)   34.2 / 34.4 (-0.2)       5377.8 / 5378.3 (-0.5)   58.1 / 57.7 (+0.4)       -0.7 (scan_out[17])
+   shift  FF     resets    4479.9 / 4480.1 (-0.1)   -                        -                        -                        -0.6 (rst_media_n)
+   compare: 24 groups in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs and 3 ps at outputs, 0 misses
+
+The largest difference at one port is 3.9 ps at an input (``apb_addr[11]``,
+input setup at SS) and 0.9 ps at an output, within the bounds of 10 and 3 ps.
+The model's input hold reads up to 3.4 ps optimistic against flat timing
+(``apb_*`` at SS). The input setup slack of the host group at SS is 61.9 ps
+in the model, against 114.4 ps in release 1.1; the budgets are unchanged and
+the slack is the block's own.
+
+The arrivals of the block's trees in run ``release-1.1.1`` (clock report,
+extracted parasitics, midway between early and late, ps) were these; the
+port registers' mean is the one that the chip's tree must meet at the far end
+of each interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - mean
+     - latest
+     - port registers' mean
+   * - ``clk_core``
+     - SS / FF
+     - 16,527
+     - 236.8 / 146.8
+     - 275.8 / 170.5
+     - 234.9 / 149.5
+   * - ``clk_media``
+     - SS / FF
+     - 1,789
+     - 164.3 / 102.4
+     - 184.3 / 118.8
+     - 168.7 / 109.2
+   * - ``pclk``
+     - SS / FF
+     - 237
+     - 125.4 / 75.0
+     - 141.7 / 90.6
+     - 126.3 / 78.3
+
 Open items
 ----------
 
@@ -1038,6 +1139,7 @@ Open items
   sign-off, up to 24.5 ps (see `Hand-off constraints`_).
 * The chip session compares no clock or test control pin (see `Chip
   session`_).
-* Release 1.1: the model reads input setup at ``scan_in[13]`` 10.0 ps
+* Release 1.1 only: the model reads input setup at ``scan_in[13]`` 10.0 ps
   pessimistic against flat timing, at the bound of 10 ps (see
-  `Release 1.1`_).
+  `Release 1.1`_). Release 1.1.1 is within its bounds at every port (see
+  `Release 1.1.1`_).

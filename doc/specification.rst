@@ -1258,20 +1258,72 @@ kept from change, and kept from repair again after it. The timer sees the
 spare flops as clock sinks with no data path, and the combinational spares as
 cells without a timing path.
 
-The spares take 118.27 um2, about 1.1% of the 11,050 um2 of cells, and raise
-the utilization by the same share (run ``spare-cells``). Their leakage and the
-clock power of the 156 spare flops were not measured. The hold account and
-the cell counts give the spares apart from the logic.
+The spares take 118.27 um2, about 1.1% of the 11,082.5 um2 of cells, and
+raise the utilization by the same share, 0.28 points of the core (run
+``release-1.1.1``, commit 0dc1ab6). ``make spare-power`` sums the sign-off
+power check's per-instance table over the spares. In that run, at the
+workload, the 156 spare flops took 190.5 uW, almost all of it the internal
+power of their clock pins (1.22 uW a flop), the 520 combinational spares
+0.48 uW of leakage and the 208 ties none: 191.0 uW in all, 1.04% of the
+logic power of 18.35 mW. The clock power of the spare flops is their main
+cost; leaving them unclocked would save it, but a change would then also
+need a clock wire from the nearest tree leaf. The hold account and the cell
+counts give the spares apart from the logic.
 
 A late change in the conflict decision, for example a new register that
 holds a forward's outcome for one more cycle and a few gates in the cone in
-front of the decision register, would take from the cluster
-``spare_conflict_0`` one SDFHx1 for the register, one AO22x2 for its load
-enable, one NOR2x1 for its reset and up to two INVx1 and one AND2x2 for the
-new terms. Since the cluster stands at the centre of the unit's registers,
-the new wires run at most the distance from those registers to the cluster,
-which the check holds within 40 um. The individual wire lengths of such a
-change were not measured.
+front of the decision register, takes one SDFHx1 for the register, one AO22x2
+for its load enable, one NOR2x1 for its reset, two INVx1 and one AND2x2 for
+the new terms. ``make spare-example`` takes the decision register
+``u_conflict.decision_forward`` as the change's anchor, picks the nearest
+free spare of each kind and measures each new wire between cell centres
+(Manhattan). In run ``release-1.1.1`` (commit 0dc1ab6) the register stood at
+(41.1, 189.7) um and every spare came from ``spare_conflict_0``, 9.2 to
+10.9 um away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new wire
+     - from
+     - to
+     - um
+   * - outcome into the load enable
+     - ``decision_forward``
+     - ``spare_conflict_0_AO22x2_0``
+     - 9.5
+   * - load enable into the register's D
+     - ``spare_conflict_0_AO22x2_0``
+     - ``spare_conflict_0_SDFHx1_1``
+     - 0.8
+   * - reset term into the load enable
+     - ``spare_conflict_0_NOR2x1_0``
+     - ``spare_conflict_0_AO22x2_0``
+     - 0.5
+   * - register's QN into an inverter
+     - ``spare_conflict_0_SDFHx1_1``
+     - ``spare_conflict_0_INVx1_1``
+     - 1.6
+   * - held outcome into the new term
+     - ``spare_conflict_0_INVx1_1``
+     - ``spare_conflict_0_AND2x2_0``
+     - 0.8
+   * - inverted grant into the new term
+     - ``spare_conflict_0_INVx1_0``
+     - ``spare_conflict_0_AND2x2_0``
+     - 1.0
+   * - new term into the decision cone
+     - ``spare_conflict_0_AND2x2_0``
+     - ``decision_forward``
+     - 9.9
+
+The change takes six spares and seven new wires of 24.2 um in all, the
+longest 9.9 um, well within the reach of 40 um. The two wires to and from
+the decision register's cone are the longest; the change's timing was not
+measured, since it needs the change's own route. The spare flop
+is already on the clock net of its cluster, and the change leaves it off the
+scan chains, as every spare flop is. The figures are distances between cell
+centres, not routed lengths, which the change's own route would give.
 
 Clock tree and skew schedule
 ----------------------------

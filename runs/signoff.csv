@@ -6,17 +6,17 @@ wgu,bench_sustained_16_lines_cycles_per_1000_beats,1288
 wgu,bench_sustained_4_lines_cycles_per_1000_beats,1405
 wgu,bench_sustained_5_lines_cycles_per_1000_beats,1373
 wgu,bench_sustained_cycles_per_1000_beats,1320
-wgu,cell_area_um2,10954.4
+wgu,cell_area_um2,11200.8
 wgu,core_area_um2,42851.6
 wgu,die_area_um2,44695.7
 wgu,excepted_endpoints,6434
 wgu,exceptions,24
-wgu,hold_slack_ns,0.013487
-wgu,logic_power_mw,17.752
+wgu,hold_slack_ns,0.012268
+wgu,logic_power_mw,18.3509
 wgu,max_delays_ns,6
 wgu,period_ns,1
-wgu,power_mw,109.28
-wgu,setup_slack_ns,0.116687
+wgu,power_mw,109.889
+wgu,setup_slack_ns,0.066155
 wgu,synth_cells,50541
 wgu,timed_endpoints,79149
-wgu,wire_length_um,752997
+wgu,wire_length_um,755648
