@@ -67,8 +67,10 @@ spare-check: $(BUILD)/6_final.odb
 # The same check on a copy that lacks the conflict decision's cluster, which must fail.
 spare-check-fail: $(BUILD)/6_final.odb
 	SPARE_DB=$< SPARE_DROP=spare_conflict_0_* $(PIN) $(PNR_RUN) scripts/spare_drop.tcl
-	SPARE_DB=$(BUILD)/spare_drop.odb $(PIN) $(PNR_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/spare_check_fail.log; \
-	  test $${PIPESTATUS[0]} -ne 0
+	if SPARE_DB=$(BUILD)/spare_drop.odb $(PIN) $(PNR_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/spare_check_fail.log; then \
+	  echo "spare-check-fail: the check passed on a copy without spare_conflict_0" >&2; exit 1; \
+	fi
+	grep -q '^spare check: no cluster in u_conflict$$' $(BUILD)/spare_check_fail.log
 
 # the specification's worked change, measured on the final database
 .PHONY: spare-example spare-power
