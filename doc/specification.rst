@@ -2029,14 +2029,19 @@ Open points of the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Since the write data are buffered once per SRAM row, both global routes
-  leave no gcell edge over capacity (run ``route-first-overflow``), where
-  release 1.1's first route left one edge one track over at the pin edge of
-  bank 0's lower SRAM. That pin edge is still the tightest area of both
+  leave no gcell edge over capacity (runs ``route-first-overflow``,
+  ``route-spares`` and ``release-1.1.1``), where release 1.1's first route
+  left one edge one track over at the pin edge of bank 0's lower SRAM. In run
+  ``route-first-overflow`` that pin edge was still the tightest area of both
   routes, at 121% and 122% of what detailed routing can fill, so a later
-  placement can bring the overflow back, and the stage then stops.
-* Hold buffers are 1.46% of cell area (2,426 buffers, run ``release-1.1``);
-  the input ports hold most of them (0.72%), since each input needs about
-  20 ps at FF against a clock that arrives at the port registers' mean.
+  placement can bring the overflow back, and the route stage then stops.
+* Hold buffers are 2.20% of cell area (3,683 buffers, run ``release-1.1.1``),
+  within the 3% budget: other register paths 1.10%, input ports 0.91%, shift
+  paths 0.19%. In release 1.1 they were 1.46% (2,426 buffers). The share was
+  already 2.28% in run ``spare-cells``, the first with the scan port buffers
+  and the spares; which part of those changes raised it was not isolated.
+  The input ports need about 20 ps each at FF against a clock that arrives
+  at the port registers' mean.
 * The port strip groups take every flop that global placement leaves inside
   a strip, such as ``u_media_write.stage_data[15]``, so the clock report's
   figure for the port registers includes a few flops that are not at a port.

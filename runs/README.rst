@@ -381,6 +381,24 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at both routes
      - 0
      - \-
+   * - ``release-1.1.1``
+     - 31bfa92
+     - sign-off of 0dc1ab6, SIGNOFF PASS, record written
+     - +66.2
+     - 0
+     - +12.3
+     - 0 at both routes
+     - 0
+     - 23,578
+   * - ``release-1.1.1-bars``
+     - 31bfa92
+     - sign-off of b6e4d2e, release bars
+     - +66.2
+     - 0
+     - +12.3
+     - 0 at both routes
+     - 0
+     - 23,578
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
