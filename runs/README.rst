@@ -399,6 +399,15 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at both routes
      - 0
      - 23,578
+   * - ``rebuild-1.1`` (tag ``v1.1``, d52bd95)
+     - 31bfa92
+     - sign-off from the tag, fresh build
+     - +116.7
+     - 0
+     - +13.5
+     - 0 after the repairs
+     - 0
+     - 23,332
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

@@ -8,7 +8,7 @@ and writes the lines in place only after the record is acknowledged, so each
 group commits all-or-nothing. Reads of a sealed group's lines are forwarded
 from staging. The block is flat on ASAP7 at 1.0 GHz, with three asynchronous
 clocks (`clk_core` 1.0 GHz, `clk_media` 800 MHz, `pclk` 100 MHz), twelve
-macros and about 62,000 placed cells. Registers that load on an enable are
+macros and about 64,600 placed cells, 884 of them spare cells. Registers that load on an enable are
 clocked through 384 clock gates.
 
 ![Floorplan](doc/images/wgu_floorplan.png)
@@ -20,35 +20,75 @@ east edge, the west, east and north bands, the port strips and the
 draws it with the signal routing hidden. The routed layout is in
 `doc/images/wgu_layout.png` (`make layout-image`).
 
-## Release 1.1.1 (in progress, not signed off)
+## Release 1.1.1
 
-Release 1.1.1 is meant to take the place of releases 1.0 and 1.1 in the chip
-with the same RTL (31bfa92), constraints, budgets and pins as release 1.1.
-Three changes are in the flow:
+Release 1.1.1 is the layout that the chip takes in place of releases 1.0 and
+1.1, and its cells and their places are the base layers that later
+metal-only changes keep. Its RTL (31bfa92), constraints, port and
+pass-through budgets, pins and outline are those of release 1.1. Three
+changes are in the flow:
 
 - Every scan port buffer is fixed beside its pin and kept from repair once the
   chains are stitched again in tree order, and the wire to the chain's end is
   buffered every 30 um (specification, section Modes and scan; `make
-  scan-ports`). On the layout of run `scan-port-buffers` the chip session gave
-  0 misses in both modes at SS and FF.
+  scan-ports`: all 40 within 3.6 um of their pins). The chip session now
+  gives no miss, where release 1.1 missed its input bound at `scan_in[13]`.
 - Spare cells: 52 clusters of 13 spares and 4 ties, denser in the control
   units, every register within 40 um of a spare of each kind (specification,
-  section Spare cells; `make spare-check`, and `make spare-check-fail`, which
-  passes only when the check fails on a copy without the conflict cluster).
-  884 of the 64,234 placed cells of run `spare-cells` are spares and ties.
+  section Spare cells; `make spare-check`, an own check of `make signoff`,
+  and `make spare-check-fail`, which passes only when the check fails on a
+  copy without the conflict cluster). 884 of the 64,587 placed cells are
+  spares and ties; they take 1.1% of cell area and 0.19 mW, 1.04% of the
+  logic power, nearly all of it the clock pins of the 156 spare flops (`make
+  spare-power`). `make spare-example` measures the specification's worked
+  change: six spares of one cluster and 24.2 um of new wire.
 - The write data of the SRAMs is buffered once per SRAM row, and the route
   stage fails on any gcell edge over capacity at either global route (`make
-  route-checks` has the case of an overflowed first route). Run `route-spares`
-  (da252fb) routed with no overflow at either route and no DRC violation, with
-  `clk_core` at +69.2 ps setup and +12.7 ps hold after the ECO stage.
+  route-checks` has the case of an overflowed first route, which the old rule
+  let through). Both routes had no overflow.
 
-The first sign-off of these changes (run `release-1.1.1-try-1`, without the
-write data buffering) failed: the spare tie nets had the names of their tie
-cells, which the sign-off's netlist reader refuses, and the floorplan check
-counted the spare flops as flops the chains miss. Both are corrected in the
-flow, but no sign-off, own-check or views run has been made on a layout of
-the current commit, so release 1.1.1 has no figures for its targets yet and
-is not tagged. Release 1.1 (below) is the signed-off release.
+`make signoff THREADS=8 SIGNOFF_ARGS="-j 12 --record"` on a clean checkout of
+commit 0dc1ab6, with every stage built from committed files on a fresh
+machine, gave **SIGNOFF PASS** (29 checks pass; antenna, rebuilt, levels and
+faults not applicable; record not judged in a recording run) and every own
+check passed, the spare check and the scan port check among them (run
+`release-1.1.1`, record in `runs/release-1.1.1.rst`; the run wrote
+`runs/signoff.csv`). `make views` on the same build rebuilt every view, and
+the chip session gave 0 misses in 24 groups, both modes at SS and FF
+(integration notes, section Release 1.1.1). `make signoff THREADS=8
+SIGNOFF_ARGS="-j 12 --release"` on a clean checkout of b6e4d2e, the commit
+that holds that `runs/signoff.csv`, on the same build gave **SIGNOFF PASS**
+under the release bars: 30 checks pass, the record compares 23 of 23
+figures, and every own check passed (run `release-1.1.1-bars`). Later commits
+change only documents and the spare check's failure test. Release 1.1.1 is
+tagged `v1.1.1`.
+
+The first sign-off of these changes (run `release-1.1.1-try-1`) failed: the
+spare tie nets had the names of their tie cells, which the sign-off's netlist
+reader refuses, and the floorplan check counted the spare flops as flops the
+chains miss. Both were corrected (6b58ac8) before run `release-1.1.1`.
+
+### Rebuilding releases 1.0 and 1.1
+
+Each release rebuilds from its tag with its own flow, in a worktree of its
+own beside this checkout (its `make signoff` needs git, to unpack release
+1.0 for the frozen check):
+
+```
+git worktree add ../wgu-1.1 v1.1
+make -C ../wgu-1.1 signoff THREADS=8 SIGNOFF_ARGS="-j 12"
+```
+
+The same commands with `v1.0` start release 1.0's own flow and sign-off;
+that was not run on this machine (see below). `make
+v1.0-layout` here unpacks commit 76d24be into `build/v1.0/src` and builds
+its layout there for the frozen check, as release 1.1's `make signoff` does
+too. The sign-off command judges each release against the same locked
+limits. Run `rebuild-1.1` did this for release 1.1 on a fresh build:
+SIGNOFF PASS with every own check, its record compared 23 of 23 and its
+figures equal to those of run `release-1.1`. Release 1.0's layout was
+rebuilt by `make v1.0-layout` for the frozen check; its own `make signoff`
+was not run again.
 
 ## Release 1.1
 
@@ -76,8 +116,8 @@ checkout of 059d588, the commit that holds that `runs/signoff.csv`, on the
 build of run `release-1.1` (the same stage inputs), gave **SIGNOFF PASS**
 under the release bars: 30 checks pass, the record compares 23 of 23 figures
 (run `release-1.1-bars`). Later commits change only documents. Release 1.1 is
-tagged `v1.1`. One item is open: the chip session misses its bound at one
-scan input (listed in `signoff/pending`, see Open items).
+tagged `v1.1`. Its chip session missed its bound at one scan input
+(`scan_in[13]`, 10.0 ps at SS), which release 1.1.1 mends.
 
 ### Release 1.0
 
@@ -99,38 +139,40 @@ consensus term that reads the reset pin.
 ## Targets
 
 Each figure names the run (its record is in `runs/`) and the commit that made
-it. The RTL of every layout figure of release 1.1 is that of 31bfa92.
+it. The RTL of every layout figure of release 1.1.1 is that of 31bfa92.
+Release 1.1's figures are in `runs/release-1.1.rst` and release 1.0's in
+`runs/release-1.0.rst`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | release-1.1, f885e3c | met |
-| sign-off command under the release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks pass, record 23 of 23 | release-1.1-bars, 059d588 | met |
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +116.7 ps (`func`), +394.7 ps (`shift`) | release-1.1, f885e3c | met |
-| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +13.5 ps | release-1.1, f885e3c | met |
-| logic power at the workload, `power_mw - macro_power_mw` | at most 27.7 mW (release 1.0: 34.7 mW) | 17.75 mW (flops 7.65, clock network 4.48, combinational 5.63 mW); total 109.3 mW with 91.5 mW of macros | release-1.1, f885e3c | met |
-| static IR drop per rail, at the chip's feed points | 3% | 2.64% (18.4 mV) on the worse rail, at 109.3 mW | release-1.1, f885e3c | met |
-| DRC, LVS, routing | clean | clean, 0 detailed routing markers | release-1.1, f885e3c | met |
-| global routing overflow after the repairs | none; the route stage fails on any edge | none (the first route, which is done again after the repairs, left 1 edge one track over) | release-1.1, f885e3c | met |
-| ports, pin shapes and order, outline | unchanged from release 1.0 (frozen check) | unchanged, against the layout that `make v1.0-layout` rebuilds | release-1.1, f885e3c | met |
-| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | release-1.1, f885e3c | met |
-| placed cells | at most 80,000 (release 1.0: 87,066) | 61,952 placed, 50,541 synthesized, 54.4% utilization | release-1.1, f885e3c | met |
-| hold buffers, with the +10 ps margin | at most 3.0% of cell area (release 1.0: 5.52%) | 1.46%, 2,426 buffers (input ports 0.72%, shift paths 0.18%) | release-1.1, f885e3c | met |
-| `clk_core` insertion delay at every sink | 350 ps | 272.2 ps latest at SS | release-1.1, f885e3c | met |
-| skew among unscheduled sinks, each clock, gated registers included | 80 ps | `clk_core` 39.6 / 22.0 ps, `clk_media` 13.5 / 17.9 ps, `pclk` 10.4 / 16.4 ps (SS / FF) | release-1.1, f885e3c | met |
-| port and return registers about their mean | 30 ps | 12.1 ps | release-1.1, f885e3c | met |
-| each scheduled group against its planned latency | 15 ps | 3.5 ps at SS, 5.0 ps at FF (worst pin) | release-1.1, f885e3c | met |
-| SLVT cells | at most 35% | 5.9% | release-1.1, f885e3c | met |
-| registers behind clock gates | (reported) | 15,098 of 18,397 (82.1%), 384 gates; gated branches -12.8 to +20.1 ps from the port registers' mean at SS | release-1.1, f885e3c | reported |
-| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | release-1.1 | met |
-| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | release-1.1 | met |
-| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | release-1.1 | met |
-| forwarded read latency, port to port | 6 cycles | 5 | release-1.1 | met |
-| coverage, lines and branches | 90% | 99.8%, 99.7% | release-1.1 | met |
-| mutants | the command's bars | 100%, 95% of the control mutants | release-1.1 | met |
-| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk` | 20 chains, 18,397 flops | release-1.1, f885e3c | met, every chain shifts |
-| hand-off views, chip session | within 10 ps at inputs, 3 ps at outputs | 22 of 24 group comparisons within; `scan_in[13]` input setup 10.0 ps pessimistic at SS (both modes) | release-1.1, f885e3c | **open**, see `doc/integration.rst`, Release 1.1 |
-
-Release 1.0's figures are in `runs/release-1.0.rst`.
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | release-1.1.1, 0dc1ab6 | met |
+| sign-off command under the release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks pass, record 23 of 23, every own check passed | release-1.1.1-bars, b6e4d2e | met |
+| own checks of `make signoff` | every one passes | all 11 pass (floorplan, clock schedule, hold account, macro hold, schedule neighbours, SLVT share, hold margin, reset X-check, scan flush, scan ports, spare cells) | release-1.1.1, 0dc1ab6 | met |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +66.2 ps (`func`), +380.0 ps (`shift`) | release-1.1.1, 0dc1ab6 | met |
+| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +12.3 ps | release-1.1.1, 0dc1ab6 | met |
+| logic power at the workload, `power_mw - macro_power_mw` | at most 27.7 mW (release 1.0: 34.7 mW) | 18.35 mW, of which the spares 0.19 mW (flops 7.84, clock network 4.57, combinational 5.94 mW); total 109.9 mW with 91.5 mW of macros | release-1.1.1, 0dc1ab6 | met |
+| static IR drop per rail, at the chip's feed points | 3% | 2.64% (18.4 mV) on the worse rail, at 109.9 mW | release-1.1.1, 0dc1ab6 | met |
+| DRC, LVS, routing | clean | clean, 0 detailed routing markers | release-1.1.1, 0dc1ab6 | met |
+| global routing overflow, both global routes | none; the route stage fails on any edge | none at the first route, none after the repairs | release-1.1.1, 0dc1ab6 | met |
+| ports, pin shapes and order, outline | unchanged from release 1.0 (frozen check) | unchanged, against the layout that `make v1.0-layout` rebuilds | release-1.1.1, 0dc1ab6 | met |
+| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | release-1.1.1, 0dc1ab6 | met |
+| placed cells | at most 80,000 (release 1.0: 87,066), spares given apart | 64,587 placed, of which 884 spares and ties (63,703 without them); 50,541 synthesized; 55.0% utilization | release-1.1.1, 0dc1ab6 | met |
+| hold buffers, with the +10 ps margin | at most 3.0% of cell area (release 1.0: 5.52%) | 2.20%, 3,683 buffers (input ports 0.91%, shift paths 0.19%, other 1.10%), spares left out of the cell area | release-1.1.1, 0dc1ab6 | met |
+| `clk_core` insertion delay at every sink | 350 ps | 275.8 ps latest at SS | release-1.1.1, 0dc1ab6 | met |
+| skew among unscheduled sinks, each clock, gated registers included | 80 ps | `clk_core` 34.5 / 25.7 ps, `clk_media` 11.3 / 15.5 ps, `pclk` 10.9 / 16.2 ps (SS / FF) | release-1.1.1, 0dc1ab6 | met |
+| port and return registers about their mean | 30 ps | 12.4 ps | release-1.1.1, 0dc1ab6 | met |
+| each scheduled group against its planned latency | 15 ps | 2.6 ps at SS, 3.8 ps at FF (worst pin) | release-1.1.1, 0dc1ab6 | met |
+| SLVT cells | at most 35% | 4.3% | release-1.1.1, 0dc1ab6 | met |
+| registers behind clock gates | (reported) | 15,098 of 18,553 (81.4%, the 156 spare flops among the ungated), 384 gates; gated branches -12.7 to +12.1 ps from the port registers' mean | release-1.1.1, 0dc1ab6 | reported |
+| spare cells | every planned cluster present, every register within 40 um of a spare of each kind | 52 clusters, 884 cells (676 spares, 208 ties), 118.27 um2; worst register 34.6 um from its nearest NOR2x1, 95% within 21.2 um of each kind | release-1.1.1, 0dc1ab6 | met |
+| write burst (`bench_burst_cycles_per_1000_beats`) | 1000 | 1000 | release-1.1.1 | met |
+| sustained writes, groups of 5 to 16 lines | 1400 | 1320 | release-1.1.1 | met |
+| forwarded reads (`bench_forward_cycles_per_100_lines`) | 200 | 200 | release-1.1.1 | met |
+| forwarded read latency, port to port | 6 cycles | 5 | release-1.1.1 | met |
+| coverage, lines and branches | 90%, at least release 1.1's | 99.8%, 99.7% (release 1.1: 99.8%, 99.7%) | release-1.1.1 | met |
+| mutants | the command's bars, at least release 1.1's | 100%, 95% of the control mutants (release 1.1: 100%, 95%) | release-1.1.1 | met |
+| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk`, every flop but the spares | 20 chains, 18,397 flops, every chain shifts | release-1.1.1, 0dc1ab6 | met |
+| hand-off views, chip session | within 10 ps at inputs, 3 ps at outputs | 24 of 24 group comparisons within, 0 misses; largest 3.9 ps at an input (`apb_addr[11]`), 0.9 ps at an output | release-1.1.1, 0dc1ab6 | met |
 
 ## Test command
 
@@ -152,7 +194,8 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 11 ps, rerouting what it changes |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks; it prints which own checks missed under a key listed in `signoff/pending` and which did not, and fails on an unlisted miss |
-| `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush` | the project's own checks of targets that the sign-off command does not measure |
+| `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush`, `scan-ports`, `spare-check` | the project's own checks of targets that the sign-off command does not measure |
+| `make spare-check-fail`, `spare-example`, `spare-power` | the spare check seen to fail on a copy without the conflict cluster; the specification's worked change measured on the final database; the spares' share of the sign-off power |
 | `make route-checks` | the route stage's overflow count on eight good and bad inputs |
 | `make v1.0-layout`, `equivalence-1.0`, `pin-table` | release 1.0's layout rebuilt from commit 76d24be in `build/v1.0/src`; the synthesized netlist proved against release 1.0's RTL; the pin table `flow/pins_1.0.txt` written from release 1.0's layout |
 | `make feed-points` | the IR analysis feed points under the chip's M8 straps, written from the final DEF into `signoff/wgu.feed_points.toml` |
@@ -190,27 +233,31 @@ testbench inside the sign-off command. `rumur` is needed only for
 
 ## Open items
 
-- Release 1.1.1 is not signed off: `make signoff`, the own checks and `make
-  views` have not been run on a layout of the current commit, and the one
-  sign-off of its changes failed on the spare tie net names (run
-  `release-1.1.1-try-1`, corrected since). The specification's worked change
-  in the conflict decision gives no measured wire lengths, and the leakage and
-  clock power of the spares were not measured.
-- The chip session read input setup at `scan_in[13]` 10.0 ps pessimistic
-  against flat timing at SS in release 1.1 (`views_check` in
-  `signoff/pending`). The scan port buffers are now held beside their pins,
-  and run `scan-port-buffers` gave 0 misses, but on a scratch layout whose
-  route rule was loosened, so the row stays until the views of a committed
-  layout pass.
+- The hold buffers rose from 1.46% of cell area in release 1.1 to 2.20% in
+  release 1.1.1 (within the 3% budget); the rise came with the scan port
+  buffers and the spares (run `spare-cells`, 2.28%), and which part of them
+  caused it was not isolated. Setup at SS fell from +116.7 to +66.2 ps. The
+  worst `func` path at SS (sign-off's timing report of run `release-1.1.1`)
+  runs from the input `host_done_ready`, 400 ps after the clock of the
+  constraints' reference register, through the done counter's adder to
+  `u_group_table.done_count[5]`, whose clock arrives 50.7 ps before the
+  reference's (206.5 against 257.2 ps); the path of release 1.1 was not
+  compared.
+- The ECO stage's incremental global route leaves three gcell edges one track
+  over their adjusted capacity (run `release-1.1.1`); the route stage's rule
+  judges only the route stage's two global routes, and detailed routing
+  closed with no marker.
 - The hold loss of -87.4 ps at the first route in run `route-first-overflow`
-  has no known cause; it did not come back in run `route-spares`.
+  has no known cause; it did not come back in runs `route-spares` and
+  `release-1.1.1` (-9.5 ps there, before the route stage's repair).
+- The specification's worked spare change gives distances between cell
+  centres, not routed lengths, and its timing was not measured.
 - The chip's M8 feed-point pitch and offset are this block's assumption and
   must be confirmed at the chip.
-- The timing models read input hold up to 7.9 ps optimistic against flat
-  timing (run `release-1.0`), their delay arcs carry no derate, and
-  `test_mode` and the clocks are not in the model-against-flat comparison
-  (see `doc/integration.rst`, Hand-off views). The reset pins are now
-  compared (run `views-reset-bound`).
+- The timing models read input hold up to 3.4 ps optimistic against flat
+  timing in release 1.1.1 (7.9 ps in release 1.0), their delay arcs carry no
+  derate, and `test_mode` and the clocks are not in the model-against-flat
+  comparison (see `doc/integration.rst`, Hand-off views).
 - Four mutants of the gated RTL (one of the default draw, three of other
   draws) change no port value that the interface defines; they are listed
   with their reasoning in `doc/specification.rst` (Verification). The
