@@ -186,7 +186,7 @@ the flow through placement with the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks of
 the constraints and taps on the placed layout, and the route stage's overflow
 count on good and bad inputs. `.ci/run` calls it; on a clean clone of
-270731d it passed in 13.2 minutes.
+2043aab it passed in 5.8 minutes.
 
 Other targets:
 
