@@ -79,12 +79,14 @@ XCHECK_FILES = $(RTL_FILES) tb/models/fakeregfile_64x64.sv \
 
 .PHONY: xcheck
 
+XCHECK_DIR ?= $(BUILD)/xcheck
+
 xcheck:
-	@mkdir -p $(BUILD)/xcheck
-	$(SIM) --top wgu_xcheck_tb -nospecify --seed 1 --threads 2 $(XCHECK_FILES) > $(BUILD)/xcheck/xcheck.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/xcheck/xcheck.log; exit 1; }
-	@grep -h 'XCHECK' $(BUILD)/xcheck/xcheck.log
-	@grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM) --top wgu_xcheck_tb -nospecify --seed 1 --threads 2 $(XCHECK_FILES) > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	  || { tail -n 20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep -h 'XCHECK' $(XCHECK_DIR)/xcheck.log
+	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # scan shift through every chain of a netlist, in the shift mode
 # The kit's cell models exist for RVT only, so the simulation copy maps every flavour to it.
@@ -94,13 +96,20 @@ SCAN_CELLS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
 
 .PHONY: scan-flush
 
-# Spare flops (spare_*) are left out of the chains, so the count of flops that shift leaves them out too.
+# Spare flops (spare_*) are left out of the chains, so the count of flops that shift leaves them out too. A
+# change that uses spares lists them (SPARES_USED), and its used spare flops are on the chains and count.
+SCAN_DIR ?= $(BUILD)/scan
+SPARES_USED ?=
+SCAN_SPARE_FLOPS = $(if $(SPARES_USED),grep -cE '^spare_[^ ]*_SDF[HL]x[0-9]+_[0-9]+ ' $(SPARES_USED),echo 0)
+
 scan-flush: $(SCAN_NETLIST)
-	@mkdir -p $(BUILD)/scan
-	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(BUILD)/scan/netlist.v
-	$(SIM) --top wgu_scan_tb -nospecify --threads 4 +flops=$$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7' $(BUILD)/scan/netlist.v | grep -cvE '\sspare_') \
-	  $(BUILD)/scan/netlist.v $(SCAN_CELLS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v \
-	  tb/models/fakeregfile_64x64.sv tb/wgu_scan_tb.sv > $(BUILD)/scan/scan.log 2>&1 \
-	  || { grep -h 'SCAN' $(BUILD)/scan/scan.log; exit 1; }
-	@grep -h 'SCAN' $(BUILD)/scan/scan.log
-	@grep -q '^SCAN PASS' $(BUILD)/scan/scan.log
+	@mkdir -p $(SCAN_DIR)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
+	logic=$$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7' $(SCAN_DIR)/netlist.v | grep -cvE '\sspare_'); \
+	used=$$($(SCAN_SPARE_FLOPS)); \
+	$(SIM) --top wgu_scan_tb -nospecify --threads 4 +flops=$$((logic + used)) \
+	  $(SCAN_DIR)/netlist.v $(SCAN_CELLS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v \
+	  tb/models/fakeregfile_64x64.sv tb/wgu_scan_tb.sv > $(SCAN_DIR)/scan.log 2>&1 \
+	  || { grep -h 'SCAN' $(SCAN_DIR)/scan.log; exit 1; }
+	@grep -h 'SCAN' $(SCAN_DIR)/scan.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
