@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scan.tcl
+source scripts/spares_used.tcl
 set def_file [setting CHECK_DEF $build_dir/3_place.def]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -203,7 +204,7 @@ result "rows under $min_row_sites sites, unblocked" $short_rows 0 [expr {$short_
 # spare flops stand apart from the registers and off the chains
 set flops {}
 foreach inst [$block getInsts] {
-  if {[is_flop $inst] && ![string match $spare_pattern [$inst getName]]} {
+  if {[is_flop $inst] && ![is_spare [$inst getName]]} {
     lappend flops $inst
   }
 }
@@ -337,10 +338,10 @@ foreach inst [$block getInsts] {
 }
 result "flops without scan" $plain_flops 0 [expr {$plain_flops == 0}]
 
-# Repair may put buffers and inverters between chain elements.
+# Repair may put buffers and inverters between chain elements, a long string of hold buffers on a routed layout.
 proc buffered_nets {net {depth 0}} {
   set nets [list $net]
-  if {$depth > 6} {
+  if {$depth > 24} {
     return $nets
   }
   foreach iterm [$net getITerms] {
@@ -358,7 +359,7 @@ proc buffered_nets {net {depth 0}} {
 
 proc scan_successor {net} {
   set front [list $net]
-  for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 24 && [llength $front] > 0} {incr depth} {
     set next {}
     foreach candidate $front {
       foreach iterm [$candidate getITerms] {
@@ -434,6 +435,11 @@ foreach {clock count} $scan_chains {
   }
 }
 result "chains per clock" [join $counts ", "] [join $expected_counts ", "] $counts_match
+set wiring_faults [spare_wiring_faults $block]
+result "spares not wired" "[llength $wiring_faults] wired" 0 [expr {[llength $wiring_faults] == 0}]
+foreach item [lrange $wiring_faults 0 4] {
+  puts "  $item"
+}
 result "flops on chains" "$stitched of [llength $flops]" "all" [expr {$stitched == [llength $flops]}]
 result "chain order" "[llength $chain_faults] faults" 0 [expr {[llength $chain_faults] == 0}]
 foreach item [lrange $chain_faults 0 4] {

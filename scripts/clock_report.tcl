@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set load_db [setting CLOCK_DB $build_dir/5_1_eco.odb]
 source flow/setup.tcl
+source scripts/spares_used.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
@@ -96,6 +97,7 @@ set lines {}
 set gate_lines {}
 foreach clock {clk_core clk_media pclk} {
   set sinks {}
+  set registers {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
     set cell [$pin instance]
     if {[get_property $cell ref_name] in $macro_masters} {
@@ -109,6 +111,9 @@ foreach clock {clk_core clk_media pclk} {
     }
     if {!$gate} {
       lappend sinks $pin
+      if {![is_spare [get_full_name $cell]]} {
+        lappend registers $pin
+      }
     }
   }
   if {[llength $sinks] == 0} {
@@ -166,12 +171,12 @@ foreach clock {clk_core clk_media pclk} {
         set total [expr {$total + $sum}]
       }
       lappend gate_lines [format "%-10s %-6s %7d %7d %6.1f%% %9.1f %9.1f %9.1f" $clock $scene [dict size $gated] \
-        $gated_count [expr {100.0 * $gated_count / [llength $sinks]}] [expr {$total / $gated_count - $port_mean}] \
+        $gated_count [expr {100.0 * $gated_count / [llength $registers]}] [expr {$total / $gated_count - $port_mean}] \
         $low $high]
     } else {
       lappend gate_lines [format "%-10s %-6s %7d %7d %6.1f%% %9s %9s %9s" $clock $scene 0 0 0.0 - - -]
     }
-    incr all_sinks($scene) [llength $sinks]
+    incr all_sinks($scene) [llength $registers]
     incr all_gated($scene) $gated_count
     lappend lines [format "%-10s %-6s %7d %9.1f %9.1f %9.1f %7d %9.1f %9.1f" $clock $scene [llength $sinks] \
       $mean $latest $skew [llength $port_arrivals] $port_mean $port_offset]
@@ -223,6 +228,9 @@ foreach inst [$block getInsts] {
 # report
 set report $build_dir/reports/clock_report.txt
 set out [open $report w]
+foreach fault [spare_wiring_faults $block] {
+  lappend misses "spare $fault"
+}
 foreach channel [list stdout $out] {
   puts $channel "clock report of $load_db, $parasitics parasitics, arrivals midway between early and late"
   puts $channel ""

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set load_db [setting HOLD_DB $build_dir/6_final.odb]
 source flow/setup.tcl
+source scripts/spares_used.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $build_dir/reports
@@ -75,7 +76,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
-  if {[string match $spare_pattern [$inst getName]]} {
+  if {[is_spare [$inst getName]]} {
     incr spare_count
     set spare_area [expr {$spare_area + [area $inst]}]
   } else {
@@ -159,7 +160,13 @@ foreach channel [list stdout $out] {
     puts $channel [format "hold account: hold buffers take %.2f%% of cell area, within the budget" $share]
   }
 }
+set wiring_faults [spare_wiring_faults $block]
+foreach channel [list stdout $out] {
+  foreach fault [lrange $wiring_faults 0 4] {
+    puts $channel "hold account: spare $fault"
+  }
+}
 close $out
-if {$share > $max_share} {
+if {$share > $max_share || [llength $wiring_faults] > 0} {
   exit 1
 }

@@ -2,6 +2,7 @@ source flow/settings.tcl
 set load_db [setting SPARE_DB $build_dir/6_final.odb]
 read_db $load_db
 source flow/scan.tcl
+source scripts/spares_used.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -16,13 +17,19 @@ foreach {master count} $spare_mix {
   lappend kinds [lindex [split $master _] 0]
 }
 set cells [dict create]
+set cells_used [dict create]
 set positions [dict create]
 set registers {}
 set spare_area 0.0
 set spare_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^spare_(.+)_([A-Za-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
+  if {[regexp {^spare_(.+)_([A-Za-z0-9]+)_[0-9]+$} $name -> cluster kind] && [dict exists $spares_used $name]} {
+    dict lappend cells_used $cluster $kind
+    if {[is_flop $inst]} {
+      lappend registers [list $name {*}[center $inst]]
+    }
+  } elseif {[regexp {^spare_(.+)_([A-Za-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
     dict lappend cells $cluster $kind
     dict lappend positions $kind [center $inst]
     set master [$inst getMaster]
@@ -61,10 +68,17 @@ foreach cluster [dict keys $cells] {
   foreach {master count} $spare_mix {
     set kind [lindex [split $master _] 0]
     set found [llength [lsearch -all -exact [dict get $cells $cluster] $kind]]
+    if {[dict exists $cells_used $cluster]} {
+      set count [expr {$count - [llength [lsearch -all -exact [dict get $cells_used $cluster] $kind]]}]
+    }
     if {$found != $count} {
       lappend faults "cluster $cluster holds $found $kind, not $count"
     }
   }
+}
+
+foreach fault [spare_wiring_faults $block] {
+  lappend faults "spare $fault"
 }
 
 # distance from each register to the nearest spare of each kind
