@@ -55,6 +55,9 @@ cts route:
 	@echo "$@: the stage is not written yet" >&2; exit 1
 endif
 
+# release 1.2, a metal-only change on release 1.1.1
+include flow/eco.mk
+
 # hand-off views from the final database
 include flow/views.mk
 include doc/docs.mk
@@ -136,13 +139,13 @@ equivalence-1.0: v1.0-source
 	$(MAKE) equivalence EQ_DIR=$(BUILD)/equivalence_v1.0 \
 	  EQ_REF_FILES="$$(cd $(V10_SRC) && python3 -c 'import json; print(" ".join("$(V10_SRC)/" + f for f in json.load(open("design.json"))["files"]))')"
 
-.PHONY: signoff
-signoff: finish feed-points v1.0-layout
+# One configuration's sign-off and its own checks: the configuration, a name for its log, and its checks.
+define signoff_run
 	@mkdir -p $(BUILD)/reports
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/reports/signoff.log || true
-	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/reports/signoff.log | tail -n 1); \
+	$(SIGNOFF) run $(1) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/reports/$(2).log || true
+	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(BUILD)/reports/$(2).log | tail -n 1); \
 	listed=""; unlisted=""; stale=""; \
-	for entry in $(OWN_CHECKS); do \
+	for entry in $(3); do \
 	  check=$${entry%%=*}; key=$${entry#*=}; \
 	  if $(MAKE) $$check; then \
 	    if grep -qE "^$$key[[:space:]]" signoff/pending; then stale="$$stale $$key"; fi; \
@@ -152,17 +155,28 @@ signoff: finish feed-points v1.0-layout
 	    unlisted="$$unlisted $$key"; \
 	  fi; \
 	done; \
-	echo "signoff: the sign-off command ended with $${verdict:-no verdict}"; \
-	echo "signoff: own checks missed, listed in signoff/pending:$${listed:- none}"; \
-	echo "signoff: own checks missed, not listed:$${unlisted:- none}"; \
-	echo "signoff: listed own keys whose check passed, to be removed:$${stale:- none}"; \
+	echo "$(2): the sign-off command ended with $${verdict:-no verdict}"; \
+	echo "$(2): own checks missed, listed in signoff/pending:$${listed:- none}"; \
+	echo "$(2): own checks missed, not listed:$${unlisted:- none}"; \
+	echo "$(2): listed own keys whose check passed, to be removed:$${stale:- none}"; \
 	if [ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$listed$$unlisted$$stale" ]; then \
-	  echo "signoff: signed off, every own check passed"; \
+	  echo "$(2): signed off, every own check passed"; \
 	elif [ "$$verdict" != "SIGNOFF PASS" ] && [ "$$verdict" != "SIGNOFF OPEN" ] || [ -n "$$unlisted$$stale" ]; then \
-	  echo "signoff: ends with misses that are not listed"; exit 1; \
+	  echo "$(2): ends with misses that are not listed"; exit 1; \
 	else \
-	  echo "signoff: not signed off, every miss is listed in signoff/pending"; \
+	  echo "$(2): not signed off, every miss is listed in signoff/pending"; \
 	fi
+endef
+
+# Release 1.1.1 is signed off first, then the change of release 1.2 that is made on its layout.
+.PHONY: signoff signoff-1.1.1 signoff-1.2
+signoff: signoff-1.1.1 signoff-1.2
+
+signoff-1.1.1: finish feed-points v1.0-layout
+	$(call signoff_run,signoff/$(DESIGN).toml,signoff,$(OWN_CHECKS))
+
+signoff-1.2: eco-layout eco-synth eco-source feed-points
+	$(call signoff_run,signoff/$(DESIGN)_1_2.toml,signoff_1_2,$(ECO_CHECKS))
 
 # continuous integration: function checks, the flow through placement,
 # equivalence of the placed netlist, constraints, floorplan and reset checks
@@ -170,9 +184,11 @@ ci-flow: place check-floorplan
 
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/$(DESIGN)_1_2.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/3_place.v EQ_DIR=$(BUILD)/equivalence_place
 	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def
 	$(MAKE) route-checks
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
