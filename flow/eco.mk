@@ -103,12 +103,14 @@ eco-checks:
 	[ -z "$$failed" ]
 
 # Each check that reads the list of used spares must fail on a copy of the list with one used spare left
-# off, since that spare then counts as a spare although it is wired to logic.
+# off, since that spare then counts as a spare although it is wired to logic. The spare left off is the
+# list's first flop, which the scan flush counts too.
 ECO_SPARES_SHORT := $(ECO_BUILD)/spares_used_short.txt
 ECO_LIST_CHECKS := eco-check-floorplan eco-clock-report eco-hold-account eco-scan-flush eco-spare-check
 
 eco-checks-fail: $(ECO_SPARES)
-	head -n -1 $(ECO_SPARES) > $(ECO_SPARES_SHORT)
+	awk '/_SDF[HL]x[0-9]+_[0-9]+ / && !dropped { dropped = 1; next } { print }' $(ECO_SPARES) > $(ECO_SPARES_SHORT)
+	test $$(wc -l < $(ECO_SPARES_SHORT)) -eq $$(($$(wc -l < $(ECO_SPARES)) - 1))
 	@passed=""; \
 	for check in $(ECO_LIST_CHECKS); do \
 	  if $(MAKE) $$check ECO_SPARES=$(ECO_SPARES_SHORT) > $(ECO_BUILD)/$$check-short.log 2>&1; then \
