@@ -20,3 +20,24 @@ wgu,setup_slack_ns,0.066155
 wgu,synth_cells,50541
 wgu,timed_endpoints,79149
 wgu,wire_length_um,755648
+wgu-1.2,bench_burst_cycles_per_1000_beats,1000
+wgu-1.2,bench_forward_cycles_per_100_lines,200
+wgu-1.2,bench_forward_latency_cycles,5
+wgu-1.2,bench_sustained_16_lines_cycles_per_1000_beats,1288
+wgu-1.2,bench_sustained_4_lines_cycles_per_1000_beats,1405
+wgu-1.2,bench_sustained_5_lines_cycles_per_1000_beats,1373
+wgu-1.2,bench_sustained_cycles_per_1000_beats,1320
+wgu-1.2,cell_area_um2,11200.8
+wgu-1.2,core_area_um2,42851.6
+wgu-1.2,die_area_um2,44695.7
+wgu-1.2,excepted_endpoints,6446
+wgu-1.2,exceptions,24
+wgu-1.2,hold_slack_ns,0.012268
+wgu-1.2,logic_power_mw,18.3532
+wgu-1.2,max_delays_ns,6
+wgu-1.2,period_ns,1
+wgu-1.2,power_mw,109.892
+wgu-1.2,setup_slack_ns,0.063939
+wgu-1.2,synth_cells,50602
+wgu-1.2,timed_endpoints,79165
+wgu-1.2,wire_length_um,756738
