@@ -96,16 +96,14 @@ foreach name [lsort [lmap line [split [exec cat $eco_dir/spares_used.txt] "\n"] 
     lappend ends $name/D $name/SI
   }
 }
-foreach pattern {u_conflict.decision_forward* u_conflict.decision_media* u_conflict.event_forwarded* u_apb_regs.events?4?*
-                 u_apb_regs.apb_rdata?1?* u_conflict.forward_pending?0?*} {
+foreach pattern {u_conflict.decision_forward* u_conflict.decision_media* u_conflict.event_forwarded* u_apb_regs.events?4?$*
+                 u_apb_regs.apb_rdata?1?$* u_conflict.forward_pending?0?$*} {
   foreach inst [get_cells $pattern] {
     lappend ends [get_full_name $inst]/D
   }
 }
 foreach end $ends {
   set pin [get_pins $end]
-  set setup [sta::format_time [sta::pin_slack $pin max] 1]
-  set hold [sta::format_time [sta::pin_slack $pin min] 1]
-  puts [format "%-44s %12s %12s" $end $setup $hold]
+  puts [format "%-44s %12.1f %12.1f" $end [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
