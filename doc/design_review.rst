@@ -356,3 +356,124 @@ storage is written through a gate. The findings are these.
      - The saving is judged on the sign-off power of the routed layout, not
        on a per-flop estimate.
      - Sign-off power at the workload.
+
+Review of the release 1.2 change
+--------------------------------
+
+The plan of release 1.2 (``CTRL.FORWARD_DISABLE`` as a metal-only change)
+was read before the change was made, and four faults were shown (E1 to E4).
+The change itself, its patched RTL, its metal change script and its
+specification, was then read by a reviewer who had no part in it and had only
+the requirements, the specification and the change. The reviewer traced
+every new gate against the patched RTL through the nets of release 1.1.1's
+netlist, worked reads, stalls and waits with the bit changing either way,
+each reset alone and a slot freed and reused through the RTL, and found no
+functional fault; the four findings E5 to E8 are about the proof, the route
+and the documents. The covering runs are named as the testbench and the
+records in *Runs* name them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Two flops cannot keep a read as it was decided. With the bit at 0 and
+       ``host_rsp_ready`` low, a forward sends beat 0, software sets the bit,
+       the live bit drops the forward and beat 1 never follows, and the read
+       also goes to media. Gating the stall release with the live bit lets
+       ``presetn`` clear the core's copy while a read waits on a SEALED
+       group, which then forwards. Gating the match cone sends a SEALING hit
+       to media before its group is released.
+     - high
+     - ``decision_hold`` is loaded with every decision and holds the bit for
+       that read. The wait runs through the existing stall and forward
+       states, and the match cone is unchanged.
+     - ``test=flip_write`` and ``test=flip_apb_reset`` of
+       ``wgu_forward_off_tb`` (bit flipped between the beats of a forward,
+       during a stall on a SEALING group with a slow record acknowledge and
+       during a wait on a SEALED group). The protocol model's faults
+       ``fault_forward_dropped`` and ``fault_waiting_read_forwarded`` show
+       both cases with the live bit. Pass on the patched RTL (run
+       ``release-1.2``).
+   * - E2
+     - ``CNT_FORWARDED`` taken from the matcher counts a read to a SEALED
+       group as forwarded and as a media read when the bit is 1.
+     - medium
+     - Counters follow the read's final outcome: a forward counts under the
+       setting of its own decision, and every waiting cycle counts as a
+       stall.
+     - ``test=counters`` against the testbench's reference model, and the
+       counter checks of the E1 tests. Pass (run ``release-1.2``).
+   * - E3
+     - A read released to media can be overtaken: group A is released, the
+       read queues for media credits, group B at the same line seals and is
+       acknowledged, and the read returns B's data where release 1.1.1 would
+       have forwarded A's.
+     - medium
+     - The interface states that the read returns A's data or that of a
+       later group at the line acknowledged before the read reaches the
+       controller, and the reference model accepts exactly those.
+     - ``test=overtake`` (read credits withheld, the later group
+       acknowledged), which saw both outcomes; the protocol model's
+       ``fault_waiting_read_overtaken`` with the strict rule. Pass (run
+       ``release-1.2``).
+   * - E4
+     - Used spares keep their ``spare_*`` names, and the scan flush, the
+       floorplan check and the spare check select by name, so used flops on
+       the chains give 18,401 of 18,397 and fail, and the spare reach stays
+       green however many spares are used.
+     - medium
+     - The change script writes the list of used spares, and the own checks
+       of the 1.2 layout read it, counting a used spare as logic. A cell
+       counted as a spare but wired to logic fails each of them.
+     - The own checks of ``make signoff-1.2``, and ``make eco-checks-fail``,
+       in which the floorplan check, the clock report, the hold account, the
+       scan flush and the spare check each fail on a copy of the list with
+       one used spare left off (run ``release-1.2``).
+   * - E5
+     - The layout tool's own equivalence run on the 1.2 netlist against the
+       patched RTL ends without a proof: the four new registers keep their
+       spare names, so it pairs none of them with ``ctrl_forward_disable``,
+       ``cfg_forward_disable``, ``decision_hold`` and ``event_wait``.
+     - medium
+     - The sign-off command's equivalence, which pairs registers by function,
+       is the proof of the change against the patched RTL synthesized, and
+       its ``rtl`` check is the proof against the patched RTL. The project's
+       own equivalence target was not kept for the change.
+     - Sign-off ``equiv`` (6 of 6) and ``rtl`` (7 of 7) of ``wgu-1.2``, runs
+       ``release-1.2`` and ``release-1.2-bars``.
+   * - E6
+     - The blockages that stand for the held wires keep only the minimum
+       spacing, so the change's new wires came within 0.018 um of a
+       ``clk_core`` trunk on M3 where its non-default rule wants 0.036 um
+       (``eco_hold_n`` at (36.47, 180.63) um, ``net7691`` at (36.40,
+       180.10) um, five places in all after the route).
+     - low
+     - The copied shapes of a net with a non-default rule are widened by the
+       rule's extra spacing, and ``make eco-layout`` fails on any such place
+       in the route's log.
+     - Run ``eco-1.2-layout``, try 5.
+   * - E7
+     - The integration notes give the chain lengths of release 1.1.1, and the
+       specification says that spare flops stay off the chains, while release
+       1.2 puts its four used flops on them; patterns built from those tables
+       are off by one or two bits on three chains.
+     - low
+     - The integration notes give release 1.2's chain lengths, and the
+       specification says that a change joins its spare flops to a chain.
+     - Integration notes, section Scan; scan flush of the 1.2 netlist (run
+       ``release-1.2``).
+   * - E8
+     - The interface said that a released read is sent on ``media_rd`` the
+       next cycle, but ``media_rd`` is on ``clk_media`` behind the read FIFO
+       and its credits; with credits withheld the read stays off the port
+       for hundreds of cycles, and a test written from the sentence fails.
+     - low
+     - The read is queued towards media the next cycle, in decision order,
+       and leaves as any media read does.
+     - ``test=overtake``.

@@ -336,7 +336,8 @@ the chip's grid.
 The block's static drop is held to 3% of the supply on each rail from those
 points, at the stated macro powers (5 mW for each SRAM, 2 mW for each register
 file) and the power of the block's own workload. The static drop and power of
-run ``release-1.0`` are IR FIGURES OF RELEASE RUN. The chip's drop in M8, M9
+run ``release-1.0`` were 2.64% on VDD (18.5 mV) and 2.29% on VSS at 126.2 mW,
+and 2.64% at 109.9 mW in run ``release-1.1.1``. The chip's drop in M8, M9
 and the bumps adds to the block's and must fit in the rest of the chip's
 budget.
 
@@ -374,6 +375,12 @@ a pattern through every chain of the final netlist and counted the lengths
 above, 18,397 flops in all ("SCAN PASS: 20 chains, 18397 flops"). A trace of
 the same netlist from each ``scan_in`` to its ``scan_out`` gave the same
 lengths.
+
+Release 1.2 joins its four used spare flops to the chains (see *Specification
+of the write-group unit*, section Release 1.2: forwarding off in metal), so
+in that release chains 3 and 18 are one flop longer and chain 8 two flops
+longer (1,025, 1,026 and 118 flops), 18,401 flops in all (``make eco-scan-flush``, run ``release-1.2``). Test patterns for
+release 1.2 must be built from its own netlist.
 
 Hand-off views
 --------------
@@ -1125,6 +1132,69 @@ of each interface.
      - 125.4 / 75.0
      - 141.7 / 90.6
      - 126.3 / 78.3
+
+Release 1.2
+-----------
+
+Release 1.2 (run ``release-1.2``) adds ``CTRL`` bit 1, ``FORWARD_DISABLE``
+(see *Interface of the write-group unit*, section Forwarding off). With the
+bit at 0, which is its reset value, the block behaves as release 1.1.1.
+Software that sets it gets no forwarded reads: a read of a line that a sealed
+group holds waits until the group is released and is then read from media,
+and the waits count in ``CNT_STALL_CYCLES``. The memory controller must make
+an acknowledged write visible to every later read, which the chip's
+controller is to confirm.
+
+The change is made in the metal layers alone on release 1.1.1's base layers.
+Its wires use M2, M3 and M4 and the vias V1, V2 and V3, so those six masks
+change and no other (see *Specification of the write-group unit*, section
+Release 1.2: forwarding off in metal). Nothing changes at the boundary: the
+sign-off command's frozen check holds the pins, the pin order, the outline,
+every cell and the layers above M4 against release 1.1.1, the abstract's
+pins equal release 1.1.1's line for line (``make eco-views``), and the
+change touches no port register, no clock net and no supply.
+
+The views were rebuilt from the 1.2 layout (``make eco-views`` on the build
+of run ``release-1.2``), each timing model in a session that loads its corner
+alone, and the abstract's 1,728 pins equal release 1.1.1's line for line. The
+chip session gave the table below (model / flat, with the difference, in ps),
+with no miss.
+
+.. code-block:: text
+
+   mode   corner ports     input setup              input hold               output setup             output hold              largest at one port
+   func   SS     host_*    62.6 / 62.6 (+0.0)       62.7 / 62.8 (-0.1)       229.1 / 229.7 (-0.6)     65.2 / 65.0 (+0.2)       -1.8 (host_rd_id[10])
+   func   SS     return_*  186.6 / 186.5 (+0.1)     84.4 / 84.5 (-0.1)       244.1 / 244.9 (-0.8)     52.3 / 52.2 (+0.2)       -3.7 (return_in[132])
+   func   SS     media_*   433.0 / 432.8 (+0.1)     102.1 / 101.7 (+0.4)     396.9 / 397.8 (-0.9)     79.3 / 78.8 (+0.5)       -3.7 (media_rd_credit)
+   func   SS     apb_*     5334.2 / 5335.2 (-1.0)   54.1 / 50.7 (+3.4)       5264.4 / 5264.8 (-0.5)   113.2 / 113.1 (+0.1)     -3.9 (apb_addr[11])
+   func   SS     scan_*    159.1 / 159.0 (+0.1)     93.3 / 93.5 (-0.2)       155.3 / 155.9 (-0.7)     129.5 / 129.0 (+0.5)     -0.9 (scan_out[17])
+   func   SS     resets    675.4 / 675.7 (-0.3)     -                        -                        -                        -0.8 (rst_media_n)
+   func   FF     host_*    309.9 / 309.8 (+0.1)     21.8 / 22.0 (-0.2)       376.7 / 377.3 (-0.7)     26.5 / 26.4 (+0.1)       -1.7 (host_rd_id[10])
+   func   FF     return_*  340.1 / 341.2 (-1.1)     22.5 / 22.7 (-0.2)       356.9 / 357.4 (-0.5)     22.7 / 22.6 (+0.1)       +3.5 (return_in[132])
+   func   FF     media_*   559.6 / 559.4 (+0.2)     30.3 / 30.7 (-0.4)       524.9 / 525.6 (-0.7)     38.6 / 38.1 (+0.4)       -3.2 (media_rd_credit)
+   func   FF     apb_*     5530.5 / 5531.2 (-0.7)   17.0 / 16.5 (+0.5)       5482.1 / 5482.4 (-0.3)   51.7 / 51.5 (+0.2)       -3.5 (apb_addr[11])
+   func   FF     scan_*    368.2 / 368.0 (+0.1)     34.8 / 35.0 (-0.2)       348.0 / 348.6 (-0.6)     58.1 / 57.7 (+0.4)       -0.7 (scan_out[17])
+   func   FF     resets    848.8 / 849.0 (-0.2)     -                        -                        -                        -0.7 (rst_media_n)
+   shift  SS     host_*    5192.6 / 5192.6 (+0.1)   62.7 / 62.8 (-0.1)       4909.1 / 4909.7 (-0.6)   65.2 / 65.0 (+0.2)       -1.8 (host_rd_id[10])
+   shift  SS     return_*  4416.6 / 4416.5 (+0.1)   84.4 / 84.5 (-0.1)       4474.1 / 4474.9 (-0.8)   52.3 / 52.2 (+0.2)       -3.7 (return_in[132])
+   shift  SS     media_*   5070.5 / 5070.3 (+0.1)   102.1 / 101.7 (+0.4)     5034.4 / 5035.3 (-0.9)   79.3 / 78.8 (+0.5)       -3.7 (media_rd_credit)
+   shift  SS     apb_*     5334.2 / 5335.2 (-1.0)   54.1 / 50.7 (+3.4)       5264.4 / 5264.8 (-0.5)   113.2 / 113.1 (+0.1)     -3.9 (apb_addr[11])
+   shift  SS     scan_*    5128.2 / 5128.1 (+0.1)   93.3 / 93.5 (-0.2)       5017.1 / 5017.7 (-0.7)   129.5 / 129.0 (+0.5)     -0.9 (scan_out[17])
+   shift  SS     resets    3883.4 / 3883.5 (-0.1)   -                        -                        -                        -0.8 (rst_media_n)
+   shift  FF     host_*    5439.9 / 5439.8 (+0.1)   21.8 / 22.0 (-0.2)       5056.7 / 5057.3 (-0.7)   26.5 / 26.4 (+0.1)       -1.7 (host_rd_id[10])
+   shift  FF     return_*  4570.1 / 4571.2 (-1.1)   22.5 / 22.7 (-0.2)       4586.9 / 4587.4 (-0.5)   22.7 / 22.6 (+0.1)       +3.5 (return_in[132])
+   shift  FF     media_*   5197.1 / 5196.9 (+0.2)   30.3 / 30.7 (-0.4)       5162.4 / 5163.1 (-0.7)   38.6 / 38.1 (+0.4)       -3.2 (media_rd_credit)
+   shift  FF     apb_*     5530.5 / 5531.2 (-0.7)   17.0 / 16.5 (+0.5)       5482.1 / 5482.4 (-0.3)   51.7 / 51.5 (+0.2)       -3.5 (apb_addr[11])
+   shift  FF     scan_*    5424.1 / 5423.9 (+0.1)   34.8 / 35.0 (-0.2)       5377.8 / 5378.3 (-0.5)   58.1 / 57.7 (+0.4)       -0.7 (scan_out[17])
+   shift  FF     resets    4461.7 / 4461.8 (-0.1)   -                        -                        -                        -0.7 (rst_media_n)
+   compare: 24 groups in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs and 3 ps at outputs, 0 misses
+
+Against release 1.1.1 the groups move by under 1 ps, but for the output setup
+of the ``apb_*`` group, 13.1 ps less at SS (5264.4 against 5277.5 ps), which is
+the read-back of ``CTRL`` bit 1 now in front of ``apb_rdata[1]``. The largest difference at one port is 3.9 ps at
+an input (``apb_addr[11]``) and 0.9 ps at an output, as in release 1.1.1.
+The clock trees and their arrivals are those of release 1.1.1, since the
+change moves no clock pin.
 
 Open items
 ----------

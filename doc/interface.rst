@@ -587,7 +587,9 @@ Registers
      - 0
      - Bit 0 ``ENABLE``. Opening beats wait unless ``ENABLE`` is 1 and the
        core is ``LOADED``. Groups already open run to their end, as far as
-       their beats are not behind a waiting opening beat.
+       their beats are not behind a waiting opening beat. Bit 1
+       ``FORWARD_DISABLE`` (release 1.2 only, see `Forwarding off`_) sends
+       reads of staged lines to media once their group is released.
    * - 0x004
      - ``STATUS``
      - RO
@@ -671,7 +673,8 @@ Registers
      - ``CNT_FORWARDED``
      - RO
      - 0
-     - Reads forwarded from staging.
+     - Reads forwarded from staging. With ``FORWARD_DISABLE`` (release 1.2)
+       a read that waited and went to media is not counted here.
    * - 0x060
      - ``CNT_MEDIA_READS``
      - RO
@@ -681,7 +684,8 @@ Registers
      - ``CNT_STALL_CYCLES``
      - RO
      - 0
-     - Cycles in which a read waited for a SEALING group.
+     - Cycles in which a read waited for a SEALING group, and in release 1.2
+       also for a SEALED group with ``FORWARD_DISABLE`` at 1.
    * - 0x068
      - ``CNT_WRITE_ERRORS``
      - RO
@@ -710,6 +714,74 @@ The settings (``CTRL``, ``TIMEOUT``, ``OPEN_LIMIT``) live in the APB domain and 
 request and acknowledge handshake after every write, after the core reset and
 after ``presetn``. A new value takes effect in the core within 20 ``pclk``
 cycles of its write.
+
+Forwarding off
+~~~~~~~~~~~~~~
+
+Release 1.2 adds ``CTRL`` bit 1, ``FORWARD_DISABLE``. It resets to 0, reads
+back at ``CTRL`` and reaches the core through the settings handshake as
+``ENABLE`` does, within 20 ``pclk`` cycles of its write. With the bit at 0 the
+unit behaves exactly as release 1.1.1, and in release 1.1.1 the bit reads 0
+and a write to it has no effect.
+
+A read takes the value that the core holds when the read is decided, that is
+when it enters the decision stage, and keeps it to the end. A later write to
+``CTRL`` or a ``presetn`` changes the outcome of later reads only. This holds
+for a read that waits and for a forward whose second beat has not yet been
+sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group matched
+     - ``FORWARD_DISABLE`` at the decision
+     - outcome
+   * - SEALED
+     - 1
+     - The read waits in the decision stage, with the requests behind it,
+       until the group leaves SEALED (it is released once every line write
+       has been acknowledged). The next cycle it is queued towards media,
+       in decision order, and leaves on ``media_rd`` as any media read does.
+   * - SEALING
+     - 1
+     - The read waits until the group is SEALED, and then as for a SEALED
+       group until it is released, and is sent to media.
+   * - none
+     - 0 or 1
+     - Sent to media, as with the bit at 0.
+
+Every cycle in which a read waits, on a SEALING or on a SEALED group, counts
+in ``CNT_STALL_CYCLES``. ``CNT_FORWARDED`` counts only reads served from
+staging, and ``CNT_MEDIA_READS`` every read sent towards media, a read that
+waited among them.
+
+The unit assumes that the memory controller makes an acknowledged write
+visible to every read that reaches it later. A read that waited returns the
+data of the group that it waited on, or the data of a later group at the same
+line whose write of that line was acknowledged before the read reached the
+controller. Both are correct; the order of such a read against later writes
+is free. The wait lasts until the group is released, so it is bounded by the
+time that the memory controller takes to acknowledge the group's line writes
+and not by the unit. The unit's own share after the last acknowledge is at
+most 8 ``clk_core`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - ``FORWARD_DISABLE``
+   * - ``rst_core_n``
+     - The register keeps its value. The core's copy returns to 0 and takes
+       the register's value again with the settings reload after the reset.
+       Reads in the decision stage are dropped with the rest of the core's
+       state.
+   * - ``rst_media_n``
+     - No effect on the bit. A waiting read goes on waiting; once released it
+       is queued towards media like any other read after the reset.
+   * - ``presetn``
+     - The register and the core's copy return to 0, so reads decided after
+       the core sees the reset are forwarded again. A read that waits keeps
+       waiting and goes to media, and a forward under way sends both beats.
 
 Log
 ~~~

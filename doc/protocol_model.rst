@@ -500,6 +500,34 @@ What the models leave out
   testbench.
 * Timer values. A timeout may happen at any step, once a run.
 
+Forwarding off (release 1.2)
+----------------------------
+
+Release 1.2 adds ``FORWARD_DISABLE`` to the pipeline model. The core's copy can
+change at any cycle, at most ``FORWARD_OFF_CHANGES`` times a run, and each
+decision loads it into the decision register. A read decided as a forward under
+1 makes no staging request and waits until its group leaves SEALED. It is then
+queued to the memory controller, which answers with the newest acknowledged
+write of the line. A read decided under 0 must return both beats from staging
+and never go to media, a read decided under 1 must never read staging, and a
+read that waited must return its group's data or that of a later group
+acknowledged before the read reached the controller.
+
+With the bit held at 0, ``pipeline`` gives the 725,162 states of release 1.1.1
+in 101 s. ``pipeline_forward_set`` (bit at 0, one change) gives 1,163,680 states
+in 169 s and ``pipeline_forward_cleared`` (bit at 1, one change) 1,288,456
+states in 205 s, both without the timeout, which only ends OPEN groups. A run
+with two changes passed 1.6 million states after 286 s and was cut to these two.
+With the live copy in place of the register, ``fault_forward_dropped`` sends a
+read to media after its beat 0 (11 steps) and ``fault_waiting_read_forwarded``
+lets a read decided under 1 read staging after ``presetn`` (8 steps).
+``fault_waiting_read_overtaken`` shows a waiting read answered by a later group
+(18 steps). The model leaves out the counters, the settings handshake, resets
+while a read waits, and credits and back-pressure on media reads.
+
+The release 1.2 model is part of the change's patch, so it runs on the
+patched copy with ``make eco-model``, which also runs the counterexamples.
+
 Running the models
 ------------------
 

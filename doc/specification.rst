@@ -1250,7 +1250,8 @@ and 95% of registers within 21.2 um.
 Every spare input is tied low and every output is left open. The cells are
 fixed after detailed placement and kept from repair, so that no stage
 moves, resizes or removes them, and the scan stitcher leaves the spare flops
-off the chains. A spare flop's clock pin is connected to the port net of the
+off the chains. A change that uses a spare flop joins it to a chain by
+rewiring, as release 1.2 does. A spare flop's clock pin is connected to the port net of the
 clock that most registers of its cluster use, so the tree builder takes it as
 a sink of that clock and balances it with the registers around it. The flops
 are free while the tree is built, since the builder stops on a sink that is
@@ -1324,6 +1325,337 @@ measured, since it needs the change's own route. The spare flop
 is already on the clock net of its cluster, and the change leaves it off the
 scan chains, as every spare flop is. The figures are distances between cell
 centres, not routed lengths, which the change's own route would give.
+
+Release 1.2 uses 27 of the spares (see `Release 1.2: forwarding off in
+metal`_). A used spare counts as logic from then on: the list that the change
+script writes is read by the spare check, the floorplan and chain check, the
+scan flush, the hold account and the clock report of the 1.2 layout, each of
+which fails when a cell that is wired to logic is counted as a spare (``make
+eco-checks-fail`` shows it on a copy of the list with one used spare left
+off). On the 1.2 layout 857 spare and tie cells remain in the 52 clusters
+(114.47 um2), and every register, the four new ones among them, lies within
+35.1 um of a remaining spare of each kind, the furthest being
+``u_apb_regs.in_wdata[7]`` from the nearest AO32x1 (``make eco-spare-check``,
+run ``release-1.2``).
+
+Release 1.2: forwarding off in metal
+------------------------------------
+
+Release 1.2 adds ``CTRL.FORWARD_DISABLE`` (see *Interface of the write-group
+unit*, section Forwarding off) as a change in the metal layers alone on
+release 1.1.1's final layout. The RTL of release 1.1.1 stays in ``rtl/`` and
+the flow rebuilds its database unchanged. The change's RTL, reference model,
+tests and protocol model are the patch ``eco/wgu_1_2.patch``, which ``make
+eco-source`` applies to a copy in ``build/eco/src``. The patched RTL is
+synthesized only to prove the layout against it. The layout is
+``flow/eco_1_2.tcl`` run on release 1.1.1's ``6_final.odb`` (``make
+eco-layout``).
+
+Function
+~~~~~~~~
+
+The patched RTL adds four registers and a few gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - function
+   * - ``u_apb_regs.ctrl_forward_disable``
+     - ``pclk``
+     - ``CTRL`` bit 1, written and reset with ``CTRL.ENABLE``, read back at
+       ``CTRL``
+   * - ``u_apb_regs.cfg_forward_disable``
+     - ``clk_core``
+     - the core's copy, loaded by the settings handshake with ``cfg_enable``
+       and cleared by either reset
+   * - ``u_conflict.decision_hold``
+     - ``clk_core``
+     - the copy's value at each decision, loaded with the decision register
+   * - ``u_conflict.event_wait``
+     - ``clk_core``
+     - one for each cycle in which a read decided as a forward waits under
+       ``decision_hold``
+
+A read that matches a SEALED group is decided as a forward, as in release
+1.1.1, and a read that matches a SEALING group stalls and becomes a forward
+when the group is SEALED. With ``decision_hold`` at 1 the forward makes no
+staging request and does not keep its slot from freeing. It waits until the
+group that it matched leaves SEALED, which the decision register sees as the
+same ``sealed & decision_hit`` term that ends a stall, and then turns into a
+media read. The match cone and the load of the decision register are those
+of release 1.1.1.
+
+``CNT_FORWARDED`` counts a forward under the setting of its own decision,
+the new decision's when one is taken and the waiting read's otherwise, so a
+read that waited and went to media is counted once, in ``CNT_MEDIA_READS``.
+Each waiting cycle is an ``event_wait``, which the APB side adds to the stall
+event of ``CNT_STALL_CYCLES``. ``event_wait`` is a register of its own
+because every net of the stall event's cone in release 1.1.1 has wires on M5,
+which the change must not touch.
+
+Spare cells of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes 27 spares. ``flow/eco_1_2.tcl`` lists each new cell with
+its pins, picks the nearest free spare of its kind to an anchor register, and
+writes the list of used spares to ``build/wgu_1_2/spares_used.txt``. A used
+spare keeps its name, because the frozen comparison matches cells by name.
+The table gives the cells of run ``release-1.2`` (``make eco-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - new cell
+     - function
+     - spare
+     - location (um)
+   * - ``fd_reg``
+     - ``ctrl_forward_disable``
+     - ``spare_tile4_8_SDFHx1_0``
+     - (134.6, 254.3)
+   * - ``fd_data``
+     - write data bit 1 and not ``presetn``
+     - ``spare_tile2_8_NOR2x1_0``
+     - (80.6, 248.7)
+   * - ``fd_q``
+     - register output, true polarity
+     - ``spare_tile2_8_INVx1_0``
+     - (79.8, 248.4)
+   * - ``fd_mux``
+     - load on a write of ``CTRL``, else hold
+     - ``spare_tile2_8_AO22x2_0``
+     - (80.8, 247.9)
+   * - ``read_ctrl``
+     - APB idle and ``CTRL`` addressed
+     - ``spare_tile2_8_OA332x1_0``
+     - (80.9, 248.7)
+   * - ``read_bit``
+     - bit 1 and not ``presetn``
+     - ``spare_tile2_8_AND2x2_0``
+     - (81.1, 248.4)
+   * - ``read_next``
+     - ``apb_rdata[1]`` next state with bit 1 added
+     - ``spare_tile2_8_AO32x1_0``
+     - (80.5, 248.1)
+   * - ``cfg_reg``
+     - ``cfg_forward_disable``
+     - ``spare_tile2_8_SDFHx1_0``
+     - (81.5, 248.1)
+   * - ``cfg_keep``
+     - no copy and no clear
+     - ``spare_apb_regs_0_NOR2x1_0``
+     - (86.2, 244.6)
+   * - ``cfg_q``
+     - register output, true polarity
+     - ``spare_tile2_8_INVx1_1``
+     - (80.0, 248.4)
+   * - ``cfg_mux``
+     - copy, hold or clear
+     - ``spare_apb_regs_0_AO32x1_0``
+     - (86.5, 244.3)
+   * - ``hold_reg``
+     - ``decision_hold``
+     - ``spare_conflict_0_SDFHx1_1``
+     - (34.2, 192.5)
+   * - ``hold_q``
+     - register output, true polarity
+     - ``spare_conflict_0_INVx1_1``
+     - (33.2, 192.5)
+   * - ``load``
+     - decision load, from its complement
+     - ``spare_conflict_0_INVx1_0``
+     - (33.0, 192.5)
+   * - ``hold_mux``
+     - load with the decision, else hold
+     - ``spare_conflict_0_AO22x2_0``
+     - (34.0, 192.2)
+   * - ``forward_off``
+     - forward not held, into the staging request and ``forward_pending``
+     - ``spare_conflict_0_AO22x2_1``
+     - (33.5, 193.3)
+   * - ``waiting``
+     - forward and held
+     - ``spare_conflict_0_NOR2x1_0``
+     - (33.9, 192.5)
+   * - ``released``
+     - no load and the group no longer SEALED
+     - ``spare_conflict_0_AND2x2_0``
+     - (33.7, 192.2)
+   * - ``release_n``
+     - the waiting read is released
+     - ``spare_conflict_0_NAND2x1_0``
+     - (33.7, 193.1)
+   * - ``forward_next``
+     - ``decision_forward`` next state
+     - ``spare_group_table_1_AO22x2_0``
+     - (36.2, 179.6)
+   * - ``media_next``
+     - ``decision_media`` next state
+     - ``spare_conflict_0_AO32x1_0``
+     - (33.6, 192.8)
+   * - ``count_on``
+     - setting of the decision being counted, inverted
+     - ``spare_group_table_1_AO22x2_1``
+     - (36.1, 179.3)
+   * - ``count_next``
+     - ``event_forwarded`` next state
+     - ``spare_group_table_1_AND2x2_0``
+     - (35.6, 179.6)
+   * - ``wait_reg``
+     - ``event_wait``
+     - ``spare_conflict_0_SDFHx1_0``
+     - (34.2, 193.1)
+   * - ``wait_next``
+     - waiting and no core reset
+     - ``spare_group_table_2_AND2x2_0``
+     - (53.4, 200.3)
+   * - ``wait_event``
+     - ``event_wait`` and no clear
+     - ``spare_group_table_4_NOR2x1_0``
+     - (58.8, 223.8)
+   * - ``stall_next``
+     - stall event of ``CNT_STALL_CYCLES``, next state
+     - ``spare_group_table_4_AO22x2_1``
+     - (58.8, 224.6)
+
+Every spare flop stays on the clock leaf that it had, so neither tree changes.
+The ``pclk`` register takes the ``pclk`` spare of cluster ``tile4_8``, 76 um
+from ``CTRL.ENABLE``'s register, because no ``pclk`` spare is nearer; its
+paths run at 100 MHz and into the core under the settings handshake, so the
+distance costs no timing that matters. The ``clk_core`` registers that
+release 1.1.1 clocks through a clock gate (``cfg_forward_disable`` behind the
+settings gate and ``decision_hold`` behind the decision gate) are built as
+flops on the free clock with a multiplexer in front, as the spare plan
+provides, so no spare clock pin moves.
+
+Each used spare flop joins a chain ahead of the nearest register of its own
+clock whose scan input and enable nets carry no wire above M4: it takes that
+register's scan input and enable, and its output becomes that register's
+scan input. The four chains grow by one flop each, and the scan flush of the
+1.2 netlist shifts 18,401 flops. No fault of the change is left untested by
+scan.
+
+The reset copies that the change reads are chosen by the script among the
+buffered copies of each reset, the nearest whose net has no wire above M4.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The change connects or disconnects 69 nets: the 27 new outputs, 14 tie nets
+of the clusters whose spares it used, and 28 nets of release 1.1.1, whose
+loads or drivers changed (among them the scan inputs and enables of the four
+chain links). ``build/wgu_1_2/reports/eco_nets.txt`` lists them. Every one of
+them had wires on M4 and below only, which the script checks before it
+routes. Only these nets are routed again. Every other net is marked special
+for the route and its shapes near the change are copied as blockages, so
+that the router neither sees it as its own nor moves it, and the marks and
+blockages are taken off again before the layout is written.
+
+The change's wires are on M2, M3 and M4, with vias V1 to V3: 25.1 um on M2,
+592.4 um on M3, 766.3 um on M4, 362 V1, 441 V2 and 609 V3 vias in run
+``release-1.2`` (``make eco-report``). The masks that change are therefore V1, M2, V2, M3, V3 and
+M4. The base layers, M1, M5 to M9, V4 to V8, the pins, the fill and every cell
+are those of release 1.1.1, which the sign-off configuration ``wgu-1.2``
+holds with its ``[frozen]`` table against release 1.1.1's final DEF.
+
+Tests of the change
+~~~~~~~~~~~~~~~~~~~
+
+The patch adds ``tb/wgu_forward_off_tb.sv``, a second bench of the same top
+written from the interface, with a reference model of its own
+(``tb/wgu_forward_off_ref.sv``) that gives each read's outcome and keeps the
+controller's memory, in which a line write becomes visible when it is
+acknowledged. The patch also lets the reference model of the locked bench
+read back ``CTRL`` bit 1, which its ``test=apb`` writes. Every other locked
+file is used as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``test=flip_write``
+     - the bit changed by an APB write between the two beats of a forward
+       with ``host_rsp_ready`` low, during a stall on a SEALING group with a
+       slow record acknowledge, and during a wait on a SEALED group (E1)
+   * - ``test=flip_apb_reset``
+     - the same cases with ``presetn`` clearing the bit (E1)
+   * - ``test=counters``
+     - ``CNT_FORWARDED``, ``CNT_MEDIA_READS`` and ``CNT_STALL_CYCLES`` against
+       the model, the bit at 1 and at 0 (E2)
+   * - ``test=overtake``
+     - overlapping groups at one line with read credits withheld and the
+       later group acknowledged; the read's data must be that of its group or
+       of the later one (E3)
+   * - ``test=core_reset``, ``test=media_reset``, ``test=apb_reset``
+     - each reset alone in the middle of a wait, and an access in the first
+       cycle after it
+   * - ``test=ctrl``
+     - read-back of ``CTRL``, and the first read decided under a new value
+       within 20 ``pclk`` cycles of the write
+   * - ``test=wait_workload``
+     - reads to SEALED groups with the bit at 1 among streaming groups;
+       prints ``FIGURE forward_off_wait_cycles`` (mean) and
+       ``forward_off_wait_max_cycles``
+
+Each checker was seen to fail once on a wrong expected value given by a
+plusarg of the bench (``+inject=``), and four broken versions of the
+decision logic (the live bit in place of ``decision_hold``, forwards counted
+at the match, a read released before its group, no stall count while
+waiting) each failed several of the runs.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The decision stays one cycle. The new gates sit in front of the decision
+registers, after the match cone, and take part of the slack that release
+1.1.1 left there. ``make eco-report`` times the layout on its own extraction
+in the ``func`` constraints (setup at SS, hold at FF, ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup, release 1.1.1
+     - setup, release 1.2
+     - hold, release 1.2
+   * - ``decision_forward``
+     - +124.7
+     - +54.8
+     - +69.9
+   * - ``decision_media``
+     - +106.6
+     - +42.2
+     - +68.8
+   * - ``event_forwarded``
+     - +124.1
+     - +62.9
+     - +57.2
+   * - ``events[4]`` (stall event)
+     -
+     - +317.0
+     - +63.8
+   * - ``decision_hold``, ``event_wait``, ``cfg_forward_disable`` (D)
+     -
+     - +260.6 or more
+     - +55.0 or more
+   * - ``ctrl_forward_disable`` (D, ``pclk``)
+     -
+     - +8,974.9
+     - +74.7
+   * - scan inputs of the four used flops
+     -
+     - +819.2 or more
+     - +28.9 or more
+
+The AO32x1 in front of ``decision_media`` takes 53 ps of its path, the most
+of any new gate, and that path is now the block's worst ``func`` setup path
+at the layout's own extraction. The release 1.1.1 column is the same timing
+of release 1.1.1's layout (flow extraction). The sign-off figures of both
+layouts are in the README and in the records of runs ``release-1.2`` and
+``release-1.2-bars``.
 
 Clock tree and skew schedule
 ----------------------------

@@ -408,6 +408,105 @@ were not yet committed, the row says so and the record gives the state.
      - 0 after the repairs
      - 0
      - 23,332
+   * - ``setup-margin-1.1.1`` (release 1.1 rebuilt from d52bd95)
+     - 31bfa92
+     - finish, final layout timed at SS
+     - +116.8
+     - 0
+     - +13.8 (ECO stage)
+     - 1 at the first route, 0 after the repairs
+     - 0
+     - 23,332
+   * - ``setup-margin-1.1.1`` (release 1.1.1, 0dc1ab6)
+     - 31bfa92
+     - final layout timed at SS
+     - +66.3
+     - 0
+     - +12.7 (ECO stage)
+     - 0 at both routes
+     - 0
+     - 23,578
+   * - ``hold-buffers-1.1.1`` (without the write data buffers)
+     - 31bfa92
+     - ECO (trial), hold buffers 2.28% of cell area
+     - +47.2
+     - 0.0
+     - +13.5
+     - 2 at the first route (let through), 0 after the repairs
+     - 0
+     - 23,511
+   * - ``hold-buffers-1.1.1`` (without the spare cells)
+     - 31bfa92
+     - ECO (trial), hold buffers 4.63% of cell area
+     - +66.1
+     - 0.0
+     - +12.5
+     - 0 at both routes
+     - 0
+     - 23,693
+   * - ``hold-buffers-1.1.1`` (scan port buffers not held, no scan wire buffers)
+     - 31bfa92
+     - ECO (trial), hold buffers 2.16% of cell area
+     - +33.6
+     - 0.0
+     - +13.5
+     - 3 at the first route (let through), 1 after the repairs
+     - 0
+     - 23,566
+   * - ``eco-route-overflow`` (ECO stage again on the route database of 0dc1ab6)
+     - 31bfa92
+     - ECO
+     - +69.2
+     - 0.0
+     - +12.7
+     - 3 after the retune, 8 after the hold repair
+     - 0
+     - \-
+   * - ``eco-1.2-layout`` (try 2, change script on release 1.1.1's final database)
+     - 1.2 patch
+     - change routed
+     - \-
+     - \-
+     - \-
+     - 0 at the change's route
+     - 2
+     - 23,578
+   * - ``eco-1.2-layout`` (try 4, chain links, with its sign-off)
+     - 1.2 patch
+     - change routed, sign-off of that layout
+     - +63.6
+     - 0
+     - +12.3
+     - 0 at the change's route
+     - 0
+     - 23,578
+   * - ``eco-1.2-layout`` (try 6, a79b499)
+     - 1.2 patch
+     - change routed
+     - +42.2 (layout's own timing, ``decision_media``)
+     - 0
+     - +28.9 at the changed registers
+     - 0 at the change's route
+     - 0
+     - 23,578
+   * - ``release-1.2`` (``wgu-1.2``)
+     - 1.2 patch
+     - sign-off of a79b499, SIGNOFF PASS for ``wgu`` and ``wgu-1.2``, record written
+     - +63.9
+     - 0
+     - +12.3
+     - 0 at the change's route
+     - 0
+     - 23,578
+   * - ``release-1.2-bars`` (``wgu`` and ``wgu-1.2``)
+     - 1.2 patch
+     - sign-off of 746d98c, release bars
+     - +63.9
+     - 0
+     - +12.3
+     - 0 at the change's route
+     - 0
+     - 23,578
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
