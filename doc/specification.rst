@@ -1651,8 +1651,10 @@ in the ``func`` constraints (setup at SS, hold at FF, ps).
      - +28.9 or more
 
 The AO32x1 in front of ``decision_media`` takes 53 ps of its path, the most
-of any new gate, and that path is now the block's worst ``func`` setup path
-at the layout's own extraction. The release 1.1.1 column is the same timing
+of any new gate, and that path is now the block's worst ``func`` setup path,
+at the layout's own extraction and at sign-off (+63.9 ps, run
+``release-1.2``), just ahead of release 1.1.1's worst path from
+``host_done_ready`` (+65.0 ps). The release 1.1.1 column is the same timing
 of release 1.1.1's layout (flow extraction). The sign-off figures of both
 layouts are in the README and in the records of runs ``release-1.2`` and
 ``release-1.2-bars``.

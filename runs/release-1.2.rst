@@ -82,10 +82,13 @@ Own checks of the 1.2 layout (used spares counted as logic):
    scan port buffers: 40 within 10.0 um of their pins, the furthest 3.6 um
    spare check: every planned cluster is present and every register is within 40.0 um of each kind
 
-The worst ``func`` path at SS is the same as release 1.1.1's, from
-``host_done_ready`` to ``u_group_table.done_count[5]``, 2.3 ps less; the
-change's own paths keep at least 42.2 ps at the layout's own extraction
-(``make eco-report``). On the same layout ``make eco-checks-fail`` saw the
+The worst ``func`` path at SS is now the change's own, from
+``u_conflict.in_request[0]`` through the match cone and the new AO32x1 to
+``u_conflict.decision_media`` (+63.9 ps in the sign-off command's
+``timing/func/SS/setup.rpt``); release 1.1.1's worst path, from
+``host_done_ready`` to ``u_group_table.done_count[5]``, follows at +65.0 ps,
+and ``decision_forward`` at +79.5 ps. At the layout's own extraction the
+change's paths keep at least 42.2 ps (``make eco-report``). On the same layout ``make eco-checks-fail`` saw the
 floorplan check, the clock report, the hold account, the scan flush and the
 spare check each fail on a copy of the list of used spares without
 ``spare_tile4_8_SDFHx1_0`` (run before this run, on the same build), and
@@ -95,6 +98,13 @@ Not run or not judged
 ---------------------
 
 The tests of the bit were not run on the 1.2 netlist, only on the patched
-RTL. ``make eco-model`` is not part of ``make signoff`` and was run on the patched
+RTL. Because the sign-off command keeps only the last run's logs, their
+passes were read again in a coverage-only run on the same sources
+(``signoff run signoff/wgu_1_2.toml --only coverage`` with an output folder
+of its own, commit f11cde4): each of the nine runs of ``wgu_forward_off_tb``
+ended with BENCH PASS, and ``test=wait_workload`` printed
+``FIGURE forward_off_wait_cycles 68`` and ``forward_off_wait_max_cycles 78``.
+That run gave 99.8% of lines and 99.7% of branches in all, and 99.5% and
+99.5% by the locked bench alone. ``make eco-model`` is not part of ``make signoff`` and was run on the patched
 copy of the same commit beside it. The record was written, not
 compared; run ``release-1.2-bars`` compares it.

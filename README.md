@@ -66,7 +66,8 @@ and faults not applicable; record not judged in a recording run), and every
 own check of both layouts passed, eleven each (run `release-1.2`, record in
 `runs/release-1.2.rst`; the run wrote `runs/signoff.csv`). `--release` on a
 clean checkout of 746d98c, which holds that file, on the same build gave
-**SIGNOFF PASS** for both under the release bars (run `release-1.2-bars`).
+**SIGNOFF PASS** for both under the release bars, 30 checks each and each
+record 23 of 23 (run `release-1.2-bars`).
 The frozen check of `wgu-1.2` found 0 cells added, removed, moved or resized
 and 69 nets rerouted, every one of them a net that the change connects, with
 every shape above M4, the base layers, the pins and the outline unchanged.
@@ -219,11 +220,11 @@ release 1.0's in `runs/release-1.0.rst`.
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
 | sign-off command, `wgu-1.2` and `wgu` | SIGNOFF PASS | SIGNOFF PASS for both, 29 checks pass each, 5 not applicable | release-1.2, a79b499 | met |
-| sign-off command under the release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS for both; `wgu` 30 checks pass and its record 23 of 23 | release-1.2-bars, 746d98c | met |
+| sign-off command under the release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS for both, 30 checks pass each, each record 23 of 23 | release-1.2-bars, 746d98c | met |
 | own checks of `make signoff` | every one passes, on each layout | all 11 pass on the 1.2 layout and all 11 on release 1.1.1's | release-1.2, a79b499 | met |
 | metal-only change | 0 cells added, removed, moved or resized; base layers, fill, pins, pin order, outline and layers above M4 unchanged against release 1.1.1 | 0, 0, 0, 0; frozen check 14 of 14 | release-1.2, a79b499 | met |
 | nets rerouted | at most the nets that the change connects (69) | 69 | release-1.2, a79b499 | met |
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack, +10 ps | +63.9 ps (`func`), +378.6 ps (`shift`) | release-1.2, a79b499 | met |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack, +10 ps | +63.9 ps (`func`, the change's path into `decision_media`; release 1.1.1's worst path +65.0 ps), +378.6 ps (`shift`) | release-1.2, a79b499 | met |
 | hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +12.3 ps | release-1.2, a79b499 | met |
 | decision stays one cycle | new gates within the decision path's slack at SS | `decision_media` +42.2 ps, `decision_forward` +54.8 ps at the layout's own extraction | release-1.2 (`make eco-report`), a79b499 | met |
 | logic power at the workload, `power_mw - macro_power_mw` | at most 27.7 mW | 18.35 mW; total 109.9 mW | release-1.2, a79b499 | met |
@@ -242,7 +243,7 @@ release 1.0's in `runs/release-1.0.rst`.
 | registers behind clock gates | (reported) | 15,098 of 18,401 registers (82.0%), spares left out | release-1.2, a79b499 | reported |
 | spare reach | every remaining register within 40 um of a remaining spare of each kind | 857 spares and ties left in 52 clusters; worst register 35.1 um from its nearest AO32x1 | release-1.2, a79b499 | met |
 | write burst, sustained writes, forwarded reads, forward latency, bit at 0 | at least release 1.1.1's: 1000, 1320, 200, 5 | 1000, 1320, 200, 5 | release-1.2 | met |
-| coverage, lines and branches | 90%, at least release 1.1.1's (99.8%, 99.7%) | 99.8%, 99.7% | release-1.2 | met |
+| coverage, lines and branches | 90%, at least release 1.1.1's (99.8%, 99.7%) | 99.8%, 99.7% with the tests of the bit; 99.5%, 99.5% of the patched RTL by the locked bench alone, the bit at 0 | release-1.2 | met |
 | mutants | the command's bars, at least release 1.1.1's (100%, 95%) | 100%, 95% of the control mutants | release-1.2 | met |
 | wait of reads to SEALED groups with the bit at 1 | (reported) | 68 `clk_core` cycles mean, 78 longest, at the media model's acknowledge delay | `wgu_forward_off_tb` `test=wait_workload`, release-1.2 | reported |
 | scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk`, every flop but the remaining spares | 20 chains, 18,401 flops, every chain shifts | release-1.2, a79b499 | met |
@@ -261,7 +262,7 @@ the flow through placement with the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the sign-off command's early checks of
 the constraints and taps on the placed layout, and the route stage's overflow
 count on good and bad inputs. `.ci/run` calls it; on a clean clone of
-2043aab it passed in 5.8 minutes.
+ff83614 it passed in 10.1 minutes.
 
 Other targets:
 
