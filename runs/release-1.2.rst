@@ -105,6 +105,10 @@ of its own, commit f11cde4): each of the nine runs of ``wgu_forward_off_tb``
 ended with BENCH PASS, and ``test=wait_workload`` printed
 ``FIGURE forward_off_wait_cycles 68`` and ``forward_off_wait_max_cycles 78``.
 That run gave 99.8% of lines and 99.7% of branches in all, and 99.5% and
-99.5% by the locked bench alone. ``make eco-model`` is not part of ``make signoff`` and was run on the patched
-copy of the same commit beside it. The record was written, not
+99.5% by the locked bench alone. ``make eco-model`` is not part of ``make signoff``; run on the patched copy
+of the same patch beside it, its twelve runs passed (``pipeline`` 725,162
+states in 100 s, ``pipeline_forward_set`` 1,163,680 in 158 s,
+``pipeline_forward_cleared`` 1,288,456 in 166 s, and the nine runs of the
+message model) and each of its nine counterexample runs found its
+counterexample, the three of ``FORWARD_DISABLE`` among them. The record was written, not
 compared; run ``release-1.2-bars`` compares it.
