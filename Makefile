@@ -14,6 +14,10 @@ include model/model.mk
 endif
 
 THREADS ?= 8
+
+# The layout closes against the 1.1 GHz grade's core period, in ps. The 1.0 GHz grade reads the same layout.
+CORE_PERIOD ?= 909
+export CORE_PERIOD
 PIN := taskset -c 0-$(shell echo $$(($(THREADS) - 1)))
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF ?= signoff
@@ -54,9 +58,6 @@ else
 cts route:
 	@echo "$@: the stage is not written yet" >&2; exit 1
 endif
-
-# release 1.2, a metal-only change on release 1.1.1
-include flow/eco.mk
 
 # hand-off views from the final database
 include flow/views.mk
@@ -168,15 +169,9 @@ define signoff_run
 	fi
 endef
 
-# Release 1.1.1 is signed off first, then the change of release 1.2 that is made on its layout.
-.PHONY: signoff signoff-1.1.1 signoff-1.2
-signoff: signoff-1.1.1 signoff-1.2
-
-signoff-1.1.1: finish feed-points v1.0-layout
+.PHONY: signoff
+signoff: finish feed-points v1.0-layout
 	$(call signoff_run,signoff/$(DESIGN).toml,signoff,$(OWN_CHECKS))
-
-signoff-1.2: eco-layout eco-synth eco-source feed-points
-	$(call signoff_run,signoff/$(DESIGN)_1_2.toml,signoff_1_2,$(ECO_CHECKS))
 
 # continuous integration: function checks, the flow through placement,
 # equivalence of the placed netlist, constraints, floorplan and reset checks
@@ -184,8 +179,6 @@ ci-flow: place check-floorplan
 
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-source
-	$(SIGNOFF) run signoff/$(DESIGN)_1_2.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/3_place.v EQ_DIR=$(BUILD)/equivalence_place

@@ -1,9 +1,15 @@
+# speed grade
+# CORE_PERIOD is the clk_core period of the grade in ps (1000 or 909), set by the flow and by each
+# sign-off configuration. Every bound of one core period below follows it.
+set core_period $::env(CORE_PERIOD)
+
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_media -period 1250 [get_ports clk_media]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
+# setup uncertainty 3% of each period, rounded up to 0.1 ps
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks clk_core]
 set_clock_uncertainty -setup 37.5 [get_clocks clk_media]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_media pclk}]
@@ -84,22 +90,22 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[18] scan_out[19]}]
 # crossings between clk_core and clk_media
 # bound the Gray pointers, the unacknowledged-write flag and the FIFO words to one core period, which
 # keeps the skew between pointer bits under a cycle. Hold has no meaning between unrelated edges.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_media]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_media]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_media]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_media] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_media] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_media] -to [get_clocks clk_core]
 
 # crossings between clk_core and pclk
 # bound the handshake toggles and the settings and read data, held still while they cross, to one
 # core period. Hold has no meaning between unrelated edges.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # asynchronous resets
 # bound each reset pin to one core period at the first stages of its synchronizers, which sample it
 # like data. No clock times its hold.
 set resets [get_ports {rst_core_n rst_media_n presetn}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -1,3 +1,8 @@
+# speed grade
+# CORE_PERIOD is the clk_core period of the grade in ps (1000 or 909), set by the flow and by each
+# sign-off configuration. Every bound of one core period below follows it.
+set core_period $::env(CORE_PERIOD)
+
 # clocks
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_media -period 10000 [get_ports clk_media]
@@ -81,17 +86,17 @@ set_output_delay {*}$apb -min 0 $apb_out
 # crossings between clk_core and clk_media
 # the tester drives the clocks on separate pins, so the functional crossings keep their bound of one
 # core period and hold between them is not timed
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_media]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_media]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_media]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_media] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_media] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_media] -to [get_clocks clk_core]
 
 # crossings between clk_core and pclk
 # the handshake toggles and the data that they qualify keep their bound of one core period, and hold
 # between unrelated edges is not timed
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # asynchronous resets

@@ -15,7 +15,9 @@ MODEL_RUNS := \
   messages_media_reset \
   messages_both_resets \
   messages_apb_reset \
-  pipeline
+  pipeline \
+  pipeline_forward_set \
+  pipeline_forward_cleared
 
 messages_traffic.source := wgu_messages.m
 messages_traffic.set := TAGS=3 OPENINGS=4 READS=1 CORE_RESETS=0 MEDIA_RESETS=0
@@ -45,7 +47,13 @@ messages_apb_reset.source := wgu_messages.m
 messages_apb_reset.set := TAGS=3 OPENINGS=3 READS=1 CORE_RESETS=0 MEDIA_RESETS=0 APB_RESETS=1 TIMEOUT_ON=false TIMEOUT_WRITES=1
 
 pipeline.source := wgu_pipeline.m
-pipeline.set :=
+pipeline.set := FORWARD_OFF_CHANGES=0
+
+pipeline_forward_set.source := wgu_pipeline.m
+pipeline_forward_set.set := FORWARD_OFF_CHANGES=1 TIMEOUTS=0
+
+pipeline_forward_cleared.source := wgu_pipeline.m
+pipeline_forward_cleared.set := FORWARD_OFF_START=true FORWARD_OFF_CHANGES=1 TIMEOUTS=0
 
 # earlier rules of the specification, each of which must still show its counterexample
 MODEL_FAULTS := \
@@ -54,7 +62,10 @@ MODEL_FAULTS := \
   fault_enable_wait \
   fault_opening_while_disabled \
   fault_presetn_enable_wait \
-  fault_commit_starved
+  fault_commit_starved \
+  fault_forward_dropped \
+  fault_waiting_read_forwarded \
+  fault_waiting_read_overtaken
 
 fault_unstarted_write_kept.source := wgu_messages.m
 fault_unstarted_write_kept.set := TAGS=2 OPENINGS=2 READS=1 CORE_RESETS=1 MEDIA_RESETS=0 CORE_RESET_DISCARDS_UNSTARTED=false
@@ -79,6 +90,18 @@ fault_presetn_enable_wait.expect := deadlock
 fault_commit_starved.source := wgu_pipeline.m
 fault_commit_starved.set := COMMIT_READ_AGES=false
 fault_commit_starved.expect := forwards hold a commit read back
+
+fault_forward_dropped.source := wgu_pipeline.m
+fault_forward_dropped.set := FORWARD_OFF_CHANGES=1 TIMEOUTS=0 DECISION_HOLDS_SETTING=false
+fault_forward_dropped.expect := read decided with forwarding on sent to media
+
+fault_waiting_read_forwarded.source := wgu_pipeline.m
+fault_waiting_read_forwarded.set := FORWARD_OFF_START=true FORWARD_OFF_CHANGES=1 TIMEOUTS=0 DECISION_HOLDS_SETTING=false
+fault_waiting_read_forwarded.expect := read decided with forwarding off reads staging
+
+fault_waiting_read_overtaken.source := wgu_pipeline.m
+fault_waiting_read_overtaken.set := FORWARD_OFF_START=true TIMEOUTS=0 LATER_GROUP_ACCEPTED=false
+fault_waiting_read_overtaken.expect := waiting read returns a later group
 
 # the message model has no idle step, so a state without a successor is a
 # deadlock; the pipeline model idles, so a state that only repeats itself is

@@ -10,9 +10,13 @@ const
   TIMEOUTS: 1;
   FLIGHT_DEPTH: 2;
   FORWARD_LOSSES: 1;
+  FORWARD_OFF_START: false;
+  FORWARD_OFF_CHANGES: 0;
 
   -- false gives the earlier rule back
   COMMIT_READ_AGES: true;
+  DECISION_HOLDS_SETTING: true;
+  LATER_GROUP_ACCEPTED: true;
 
 type
   tag_t: 0..TAGS-1;
@@ -64,6 +68,7 @@ type
   read_in_t: record
     valid: boolean;
     line: line_t;
+    hold: boolean;
   end;
 
   sram_read_t: record
@@ -72,6 +77,12 @@ type
     line: line_t;
     beat: beat_t;
     generation: boolean;
+    hold: boolean;
+  end;
+
+  media_read_t: record
+    line: line_t;
+    seq: seq_t;
   end;
 
   commit_phase_t: enum { IDLE_COMMIT, READING, READY };
@@ -119,6 +130,12 @@ var
   commit_losses: 0..FORWARD_LOSSES+1;
   flight: array [0..FLIGHT_DEPTH-1] of write_t;
   flight_count: 0..FLIGHT_DEPTH;
+  -- only reads that waited are followed to the controller, since any other
+  -- media read finds its line on media already when it is decided
+  media_reads: array [0..READS-1] of media_read_t;
+  media_read_count: 0..READS;
+  forward_disable: boolean;
+  setting_changes: 0..FORWARD_OFF_CHANGES;
 
   host: array [tag_t] of host_t;
   generation: array [tag_t] of boolean;
@@ -301,7 +318,7 @@ end;
 function quiescent(): boolean;
 begin
   return !write_in.valid & !staging_write.valid & !read_in.valid & !forward.valid
-    & commit.phase = IDLE_COMMIT & flight_count = 0
+    & commit.phase = IDLE_COMMIT & flight_count = 0 & media_read_count = 0
     & forall t: tag_t do group[t].state = FREE & host[t].phase = IDLE end;
 end;
 
@@ -346,6 +363,10 @@ begin
   commit_losses := 0;
   undefine flight;
   flight_count := 0;
+  undefine media_reads;
+  media_read_count := 0;
+  forward_disable := FORWARD_OFF_START;
+  setting_changes := 0;
 
   openings := 0;
   reads_issued := 0;
@@ -361,10 +382,12 @@ begin
 end;
 
 -- one clk_core cycle, group state read as it stood at the rising edge and written at the next
+-- next_disable is the core's copy of FORWARD_DISABLE from the next edge on, after a CTRL write or presetn
 ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
-        ack: flight_choice_t; timeout: tag_choice_t do
+        ack: flight_choice_t; timeout: tag_choice_t; next_disable: boolean do
   rule "cycle"
-    (host_write = TAGS -> mask = 1)
+    (next_disable != forward_disable -> setting_changes < FORWARD_OFF_CHANGES)
+    & (host_write = TAGS -> mask = 1)
     & (host_read < LINES -> reads_issued < READS)
     & (ack < FLIGHT_DEPTH -> ack < flight_count)
     & (timeout < TAGS -> (timeouts < TIMEOUTS & group[timeout].state = OPEN & !complete(timeout)))
@@ -377,11 +400,15 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
     write_taken: boolean;
     read_taken: boolean;
     w: write_t;
+    r: media_read_t;
     t: tag_t;
     l: line_t;
     b: bank_t;
     pushed: boolean;
     forward_done: boolean;
+    forward_off: boolean;
+    released: boolean;
+    read_decided: boolean;
     done_lines: boolean;
     seal: tag_choice_t;
   begin
@@ -446,11 +473,36 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
 
     -- forward read, second
     forward_done := false;
+    released := false;
+    forward_off := false;
     if forward.valid then
+      if DECISION_HOLDS_SETTING then
+        forward_off := forward.hold;
+      else
+        forward_off := forward_disable;
+      end;
+    end;
+    if forward_off then
+      -- wait without a staging request until the group leaves SEALED, then go to media
+      if group[forward.tag].state != SEALED then
+        assert forward.hold "read decided with forwarding on sent to media";
+
+        -- the group waited on is still the last to have sealed the line
+        r.line := forward.line;
+        r.seq := sealed[forward.line];
+        media_reads[media_read_count] := r;
+        media_read_count := media_read_count + 1;
+        next_forwards[forward.tag] := next_forwards[forward.tag] - 1;
+        undefine forward;
+        forward.valid := false;
+        released := true;
+      end;
+    elsif forward.valid then
       b := bank_of(forward.line, forward.beat);
       if !taken[b] then
         taken[b] := true;
         forward_bank[b] := true;
+        assert !forward.hold "read decided with forwarding off reads staging";
         assert !isundefined(staging[forward.tag][forward.line][forward.beat])
           "forward reads an empty slot";
         assert staging[forward.tag][forward.line][forward.beat] = forward.generation
@@ -553,11 +605,13 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
       end;
     end;
 
-    -- conflict decision
-    if read_in.valid & (!forward.valid | forward_done) then
+    -- conflict decision, a cycle after a release as the decision register passes through its media state
+    read_decided := false;
+    if read_in.valid & !released & (!forward.valid | forward_done) then
+      read_decided := true;
       l := read_in.line;
       if exists h: tag_t do group[h].state = SEALING & group[h].lines[l] end then
-        -- stall in the decision stage
+        -- stall in the decision stage, keeping the setting of its first decision
       else
         for h: tag_t do
           if group[h].state = SEALED then
@@ -568,6 +622,7 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
               forward.line := l;
               forward.beat := 0;
               forward.generation := group[h].generation;
+              forward.hold := read_in.hold;
               next_forwards[h] := next_forwards[h] + 1;
             end;
           end;
@@ -691,6 +746,16 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
       reads_issued := reads_issued + 1;
       read_in.valid := true;
       read_in.line := host_read;
+      read_in.hold := next_disable;
+    elsif read_in.valid & !read_decided then
+      -- not yet decided, so it will take the core's copy as it stands then
+      read_in.hold := next_disable;
+    end;
+
+    -- core copy of FORWARD_DISABLE
+    if next_disable != forward_disable then
+      setting_changes := setting_changes + 1;
+      forward_disable := next_disable;
     end;
 
     group := next_group;
@@ -700,6 +765,28 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
         undefine staging[s];
       end;
     end;
+  end;
+end;
+
+-- the controller answers a media read with the newest acknowledged write of its line
+rule "media read"
+  media_read_count > 0
+==>
+var
+  r: media_read_t;
+begin
+  r := media_reads[0];
+  for j: 0..READS-1 do
+    if j + 1 < media_read_count then
+      media_reads[j] := media_reads[j + 1];
+    end;
+  end;
+  media_read_count := media_read_count - 1;
+  undefine media_reads[media_read_count];
+  if LATER_GROUP_ACCEPTED then
+    assert media[r.line] >= r.seq "waiting read returns data older than its group";
+  else
+    assert media[r.line] = r.seq "waiting read returns a later group";
   end;
 end;
 

@@ -145,6 +145,7 @@ module wgu #(
   // settings and status
   logic         settings_valid;
   logic         cfg_enable;
+  logic         cfg_forward_disable;
   logic [45:5]  cfg_log_base;
   logic [19:0]  cfg_log_slots;
   logic [15:0]  cfg_timeout;
@@ -162,6 +163,7 @@ module wgu #(
   logic         event_forwarded;
   logic         event_media_read;
   logic         event_stall;
+  logic         event_wait;
   logic         event_write_error;
   logic         event_ack_error;
   logic         reads_dropped;
@@ -336,6 +338,7 @@ module wgu #(
     .test_enable      (scan_en),
     .ports_open       (ports_open),
     .media_hold       (media_reset_in_core),
+    .forward_disable  (cfg_forward_disable),
     .host_rd_valid    (host_rd_valid),
     .host_rd_ready    (host_rd_ready),
     .host_rd_addr     (host_rd_addr),
@@ -357,7 +360,8 @@ module wgu #(
     .media_push_id    (media_read_id),
     .event_forwarded  (event_forwarded),
     .event_media_read (event_media_read),
-    .event_stall      (event_stall)
+    .event_stall      (event_stall),
+    .event_wait       (event_wait)
   );
 
   // staging
@@ -572,6 +576,7 @@ module wgu #(
     .apb_reset_in_core   (apb_reset_in_core),
     .settings_valid      (settings_valid),
     .cfg_enable          (cfg_enable),
+    .cfg_forward_disable (cfg_forward_disable),
     .cfg_log_base        (cfg_log_base),
     .cfg_log_slots       (cfg_log_slots),
     .cfg_timeout         (cfg_timeout),
@@ -590,6 +595,7 @@ module wgu #(
     .event_forwarded     (event_forwarded),
     .event_media_read    (event_media_read),
     .event_stall         (event_stall),
+    .event_wait          (event_wait),
     .event_write_error   (event_write_error),
     .event_ack_error     (event_ack_error),
     .event_reads_dropped (reads_dropped),

@@ -23,6 +23,7 @@ module wgu_apb_regs #(
   // settings held in the core
   output logic         settings_valid,
   output logic         cfg_enable,
+  output logic         cfg_forward_disable,
   output logic [45:5]  cfg_log_base,
   output logic [19:0]  cfg_log_slots,
   output logic [15:0]  cfg_timeout,
@@ -45,6 +46,7 @@ module wgu_apb_regs #(
   input  logic         event_forwarded,
   input  logic         event_media_read,
   input  logic         event_stall,
+  input  logic         event_wait,
   input  logic         event_write_error,
   input  logic         event_ack_error,
   input  logic         event_reads_dropped,
@@ -97,6 +99,7 @@ module wgu_apb_regs #(
   logic                  core_read_done;
 
   logic                  ctrl_enable;
+  logic                  ctrl_forward_disable;
   logic [31:0]           seq_start;
   logic [31:0]           log_base_low;
   logic [8:0]            log_base_high;
@@ -196,7 +199,7 @@ module wgu_apb_regs #(
     is_local = 1'b1;
     local_data = '0;
     case (in_index)
-      CTRL:        local_data = {31'd0, ctrl_enable};
+      CTRL:        local_data = {30'd0, ctrl_forward_disable, ctrl_enable};
       SEQ_START:   local_data = seq_start;
       LOG_BASE_LO: local_data = log_base_low;
       LOG_BASE_HI: local_data = {23'd0, log_base_high};
@@ -274,8 +277,10 @@ module wgu_apb_regs #(
   always_ff @(posedge pclk) begin
     if (rst_apb) begin
       ctrl_enable <= 1'b0;
+      ctrl_forward_disable <= 1'b0;
     end else if (write_now && in_index == CTRL) begin
       ctrl_enable <= in_wdata[0];
+      ctrl_forward_disable <= in_wdata[1];
     end
   end
 
@@ -488,10 +493,12 @@ module wgu_apb_regs #(
   always_ff @(posedge settings_clk) begin
     if (core_side_clear) begin
       cfg_enable <= 1'b0;
+      cfg_forward_disable <= 1'b0;
       cfg_timeout <= 16'd1024;
       open_limit_shadow <= GROUPS_LIMIT;
     end else begin
       cfg_enable <= ctrl_enable;
+      cfg_forward_disable <= ctrl_forward_disable;
       cfg_timeout <= timeout;
       open_limit_shadow <= open_limit;
     end
@@ -537,7 +544,7 @@ module wgu_apb_regs #(
       dropped_reads <= '0;
     end else begin
       events <= {event_committed, event_aborted, event_beat, event_forwarded, event_media_read,
-                 event_stall, event_write_error, event_ack_error, event_reads_dropped, event_media_reset};
+                 event_stall | event_wait, event_write_error, event_ack_error, event_reads_dropped, event_media_reset};
       dropped_reads <= reads_dropped_count;
     end
   end

@@ -8,6 +8,7 @@ module wgu_conflict
   input  logic                    test_enable,
   input  logic                    ports_open,
   input  logic                    media_hold,
+  input  logic                    forward_disable,
 
   // host read request port
   input  logic                    host_rd_valid,
@@ -38,7 +39,8 @@ module wgu_conflict
 
   output logic                    event_forwarded,
   output logic                    event_media_read,
-  output logic                    event_stall
+  output logic                    event_stall,
+  output logic                    event_wait
 );
 
   localparam int REQUEST_BITS = 12 + 40;
@@ -173,6 +175,10 @@ module wgu_conflict
   logic        decision_load;
   logic        stall_release;
   logic        decision_clk;
+  logic        decision_hold;
+  logic        hit_released;
+  logic        wait_release;
+  logic        forward_off;
 
   assign decision_done = decision_valid
                        & ((decision_forward & decision_phase & forward_grant)
@@ -180,6 +186,11 @@ module wgu_conflict
   assign decision_load = ~decision_valid | decision_done;
   assign source_take = source_valid & decision_load;
   assign stall_release = decision_valid & decision_stall & (|(sealed & decision_hit));
+
+  // With forwarding off, a read decided as a forward waits in that state, without a staging request and
+  // without holding its slot, until its group leaves SEALED, and then goes to media.
+  assign hit_released = ~(|(sealed & decision_hit));
+  assign wait_release = decision_valid & decision_forward & decision_hold & hit_released;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,8 +208,14 @@ module wgu_conflict
     end else if (stall_release) begin
       decision_forward <= 1'b1;
       decision_stall <= 1'b0;
-    end else if (forward_grant) begin
-      decision_phase <= 1'b1;
+    end else begin
+      if (wait_release) begin
+        decision_forward <= 1'b0;
+        decision_media <= 1'b1;
+      end
+      if (forward_grant) begin
+        decision_phase <= 1'b1;
+      end
     end
   end
 
@@ -214,10 +231,11 @@ module wgu_conflict
     decision_tag <= hit_tag;
     decision_addr <= source_addr;
     decision_id <= source_id;
+    decision_hold <= forward_disable;
   end
 
   // staging read, beat 0 then beat 1
-  assign forward_request = decision_valid & decision_forward & response_space;
+  assign forward_request = decision_valid & decision_forward & ~decision_hold & response_space;
   assign forward_bank = {decision_addr[6], decision_phase};
   assign forward_word = {decision_tag, decision_addr[9:7]};
   assign forward_id = decision_id;
@@ -229,7 +247,7 @@ module wgu_conflict
       forward_pending <= '0;
     end else begin
       for (int e = 0; e < GROUPS; e++) begin
-        forward_pending[e] <= decision_valid & decision_forward & decision_hit[e];
+        forward_pending[e] <= decision_valid & decision_forward & ~decision_hold & decision_hit[e];
       end
     end
   end
@@ -239,15 +257,20 @@ module wgu_conflict
   assign media_push_addr = decision_addr;
   assign media_push_id = decision_id;
 
+  // a forward is counted under the setting of its own decision, the new one's when it is taken
+  assign forward_off = decision_load ? forward_disable : decision_hold;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       event_forwarded <= 1'b0;
       event_media_read <= 1'b0;
       event_stall <= 1'b0;
+      event_wait <= 1'b0;
     end else begin
-      event_forwarded <= (source_take & hit_sealed) | stall_release;
+      event_forwarded <= ((source_take & hit_sealed) | stall_release) & ~forward_off;
       event_media_read <= media_push_valid & media_push_ready;
       event_stall <= decision_valid & decision_stall;
+      event_wait <= decision_forward & decision_hold;
     end
   end
 

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/wgu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/wgu_shift.sdc"]
-
 [[macro]]
 name = "fakeram_256x128"
 
@@ -74,7 +66,7 @@ reason = "FIFO words, read only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.ctrl_enable", "u_apb_regs.log_base_low", "u_apb_regs.log_base_high", "u_apb_regs.log_slots",
+from = ["u_apb_regs.ctrl_enable", "u_apb_regs.ctrl_forward_disable", "u_apb_regs.log_base_low", "u_apb_regs.log_base_high", "u_apb_regs.log_slots",
         "u_apb_regs.timeout", "u_apb_regs.open_limit", "u_apb_regs.seq_start", "u_apb_regs.log_index", "u_apb_regs.copy_load"]
 reason = "settings held still while a copy request is open, loaded on the synchronized request"
 
@@ -108,13 +100,25 @@ what = "constant_output"
 names = ["host_done_status[1]"]
 reason = "completion status has the codes 0 (committed) and 1 (aborted), so its upper bit stays 0"
 
-# release 1.1 targets beside the locked ones
-# logic power at the workload: the total less each macro's Liberty power and its stated power
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 27.7
+# full completion queue, TIMEOUT written while groups are open, port rates, the return path at reset edges and
+# the first forward read after a core reset
+[[extra_bench]]
+top = "wgu_boundary_tb"
+files = ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_stimulus.sv", "tb/wgu_media_model.sv",
+         "tb/wgu_boundary_tb.sv"]
+plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=return_path", "+test=first_commit"]
 
-[[goal]]
-figure = "placed_cells"
-max = 80000
+# CTRL.FORWARD_DISABLE: the bit flipped by a write and by presetn around forwards, stalls and waits, its counters,
+# reads overtaken after release, each reset alone, the register itself and a workload with the bit at 1
+[[extra_bench]]
+top = "wgu_forward_off_tb"
+files = ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_stimulus.sv", "tb/wgu_media_model.sv",
+         "tb/wgu_forward_off_ref.sv", "tb/wgu_forward_off_tb.sv"]
+plusargs = ["+test=flip_write", "+test=flip_apb_reset", "+test=counters", "+test=overtake", "+test=core_reset",
+            "+test=media_reset", "+test=apb_reset", "+test=ctrl", "+test=wait_workload"]
+
+# drop-in replacement for release 1.0: ports, pin shapes and order, die and core unchanged
+[frozen]
+start = "build/v1.0/src/build/wgu/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the chip takes the block in place of release 1.0, whose layout make v1.0-layout rebuilds from its tag"

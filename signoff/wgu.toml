@@ -6,16 +6,23 @@ synth = "build/wgu/1_synth.v"
 def = "build/wgu/6_final.def"
 gds = "build/wgu/6_final.gds"
 
-# full completion queue, TIMEOUT written while groups are open, port rates, the return path at reset edges and
-# the first forward read after a core reset
-[[extra_bench]]
-top = "wgu_boundary_tb"
-files = ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_stimulus.sv", "tb/wgu_media_model.sv",
-         "tb/wgu_boundary_tb.sv"]
-plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=return_path", "+test=first_commit"]
+# the 1.0 GHz grade of the layout that closes at 1.1 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/wgu_func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
-# drop-in replacement for release 1.0: ports, pin shapes and order, die and core unchanged
-[frozen]
-start = "build/v1.0/src/build/wgu/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the chip takes the block in place of release 1.0, whose layout make v1.0-layout rebuilds from its tag"
+[[mode]]
+name = "shift"
+sdc = ["constraints/wgu_shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
+# logic power at the workload: the total less each macro's Liberty power and its stated power
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.7
+
+[[goal]]
+figure = "placed_cells"
+max = 80000

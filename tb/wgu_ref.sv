@@ -1173,7 +1173,7 @@ package wgu_ref_pkg;
       if (verbose)
         $display("%0t apb write %03h %08h", $realtime, addr, data);
       case (word)
-        REG_CTRL: reg_ctrl = data & 32'h1;
+        REG_CTRL: reg_ctrl = data & 32'h3;
         REG_SEQ_START: reg_seq_start = data;
         REG_LOG_BASE_LO: reg_log_base_lo = data;
         REG_LOG_BASE_HI: reg_log_base_hi = data & 32'h1ff;
