@@ -31,7 +31,7 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) constraints/wgu_func.sdc tools/synth.tcl
 
 $(BUILD)/synth.sum: content-stamps
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) --version)
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_TOOL) --version; echo "core period $(CORE_PERIOD) ps")
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/synth
@@ -44,9 +44,10 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.sum
 	  count["L"], count["R"], count["SL"], total, 100 * count["SL"] / total }' \
 	  $(BUILD)/synth/cells.txt | tee $(BUILD)/synth/flavours.txt
 
+# the flow's copy of the functional constraints names the grade that the layout closes against
 $(BUILD)/1_synth.sdc: $(BUILD)/synth.sum
 	@mkdir -p $(@D)
-	cp constraints/wgu_func.sdc $@
+	{ echo 'set ::env(CORE_PERIOD) $(CORE_PERIOD)'; cat constraints/wgu_func.sdc; } > $@
 
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc
 
@@ -69,8 +70,10 @@ equivalence: $(EQ_DIR)/pass
 # constraints against the limits, before routing
 EARLY_INPUT ?= $(BUILD)/1_synth.v
 
+EARLY_CONFIG ?= signoff/wgu_1100.toml
+
 early: $(EARLY_INPUT) $(BUILD)/1_synth.sdc
-	signoff run signoff/wgu.toml --early $(EARLY_INPUT)
+	signoff run $(EARLY_CONFIG) --early $(EARLY_INPUT)
 
 # four-state reset check: no control output unknown once each reset has acted
 XCHECK_FILES = $(RTL_FILES) tb/models/fakeregfile_64x64.sv \
