@@ -65,15 +65,8 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $mouth_blockages] gap mouths held to $mouth_density% during global placement"
 
-# clock gates
-# Clocks are ideal until the tree is built, so a gate's clock pin would arrive with its registers. After the
-# tree the branch below each gate makes it lead them, by the gate and up to two buffer stages, which its enable
-# path loses. That lead is set on the gates' clock pins while the placement is timed.
-set gates [get_cells -filter "ref_name == $clock_gate_master" *]
-if {[llength $gates] > 0} {
-  set_clock_latency -$gate_lead [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
-}
-puts "place: [llength $gates] clock gates lead their registers by $gate_lead ps while clocks are ideal"
+# clock gate and macro clock latencies
+set_ideal_clock_latencies
 
 # global placement
 set placement_options [list -density $place_density]

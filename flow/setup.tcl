@@ -75,3 +75,27 @@ proc join_port_strips {} {
   }
   puts "port strips: $joined repair cells joined their strip"
 }
+
+# Until the tree is built, clocks are ideal. The clock gates then lead their registers by gate_lead, and each
+# macro clock pin is hung at its planned latency at SS (macro_schedule), so placed timing counts both.
+proc set_ideal_clock_latencies {} {
+  global clock_gate_master gate_lead macro_schedule
+  set gates [get_cells -filter "ref_name == $clock_gate_master" *]
+  if {[llength $gates] > 0} {
+    set_clock_latency -$gate_lead [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
+  }
+  set macro_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $macro_schedule $pin] && [$iterm getNet] ne "NULL"} {
+        set_clock_latency [dict get $macro_schedule $pin ss] [get_pins [$inst getName]/$pin]
+        incr macro_pins
+      }
+    }
+  }
+  puts "ideal clocks: [llength $gates] clock gates lead by $gate_lead ps, $macro_pins macro clock pins at their planned SS latency"
+}

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set load_db $build_dir/3_place.odb
 source flow/setup.tcl
+set_ideal_clock_latencies
 estimate_parasitics -placement
 file mkdir $build_dir/reports
 set report $build_dir/reports/3_place_paths.rpt
