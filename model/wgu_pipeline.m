@@ -78,6 +78,7 @@ type
     beat: beat_t;
     generation: boolean;
     hold: boolean;
+    released: boolean;
   end;
 
   media_read_t: record
@@ -407,8 +408,8 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
     pushed: boolean;
     forward_done: boolean;
     forward_off: boolean;
-    released: boolean;
     read_decided: boolean;
+    freed: boolean;
     done_lines: boolean;
     seal: tag_choice_t;
   begin
@@ -472,8 +473,8 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
     end;
 
     -- forward read, second
+    freed := false;
     forward_done := false;
-    released := false;
     forward_off := false;
     if forward.valid then
       if DECISION_HOLDS_SETTING then
@@ -482,7 +483,13 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
         forward_off := forward_disable;
       end;
     end;
-    if forward_off then
+    if forward.valid & forward.released then
+      -- the wait's exit register sent the read to media at the last edge, and the decision register takes
+      -- the next read at this one
+      undefine forward;
+      forward.valid := false;
+      forward_done := true;
+    elsif forward_off then
       -- wait without a staging request until the group leaves SEALED, then go to media
       if group[forward.tag].state != SEALED then
         assert forward.hold "read decided with forwarding on sent to media";
@@ -493,9 +500,7 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
         media_reads[media_read_count] := r;
         media_read_count := media_read_count + 1;
         next_forwards[forward.tag] := next_forwards[forward.tag] - 1;
-        undefine forward;
-        forward.valid := false;
-        released := true;
+        forward.released := true;
       end;
     elsif forward.valid then
       b := bank_of(forward.line, forward.beat);
@@ -597,6 +602,7 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
           "unexpected line acknowledge";
         next_group[t].lines_acked := group[t].lines_acked + 1;
         if next_group[t].lines_acked = line_count(group[t].lines) then
+          freed := true;
           undefine next_group[t];
           next_group[t].state := FREE;
           undefine host[t];
@@ -605,9 +611,9 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
       end;
     end;
 
-    -- conflict decision, a cycle after a release as the decision register passes through its media state
+    -- conflict decision, a cycle after a release, while the exit register holds the read
     read_decided := false;
-    if read_in.valid & !released & (!forward.valid | forward_done) then
+    if read_in.valid & (!forward.valid | forward_done) then
       read_decided := true;
       l := read_in.line;
       if exists h: tag_t do group[h].state = SEALING & group[h].lines[l] end then
@@ -623,6 +629,7 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
               forward.beat := 0;
               forward.generation := group[h].generation;
               forward.hold := read_in.hold;
+              forward.released := false;
               next_forwards[h] := next_forwards[h] + 1;
             end;
           end;
@@ -631,6 +638,14 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
         read_in.valid := false;
       end;
     end;
+
+    -- decisions in the cycle of a release and of a change of the core's copy
+    -- A cover that no state reaches fails the run. The last two hold trivially in a run that allows no change.
+    cover "decision_at_release" read_decided & freed;
+    cover "forward_at_release" read_decided & forward.valid & next_group[forward.tag].state = FREE;
+    cover "decision_at_setting_change" FORWARD_OFF_CHANGES = 0 | (read_decided & next_disable != forward_disable);
+    cover "release_and_change_at_decision"
+      FORWARD_OFF_CHANGES = 0 | (read_decided & freed & next_disable != forward_disable);
 
     -- sealing, lowest eligible tag, one a cycle
     seal := TAGS;
