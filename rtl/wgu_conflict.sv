@@ -176,21 +176,22 @@ module wgu_conflict
   logic        stall_release;
   logic        decision_clk;
   logic        decision_hold;
+  logic        decision_released;
   logic        hit_released;
   logic        wait_release;
-  logic        forward_off;
 
   assign decision_done = decision_valid
                        & ((decision_forward & decision_phase & forward_grant)
-                        | (decision_media & media_push_ready));
+                        | ((decision_media | decision_released) & media_push_ready));
   assign decision_load = ~decision_valid | decision_done;
   assign source_take = source_valid & decision_load;
   assign stall_release = decision_valid & decision_stall & (|(sealed & decision_hit));
 
   // With forwarding off, a read decided as a forward waits in that state, without a staging request and
-  // without holding its slot, until its group leaves SEALED, and then goes to media.
+  // without holding its slot, until its group leaves SEALED. The exit to media is a register of its own, so
+  // that the next state of decision_media stays the match alone.
   assign hit_released = ~(|(sealed & decision_hit));
-  assign wait_release = decision_valid & decision_forward & decision_hold & hit_released;
+  assign wait_release = decision_valid & decision_forward & decision_hold & ~decision_released & hit_released;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,14 +209,18 @@ module wgu_conflict
     end else if (stall_release) begin
       decision_forward <= 1'b1;
       decision_stall <= 1'b0;
-    end else begin
-      if (wait_release) begin
-        decision_forward <= 1'b0;
-        decision_media <= 1'b1;
-      end
-      if (forward_grant) begin
-        decision_phase <= 1'b1;
-      end
+    end else if (forward_grant) begin
+      decision_phase <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_released <= 1'b0;
+    end else if (decision_load) begin
+      decision_released <= 1'b0;
+    end else if (wait_release) begin
+      decision_released <= 1'b1;
     end
   end
 
@@ -253,12 +258,9 @@ module wgu_conflict
   end
 
   // media read
-  assign media_push_valid = decision_valid & decision_media;
+  assign media_push_valid = decision_valid & (decision_media | decision_released);
   assign media_push_addr = decision_addr;
   assign media_push_id = decision_id;
-
-  // a forward is counted under the setting of its own decision, the new one's when it is taken
-  assign forward_off = decision_load ? forward_disable : decision_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -267,10 +269,12 @@ module wgu_conflict
       event_stall <= 1'b0;
       event_wait <= 1'b0;
     end else begin
-      event_forwarded <= ((source_take & hit_sealed) | stall_release) & ~forward_off;
+      // a forward counts under the setting of its own decision: a new read is taken with the core's copy, and a
+      // stall can only be released while the decision register holds its read
+      event_forwarded <= (source_take & hit_sealed & ~forward_disable) | (stall_release & ~decision_hold);
       event_media_read <= media_push_valid & media_push_ready;
       event_stall <= decision_valid & decision_stall;
-      event_wait <= decision_forward & decision_hold;
+      event_wait <= decision_forward & decision_hold & ~decision_released;
     end
   end
 

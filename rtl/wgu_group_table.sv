@@ -496,11 +496,20 @@ module wgu_group_table
   assign done_load = ~host_done_valid | host_done_ready;
   assign done_pop = done_load & (done_count != '0);
 
+  // Both counts are formed ahead of the pop, which starts at the ready pin and so selects between them last.
+  logic [DONE_BITS:0] done_kept;
+  logic [DONE_BITS:0] done_popped;
+
+  assign done_kept = done_count + (DONE_BITS + 1)'(free_now);
+  assign done_popped = done_kept - (DONE_BITS + 1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       done_count <= '0;
+    end else if (done_pop) begin
+      done_count <= done_popped;
     end else begin
-      done_count <= done_count + (DONE_BITS + 1)'(free_now) - (DONE_BITS + 1)'(done_pop);
+      done_count <= done_kept;
     end
   end
 
