@@ -85,6 +85,13 @@ check-floorplan: $(BUILD)/3_place.def
 report-paths: $(BUILD)/3_place.odb
 	$(PIN) $(PNR_RUN) scripts/report_paths.tcl 2>&1 | tee $(BUILD)/report_paths.log
 
+# the table of long clk_core paths on the placed database, in both modes
+.PHONY: path-table
+path-table: $(BUILD)/3_place.odb
+	for mode in func shift; do \
+	  PATHS_MODE=$$mode $(PIN) $(PNR_RUN) scripts/path_table.tcl 2>&1 | tee $(BUILD)/path_table_$$mode.log; \
+	done
+
 # IR feed points under the chip's M8 straps, from the final layout's M7 straps
 .PHONY: feed-points
 feed-points: signoff/$(DESIGN).feed_points.toml

@@ -77,11 +77,18 @@ proc join_port_strips {} {
 }
 
 # Until the tree is built, clocks are ideal. The clock gates then lead their registers by gate_lead, and each
-# macro clock pin is hung at its planned latency at SS (macro_schedule), so placed timing counts both.
+# macro clock pin is hung at its planned latency at SS (macro_schedule), so placed timing counts both. A latency
+# on a gate's clock pin also reaches every register behind the gate, which the tree balances with the free
+# ones, so those registers' clock pins are set back to zero.
 proc set_ideal_clock_latencies {} {
   global clock_gate_master gate_lead macro_schedule
   set gates [get_cells -filter "ref_name == $clock_gate_master" *]
+  set gated_pins {}
   if {[llength $gates] > 0} {
+    foreach gated_clock [get_nets -of_objects [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"]] {
+      lappend gated_pins {*}[get_pins -of_objects $gated_clock -filter "direction == input"]
+    }
+    set_clock_latency 0 $gated_pins
     set_clock_latency -$gate_lead [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
   }
   set macro_pins 0
@@ -97,5 +104,6 @@ proc set_ideal_clock_latencies {} {
       }
     }
   }
-  puts "ideal clocks: [llength $gates] clock gates lead by $gate_lead ps, $macro_pins macro clock pins at their planned SS latency"
+  puts "ideal clocks: [llength $gates] clock gates lead by $gate_lead ps over [llength $gated_pins] gated clock pins\
+    at 0 ps, $macro_pins macro clock pins at their planned SS latency"
 }
