@@ -65,6 +65,30 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $mouth_blockages] gap mouths held to $mouth_density% during global placement"
 
+# SRAM pin edges
+# The gcell column beside each SRAM pin edge carries the pins' own wires and the read data that runs along the
+# channel to the bank mux, and the first global route ran over there at 909 ps with the mux gates packed
+# against the edge. A strip along each pin edge is held to the same lower density during global placement.
+set edge_strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $macro_masters 0]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y_min [expr {[$box yMin] / double($dbu)}]
+  set y_max [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set edge [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set region [list [expr {$edge - $pin_edge_strip}] $y_min $edge $y_max]
+  } else {
+    set edge [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set region [list $edge $y_min [expr {$edge + $pin_edge_strip}] $y_max]
+  }
+  lappend mouth_blockages [create_blockage -region $region -max_density $mouth_density]
+  incr edge_strips
+}
+puts "place: $edge_strips SRAM pin edges held to $mouth_density% over $pin_edge_strip um during global placement"
+
 # clock gate and macro clock latencies
 set_ideal_clock_latencies
 

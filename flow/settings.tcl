@@ -104,6 +104,7 @@ set place_density [setting PLACE_DENSITY 0.62]
 set place_timing_driven [setting PLACE_TIMING_DRIVEN 1]
 set mouth_density 40
 set mouth_span 6.0
+set pin_edge_strip 5.0
 set write_data_pattern {wd_in*}
 set write_data_buffer BUFx4_ASAP7_75t_R
 # Each buffer is put down this far from its pin edge, clear of the macro halo, and legalized from there.
