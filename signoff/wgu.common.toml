@@ -100,13 +100,14 @@ what = "constant_output"
 names = ["host_done_status[1]"]
 reason = "completion status has the codes 0 (committed) and 1 (aborted), so its upper bit stays 0"
 
-# full completion queue, TIMEOUT written while groups are open, port rates, the return path at reset edges and
-# the first forward read after a core reset
+# full completion queue, TIMEOUT written while groups are open, port rates, the return path at reset edges, the
+# first forward read after a core reset, and a forward decided in the cycle of its group's release
 [[extra_bench]]
 top = "wgu_boundary_tb"
 files = ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_stimulus.sv", "tb/wgu_media_model.sv",
          "tb/wgu_boundary_tb.sv"]
-plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=return_path", "+test=first_commit"]
+plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=return_path", "+test=first_commit",
+            "+test=forward_at_release"]
 
 # CTRL.FORWARD_DISABLE: the bit flipped by a write and by presetn around forwards, stalls and waits, its counters,
 # reads overtaken after release, each reset alone, the register itself and a workload with the bit at 1

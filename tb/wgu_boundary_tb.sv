@@ -9,6 +9,8 @@ module wgu_boundary_tb;
 
   localparam int WATCHDOG_NS = 60_000;
   localparam int DONE_SLACK_CYCLES = 16;
+  localparam int RELEASE_FIRST_OFFSET = 3;
+  localparam int RELEASE_OFFSETS = 8;
 
   // clocks, with edges kept apart as in the main testbench
   real core_period_ns = 1.0;
@@ -133,6 +135,7 @@ module wgu_boundary_tb;
   read_request_t read_queue[$];
   completion_t completions[$];
   bit done_ready_level = 1;
+  bit rsp_ready_level = 1;
   logic [11:0] next_read_id = '0;
 
   int core_cycle = 0;
@@ -142,6 +145,9 @@ module wgu_boundary_tb;
   int request_cycle [int];
   int first_beat_cycle [int];
   int second_beat_cycle [int];
+  logic [255:0] first_beat_data [int];
+  logic [255:0] second_beat_data [int];
+  real core_edge_ns = 0;
   int read_taken_cycle[$];
 
   // one read placed a given number of edges after the edge that takes the last queued write beat
@@ -171,6 +177,7 @@ module wgu_boundary_tb;
     bit read_taken;
     bit core_held;
     core_cycle++;
+    core_edge_ns = $realtime;
     write_taken = 0;
     read_taken = 0;
 
@@ -204,10 +211,13 @@ module wgu_boundary_tb;
     if (rsp_waiting && rst_core_n && (!host_rsp_valid || {host_rsp_id, host_rsp_last, host_rsp_data} != rsp_held))
       fail("host_rsp changed before the beat was taken");
     if (host_rsp_valid && host_rsp_ready) begin
-      if (!host_rsp_last)
+      if (!host_rsp_last) begin
         first_beat_cycle[host_rsp_id] = core_cycle;
-      else
+        first_beat_data[host_rsp_id] = host_rsp_data;
+      end else begin
         second_beat_cycle[host_rsp_id] = core_cycle;
+        second_beat_data[host_rsp_id] = host_rsp_data;
+      end
     end
     rsp_waiting = host_rsp_valid && !host_rsp_ready && rst_core_n;
     rsp_held = {host_rsp_id, host_rsp_last, host_rsp_data};
@@ -273,6 +283,7 @@ module wgu_boundary_tb;
       timed_read_countdown--;
 
     host_done_ready <= done_ready_level;
+    host_rsp_ready <= rsp_ready_level;
     scan_in <= 20'($urandom);
   end
 
@@ -280,13 +291,30 @@ module wgu_boundary_tb;
   int media_cycle = 0;
   int media_reads = 0;
   bit record_seen [32];
+  int line_beats_seen [32];
+  logic [45:6] media_read_addr [int];
+
+  // a line acknowledge of this tag places the timed read release_offset core edges after the edge that samples it
+  int release_tag = -1;
+  int release_offset = 0;
+  int release_cycle = -1;
 
   always @(posedge clk_media) begin
     media_cycle++;
     if (rst_media_n && media_wr_valid && media_wr_log)
       record_seen[media_wr_tag] = 1;
-    if (rst_media_n && media_rd_valid)
+    if (rst_media_n && media_wr_valid && !media_wr_log)
+      line_beats_seen[media_wr_tag]++;
+    if (rst_media_n && media_rd_valid) begin
       media_reads++;
+      media_read_addr[media_rd_id] = media_rd_addr;
+    end
+    if (rst_media_n && media_ack_valid && !media_ack_log && media_ack_tag == release_tag) begin
+      release_cycle = core_cycle;
+      timed_read_countdown = release_offset - 2;
+      timed_read_due = core_cycle + release_offset;
+      release_tag = -1;
+    end
   end
 
   initial begin
@@ -298,6 +326,10 @@ module wgu_boundary_tb;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_media(int cycles);
+    repeat (cycles) @(posedge clk_media);
   endtask
 
   // register accesses, one at a time
@@ -468,6 +500,27 @@ module wgu_boundary_tb;
       @(posedge clk_core);
     if (completions.size() < count)
       fail($sformatf("%s: %0d of %0d completions after %0d cycles", what, completions.size(), count, limit_cycles));
+  endtask
+
+  task automatic wait_line_beats(int tag, int count, int limit_cycles, string what);
+    for (int i = 0; i < limit_cycles && line_beats_seen[tag] < count; i++)
+      @(posedge clk_core);
+    if (line_beats_seen[tag] < count)
+      fail($sformatf("%s: %0d of %0d line beats of tag %0d sent to media after %0d cycles", what,
+                     line_beats_seen[tag], count, tag, limit_cycles));
+  endtask
+
+  // The acknowledge reaches the core through synchronizers, so its release moves by a cycle with the phase of
+  // clk_media to clk_core. This returns just after a clk_media edge 0.39 to 0.49 of a core cycle after a core edge,
+  // a window in which no later edge of the crossing meets a core edge at 1.0 or 0.909 ns, so every release falls
+  // the same number of core edges after its acknowledge.
+  task automatic wait_media_phase();
+    real phase;
+    do begin
+      @(posedge clk_media);
+      phase = ($realtime - core_edge_ns) / core_period_ns;
+    end while (phase < 0.39 || phase > 0.49);
+    #0.2ns;
   endtask
 
   task automatic wait_media_idle(int limit_cycles);
@@ -757,17 +810,188 @@ module wgu_boundary_tb;
                        completions[i].tag, completions[i].status));
   endtask
 
+  // A read decided as a forward in the cycle in which its group leaves SEALED must return that group's line, while
+  // the slot is freed and reopened at the same line and the read's beats wait with host_rsp_ready low. The release
+  // cannot be seen at the ports, so the read is taken at each of RELEASE_OFFSETS edges after the line acknowledge,
+  // twice. Reads decided up to the release are forwarded and later ones go to media, so the last offset that is
+  // forwarded, with the next one sent to media, is the cycle of the release.
+  task automatic test_forward_at_release();
+    logic [35:0] filler_base;
+    int filler_tag;
+    int offsets[$];
+    bit forwarded[$];
+    int done_after[$];
+    int last_forward;
+    int first_media;
+    int media_done;
+    int landed;
+    start_unit();
+    configure(1024);
+
+    // the filler group stays SEALED with its line acknowledges held
+    filler_tag = GROUPS - 1;
+    filler_base = wgu_stimulus::random_base();
+    media.hold_line[filler_tag] = 1;
+    line_beats_seen[filler_tag] = 0;
+    push_group(filler_tag, filler_base, 16'h0003);
+    wait_line_beats(filler_tag, 4, 2000, "filler group");
+
+    for (int attempt = 0; attempt < 2 * RELEASE_OFFSETS; attempt++) begin
+      int tag;
+      int offset;
+      int line;
+      logic [35:0] base;
+      logic [11:0] fillers[2];
+      logic [11:0] id;
+      host_beat_t old_beats[$];
+      host_beat_t new_beats[$];
+      bit answered;
+      string outcome;
+      tag = 1 + attempt % 16;
+      offset = RELEASE_FIRST_OFFSET + attempt % RELEASE_OFFSETS;
+      base = wgu_stimulus::random_base();
+      line = $urandom_range(15);
+
+      // one line SEALED and written, its acknowledge due and held
+      completions.delete();
+      media.hold_line[tag] = 1;
+      line_beats_seen[tag] = 0;
+      wgu_stimulus::make_group(tag, base, 16'd1 << line, 0, old_beats);
+      foreach (old_beats[i])
+        write_queue.push_back(old_beats[i]);
+      wait_line_beats(tag, 2, 2000, $sformatf("attempt %0d", attempt));
+      wait_media(50);
+
+      // two forwards of another group leave room in the response path for one beat of the read only
+      rsp_ready_level = 0;
+      for (int i = 0; i < 2; i++) begin
+        push_read({filler_base, 4'(i)});
+        fillers[i] = next_read_id;
+      end
+      wait_core(20);
+      if (!host_rsp_valid || first_beat_cycle.exists(fillers[0]))
+        fail($sformatf("attempt %0d: the filler forwards are not waiting on host_rsp", attempt));
+
+      // release, timed read, and the same line opened again in the same slot
+      wait_media_phase();
+      timed_read.addr = {base, 4'(line)};
+      timed_read.id = new_read_id();
+      id = timed_read.id;
+      release_offset = offset;
+      release_tag = tag;
+      media.hold_line[tag] = 0;
+      wgu_stimulus::make_group(tag, base, 16'd1 << line, 0, new_beats);
+      line_beats_seen[tag] = 0;
+      foreach (new_beats[i])
+        write_queue.push_back(new_beats[i]);
+
+      // one beat taken lets the read's second beat go, then the new group is written and committed while the
+      // read's beats wait
+      wait_core(40);
+      if (release_cycle < 0 || release_tag >= 0)
+        fail($sformatf("attempt %0d: the line acknowledge of tag %0d was not seen", attempt, tag));
+      @(posedge clk_core);
+      #0.1ns;
+      rsp_ready_level = 1;
+      @(posedge clk_core);
+      #0.1ns;
+      rsp_ready_level = 0;
+      wait_line_beats(tag, 2, 2000, $sformatf("attempt %0d, the reopened slot", attempt));
+      wait_core(20);
+      rsp_ready_level = 1;
+
+      answered = 0;
+      for (int i = 0; i < 2000 && !answered; i++) begin
+        @(posedge clk_core);
+        answered = second_beat_cycle.exists(fillers[1]) &&
+                   (second_beat_cycle.exists(id) || media_read_addr.exists(id));
+      end
+      wait_core(10);
+      offsets.push_back(offset);
+      if (second_beat_cycle.exists(id) && first_beat_cycle.exists(id)) begin
+        forwarded.push_back(1);
+        if (media_read_addr.exists(id))
+          fail($sformatf("attempt %0d: read %03h was forwarded and also sent to media", attempt, id));
+        if (first_beat_data[id] == new_beats[0].data || second_beat_data[id] == new_beats[1].data)
+          fail($sformatf("attempt %0d: read %03h, forwarded from the released group, returned the reopened group's line",
+                         attempt, id));
+        else if (first_beat_data[id] != old_beats[0].data || second_beat_data[id] != old_beats[1].data)
+          fail($sformatf("attempt %0d: read %03h, forwarded from the released group, returned neither group's line",
+                         attempt, id));
+      end else if (media_read_addr.exists(id)) begin
+        forwarded.push_back(0);
+        if (first_beat_cycle.exists(id) || second_beat_cycle.exists(id))
+          fail($sformatf("attempt %0d: read %03h went to media and also gave a beat", attempt, id));
+        if (media_read_addr[id] != timed_read.addr)
+          fail($sformatf("attempt %0d: read %03h went to media at %010h, expected %010h", attempt, id,
+                         media_read_addr[id], timed_read.addr));
+      end else begin
+        forwarded.push_back(0);
+        fail($sformatf("attempt %0d: read %03h was neither forwarded nor sent to media", attempt, id));
+      end
+
+      // both groups complete, the released one first
+      wait_completions(2, 4000, $sformatf("attempt %0d", attempt));
+      if (completions.size() < 2 || completions[0].tag != tag || completions[1].tag != tag ||
+          completions[0].status != 0 || completions[1].status != 0) begin
+        fail($sformatf("attempt %0d: completions of tag %0d missing or with an error status", attempt, tag));
+        done_after.push_back(-1);
+      end else begin
+        done_after.push_back(completions[0].cycle - release_cycle);
+      end
+      outcome = forwarded[attempt] ? "forwarded" : "sent to media";
+      $display("attempt %0d: tag %0d, read taken %0d edges after the acknowledge, %s, completion %0d edges after it",
+               attempt, tag, offset, outcome, done_after[attempt]);
+    end
+    media.hold_line[filler_tag] = 0;
+    wait_completions(1, 4000, "filler group");
+
+    // the boundary between forwards and media reads is the release
+    last_forward = -1;
+    first_media = RELEASE_FIRST_OFFSET + RELEASE_OFFSETS;
+    foreach (offsets[i])
+      if (forwarded[i] && offsets[i] > last_forward)
+        last_forward = offsets[i];
+      else if (!forwarded[i] && offsets[i] < first_media)
+        first_media = offsets[i];
+    landed = 0;
+    foreach (offsets[i])
+      landed += forwarded[i] && offsets[i] == last_forward;
+    if (last_forward < 0 || first_media >= RELEASE_FIRST_OFFSET + RELEASE_OFFSETS)
+      fail($sformatf("no release inside the sweep: last forward at offset %0d, first media read at %0d", last_forward,
+                     first_media));
+    else if (first_media != last_forward + 1)
+      fail($sformatf("forwards up to offset %0d and media reads from offset %0d, so the release did not fall at one cycle",
+                     last_forward, first_media));
+
+    // with no forward pending, a fixed release gives a fixed completion
+    media_done = -1;
+    foreach (offsets[i])
+      if (!forwarded[i] && media_done < 0)
+        media_done = done_after[i];
+      else if (!forwarded[i] && done_after[i] != media_done)
+        fail($sformatf("attempt %0d completed %0d edges after the acknowledge, the first read to media %0d, so the release moved",
+                       i, done_after[i], media_done));
+    $display("%0d attempts forwarded in the cycle of their group's release (read taken %0d edges after the acknowledge, decided at the next edge)",
+             landed, last_forward);
+    if (landed == 0)
+      fail("no forward was decided in the cycle of its group's release");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "done_full";
-    foreach (record_seen[i])
+    foreach (record_seen[i]) begin
       record_seen[i] = 0;
+      line_beats_seen[i] = 0;
+    end
     case (test_name)
       "done_full": test_done_full();
       "timeout_write": test_timeout_write();
       "rates": test_rates();
       "return_path": test_return_path();
       "first_commit": test_first_commit();
+      "forward_at_release": test_forward_at_release();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("test %s: %0d beats, %0d reads, %0d completions in the last step, %0d ns", test_name, beats_taken,

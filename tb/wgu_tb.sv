@@ -10,6 +10,9 @@ module wgu_tb;
   localparam int RESET_LAG = 5;
   localparam int WATCHDOG_NS = 150_000;
 
+  // the media port paces sustained writes at 1.4 ns a beat, whatever the core period
+  localparam real SUSTAINED_NS_PER_1000_BEATS = 1400.0;
+
   // clocks
   real core_period_ns = 1.0;
   logic clk_core = 0;
@@ -122,6 +125,11 @@ module wgu_tb;
 
   function automatic void fail(string message);
     model.fail(message);
+  endfunction
+
+  // a bound that another clock sets, in whole core cycles of this run
+  function automatic int core_cycles(real ns);
+    return $rtoi(ns / core_period_ns);
   endfunction
 
   // host side state
@@ -1084,7 +1092,7 @@ module wgu_tb;
     sustained_cycles.delete();
     logging_beats = 1;
     traffic_on = 1;
-    wait_beats(traffic_beat_base + total, 4 * total, "sustained writes");
+    wait_beats(traffic_beat_base + total, core_cycles(4.0 * total), "sustained writes");
     traffic_on = 0;
     logging_beats = 0;
     first = traffic_starved_beat < 0 ? 0 : traffic_starved_beat + 500;
@@ -1099,32 +1107,38 @@ module wgu_tb;
 
   task automatic test_workload();
     int figure;
+    int bound;
     standard_start(1024);
 
     // sustained_cycles_per_1000_beats: 8000 beats in groups of 5 to 16 lines, offered as fast as the unit takes
     // them, counted as in run_sustained
     traffic_same_base_percent = 25;
+    bound = core_cycles(SUSTAINED_NS_PER_1000_BEATS);
     run_sustained(5, 16, 8000, 3, figure);
+    $display("sustained bound %0d cycles per 1000 beats at a core period of %0.3f ns", bound, core_period_ns);
     $display("FIGURE sustained_cycles_per_1000_beats %0d", figure);
-    if (figure > 1400)
-      fail($sformatf("groups of 5 to 16 lines took %0d cycles per 1000 beats, over 1400", figure));
+    if (figure > bound)
+      fail($sformatf("groups of 5 to 16 lines took %0d cycles per 1000 beats, over %0d", figure, bound));
     check_registers();
   endtask
 
   task automatic test_group_sizes();
     int sizes[3];
     int figure;
+    int bound;
     sizes = '{4, 5, 16};
     standard_start(1024);
     traffic_same_base_percent = 0;
+    bound = core_cycles(SUSTAINED_NS_PER_1000_BEATS);
+    $display("sustained bound %0d cycles per 1000 beats at a core period of %0.3f ns", bound, core_period_ns);
 
     // sustained_N_lines_cycles_per_1000_beats: as the workload, groups of exactly N lines. Sixteen-line groups
     // fill staging later, so they run longer.
     foreach (sizes[i]) begin
       run_sustained(sizes[i], sizes[i], sizes[i] == 16 ? 7000 : 4000, 0, figure);
       $display("FIGURE sustained_%0d_lines_cycles_per_1000_beats %0d", sizes[i], figure);
-      if (sizes[i] >= 5 && figure > 1400)
-        fail($sformatf("groups of %0d lines took %0d cycles per 1000 beats, over 1400", sizes[i], figure));
+      if (sizes[i] >= 5 && figure > bound)
+        fail($sformatf("groups of %0d lines took %0d cycles per 1000 beats, over %0d", sizes[i], figure, bound));
     end
     check_registers();
   endtask
