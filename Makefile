@@ -105,8 +105,11 @@ route-checks:
 	$(PIN) $(PNR_RUN) scripts/route_checks_test.tcl
 
 # hold margin that the chip needs, from the sign-off figures at FF
-.PHONY: hold-margin
+.PHONY: hold-margin hold-margin-1000
 hold-margin:
+	python3 scripts/hold_margin.py build/signoff/$(DESIGN)_1100/report.json
+
+hold-margin-1000:
 	python3 scripts/hold_margin.py build/signoff/$(DESIGN)/report.json
 
 # full sign-off: every stage to GDS, then the sign-off command and the project's own checks
@@ -176,19 +179,38 @@ define signoff_run
 	fi
 endef
 
-.PHONY: signoff
-signoff: finish feed-points v1.0-layout
-	$(call signoff_run,signoff/$(DESIGN).toml,signoff,$(OWN_CHECKS))
+# The layout is signed off at the 1.1 GHz grade with every own check, then at the 1.0 GHz grade, whose
+# sign-off reads the same layout and whose own check is the hold margin that its report gives.
+.PHONY: signoff signoff-1100 signoff-1000
+signoff: signoff-1100 signoff-1000
+
+signoff-1100: finish feed-points v1.0-layout $(GRADE_DESIGN)
+	$(call signoff_run,signoff/$(DESIGN)_1100.toml,signoff_1100,$(OWN_CHECKS))
+
+signoff-1000: finish feed-points v1.0-layout
+	$(call signoff_run,signoff/$(DESIGN).toml,signoff,hold-margin-1000=hold_margin_1000)
+
+# The 1.1 GHz configuration reads design.json with the grade's clk_core period, so that its benches run at 0.909 ns.
+GRADE_DESIGN := build/wgu_1100/design.json
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json 0.909 $@
 
 # continuous integration: function checks, the flow through placement,
 # equivalence of the placed netlist, constraints, floorplan and reset checks
 ci-flow: place check-floorplan
 
-ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+ci: $(GRADE_DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN)_1100.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
 	$(MAKE) xcheck
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/3_place.v EQ_DIR=$(BUILD)/equivalence_place
-	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def
+	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def EARLY_CONFIG=signoff/$(DESIGN)_1100.toml
+	$(MAKE) early EARLY_INPUT=$(BUILD)/3_place.def EARLY_CONFIG=signoff/$(DESIGN).toml
 	$(MAKE) route-checks
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"

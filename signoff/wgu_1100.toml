@@ -1,6 +1,7 @@
 include = ["signoff/wgu_1100.limits.toml", "signoff/wgu.feed_points.toml", "signoff/wgu.common.toml"]
 name = "wgu_1100"
-design = "design.json"
+# design.json with clk_core at 0.909 ns, written by make grade-design
+design = "build/wgu_1100/design.json"
 
 [files]
 synth = "build/wgu/1_synth.v"
