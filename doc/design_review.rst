@@ -370,7 +370,8 @@ netlist, worked reads, stalls and waits with the bit changing either way,
 each reset alone and a slot freed and reused through the RTL, and found no
 functional fault; the four findings E5 to E8 are about the proof, the route
 and the documents. The covering runs are named as the testbench and the
-records in *Runs* name them.
+records in *Runs* name them. The make targets named in this table are those of release
+1.2's commit (faf609b); release 2.0 folds the change into the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -477,3 +478,94 @@ records in *Runs* name them.
      - The read is queued towards media the next cycle, in decision order,
        and leaves as any media read does.
      - ``test=overtake``.
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of release 2.0 (the 1.1 GHz grade on the same layout) was read by a
+reviewer who had only the requirements, the plan and the built design's
+documents, constraints, RTL, testbench and run records. Five faults were
+shown and the plan was changed as stated. The sign-off's ``max_delay_ns``
+limit, which the reviewer suggested for F3, is not used, because it binds the
+longest bound of every mode, and the shift mode bounds its resets at 5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A per-slot pair of "stall on hit" and "forward on hit" bits cannot
+       hold a read's setting. With the bit at 1 a read waits on SEALED slot
+       3, ``presetn`` returns the core's copy to 0, slot 3's pair becomes
+       "forward on hit" and the waiting read is forwarded. A read stalls on
+       SEALING slot 5 with the bit at 1, software clears the bit before the
+       record acknowledge, and slot 5 becomes SEALED with "forward on hit".
+       The pair also leaves release 1.2's 53 ps AO32x1 in front of
+       ``decision_media``.
+     - high
+     - No per-slot state. ``decision_hold`` keeps each read's setting, and the
+       wait's exit to media is the register ``decision_released``, which the
+       media request reads, so the match cone ends at release 1.1.1's load
+       multiplexer. The pipeline protocol model took the change first.
+     - ``test=flip_apb_reset`` and ``test=flip_write`` of
+       ``wgu_forward_off_tb`` on the RTL (coverage runs at 1.0 ns, build of
+       4a9a7c5); the protocol model's ``fault_waiting_read_forwarded`` and
+       ``fault_forward_dropped``; the placed path into ``decision_media``
+       (specification, section Long paths at 1.1 GHz). The tests on the
+       2.0 netlists are open.
+   * - F2
+     - The bench fails at 0.909 ns: its sustained bound is a fixed 1,400
+       cycles per 1,000 beats, and the media-bound times give 1,452
+       (workload), 1,510 (5 lines) and 1,417 (16 lines) core cycles at
+       909 ps.
+     - medium
+     - The bench's sustained bound follows the run's core period as the
+       media port's 1.4 ns a beat, 1,400 cycles at 1.0 ns and 1,540 at
+       0.909 ns. The 1.4-cycle figure stays a target of the 1.0 GHz grade.
+     - The bench at 1.0 ns under ``wgu`` and at 0.909 ns under
+       ``wgu_1100``, with the sustained figures at 5 and 16 lines.
+   * - F3
+     - Every crossing and reset bound was 1,000 ps. At 909 ps a Gray write
+       pointer that changes from 2 to 3 on a 990 ps path of bit 0 and from
+       3 to 4 on a 30 ps path of bit 2 reads 5 at a ``clk_media`` edge at
+       960 ps, and the media side sends a stale entry to media as an
+       in-place write.
+     - medium
+     - The constraints take every bound of one core period from the grade,
+       909 ps at 1.1 GHz (specification, section Speed grades).
+     - The constraints of both grades against the specification; the early
+       checks of both configurations in CI; sign-off ``constrained`` and
+       ``crossings`` of ``wgu_1100`` at closure.
+   * - F4
+     - The budget table missed failing paths and had two wrong figures: the
+       return input window is about 310 ps once the late reference, early
+       capture and port spread are counted, ``host_rsp_ready`` and
+       ``sequence_current`` were missing, and the SRAM address row was placed
+       without the SRAM clock's planned 75 ps lead, so a placed bar read every
+       SRAM input that much optimistic.
+     - medium
+     - The path table holds every ``clk_core`` endpoint under +88.3 ps in
+       release 1.2's sign-off and the named rows, and placed timing sets the
+       planned macro clock latencies on the macro clock pins.
+     - ``make path-table`` and the table in the specification, section Long
+       paths at 1.1 GHz; routed and sign-off setup of ``wgu_1100`` at
+       closure.
+   * - F5
+     - A precomputed slot state loaded from the previous cycle's state lags
+       by a cycle: slot 7 is draining from edge K, a lagging "forward on hit"
+       lets read R be decided as a forward at K+1, ``forward_pending[7]`` is
+       set only at K+2, the slot is freed and reused, and R returns the new
+       group's data.
+     - medium
+     - No per-slot state (F1). Any state precomputed for the cone must be
+       loaded on the same edge as the state it stands for, from its next
+       value.
+     - The pipeline protocol model's covers of a forward decided in the cycle
+       of its group's release and of a decision in the cycle of a change of
+       the core's copy; the boundary bench's run of a forward decided in the
+       cycle of its group's release with ``host_rsp_ready`` low.

@@ -376,11 +376,13 @@ above, 18,397 flops in all ("SCAN PASS: 20 chains, 18397 flops"). A trace of
 the same netlist from each ``scan_in`` to its ``scan_out`` gave the same
 lengths.
 
-Release 1.2 joins its four used spare flops to the chains (see *Specification
-of the write-group unit*, section Release 1.2: forwarding off in metal), so
+Release 1.2 joins its four used spare flops to the chains (see
+*Specification of the write-group unit* of release 1.2, commit faf609b,
+section Release 1.2: forwarding off in metal), so
 in that release chains 3 and 18 are one flop longer and chain 8 two flops
-longer (1,025, 1,026 and 118 flops), 18,401 flops in all (``make eco-scan-flush``, run ``release-1.2``). Test patterns for
-release 1.2 must be built from its own netlist.
+longer (1,025, 1,026 and 118 flops), 18,401 flops in all (``make eco-scan-flush``
+of that commit, run ``release-1.2``). Test patterns for release 1.2 must be
+built from its own netlist, and those of release 2.0 from its own.
 
 Hand-off views
 --------------
@@ -1147,8 +1149,9 @@ controller is to confirm.
 
 The change is made in the metal layers alone on release 1.1.1's base layers.
 Its wires use M2, M3 and M4 and the vias V1, V2 and V3, so those six masks
-change and no other (see *Specification of the write-group unit*, section
-Release 1.2: forwarding off in metal). Nothing changes at the boundary: the
+change and no other (see *Specification of the write-group unit* of release
+1.2, commit faf609b, section Release 1.2: forwarding off in metal). The make
+targets named in this section are those of that commit. Nothing changes at the boundary: the
 sign-off command's frozen check holds the pins, the pin order, the outline,
 every cell and the layers above M4 against release 1.1.1, the abstract's
 pins equal release 1.1.1's line for line (``make eco-views``), and the

@@ -500,10 +500,10 @@ What the models leave out
   testbench.
 * Timer values. A timeout may happen at any step, once a run.
 
-Forwarding off (release 1.2)
-----------------------------
+Forwarding off
+--------------
 
-Release 1.2 adds ``FORWARD_DISABLE`` to the pipeline model. The core's copy can
+``FORWARD_DISABLE`` (release 1.2) is in the pipeline model. The core's copy can
 change at any cycle, at most ``FORWARD_OFF_CHANGES`` times a run, and each
 decision loads it into the decision register. A read decided as a forward under
 1 makes no staging request and waits until its group leaves SEALED. It is then
@@ -525,8 +525,22 @@ lets a read decided under 1 read staging after ``presetn`` (8 steps).
 (18 steps). The model leaves out the counters, the settings handshake, resets
 while a read waits, and credits and back-pressure on media reads.
 
-The release 1.2 model is part of the change's patch, so it runs on the
-patched copy with ``make eco-model``, which also runs the counterexamples.
+In release 2.0 the wait's exit to media is a register of its own in the RTL,
+and the model took that change first. A waiting read whose group leaves
+SEALED is marked released and queued to the controller at that edge, and it
+holds the decision register for one more cycle, so the next read is decided
+at the following edge, as the exit register does in the RTL. The model also
+names four cases that each run must reach, as covers, and a cover that no
+state reaches fails the run: a decision in the cycle of a group's release, a
+forward decided in that cycle (design review F5), a decision in the cycle of a
+change of the core's copy, and both at once. The last two hold trivially in
+the run with no change. In ``pipeline`` the first two were reached 618,968
+and 431,788 times (725,162 states); the same cover statements with the change
+covers required of ``pipeline`` failed that run with 2 errors, as they must.
+``pipeline_forward_set`` gave 1,195,432 states and ``pipeline_forward_cleared``
+1,351,960, each with every cover reached, and the four counterexamples of
+the pipeline model were still found (on the model before the covers were
+added; the covers change no state).
 
 Running the models
 ------------------

@@ -145,15 +145,16 @@ of each beat comes from the address (``{addr[6], beat}``) and the word from
 the tag and ``addr[9:7]``, so the bank arbiter starts straight from the
 decision register in the next cycle.
 
-The path at SS has 1,000 ps less 30 ps of uncertainty, less about 80 ps of
-clock-to-output and setup of the two registers and about 15 ps of derate on
-the unshared clock branches, which leaves about 875 ps. It holds about
+At 1.1 GHz the path at SS has 909 ps less 27.3 ps of uncertainty, less about
+80 ps of clock-to-output and setup of the two registers and about 15 ps of
+derate on the unshared clock branches, which leaves about 787 ps. It holds about
 twelve gate levels: about three of buffering to fan the address out to 32
 slots, four for the 36-bit compare, three for the 32-way reduction and two for
 the outcome. At about 35 ps a level with wire (planning estimate) that is
-about 420 ps. No placed path of the decision is among the worst; the worst
-clk_core path at placement has +22 ps to +55 ps of slack depending on the
-run (see *Runs*).
+about 420 ps. Placed at 909 ps the worst path into ``decision_media`` has
++63.7 ps, and with forwarding off the exit to media is a register of its own
+(see `Forwarding off`_), so the outcome logic after the cone is release
+1.1.1's.
 
 A read that hits a SEALING group stays in the decision register with the
 group's tag and turns into a forward in the cycle after the group becomes
@@ -317,6 +318,11 @@ evenly over that range the bound is 1.25 x 264 / 252 = 1.310 cycles a beat,
 about 6% of its cycles to credit stalls and queue gaps. A run of five-line
 groups alone leaves under 2%.
 
+These figures are in ``clk_core`` cycles at 1.0 GHz. The port's rate is set by
+``clk_media``, so at 909 ps the same 1.25 ``clk_media`` cycles a beat take
+1.1 times as many core cycles (1,441 per 1,000 beats for the workload's mix),
+and the bound stays 1.4 ns a beat, 1,540 core cycles per 1,000 beats.
+
 Read response and completion ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -392,10 +398,10 @@ Clocks
      - entry
      - setup uncertainty
    * - ``clk_core``
-     - 1.0 ns
+     - 0.909 ns (1.1 GHz grade), 1.0 ns (1.0 GHz grade)
      - chip PLL
      - middle of the west edge
-     - 30 ps
+     - 27.3 ps, 30 ps
    * - ``clk_media``
      - 1.25 ns
      - DDR5 controller
@@ -727,6 +733,216 @@ against the port registers' mean). The design review of this plan is in
 *Design review*, section Review of the clock gating
 plan.
 
+Speed grades
+------------
+
+One layout is sold at two ``clk_core`` grades. The layout is closed against
+the 1.1 GHz grade, and the 1.0 GHz grade reads the same database. ``clk_media``,
+``pclk`` and the scan shift clocks are the same in both, and so are the port
+and pass-through budgets in picoseconds, because the neighbours' own paths do
+not get faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core`` period
+     - setup uncertainty
+     - sign-off configuration
+     - bench core period
+     - sustained writes
+   * - 1.1 GHz
+     - 909 ps
+     - 27.3 ps
+     - ``signoff/wgu_1100.toml`` (``wgu_1100``)
+     - 0.909 ns
+     - 1,540 cycles per 1,000 beats (1.4 ns a beat)
+   * - 1.0 GHz
+     - 1,000 ps
+     - 30 ps
+     - ``signoff/wgu.toml`` (``wgu``)
+     - 1.0 ns
+     - 1,400 cycles per 1,000 beats (1.4 ns a beat)
+
+Sustained writes are set by the media port, whose clock does not change, so
+the bound is 1.4 ns a beat at either grade. No group size reaches 1.4 core
+cycles a beat at 909 ps (16-line groups take 1.29 ns a beat at the port), so
+the 1.4-cycle figure is a target of the 1.0 GHz grade alone, which the same
+layout meets under ``wgu``. Bursts stay at one beat a core cycle and
+forwarded reads at one line per two cycles and six cycles from request to
+first beat, at both periods.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode has one SDC, which takes the ``clk_core`` period in ps from the
+variable ``CORE_PERIOD`` (909 or 1000). The flow sets it to 909 and writes it
+at the head of its copy of the constraints, and each sign-off configuration
+sets it for its modes. Every value that follows the period is derived in the
+SDC from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - 1.1 GHz
+     - 1.0 GHz
+     - derivation
+   * - ``clk_core`` period (``func``)
+     - 909 ps
+     - 1,000 ps
+     - the grade
+   * - ``clk_core`` setup uncertainty (``func``)
+     - 27.3 ps
+     - 30.0 ps
+     - 3% of the period, rounded up to 0.1 ps
+   * - ``clk_core`` to ``clk_media`` and back, both modes
+     - 909 ps
+     - 1,000 ps
+     - one core period, below
+   * - ``clk_core`` to ``pclk`` and back, both modes
+     - 909 ps
+     - 1,000 ps
+     - one core period, below
+   * - reset pins to the first synchronizer stages, ``func``
+     - 909 ps
+     - 1,000 ps
+     - one core period, below
+   * - reset pins, ``shift``
+     - 5,000 ps
+     - 5,000 ps
+     - half the 10 ns shift period, since ``test_mode`` takes the pins straight
+       to every reset flop
+
+A Gray pointer is sampled correctly only while no more than one of its bits is
+in flight, so the spread of its bits' paths must stay under the shortest time
+between two of its changes. The core's write pointer changes on consecutive
+``clk_core`` edges, so the bound is one core period. Under a 1,000 ps bound at
+909 ps, a change from 2 to 3 that flips bit 0 on a 990 ps path and a change
+from 3 to 4 that flips bit 2 on a 30 ps path 909 ps later can both be seen at
+one ``clk_media`` edge at 960 ps, which reads 5 for 4. The media pointers
+change at most every 1,250 ps, and the same bound holds them with room. The
+handshake toggles follow the same rule, and the data that they qualify is
+held still for at least two receiving cycles, which the bound covers. Each
+reset pin is sampled like data by the first stage of a synchronizer in every
+domain, and the bound keeps its edge within one core cycle of each of them.
+The sign-off's ``max_delay_ns`` limit is not used for these bounds, because it
+binds the longest bound of every mode, and the shift mode bounds its resets at
+5 ns.
+
+At 909 ps a ``clk_core`` path whose delay does not change loses 88.3 ps
+against 1.0 GHz (90.9 ps of period less 2.7 ps of uncertainty). The port
+windows inside the block are 909 - 27.3 - 400 = 481.7 ps from a host input pin
+to its register and 431.7 ps from a register to a host output pin. A return
+input has about 310 ps from pin to register once its setup (23 ps), the late
+reference and early capture (37 ps, run ``setup-margin-1.1.1``) and the port
+register spread (12 ps) are taken off the 381.7 ps that the 500 ps budget
+leaves.
+
+Long paths at 1.1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The table holds every ``clk_core`` endpoint under +88.3 ps at SS in release
+1.2's sign-off (run ``release-1.2``), which would fail at 909 ps on the same
+layout, and the rows that trials and the plan named besides. Placed slacks are
+at SS with 909 ps, scan flops, clock gates, OCV, uncertainty and the planned
+macro clock latencies set on the macro clock pins while clocks are ideal
+(``make path-table``). The first placed column is the placement of 7a56ade,
+before the RTL changes, timed with the gated registers at zero latency (the
+placement itself was made before that correction). The second is the build of
+857ad15. Both are in run ``grade-1100-place``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - release 1.2, 1.0 GHz
+     - placed, 909 ps, before
+     - placed, 909 ps, after
+     - fix
+   * - ``decision_media``
+     - +63.9
+     - +63.7
+     - +58.7
+     - The wait's exit to media is the register ``decision_released``, read by
+       the media request, so the match cone ends at release 1.1.1's load
+       multiplexer and no longer at release 1.2's AO32x1. The remaining path
+       is the cone itself.
+   * - ``done_count`` from ``host_done_ready``
+     - +65.0
+     - +71.5
+     - over +106.4 (the counter's worst path now starts at the table state)
+     - The count with a pop and the count without are formed ahead of the
+       pop, which starts at the ready pin and now selects last, in place of
+       five full adders after the pin.
+   * - ``decision_forward``
+     - +79.5
+     - +56.6
+     - +79.6
+     - Its next state is release 1.1.1's again, since the exit no longer
+       clears it.
+   * - ``event_forwarded``
+     - +84.8
+     - +66.3
+     - +81.5
+     - Gated by the core's copy for a read taken and by ``decision_hold`` for
+       a released stall, the same function without the decision-load select.
+   * - response gate enables from ``host_rsp_ready``
+     - +93.6
+     - +179.8
+     - +115.4
+     - None in the RTL (design review S3: the ready cannot be registered).
+   * - any register from ``host_rsp_ready``
+     - +102.3
+     - +48.4
+     - +78.2
+     - None.
+   * - ``sequence_current`` increment
+     - +161.4
+     - +175.1
+     - +186.9
+     - None.
+   * - ``return_in`` to ``east_stage``
+     - +191.4 (setup), +12.3 hold at FF on the scan input
+     - +226.6
+     - +227.9
+     - None in setup. The hold padding at FF does not shrink with the
+       period and is budgeted in the hold account.
+   * - decision register to an SRAM address, SRAM clock planned 75 ps early
+       at SS
+     - +179.6
+     - +202.5
+     - +136.9
+     - None. The planned latency is now in the placed figure.
+   * - any register to an SRAM address
+     - +177.8
+     - +125.0
+     - +119.6
+     - None.
+   * - scan outputs (``func``, 400 ps outside)
+     - +204.2
+     - -51.3
+     - +10.9
+     - None. The chains are stitched again in tree order after the tree.
+   * - worst ``clk_core``, ``func``
+     - +63.9
+     - -51.3 (7 endpoints under zero)
+     - +7.1 (none under zero)
+     -
+   * - worst ``clk_core``, ``shift``
+     - +378.6
+     - \-
+     - +4,535.7
+     -
+
+The placed path into ``decision_media`` does not show release 1.2's 65 to 70
+ps loss, which was measured on the routed layout with propagated clocks; at
+placement the cone itself limits the path before and after the change.
+Placed timing at SS is +7.1 ps in ``func`` and +4,535.7 ps in ``shift`` on the
+build of 857ad15, within the 45 ps (5% of the period) that the plan allows
+before routing is judged, and the route stage's first global route of that
+build has no gcell edge over its capacity (run ``route-mouth-1100``).
+
 Resets
 ------
 
@@ -851,13 +1067,15 @@ or toggle that announces it has been synchronized.
      - ``wgu_reset_sync``
      -
 
-Every crossing path keeps a bound in the constraints, a maximum delay of
-1.0 ns that ignores clock latency, with its hold check removed. For Gray
+Every crossing path keeps a bound in the constraints, a maximum delay of one
+core period (909 ps in the 1.1 GHz grade, 1,000 ps in the 1.0 GHz grade) that
+ignores clock latency, with its hold check removed. For Gray
 pointer bits and handshake toggles the bound is one period of the faster clock,
 so that at most one bit of a pointer is in flight at a sample. Queue data and
 handshake data must settle before the signal that announces them, which takes
 at least two receiving cycles, and the same bound is ample for them. The reset
-pins are bounded at 1.0 ns to the first stage of each synchronizer. Each
+pins are bounded at one core period to the first stage of each synchronizer
+in the ``func`` mode (see `Speed grades`_). Each
 bound carries its reason as a comment in the constraints.
 
 Modes and scan
@@ -872,7 +1090,7 @@ Two modes are constrained and signed off.
      - clocks
      - case analysis
    * - ``func``
-     - ``clk_core`` 1.0 ns, ``clk_media`` 1.25 ns, ``pclk`` 10 ns
+     - ``clk_core`` 0.909 or 1.0 ns by grade, ``clk_media`` 1.25 ns, ``pclk`` 10 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - every clock at 10 ns
@@ -945,8 +1163,8 @@ analysis. The reset pins, which then reach the flops directly, are bounded at
 5.0 ns, half the shift period, with no hold check. The functional ports keep
 the same fraction of the 10 ns period as of their functional period (4.0 ns in
 and 4.5 ns out on the host ports), so that their paths stay timed while the
-chains shift. The crossings keep their 1.0 ns bound, because the tester runs
-the clocks from separate pins.
+chains shift. The crossings keep their bound of one core period of the grade,
+because the tester runs the clocks from separate pins.
 
 Floorplan
 ---------
@@ -1186,6 +1404,16 @@ router's congestion markers are cleared before each route, because it wrote
 the markers of an earlier route into the report of a later one. Detailed
 routing must end with no marker.
 
+The channels between the SRAM columns are the tightest part of the routing.
+Each SRAM pin edge carries the macro's own pins, and the read data of every
+bank runs along the channel to the bank mux, whose gates the placer puts in
+the west channel. During global placement only, the channel cells within
+6 um of a gap mouth and those in a 5 um strip along every SRAM pin edge (past
+the 2 um halo) are held to 40% density, which moves the mux gates off the
+pin-edge columns. Without the strips the first global route at 909 ps left
+one to three gcell edges one track over at the pin edge of bank 0's lower
+SRAM and at the mouth of the gap above it (run ``route-mouth-1100``).
+
 Spare cells
 -----------
 
@@ -1326,35 +1554,25 @@ is already on the clock net of its cluster, and the change leaves it off the
 scan chains, as every spare flop is. The figures are distances between cell
 centres, not routed lengths, which the change's own route would give.
 
-Release 1.2 uses 27 of the spares (see `Release 1.2: forwarding off in
-metal`_). A used spare counts as logic from then on: the list that the change
-script writes is read by the spare check, the floorplan and chain check, the
-scan flush, the hold account and the clock report of the 1.2 layout, each of
-which fails when a cell that is wired to logic is counted as a spare (``make
-eco-checks-fail`` shows it on a copy of the list with one used spare left
-off). On the 1.2 layout 857 spare and tie cells remain in the 52 clusters
-(114.47 um2), and every register, the four new ones among them, lies within
-35.1 um of a remaining spare of each kind, the furthest being
-``u_apb_regs.in_wdata[7]`` from the nearest AO32x1 (``make eco-spare-check``,
-run ``release-1.2``).
+Release 1.2 used 27 of the spares of release 1.1.1 for a change in metal, and
+its own checks read the list of used spares that its change script wrote,
+counting a used spare as logic. Release 2.0 places a fresh set of spares as
+above. A later metal change that uses spares must write such a list again,
+and the scan flush, the hold account, the clock report, the floorplan and
+chain check and the spare check read it from ``SPARES_USED``.
 
-Release 1.2: forwarding off in metal
-------------------------------------
+Forwarding off
+--------------
 
-Release 1.2 adds ``CTRL.FORWARD_DISABLE`` (see *Interface of the write-group
-unit*, section Forwarding off) as a change in the metal layers alone on
-release 1.1.1's final layout. The RTL of release 1.1.1 stays in ``rtl/`` and
-the flow rebuilds its database unchanged. The change's RTL, reference model,
-tests and protocol model are the patch ``eco/wgu_1_2.patch``, which ``make
-eco-source`` applies to a copy in ``build/eco/src``. The patched RTL is
-synthesized only to prove the layout against it. The layout is
-``flow/eco_1_2.tcl`` run on release 1.1.1's ``6_final.odb`` (``make
-eco-layout``).
+``CTRL.FORWARD_DISABLE`` (see *Interface of the write-group unit*, section
+Forwarding off) came in release 1.2 as a change in the metal layers alone on
+release 1.1.1's layout, with its RTL, tests and protocol model as a patch.
+Release 2.0 holds it in the RTL, the testbench and the protocol model, with
+the patch's function and tests unchanged except for the exit register below.
+Release 1.2's spare cells, nets and masks are given in the specification of
+its own commit (faf609b, tag ``v1.2``).
 
-Function
-~~~~~~~~
-
-The patched RTL adds four registers and a few gates.
+Five registers and a few gates carry the setting.
 
 .. list-table::
    :header-rows: 1
@@ -1373,203 +1591,41 @@ The patched RTL adds four registers and a few gates.
    * - ``u_conflict.decision_hold``
      - ``clk_core``
      - the copy's value at each decision, loaded with the decision register
+   * - ``u_conflict.decision_released``
+     - ``clk_core``
+     - set when a waiting read's group leaves SEALED, cleared when the
+       decision register loads; the media request reads it
    * - ``u_conflict.event_wait``
      - ``clk_core``
      - one for each cycle in which a read decided as a forward waits under
        ``decision_hold``
 
-A read that matches a SEALED group is decided as a forward, as in release
-1.1.1, and a read that matches a SEALING group stalls and becomes a forward
-when the group is SEALED. With ``decision_hold`` at 1 the forward makes no
+A read that matches a SEALED group is decided as a forward, and a read that
+matches a SEALING group stalls and becomes a forward when the group is
+SEALED. With ``decision_hold`` at 1 the forward makes no
 staging request and does not keep its slot from freeing. It waits until the
 group that it matched leaves SEALED, which the decision register sees as the
-same ``sealed & decision_hit`` term that ends a stall, and then turns into a
-media read. The match cone and the load of the decision register are those
-of release 1.1.1.
+same ``sealed & decision_hit`` term that ends a stall. Then
+``decision_released`` is set and the media request goes out from the next
+cycle, as for a read decided to media. The exit is a register of its own, so
+the next state of ``decision_media`` and ``decision_forward`` is the match
+alone and the cone ends at the load multiplexer of the decision register.
 
 ``CNT_FORWARDED`` counts a forward under the setting of its own decision,
 the new decision's when one is taken and the waiting read's otherwise, so a
 read that waited and went to media is counted once, in ``CNT_MEDIA_READS``.
 Each waiting cycle is an ``event_wait``, which the APB side adds to the stall
-event of ``CNT_STALL_CYCLES``. ``event_wait`` is a register of its own
-because every net of the stall event's cone in release 1.1.1 has wires on M5,
-which the change must not touch.
+event of ``CNT_STALL_CYCLES``.
 
-Spare cells of the change
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Tests
+~~~~~
 
-The change takes 27 spares. ``flow/eco_1_2.tcl`` lists each new cell with
-its pins, picks the nearest free spare of its kind to an anchor register, and
-writes the list of used spares to ``build/wgu_1_2/spares_used.txt``. A used
-spare keeps its name, because the frozen comparison matches cells by name.
-The table gives the cells of run ``release-1.2`` (``make eco-report``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - new cell
-     - function
-     - spare
-     - location (um)
-   * - ``fd_reg``
-     - ``ctrl_forward_disable``
-     - ``spare_tile4_8_SDFHx1_0``
-     - (134.6, 254.3)
-   * - ``fd_data``
-     - write data bit 1 and not ``presetn``
-     - ``spare_tile2_8_NOR2x1_0``
-     - (80.6, 248.7)
-   * - ``fd_q``
-     - register output, true polarity
-     - ``spare_tile2_8_INVx1_0``
-     - (79.8, 248.4)
-   * - ``fd_mux``
-     - load on a write of ``CTRL``, else hold
-     - ``spare_tile2_8_AO22x2_0``
-     - (80.8, 247.9)
-   * - ``read_ctrl``
-     - APB idle and ``CTRL`` addressed
-     - ``spare_tile2_8_OA332x1_0``
-     - (80.9, 248.7)
-   * - ``read_bit``
-     - bit 1 and not ``presetn``
-     - ``spare_tile2_8_AND2x2_0``
-     - (81.1, 248.4)
-   * - ``read_next``
-     - ``apb_rdata[1]`` next state with bit 1 added
-     - ``spare_tile2_8_AO32x1_0``
-     - (80.5, 248.1)
-   * - ``cfg_reg``
-     - ``cfg_forward_disable``
-     - ``spare_tile2_8_SDFHx1_0``
-     - (81.5, 248.1)
-   * - ``cfg_keep``
-     - no copy and no clear
-     - ``spare_apb_regs_0_NOR2x1_0``
-     - (86.2, 244.6)
-   * - ``cfg_q``
-     - register output, true polarity
-     - ``spare_tile2_8_INVx1_1``
-     - (80.0, 248.4)
-   * - ``cfg_mux``
-     - copy, hold or clear
-     - ``spare_apb_regs_0_AO32x1_0``
-     - (86.5, 244.3)
-   * - ``hold_reg``
-     - ``decision_hold``
-     - ``spare_conflict_0_SDFHx1_1``
-     - (34.2, 192.5)
-   * - ``hold_q``
-     - register output, true polarity
-     - ``spare_conflict_0_INVx1_1``
-     - (33.2, 192.5)
-   * - ``load``
-     - decision load, from its complement
-     - ``spare_conflict_0_INVx1_0``
-     - (33.0, 192.5)
-   * - ``hold_mux``
-     - load with the decision, else hold
-     - ``spare_conflict_0_AO22x2_0``
-     - (34.0, 192.2)
-   * - ``forward_off``
-     - forward not held, into the staging request and ``forward_pending``
-     - ``spare_conflict_0_AO22x2_1``
-     - (33.5, 193.3)
-   * - ``waiting``
-     - forward and held
-     - ``spare_conflict_0_NOR2x1_0``
-     - (33.9, 192.5)
-   * - ``released``
-     - no load and the group no longer SEALED
-     - ``spare_conflict_0_AND2x2_0``
-     - (33.7, 192.2)
-   * - ``release_n``
-     - the waiting read is released
-     - ``spare_conflict_0_NAND2x1_0``
-     - (33.7, 193.1)
-   * - ``forward_next``
-     - ``decision_forward`` next state
-     - ``spare_group_table_1_AO22x2_0``
-     - (36.2, 179.6)
-   * - ``media_next``
-     - ``decision_media`` next state
-     - ``spare_conflict_0_AO32x1_0``
-     - (33.6, 192.8)
-   * - ``count_on``
-     - setting of the decision being counted, inverted
-     - ``spare_group_table_1_AO22x2_1``
-     - (36.1, 179.3)
-   * - ``count_next``
-     - ``event_forwarded`` next state
-     - ``spare_group_table_1_AND2x2_0``
-     - (35.6, 179.6)
-   * - ``wait_reg``
-     - ``event_wait``
-     - ``spare_conflict_0_SDFHx1_0``
-     - (34.2, 193.1)
-   * - ``wait_next``
-     - waiting and no core reset
-     - ``spare_group_table_2_AND2x2_0``
-     - (53.4, 200.3)
-   * - ``wait_event``
-     - ``event_wait`` and no clear
-     - ``spare_group_table_4_NOR2x1_0``
-     - (58.8, 223.8)
-   * - ``stall_next``
-     - stall event of ``CNT_STALL_CYCLES``, next state
-     - ``spare_group_table_4_AO22x2_1``
-     - (58.8, 224.6)
-
-Every spare flop stays on the clock leaf that it had, so neither tree changes.
-The ``pclk`` register takes the ``pclk`` spare of cluster ``tile4_8``, 76 um
-from ``CTRL.ENABLE``'s register, because no ``pclk`` spare is nearer; its
-paths run at 100 MHz and into the core under the settings handshake, so the
-distance costs no timing that matters. The ``clk_core`` registers that
-release 1.1.1 clocks through a clock gate (``cfg_forward_disable`` behind the
-settings gate and ``decision_hold`` behind the decision gate) are built as
-flops on the free clock with a multiplexer in front, as the spare plan
-provides, so no spare clock pin moves.
-
-Each used spare flop joins a chain ahead of the nearest register of its own
-clock whose scan input and enable nets carry no wire above M4: it takes that
-register's scan input and enable, and its output becomes that register's
-scan input. The four chains grow by one flop each, and the scan flush of the
-1.2 netlist shifts 18,401 flops. No fault of the change is left untested by
-scan.
-
-The reset copies that the change reads are chosen by the script among the
-buffered copies of each reset, the nearest whose net has no wire above M4.
-
-Nets and layers
-~~~~~~~~~~~~~~~
-
-The change connects or disconnects 69 nets: the 27 new outputs, 14 tie nets
-of the clusters whose spares it used, and 28 nets of release 1.1.1, whose
-loads or drivers changed (among them the scan inputs and enables of the four
-chain links). ``build/wgu_1_2/reports/eco_nets.txt`` lists them. Every one of
-them had wires on M4 and below only, which the script checks before it
-routes. Only these nets are routed again. Every other net is marked special
-for the route and its shapes near the change are copied as blockages, so
-that the router neither sees it as its own nor moves it, and the marks and
-blockages are taken off again before the layout is written.
-
-The change's wires are on M2, M3 and M4, with vias V1 to V3: 25.1 um on M2,
-592.4 um on M3, 766.3 um on M4, 362 V1, 441 V2 and 609 V3 vias in run
-``release-1.2`` (``make eco-report``). The masks that change are therefore V1, M2, V2, M3, V3 and
-M4. The base layers, M1, M5 to M9, V4 to V8, the pins, the fill and every cell
-are those of release 1.1.1, which the sign-off configuration ``wgu-1.2``
-holds with its ``[frozen]`` table against release 1.1.1's final DEF.
-
-Tests of the change
-~~~~~~~~~~~~~~~~~~~
-
-The patch adds ``tb/wgu_forward_off_tb.sv``, a second bench of the same top
-written from the interface, with a reference model of its own
-(``tb/wgu_forward_off_ref.sv``) that gives each read's outcome and keeps the
-controller's memory, in which a line write becomes visible when it is
-acknowledged. The patch also lets the reference model of the locked bench
-read back ``CTRL`` bit 1, which its ``test=apb`` writes. Every other locked
-file is used as it is.
+``tb/wgu_forward_off_tb.sv`` is a bench of the same top written from the
+interface, with a reference model of its own (``tb/wgu_forward_off_ref.sv``)
+that gives each read's outcome and keeps the controller's memory, in which a
+line write becomes visible when it is acknowledged. The reference model of
+the main bench reads back ``CTRL`` bit 1, which its ``test=apb`` writes. Both
+sign-off configurations run it as an extra bench.
 
 .. list-table::
    :header-rows: 1
@@ -1605,59 +1661,6 @@ plusarg of the bench (``+inject=``), and four broken versions of the
 decision logic (the live bit in place of ``decision_hold``, forwards counted
 at the match, a read released before its group, no stall count while
 waiting) each failed several of the runs.
-
-Timing of the change
-~~~~~~~~~~~~~~~~~~~~
-
-The decision stays one cycle. The new gates sit in front of the decision
-registers, after the match cone, and take part of the slack that release
-1.1.1 left there. ``make eco-report`` times the layout on its own extraction
-in the ``func`` constraints (setup at SS, hold at FF, ps).
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoint
-     - setup, release 1.1.1
-     - setup, release 1.2
-     - hold, release 1.2
-   * - ``decision_forward``
-     - +124.7
-     - +54.8
-     - +69.9
-   * - ``decision_media``
-     - +106.6
-     - +42.2
-     - +68.8
-   * - ``event_forwarded``
-     - +124.1
-     - +62.9
-     - +57.2
-   * - ``events[4]`` (stall event)
-     -
-     - +317.0
-     - +63.8
-   * - ``decision_hold``, ``event_wait``, ``cfg_forward_disable`` (D)
-     -
-     - +260.6 or more
-     - +55.0 or more
-   * - ``ctrl_forward_disable`` (D, ``pclk``)
-     -
-     - +8,974.9
-     - +74.7
-   * - scan inputs of the four used flops
-     -
-     - +819.2 or more
-     - +28.9 or more
-
-The AO32x1 in front of ``decision_media`` takes 53 ps of its path, the most
-of any new gate, and that path is now the block's worst ``func`` setup path,
-at the layout's own extraction and at sign-off (+63.9 ps, run
-``release-1.2``), just ahead of release 1.1.1's worst path from
-``host_done_ready`` (+65.0 ps). The release 1.1.1 column is the same timing
-of release 1.1.1's layout (flow extraction). The sign-off figures of both
-layouts are in the README and in the records of runs ``release-1.2`` and
-``release-1.2-bars``.
 
 Clock tree and skew schedule
 ----------------------------
@@ -2118,6 +2121,15 @@ each case against the interface directly, without the reference model. Its
      - after each core reset, for each bank, a forward read whose beat meets
        a commit read that host writes have held on that bank, beats after 5
        and 6 cycles
+   * - ``test=forward_at_release``
+     - a read to a one-line SEALED group taken 3 to 10 edges after its line
+       acknowledge, twice each, with ``host_rsp_ready`` low so that only the
+       first beat can leave; the slot is then freed and reopened at the same
+       line while the second beat waits. A forwarded read must return the old
+       group's data, a read sent to media none, and the forwards must end at
+       one offset; the last forwarded offset is a forward decided in the
+       cycle of its group's release, and the run fails unless at least one
+       attempt lands there (two do, at 1.0 and 0.909 ns; design review F5)
 
 The four-state reset check simulates the netlist from unknown state and fails
 if any control output is unknown after reset, including with the core released
@@ -2333,7 +2345,8 @@ simulation is not written yet.
      - one beat a cycle, at most 1,000 cycles per 1,000 beats
      - ``test=burst``
    * - sustained writes
-     - at most 1,400 cycles per 1,000 beats
+     - at most 1.4 ns a beat: 1,400 cycles per 1,000 beats at 1.0 ns,
+       1,540 at 0.909 ns (the bench takes the bound from its core period)
      - ``test=workload``
    * - forwarded reads
      - at most 200 cycles per 100 lines
