@@ -8,9 +8,6 @@ THREADS ?= 4
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# the layout tool's message for metal inside the spacing of a non-default rule, which a route must not leave
-PNR_NDR_MESSAGE := DRT-9801
-
 # command lines
 SYNTH = $(SYNTH_TOOL) --run-record $(BUILD)/synth/run.json tools/synth.tcl
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
