@@ -24,6 +24,16 @@ SIGNOFF ?= signoff
 SIGNOFF_ARGS ?= -j $(THREADS)
 MAGICK ?= magick
 
+# The 1.1 GHz configuration reads design.json with the grade's clk_core period, so that its benches run at 0.909 ns.
+GRADE_DESIGN := build/wgu_1100/design.json
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json 0.909 $@
+
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_1.0.txt flow/pdn.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/write_data.tcl flow/spares.tcl flow/scan.tcl
@@ -189,16 +199,6 @@ signoff-1100: finish feed-points v1.0-layout $(GRADE_DESIGN)
 
 signoff-1000: finish feed-points v1.0-layout
 	$(call signoff_run,signoff/$(DESIGN).toml,signoff,hold-margin-1000=hold_margin_1000)
-
-# The 1.1 GHz configuration reads design.json with the grade's clk_core period, so that its benches run at 0.909 ns.
-GRADE_DESIGN := build/wgu_1100/design.json
-
-.PHONY: grade-design
-grade-design: $(GRADE_DESIGN)
-
-$(GRADE_DESIGN): design.json scripts/grade_design.py
-	@mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json 0.909 $@
 
 # continuous integration: function checks, the flow through placement,
 # equivalence of the placed netlist, constraints, floorplan and reset checks
