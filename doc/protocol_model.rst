@@ -531,16 +531,22 @@ SEALED is marked released and queued to the controller at that edge, and it
 holds the decision register for one more cycle, so the next read is decided
 at the following edge, as the exit register does in the RTL. The model also
 names four cases that each run must reach, as covers, and a cover that no
-state reaches fails the run: a decision in the cycle of a group's release, a
-forward decided in that cycle (design review F5), a decision in the cycle of a
-change of the core's copy, and both at once. The last two hold trivially in
-the run with no change. In ``pipeline`` the first two were reached 618,968
-and 431,788 times (725,162 states); the same cover statements with the change
-covers required of ``pipeline`` failed that run with 2 errors, as they must.
-``pipeline_forward_set`` gave 1,195,432 states and ``pipeline_forward_cleared``
-1,351,960, each with every cover reached, and the four counterexamples of
-the pipeline model were still found (on the model before the covers were
-added; the covers change no state).
+state reaches fails the run: a decision of a new read in the cycle of a
+group's release, a forward decided in that cycle (design review F5), a
+decision of a new read in the cycle of a change of the core's copy, and both
+at once. A read that stalls on a SEALING group is decided again in every
+cycle of the model while it stays in the decision register of the RTL, so the
+read carries a flag that keeps it out of the covers once it has stalled. The
+last two covers hold trivially in the run with no change.
+
+``pipeline`` now gives 751,338 states in 102 s, ``pipeline_forward_set``
+1,236,712 in 169 s and ``pipeline_forward_cleared`` 1,402,664 in 179 s, each
+with every cover reached, and every counterexample of ``make
+model-counterexamples`` is still found. A copy of the model in which no new
+read may be decided in a cycle with a release or a change of the copy, run
+with the settings of ``pipeline_forward_set``, failed with all four covers
+unhit (1,142,220 states), and the first cover statements, which counted a
+stalled read, would have passed there (design review, finding H2).
 
 Running the models
 ------------------

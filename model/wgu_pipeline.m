@@ -69,6 +69,7 @@ type
     valid: boolean;
     line: line_t;
     hold: boolean;
+    stalled: boolean;
   end;
 
   sram_read_t: record
@@ -409,6 +410,7 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
     forward_done: boolean;
     forward_off: boolean;
     read_decided: boolean;
+    new_read: boolean;
     freed: boolean;
     done_lines: boolean;
     seal: tag_choice_t;
@@ -613,11 +615,14 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
 
     -- conflict decision, a cycle after a release, while the exit register holds the read
     read_decided := false;
+    new_read := false;
     if read_in.valid & (!forward.valid | forward_done) then
       read_decided := true;
+      new_read := !read_in.stalled;
       l := read_in.line;
       if exists h: tag_t do group[h].state = SEALING & group[h].lines[l] end then
         -- stall in the decision stage, keeping the setting of its first decision
+        read_in.stalled := true;
       else
         for h: tag_t do
           if group[h].state = SEALED then
@@ -641,11 +646,13 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
 
     -- decisions in the cycle of a release and of a change of the core's copy
     -- A cover that no state reaches fails the run. The last two hold trivially in a run that allows no change.
-    cover "decision_at_release" read_decided & freed;
+    -- A stalled read is decided again every cycle in the model, but it stays in the decision register of the
+    -- RTL, so only a new read counts as a decision here.
+    cover "decision_at_release" new_read & freed;
     cover "forward_at_release" read_decided & forward.valid & next_group[forward.tag].state = FREE;
-    cover "decision_at_setting_change" FORWARD_OFF_CHANGES = 0 | (read_decided & next_disable != forward_disable);
+    cover "decision_at_setting_change" FORWARD_OFF_CHANGES = 0 | (new_read & next_disable != forward_disable);
     cover "release_and_change_at_decision"
-      FORWARD_OFF_CHANGES = 0 | (read_decided & freed & next_disable != forward_disable);
+      FORWARD_OFF_CHANGES = 0 | (new_read & freed & next_disable != forward_disable);
 
     -- sealing, lowest eligible tag, one a cycle
     seal := TAGS;
@@ -762,6 +769,7 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
       read_in.valid := true;
       read_in.line := host_read;
       read_in.hold := next_disable;
+      read_in.stalled := false;
     elsif read_in.valid & !read_decided then
       -- not yet decided, so it will take the core's copy as it stands then
       read_in.hold := next_disable;
