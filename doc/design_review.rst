@@ -569,3 +569,58 @@ longest bound of every mode, and the shift mode bounds its resets at 5 ns.
        of its group's release and of a decision in the cycle of a change of
        the core's copy; the boundary bench's run of a forward decided in the
        cycle of its group's release with ``host_rsp_ready`` low.
+
+Review of the release 2.0 RTL changes
+-------------------------------------
+
+The RTL changes of release 2.0 (the exit register ``decision_released`` with
+the rewritten ``event_forwarded``, and the done counter's late pop) and the
+pipeline model change that stands for the first were read by a reviewer who
+had no part in them and had the requirements, the plan, the interface, the
+specification and the changes. The reviewer proved the new conflict unit
+equal to release 1.2's at every output by k-induction (``GROUPS`` 24 and 4,
+every input free, the grant only with a request; three mutants of the new
+logic broke the proof) and the done counter equal by an equivalence proof
+(``GROUPS`` 24 and 32), and worked by hand and in a side-by-side simulation a
+wait released with the media read queue refusing pushes, a release in the
+cycle of the decision with the bit at 0 and 1, the core's copy changed at the
+decision, at the release and while waiting, stalls on SEALING groups with
+either setting, a core reset in each state, and the done counter at 0, 1 and
+full with frees and pops together. No functional fault was found. The
+release 1.2 logic run as a shadow in every run of the three benches never
+differed from the new. The two findings are about the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - No bench run reaches ``decision_released`` set while the media read
+       queue refuses the push. With ``decision_done`` completing a released
+       read without ``media_push_ready``, a read waiting with the bit at 1
+       whose group is released while the 16-entry queue is full is dropped
+       (no response, ``CNT_MEDIA_READS`` one short), and every run of the
+       three benches still passed.
+     - medium
+     - A run of the forward-off bench that fills the read queue by withholding
+       credits, releases the waited group and checks that the read leaves
+       once with its id, the read behind it follows, and the counters match.
+     - ``test=release_queue_full`` of ``wgu_forward_off_tb`` (specification,
+       section Forwarding off), which fails on that mutant at 1.0 and
+       0.909 ns with eight errors and passes on the RTL; a media reset during
+       the release, the other way the push is refused, is not covered.
+   * - H2
+     - Three of the four new covers of the pipeline model counted a read
+       stalled on a SEALING group as a decision in every cycle, so a model
+       that never decided a new read in the cycle of a release or of a change
+       of the copy still passed them (20,160, 345,464 and 4,704 hits).
+     - low
+     - A stalled read carries a flag, and those covers count new reads only.
+     - ``make model``: every cover reached in the three pipeline runs; the
+       barred copy of the model fails all four covers (protocol models,
+       section Forwarding off).

@@ -1655,6 +1655,15 @@ sign-off configurations run it as an extra bench.
      - reads to SEALED groups with the bit at 1 among streaming groups;
        prints ``FIGURE forward_off_wait_cycles`` (mean) and
        ``forward_off_wait_max_cycles``
+   * - ``test=release_queue_full``
+     - with the bit at 1 and every read credit withheld, the 16-entry media
+       read queue full when a waiting read's group is released: the read must
+       leave on ``media_rd`` once, with its id, after the queued reads and
+       before the read decided behind it, and the counters must match; a
+       sweep of reads 4 to 9 edges after a group's line acknowledge must land
+       exactly one read in the cycle of the release (offset 7 at 1.0 ns, 6 at
+       0.909 ns). ``+inject=released`` and ``+inject=media_order`` invert two
+       of its expected values (design review H1)
 
 Each checker was seen to fail once on a wrong expected value given by a
 plusarg of the bench (``+inject=``), and four broken versions of the

@@ -10,6 +10,9 @@ module wgu_forward_off_tb;
   localparam int WATCHDOG_NS = 150_000;
   localparam int SEALED_MARGIN_CYCLES = 20;
   localparam int SETTING_PCLK_CYCLES = 20;
+  localparam int READ_QUEUE_ENTRIES = 16;
+  localparam int RELEASE_FIRST_OFFSET = 4;
+  localparam int RELEASE_OFFSETS = 6;
 
   // clocks, with edges kept apart
   real core_period_ns = 1.0;
@@ -237,6 +240,29 @@ module wgu_forward_off_tb;
         model.media_ack(media_ack_log, media_ack_tag, media_ack_stale, $realtime);
     end
   end
+
+  // completions by tag, return words by id, and the core edge of a watched line acknowledge
+  int done_by_tag [32] = '{default: 0};
+  logic [255:0] returned_data [int];
+  real core_edge_ns = 0;
+  int watched_tag = -1;
+  int watched_ack_cycle = -1;
+  real watched_ack_edge_ns = 0;
+
+  always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+    if (host_done_valid && host_done_ready)
+      done_by_tag[host_done_tag]++;
+    if (return_out[267:256] != '0 && !returned_data.exists(return_out[267:256]))
+      returned_data[return_out[267:256]] = return_out[255:0];
+  end
+
+  always @(posedge clk_media)
+    if (rst_media_n && media_ack_valid && !media_ack_log && media_ack_tag == watched_tag) begin
+      watched_ack_cycle = core_cycle;
+      watched_ack_edge_ns = core_edge_ns;
+      watched_tag = -1;
+    end
 
   initial begin
     #(WATCHDOG_NS * 1ns);
@@ -1047,6 +1073,231 @@ module wgu_forward_off_tb;
     $display("FIGURE forward_off_read_to_media_cycles %0d", (port_total + reads / 2) / reads);
   endtask
 
+  // hold every read credit, so that the first reads use them up and the rest fill the read queue
+  task automatic fill_read_queue(ref read_check fillers[$]);
+    media.hold_read_credits = 1;
+    media.read_credits_released = 0;
+    for (int i = 0; i < media.read_credits + READ_QUEUE_ENTRIES; i++)
+      fillers.push_back(plan_read(free_line(), OUT_MEDIA, null));
+    wait_core(200);
+  endtask
+
+  // With the credits held, reads counted towards media less those seen on media_rd are the reads in the queue.
+  task automatic check_queue_full(int sent_before, string where, output bit full);
+    logic [31:0] counted;
+    reg_read(REG_CNT_MEDIA_READS, counted);
+    full = media_reads - sent_before == media.read_credits && int'(counted) - media_reads == READ_QUEUE_ENTRIES;
+    if (!full)
+      fail($sformatf("%s: %0d reads counted towards media and %0d sent with %0d credits, so %0d queued, not %0d",
+                     where, counted, media_reads - sent_before, media.read_credits, int'(counted) - media_reads,
+                     READ_QUEUE_ENTRIES));
+  endtask
+
+  task automatic check_returned(read_check r, logic [255:0] expected, string what);
+    if (!returned_data.exists(r.id))
+      fail($sformatf("%s: no word for read %03h on return_out", what, r.id));
+    else if (returned_data[r.id] !== expected)
+      fail($sformatf("%s: read %03h returned the wrong line on return_out", what, r.id));
+  endtask
+
+  // The clearing of a line acknowledge's hold is placed just after a clk_media edge 0.39 to 0.49 of a core cycle
+  // after a core edge. No later edge of the crossing then meets a core edge at 1.0 or 0.909 ns, so the release
+  // falls the same number of core edges after the acknowledge in every attempt.
+  task automatic wait_media_phase();
+    real phase;
+    do begin
+      @(posedge clk_media);
+      phase = ($realtime - core_edge_ns) / core_period_ns;
+    end while (phase < 0.39 || phase > 0.49);
+    #0.2ns;
+  endtask
+
+  // a wait released while the media read queue is full, with a media read behind it, then a read decided at each
+  // edge around its group's release
+  task automatic test_release_queue_full();
+    staged_group known;
+    staged_group g;
+    read_check fillers[$];
+    read_check waiting;
+    read_check behind;
+    read_check timed[$];
+    logic [31:0] stalls[4];
+    logic [31:0] counted;
+    int sent;
+    int done_before;
+    int wait_low;
+    int deltas[$];
+    int landed;
+    bit full;
+    bit released;
+    start_unit();
+    configure(1);
+
+    // the read behind the wait returns a line of this group
+    known = write_group(1, wgu_stimulus::random_base(), 16'h0110);
+    wait_released(known);
+    wait_core(100);
+
+    media.hold_line[2] = 1;
+    g = write_group(2, wgu_stimulus::random_base(), 16'h0c00);
+    wait_sealed(g);
+
+    sent = media_reads;
+    fill_read_queue(fillers);
+    check_queue_full(sent, "before the wait", full);
+
+    // waiting read and a media read behind it
+    reg_read(REG_CNT_STALL_CYCLES, stalls[0]);
+    waiting = plan_read(line_of(g, 1), OUT_WAIT_MEDIA, g);
+    behind = plan_read(line_of(known, 0), OUT_MEDIA, null);
+    wait_core(60);
+    expect_waiting(waiting, "read queue full, group SEALED");
+    expect_waiting(behind, "read behind the waiting read");
+    reg_read(REG_CNT_STALL_CYCLES, stalls[1]);
+    if (stalls[1] <= stalls[0])
+      fail("the read decided against the SEALED group does not count as waiting");
+
+    // release with the queue full
+    done_before = done_by_tag[2];
+    media.hold_line[2] = 0;
+    wait_released(g);
+    for (int i = 0; i < 500 && done_by_tag[2] == done_before; i++)
+      @(posedge clk_core);
+    if (done_by_tag[2] == done_before)
+      fail("the group waited on never completed");
+    reg_read(REG_CNT_STALL_CYCLES, stalls[2]);
+    wait_core(40);
+    reg_read(REG_CNT_STALL_CYCLES, stalls[3]);
+
+    // The completion shows that the group has left SEALED. The read has not reached media and no credit has come
+    // back, so it still holds the decision stage, and a stall count that no longer moves shows it released.
+    released = stalls[3] == stalls[2];
+    if (inject == "released")
+      released = !released;
+    check_queue_full(sent, "at the release", full);
+    expect_waiting(waiting, "group released, read queue full");
+    expect_waiting(behind, "read behind the released read, read queue full");
+    if (!released)
+      fail($sformatf("the read still counts as waiting after its group completed (stall cycles %0d, then %0d)",
+                     stalls[2], stalls[3]));
+    else if (full && waiting.media_count == 0)
+      $display("group %0d left SEALED with the read queue full: read %03h no longer waiting and not yet queued, stall cycles %0d",
+               g.serial, waiting.id, stalls[3]);
+
+    // the wait of a read that was alone, as the model bounds it
+    wait_low = model.cycles_after(g.release_ns, waiting.taken_ns + core_period_ns);
+    if (stalls[2] - stalls[0] < wait_low || stalls[2] - stalls[0] > wait_low + RELEASE_SHARE_CYCLES)
+      fail($sformatf("the wait counted %0d stall cycles, the model allows %0d to %0d", stalls[2] - stalls[0], wait_low,
+                     wait_low + RELEASE_SHARE_CYCLES));
+
+    // credits back
+    media.hold_read_credits = 0;
+    wait_read_done(waiting, 500);
+    wait_read_done(behind, 500);
+    wait_core(10);
+    if (waiting.media_count == 1) begin
+      foreach (fillers[i])
+        if (fillers[i].media_count == 1 && fillers[i].media_ns > waiting.media_ns)
+          fail($sformatf("read %03h of the full queue reached media after the waiting read", fillers[i].id));
+      if (behind.media_count == 1 && ((behind.media_ns > waiting.media_ns) == (inject == "media_order")))
+        fail($sformatf("read %03h, decided behind the waiting read %03h, reached media %0s it", behind.id, waiting.id,
+                       behind.media_ns > waiting.media_ns ? "after" : "before"));
+    end
+    check_returned(waiting, g.data[waiting.addr[9:6]][0], "waiting read");
+    check_returned(behind, known.data[behind.addr[9:6]][0], "read behind the wait");
+    wait_core(40);
+    check_counters("read queue full at the release");
+
+    // the model counts the reads that reached media, and every read of this run is bound there
+    reg_read(REG_CNT_MEDIA_READS, counted);
+    if (counted != reads_taken)
+      fail($sformatf("CNT_MEDIA_READS reads %0d after %0d reads bound for media", counted, reads_taken));
+
+    // a read decided at each edge around its group's release
+    wait_core(100);
+    sent = media_reads;
+    fillers.delete();
+    fill_read_queue(fillers);
+    check_queue_full(sent, "before the sweep", full);
+    for (int attempt = 0; attempt < RELEASE_OFFSETS; attempt++) begin
+      int tag;
+      int offset;
+      int taken_edges;
+      read_check r;
+      logic [31:0] stalls_before;
+      logic [31:0] stalls_after;
+      tag = 3 + attempt;
+      offset = RELEASE_FIRST_OFFSET + attempt;
+      media.hold_line[tag] = 1;
+      g = write_group(tag, wgu_stimulus::random_base(), 16'd1 << $urandom_range(15));
+      wait_sealed(g);
+      for (int i = 0; i < 2000 && model.unacked[tag].size() == 0; i++)
+        @(posedge clk_core);
+      wait_core(80);
+      reg_read(REG_CNT_STALL_CYCLES, stalls_before);
+
+      wait_media_phase();
+      watched_ack_cycle = -1;
+      watched_tag = tag;
+      media.hold_line[tag] = 0;
+      for (int i = 0; i < 200 && watched_ack_cycle < 0; i++) begin
+        @(posedge clk_core);
+        #0.1ns;
+      end
+      if (watched_ack_cycle < 0) begin
+        fail($sformatf("attempt %0d: the line acknowledge of tag %0d was not seen", attempt, tag));
+        watched_tag = -1;
+        break;
+      end
+      while (core_cycle < watched_ack_cycle + offset - 2) begin
+        @(posedge clk_core);
+        #0.1ns;
+      end
+      r = plan_read(line_of(g, 0), OUT_WAIT_MEDIA, g);
+      timed.push_back(r);
+      wait_core(40);
+      reg_read(REG_CNT_STALL_CYCLES, stalls_after);
+      deltas.push_back(stalls_after - stalls_before);
+      taken_edges = $rtoi((r.taken_ns - watched_ack_edge_ns) / core_period_ns + 0.5);
+      if (r.taken_ns < 0 || taken_edges != offset)
+        fail($sformatf("attempt %0d: read %03h taken %0d edges after the acknowledge, planned %0d", attempt, r.id,
+                       taken_edges, offset));
+      expect_waiting(r, $sformatf("attempt %0d, read queue full", attempt));
+      $display("attempt %0d: read %03h taken %0d edges after the line acknowledge, %0d stall cycles", attempt, r.id,
+               offset, deltas[attempt]);
+
+      // one credit lets the oldest request out and this read into the queue
+      media.read_credits_released++;
+      wait_core(60);
+    end
+    check_queue_full(sent + timed.size(), "after the sweep", full);
+
+    // One waiting cycle less for each edge later, down to none for a read decided after the release. A read with
+    // one was decided in the cycle in which its group left SEALED.
+    landed = 0;
+    foreach (deltas[i]) begin
+      landed += deltas[i] == 1;
+      if (i > 0 && deltas[i] != (deltas[i - 1] > 0 ? deltas[i - 1] - 1 : 0))
+        fail($sformatf("read taken %0d edges after the acknowledge waited %0d cycles, after %0d for the edge before",
+                       RELEASE_FIRST_OFFSET + i, deltas[i], deltas[i - 1]));
+    end
+    if (deltas.size() != RELEASE_OFFSETS || deltas[0] < 2 || deltas[deltas.size() - 1] != 0)
+      fail("the release of the swept groups fell outside the sweep");
+    if (landed != 1)
+      fail($sformatf("%0d reads decided in the cycle in which their group left SEALED, expected 1", landed));
+
+    media.hold_read_credits = 0;
+    foreach (timed[i])
+      wait_read_done(timed[i], 1000);
+    foreach (fillers[i])
+      wait_read_done(fillers[i], 1000);
+    wait_core(40);
+    check_counters("after the sweep");
+    reg_read(REG_CNT_MEDIA_READS, counted);
+    if (counted != reads_taken)
+      fail($sformatf("CNT_MEDIA_READS reads %0d after %0d reads bound for media", counted, reads_taken));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "flip_write";
@@ -1062,6 +1313,7 @@ module wgu_forward_off_tb;
       "apb_reset": test_apb_reset();
       "ctrl": test_ctrl();
       "wait_workload": test_wait_workload();
+      "release_queue_full": test_release_queue_full();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_core(100);
