@@ -15,16 +15,22 @@ module wgu_tb;
 
   // clocks
   real core_period_ns = 1.0;
+  int core_half_period_ps;
   logic clk_core = 0;
   logic clk_media = 0;
   logic pclk = 0;
 
+  // every clk_media and pclk edge and every delay in this testbench lies on a 5 ps grid. The clk_core edges are
+  // held 2 ps off that grid, with the half period rounded to 5 ps, so that at any period no core edge shares a
+  // time step with another clock's edge or with a stimulus timed from one. A reset pin that changes in the step
+  // of a clock edge is a race, and at 0.909 ns the final netlist resolved one differently from the RTL.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    core_half_period_ps = 5 * $rtoi(core_period_ns * 100.0 + 0.5);
+    #2ps;
+    forever #(core_half_period_ps * 1ps) clk_core = ~clk_core;
   end
 
-  // offsets keep the three clocks' edges apart
   initial begin
     #0.31;
     forever #0.625 clk_media = ~clk_media;
