@@ -1976,7 +1976,14 @@ Verification
 
 The reference model is written from this specification and from *Interface of
 the write-group unit* before the RTL, and the self-checking testbench compares
-the design against it at the ports. The testbench's runs are these.
+the design against it at the ports. The testbench takes the ``clk_core`` period from ``+period_ns`` (1.0 ns under
+``wgu``, 0.909 ns under ``wgu_1100``). Its ``clk_media`` and ``pclk`` edges and
+every stimulus delay lie on a 5 ps grid, and the ``clk_core`` half period is
+rounded to 5 ps with its edges held 2 ps off that grid, so that no core edge
+shares a time step with another event at any period. At 0.909 ns the clock
+therefore applies 910 ps, which the sign-off command reads as 0.91 ns, within
+its 1% of the stated period. Bounds that the media port sets are taken from
+the stated period. The testbench's runs are these.
 
 .. list-table::
    :header-rows: 1

@@ -507,6 +507,79 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at the change's route
      - 0
      - 23,578
+   * - ``grade-1100-place`` (first placement at 909 ps, 7a56ade)
+     - 691dd4d
+     - route stage, stopped at the first global route
+     - -34.5 placed (-51.3 with gated registers at zero); +2.8 tree
+     - -108.7 placed
+     - +6.6 tree, estimated
+     - 2 at the first global route
+     - \-
+     - 23,485
+   * - ``grade-1100-place`` (RTL changes, flow of 7ee8094)
+     - 4a9a7c5
+     - route stage, stopped at the first global route
+     - -22.3 placed; +29.0 tree
+     - -53.5 placed
+     - +6.7 tree, estimated
+     - 3 at the first global route
+     - \-
+     - 23,487
+   * - ``route-mouth-1100`` (RTL of 4a9a7c5 at 1,000 ps)
+     - 4a9a7c5
+     - route stage, stopped at the first global route
+     - -6.8 placed; +34.2 tree
+     - -6.8 placed
+     - +7.4 tree, estimated
+     - 2 at the first global route
+     - \-
+     - 23,508
+   * - ``route-mouth-1100`` (3 um pin-edge strips, scratch flow)
+     - 4a9a7c5
+     - route stage, stopped at the first global route
+     - -23.1 placed; +17.4 tree
+     - -58.2 placed
+     - +6.7 tree, estimated
+     - 1 at the first global route
+     - \-
+     - 23,477
+   * - ``route-mouth-1100`` and ``grade-1100-trial`` (857ad15, 5 um strips)
+     - 4a9a7c5
+     - GDS, then a sign-off of ``wgu_1100`` with its benches at 1.0 ns
+     - +7.1 placed; +19.2 routed; +25.2 sign-off
+     - 0
+     - +13.5 sign-off
+     - 0 at both global routes of the route stage; 9 after the ECO stage's hold repair
+     - 0
+     - 23,611 (routed)
+
+   * - ``grade-1100-signoff`` (``wgu_1100``, a444ca3)
+     - 4a9a7c5
+     - sign-off of the layout of 857ad15, SIGNOFF FAIL on one gate-level run
+     - +25.2
+     - 0
+     - +13.5
+     - 0 at both global routes of the route stage
+     - 0
+     - 23,611
+   * - ``grade-1100-signoff`` (``wgu`` at 1.0 GHz, a444ca3)
+     - 4a9a7c5
+     - sign-off of the same layout, SIGNOFF PASS
+     - +113.5
+     - 0
+     - +13.5
+     - 0 at both global routes of the route stage
+     - 0
+     - 23,611
+   * - ``grade-1100-signoff`` (``wgu_1100`` and ``wgu``, 6c2a751)
+     - 4a9a7c5
+     - sign-off of the same layout, SIGNOFF PASS for both, record written
+     - +25.2
+     - 0
+     - +13.5
+     - 0 at both global routes of the route stage
+     - 0
+     - 23,611
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

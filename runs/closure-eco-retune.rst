@@ -1,5 +1,5 @@
 closure-eco-retune: macro clocks tuned both ways, hold margin, fixed outline
-===========================================================================
+============================================================================
 
 ``make finish THREADS=8`` ran in the working tree with the flow of commit
 8b8eb84 and the RTL of bc48470 (the reset bypass as a kept mux), from

@@ -6,11 +6,12 @@ aligned 64-byte lines; the unit stages them in eight SRAMs, writes a sealed
 intent record (base, line bitmap, sequence number, CRC-32) to a log on media,
 and writes the lines in place only after the record is acknowledged, so each
 group commits all-or-nothing. Reads of a sealed group's lines are forwarded
-from staging. The block is flat on ASAP7 at 1.0 GHz, with three asynchronous
-clocks (`clk_core` 1.0 GHz, `clk_media` 800 MHz, `pclk` 100 MHz), twelve
-macros and about 64,600 placed cells, 884 of them spare cells in release
-1.1.1, of which release 1.2 uses 27. Registers that load on an enable are
-clocked through 384 clock gates.
+from staging unless `CTRL.FORWARD_DISABLE` is set. The block is flat on
+ASAP7 with three asynchronous clocks (`clk_core`, `clk_media` 800 MHz, `pclk`
+100 MHz), twelve macros and about 65,000 placed cells. One layout is sold at
+two `clk_core` grades, 1.1 GHz and 1.0 GHz (specification, section Speed
+grades). Registers that load on an enable are clocked through 384 clock
+gates.
 
 ![Floorplan](doc/images/wgu_floorplan.png)
 
@@ -18,72 +19,74 @@ The floorplan of the release layout: the eight staging SRAMs in two pairs of
 columns around the west and east channels, the register file column at the
 east edge, the west, east and north bands, the port strips and the
 `return_in` box (orange), and the M6 and M7 straps. `make floorplan-image`
-draws it with the signal routing hidden. The routed layout is in
-`doc/images/wgu_layout.png` (`make layout-image`).
+draws it with the signal routing hidden. The routed layout of release 2.0's
+build of 857ad15 is in `doc/images/wgu_layout.png` (`make layout-image`).
+
+## Release 2.0, in progress
+
+Release 2.0 is the 1.1 GHz grade: `clk_core` at 909 ps with every port and
+pass-through budget unchanged in picoseconds, and one layout that is to sign
+off at 1.1 GHz under `signoff/wgu_1100.toml` (`wgu_1100`, with its own
+locked limits) and at 1.0 GHz under `signoff/wgu.toml` (`wgu`, limits and
+goals unchanged). It is a new base-layer release. This first part is closed:
+
+- Release 1.2's `CTRL.FORWARD_DISABLE` is in `rtl/`, `tb/` and `model/`,
+  folded in exactly as its patch stood (691dd4d). The forward-off bench runs
+  under both configurations. The metal change script, the patch, its make
+  rules and the `wgu-1.2` configuration left the tree; release 1.2 rebuilds
+  from its own commit (below).
+- The constraints are written once per mode and take the `clk_core` period,
+  its 3% setup uncertainty and every crossing and reset bound of one core
+  period from `CORE_PERIOD` (909 or 1000). The flow closes against 909 ps
+  (specification, section Speed grades, which derives each bound).
+- The bench's sustained bound and every other bound that another clock sets
+  follow the run's core period (1,400 cycles per 1,000 beats at 1.0 ns and
+  1,540 at 0.909 ns), and the boundary bench has a run of a forward decided
+  in the cycle of its group's release with `host_rsp_ready` low.
+- Placed timing counts the planned macro clock latencies and holds the
+  registers behind clock gates at zero latency while clocks are ideal. Three
+  RTL changes came from placed path reports: the wait's exit to media is a
+  register of its own (`decision_released`), `event_forwarded` loses the
+  decision-load select, and the done counter's pop selects last. The pipeline
+  protocol model took the first change before the RTL, with covers of a
+  decision in the cycle of a release and of a change of the bit's core copy.
+- Placement holds a strip along each SRAM pin edge to 40% density during
+  global placement, which cleared the first global route.
+
+Figures of this part (layout of 857ad15):
+
+| figure | limit | measured | run |
+|---|---|---|---|
+| placed setup at SS, 909 ps, `func` | at least -45 ps | +7.1 ps | `grade-1100-place` |
+| placed setup at SS, 909 ps, `shift` | at least -45 ps | +4,535.7 ps | `grade-1100-place` |
+| first global route of the route stage | no edge over | none | `route-mouth-1100` |
+| sign-off of `wgu_1100` (1.1 GHz) on the layout | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, every own check passes | `grade-1100-signoff`, 6c2a751 |
+| sign-off of `wgu` (1.0 GHz) on the layout | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, its hold margin passes | `grade-1100-signoff`, 6c2a751 |
+
+The layout of 857ad15 signs off at both grades. The first sign-off of the
+1.1 GHz grade (a444ca3) failed one gate-level run of the main bench, whose
+cause lay in the bench's clock edges (run `bench-edges-1100`); with the bench
+mended both grades passed on a clean checkout of 6c2a751. The hand-off views of both grades and the release
+bars follow in a later part. Release 1.2 (tag `v1.2`, faf609b) is the last
+released layout; its figures are in `runs/release-1.2.rst`.
+
+An independent review of the RTL changes proved both equal to release 1.2 at
+every output and found two gaps in their tests (design review, H1 and H2):
+no run reached the exit register while the media read queue refuses the
+push, which the forward-off bench's `test=release_queue_full` now does, and
+three covers of the protocol model counted stalled reads, which they no
+longer do.
 
 ## Release 1.2
 
-Release 1.2 adds one setting, `CTRL` bit 1 `FORWARD_DISABLE`: with it set, a
-read of a line that a sealed group holds waits until the group is released
-and then goes to media, instead of being forwarded from staging (interface,
-section Forwarding off). It is made in the metal layers alone on release
-1.1.1's base layers, as a chip change after the base masks:
-
-- `rtl/`, `tb/` and the flow stay those of release 1.1.1, so `make` rebuilds
-  its database unchanged. The RTL, reference model, tests and protocol model
-  of the change are the patch `eco/wgu_1_2.patch`, which `make eco-source`
-  applies to a copy in `build/eco/src` and which fails when it does not
-  apply. The patched RTL is synthesized only for the equivalence proof
-  (`make eco-synth`).
-- `flow/eco_1_2.tcl` (`make eco-layout`) wires 27 spare cells into release
-  1.1.1's final database: no cell is added, removed, moved or resized, no
-  spare clock pin moves, and the four used spare flops join the scan chains
-  by rewiring. It routes only the 69 nets that the change connects, on M2 to
-  M4, and holds every other wire; the masks that change are V1, M2, V2, M3,
-  V3 and M4 (specification, section Release 1.2: forwarding off in metal).
-  It writes the list of used spares, which the own checks of the 1.2 layout
-  read (`make eco-checks`; `make eco-checks-fail` shows five of them failing
-  on a copy of the list with one used spare left off).
-- The sign-off configuration `signoff/wgu_1_2.toml` (name `wgu-1.2`) includes
-  the locked limits and the goals of `wgu`, proves the 1.2 netlist against
-  the patched RTL synthesized, runs the patched bench with the new tests
-  (`wgu_forward_off_tb`, nine runs) and holds, in its `[frozen]` table, the
-  cells, fill, pins, pin order, outline and every wire and via above M4 to
-  release 1.1.1's final DEF, with goals of 0 cells added, removed, moved or
-  resized and at most 69 nets rerouted.
-- `make signoff` signs off release 1.1.1 (`signoff-1.1.1`) and then the change
-  (`signoff-1.2`), each with its own checks. `make eco-views` rebuilds the
-  hand-off views of the 1.2 layout and checks that its abstract's pins equal
-  release 1.1.1's; `make eco-model` runs the protocol models of the patched
-  copy; `make eco-report` lists the used spares, the changed nets by layer and
-  the timing at the registers that the change feeds.
-
-`make signoff THREADS=8 SIGNOFF_ARGS="-j 12 --record"` on a clean checkout of
-a79b499, with release 1.1.1's stages built from committed files and every
-stage stamp matching, gave **SIGNOFF PASS** for `wgu` (release 1.1.1 again,
-29 checks pass) and for `wgu-1.2` (29 checks pass; antenna, rebuilt, levels
-and faults not applicable; record not judged in a recording run), and every
-own check of both layouts passed, eleven each (run `release-1.2`, record in
-`runs/release-1.2.rst`; the run wrote `runs/signoff.csv`). `--release` on a
-clean checkout of 746d98c, which holds that file, on the same build gave
-**SIGNOFF PASS** for both under the release bars, 30 checks each and each
-record 23 of 23 (run `release-1.2-bars`).
-The frozen check of `wgu-1.2` found 0 cells added, removed, moved or resized
-and 69 nets rerouted, every one of them a net that the change connects, with
-every shape above M4, the base layers, the pins and the outline unchanged.
-`make eco-views` on the same layout rebuilt every view and the chip session
-gave 0 misses in 24 groups (integration notes, section Release 1.2).
-Release 1.2 is tagged `v1.2`.
-
-The change took six tries of its script (run `eco-1.2-layout`): blockages
-over too wide a window, a spacing marker against a held wire, a chain link
-that its first search could not find, a register left 40.4 um from the
-nearest remaining AO32x1, and the clock trunks' non-default spacing, which the
-held wires' blockages did not keep (design review, E6), were each mended in
-the script. The tests of the bit (nine runs of `wgu_forward_off_tb`) pass on
-the patched RTL in the sign-off command's coverage and mutant runs; they were
-not run on the 1.2 netlist, where the twelve locked runs pass with the bit at
-0 (gate-level check, both netlists).
+Release 1.2 added `CTRL.FORWARD_DISABLE` as a change in the metal layers
+alone on release 1.1.1's base layers: 27 spare cells wired by a script on
+release 1.1.1's final database, its RTL and test changes as a patch applied
+to a copy, and its own sign-off configuration `wgu-1.2` with a `[frozen]`
+table against release 1.1.1. `make signoff` on a clean checkout of a79b499
+gave **SIGNOFF PASS** for `wgu` and `wgu-1.2` with every own check of both
+layouts (run `release-1.2`), and `--release` on 746d98c passed for both
+(run `release-1.2-bars`). Release 1.2 is tagged `v1.2` (faf609b).
 
 ## Release 1.1.1
 
@@ -133,10 +136,13 @@ spare tie nets had the names of their tie cells, which the sign-off's netlist
 reader refuses, and the floorplan check counted the spare flops as flops the
 chains miss. Both were corrected (6b58ac8) before run `release-1.1.1`.
 
-### Rebuilding releases 1.0, 1.1 and 1.1.1
+### Rebuilding releases 1.0 to 1.2
 
-Each release rebuilds from its commit with its own flow, in a worktree of its
-own beside this checkout. The tags do not travel with every clone, so the
+Each release rebuilds from its commit with its own flow and is signed off
+against the locked limits of its time. The sign-off command's lock check
+compares a checkout with the lock folder beside it, so a release is built in
+a worktree of its own in a folder that holds no lock of a later release (here
+`/var/tmp/wgu-releases`). The tags do not travel with every clone, so the
 commits are given too:
 
 | release | tag | commit |
@@ -144,24 +150,27 @@ commits are given too:
 | 1.0 | `v1.0` | 76d24be |
 | 1.1 | `v1.1` | d52bd95 |
 | 1.1.1 | `v1.1.1` | c38032a |
+| 1.2 | `v1.2` | faf609b |
 
 ```
-git worktree add ../wgu-1.1 d52bd95
-make -C ../wgu-1.1 signoff THREADS=8 SIGNOFF_ARGS="-j 12"
+mkdir -p /var/tmp/wgu-releases
+git worktree add /var/tmp/wgu-releases/wgu-1.2 faf609b    # or: v1.2
+make -C /var/tmp/wgu-releases/wgu-1.2 signoff THREADS=8 SIGNOFF_ARGS="-j 12"
 ```
 
-The same commands with 76d24be or c38032a start release 1.0's or 1.1.1's own
-flow and sign-off (release 1.1's and 1.1.1's `make signoff` need git, to
-unpack release 1.0 for their frozen check). On this checkout, `make
-signoff-1.1.1` signs off release 1.1.1 from the same flow, since the flow and
-RTL of release 1.1.1 are unchanged here, and `make v1.0-layout` unpacks commit
-76d24be into `build/v1.0/src` and builds its layout for the frozen check. Run
-`rebuild-1.1` rebuilt release 1.1 from its tag on a fresh build: SIGNOFF PASS
-with every own check, its record compared 23 of 23 and its figures equal to
-those of run `release-1.1`. Run `setup-margin-1.1.1` rebuilt release 1.1 again
-from d52bd95 and gave the same stage figures. Release 1.0's own `make
-signoff` was not run again; its layout was rebuilt by `make v1.0-layout` for
-the frozen checks.
+The same commands with 76d24be, d52bd95 or c38032a start release 1.0's, 1.1's
+or 1.1.1's own flow and sign-off. Releases 1.1, 1.1.1 and 1.2 need git in
+their `make signoff`, to unpack release 1.0 for their frozen check, and
+release 1.2's `make signoff` builds release 1.1.1's layout, then its metal
+change on it, and signs off both. `make v1.0-layout` on this checkout unpacks
+commit 76d24be into `build/v1.0/src` and builds its layout for the frozen
+check. Run `rebuild-1.1` rebuilt release 1.1 from its tag on a fresh build:
+SIGNOFF PASS with every own check, its record compared 23 of 23 and its
+figures equal to those of run `release-1.1`. Run `setup-margin-1.1.1` rebuilt
+release 1.1 again from d52bd95 and gave the same stage figures. Release
+1.0's own `make signoff` was not run again; its layout was rebuilt by `make
+v1.0-layout` for the frozen checks. Release 1.2 was not rebuilt from its
+commit after the tree moved on.
 
 ## Release 1.1
 
@@ -211,43 +220,37 @@ consensus term that reads the reset pin.
 
 ## Targets
 
-Each figure names the run (its record is in `runs/`) and the commit that made
-it. The figures are those of the 1.2 layout, with the used spares counted as
-logic; release 1.1.1's figures, which its layout still gives under `wgu`, are
-in `runs/release-1.1.1.rst`, release 1.1's in `runs/release-1.1.rst` and
-release 1.0's in `runs/release-1.0.rst`.
+Release 2.0 is in progress. The figures are those of the layout of 857ad15,
+signed off at both grades from a clean checkout of 6c2a751 (run
+`grade-1100-signoff`, which wrote `runs/signoff.csv`). Figures are of the
+1.1 GHz grade unless the row names the 1.0 GHz grade. Release 1.2's
+signed-off figures are in `runs/release-1.2.rst`, release 1.1.1's in
+`runs/release-1.1.1.rst`, release 1.1's in `runs/release-1.1.rst` and release
+1.0's in `runs/release-1.0.rst`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off command, `wgu-1.2` and `wgu` | SIGNOFF PASS | SIGNOFF PASS for both, 29 checks pass each, 5 not applicable | release-1.2, a79b499 | met |
-| sign-off command under the release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS for both, 30 checks pass each, each record 23 of 23 | release-1.2-bars, 746d98c | met |
-| own checks of `make signoff` | every one passes, on each layout | all 11 pass on the 1.2 layout and all 11 on release 1.1.1's | release-1.2, a79b499 | met |
-| metal-only change | 0 cells added, removed, moved or resized; base layers, fill, pins, pin order, outline and layers above M4 unchanged against release 1.1.1 | 0, 0, 0, 0; frozen check 14 of 14 | release-1.2, a79b499 | met |
-| nets rerouted | at most the nets that the change connects (69) | 69 | release-1.2, a79b499 | met |
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack, +10 ps | +63.9 ps (`func`, the change's path into `decision_media`; release 1.1.1's worst path +65.0 ps), +378.6 ps (`shift`) | release-1.2, a79b499 | met |
-| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +12.3 ps | release-1.2, a79b499 | met |
-| decision stays one cycle | new gates within the decision path's slack at SS | `decision_media` +42.2 ps, `decision_forward` +54.8 ps at the layout's own extraction | release-1.2 (`make eco-report`), a79b499 | met |
-| logic power at the workload, `power_mw - macro_power_mw` | at most 27.7 mW | 18.35 mW; total 109.9 mW | release-1.2, a79b499 | met |
-| static IR drop per rail, at the chip's feed points | 3% | 2.64% (18.4 mV) | release-1.2, a79b499 | met |
-| DRC, LVS, routing | clean | clean, 0 routing violations, 0 markers at the change's check | release-1.2, a79b499 | met |
-| global routing overflow of the change | none | none at the end of the change's global route | release-1.2, a79b499 | met |
-| ports, pin shapes and order, outline | unchanged from releases 1.1.1 and 1.0 | unchanged against release 1.1.1 (`wgu-1.2`) and against release 1.0 (`wgu`); the abstract's 1,728 pins equal release 1.1.1's | release-1.2, a79b499 | met |
-| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | release-1.2, a79b499 | met |
-| placed cells | at most 80,000 | 64,587, of which 857 remaining spares and ties | release-1.2, a79b499 | met |
-| hold buffers, with the +10 ps margin | at most 3.0% of cell area | 2.20%, 3,683 buffers, the used spares counted as logic | release-1.2, a79b499 | met |
-| `clk_core` insertion delay at every sink | 350 ps | 275.8 ps latest at SS | release-1.2, a79b499 | met |
-| skew among unscheduled sinks, each clock | 80 ps | `clk_core` 34.5 / 25.7 ps, `clk_media` 11.3 / 15.5 ps, `pclk` 10.9 / 16.2 ps (SS / FF) | release-1.2, a79b499 | met |
-| port and return registers about their mean | 30 ps | 12.4 ps | release-1.2, a79b499 | met |
-| each scheduled group against its planned latency | 15 ps | 2.6 ps at SS, 3.8 ps at FF (worst pin) | release-1.2, a79b499 | met |
-| SLVT cells | at most 35% | 4.3% | release-1.2, a79b499 | met |
-| registers behind clock gates | (reported) | 15,098 of 18,401 registers (82.0%), spares left out | release-1.2, a79b499 | reported |
-| spare reach | every remaining register within 40 um of a remaining spare of each kind | 857 spares and ties left in 52 clusters; worst register 35.1 um from its nearest AO32x1 | release-1.2, a79b499 | met |
-| write burst, sustained writes, forwarded reads, forward latency, bit at 0 | at least release 1.1.1's: 1000, 1320, 200, 5 | 1000, 1320, 200, 5 | release-1.2 | met |
-| coverage, lines and branches | 90%, at least release 1.1.1's (99.8%, 99.7%) | 99.8%, 99.7% with the tests of the bit; 99.5%, 99.5% of the patched RTL by the locked bench alone, the bit at 0 | release-1.2 | met |
-| mutants | the command's bars, at least release 1.1.1's (100%, 95%) | 100%, 95% of the control mutants | release-1.2 | met |
-| wait of reads to SEALED groups with the bit at 1 | (reported) | 68 `clk_core` cycles mean, 78 longest, at the media model's acknowledge delay | `wgu_forward_off_tb` `test=wait_workload`, release-1.2 | reported |
-| scan chains | 16 `clk_core`, 2 `clk_media`, 2 `pclk`, every flop but the remaining spares | 20 chains, 18,401 flops, every chain shifts | release-1.2, a79b499 | met |
-| hand-off views, chip session | within 10 ps at inputs, 3 ps at outputs | 24 of 24 group comparisons within, 0 misses; largest 3.9 ps at an input, 0.9 ps at an output | release-1.2, a79b499 | met |
+| sign-off command, `wgu` (1.0 GHz) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable; its hold margin passes | grade-1100-signoff, 6c2a751 | met |
+| sign-off command, `wgu_1100` (1.1 GHz) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable; every own check passes | grade-1100-signoff, 6c2a751 | met |
+| placed setup at SS, 909 ps, both modes | at least -45 ps before routing | +7.1 ps (`func`), +4,535.7 ps (`shift`) | grade-1100-place, 857ad15 | met |
+| first global route of the route stage | no gcell edge over | none | route-mouth-1100, 857ad15 | met |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +25.2 ps, +264.9 ps (1.0 GHz: +113.5 ps, +355.9 ps) | grade-1100-signoff, 6c2a751 | met |
+| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +13.5 ps at both grades | grade-1100-signoff, 6c2a751 | met |
+| logic power at the workload, `power_mw - macro_power_mw` | at most 22.0 mW (1.0 GHz: 27.7 mW) | 19.66 mW, total 114.5 mW (1.0 GHz: 18.65 mW, 110.2 mW) | grade-1100-signoff, 6c2a751 | met |
+| static IR drop per rail, at the chip's feed points | 3% | 2.74% (1.0 GHz: 2.64%) | grade-1100-signoff, 6c2a751 | met |
+| DRC, LVS, routing | clean | clean, 0 routing violations | grade-1100-signoff, 6c2a751 | met |
+| ports, pin shapes and order, outline | unchanged from release 1.0 | unchanged (frozen check) | grade-1100-signoff, 6c2a751 | met |
+| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | grade-1100-signoff, 6c2a751 | met |
+| placed cells | at most 80,000 | 64,638 | grade-1100-signoff, 6c2a751 | met |
+| `clk_core` insertion delay at every sink | 350 ps | 258.7 ps latest | grade-1100-signoff, 6c2a751 | met |
+| skew among unscheduled sinks | 80 ps | 38.5 ps | grade-1100-signoff, 6c2a751 | met |
+| port and return registers about their mean | 30 ps | 13.7 ps | grade-1100-signoff, 6c2a751 | met |
+| each scheduled group within 15 ps, hold buffers at most 3.0%, SLVT at most 35%, scan chains, spare reach 40 um | as release 1.2 | own checks of `make signoff-1100` pass: hold buffers 2.12% of cell area, SLVT 3.8%, 20 chains of 18,402 flops shift, every register within 40 um of each spare kind, every clock target met | grade-1100-signoff, 6c2a751 | met |
+| write burst, sustained writes, forwarded reads, forward latency, 909 ps | 1000, 1540, 200, 6 | 1000, 1442, 200, 5 | grade-1100-signoff, 6c2a751 | met |
+| the same at 1.0 ns (1.0 GHz grade) | 1000, 1400, 200, 6 | 1000, 1320, 200, 5 | grade-1100-signoff, 6c2a751 | met |
+| coverage, lines and branches | 90% | 99.8%, 99.7% | grade-1100-signoff, 6c2a751 | met |
+| mutants | the command's bars | 100%, 95% of the control mutants | grade-1100-signoff, 6c2a751 | met |
+| hand-off views, chip session at both grades | within 10 ps at inputs, 3 ps at outputs | not built for release 2.0 | | open |
 
 ## Test command
 
@@ -256,22 +259,26 @@ make ci
 ```
 
 `make ci` runs, from a clean checkout, the sign-off command's function checks
-(`lock`, `design`, `bench`, `coverage`, `mutants`) of `wgu` and, on the copy
-that the release 1.2 patch makes, of `wgu-1.2`, the four-state reset check,
-the flow through placement with the floorplan check, the equivalence proof of
-the placed netlist against the RTL, the sign-off command's early checks of
-the constraints and taps on the placed layout, and the route stage's overflow
-count on good and bad inputs. `.ci/run` calls it; on a clean clone of
-ff83614 it passed in 10.1 minutes.
+of `wgu_1100` (`lock`, `design`, `bench` at 0.909 ns, `coverage`, `mutants`)
+and of `wgu` (`lock`, `design`, `bench` at 1.0 ns), the four-state reset
+check, the flow through placement at 909 ps with the floorplan check, the
+equivalence proof of the placed netlist against the RTL, the sign-off
+command's early checks of the constraints and taps on the placed layout
+under both configurations, and the route stage's overflow count on good and
+bad inputs. `.ci/run` calls it; on a clean clone of 6c2a751 it passed in
+11.5 minutes, beside a sign-off run on the same cores (9.4 minutes alone on
+51a970c). The 1.1 GHz configuration reads `build/wgu_1100/design.json`,
+the design description with `clk_core` at 0.909 ns, which `make
+grade-design` writes and `make ci` and `make signoff` build first, because
+the sign-off command runs every bench at that file's period.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages, each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 11 ps, rerouting what it changes |
-| `make signoff` | every stage to GDS, the sign-off command and the project's own checks for release 1.1.1 (`signoff-1.1.1`), then the change of release 1.2 and its sign-off and own checks (`signoff-1.2`); each prints which own checks missed under a key listed in `signoff/pending` and which did not, and fails on an unlisted miss |
-| `make eco-source`, `eco-synth`, `eco-layout`, `eco-report` | release 1.2: the patched copy of the sources in `build/eco/src`, its synthesis for equivalence, the metal change on release 1.1.1's final database in `build/wgu_1_2/`, and the list of used spares, changed nets by layer and timing at the changed registers |
-| `make eco-checks`, `eco-checks-fail`, `eco-views`, `eco-model` | release 1.2: the own checks of the 1.2 layout, five of them seen to fail on a short list of used spares, the hand-off views with the abstract's pins held to release 1.1.1's, and the protocol models of the patched copy |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages at the core period `CORE_PERIOD` (909 ps unless set), each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 11 ps, rerouting what it changes |
+| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks at 1.1 GHz (`signoff-1100`) and the sign-off command and the hold margin at 1.0 GHz on the same layout (`signoff-1000`); each prints which own checks missed under a key listed in `signoff/pending` and which did not, and fails on an unlisted miss |
+| `make path-table` | the placed SS slack of the rows of the 1.1 GHz path table and every `clk_core` endpoint under zero, in both modes |
 | `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush`, `scan-ports`, `spare-check` | the project's own checks of targets that the sign-off command does not measure |
 | `make spare-check-fail`, `spare-example`, `spare-power` | the spare check seen to fail on a copy without the conflict cluster; the specification's worked change measured on the final database; the spares' share of the sign-off power |
 | `make route-checks` | the route stage's overflow count on eight good and bad inputs |
@@ -298,31 +305,45 @@ testbench inside the sign-off command. `rumur` is needed only for
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of release 1.1.1, one module per file; `wgu_pkg.sv` sets `GROUPS` |
-| `eco/` | the patch of release 1.2 to the RTL, testbench, reference model and protocol model |
-| `tb/` | reference model, testbench, media controller model, four-state reset bench, register-file model |
+| `rtl/` | the RTL, one module per file; `wgu_pkg.sv` sets `GROUPS` |
+| `tb/` | reference models, testbenches (main, boundary, forwarding off), media controller model, four-state reset bench, scan bench, register-file model |
 | `model/` | protocol models in Murphi |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, taking the core period of the grade |
 | `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing and finishing scripts, and their settings |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the tools, with their versions |
-| `signoff/` | the sign-off configurations of `wgu` and `wgu-1.2`, their common part, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of `wgu_1100` and `wgu`, their common part, the locked limits of each grade, the IR feed points and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- Release 1.2's change costs the one-cycle decision path 65 to 70 ps of
-  setup slack at SS at the layout's own extraction (`decision_media` from
-  +106.6 to +42.2 ps, specification, section Release 1.2: forwarding off in
-  metal); it still meets its target, and a later change in the same cone has
-  that much less room.
-- The `pclk` register of release 1.2 stands 76 um from `CTRL.ENABLE`'s
-  register, at the nearest `pclk` spare; no clock pin was moved.
-- The equivalence of the 1.2 netlist rests on the sign-off command's own
-  proof; the layout tool's own equivalence run could not pair the four new
-  registers, which keep their spare names, and was not kept (design review,
-  E5).
+- Release 2.0 is not released: the hand-off views of both grades, their chip
+  sessions and the release bars follow in a later part.
+- The tests of `CTRL.FORWARD_DISABLE` (`wgu_forward_off_tb`) run on the RTL
+  in the sign-off command's coverage and mutant runs, not on the 2.0
+  netlists; the sign-off's gate-level check runs the main bench only.
+- The benches' clocks apply 910 ps at the stated 0.909 ns (5 ps steps), which
+  the sign-off command accepts within its 1%; the sustained bound is taken
+  from the stated period (1,540 cycles, where 910 ps would give 1,538). The
+  boundary and forward-off benches keep their old clock offsets, so their
+  clock edges meet at 0.909 ns; none of their runs failed (run
+  `bench-edges-1100`).
+- The boundary bench judges `return_out` from cycle 1, before the core reset
+  has acted, so from a random start (seed 3 on the final netlist, 4 of 6
+  seeds on the RTL) every run fails at cycle 1; the sign-off command runs
+  that bench only in its coverage and mutant runs on the RTL, where it passed
+  (run `bench-edges-1100`).
+- Two locked figures of the forward-off bench leave little room at 0.909 ns:
+  the release share of 8 core cycles after the last acknowledge (one cycle of
+  margin in `test=counters`) and `presetn` raised a fixed 0.4 ns after a core
+  edge in `test=apb_reset` (about 55 ps). A media reset during the release of
+  a waiting read, the second way its push can be refused, has no run (design
+  review, H1).
+- The ECO stage's incremental global routes are not held to a rule: on the
+  build of 857ad15 its hold repair left 9 gcell edges one track over, with
+  detailed routing clean after it (run `eco-route-overflow` gives the cause
+  in release 1.1.1).
 - The protocol model checks the bit with at most one change a run and
   without the open timeout; a run with two changes was cut after 286 s, so the
   sequence 0, 1, 0 within one run is model-checked only by the testbench
