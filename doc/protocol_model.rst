@@ -548,6 +548,17 @@ with the settings of ``pipeline_forward_set``, failed with all four covers
 unhit (1,142,220 states), and the first cover statements, which counted a
 stalled read, would have passed there (design review, finding H2).
 
+Two changes of the copy within a run are checked by two runs outside ``make
+model``, each started alone with a time limit of three hours
+(``make model-run-pipeline_forward_twice MODEL_TIME_LIMIT=10800``). A fifth
+cover, a decision of a new read in the cycle of the second change, holds
+trivially in runs that allow fewer than two. ``pipeline_forward_twice`` (bit
+at 0, then 1, then 0) gives 2,103,508 states in 341 s and
+``pipeline_forward_twice_cleared`` (1, 0, 1) 2,269,460 states in 440 s, both
+without the timeout, with no error and every cover reached (run
+``model-forward-twice``). A copy that allows only one change, run with two
+allowed, fails on the fifth cover alone.
+
 Running the models
 ------------------
 

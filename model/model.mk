@@ -55,6 +55,14 @@ pipeline_forward_set.set := FORWARD_OFF_CHANGES=1 TIMEOUTS=0
 pipeline_forward_cleared.source := wgu_pipeline.m
 pipeline_forward_cleared.set := FORWARD_OFF_START=true FORWARD_OFF_CHANGES=1 TIMEOUTS=0
 
+# two changes of the bit within a run (0, 1, 0 and 1, 0, 1); longer, so each is run on its own with a stated time limit
+# (make model-run-pipeline_forward_twice MODEL_TIME_LIMIT=...) and is not one of the runs of make model
+pipeline_forward_twice.source := wgu_pipeline.m
+pipeline_forward_twice.set := FORWARD_OFF_CHANGES=2 TIMEOUTS=0
+
+pipeline_forward_twice_cleared.source := wgu_pipeline.m
+pipeline_forward_twice_cleared.set := FORWARD_OFF_START=true FORWARD_OFF_CHANGES=2 TIMEOUTS=0
+
 # earlier rules of the specification, each of which must still show its counterexample
 MODEL_FAULTS := \
   fault_unstarted_write_kept \

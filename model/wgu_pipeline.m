@@ -645,7 +645,8 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
     end;
 
     -- decisions in the cycle of a release and of a change of the core's copy
-    -- A cover that no state reaches fails the run. The last two hold trivially in a run that allows no change.
+    -- A cover that no state reaches fails the run. The last three hold trivially in a run that allows no change,
+    -- and the last in a run that allows one.
     -- A stalled read is decided again every cycle in the model, but it stays in the decision register of the
     -- RTL, so only a new read counts as a decision here.
     cover "decision_at_release" new_read & freed;
@@ -653,6 +654,7 @@ ruleset host_write: tag_choice_t; mask: mask_t; host_read: line_choice_t;
     cover "decision_at_setting_change" FORWARD_OFF_CHANGES = 0 | (new_read & next_disable != forward_disable);
     cover "release_and_change_at_decision"
       FORWARD_OFF_CHANGES = 0 | (new_read & freed & next_disable != forward_disable);
+    cover "decision_at_second_change" FORWARD_OFF_CHANGES < 2 | (new_read & setting_changes = 1 & next_disable != forward_disable);
 
     -- sealing, lowest eligible tag, one a cycle
     seal := TAGS;
