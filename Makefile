@@ -122,6 +122,28 @@ hold-margin:
 hold-margin-1000:
 	python3 scripts/hold_margin.py build/signoff/$(DESIGN)/report.json
 
+# zero-delay cell and SRAM models for gate-level runs of the extra benches
+GATE_MODELS := build/gate_models
+GATE_MODEL_FILES := $(GATE_MODELS)/cells.sv $(GATE_MODELS)/fakeram_256x128.v
+CELL_LIBERTY := $(wildcard $(foreach flavour,LVT RVT SLVT, \
+  $(foreach family,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_TT_nldm_*.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_*.lib))
+
+.PHONY: gate-models
+gate-models: $(GATE_MODEL_FILES)
+
+$(GATE_MODELS)/cells.sv: scripts/cell_models.py $(CELL_LIBERTY)
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@ $(CELL_LIBERTY)
+
+# The kit's model ORs each write into the old word, so the copy writes the word alone.
+FAKERAM_OR_WRITE := mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);
+
+$(GATE_MODELS)/fakeram_256x128.v: $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+	@mkdir -p $(@D)
+	grep -q '$(FAKERAM_OR_WRITE)' $<
+	sed 's/$(FAKERAM_OR_WRITE)/mem[addr_in] <= (wd_in);/' $< > $@
+
 # full sign-off: every stage to GDS, then the sign-off command and the project's own checks
 # Each own check has its key in signoff/pending. A miss under a listed key is a listed miss, any other is
 # unlisted, and a listed key whose check passes must leave the list.
