@@ -116,3 +116,70 @@ scan-flush: $(SCAN_NETLIST)
 	  || { grep -h 'SCAN' $(SCAN_DIR)/scan.log; exit 1; }
 	@grep -h 'SCAN' $(SCAN_DIR)/scan.log
 	@grep -q '^SCAN PASS' $(SCAN_DIR)/scan.log
+
+# gate-level runs of the extra benches
+# Every run of each [[extra_bench]] runs on each netlist at each core period, from the starts that the sign-off's
+# gate-level check uses: three random starts and all ones, which also fill memories and the bench's variables and
+# reseed $urandom. EXTRA_NETLISTS takes name=file pairs, and the name rtl alone runs the RTL for comparison.
+EXTRA_SIM_DIR ?= build/extra_gatesim
+EXTRA_CONFIG ?= signoff/wgu.common.toml
+EXTRA_NETLISTS ?= synth=$(BUILD)/1_synth.v final=$(BUILD)/6_final.v
+EXTRA_PERIODS ?= 0.909 1.0
+EXTRA_STARTS ?= seed1 seed2 seed3 ones
+EXTRA_JOBS ?= 8
+EXTRA_RUN_SECONDS ?= 300
+EXTRA_NAMES = $(foreach netlist,$(EXTRA_NETLISTS),$(firstword $(subst =, ,$(netlist))))
+
+.PHONY: extra-gatesim extra-gatesim-runs
+
+extra-gatesim:
+	@mkdir -p $(EXTRA_SIM_DIR)
+	rm -f $(EXTRA_SIM_DIR)/results.json
+	$(MAKE) --no-print-directory $(GATE_MODEL_FILES)
+	python3 scripts/extra_benches.py make $(EXTRA_CONFIG) > $(EXTRA_SIM_DIR)/runs.mk
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(EXTRA_JOBS) extra-gatesim-runs EXTRA_RUN_LIST=$(EXTRA_SIM_DIR)/runs.mk \
+	  EXTRA_MODELS="$(GATE_MODEL_FILES)" || status=$$?; \
+	python3 scripts/extra_benches.py summary $(EXTRA_CONFIG) --dir $(EXTRA_SIM_DIR) --netlists "$(EXTRA_NAMES)" \
+	  --periods "$(EXTRA_PERIODS)" --starts "$(EXTRA_STARTS)" --simulator-lines '^- ' || status=1; \
+	echo "extra-gatesim: $$(( $$(date +%s) - start )) s with $(EXTRA_JOBS) jobs"; \
+	exit $$status
+
+ifneq ($(EXTRA_RUN_LIST),)
+include $(EXTRA_RUN_LIST)
+
+extra_start_args = $(if $(filter ones,$(1)),+verilator+rand+reset+1,$(if $(filter seed%,$(1)), \
+  +verilator+rand+reset+2 +verilator+seed+$(patsubst seed%,%,$(1)),$(error extra-gatesim: start $(1) is unknown)))
+extra_sources = $(if $(filter rtl,$(1)),$(RTL_FILES),$(filter %_pkg.sv,$(RTL_FILES)) $(word 2,$(subst =, ,$(1))))
+
+# one build for each netlist and bench, redone when the content of the netlist, a bench file or a model changes
+define extra_build
+$(EXTRA_SIM_DIR)/$(1)/$(3)/inputs.sum: content-stamps $(EXTRA_MODELS)
+	@if [ "$(1)" != rtl ] && [ ! -f "$(word 2,$(subst =, ,$(2)))" ]; then \
+	  echo "extra-gatesim: netlist $(1) ($(word 2,$(subst =, ,$(2)))) is missing"; exit 1; fi
+	$$(call content_stamp,$(call extra_sources,$(2)) $(EXTRA_MODELS) $(EXTRA_BENCH_FILES.$(3)),$(SIM_TOOL) --version)
+
+$(EXTRA_SIM_DIR)/$(1)/$(3)/obj/bench: $(EXTRA_SIM_DIR)/$(1)/$(3)/inputs.sum
+	rm -rf $$(@D)
+	$(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j 1 --Mdir $$(@D) --top-module $(3) -o bench \
+	  $(call extra_sources,$(2)) $(EXTRA_MODELS) $(EXTRA_BENCH_FILES.$(3)) > $(EXTRA_SIM_DIR)/$(1)/$(3)/build.log 2>&1 \
+	  || { tail -n 20 $(EXTRA_SIM_DIR)/$(1)/$(3)/build.log; exit 1; }
+endef
+
+# one run: the log, and the simulator's exit status (124 after EXTRA_RUN_SECONDS) written last
+define extra_run
+$(EXTRA_SIM_DIR)/$(1)/$(2)/$(3)ns/$(4)/$(5).rc: $(EXTRA_SIM_DIR)/$(1)/$(2)/obj/bench
+	@mkdir -p $$(@D)
+	@status=0; timeout $(EXTRA_RUN_SECONDS) $$< +verilator+seed+1 $(EXTRA_RUN_ARGS.$(2).$(5)) +period_ns=$(3) \
+	  $(call extra_start_args,$(4)) > $$(basename $$@).log 2>&1 || status=$$$$?; echo $$$$status > $$@
+
+extra-gatesim-runs: $(EXTRA_SIM_DIR)/$(1)/$(2)/$(3)ns/$(4)/$(5).rc
+endef
+
+$(foreach netlist,$(EXTRA_NETLISTS),$(foreach bench,$(EXTRA_BENCHES), \
+  $(eval $(call extra_build,$(firstword $(subst =, ,$(netlist))),$(netlist),$(bench)))))
+$(foreach netlist,$(EXTRA_NAMES),$(foreach bench,$(EXTRA_BENCHES),$(foreach period,$(EXTRA_PERIODS), \
+  $(foreach start,$(EXTRA_STARTS),$(foreach run,$(EXTRA_BENCH_RUNS.$(bench)), \
+  $(eval $(call extra_run,$(netlist),$(bench),$(period),$(start),$(run))))))))
+endif
