@@ -144,6 +144,22 @@ $(GATE_MODELS)/fakeram_256x128.v: $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 	grep -q '$(FAKERAM_OR_WRITE)' $<
 	sed 's/$(FAKERAM_OR_WRITE)/mem[addr_in] <= (wd_in);/' $< > $@
 
+# The gate-level runs of the extra benches must fail on a copy of the final netlist in which the hold bit of the read
+# decision no longer follows CTRL.FORWARD_DISABLE, in a forward-off run that passes on the final netlist itself. The
+# check on the final netlist may miss on runs of its own, because only its results are compared.
+EXTRA_FAIL_DIR := build/extra_gatesim_fail
+
+.PHONY: extra-gatesim-fail
+extra-gatesim-fail:
+	@mkdir -p $(EXTRA_FAIL_DIR)
+	python3 scripts/forward_off_plant.py $(BUILD)/6_final.v $(EXTRA_FAIL_DIR)/6_final_planted.v
+	$(MAKE) extra-gatesim || true
+	@if $(MAKE) extra-gatesim EXTRA_NETLISTS=planted=$(EXTRA_FAIL_DIR)/6_final_planted.v EXTRA_SIM_DIR=$(EXTRA_FAIL_DIR); then \
+	  echo "extra-gatesim-fail: every run passed on the planted netlist"; exit 1; fi
+	python3 scripts/extra_benches.py compare $(EXTRA_FAIL_DIR)/results.json $(EXTRA_SIM_DIR)/results.json \
+	  --bench wgu_forward_off_tb
+	@echo "extra-gatesim-fail: the planted change is caught"
+
 # full sign-off: every stage to GDS, then the sign-off command and the project's own checks
 # Each own check has its key in signoff/pending. A miss under a listed key is a listed miss, any other is
 # unlisted, and a listed key whose check passes must leave the list.
