@@ -165,7 +165,8 @@ extra-gatesim-fail:
 # unlisted, and a listed key whose check passes must leave the list.
 OWN_CHECKS := check-floorplan=floorplan clock-report=clock_schedule hold-account=hold_account \
   macro-hold=macro_hold schedule-neighbors=schedule_neighbors vt-share=vt_share hold-margin=hold_margin \
-  xcheck=reset_xcheck scan-flush=scan_flush scan-ports=scan_ports spare-check=spare_cells
+  xcheck=reset_xcheck scan-flush=scan_flush scan-ports=scan_ports spare-check=spare_cells \
+  extra-gatesim=extra_gatesim
 
 # Release 1.0's layout, rebuilt from its tag (commit 76d24be) in a folder of its own, is the start of the frozen check of ports,
 # pin shapes and order and outline. Its stages are redone only when their inputs' content differs.
