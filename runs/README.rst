@@ -580,6 +580,15 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at both global routes of the route stage
      - 0
      - 23,611
+   * - ``extra-gatesim`` (extra benches on the netlists of 857ad15, 80c6d13)
+     - 4a9a7c5
+     - gate-level runs of both extra benches, 144 of 256 passed, each failure in the first 2.5 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

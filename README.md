@@ -272,6 +272,18 @@ the design description with `clk_core` at 0.909 ns, which `make
 grade-design` writes and `make ci` and `make signoff` build first, because
 the sign-off command runs every bench at that file's period.
 
+The sign-off command's gate-level check runs the main bench only. `make
+extra-gatesim`, an own check of `make signoff`, runs every run of the
+boundary and forward-off benches on the synthesized and the final netlist at
+0.909 and 1.0 ns, from three random starts and from all ones, with zero-delay
+cell models written from the kit's Liberty and the SRAM models of that check
+(`EXTRA_JOBS`, 8 by default). A netlist's build is redone only when the
+netlist, a bench file or a model changes. `make extra-gatesim-fail` sees it
+fail on a copy of the final netlist whose read decision ignores
+`CTRL.FORWARD_DISABLE`. On the build of 857ad15, 144 of 256 runs pass in 81 s
+on three cores, and every failure falls before the core reset has acted
+(run `extra-gatesim`, listed in `signoff/pending`).
+
 Other targets:
 
 | target | what it does |
@@ -279,7 +291,7 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages at the core period `CORE_PERIOD` (909 ps unless set), each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 11 ps, rerouting what it changes |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks at 1.1 GHz (`signoff-1100`) and the sign-off command and the hold margin at 1.0 GHz on the same layout (`signoff-1000`); each prints which own checks missed under a key listed in `signoff/pending` and which did not, and fails on an unlisted miss |
 | `make path-table` | the placed SS slack of the rows of the 1.1 GHz path table and every `clk_core` endpoint under zero, in both modes |
-| `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush`, `scan-ports`, `spare-check` | the project's own checks of targets that the sign-off command does not measure |
+| `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush`, `scan-ports`, `spare-check`, `extra-gatesim` | the project's own checks of targets that the sign-off command does not measure |
 | `make spare-check-fail`, `spare-example`, `spare-power` | the spare check seen to fail on a copy without the conflict cluster; the specification's worked change measured on the final database; the spares' share of the sign-off power |
 | `make route-checks` | the route stage's overflow count on eight good and bad inputs |
 | `make v1.0-layout`, `equivalence-1.0`, `pin-table` | release 1.0's layout rebuilt from commit 76d24be in `build/v1.0/src`; the synthesized netlist proved against release 1.0's RTL; the pin table `flow/pins_1.0.txt` written from release 1.0's layout |
@@ -320,20 +332,21 @@ testbench inside the sign-off command. `rumur` is needed only for
 
 - Release 2.0 is not released: the hand-off views of both grades, their chip
   sessions and the release bars follow in a later part.
-- The tests of `CTRL.FORWARD_DISABLE` (`wgu_forward_off_tb`) run on the RTL
-  in the sign-off command's coverage and mutant runs, not on the 2.0
-  netlists; the sign-off's gate-level check runs the main bench only.
+- The boundary and forward-off benches judge an output from their first
+  `clk_core` edge, before the core reset has acted, so on the 2.0 netlists
+  112 of their 256 gate-level runs fail in the first 2.5 ns (`make
+  extra-gatesim`, run `extra-gatesim`). Every boundary run fails from the
+  three random starts (`return_out` at cycle 1), and every forward-off run
+  from seed 3 (a `host_rsp` beat before the reset), on both netlists at both
+  periods. The RTL fails each of them from the same start. The sign-off
+  command runs both benches only in its coverage and mutant runs on the RTL,
+  where they passed (run `grade-1100-signoff`).
 - The benches' clocks apply 910 ps at the stated 0.909 ns (5 ps steps), which
   the sign-off command accepts within its 1%; the sustained bound is taken
   from the stated period (1,540 cycles, where 910 ps would give 1,538). The
   boundary and forward-off benches keep their old clock offsets, so their
   clock edges meet at 0.909 ns; none of their runs failed (run
   `bench-edges-1100`).
-- The boundary bench judges `return_out` from cycle 1, before the core reset
-  has acted, so from a random start (seed 3 on the final netlist, 4 of 6
-  seeds on the RTL) every run fails at cycle 1; the sign-off command runs
-  that bench only in its coverage and mutant runs on the RTL, where it passed
-  (run `bench-edges-1100`).
 - Two locked figures of the forward-off bench leave little room at 0.909 ns:
   the release share of 8 core cycles after the last acknowledge (one cycle of
   margin in `test=counters`) and `presetn` raised a fixed 0.4 ns after a core
