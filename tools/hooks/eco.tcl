@@ -7,13 +7,15 @@ proc open_routed_edits {} {
 proc route_edits {rules} {
   set result [follow_edits -detailed -extract_args [list -ext_model_file $rules]]
   puts "eco: routed edits [join [lmap {key value} $result {format "%s %s" $key $value}] {, }]"
-  # global overflow of the session is reported only, because detailed routing of the edits has to end clean
-  if {![dict exists $result violations]} {
-    error "eco: the routed edits gave no count of routing violations"
+  foreach key {violations edges} {
+    if {![dict exists $result $key]} {
+      error "eco: the routed edits gave no count of $key"
+    }
   }
   if {[dict get $result violations] > 0} {
     error "eco: the routed edits left [dict get $result violations] routing violations"
   }
+  return [dict get $result edges]
 }
 
 proc close_routed_edits {} {
