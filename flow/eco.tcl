@@ -128,7 +128,110 @@ set flavours {SL L R}
 set driver_sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
 set retune_error 4.0
 set retune_rounds 3
+source flow/route_checks.tcl
 source tools/hooks/eco.tcl
+
+# layers
+# The route stage leaves a share of each layer's tracks, and half of M3 at the gap mouths, to detailed routing
+# and to the edits of this stage. The edits are routed into that reserve, so their global routes count every
+# track. Counted against the route stage's shares, the detailed wires at the gap mouth of bank 0 already
+# overflow before any edit.
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+
+# An incremental route keeps the detailed wires of every net that it does not change, and at the gap mouth of
+# bank 0 these leave an edited net too few tracks, so an edit there can leave edges over. Every signal net whose guides cross a gcell at such an edge loses its wires and is routed again,
+# globally and then in detail, in a session of its own, which must leave no edge over. Clock nets keep their
+# wires, so that the tree and the macro clock schedule stay as tuned.
+set over_boxes {}
+proc collect_over_nets {} {
+  global block over_boxes
+  lappend over_boxes {*}[marker_boxes $block]
+  clear_route_markers
+}
+
+proc nets_through {boxes} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set crosses 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach over $boxes {
+        lassign $over x_min y_min x_max y_max
+        if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+          set crosses 1
+          break
+        }
+      }
+      if {$crosses} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Each round widens the boxes by one gcell on every side, so that the nets next to the edges over are routed
+# again too.
+set reroute_rounds 4
+set gcell_margin 570
+
+proc reroute_over_nets {stage} {
+  global block over_boxes build_dir min_route_layer max_route_layer reroute_rounds gcell_margin
+  if {[llength $over_boxes] == 0} {
+    puts "$stage: no gcell edge over capacity"
+    return 0
+  }
+  set rerouted {}
+  for {set round 1} {$round <= $reroute_rounds} {incr round} {
+    set boxes [lmap box [lsort -unique $over_boxes] {
+      lassign $box x_min y_min x_max y_max
+      list [expr {$x_min - $round * $gcell_margin}] [expr {$y_min - $round * $gcell_margin}] \
+        [expr {$x_max + $round * $gcell_margin}] [expr {$y_max + $round * $gcell_margin}]
+    }]
+    set nets [nets_through $boxes]
+    global_route -start_incremental
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    clear_route_markers
+    global_route -end_incremental
+    set rerouted [lsort -unique [concat $rerouted $nets]]
+    set left [marker_count $block]
+    puts "$stage reroute round $round: [llength $nets] signal nets near [llength $over_boxes] gcells, $left edges over"
+    if {$left == 0} {
+      break
+    }
+    lappend over_boxes {*}[marker_boxes $block]
+  }
+  check_edit_route $block "$stage reroute"
+  set drc_report $build_dir/reports/5_1_eco_reroute.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+    -verbose 1
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$violations > 0} {
+    error "$stage reroute: $violations routing violations, see $drc_report"
+  }
+  foreach name $rerouted {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "$stage reroute: $name has no wire"
+    }
+  }
+  puts "$stage: [llength $rerouted] nets routed again, no gcell edge over capacity"
+  set over_boxes {}
+  return 1
+}
 
 proc try_masters {pin driver receiver driver_masters receiver_masters} {
   set best [list [lindex [schedule_offsets $pin] 0] [[$driver getMaster] getName] [[$receiver getMaster] getName]]
@@ -154,6 +257,7 @@ foreach entry $scheduled {
   set start($pin) [schedule_offsets $pin]
   set start_masters($pin) "[[$driver getMaster] getName] [[$receiver getMaster] getName]"
 }
+clear_route_markers
 open_routed_edits
 for {set round 1} {$round <= $retune_rounds} {incr round} {
   set resized 0
@@ -193,11 +297,18 @@ for {set round 1} {$round <= $retune_rounds} {incr round} {
   if {$resized == 0} {
     break
   }
-  route_edits $platform_dir/rcx_patterns.rules
+  set edges [route_edits $platform_dir/rcx_patterns.rules]
+  puts "eco retune round $round: $edges gcell edges over capacity, [marker_count $block] marked"
+  collect_over_nets
   read_extraction 5_1_eco
   measure_means
 }
 close_routed_edits
+collect_over_nets
+if {[reroute_over_nets "eco retune"]} {
+  read_extraction 5_1_eco
+  measure_means
+}
 
 # report
 set report $build_dir/reports/5_1_eco.txt
@@ -236,8 +347,12 @@ timing_summary "eco clocks"
 # hold on the extraction
 # scan_en is freed, as in the earlier repairs, so that the shift paths into the scan inputs are repaired too.
 unset_case_analysis [get_ports scan_en]
+clear_route_markers
 with_hold_cells {repair_routed_hold $hold_margin_routed $platform_dir/rcx_patterns.rules}
 set_case_analysis 0 [get_ports scan_en]
+puts "eco hold repair: [marker_count $block] gcell edges over capacity marked"
+collect_over_nets
+reroute_over_nets "eco hold repair"
 set drc_report $build_dir/reports/5_1_eco_drc.rpt
 drt::check_drc -output_file $drc_report
 set file [open $drc_report]

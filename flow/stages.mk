@@ -1,6 +1,6 @@
 CTS_SCRIPTS := $(FLOW_COMMON) flow/cts.tcl tools/hooks/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_COMMON) flow/route.tcl flow/route_checks.tcl tools/hooks/route.tcl
-ECO_SCRIPTS := $(FLOW_COMMON) flow/eco.tcl tools/hooks/eco.tcl
+ECO_SCRIPTS := $(FLOW_COMMON) flow/eco.tcl flow/route_checks.tcl tools/hooks/eco.tcl
 FINISH_SCRIPTS := $(FLOW_COMMON) flow/finish.tcl
 
 .PHONY: cts route eco finish clock-report hold-account macro-hold vt-share

@@ -580,6 +580,15 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at both global routes of the route stage
      - 0
      - 23,611
+   * - ``eco-route-2.0`` (ECO stage routes judged, every track counted)
+     - 4a9a7c5
+     - ECO stage and finish on the route stage of 857ad15, unchanged
+     - +19.2 (ECO stage)
+     - 0
+     - +13.8 (ECO stage)
+     - 0 at every global route of the route and ECO stages, after 187 nets were routed again
+     - 0
+     - 23,644 (final)
    * - ``extra-gatesim`` (extra benches on the netlists of 857ad15, 80c6d13)
      - 4a9a7c5
      - gate-level runs of both extra benches, 144 of 256 passed, each failure in the first 2.5 ns

@@ -54,8 +54,52 @@ foreach {name report log expected} $cases {
     incr failed
   }
 }
+
+# markers of the ECO stage's incremental routes, on a block of their own
+read_lef [file join [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}] \
+  lef asap7_tech_1x_201209.lef]
+set db [ord::get_db]
+set chip [odb::dbChip_create $db [$db getTech]]
+set block [odb::dbBlock_create $chip checks]
+proc add_markers {block kind count} {
+  set category [$block findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    set category [odb::dbMarkerCategory_createOrReplace $block "Global route"]
+  }
+  set sub [odb::dbMarkerCategory_createOrReplace $category $kind]
+  for {set i 0} {$i < $count} {incr i} {
+    odb::dbMarker_create $sub
+  }
+}
+proc edit_route_result {block edges} {
+  if {[catch {check_edit_route $block "eco hold repair" $edges} message]} {
+    return "error: $message"
+  }
+  return pass
+}
+
+set marker_cases {}
+lappend marker_cases "no markers" [edit_route_result $block 0] pass
+lappend marker_cases "route gives one edge, no markers" [edit_route_result $block 1] \
+  "error: eco hold repair: 1 gcell edges over capacity after the incremental route"
+add_markers $block "Vertical congestion" 2
+add_markers $block "Horizontal congestion" 1
+lappend marker_cases "three markers in two kinds" [edit_route_result $block 0] \
+  "error: eco hold repair: 3 gcell edges over capacity after the incremental route"
+clear_route_markers_of $block
+lappend marker_cases "markers cleared" [edit_route_result $block 0] pass
+foreach {name got expected} $marker_cases {
+  if {$got eq $expected} {
+    puts "route checks: $name gives $got, as expected"
+  } else {
+    puts "route checks: $name gives $got, expected $expected"
+    incr failed
+  }
+}
+
+set total [expr {[llength $cases] / 4 + [llength $marker_cases] / 3}]
 if {$failed > 0} {
-  puts "route checks: $failed of [expr {[llength $cases] / 4}] cases wrong"
+  puts "route checks: $failed of $total cases wrong"
   exit 1
 }
-puts "route checks: all [expr {[llength $cases] / 4}] cases right"
+puts "route checks: all $total cases right"
