@@ -1,11 +1,15 @@
 source flow/settings.tcl
+source flow/view_common.tcl
 set view_mode [setting VIEW_MODE func]
 set view_corner [setting VIEW_CORNER ss]
+set scene ${view_grade}_${view_mode}_$view_corner
 set views $build_dir/views
 set top_file [setting VIEW_TOP $build_dir/views_chip/${design}_top.v]
-set model_file [setting VIEW_MODEL $views/${design}_${view_mode}_$view_corner.lib]
-set sdc_file $views/${design}_${view_mode}_$view_corner.sdc
-set result_file [setting VIEW_RESULT $build_dir/views_chip/${view_mode}_${view_corner}_model.txt]
+set model_file [setting VIEW_MODEL $views/${design}_$scene.lib]
+set sdc_file $views/${design}_$scene.sdc
+set result_file [setting VIEW_RESULT $build_dir/views_chip/${scene}_model.txt]
+# The hand-off constraints must stand alone, so the grade's period is not left in the environment.
+unset ::env(CORE_PERIOD)
 
 # kit libraries of the corner alone, and the block's model
 define_corners $view_corner
@@ -61,5 +65,12 @@ foreach port [get_ports *] {
   puts $file "[get_full_name $port] [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
   incr ports
 }
+
+# clock latencies through the model's clock tree arcs, and the loads of the test controls
+# The tree arcs are nominal and the timer adds them without derates, so the latencies are taken with the
+# derates off, as in flat timing.
+unset_timing_derate
+write_clock_latencies $file -include_internal_latency
+write_port_loads $file $test_ports
 close $file
-puts "chip: model [file tail $model_file] in ${design}_top, $view_mode at $view_corner, $ports ports in $result_file"
+puts "chip: model [file tail $model_file] in ${design}_top, grade $view_grade, $view_mode at $view_corner, $ports ports in $result_file"

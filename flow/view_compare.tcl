@@ -1,5 +1,6 @@
 source flow/settings.tcl
-set chip_dir $build_dir/views_chip
+source flow/view_common.tcl
+set chip_dir [setting VIEW_CHIP_DIR $build_dir/views_chip]
 set format [setting VIEW_FORMAT text]
 set modes [setting VIEW_MODES {func shift}]
 set replaced [setting VIEW_REPLACED ""]
@@ -24,41 +25,77 @@ set group_checks {resets input_setup}
 # The model gives each input its whole port net as one capacitance at the pin, where flat timing sees part
 # of it behind the wire's resistance, so a driver at the pin is late by up to 9 ps at SS. Inputs are
 # allowed that and the interpolation of the tables, outputs only the clock pins' share and the
-# interpolation.
-set bounds {input 10.0 output 3.0}
+# interpolation. A clock pin's latency reaches every clock to output whole, so it has the output bound.
+set bounds {input 10.0 output 3.0 latency 3.0}
 
-# slacks by port: direction, setup, hold
-proc read_slacks {file_name} {
-  set slacks [dict create]
+# The same lumped load makes the model's input hold optimistic. The chip times hold at the block's inputs
+# with this margin, so the comparison holds the model to it.
+set hold_optimism 5.0
+
+# The test controls are held by case analysis in both modes, so neither side times them, and their load
+# is compared instead (fF).
+set load_bound 0.05
+
+# boundary record of one session: port slacks, clock latencies and loads
+proc read_record {file_name} {
+  set record [dict create ports {} latency {} load {}]
   set file [open $file_name]
   while {[gets $file line] >= 0} {
-    if {![regexp {^(\S+) (input|output) (\S+) (\S+)$} $line -> port direction setup hold]} {
+    if {[regexp {^latency (\S+) (rise|fall) (\S+) (\S+)$} $line -> clock edge early late]} {
+      dict set record latency $clock $edge [list $early $late]
+    } elseif {[regexp {^load (\S+) (\S+) (\S+)$} $line -> port low high]} {
+      dict set record load $port [list $low $high]
+    } elseif {[regexp {^(\S+) (input|output) (\S+) (\S+)$} $line -> port direction setup hold]} {
+      dict set record ports $port [list $direction $setup $hold]
+    } else {
       error "compare: line not understood in $file_name: $line"
     }
-    dict set slacks $port [list $direction $setup $hold]
   }
   close $file
-  if {[dict size $slacks] == 0} {
-    error "compare: no ports in $file_name"
+  foreach part {ports latency load} {
+    if {[dict size [dict get $record $part]] == 0} {
+      error "compare: no $part in $file_name"
+    }
   }
-  return $slacks
+  return $record
 }
 
 set results [dict create]
 set largest_at [dict create]
+set clock_results {}
+set load_results {}
 set misses {}
 foreach mode $modes {
   foreach corner $corners {
-    set key ${mode}_$corner
+    set key ${view_grade}_${mode}_$corner
     set model_file $chip_dir/${key}_model.txt
     if {$replaced ne "" && [lindex $replaced 0] eq $key} {
       set model_file [lindex $replaced 1]
     }
-    set model [read_slacks $model_file]
-    set flat [read_slacks $chip_dir/${key}_flat.txt]
+    set model_record [read_record $model_file]
+    set flat_record [read_record $chip_dir/${key}_flat.txt]
+    set model [dict get $model_record ports]
+    set flat [dict get $flat_record ports]
     if {[lsort [dict keys $model]] ne [lsort [dict keys $flat]]} {
       lappend misses "$key: the model and the netlist have different ports"
       continue
+    }
+
+    # every port is in a group, is a clock pin or is a test control
+    set clock_pins [lsort [dict keys [dict get $flat_record latency]]]
+    if {$clock_pins ne [lsort [dict keys [dict get $model_record latency]]]} {
+      lappend misses "$key: clocks [lsort [dict keys [dict get $model_record latency]]] in the model, $clock_pins flat"
+    }
+    dict for {port entry} $model {
+      set member [expr {$port in $clock_pins || $port in $test_ports}]
+      dict for {group patterns} $groups {
+        foreach pattern $patterns {
+          set member [expr {$member || [string match $pattern $port]}]
+        }
+      }
+      if {!$member} {
+        lappend misses "$key $port: in no group"
+      }
     }
 
     dict for {group patterns} $groups {
@@ -72,6 +109,8 @@ foreach mode $modes {
         set worst_flat ""
         set largest 0.0
         set largest_port ""
+        set optimism 0.0
+        set optimism_port ""
         dict for {port model_entry} $model {
           set member 0
           foreach pattern $patterns {
@@ -98,6 +137,10 @@ foreach mode $modes {
             set largest [expr {$model_slack - $flat_slack}]
             set largest_port $port
           }
+          if {$model_slack - $flat_slack > $optimism} {
+            set optimism [expr {$model_slack - $flat_slack}]
+            set optimism_port $port
+          }
         }
         if {$worst_model eq ""} {
           lappend misses "$key $group $label: no timed port"
@@ -109,18 +152,71 @@ foreach mode $modes {
           lappend misses [format "%s %s %s: model %.1f ps, flat %.1f ps, port %s off by %.1f ps, bound %.0f ps" \
             $key $group $label $worst_model $worst_flat $largest_port $largest $bound]
         }
+        if {$check eq "input_hold" && ($difference > $hold_optimism || $optimism > $hold_optimism)} {
+          lappend misses [format "%s %s input hold optimism: model %.1f ps, flat %.1f ps, port %s %.1f ps optimistic, bound %.0f ps" \
+            $key $group $worst_model $worst_flat $optimism_port $optimism $hold_optimism]
+        }
         dict set results $mode $corner_tag($corner) $group $check [list $worst_model $worst_flat $difference]
         if {abs($largest) >= abs([lindex [dict get $largest_at $mode $corner_tag($corner) $group] 0])} {
           dict set largest_at $mode $corner_tag($corner) $group [list $largest $largest_port]
         }
       }
     }
+
+    # clock latencies, earliest and latest of each edge
+    set bound [dict get $bounds latency]
+    foreach clock $clock_pins {
+      if {![dict exists $model_record latency $clock]} {
+        continue
+      }
+      set cells [list $mode $corner_tag($corner) $clock]
+      foreach edge {rise fall} {
+        foreach side {0 1} label {earliest latest} {
+          set model_latency [lindex [dict get $model_record latency $clock $edge] $side]
+          set flat_latency [lindex [dict get $flat_record latency $clock $edge] $side]
+          set difference [expr {$model_latency - $flat_latency}]
+          if {abs($difference) > $bound} {
+            lappend misses [format "%s %s %s %s: model %.1f ps, flat %.1f ps, off by %.1f ps, bound %.0f ps" \
+              $key $clock $label $edge $model_latency $flat_latency $difference $bound]
+          }
+          lappend cells [format "%.1f / %.1f (%+.1f)" $model_latency $flat_latency $difference]
+        }
+      }
+      lappend clock_results $cells
+    }
+
+    # test controls, untimed on both sides and with the same load
+    foreach port $test_ports {
+      set model_entry [dict get $model $port]
+      set flat_entry [dict get $flat $port]
+      if {[lrange $model_entry 1 2] ne {INF INF} || [lrange $flat_entry 1 2] ne {INF INF}} {
+        lappend misses "$key $port: timed (model [lrange $model_entry 1 2], flat [lrange $flat_entry 1 2]),\
+          where the constraints hold it by case analysis"
+      }
+      if {![dict exists $model_record load $port] || ![dict exists $flat_record load $port]} {
+        lappend misses "$key $port: no load"
+        continue
+      }
+      set cells [list $mode $corner_tag($corner) $port]
+      foreach side {0 1} label {smallest largest} {
+        set model_load [lindex [dict get $model_record load $port] $side]
+        set flat_load [lindex [dict get $flat_record load $port] $side]
+        set difference [expr {$model_load - $flat_load}]
+        if {abs($difference) > $load_bound} {
+          lappend misses [format "%s %s %s load: model %.3f fF, flat %.3f fF, bound %.2f fF" \
+            $key $port $label $model_load $flat_load $load_bound]
+        }
+        lappend cells [format "%.2f / %.2f (%+.2f)" $model_load $flat_load $difference]
+      }
+      lappend cells "untimed in both"
+      lappend load_results $cells
+    }
   }
 }
 
-# table
+# tables
 # Each check gives the worst slack of the group in the model and flat, and their difference, which at an
-# output is that of the clock to output.
+# output is that of the clock to output. Clock latencies are taken with the derates off.
 set headings [concat {mode corner ports} [lmap {check setting} $checks {lindex $setting 2}] {"largest at one port"}]
 set lines {}
 dict for {mode by_corner} $results {
@@ -140,18 +236,20 @@ dict for {mode by_corner} $results {
     }
   }
 }
+set clock_headings {mode corner clock "earliest, rise" "latest, rise" "earliest, fall" "latest, fall"}
+set load_headings {mode corner pin "smallest load (fF)" "largest load (fF)" timing}
 
-if {$format eq "rst"} {
-  set channel stderr
+proc rst_table {headings rows groups} {
   puts ".. list-table::"
   puts "   :header-rows: 1"
   puts ""
-  foreach cells [linsert $lines 0 $headings] {
+  foreach cells [linsert $rows 0 $headings] {
     set first 1
     foreach cell $cells {
-      if {[dict exists $groups $cell]} {
+      if {$cells eq $headings} {
+      } elseif {[dict exists $groups $cell]} {
         set cell [join [lmap pattern [dict get $groups $cell] {string cat ``$pattern``}] ", "]
-      } elseif {$cell in {func shift}} {
+      } elseif {[regexp {^[a-z_]+$} $cell]} {
         set cell "``$cell``"
       } elseif {$cell eq "-"} {
         set cell "\\-"
@@ -160,6 +258,14 @@ if {$format eq "rst"} {
       set first 0
     }
   }
+  puts ""
+}
+
+if {$format eq "rst"} {
+  set channel stderr
+  rst_table $headings $lines $groups
+  rst_table $clock_headings $clock_results {}
+  rst_table $load_headings $load_results {}
 } else {
   set channel stdout
   set layout "%-6s %-6s %-9s %-24s %-24s %-24s %-24s %s"
@@ -167,13 +273,28 @@ if {$format eq "rst"} {
   foreach cells $lines {
     puts [format $layout {*}$cells]
   }
+  puts ""
+  set layout "%-6s %-6s %-9s %-24s %-24s %-24s %s"
+  puts [format $layout {*}$clock_headings]
+  foreach cells $clock_results {
+    puts [format $layout {*}$cells]
+  }
+  puts ""
+  set layout "%-6s %-6s %-9s %-24s %-24s %s"
+  puts [format $layout {*}$load_headings]
+  foreach cells $load_results {
+    puts [format $layout {*}$cells]
+  }
 }
 
 foreach miss $misses {
   puts $channel "MISS $miss"
 }
-puts $channel [format "compare: %d groups in %d scenes, model / flat (difference) in ps, bounds %.0f ps at inputs and %.0f ps at outputs, %d misses" \
-  [llength $lines] [expr {[llength $lines] / [dict size $groups]}] [dict get $bounds input] [dict get $bounds output] [llength $misses]]
+puts $channel [format "compare: grade %s (clk_core %d ps), %d groups, %d clocks and %d test controls in %d scenes,\
+  model / flat (difference) in ps, bounds %.0f ps at inputs, %.0f ps at outputs and clock latencies,\
+  %.0f ps of input hold optimism, %d misses" $view_grade $core_period [llength $lines] \
+  [expr {[llength $clock_results] / 4}] [expr {[llength $load_results] / 4}] [expr {[llength $lines] / [dict size $groups]}] \
+  [dict get $bounds input] [dict get $bounds output] $hold_optimism [llength $misses]]
 if {[llength $misses] > 0} {
   exit 1
 }

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/view_common.tcl
 set view_mode [setting VIEW_MODE func]
 set view_corner [setting VIEW_CORNER ss]
 
@@ -10,7 +11,7 @@ set sdc_file [setting VIEW_SDC $build_dir/views_model_$view_mode.sdc]
 source flow/setup.tcl
 set block [ord::get_db_block]
 set spef_file $build_dir/views/${design}_$view_corner.spef
-set library_name ${design}_${view_mode}_$view_corner
+set library_name ${design}_${view_grade}_${view_mode}_$view_corner
 set lib_file $build_dir/views/$library_name.lib
 
 # timing on the routed tree

@@ -1,14 +1,19 @@
 source flow/settings.tcl
+source flow/view_common.tcl
 set view_mode [setting VIEW_MODE func]
 set view_corner [setting VIEW_CORNER ss]
+set scene ${view_grade}_${view_mode}_$view_corner
 set corners [list $view_corner]
 set netlist [setting NETLIST $build_dir/views/$design.v]
-set sdc_file [setting VIEW_SDC $build_dir/views/${design}_${view_mode}_$view_corner.sdc]
+set sdc_file [setting VIEW_SDC $build_dir/views/${design}_$scene.sdc]
+
+# The hand-off constraints must stand alone, so the grade's period is not left in the environment.
+unset ::env(CORE_PERIOD)
 source flow/setup.tcl
 set spef_file $build_dir/views/${design}_$view_corner.spef
-set record_file $build_dir/view_sdc_${view_mode}_$view_corner.ports
-set result_file $build_dir/view_sdc_check_${view_mode}_$view_corner.txt
-set flat_file $build_dir/views_chip/${view_mode}_${view_corner}_flat.txt
+set record_file $build_dir/view_sdc_$scene.ports
+set result_file $build_dir/view_sdc_check_$scene.txt
+set flat_file $build_dir/views_chip/${scene}_flat.txt
 
 # hand-off constraints on the routed netlist
 set real_clocks {}
@@ -101,6 +106,13 @@ set file [open $flat_file w]
 foreach port [get_ports *] {
   puts $file "[get_full_name $port] [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
 }
+
+# clock latencies and the loads of the test controls
+# The model's clock tree arcs are nominal, and the timer adds them to the latency without derates, so the
+# latencies of both sides are taken with the derates off.
+unset_timing_derate
+write_clock_latencies $file {}
+write_port_loads $file $test_ports
 close $file
 
 set file [open $result_file w]
