@@ -10,8 +10,10 @@ and physical plan in *Specification of the write-group unit*.
 
 The figures of these notes are from the release 1.0 layout, run
 ``release-1.0`` (commit 6376c5c), unless another run is named. Section
-`Release 1.1`_ gives what changed for the chip with release 1.1, and
-`Release 1.1.1`_ what changed with release 1.1.1.
+`Release 1.1`_ gives what changed for the chip with release 1.1,
+`Release 1.1.1`_ what changed with release 1.1.1, `Release 1.2`_ what
+changed with release 1.2, and `Release 2.0`_ the two speed grades of release
+2.0 with their figures.
 
 Outline and layers
 ------------------
@@ -389,7 +391,10 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/wgu/views/`` from the
 final routed database and from the netlist and GDS of the finish stage, and
-each target can also be run alone. A target is redone only when the content
+each target can also be run alone. The timing models and the hand-off
+constraints follow the ``clk_core`` period, so they are written for each
+speed grade and carry its name (``1100`` or ``1000``, see `Release 2.0`_).
+The LEF, SPEF, netlist, schedule and GDS serve both grades. A target is redone only when the content
 of its inputs changes. Every view is checked as it is written, and a failed
 check, a crash or an error message in its log (``build/wgu/view_*.log``)
 stops the target and leaves no view behind.
@@ -416,9 +421,10 @@ run ``release-1.0`` and from their logs, unless another run is named.
      - ``views-spef``
      - each of the 89,167 routed nets in the file with a capacitance, and no
        net without a wire but a port that nothing reads (``apb_addr[1:0]``)
-   * - Liberty, both modes at SS and FF
-     - ``wgu_func_ss.lib``, ``wgu_func_ff.lib``, ``wgu_shift_ss.lib``,
-       ``wgu_shift_ff.lib``
+   * - Liberty, both modes at SS and FF, for each grade
+     - ``wgu_1100_func_ss.lib``, ``wgu_1100_func_ff.lib``,
+       ``wgu_1100_shift_ss.lib``, ``wgu_1100_shift_ff.lib``, and the same
+       with ``1000``
      - ``views-liberty``
      - written in a session that holds its own corner alone (0.63 V and
        100 C, or 0.77 V and 0 C), one pin for each port, the three clocks
@@ -429,9 +435,10 @@ run ``release-1.0`` and from their logs, unless another run is named.
      - ``views-netlist``
      - linked against the kit's cells and macros by the constraint check
        below (87,078 cells, 1,726 ports)
-   * - SDC, both modes at SS and FF
-     - ``wgu_func_ss.sdc``, ``wgu_func_ff.sdc``, ``wgu_shift_ss.sdc``,
-       ``wgu_shift_ff.sdc``
+   * - SDC, both modes at SS and FF, for each grade
+     - ``wgu_1100_func_ss.sdc``, ``wgu_1100_func_ff.sdc``,
+       ``wgu_1100_shift_ss.sdc``, ``wgu_1100_shift_ff.sdc``, and the same
+       with ``1000``
      - ``views-sdc``
      - read back on the netlist with the SPEF of its corner, every port
        with the setup and hold slack that the committed constraints give on
@@ -447,7 +454,8 @@ run ``release-1.0`` and from their logs, unless another run is named.
      - one top cell ``wgu`` whose outline is the die, and no empty cell but
        the SRAM and register file masters (251 cells)
 
-``make views`` also runs the chip session of ``make views-check`` (see
+``make views`` also runs the chip sessions of both grades, which ``make
+views-check`` runs alone (see
 `Chip session`_).
 
 The GDS is the merged layout, in which the SRAM and register file macros are
@@ -588,9 +596,12 @@ The committed constraints in ``constraints/`` stay the sign-off input. They
 place each budget against a register of the block's own tree at the mean
 register arrival, through procedures of the sign-off command, and cannot be
 read without it. ``flow/view_sdc.tcl`` translates them into one file for each
-mode and corner, because the latencies differ between the corners. Each file
-says in its first lines that it is generated, by which script and from which
-database.
+grade, mode and corner, because the latencies differ between the corners and
+the ``clk_core`` period between the grades. The grade's period is written in
+as a number in place of the variable ``CORE_PERIOD``, and the SDC check and
+the chip session read each file with that variable unset, so the files need
+no environment. Each file says in its first lines that it is generated, by
+which script, from which database, and for which grade.
 
 In the hand-off constraints every budget counts from a virtual clock at the
 far end (``clk_core_far``, ``clk_media_far``, ``pclk_far``) with the period
@@ -682,9 +693,18 @@ port group it takes the worst input setup, input hold, output setup and
 output hold slack of the model and of flat timing, and it compares every port
 alone as well. At an output the difference is that of the clock to output.
 The reset pins (``rst_*`` and ``presetn``) form a group with the input setup
-check alone, because their bound has no hold check. The clock pins and
-``test_mode`` belong to no group, and ``scan_en`` has no timed path in
-either, so none of them is compared.
+check alone, because their bound has no hold check.
+
+The clock pins are compared by their latency, the earliest and latest
+arrival of each edge at the block's sinks, counted from the input of the
+top's driver. In the chip session it runs through the model's clock tree
+arcs, and in flat timing through the block's tree to every register and
+macro clock pin. The tree arcs are written without derates, and the timer
+adds them to the pin's latency without the chip's derates, so both sides are
+taken with the derates off. ``scan_en`` and ``test_mode`` are held by case
+analysis in both modes, so neither side times them, and they are compared by
+their load, which must be untimed on both sides and equal within 0.05 fF. A
+port that is in no group, is no clock pin and no test control is a miss.
 
 Flat timing is taken on the block alone, whose ports are those of the top.
 In a trial of run ``views-handoff``, read into the top as a hierarchy, the
@@ -692,7 +712,10 @@ port nets of the SPEF lost their resistance at the boundary, which moved the
 hold slack of ``apb_enable`` by 14.1 ps (``func`` at SS).
 
 The comparison fails on a difference of more than 10 ps at an input or 3 ps
-at an output, in a group's worst slack or at any one port. The bounds are
+at an output or in a clock latency, in a group's worst slack or at any one
+port, and on more than 5 ps of input hold optimism, where the model reads
+more hold slack at an input than flat timing (see `Input hold at the
+block's inputs`_). The bounds are
 sized from the two ways in which a Liberty model of the block differs from
 flat timing by construction.
 
@@ -719,6 +742,8 @@ have, such as the driving cell counted into the arcs, delay arcs written with
 the derates, which the chip would then apply twice (5% of the shortest clock
 to output, 127.8 ps at FF, is 6.4 ps), or a wrong corner. A later layout with
 longer input nets can need the input bound raised by the same reasoning.
+A clock pin's latency reaches every clock-to-output arc whole, so it has the
+output bound.
 
 Run ``views-reset-bound``, which wrote the views of the release layout
 again with the reset arcs of `Timing models`_, gave the table below (model /
@@ -945,7 +970,13 @@ the setup arc of ``host_wr_valid`` in the ``func`` model at SS), times it in
 the chip session and passes only when the comparison fails on that port's
 group. In run ``release-1.0`` it gave "MISS func_ss host_* input setup:
 model 90.5 ps, flat 90.8 ps, port host_wr_valid off by -30.0 ps, bound
-10 ps" and exit 1 from the comparison, so the target passed.
+10 ps" and exit 1 from the comparison, so the target passed. Two further
+targets do the same for the new checks: ``make views-check-shifted-latency``
+moves the latest clock tree arc of ``clk_core`` by 5 ps, and ``make
+views-check-shifted-hold`` moves the hold arc of ``host_wr_valid`` by
+-6 ps, which stays inside the 10 ps input bound and must fail the hold
+optimism bound. Each of the three passes only when the comparison fails with
+its own miss and no other (run ``views-2.0``, grade 1100).
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -969,7 +1000,12 @@ latency in their reset arcs ("MISS func_ss resets input setup: model
 874.5 ps, flat 757.2 ps, port rst_media_n off by 117.3 ps, bound 10 ps"), and
 in run ``views-reset-bound`` on that ``func`` model at SS timed again in
 place of the new one. The models of the ``shift`` mode run through the same
-checks as those of ``func``, which were not made to fail again.
+checks as those of ``func``, which were not made to fail again. In run
+``views-2.0`` the comparison failed on the clock latency and the hold
+optimism through the two targets above, on a model whose ``test_mode`` pin
+was made 0.1 fF heavier, on a flat record with ``test_mode`` timed and on one
+with a port of no group, and the SDC check failed on a hand-off file with
+``CORE_PERIOD`` put back.
 
 Not checked are the views in tools other than the layout tool, the LEF in a
 chip router and the GDS in a chip's merge.
@@ -1199,6 +1235,361 @@ an input (``apb_addr[11]``) and 0.9 ps at an output, as in release 1.1.1.
 The clock trees and their arrivals are those of release 1.1.1, since the
 change moves no clock pin.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer release of the block, sold at two
+``clk_core`` grades from one layout. Its ports, pin shapes, pin order, die
+and core are those of releases 1.0 to 1.2, so it takes their place in the
+chip. The layout is that of commit 857ad15, which run
+``grade-1100-signoff`` signed off at both grades on a clean checkout of
+6c2a751. The figures of this section are from run ``views-2.0``, ``make
+views`` with the flow of commit db69ea9 on that layout, unless another run
+is named.
+
+Speed grades
+~~~~~~~~~~~~
+
+A part that meets 1.1 GHz is sold at either grade, so both grades are signed
+off on the one database. The chip takes the timing models and hand-off
+constraints of the grade that it runs at. ``clk_media``, ``pclk`` and scan
+shift are the same in both grades, and so are the LEF, SPEF, netlist, skew
+schedule and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - setup uncertainty
+     - sign-off configuration
+     - timing models and hand-off constraints
+   * - 1100
+     - 909 ps (1.1 GHz)
+     - 27.3 ps
+     - ``wgu_1100``
+     - ``wgu_1100_func_ss.lib`` to ``wgu_1100_shift_ff.sdc``
+   * - 1000
+     - 1,000 ps (1.0 GHz)
+     - 30.0 ps
+     - ``wgu``
+     - ``wgu_1000_func_ss.lib`` to ``wgu_1000_shift_ff.sdc``
+
+Every bound of one core period follows the grade: the crossings between
+``clk_core`` and the other two clocks in both modes and the reset pins in
+``func`` are bounded to 909 ps in grade 1100 (see *Specification of the
+write-group unit*, section Speed grades). The hand-off constraints of each
+grade carry these bounds and their own period. Apart from its crossing
+bounds, the shift mode is the same in both grades.
+
+Port budgets at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets outside the block are those of `Port budgets`_ in picoseconds at
+both grades, because the neighbours' own paths do not get faster. At 909 ps
+the block keeps what is left of the ``clk_core`` period, 88.3 ps less than
+at 1,000 ps for a path whose delay does not change. The table gives each
+port class's budget in ``func`` and the window that remains inside the block
+at 909 ps, the period less the setup uncertainty and the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget, input / output
+     - inside the block at 909 ps, input / output
+   * - host write, read request, response, completion
+     - ``clk_core``, 909 ps
+     - 400 / 450 ps
+     - 481.7 / 431.7 ps
+   * - ``return_in``, ``return_out``
+     - ``clk_core``, 909 ps
+     - 500 / 500 ps
+     - 381.7 / 381.7 ps
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk_core``, 909 ps
+     - 400 / 400 ps
+     - 481.7 / 481.7 ps
+   * - media write, read request, acknowledge
+     - ``clk_media``, 1,250 ps
+     - 550 / 550 ps
+     - 662.5 / 662.5 ps
+   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``clk_media``, 1,250 ps
+     - 500 / 500 ps
+     - 712.5 / 712.5 ps
+   * - APB, ``scan_in[19:18]``, ``scan_out[19:18]``
+     - ``pclk``, 10 ns
+     - 4.0 / 4.0 ns
+     - 5.7 / 5.7 ns
+
+The return bus still passes through two ``clk_core`` register stages, so
+``return_out`` follows ``return_in`` by exactly two cycles, 1,818 ps in
+grade 1100 and 2,000 ps in grade 1000, with 500 ps budgeted at each edge
+against the mean register arrival. From a return input the block's own path
+has about 310 ps once the register's setup, the late reference and early
+capture and the spread of the port registers are taken off (specification,
+section Speed grades). In grade 1100 the worst ``clk_core`` input group
+leaves 34.9 ps of setup slack at SS (``host_*``) and the worst output group
+78.7 ps (``scan_*``), in the chip session below.
+
+Clock latencies
+~~~~~~~~~~~~~~~
+
+The trees are the same at both grades. The table gives their arrivals in
+the clock report of the layout (``make clock-report`` on the database after
+the ECO stage, with extracted parasitics, midway between early and late, in
+ps), which run ``views-2.0`` ran again for the skew schedule. The chip's
+tree must bring its registers at the far end of each interface to the port
+registers' mean of that clock at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - mean
+     - latest
+     - port registers' mean
+     - far-end source latency, early / late
+   * - ``clk_core``
+     - SS
+     - 16,531
+     - 257.0
+     - 298.1
+     - 256.4
+     - 236.315 / 277.645
+   * - ``clk_core``
+     - FF
+     - 16,531
+     - 159.5
+     - 190.0
+     - 163.0
+     - 146.942 / 172.083
+   * - ``clk_media``
+     - SS
+     - 1,792
+     - 158.9
+     - 180.0
+     - 163.0
+     - 145.960 / 171.845
+   * - ``clk_media``
+     - FF
+     - 1,792
+     - 97.6
+     - 115.1
+     - 103.6
+     - 90.402 / 104.868
+   * - ``pclk``
+     - SS
+     - 241
+     - 109.7
+     - 122.4
+     - 108.9
+     - 101.405 / 117.890
+   * - ``pclk``
+     - FF
+     - 241
+     - 67.3
+     - 76.3
+     - 69.6
+     - 61.896 / 72.297
+
+The last column is the source latency of the far-end clocks in the hand-off
+constraints of both grades, the early and late arrival of the register
+nearest the mean register arrival (see `Hand-off constraints`_). Through
+the models' clock tree arcs the chip sessions read the earliest and latest
+latency of each clock, without derates and from the input of the
+``BUFx4_ASAP7_75t_R`` before the pin, within 0.7 ps of flat timing (see
+`Chip sessions`_).
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their clocks and ports, and the five registers that release
+2.0 adds over release 1.1.1 lengthen five of them by one flop each. The scan shift simulation
+of the final netlist, with the command of ``make scan-flush``, counted the
+lengths below in run ``views-2.0`` ("SCAN PASS: 20 chains, 18402 flops"), the
+total that the sign-off of run ``grade-1100-signoff`` counted too. Test patterns for release
+2.0 must be built from its own netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+   * - 0 to 2
+     - ``clk_core``
+     - 1,025
+   * - 3 to 15
+     - ``clk_core``
+     - 1,024
+   * - 16, 17
+     - ``clk_media``
+     - 890
+   * - 18
+     - ``pclk``
+     - 118
+   * - 19
+     - ``pclk``
+     - 117
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are planned and placed as in release 1.1.1, and none is used. The
+layout holds 918 spare and tie cells in 54 clusters (13 spares and 4 ties
+each) on 122.8 um2, and every register is within 34.3 um of a spare of each
+kind, against the 40 um of the specification (``make spare-check`` on the
+layout in run ``views-2.0``). The 162 spare flops are sinks of the clock
+trees, which the arrivals above include, and are on no chain. A later
+change of function in the metal layers alone can use them as release 1.2
+did.
+
+Forwarding off in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL`` bit 1, ``FORWARD_DISABLE``, is part of the RTL in release 2.0, with
+the function that release 1.2 made in the metal layers (see *Interface of
+the write-group unit*, section Forwarding off). Its reset value, its
+read-back and what it does at the ports are those of release 1.2, and the
+two timing changes of its logic were proved equal to release 1.2 at every
+output (*Design review*, section Review of the
+release 2.0 RTL changes). Software written for release 1.2 runs unchanged,
+and the controller must still make an acknowledged write visible to every
+later read. The function is in the base layers, so release 2.0 has no metal
+change, and its netlist and views hold the bit's logic like any other.
+
+Chip sessions
+~~~~~~~~~~~~~
+
+The chip sessions of both grades gave the tables below (model / flat, with
+the difference, in ps), with no miss. Grade 1100:
+
+.. code-block:: text
+
+   mode   corner ports     input setup              input hold               output setup             output hold              largest at one port
+   func   SS     host_*    34.9 / 35.0 (-0.1)       64.5 / 64.3 (+0.2)       123.7 / 123.8 (-0.1)     66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
+   func   SS     return_*  106.4 / 106.4 (-0.1)     70.0 / 66.7 (+3.3)       138.9 / 139.3 (-0.3)     50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
+   func   SS     media_*   440.8 / 440.7 (+0.1)     78.5 / 78.7 (-0.2)       373.4 / 374.1 (-0.7)     79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
+   func   SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
+   func   SS     scan_*    81.4 / 81.3 (+0.1)       49.4 / 49.6 (-0.2)       78.7 / 79.2 (-0.5)       137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
+   func   SS     resets    568.8 / 568.9 (-0.1)     -                        -                        -                        -0.6 (rst_media_n)
+   func   FF     host_*    245.7 / 245.8 (-0.1)     17.2 / 17.0 (+0.2)       270.4 / 270.4 (-0.0)     26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
+   func   FF     return_*  253.4 / 253.6 (-0.1)     17.3 / 15.6 (+1.7)       254.4 / 255.0 (-0.5)     18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
+   func   FF     media_*   563.3 / 563.2 (+0.2)     23.5 / 23.8 (-0.3)       515.9 / 516.5 (-0.6)     36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
+   func   FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
+   func   FF     scan_*    272.1 / 272.0 (+0.1)     26.4 / 26.5 (-0.1)       271.2 / 271.5 (-0.3)     56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
+   func   FF     resets    736.4 / 736.4 (-0.1)     -                        -                        -                        +1.6 (rst_media_n)
+   shift  SS     host_*    5253.2 / 5253.4 (-0.1)   64.5 / 64.3 (+0.2)       4892.0 / 4892.1 (-0.1)   66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
+   shift  SS     return_*  4424.7 / 4424.7 (-0.1)   70.0 / 66.7 (+3.3)       4457.2 / 4457.6 (-0.3)   50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
+   shift  SS     media_*   5078.3 / 5078.2 (+0.1)   78.5 / 78.7 (-0.2)       5010.9 / 5011.6 (-0.7)   79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
+   shift  SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
+   shift  SS     scan_*    5107.6 / 5107.5 (+0.1)   49.4 / 49.6 (-0.2)       5031.6 / 5032.6 (-1.0)   137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
+   shift  SS     resets    3883.6 / 3883.7 (-0.1)   -                        -                        -                        -0.5 (rst_media_n)
+   shift  FF     host_*    5464.0 / 5464.1 (-0.1)   17.2 / 17.0 (+0.2)       5038.7 / 5038.7 (-0.0)   26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
+   shift  FF     return_*  4571.7 / 4571.9 (-0.1)   17.3 / 15.6 (+1.7)       4572.7 / 4573.3 (-0.5)   18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
+   shift  FF     media_*   5200.8 / 5200.7 (+0.2)   23.5 / 23.8 (-0.3)       5153.4 / 5154.1 (-0.6)   36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
+   shift  FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
+   shift  FF     scan_*    5413.2 / 5413.1 (+0.1)   26.4 / 26.5 (-0.1)       5379.1 / 5379.5 (-0.3)   56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
+   shift  FF     resets    4461.2 / 4461.3 (-0.0)   -                        -                        -                        -0.4 (rst_media_n)
+   compare: grade 1100 (clk_core 909 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
+
+Grade 1000:
+
+.. code-block:: text
+
+   mode   corner ports     input setup              input hold               output setup             output hold              largest at one port
+   func   SS     host_*    123.2 / 123.3 (-0.1)     64.5 / 64.3 (+0.2)       212.0 / 212.1 (-0.1)     66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
+   func   SS     return_*  194.7 / 194.7 (-0.1)     70.0 / 66.7 (+3.3)       227.2 / 227.6 (-0.3)     50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
+   func   SS     media_*   440.8 / 440.7 (+0.1)     78.5 / 78.7 (-0.2)       373.4 / 374.1 (-0.7)     79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
+   func   SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
+   func   SS     scan_*    169.7 / 169.6 (+0.1)     49.4 / 49.6 (-0.2)       167.0 / 167.5 (-0.5)     137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
+   func   SS     resets    659.8 / 659.9 (-0.1)     -                        -                        -                        -0.6 (rst_media_n)
+   func   FF     host_*    334.0 / 334.1 (-0.1)     17.2 / 17.0 (+0.2)       358.7 / 358.7 (-0.0)     26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
+   func   FF     return_*  341.7 / 341.9 (-0.1)     17.3 / 15.6 (+1.7)       342.7 / 343.3 (-0.5)     18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
+   func   FF     media_*   563.3 / 563.2 (+0.2)     23.5 / 23.8 (-0.3)       515.9 / 516.5 (-0.6)     36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
+   func   FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
+   func   FF     scan_*    360.4 / 360.3 (+0.1)     26.4 / 26.5 (-0.1)       359.5 / 359.8 (-0.3)     56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
+   func   FF     resets    827.4 / 827.4 (-0.1)     -                        -                        -                        +1.6 (rst_media_n)
+   shift  SS     host_*    5253.2 / 5253.4 (-0.1)   64.5 / 64.3 (+0.2)       4892.0 / 4892.1 (-0.1)   66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
+   shift  SS     return_*  4424.7 / 4424.7 (-0.1)   70.0 / 66.7 (+3.3)       4457.2 / 4457.6 (-0.3)   50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
+   shift  SS     media_*   5078.3 / 5078.2 (+0.1)   78.5 / 78.7 (-0.2)       5010.9 / 5011.6 (-0.7)   79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
+   shift  SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
+   shift  SS     scan_*    5107.6 / 5107.5 (+0.1)   49.4 / 49.6 (-0.2)       5031.6 / 5032.6 (-1.0)   137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
+   shift  SS     resets    3883.6 / 3883.7 (-0.1)   -                        -                        -                        -0.5 (rst_media_n)
+   shift  FF     host_*    5464.0 / 5464.1 (-0.1)   17.2 / 17.0 (+0.2)       5038.7 / 5038.7 (-0.0)   26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
+   shift  FF     return_*  4571.7 / 4571.9 (-0.1)   17.3 / 15.6 (+1.7)       4572.7 / 4573.3 (-0.5)   18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
+   shift  FF     media_*   5200.8 / 5200.7 (+0.2)   23.5 / 23.8 (-0.3)       5153.4 / 5154.1 (-0.6)   36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
+   shift  FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
+   shift  FF     scan_*    5413.2 / 5413.1 (+0.1)   26.4 / 26.5 (-0.1)       5379.1 / 5379.5 (-0.3)   56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
+   shift  FF     resets    4461.2 / 4461.3 (-0.0)   -                        -                        -                        -0.4 (rst_media_n)
+   compare: grade 1000 (clk_core 1000 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
+
+The grades differ only in setup slack, 88.3 ps less at 909 ps at every
+``clk_core`` group and 91.0 ps less at the reset pins, whose bound of one
+core period has no uncertainty. The clock latencies and the loads of the
+test controls are the same at both grades, and the latencies are taken with
+the derates off:
+
+.. code-block:: text
+
+   mode   corner clock     earliest, rise           latest, rise             earliest, fall           latest, fall
+   func   SS     clk_core  176.4 / 176.2 (+0.2)     284.1 / 283.9 (+0.2)     179.3 / 179.1 (+0.3)     291.9 / 291.7 (+0.3)
+   func   SS     clk_media 147.0 / 146.6 (+0.4)     171.9 / 171.4 (+0.4)     153.2 / 152.5 (+0.7)     181.6 / 180.9 (+0.7)
+   func   SS     pclk      100.2 / 100.0 (+0.2)     116.8 / 116.6 (+0.2)     105.8 / 105.6 (+0.2)     121.3 / 121.1 (+0.3)
+   func   FF     clk_core  106.7 / 106.6 (+0.1)     181.1 / 181.0 (+0.1)     109.3 / 109.1 (+0.2)     190.6 / 190.4 (+0.2)
+   func   FF     clk_media 90.0 / 89.6 (+0.4)       110.1 / 109.7 (+0.4)     90.9 / 90.3 (+0.7)       113.0 / 112.3 (+0.7)
+   func   FF     pclk      62.0 / 61.9 (+0.1)       72.8 / 72.7 (+0.1)       62.1 / 61.9 (+0.2)       74.7 / 74.4 (+0.2)
+   shift  SS     clk_core  176.4 / 176.2 (+0.2)     284.1 / 283.9 (+0.2)     179.3 / 179.1 (+0.3)     291.6 / 291.4 (+0.3)
+   shift  SS     clk_media 147.0 / 146.6 (+0.4)     171.9 / 171.4 (+0.4)     153.2 / 152.5 (+0.7)     181.6 / 180.9 (+0.7)
+   shift  SS     pclk      100.2 / 100.0 (+0.2)     116.8 / 116.6 (+0.2)     105.8 / 105.6 (+0.2)     121.1 / 120.8 (+0.3)
+   shift  FF     clk_core  106.7 / 106.6 (+0.1)     181.1 / 181.0 (+0.1)     109.3 / 109.1 (+0.2)     190.4 / 190.2 (+0.2)
+   shift  FF     clk_media 90.0 / 89.6 (+0.4)       110.1 / 109.7 (+0.4)     90.9 / 90.3 (+0.7)       113.0 / 112.3 (+0.7)
+   shift  FF     pclk      62.0 / 61.9 (+0.1)       72.8 / 72.7 (+0.1)       62.1 / 61.9 (+0.2)       74.7 / 74.4 (+0.2)
+
+.. code-block:: text
+
+   mode   corner pin       smallest load (fF)       largest load (fF)        timing
+   func   SS     scan_en   4.53 / 4.53 (+0.00)      5.39 / 5.39 (+0.00)      untimed in both
+   func   SS     test_mode 19.27 / 19.27 (+0.00)    19.58 / 19.58 (+0.00)    untimed in both
+   func   FF     scan_en   5.08 / 5.08 (+0.00)      5.96 / 5.96 (+0.00)      untimed in both
+   func   FF     test_mode 19.50 / 19.50 (+0.00)    19.79 / 19.79 (+0.00)    untimed in both
+   shift  SS     scan_en   4.53 / 4.53 (+0.00)      5.39 / 5.39 (+0.00)      untimed in both
+   shift  SS     test_mode 19.27 / 19.27 (+0.00)    19.58 / 19.58 (+0.00)    untimed in both
+   shift  FF     scan_en   5.08 / 5.08 (+0.00)      5.96 / 5.96 (+0.00)      untimed in both
+   shift  FF     test_mode 19.50 / 19.50 (+0.00)    19.79 / 19.79 (+0.00)    untimed in both
+   compare: grade 1100 (clk_core 909 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
+
+The largest difference at one port is 4.6 ps at an input (``apb_addr[3]``,
+input setup at SS) and 1.0 ps at an output (``scan_out[18]``), within the
+bounds of 10 and 3 ps, and the clock latencies agree within 0.7 ps against
+3 ps.
+
+Input hold at the block's inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model reads input hold up to 4.2 ps optimistic against flat timing at
+SS and 4.0 ps at FF, both at ``apb_addr[3]``, in both modes and at both
+grades. The cause is the lumped port load of the first effect in `Chip
+session`_: the model gives the pin its whole port net (18.0 fF at
+``apb_addr[3]``), so the chip's driver is slower into it than into the same
+net behind its wire, and the model's arc still holds the wire's own delay.
+At ``apb_addr[3]`` the data reaches the pin 5.0 ps later in the model than
+in flat timing, and the arc gives 0.8 ps back. Over all inputs the optimism
+follows the port net's capacitance, and it is 0.3 ps at most below 4 fF. A
+Liberty pin has no resistance, and a smaller pin capacitance for hold made
+the two largest ports 24 to 33 ps pessimistic (run ``views-2.0``), so the
+figure is bounded rather than mended. The comparison fails on more than
+5 ps of input hold optimism at any port. The chip must time hold at the
+block's inputs through the model with 5 ps of margin, or time them flat.
+
+Not checked: the views of either grade in a timer other than the layout
+tool, the LEF in a chip router and the GDS in a chip's merge.
+
 Open items
 ----------
 
@@ -1206,12 +1597,13 @@ Open items
   assumption (see Power_) and must be confirmed against the chip's grid.
 * The hand-off constraints have been read by the layout tool only. Other
   tools may spell their port filters differently.
-* The model's input hold reads up to 7.9 ps optimistic at SS and 5.6 ps at
-  FF against flat timing (``apb_addr[7]``, run ``release-1.0``, see `Chip
-  session`_), and output slacks at the chip lack the reconvergence credit of
-  sign-off, up to 24.5 ps (see `Hand-off constraints`_).
-* The chip session compares no clock or test control pin (see `Chip
-  session`_).
+* The model's input hold is optimistic against flat timing by the lumped
+  port load, up to 4.2 ps in release 2.0 (7.9 ps in release 1.0, 3.4 ps in
+  releases 1.1.1 and 1.2). The chip must keep 5 ps of hold margin at the
+  block's inputs, or time them flat (see `Input hold at the block's
+  inputs`_). Output slacks at the chip lack the reconvergence credit of
+  sign-off, up to 32.2 ps at SS in release 2.0 (24.5 ps in release 1.0, see
+  `Hand-off constraints`_).
 * Release 1.1 only: the model reads input setup at ``scan_in[13]`` 10.0 ps
   pessimistic against flat timing, at the bound of 10 ps (see
   `Release 1.1`_). Release 1.1.1 is within its bounds at every port (see

@@ -598,6 +598,15 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``views-2.0`` (both grades, db69ea9)
+     - 4a9a7c5
+     - hand-off views of the layout of 857ad15, chip sessions of both grades with 0 misses
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

@@ -62,12 +62,14 @@ Figures of this part (layout of 857ad15):
 | first global route of the route stage | no edge over | none | `route-mouth-1100` |
 | sign-off of `wgu_1100` (1.1 GHz) on the layout | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, every own check passes | `grade-1100-signoff`, 6c2a751 |
 | sign-off of `wgu` (1.0 GHz) on the layout | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, its hold margin passes | `grade-1100-signoff`, 6c2a751 |
+| chip sessions of both grades, model against flat timing | 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism | 0 misses at both grades; at most 4.6, 1.0, 0.7 and 4.2 ps | `views-2.0`, db69ea9 |
 
 The layout of 857ad15 signs off at both grades. The first sign-off of the
 1.1 GHz grade (a444ca3) failed one gate-level run of the main bench, whose
 cause lay in the bench's clock edges (run `bench-edges-1100`); with the bench
-mended both grades passed on a clean checkout of 6c2a751. The hand-off views of both grades and the release
-bars follow in a later part. Release 1.2 (tag `v1.2`, faf609b) is the last
+mended both grades passed on a clean checkout of 6c2a751. The hand-off views
+of both grades are written from the same layout, and both chip sessions give
+no miss (run `views-2.0`). The release bars follow in a later part. Release 1.2 (tag `v1.2`, faf609b) is the last
 released layout; its figures are in `runs/release-1.2.rst`.
 
 An independent review of the RTL changes proved both equal to release 1.2 at
@@ -250,7 +252,7 @@ signed-off figures are in `runs/release-1.2.rst`, release 1.1.1's in
 | the same at 1.0 ns (1.0 GHz grade) | 1000, 1400, 200, 6 | 1000, 1320, 200, 5 | grade-1100-signoff, 6c2a751 | met |
 | coverage, lines and branches | 90% | 99.8%, 99.7% | grade-1100-signoff, 6c2a751 | met |
 | mutants | the command's bars | 100%, 95% of the control mutants | grade-1100-signoff, 6c2a751 | met |
-| hand-off views, chip session at both grades | within 10 ps at inputs, 3 ps at outputs | not built for release 2.0 | | open |
+| hand-off views, chip session at both grades | within 10 ps at inputs, 3 ps at outputs and clock latencies | 0 misses at both grades: 4.6 ps at an input, 1.0 ps at an output, 0.7 ps at a clock latency, input hold 4.2 ps optimistic (bound 5 ps) | views-2.0, db69ea9 | met |
 
 ## Test command
 
@@ -297,7 +299,7 @@ Other targets:
 | `make v1.0-layout`, `equivalence-1.0`, `pin-table` | release 1.0's layout rebuilt from commit 76d24be in `build/v1.0/src`; the synthesized netlist proved against release 1.0's RTL; the pin table `flow/pins_1.0.txt` written from release 1.0's layout |
 | `make feed-points` | the IR analysis feed points under the chip's M8 straps, written from the final DEF into `signoff/wgu.feed_points.toml` |
 | `make report-paths` | placed SS timing of the worst paths and of the staging read paths |
-| `make views` | the hand-off views in `build/wgu/views/` (GDS, LEF, SPEF at SS and FF, Liberty of both modes at SS and FF, netlist, stand-alone SDC of both modes at SS and FF, skew schedule), each checked as it is written, and the chip session that compares the models with flat timing; `views-lef`, `views-spef`, `views-liberty`, `views-netlist`, `views-sdc`, `views-schedule`, `views-gds` or `views-check` for one part, `views-check-shifted` to see the comparison fail on a shifted arc, `views-table` for its table |
+| `make views` | the hand-off views in `build/wgu/views/` (GDS, LEF, SPEF at SS and FF, netlist, skew schedule, and for each grade, named by it, Liberty and stand-alone SDC of both modes at SS and FF), each checked as it is written, and the chip sessions of both grades that compare the models with flat timing, clock latencies and test controls included; `views-1100` or `views-1000` for one grade, `views-lef`, `views-spef`, `views-liberty`, `views-netlist`, `views-sdc`, `views-schedule`, `views-gds` or `views-check` for one part, `views-check-shifted`, `views-check-shifted-latency` and `views-check-shifted-hold` to see the comparison fail on a shifted setup arc, clock tree arc or hold arc, `views-table` for its tables |
 | `make docs RUN=... COMMIT=...` | the skew schedule and hold account documents and the floorplan picture, generated from the layout in `build/wgu/` (needs docutils) |
 | `make image`, `layout-image`, `floorplan-image` | the placed and the final layout pictures, and the floorplan picture |
 | `make model` | the protocol models (outside CI; needs the Debian package `rumur`) |
@@ -330,8 +332,9 @@ testbench inside the sign-off command. `rumur` is needed only for
 
 ## Open items
 
-- Release 2.0 is not released: the hand-off views of both grades, their chip
-  sessions and the release bars follow in a later part.
+- Release 2.0 is not released: the release bars follow in a later part. The
+  hand-off views of both grades (run `views-2.0`) are of the layout of
+  857ad15 and must be written again on the released layout.
 - The boundary and forward-off benches judge an output from their first
   `clk_core` edge, before the core reset has acted, so on the 2.0 netlists
   112 of their 256 gate-level runs fail in the first 2.5 ns (`make
@@ -376,9 +379,12 @@ testbench inside the sign-off command. `rumur` is needed only for
   out; its cause is not known.
 - The chip's M8 feed-point pitch and offset are this block's assumption and
   must be confirmed at the chip.
-- The timing models read input hold up to 3.4 ps optimistic against flat
-  timing in releases 1.1.1 and 1.2 (7.9 ps in release 1.0), their delay arcs
-  carry no derate, and `test_mode` and the clocks are not in the
-  model-against-flat comparison (see `doc/integration.rst`, Hand-off views).
+- The timing models read input hold up to 4.2 ps optimistic against flat
+  timing in release 2.0 (`apb_addr[3]`; 3.4 ps in releases 1.1.1 and 1.2,
+  7.9 ps in release 1.0), because a Liberty pin gives the chip's driver the
+  whole port net without its resistance. The comparison fails beyond 5 ps,
+  and the chip must keep that margin on hold at the block's inputs
+  (integration notes, section Release 2.0). The models' delay arcs carry no
+  derate.
 - Release 1.0's own `make signoff` was not run again from its commit; its
   layout was rebuilt by `make v1.0-layout` for the frozen checks.
