@@ -19,6 +19,14 @@ miss:
    compare: grade 1100 (clk_core 909 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
    compare: grade 1000 (clk_core 1000 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
 
+With no view output left in the build and the clock report removed, ``make
+views THREADS=4 PIN="taskset -c 8-11"`` wrote and checked both grades in
+2 min 22.5 s (the LEF and both SPEF files 11 s, the eight models 52 s, the
+eight hand-off constraints with their checks and flat timing 54 s, the
+clock report and schedule 11 s, the GDS 6 s, the eight chip sessions and
+both comparisons 9 s), and both tables came out equal to those of the first
+run at three threads.
+
 The two grades differ only in setup slack: 88.3 ps less at 909 ps at every
 ``clk_core`` port group (91 ps of period less 2.7 ps of uncertainty), and
 91.0 ps less at the reset pins, whose bound of one core period takes no
