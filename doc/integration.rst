@@ -511,7 +511,10 @@ counted will find these arcs pessimistic by the same amount.
 
 The setup and hold arcs of a model hold the block's derates (5% on cells and
 nets, 10% on the macros). Its delay arcs, the clock to output and the clock
-tree, are written without them, and take the chip's derates like any cell.
+tree, are written without them. The clock to output takes the chip's derates
+like any cell. The layout tool adds the clock tree arcs to a clock pin's
+latency without derates (run ``views-2.0``), so the latency that the chip
+reads through them is nominal.
 With the 5% of the hand-off constraints the chip session gives the outputs
 within 1.0 ps of flat timing (``apb_rdata[4]``, ``func`` at SS). In a trial of
 run ``views-handoff`` with the model's instance held at no derate,
