@@ -624,3 +624,150 @@ differed from the new. The two findings are about the tests.
      - ``make model``: every cover reached in the three pipeline runs; the
        barred copy of the model fails all four covers (protocol models,
        section Forwarding off).
+
+Review of the release 2.0 hand-off views
+----------------------------------------
+
+The hand-off views of both grades and the integration notes were read by a
+reviewer who had no part in them, as a chip integrator would read them. The
+reviewer built a chip session of its own (a top ``chip_top`` holding the
+block's abstract and timing model as ``u_wgu0``, the grade's hand-off
+constraints, and the kit's libraries of one corner) and worked four cases
+through it: the 1.1 GHz constraints read at the chip, a host port and a media
+port against their budgets, the return bus from east to west, and scan shift
+at 100 MHz. Each case was held against flat timing of the block's netlist and
+SPEF in the same constraints and against the budgets of the specification
+(run ``views-review-2.0``).
+
+The views themselves hold. The 1.1 GHz constraints give ``clk_core`` 909 ps
+with 27.3 ps of setup and 8 ps of hold uncertainty, every crossing and the
+reset pins bounded to 909 ps, and the budgets of the specification
+unchanged in picoseconds. At the ports that were traced the model and flat
+timing agree within 4.1 ps on setup, where the model is pessimistic, and
+3.6 ps on hold, where it is optimistic (both at ``return_in[20]`` at SS,
+inside the bounds of the comparison). The return bus passes
+two register stages (``east_stage``, then ``return_out``) with 446 ps of
+setup slack between them at 909 ps. In ``shift`` every clock runs at 10 ns and
+the scan ports keep 4.0 ns. The six findings are about what the notes and the
+constraints tell the chip about its own clocks and about the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The far-end clocks' source latency is written as fixed numbers
+       (``clk_core_far`` 234.830 / 279.209 ps at SS), which count from the
+       input of the driver before the block's clock pin, while ``clk_core``
+       is created at that pin with no latency. Neither the hand-off
+       constraints nor the notes say that a chip whose own clock reaches the
+       pin later must add that delay to the far-end clocks. With 30 ps of chip
+       tree ahead of ``clk_core`` and ``clk_media`` and the files as written,
+       every input reads 30 ps less hold and 30 ps more setup, and every
+       output 30 ps more hold and 30 ps less setup: at FF ``return_in[150]``
+       hold falls from 32.8 to 2.8 ps and ``host_wr_valid`` from 38.0 to
+       8.0 ps, below the 5 ps margin that the notes ask for at the inputs,
+       and ``return_out[0]`` hold reads 50.3 ps where it has 20.3 ps. A small
+       chip latency hides in the results, since no path fails until it
+       exceeds the smallest slack.
+     - medium
+     - ``flow/view_sdc.tcl`` writes each far-end latency as a sum with a
+       variable for the chip's latency at the block's clock pin
+       (``set clk_core_pin_latency 0`` and so on, one per clock, next to the
+       far-end clocks), and the integration notes, section Hand-off
+       constraints, say that the far-end latencies count from the driver of
+       the block's clock pin and that the chip sets these variables to its
+       own latency at the pin.
+     - run ``views-review-2.0``, case ``chiplat`` (30 ps on both clocks,
+       ``func`` at SS and FF); the chip session of ``make views-check``
+       stays valid, because its clocks start at the block's pins.
+   * - J2
+     - The notes give two references for the far end. Section Release 2.0,
+       Clock latencies, tells the chip to bring its far-end registers to the
+       port registers' mean of each clock. The hand-off constraints, like the
+       committed ones, place the far-end clocks at the mean of all registers.
+       On these views the two differ by 3.5 ps for ``clk_core`` at FF (163.1
+       against 159.6 ps), 6.0 ps for ``clk_media`` at FF (103.6 against
+       97.6 ps) and 4.1 ps for ``clk_media`` at SS. A chip that follows the
+       notes has that much less output hold and input setup than its session
+       in the hand-off constraints shows: at FF ``return_out[0]`` hold is
+       16.8 ps instead of 20.3 ps and ``media_wr_valid`` 36.0 ps instead of
+       42.0 ps. The notes of release 1.0 put the difference within 1.3 ps,
+       and section Release 2.0 gives no figure for it.
+     - low
+     - The notes name one target, the far-end clock's source latency of the
+       grade's hand-off constraints (the mean of all registers, which the
+       sign-off budgets use), and give the port registers' mean only as the
+       spread that the chip must allow. The comparison prints both means for
+       each clock and corner, so the table in the notes can be checked.
+     - run ``views-review-2.0``, case ``portmean`` (far-end clocks moved to
+       the port registers' mean, ``func`` at SS and FF)
+   * - J3
+     - Section Timing models gives the minimum periods of release 1.0 and
+       section Release 2.0 gives none. A chip at 1.1 GHz reads ``clk_core``
+       930.8 ps in ``func`` at SS, above its 909 ps period, and would reject
+       or waive the block. The grade 1100 model holds 889.8 ps, which leaves
+       19.2 ps at 909 ps. The clock tree of that table (129.9 to 236.0 ps at
+       SS) is release 1.0's as well. The grade 1100 model's tree arcs run
+       from 166.5 to 282.0 ps at a sharp clock edge.
+     - low
+     - Section Release 2.0 gets a table of each grade's minimum periods
+       (``func`` at SS and FF: 889.8 and 493.2 ps in grade 1100, 892.5 and
+       495.9 ps in grade 1000; ``shift`` 1,162.5 and 765.9 ps at both
+       grades) and tree arcs, written by ``make views-table`` from the
+       models, and section Timing models says that its figures are those of
+       release 1.0.
+     - run ``views-review-2.0``, case ``plain`` (minimum period check on the
+       model's ``clk_core`` pin at 909 ps, 19.24 ps of slack)
+   * - J4
+     - The notes (section Port budgets) and the specification (section Modes
+       and scan) state the scan ports' budget as 40% of the chain clock's
+       period and the functional ports' budget in ``shift`` as the share that
+       they have of the functional period. At 909 ps neither rule gives the
+       files' numbers. The rule gives 363.6 ps at ``scan_in[15:0]`` and
+       ``scan_out[15:0]`` in ``func``, and 4.4 ns in and 4.95 ns out on the
+       host ports in ``shift``, where the constraints of both grades set
+       400 ps, 4.0 ns and 4.5 ns. A chip that derives its budgets from the
+       rule takes 36.4 ps less at the scan ports than it has, and 400 ps more
+       at the host inputs in ``shift`` than the block was timed with (the
+       block keeps 5,251 ps of slack there, so no path fails).
+     - low
+     - The notes and the specification give the scan and ``shift`` budgets
+       in picoseconds for both grades, as the constraints set them, and give
+       the fraction as that of grade 1000.
+     - run ``views-review-2.0``, case ``plain`` in ``func`` and ``shift``
+       (``scan_in[0]``, ``scan_out[3]`` and the host ports against the
+       files' budgets)
+   * - J5
+     - Section Resets of the notes bounds each reset pin to 1.0 ns in
+       ``func``. Grade 1100 bounds them to 909 ps, which only section Release
+       2.0, Speed grades, states. A chip that writes its own reset constraint
+       from section Resets reads the block's reset arcs 91 ps optimistic
+       (``rst_core_n`` 659.8 ps of slack where grade 1100 gives 568.8 ps).
+     - low
+     - Section Resets gives the bound as one core period of the grade
+       (909 ps or 1,000 ps).
+     - run ``views-review-2.0``, case ``plain`` (``rst_core_n`` at SS in
+       grade 1100), against the grade 1000 chip session of the same views
+   * - J6
+     - The views in the build folder are not those of run ``views-2.0``.
+       They were written from a later database, and the notes' tables do
+       not describe them. The far-end latency of ``clk_core`` at SS is
+       234.830 / 279.209 ps in ``wgu_1100_func_ss.sdc`` and 236.315 /
+       277.645 ps in the notes (147.237 / 171.837 against 146.942 /
+       172.083 ps at FF), and the ``host_*`` input setup at SS is 33.4 ps in
+       the comparison of these views against 34.9 ps in the notes. A chip
+       that takes its far-end target from the notes misses the file by
+       1.5 ps.
+     - low
+     - The far-end latencies and the chip session tables of the notes are
+       written by ``make views-table`` from the views that are handed off,
+       and the views are written again on the released layout with the
+       notes' tables in the same change.
+     - run ``views-review-2.0`` (the far-end latencies of the hand-off
+       constraints and ``build/wgu/views_check_1100.txt`` against the notes)

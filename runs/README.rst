@@ -607,6 +607,15 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``views-review-2.0`` (grade 1100 views in the build folder, 01cd4be)
+     - 4a9a7c5
+     - chip sessions of the review of the hand-off views, six findings (J1 to J6)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
