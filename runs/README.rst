@@ -616,6 +616,15 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``boundary-random-start``
+     - 4a9a7c5
+     - boundary bench on the RTL from six random starts, 1.0 and 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

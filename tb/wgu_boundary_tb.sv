@@ -161,9 +161,13 @@ module wgu_boundary_tb;
   // domain is held in reset
   logic [287:0] return_east = '0;
   logic [287:0] return_expected = '0;
-  bit return_known = 0;
   logic core_pin_one_back = 0;
   logic core_pin_two_back = 0;
+  int core_pin_samples = 0;
+
+  // No output is judged before the first edge at which the core domain is held in reset, because from a random
+  // start the synchronizer and every output register hold any value until then.
+  bit reset_acted = 0;
   int return_checked = 0;
 
   // outputs held while not taken
@@ -210,7 +214,7 @@ module wgu_boundary_tb;
 
     if (rsp_waiting && rst_core_n && (!host_rsp_valid || {host_rsp_id, host_rsp_last, host_rsp_data} != rsp_held))
       fail("host_rsp changed before the beat was taken");
-    if (host_rsp_valid && host_rsp_ready) begin
+    if (reset_acted && host_rsp_valid && host_rsp_ready) begin
       if (!host_rsp_last) begin
         first_beat_cycle[host_rsp_id] = core_cycle;
         first_beat_data[host_rsp_id] = host_rsp_data;
@@ -224,7 +228,7 @@ module wgu_boundary_tb;
 
     if (done_waiting && rst_core_n && (!host_done_valid || {host_done_tag, host_done_status} != done_held))
       fail("host_done changed before the completion was taken");
-    if (host_done_valid && host_done_ready) begin
+    if (reset_acted && host_done_valid && host_done_ready) begin
       completion_t done;
       done.tag = host_done_tag;
       done.status = host_done_status;
@@ -234,11 +238,14 @@ module wgu_boundary_tb;
     done_waiting = host_done_valid && !host_done_ready && rst_core_n;
     done_held = {host_done_tag, host_done_status};
 
-    // the synchronizer acts on the pin sampled two edges before, the bypass on the pin at this edge
-    core_held = test_mode ? !rst_core_n : !core_pin_two_back;
+    // the synchronizer acts on the pin sampled two edges before, the bypass on the pin at this edge, and the
+    // synchronizer's output is known only once it has sampled the pin twice
+    core_held = test_mode ? !rst_core_n : core_pin_samples >= 2 && !core_pin_two_back;
     core_pin_two_back = core_pin_one_back;
     core_pin_one_back = rst_core_n;
-    if (return_known) begin
+    if (core_pin_samples < 2)
+      core_pin_samples++;
+    if (reset_acted) begin
       return_checked++;
       if (return_out !== return_expected)
         fail($sformatf("return_out differs from the two-stage model at clk_core cycle %0d (test_mode %0d, bits %0h)",
@@ -247,7 +254,7 @@ module wgu_boundary_tb;
     if (core_held) begin
       return_east = '0;
       return_expected = '0;
-      return_known = 1;
+      reset_acted = 1;
     end else begin
       return_expected = return_east;
       return_east = return_in;
