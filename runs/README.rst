@@ -625,6 +625,15 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``bench-edges-extra``
+     - 4a9a7c5
+     - boundary and forward-off benches on the RTL with an edge monitor, 1.0 and 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

@@ -14,13 +14,19 @@ module wgu_boundary_tb;
 
   // clocks, with edges kept apart as in the main testbench
   real core_period_ns = 1.0;
+  int core_half_period_ps;
   logic clk_core = 0;
   logic clk_media = 0;
   logic pclk = 0;
 
+  // Every clk_media and pclk edge and every delay of this testbench lies on a 5 ps grid. The clk_core half period
+  // is rounded to 5 ps and its edges are held 2 ps off the grid, so that at any period no core edge falls in the
+  // time step of another clock's edge or of a stimulus timed from one.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    core_half_period_ps = 5 * $rtoi(core_period_ns * 100.0 + 0.5);
+    #2ps;
+    forever #(core_half_period_ps * 1ps) clk_core = ~clk_core;
   end
 
   initial begin
