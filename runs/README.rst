@@ -634,6 +634,15 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``release-media-reset``
+     - 4a9a7c5
+     - forward-off bench on the RTL and two broken copies, 1.0 and 0.909 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

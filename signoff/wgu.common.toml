@@ -110,14 +110,16 @@ plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=retu
             "+test=forward_at_release"]
 
 # CTRL.FORWARD_DISABLE: the bit flipped by a write and by presetn around forwards, stalls and waits, its counters,
-# reads overtaken after release, each reset alone, the register itself, a workload with the bit at 1, and waits
-# released while the media read queue is full, one of them decided in the cycle of its group's release
+# reads overtaken after release, each reset alone, the register itself, a workload with the bit at 1, waits
+# released while the media read queue is full, one of them decided in the cycle of its group's release, and waits
+# released while a media reset holds the queue
 [[extra_bench]]
 top = "wgu_forward_off_tb"
 files = ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_stimulus.sv", "tb/wgu_media_model.sv",
          "tb/wgu_forward_off_ref.sv", "tb/wgu_forward_off_tb.sv"]
 plusargs = ["+test=flip_write", "+test=flip_apb_reset", "+test=counters", "+test=overtake", "+test=core_reset",
-            "+test=media_reset", "+test=apb_reset", "+test=ctrl", "+test=wait_workload", "+test=release_queue_full"]
+            "+test=media_reset", "+test=apb_reset", "+test=ctrl", "+test=wait_workload", "+test=release_queue_full",
+            "+test=release_media_reset"]
 
 # drop-in replacement for release 1.0: ports, pin shapes and order, die and core unchanged
 [frozen]

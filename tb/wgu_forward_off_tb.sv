@@ -13,6 +13,8 @@ module wgu_forward_off_tb;
   localparam int READ_QUEUE_ENTRIES = 16;
   localparam int RELEASE_FIRST_OFFSET = 4;
   localparam int RELEASE_OFFSETS = 6;
+  localparam int MEDIA_RESET_FIRST_OFFSET = 3;
+  localparam int MEDIA_RESET_OFFSETS = 3;
 
   // clocks, with edges kept apart
   real core_period_ns = 1.0;
@@ -1307,6 +1309,123 @@ module wgu_forward_off_tb;
       fail($sformatf("CNT_MEDIA_READS reads %0d after %0d reads bound for media", counted, reads_taken));
   endtask
 
+  // A media reset that reaches the core while a waiting read's group is released. The read queue's core side is
+  // held for the whole reset, so the exit to media is refused, and the read must stay in the decision stage, no
+  // longer waiting, then leave once after the reset, ahead of the read decided behind it. rst_media_n falls 3, 4
+  // and 5 core edges after the group's last line acknowledge enters the crossing, so that the hold reaches the core
+  // in the cycle of the release, in the next one, and in the first cycle of the exit to media.
+  task automatic test_release_media_reset();
+    staged_group known;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] counted;
+    int held;
+    start_unit();
+    configure(1);
+
+    // the read behind the wait returns a line of this group
+    known = write_group(1, wgu_stimulus::random_base(), 16'h0101);
+    wait_released(known);
+    wait_core(100);
+
+    held = 0;
+    for (int attempt = 0; attempt < MEDIA_RESET_OFFSETS; attempt++) begin
+      staged_group g;
+      read_check waiting;
+      read_check behind;
+      logic [31:0] stalls[2];
+      int tag;
+      int offset;
+      int media_sent_in_reset;
+      int crossing_cycle;
+      real reset_start_ns;
+      real reset_end_ns;
+      tag = 2 + attempt;
+      offset = MEDIA_RESET_FIRST_OFFSET + attempt;
+
+      // one line SEALED and on media, its acknowledge held, a read waiting on it and a media read behind
+      media.hold_line[tag] = 1;
+      g = write_group(tag, wgu_stimulus::random_base(), 16'd1 << $urandom_range(15));
+      wait_sealed(g);
+      for (int i = 0; i < 2000 && model.unacked[tag].size() == 0; i++)
+        @(posedge clk_core);
+      waiting = plan_read(line_of(g, 0), OUT_WAIT_MEDIA, g);
+      behind = plan_read(line_of(known, attempt % 2), OUT_MEDIA, null);
+      wait_core(60);
+      expect_waiting(waiting, $sformatf("attempt %0d, before the acknowledge", attempt));
+      expect_waiting(behind, $sformatf("attempt %0d, read behind the waiting read", attempt));
+      reg_read(REG_CNT_READS_DROPPED, dropped_before);
+
+      // acknowledge, then the media reset
+      wait_media_phase();
+      watched_ack_cycle = -1;
+      watched_tag = tag;
+      media.hold_line[tag] = 0;
+      for (int i = 0; i < 200 && watched_ack_cycle < 0; i++) begin
+        @(posedge clk_media);
+        #0.1ns;
+      end
+      if (watched_ack_cycle < 0) begin
+        fail($sformatf("attempt %0d: the line acknowledge of tag %0d was not seen", attempt, tag));
+        watched_tag = -1;
+        break;
+      end
+
+      // The acknowledge enters the crossing at the next clk_media edge, and the core edges are counted from there,
+      // because the release and the reset's arrival in the core then both follow core edges alone.
+      @(posedge clk_media);
+      crossing_cycle = core_cycle;
+      while (core_cycle < crossing_cycle + offset) begin
+        @(posedge clk_core);
+        #0.1ns;
+      end
+      rst_media_n = 0;
+      reset_start_ns = $realtime;
+      reg_read(REG_CNT_STALL_CYCLES, stalls[0]);
+      while ($realtime < reset_start_ns + 100.0)
+        @(posedge clk_media);
+      #0.2ns;
+      rst_media_n = 1;
+      reset_end_ns = $realtime;
+      media_sent_in_reset = waiting.media_count + behind.media_count;
+
+      // after the reset the released read leaves once, then the read behind it, and none is dropped
+      wait_read_done(waiting, 2000);
+      wait_read_done(behind, 500);
+      wait_core(10);
+
+      // The wait ended inside the reset if the stall count read there no longer moves. With nothing sent to media
+      // and nothing dropped, the released read was in the decision stage while its push was refused.
+      reg_read(REG_CNT_STALL_CYCLES, stalls[1]);
+      if (stalls[1] != stalls[0])
+        fail($sformatf("attempt %0d: the read still waited during the media reset (stall cycles %0d, then %0d after it)",
+                       attempt, stalls[0], stalls[1]));
+      else if (media_sent_in_reset != 0)
+        fail($sformatf("attempt %0d: a read reached media before the media reset ended", attempt));
+      else
+        held++;
+      if (waiting.media_count == 1 && behind.media_count == 1 && behind.media_ns < waiting.media_ns)
+        fail($sformatf("attempt %0d: read %03h, decided behind the released read %03h, reached media before it", attempt,
+                       behind.id, waiting.id));
+      reg_read(REG_CNT_READS_DROPPED, dropped_after);
+      if (dropped_after != dropped_before)
+        fail($sformatf("attempt %0d: CNT_READS_DROPPED rose from %0d to %0d with the released read in the decision stage",
+                       attempt, dropped_before, dropped_after));
+      check_returned(waiting, g.data[waiting.addr[9:6]][0], $sformatf("attempt %0d, released read", attempt));
+      check_returned(behind, known.data[behind.addr[9:6]][0], $sformatf("attempt %0d, read behind", attempt));
+      $display("attempt %0d: rst_media_n fell %0d core edges after the acknowledge entered the crossing, read %03h sent %0.1f ns after the reset ended, stall cycles %0d",
+               attempt, offset, waiting.id, waiting.media_ns - reset_end_ns, stalls[1]);
+      wait_core(40);
+      check_counters($sformatf("attempt %0d", attempt));
+    end
+
+    reg_read(REG_CNT_MEDIA_READS, counted);
+    if (counted != reads_taken)
+      fail($sformatf("CNT_MEDIA_READS reads %0d after %0d reads bound for media", counted, reads_taken));
+    if (held != MEDIA_RESET_OFFSETS)
+      fail($sformatf("%0d of %0d reads released and held across the media reset", held, MEDIA_RESET_OFFSETS));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "flip_write";
@@ -1323,6 +1442,7 @@ module wgu_forward_off_tb;
       "ctrl": test_ctrl();
       "wait_workload": test_wait_workload();
       "release_queue_full": test_release_queue_full();
+      "release_media_reset": test_release_media_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_core(100);
