@@ -112,7 +112,9 @@ foreach line $lines {
     lappend text "# far-end clocks"
     lappend text "# Each virtual clock stands for the chip's registers at the far end of an interface. Its source"
     lappend text "# latency is the early and late arrival of the block's register nearest the mean register arrival"
-    lappend text "# of its clock at this corner, where the sign-off constraints place the budgets."
+    lappend text "# of its clock at this corner, where the sign-off constraints place the budgets. The latencies"
+    lappend text "# count from the driver of the block's clock pin, so a chip whose own tree reaches the pin later"
+    lappend text "# sets the clock's pin latency (ps) to that delay before it reads this file."
     foreach clock_line $clock_lines {
       if {![regexp {^\s*create_clock\s+-name\s+(\S+)\s+(.*?)\s*\[get_ports\s+[^]]+\]\s*$} $clock_line -> name options]} {
         lappend faults "clock line not understood: $clock_line"
@@ -125,9 +127,14 @@ foreach line $lines {
       dict with latency $name {
         lappend text ""
         lappend text [format "# %s mean register arrival %.3f ps, nearest register %s" $name $mean $register]
+        lappend text "if {!\[info exists ${name}_pin_latency\]} {"
+        lappend text "  set ${name}_pin_latency 0"
+        lappend text "}"
         lappend text "create_clock -name ${name}_far $options"
-        lappend text [format "set_clock_latency -source -early %.3f \[get_clocks %s_far\]" $early $name]
-        lappend text [format "set_clock_latency -source -late %.3f \[get_clocks %s_far\]" $late $name]
+        foreach side {early late} {
+          lappend text [format "set_clock_latency -source -%s \[expr {%.3f + \$%s_pin_latency}\] \[get_clocks %s_far\]" \
+            $side [set $side] $name $name]
+        }
       }
     }
     lappend text ""
