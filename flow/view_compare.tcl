@@ -214,6 +214,49 @@ foreach mode $modes {
   }
 }
 
+# far-end targets
+# The hand-off constraints place each far-end clock at the mean of all registers of its clock. The port
+# registers' mean of the clock report is printed beside it, because the chip must allow for the difference.
+set report_file [setting CLOCK_REPORT $build_dir/clock_report.log]
+set file [open $report_file]
+set report [dict create]
+foreach {line clock corner sinks latest ports port_mean} [regexp -all -inline -line \
+  {^(\w+)\s+(ss|ff)\s+(\d+)\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+(\d+)\s+([0-9.]+)\s+[0-9.]+$} [read $file]] {
+  dict set report $clock $corner [list $sinks $latest $ports $port_mean]
+}
+close $file
+set target_results {}
+foreach corner $corners {
+  set sdc_file $build_dir/views/${design}_${view_grade}_func_$corner.sdc
+  set file [open $sdc_file]
+  set sdc [read $file]
+  close $file
+  set means [dict create]
+  set sources [dict create]
+  foreach {line clock mean} [regexp -all -inline -line {^# (\w+) mean register arrival ([0-9.]+) ps} $sdc] {
+    dict set means $clock $mean
+  }
+  foreach {line side latency variable clock} [regexp -all -inline -line \
+    {^set_clock_latency -source -(early|late) \[expr \{([0-9.]+) \+ \$(\w+)_pin_latency\}\] \[get_clocks (\w+)_far\]$} $sdc] {
+    if {$variable eq $clock} {
+      dict set sources $clock $side $latency
+    }
+  }
+  foreach clock {clk_core clk_media pclk} {
+    if {![dict exists $means $clock] || ![dict exists $sources $clock early] || ![dict exists $sources $clock late]} {
+      error "compare: no mean register arrival or far-end source latency of $clock in $sdc_file"
+    }
+    if {![dict exists $report $clock $corner]} {
+      error "compare: no line of $clock at $corner in $report_file"
+    }
+    lassign [dict get $report $clock $corner] sinks latest ports port_mean
+    set mean [dict get $means $clock]
+    lappend target_results [list $clock $corner_tag($corner) $sinks $latest [format "%.1f" $mean] \
+      [format "%.3f / %.3f" [dict get $sources $clock early] [dict get $sources $clock late]] $ports $port_mean \
+      [format "%+.1f" [expr {$port_mean - $mean}]]]
+  }
+}
+
 # tables
 # Each check gives the worst slack of the group in the model and flat, and their difference, which at an
 # output is that of the clock to output. Clock latencies are taken with the derates off.
@@ -238,6 +281,8 @@ dict for {mode by_corner} $results {
 }
 set clock_headings {mode corner clock "earliest, rise" "latest, rise" "earliest, fall" "latest, fall"}
 set load_headings {mode corner pin "smallest load (fF)" "largest load (fF)" timing}
+set target_headings {clock corner sinks latest "mean of all registers" "far-end source latency, early / late"
+  "port registers" "port registers' mean" "port registers' mean less the mean of all"}
 
 proc rst_table {headings rows groups} {
   puts ".. list-table::"
@@ -266,6 +311,7 @@ if {$format eq "rst"} {
   rst_table $headings $lines $groups
   rst_table $clock_headings $clock_results {}
   rst_table $load_headings $load_results {}
+  rst_table $target_headings $target_results {}
 } else {
   set channel stdout
   set layout "%-6s %-6s %-9s %-24s %-24s %-24s %-24s %s"
@@ -285,15 +331,22 @@ if {$format eq "rst"} {
   foreach cells $load_results {
     puts [format $layout {*}$cells]
   }
+  puts ""
+  set layout "%-10s %-6s %-6s %-7s %-13s %-21s %-6s %-13s %s"
+  puts [format $layout clock corner sinks latest "mean of all" "far-end source" ports "port mean" "port less all"]
+  foreach cells $target_results {
+    puts [format $layout {*}$cells]
+  }
 }
 
+set scenes [expr {[llength $modes] * [llength $corners]}]
 foreach miss $misses {
   puts $channel "MISS $miss"
 }
 puts $channel [format "compare: grade %s (clk_core %d ps), %d groups, %d clocks and %d test controls in %d scenes,\
   model / flat (difference) in ps, bounds %.0f ps at inputs, %.0f ps at outputs and clock latencies,\
   %.0f ps of input hold optimism, %d misses" $view_grade $core_period [llength $lines] \
-  [expr {[llength $clock_results] / 4}] [expr {[llength $load_results] / 4}] [expr {[llength $lines] / [dict size $groups]}] \
+  [expr {[llength $clock_results] / $scenes}] [expr {[llength $load_results] / $scenes}] $scenes \
   [dict get $bounds input] [dict get $bounds output] $hold_optimism [llength $misses]]
 if {[llength $misses] > 0} {
   exit 1
