@@ -161,13 +161,17 @@ $(CHIP)/%_model.txt: $(BUILD)/view_chip_%.sum
 	$(call scene_env,$*) $(call view_run,flow/view_chip.tcl,$(BUILD)/view_chip_$*.log)
 
 $(BUILD)/views_check_%.txt: $$(foreach scene,$$(call grade_scenes,$$*),$$(CHIP)/$$(scene)_model.txt $$(CHIP)/$$(scene)_flat.txt) \
-  flow/view_common.tcl flow/view_compare.tcl
+  $(BUILD)/clock_report.log flow/view_common.tcl flow/view_compare.tcl
 	VIEW_GRADE=$* tclsh flow/view_compare.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
-views-table: $(foreach grade,$(VIEW_GRADES),$(BUILD)/views_check_$(grade).txt)
-	@for grade in $(VIEW_GRADES); do VIEW_FORMAT=rst VIEW_GRADE=$$grade tclsh flow/view_compare.tcl; done
+# tables of the integration notes: chip sessions and far-end targets of each grade, then the models'
+# minimum periods and clock tree arcs
+views-table: $(foreach grade,$(VIEW_GRADES),$(BUILD)/views_check_$(grade).txt) \
+  $(foreach scene,$(VIEW_SCENES),$(VIEWS)/$(DESIGN)_$(scene).lib)
+	@for grade in $(VIEW_GRADES); do VIEW_FORMAT=rst VIEW_GRADE=$$grade tclsh flow/view_compare.tcl || exit 1; done
+	@VIEW_GRADES="$(VIEW_GRADES)" tclsh flow/view_model_table.tcl
 
 # The comparison is seen to fail on a model with one arc shifted: a setup arc beyond the input bound, the
 # clock tree delay beyond the latency bound, and a hold arc by less than the input bound but beyond the
