@@ -177,9 +177,11 @@ the return bus on ``clk_core``.
      - 2.2
 
 The chip's tree must bring its registers at the far end of each interface to
-the mean arrival of the port and return registers of that clock, at each
-corner. The budgets count from the mean of all the registers of the clock
-(see `Hand-off constraints`_), which lies within 1.3 ps of it. The latest
+the source latency of the far-end clock in the hand-off constraints, which
+stands at the mean of all the registers of the clock at that corner (see
+`Hand-off constraints`_). The budgets count from the same point. The port and
+return registers' mean lies within 1.3 ps of it, and the chip must allow for
+that spread. The latest
 ``clk_core`` arrival, 257.3 ps at SS, is the insertion delay that the
 specification limits to 350 ps.
 
@@ -230,10 +232,13 @@ modes set them.
      - 4.0 / 4.0 ns
      - 4.0 / 4.0 ns
 
-In ``shift`` every clock has a 10 ns period. The functional ports keep the
-share of the period that they have in ``func``, and each scan port has 40% of
-its chain clock's period in both modes. The minimum input and output delays
-are 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+In ``shift`` every clock has a 10 ns period. The constraints set the budgets
+of the table in picoseconds, and both grades of release 2.0 have the same
+(see `Port budgets at 909 ps`_). In grade 1000 the functional ports keep in
+``shift`` the share of the period that they have in ``func``, and each scan
+port has 40% of its chain clock's period in both modes. These fractions do
+not hold at 909 ps, so the chip must take the budgets from the table. The
+minimum input and output delays are 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 drives 4 fF. ``scan_en`` and ``test_mode`` are held by case analysis and have
 no budget. The reset pins are bounded instead (see Resets_).
 
@@ -281,7 +286,8 @@ domain. The chip must observe these rules.
   ``test_mode`` takes the resets straight from the pins.
 
 The reset pins have no budget against a clock. Inside the block each is
-bounded to 1.0 ns to the first stages of its synchronizers in ``func``, and
+bounded to one core period of the grade (909 ps in grade 1100, 1,000 ps in
+grade 1000) to the first stages of its synchronizers in ``func``, and
 to 5.0 ns to every reset flop in ``shift``, with no hold check. The bound
 ignores clock latency, and the timing models carry it as setup arcs that hold
 no clock latency (see `Timing models`_), so the chip must time it with the
@@ -479,6 +485,10 @@ nets are split into nodes.
 Timing models
 ~~~~~~~~~~~~~
 
+The figures of this section are those of release 1.0. The minimum periods
+and clock tree arcs of the release 2.0 models of both grades are given in
+`Release 2.0`_, section `Timing models of both grades`_.
+
 There is one model for each mode and corner. Each is written in a session
 that loads its own corner alone and reads its own SPEF, so that the fast
 model takes nothing from the slow corner and hides no hold miss at the chip.
@@ -615,6 +625,16 @@ uncertainties of their clocks, and every exception between clocks names the
 far-end clock beside its own. The rest of the committed constraints is kept
 as it is, and no file is sourced. Both modes give the same latencies, because
 the tree is the same.
+
+The far-end latencies count from the driver of the block's clock pin, where
+``clk_core`` and the other clocks are created with no latency of their own.
+A chip whose tree reaches the pin later sets the clock's pin latency variable
+(``clk_core_pin_latency``, ``clk_media_pin_latency`` or ``pclk_pin_latency``,
+in ps) to its own latency at the pin before it reads the file. Each file
+adds that variable to both far-end latencies of its clock and sets it to 0
+only where it is not set yet. A chip that sets its clocks' latency and not the
+variables reads every input with that much less hold and every output with
+that much less setup.
 
 .. list-table::
    :header-rows: 1
@@ -1246,9 +1266,11 @@ Release 2.0 is a new base-layer release of the block, sold at two
 and core are those of releases 1.0 to 1.2, so it takes their place in the
 chip. The layout is that of commit 857ad15, which run
 ``grade-1100-signoff`` signed off at both grades on a clean checkout of
-6c2a751. The figures of this section are from run ``views-2.0``, ``make
-views`` with the flow of commit db69ea9 on that layout, unless another run
-is named.
+6c2a751. The clock latencies, the timing models and the chip sessions below
+are those of run ``views-release-2.0``, in which ``make views`` wrote the
+views again on the released layout and ``make views-table`` wrote the tables
+from them. The other figures are from run ``views-2.0`` unless another run is
+named.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -1334,18 +1356,34 @@ against the mean register arrival. From a return input the block's own path
 has about 310 ps once the register's setup, the late reference and early
 capture and the spread of the port registers are taken off (specification,
 section Speed grades). In grade 1100 the worst ``clk_core`` input group
-leaves 34.9 ps of setup slack at SS (``host_*``) and the worst output group
-78.7 ps (``scan_*``), in the chip session below.
+leaves 33.4 ps of setup slack at SS (``host_*``) and the worst output group
+77.2 ps (``scan_*``), in the chip session below.
+
+The scan and ``shift`` budgets are also the same in picoseconds at both
+grades, as `Port budgets`_ gives them. The ``clk_core`` scan ports have
+400 ps in ``func`` (40% of the period in grade 1000, 44% in grade 1100), and
+in ``shift`` every port keeps the budget of the ``shift`` column (4.0 ns in
+and 4.5 ns out on the host ports) at both grades.
 
 Clock latencies
 ~~~~~~~~~~~~~~~
 
-The trees are the same at both grades. The table gives their arrivals in
-the clock report of the layout (``make clock-report`` on the database after
-the ECO stage, with extracted parasitics, midway between early and late, in
-ps), which run ``views-2.0`` ran again for the skew schedule. The chip's
-tree must bring its registers at the far end of each interface to the port
-registers' mean of that clock at each corner.
+The trees are the same at both grades. The chip's tree must bring its
+registers at the far end of each interface to the far-end clock's source
+latency in the hand-off constraints of the grade, which stands at the mean
+arrival of all the registers of its clock at each corner. The budgets of
+sign-off count from the same point. The port registers' mean differs from it
+by up to 6.0 ps (``clk_media`` at FF), and the chip must allow for that
+spread at the ports. Neither figure changes with the grade.
+
+The table gives, for each clock and corner, the sinks and latest arrival of
+the clock report (``make clock-report`` on the database after the ECO stage,
+with extracted parasitics, midway between early and late), the mean of all
+registers and the far-end source latency of the hand-off constraints, and
+the port registers' mean of the clock report, in ps. The source latencies
+count from the driver of the block's clock pin, and a chip whose own latency
+at the pin is not zero sets the pin latency variables (see `Hand-off
+constraints`_).
 
 .. list-table::
    :header-rows: 1
@@ -1353,60 +1391,126 @@ registers' mean of that clock at each corner.
    * - clock
      - corner
      - sinks
-     - mean
      - latest
-     - port registers' mean
+     - mean of all registers
      - far-end source latency, early / late
+     - port registers
+     - port registers' mean
+     - port registers' mean less the mean of all
    * - ``clk_core``
      - SS
-     - 16,531
+     - 16531
+     - 299.3
      - 257.0
-     - 298.1
+     - 234.830 / 279.209
+     - 1231
      - 256.4
-     - 236.315 / 277.645
+     - -0.6
+   * - ``clk_media``
+     - SS
+     - 1792
+     - 180.0
+     - 158.9
+     - 145.960 / 171.845
+     - 361
+     - 163.0
+     - +4.1
+   * - ``pclk``
+     - SS
+     - 241
+     - 122.4
+     - 109.7
+     - 101.405 / 117.890
+     - 81
+     - 108.9
+     - -0.8
    * - ``clk_core``
      - FF
-     - 16,531
+     - 16531
+     - 191.0
      - 159.5
-     - 190.0
-     - 163.0
-     - 146.942 / 172.083
-   * - ``clk_media``
-     - SS
-     - 1,792
-     - 158.9
-     - 180.0
-     - 163.0
-     - 145.960 / 171.845
+     - 147.237 / 171.837
+     - 1231
+     - 163.1
+     - +3.6
    * - ``clk_media``
      - FF
-     - 1,792
-     - 97.6
+     - 1792
      - 115.1
-     - 103.6
+     - 97.6
      - 90.402 / 104.868
-   * - ``pclk``
-     - SS
-     - 241
-     - 109.7
-     - 122.4
-     - 108.9
-     - 101.405 / 117.890
+     - 361
+     - 103.6
+     - +6.0
    * - ``pclk``
      - FF
      - 241
-     - 67.3
      - 76.3
-     - 69.6
+     - 67.3
      - 61.896 / 72.297
+     - 81
+     - 69.6
+     - +2.3
 
-The last column is the source latency of the far-end clocks in the hand-off
-constraints of both grades, the early and late arrival of the register
-nearest the mean register arrival (see `Hand-off constraints`_). Through
-the models' clock tree arcs the chip sessions read the earliest and latest
-latency of each clock, without derates and from the input of the
+Through the models' clock tree arcs the chip sessions read the earliest and
+latest latency of each clock, without derates and from the input of the
 ``BUFx4_ASAP7_75t_R`` before the pin, within 0.7 ps of flat timing (see
 `Chip sessions`_).
+
+Timing models of both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the minimum period of each clock pin in both modes and the
+range of its clock tree arcs at a sharp clock edge in the ``func`` models of
+each grade. The minimum period is that of the paths inside the
+block, and at 909 ps grade 1100 leaves 19.2 ps on ``clk_core`` in ``func``
+at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clock
+     - minimum period, ``func`` at SS / FF (ps)
+     - minimum period, ``shift`` at SS / FF (ps)
+     - clock tree at SS (ps)
+     - clock tree at FF (ps)
+   * - 1100
+     - ``clk_core``
+     - 889.8 / 493.2
+     - 1162.5 / 765.9
+     - 166.4 to 282.0
+     - 102.2 to 186.5
+   * - 1100
+     - ``clk_media``
+     - 907.0 / 502.6
+     - 1169.5 / 765.1
+     - 129.9 to 163.1
+     - 82.5 to 104.5
+   * - 1100
+     - ``pclk``
+     - 1655.3 / 941.9
+     - 1655.3 / 941.9
+     - 89.5 to 109.1
+     - 56.8 to 68.8
+   * - 1000
+     - ``clk_core``
+     - 892.5 / 495.9
+     - 1162.5 / 765.9
+     - 166.4 to 282.0
+     - 102.2 to 186.5
+   * - 1000
+     - ``clk_media``
+     - 907.0 / 502.6
+     - 1169.5 / 765.1
+     - 129.9 to 163.1
+     - 82.5 to 104.5
+   * - 1000
+     - ``pclk``
+     - 1655.3 / 941.9
+     - 1655.3 / 941.9
+     - 89.5 to 109.1
+     - 56.8 to 68.8
 
 Scan chains
 ~~~~~~~~~~~
@@ -1470,67 +1574,417 @@ Chip sessions
 ~~~~~~~~~~~~~
 
 The chip sessions of both grades gave the tables below (model / flat, with
-the difference, in ps), with no miss. Grade 1100:
+the difference, in ps), with no miss in either comparison. Grade 1100:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   mode   corner ports     input setup              input hold               output setup             output hold              largest at one port
-   func   SS     host_*    34.9 / 35.0 (-0.1)       64.5 / 64.3 (+0.2)       123.7 / 123.8 (-0.1)     66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
-   func   SS     return_*  106.4 / 106.4 (-0.1)     70.0 / 66.7 (+3.3)       138.9 / 139.3 (-0.3)     50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
-   func   SS     media_*   440.8 / 440.7 (+0.1)     78.5 / 78.7 (-0.2)       373.4 / 374.1 (-0.7)     79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
-   func   SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
-   func   SS     scan_*    81.4 / 81.3 (+0.1)       49.4 / 49.6 (-0.2)       78.7 / 79.2 (-0.5)       137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
-   func   SS     resets    568.8 / 568.9 (-0.1)     -                        -                        -                        -0.6 (rst_media_n)
-   func   FF     host_*    245.7 / 245.8 (-0.1)     17.2 / 17.0 (+0.2)       270.4 / 270.4 (-0.0)     26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
-   func   FF     return_*  253.4 / 253.6 (-0.1)     17.3 / 15.6 (+1.7)       254.4 / 255.0 (-0.5)     18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
-   func   FF     media_*   563.3 / 563.2 (+0.2)     23.5 / 23.8 (-0.3)       515.9 / 516.5 (-0.6)     36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
-   func   FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
-   func   FF     scan_*    272.1 / 272.0 (+0.1)     26.4 / 26.5 (-0.1)       271.2 / 271.5 (-0.3)     56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
-   func   FF     resets    736.4 / 736.4 (-0.1)     -                        -                        -                        +1.6 (rst_media_n)
-   shift  SS     host_*    5253.2 / 5253.4 (-0.1)   64.5 / 64.3 (+0.2)       4892.0 / 4892.1 (-0.1)   66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
-   shift  SS     return_*  4424.7 / 4424.7 (-0.1)   70.0 / 66.7 (+3.3)       4457.2 / 4457.6 (-0.3)   50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
-   shift  SS     media_*   5078.3 / 5078.2 (+0.1)   78.5 / 78.7 (-0.2)       5010.9 / 5011.6 (-0.7)   79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
-   shift  SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
-   shift  SS     scan_*    5107.6 / 5107.5 (+0.1)   49.4 / 49.6 (-0.2)       5031.6 / 5032.6 (-1.0)   137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
-   shift  SS     resets    3883.6 / 3883.7 (-0.1)   -                        -                        -                        -0.5 (rst_media_n)
-   shift  FF     host_*    5464.0 / 5464.1 (-0.1)   17.2 / 17.0 (+0.2)       5038.7 / 5038.7 (-0.0)   26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
-   shift  FF     return_*  4571.7 / 4571.9 (-0.1)   17.3 / 15.6 (+1.7)       4572.7 / 4573.3 (-0.5)   18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
-   shift  FF     media_*   5200.8 / 5200.7 (+0.2)   23.5 / 23.8 (-0.3)       5153.4 / 5154.1 (-0.6)   36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
-   shift  FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
-   shift  FF     scan_*    5413.2 / 5413.1 (+0.1)   26.4 / 26.5 (-0.1)       5379.1 / 5379.5 (-0.3)   56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
-   shift  FF     resets    4461.2 / 4461.3 (-0.0)   -                        -                        -                        -0.4 (rst_media_n)
-   compare: grade 1100 (clk_core 909 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
+   * - mode
+     - corner
+     - ports
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - largest at one port
+   * - ``func``
+     - SS
+     - ``host_*``
+     - 33.4 / 33.6 (-0.1)
+     - 63.0 / 62.8 (+0.2)
+     - 122.2 / 122.3 (-0.1)
+     - 65.0 / 64.8 (+0.2)
+     - -1.4 (host_rd_addr[44])
+   * - ``func``
+     - SS
+     - ``return_*``
+     - 104.8 / 104.9 (-0.0)
+     - 68.5 / 65.2 (+3.3)
+     - 137.4 / 137.8 (-0.3)
+     - 48.6 / 48.4 (+0.2)
+     - -4.1 (return_in[20])
+   * - ``func``
+     - SS
+     - ``media_*``
+     - 440.8 / 440.7 (+0.1)
+     - 78.5 / 78.7 (-0.2)
+     - 373.4 / 374.1 (-0.7)
+     - 79.1 / 78.8 (+0.4)
+     - -1.0 (media_wr_data[67])
+   * - ``func``
+     - SS
+     - ``apb_*``
+     - 5298.4 / 5302.9 (-4.6)
+     - 59.4 / 57.1 (+2.3)
+     - 5277.1 / 5277.5 (-0.4)
+     - 104.3 / 104.2 (+0.1)
+     - -4.6 (apb_addr[3])
+   * - ``func``
+     - SS
+     - ``scan_*``
+     - 78.7 / 78.6 (+0.1)
+     - 47.9 / 48.1 (-0.2)
+     - 77.2 / 77.7 (-0.5)
+     - 136.8 / 136.7 (+0.1)
+     - -1.0 (scan_out[18])
+   * - ``func``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 568.8 / 568.9 (-0.1)
+     - \-
+     - \-
+     - \-
+     - -0.6 (rst_media_n)
+   * - ``func``
+     - FF
+     - ``host_*``
+     - 246.0 / 246.1 (-0.1)
+     - 17.5 / 17.3 (+0.2)
+     - 270.7 / 270.7 (-0.0)
+     - 26.4 / 26.4 (-0.0)
+     - -1.3 (host_rd_addr[6])
+   * - ``func``
+     - FF
+     - ``return_*``
+     - 253.7 / 253.8 (-0.2)
+     - 17.6 / 15.9 (+1.7)
+     - 254.7 / 255.3 (-0.5)
+     - 18.3 / 18.3 (-0.0)
+     - +3.5 (return_in[150])
+   * - ``func``
+     - FF
+     - ``media_*``
+     - 563.3 / 563.2 (+0.2)
+     - 23.5 / 23.8 (-0.3)
+     - 515.9 / 516.5 (-0.6)
+     - 36.7 / 36.3 (+0.4)
+     - -0.7 (media_rd_addr[29])
+   * - ``func``
+     - FF
+     - ``apb_*``
+     - 5513.0 / 5517.0 (-4.0)
+     - 19.2 / 18.2 (+1.1)
+     - 5488.9 / 5489.1 (-0.2)
+     - 50.0 / 49.9 (+0.0)
+     - -4.0 (apb_addr[3])
+   * - ``func``
+     - FF
+     - ``scan_*``
+     - 271.8 / 271.7 (+0.1)
+     - 26.7 / 26.7 (-0.1)
+     - 271.5 / 271.8 (-0.3)
+     - 56.6 / 56.7 (-0.0)
+     - -0.6 (scan_out[16])
+   * - ``func``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 736.4 / 736.4 (-0.1)
+     - \-
+     - \-
+     - \-
+     - +1.6 (rst_media_n)
+   * - ``shift``
+     - SS
+     - ``host_*``
+     - 5251.7 / 5251.9 (-0.1)
+     - 63.0 / 62.8 (+0.2)
+     - 4890.5 / 4890.6 (-0.1)
+     - 65.0 / 64.8 (+0.2)
+     - -1.4 (host_rd_addr[44])
+   * - ``shift``
+     - SS
+     - ``return_*``
+     - 4423.1 / 4423.2 (-0.0)
+     - 68.5 / 65.2 (+3.3)
+     - 4455.7 / 4456.1 (-0.3)
+     - 48.6 / 48.4 (+0.2)
+     - -4.1 (return_in[20])
+   * - ``shift``
+     - SS
+     - ``media_*``
+     - 5078.3 / 5078.2 (+0.1)
+     - 78.5 / 78.7 (-0.2)
+     - 5010.9 / 5011.6 (-0.7)
+     - 79.1 / 78.8 (+0.4)
+     - -1.0 (media_wr_data[67])
+   * - ``shift``
+     - SS
+     - ``apb_*``
+     - 5298.4 / 5302.9 (-4.6)
+     - 59.4 / 57.1 (+2.3)
+     - 5277.1 / 5277.5 (-0.4)
+     - 104.3 / 104.2 (+0.1)
+     - -4.6 (apb_addr[3])
+   * - ``shift``
+     - SS
+     - ``scan_*``
+     - 5107.6 / 5107.5 (+0.1)
+     - 47.9 / 48.1 (-0.2)
+     - 5031.6 / 5032.6 (-1.0)
+     - 136.8 / 136.7 (+0.1)
+     - -1.0 (scan_out[18])
+   * - ``shift``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 3883.6 / 3883.7 (-0.1)
+     - \-
+     - \-
+     - \-
+     - -0.5 (rst_media_n)
+   * - ``shift``
+     - FF
+     - ``host_*``
+     - 5464.3 / 5464.4 (-0.1)
+     - 17.5 / 17.3 (+0.2)
+     - 5039.0 / 5039.0 (-0.0)
+     - 26.4 / 26.4 (-0.0)
+     - -1.3 (host_rd_addr[6])
+   * - ``shift``
+     - FF
+     - ``return_*``
+     - 4572.0 / 4572.1 (-0.2)
+     - 17.6 / 15.9 (+1.7)
+     - 4573.0 / 4573.6 (-0.5)
+     - 18.3 / 18.3 (-0.0)
+     - +3.5 (return_in[150])
+   * - ``shift``
+     - FF
+     - ``media_*``
+     - 5200.8 / 5200.7 (+0.2)
+     - 23.5 / 23.8 (-0.3)
+     - 5153.4 / 5154.1 (-0.6)
+     - 36.7 / 36.3 (+0.4)
+     - -0.7 (media_rd_addr[29])
+   * - ``shift``
+     - FF
+     - ``apb_*``
+     - 5513.0 / 5517.0 (-4.0)
+     - 19.2 / 18.2 (+1.1)
+     - 5488.9 / 5489.1 (-0.2)
+     - 50.0 / 49.9 (+0.0)
+     - -4.0 (apb_addr[3])
+   * - ``shift``
+     - FF
+     - ``scan_*``
+     - 5413.2 / 5413.1 (+0.1)
+     - 26.7 / 26.7 (-0.1)
+     - 5379.1 / 5379.5 (-0.3)
+     - 56.6 / 56.7 (-0.0)
+     - -0.6 (scan_out[16])
+   * - ``shift``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 4461.2 / 4461.3 (-0.0)
+     - \-
+     - \-
+     - \-
+     - -0.4 (rst_media_n)
 
 Grade 1000:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   mode   corner ports     input setup              input hold               output setup             output hold              largest at one port
-   func   SS     host_*    123.2 / 123.3 (-0.1)     64.5 / 64.3 (+0.2)       212.0 / 212.1 (-0.1)     66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
-   func   SS     return_*  194.7 / 194.7 (-0.1)     70.0 / 66.7 (+3.3)       227.2 / 227.6 (-0.3)     50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
-   func   SS     media_*   440.8 / 440.7 (+0.1)     78.5 / 78.7 (-0.2)       373.4 / 374.1 (-0.7)     79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
-   func   SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
-   func   SS     scan_*    169.7 / 169.6 (+0.1)     49.4 / 49.6 (-0.2)       167.0 / 167.5 (-0.5)     137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
-   func   SS     resets    659.8 / 659.9 (-0.1)     -                        -                        -                        -0.6 (rst_media_n)
-   func   FF     host_*    334.0 / 334.1 (-0.1)     17.2 / 17.0 (+0.2)       358.7 / 358.7 (-0.0)     26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
-   func   FF     return_*  341.7 / 341.9 (-0.1)     17.3 / 15.6 (+1.7)       342.7 / 343.3 (-0.5)     18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
-   func   FF     media_*   563.3 / 563.2 (+0.2)     23.5 / 23.8 (-0.3)       515.9 / 516.5 (-0.6)     36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
-   func   FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
-   func   FF     scan_*    360.4 / 360.3 (+0.1)     26.4 / 26.5 (-0.1)       359.5 / 359.8 (-0.3)     56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
-   func   FF     resets    827.4 / 827.4 (-0.1)     -                        -                        -                        +1.6 (rst_media_n)
-   shift  SS     host_*    5253.2 / 5253.4 (-0.1)   64.5 / 64.3 (+0.2)       4892.0 / 4892.1 (-0.1)   66.5 / 66.4 (+0.1)       -1.4 (host_rd_addr[44])
-   shift  SS     return_*  4424.7 / 4424.7 (-0.1)   70.0 / 66.7 (+3.3)       4457.2 / 4457.6 (-0.3)   50.1 / 50.0 (+0.1)       -4.1 (return_in[20])
-   shift  SS     media_*   5078.3 / 5078.2 (+0.1)   78.5 / 78.7 (-0.2)       5010.9 / 5011.6 (-0.7)   79.1 / 78.8 (+0.4)       -1.0 (media_wr_data[67])
-   shift  SS     apb_*     5298.4 / 5302.9 (-4.6)   59.4 / 57.1 (+2.3)       5277.1 / 5277.5 (-0.4)   104.3 / 104.2 (+0.1)     -4.6 (apb_addr[3])
-   shift  SS     scan_*    5107.6 / 5107.5 (+0.1)   49.4 / 49.6 (-0.2)       5031.6 / 5032.6 (-1.0)   137.9 / 137.5 (+0.4)     -1.0 (scan_out[18])
-   shift  SS     resets    3883.6 / 3883.7 (-0.1)   -                        -                        -                        -0.5 (rst_media_n)
-   shift  FF     host_*    5464.0 / 5464.1 (-0.1)   17.2 / 17.0 (+0.2)       5038.7 / 5038.7 (-0.0)   26.1 / 26.1 (-0.0)       -1.3 (host_rd_addr[6])
-   shift  FF     return_*  4571.7 / 4571.9 (-0.1)   17.3 / 15.6 (+1.7)       4572.7 / 4573.3 (-0.5)   18.0 / 18.0 (-0.0)       +3.5 (return_in[150])
-   shift  FF     media_*   5200.8 / 5200.7 (+0.2)   23.5 / 23.8 (-0.3)       5153.4 / 5154.1 (-0.6)   36.7 / 36.3 (+0.4)       -0.7 (media_rd_addr[29])
-   shift  FF     apb_*     5513.0 / 5517.0 (-4.0)   19.2 / 18.2 (+1.1)       5488.9 / 5489.1 (-0.2)   50.0 / 49.9 (+0.0)       -4.0 (apb_addr[3])
-   shift  FF     scan_*    5413.2 / 5413.1 (+0.1)   26.4 / 26.5 (-0.1)       5379.1 / 5379.5 (-0.3)   56.4 / 56.4 (-0.0)       -0.6 (scan_out[16])
-   shift  FF     resets    4461.2 / 4461.3 (-0.0)   -                        -                        -                        -0.4 (rst_media_n)
-   compare: grade 1000 (clk_core 1000 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
+   * - mode
+     - corner
+     - ports
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - largest at one port
+   * - ``func``
+     - SS
+     - ``host_*``
+     - 121.7 / 121.9 (-0.1)
+     - 63.0 / 62.8 (+0.2)
+     - 210.5 / 210.6 (-0.1)
+     - 65.0 / 64.8 (+0.2)
+     - -1.4 (host_rd_addr[44])
+   * - ``func``
+     - SS
+     - ``return_*``
+     - 193.1 / 193.2 (-0.0)
+     - 68.5 / 65.2 (+3.3)
+     - 225.7 / 226.1 (-0.3)
+     - 48.6 / 48.4 (+0.2)
+     - -4.1 (return_in[20])
+   * - ``func``
+     - SS
+     - ``media_*``
+     - 440.8 / 440.7 (+0.1)
+     - 78.5 / 78.7 (-0.2)
+     - 373.4 / 374.1 (-0.7)
+     - 79.1 / 78.8 (+0.4)
+     - -1.0 (media_wr_data[67])
+   * - ``func``
+     - SS
+     - ``apb_*``
+     - 5298.4 / 5302.9 (-4.6)
+     - 59.4 / 57.1 (+2.3)
+     - 5277.1 / 5277.5 (-0.4)
+     - 104.3 / 104.2 (+0.1)
+     - -4.6 (apb_addr[3])
+   * - ``func``
+     - SS
+     - ``scan_*``
+     - 167.0 / 166.9 (+0.1)
+     - 47.9 / 48.1 (-0.2)
+     - 165.5 / 166.0 (-0.5)
+     - 136.8 / 136.7 (+0.1)
+     - -1.0 (scan_out[18])
+   * - ``func``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 659.8 / 659.9 (-0.1)
+     - \-
+     - \-
+     - \-
+     - -0.6 (rst_media_n)
+   * - ``func``
+     - FF
+     - ``host_*``
+     - 334.3 / 334.4 (-0.1)
+     - 17.5 / 17.3 (+0.2)
+     - 359.0 / 359.0 (-0.0)
+     - 26.4 / 26.4 (-0.0)
+     - -1.3 (host_rd_addr[6])
+   * - ``func``
+     - FF
+     - ``return_*``
+     - 342.0 / 342.1 (-0.2)
+     - 17.6 / 15.9 (+1.7)
+     - 343.0 / 343.6 (-0.5)
+     - 18.3 / 18.3 (-0.0)
+     - +3.5 (return_in[150])
+   * - ``func``
+     - FF
+     - ``media_*``
+     - 563.3 / 563.2 (+0.2)
+     - 23.5 / 23.8 (-0.3)
+     - 515.9 / 516.5 (-0.6)
+     - 36.7 / 36.3 (+0.4)
+     - -0.7 (media_rd_addr[29])
+   * - ``func``
+     - FF
+     - ``apb_*``
+     - 5513.0 / 5517.0 (-4.0)
+     - 19.2 / 18.2 (+1.1)
+     - 5488.9 / 5489.1 (-0.2)
+     - 50.0 / 49.9 (+0.0)
+     - -4.0 (apb_addr[3])
+   * - ``func``
+     - FF
+     - ``scan_*``
+     - 360.1 / 360.0 (+0.1)
+     - 26.7 / 26.7 (-0.1)
+     - 359.8 / 360.1 (-0.3)
+     - 56.6 / 56.7 (-0.0)
+     - -0.6 (scan_out[16])
+   * - ``func``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 827.4 / 827.4 (-0.1)
+     - \-
+     - \-
+     - \-
+     - +1.6 (rst_media_n)
+   * - ``shift``
+     - SS
+     - ``host_*``
+     - 5251.7 / 5251.9 (-0.1)
+     - 63.0 / 62.8 (+0.2)
+     - 4890.5 / 4890.6 (-0.1)
+     - 65.0 / 64.8 (+0.2)
+     - -1.4 (host_rd_addr[44])
+   * - ``shift``
+     - SS
+     - ``return_*``
+     - 4423.1 / 4423.2 (-0.0)
+     - 68.5 / 65.2 (+3.3)
+     - 4455.7 / 4456.1 (-0.3)
+     - 48.6 / 48.4 (+0.2)
+     - -4.1 (return_in[20])
+   * - ``shift``
+     - SS
+     - ``media_*``
+     - 5078.3 / 5078.2 (+0.1)
+     - 78.5 / 78.7 (-0.2)
+     - 5010.9 / 5011.6 (-0.7)
+     - 79.1 / 78.8 (+0.4)
+     - -1.0 (media_wr_data[67])
+   * - ``shift``
+     - SS
+     - ``apb_*``
+     - 5298.4 / 5302.9 (-4.6)
+     - 59.4 / 57.1 (+2.3)
+     - 5277.1 / 5277.5 (-0.4)
+     - 104.3 / 104.2 (+0.1)
+     - -4.6 (apb_addr[3])
+   * - ``shift``
+     - SS
+     - ``scan_*``
+     - 5107.6 / 5107.5 (+0.1)
+     - 47.9 / 48.1 (-0.2)
+     - 5031.6 / 5032.6 (-1.0)
+     - 136.8 / 136.7 (+0.1)
+     - -1.0 (scan_out[18])
+   * - ``shift``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 3883.6 / 3883.7 (-0.1)
+     - \-
+     - \-
+     - \-
+     - -0.5 (rst_media_n)
+   * - ``shift``
+     - FF
+     - ``host_*``
+     - 5464.3 / 5464.4 (-0.1)
+     - 17.5 / 17.3 (+0.2)
+     - 5039.0 / 5039.0 (-0.0)
+     - 26.4 / 26.4 (-0.0)
+     - -1.3 (host_rd_addr[6])
+   * - ``shift``
+     - FF
+     - ``return_*``
+     - 4572.0 / 4572.1 (-0.2)
+     - 17.6 / 15.9 (+1.7)
+     - 4573.0 / 4573.6 (-0.5)
+     - 18.3 / 18.3 (-0.0)
+     - +3.5 (return_in[150])
+   * - ``shift``
+     - FF
+     - ``media_*``
+     - 5200.8 / 5200.7 (+0.2)
+     - 23.5 / 23.8 (-0.3)
+     - 5153.4 / 5154.1 (-0.6)
+     - 36.7 / 36.3 (+0.4)
+     - -0.7 (media_rd_addr[29])
+   * - ``shift``
+     - FF
+     - ``apb_*``
+     - 5513.0 / 5517.0 (-4.0)
+     - 19.2 / 18.2 (+1.1)
+     - 5488.9 / 5489.1 (-0.2)
+     - 50.0 / 49.9 (+0.0)
+     - -4.0 (apb_addr[3])
+   * - ``shift``
+     - FF
+     - ``scan_*``
+     - 5413.2 / 5413.1 (+0.1)
+     - 26.7 / 26.7 (-0.1)
+     - 5379.1 / 5379.5 (-0.3)
+     - 56.6 / 56.7 (-0.0)
+     - -0.6 (scan_out[16])
+   * - ``shift``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 4461.2 / 4461.3 (-0.0)
+     - \-
+     - \-
+     - \-
+     - -0.4 (rst_media_n)
 
 The grades differ only in setup slack, 88.3 ps less at 909 ps at every
 ``clk_core`` group and 91.0 ps less at the reset pins, whose bound of one
@@ -1538,34 +1992,158 @@ core period has no uncertainty. The clock latencies and the loads of the
 test controls are the same at both grades, and the latencies are taken with
 the derates off:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   mode   corner clock     earliest, rise           latest, rise             earliest, fall           latest, fall
-   func   SS     clk_core  176.4 / 176.2 (+0.2)     284.1 / 283.9 (+0.2)     179.3 / 179.1 (+0.3)     291.9 / 291.7 (+0.3)
-   func   SS     clk_media 147.0 / 146.6 (+0.4)     171.9 / 171.4 (+0.4)     153.2 / 152.5 (+0.7)     181.6 / 180.9 (+0.7)
-   func   SS     pclk      100.2 / 100.0 (+0.2)     116.8 / 116.6 (+0.2)     105.8 / 105.6 (+0.2)     121.3 / 121.1 (+0.3)
-   func   FF     clk_core  106.7 / 106.6 (+0.1)     181.1 / 181.0 (+0.1)     109.3 / 109.1 (+0.2)     190.6 / 190.4 (+0.2)
-   func   FF     clk_media 90.0 / 89.6 (+0.4)       110.1 / 109.7 (+0.4)     90.9 / 90.3 (+0.7)       113.0 / 112.3 (+0.7)
-   func   FF     pclk      62.0 / 61.9 (+0.1)       72.8 / 72.7 (+0.1)       62.1 / 61.9 (+0.2)       74.7 / 74.4 (+0.2)
-   shift  SS     clk_core  176.4 / 176.2 (+0.2)     284.1 / 283.9 (+0.2)     179.3 / 179.1 (+0.3)     291.6 / 291.4 (+0.3)
-   shift  SS     clk_media 147.0 / 146.6 (+0.4)     171.9 / 171.4 (+0.4)     153.2 / 152.5 (+0.7)     181.6 / 180.9 (+0.7)
-   shift  SS     pclk      100.2 / 100.0 (+0.2)     116.8 / 116.6 (+0.2)     105.8 / 105.6 (+0.2)     121.1 / 120.8 (+0.3)
-   shift  FF     clk_core  106.7 / 106.6 (+0.1)     181.1 / 181.0 (+0.1)     109.3 / 109.1 (+0.2)     190.4 / 190.2 (+0.2)
-   shift  FF     clk_media 90.0 / 89.6 (+0.4)       110.1 / 109.7 (+0.4)     90.9 / 90.3 (+0.7)       113.0 / 112.3 (+0.7)
-   shift  FF     pclk      62.0 / 61.9 (+0.1)       72.8 / 72.7 (+0.1)       62.1 / 61.9 (+0.2)       74.7 / 74.4 (+0.2)
+   * - mode
+     - corner
+     - clock
+     - earliest, rise
+     - latest, rise
+     - earliest, fall
+     - latest, fall
+   * - ``func``
+     - SS
+     - ``clk_core``
+     - 176.6 / 176.4 (+0.2)
+     - 285.2 / 285.0 (+0.2)
+     - 179.6 / 179.3 (+0.3)
+     - 293.2 / 292.9 (+0.3)
+   * - ``func``
+     - SS
+     - ``clk_media``
+     - 147.0 / 146.6 (+0.4)
+     - 171.9 / 171.4 (+0.4)
+     - 153.2 / 152.5 (+0.7)
+     - 181.6 / 180.9 (+0.7)
+   * - ``func``
+     - SS
+     - ``pclk``
+     - 100.2 / 100.0 (+0.2)
+     - 116.8 / 116.6 (+0.2)
+     - 105.8 / 105.6 (+0.2)
+     - 121.3 / 121.1 (+0.3)
+   * - ``func``
+     - FF
+     - ``clk_core``
+     - 106.7 / 106.6 (+0.1)
+     - 182.0 / 181.9 (+0.1)
+     - 109.3 / 109.2 (+0.2)
+     - 191.7 / 191.5 (+0.2)
+   * - ``func``
+     - FF
+     - ``clk_media``
+     - 90.0 / 89.6 (+0.4)
+     - 110.1 / 109.7 (+0.4)
+     - 90.9 / 90.3 (+0.7)
+     - 113.0 / 112.3 (+0.7)
+   * - ``func``
+     - FF
+     - ``pclk``
+     - 62.0 / 61.9 (+0.1)
+     - 72.8 / 72.7 (+0.1)
+     - 62.1 / 61.9 (+0.2)
+     - 74.7 / 74.4 (+0.2)
+   * - ``shift``
+     - SS
+     - ``clk_core``
+     - 176.6 / 176.4 (+0.2)
+     - 285.2 / 285.0 (+0.2)
+     - 179.6 / 179.3 (+0.3)
+     - 292.9 / 292.6 (+0.3)
+   * - ``shift``
+     - SS
+     - ``clk_media``
+     - 147.0 / 146.6 (+0.4)
+     - 171.9 / 171.4 (+0.4)
+     - 153.2 / 152.5 (+0.7)
+     - 181.6 / 180.9 (+0.7)
+   * - ``shift``
+     - SS
+     - ``pclk``
+     - 100.2 / 100.0 (+0.2)
+     - 116.8 / 116.6 (+0.2)
+     - 105.8 / 105.6 (+0.2)
+     - 121.1 / 120.8 (+0.3)
+   * - ``shift``
+     - FF
+     - ``clk_core``
+     - 106.7 / 106.6 (+0.1)
+     - 182.0 / 181.9 (+0.1)
+     - 109.3 / 109.2 (+0.2)
+     - 191.6 / 191.4 (+0.2)
+   * - ``shift``
+     - FF
+     - ``clk_media``
+     - 90.0 / 89.6 (+0.4)
+     - 110.1 / 109.7 (+0.4)
+     - 90.9 / 90.3 (+0.7)
+     - 113.0 / 112.3 (+0.7)
+   * - ``shift``
+     - FF
+     - ``pclk``
+     - 62.0 / 61.9 (+0.1)
+     - 72.8 / 72.7 (+0.1)
+     - 62.1 / 61.9 (+0.2)
+     - 74.7 / 74.4 (+0.2)
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   mode   corner pin       smallest load (fF)       largest load (fF)        timing
-   func   SS     scan_en   4.53 / 4.53 (+0.00)      5.39 / 5.39 (+0.00)      untimed in both
-   func   SS     test_mode 19.27 / 19.27 (+0.00)    19.58 / 19.58 (+0.00)    untimed in both
-   func   FF     scan_en   5.08 / 5.08 (+0.00)      5.96 / 5.96 (+0.00)      untimed in both
-   func   FF     test_mode 19.50 / 19.50 (+0.00)    19.79 / 19.79 (+0.00)    untimed in both
-   shift  SS     scan_en   4.53 / 4.53 (+0.00)      5.39 / 5.39 (+0.00)      untimed in both
-   shift  SS     test_mode 19.27 / 19.27 (+0.00)    19.58 / 19.58 (+0.00)    untimed in both
-   shift  FF     scan_en   5.08 / 5.08 (+0.00)      5.96 / 5.96 (+0.00)      untimed in both
-   shift  FF     test_mode 19.50 / 19.50 (+0.00)    19.79 / 19.79 (+0.00)    untimed in both
-   compare: grade 1100 (clk_core 909 ps), 24 groups, 3 clocks and 2 test controls in 4 scenes, model / flat (difference) in ps, bounds 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism, 0 misses
+   * - mode
+     - corner
+     - pin
+     - smallest load (fF)
+     - largest load (fF)
+     - timing
+   * - ``func``
+     - SS
+     - ``scan_en``
+     - 4.53 / 4.53 (+0.00)
+     - 5.39 / 5.39 (+0.00)
+     - untimed in both
+   * - ``func``
+     - SS
+     - ``test_mode``
+     - 19.27 / 19.27 (+0.00)
+     - 19.58 / 19.58 (+0.00)
+     - untimed in both
+   * - ``func``
+     - FF
+     - ``scan_en``
+     - 5.08 / 5.08 (+0.00)
+     - 5.96 / 5.96 (+0.00)
+     - untimed in both
+   * - ``func``
+     - FF
+     - ``test_mode``
+     - 19.50 / 19.50 (+0.00)
+     - 19.79 / 19.79 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - SS
+     - ``scan_en``
+     - 4.53 / 4.53 (+0.00)
+     - 5.39 / 5.39 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - SS
+     - ``test_mode``
+     - 19.27 / 19.27 (+0.00)
+     - 19.58 / 19.58 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - FF
+     - ``scan_en``
+     - 5.08 / 5.08 (+0.00)
+     - 5.96 / 5.96 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - FF
+     - ``test_mode``
+     - 19.50 / 19.50 (+0.00)
+     - 19.79 / 19.79 (+0.00)
+     - untimed in both
 
 The largest difference at one port is 4.6 ps at an input (``apb_addr[3]``,
 input setup at SS) and 1.0 ps at an output (``scan_out[18]``), within the

@@ -1153,17 +1153,20 @@ the nearest common branch and running toward the earlier clock (run
 
 The scan ports are on the south edge, east of the staging block. Chains 0 to 15 shift on ``clk_core``,
 16 and 17 on ``clk_media`` and 18 and 19 on ``pclk``. Each ``scan_in`` and
-``scan_out`` has an input or output budget of 40% of its chain clock's period
-in both modes. That is 4.0 ns in ``shift`` mode, and 400 ps, 500 ps and
-4.0 ns on the ``clk_core``, ``clk_media`` and ``pclk`` chains in ``func``
-mode.
+``scan_out`` has an input or output budget of 400 ps, 500 ps and 4.0 ns on
+the ``clk_core``, ``clk_media`` and ``pclk`` chains in ``func`` mode, and
+4.0 ns on every chain in ``shift`` mode, in both grades. In the 1.0 GHz grade
+this is 40% of the chain clock's period. The 1.1 GHz grade keeps 400 ps on
+the ``clk_core`` chains, which is 44% of 909 ps.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 by case
 analysis. The reset pins, which then reach the flops directly, are bounded at
 5.0 ns, half the shift period, with no hold check. The functional ports keep
-the same fraction of the 10 ns period as of their functional period (4.0 ns in
-and 4.5 ns out on the host ports), so that their paths stay timed while the
-chains shift. The crossings keep their bound of one core period of the grade,
+a budget in ``shift`` mode, so that their paths stay timed while the chains
+shift. It is 4.0 ns in and 4.5 ns out on the host ports, 5.0 ns each way on
+the return bus, 4.4 ns on the media ports and 4.0 ns on APB, in both grades.
+In the 1.0 GHz grade this is the same fraction of the 10 ns period as the
+functional budget is of the functional period. The crossings keep their bound of one core period of the grade,
 because the tester runs the clocks from separate pins.
 
 Floorplan
@@ -1925,8 +1928,8 @@ mean arrival of its port registers, which stands for the far end's clock. The
 block's part is what the period leaves after the budget and the setup
 uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 drives 4 fF, which the sign-off configuration states because the limits give
-no driver or load. In the ``shift`` mode each interface keeps its functional
-share of the period.
+no driver or load. The ``shift`` budgets of every interface are given in
+section Modes and scan, in picoseconds for both grades.
 
 .. list-table::
    :header-rows: 1
