@@ -771,3 +771,13 @@ constraints tell the chip about its own clocks and about the grade.
        notes' tables in the same change.
      - run ``views-review-2.0`` (the far-end latencies of the hand-off
        constraints and ``build/wgu/views_check_1100.txt`` against the notes)
+
+The fixes were applied as the table states them. J1 is in commit 1706fcf,
+J2 in 07f5591, J3 in a06b7ac with the tables of section Release 2.0 of the
+integration notes, and the notes and the specification take J1 to J6 in
+34a80c2. Run ``views-release-2.0`` shows them on the released layout: both
+grades' chip sessions with no miss, the three shifted checks failing on
+their own miss alone, and a chip session with 30 ps ahead of ``clk_core``
+and ``clk_media`` and the pin latency variables set that reads
+``return_in[150]`` hold 32.8 ps at FF, as flat timing with the same latency
+does.

@@ -643,6 +643,15 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``views-release-2.0`` (both grades, views written again on the released layout)
+     - 4a9a7c5
+     - hand-off views with the fixes J1 to J6, chip sessions of both grades with 0 misses, 30 ps of chip latency read as flat timing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
