@@ -1924,7 +1924,9 @@ Budgets across the boundaries
 -----------------------------
 
 Port budgets are input and output delays against the interface's clock at the
-mean arrival of its port registers, which stands for the far end's clock. The
+mean arrival of that clock at the block's registers, which stands for the far
+end's clock. The port registers lie within a few picoseconds of that mean, and
+the integration notes give the spread for each grade. The
 block's part is what the period leaves after the budget and the setup
 uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
 drives 4 fF, which the sign-off configuration states because the limits give
