@@ -112,6 +112,23 @@ Figures
      - \-
      - 3.79 and 3.77 us, under 0.1 s of CPU each
 
+Sign-off checks
+---------------
+
+On da0a90e, ``signoff run signoff/wgu_1100.toml --only coverage,mutants``
+ran every bench at 0.909 ns, the new run among them, and ``--only bench``
+passed under both configurations (17 of 17 items each, the main bench alone).
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 202 s
+   PASS  mutants      2 of 2 items passed, 558 s
+           note: survivor 111 (control): rtl/wgu_staging.sv:58: bit 0 of a constant inverted in 'forward_read <= 1'b0;', in the logic of u_staging.forward_read
+
+Lines are at 99.8% (1,103 of 1,105) and branches at 99.7% (377 of 378),
+mutants at 30 of 30 and control mutants at 19 of 20, the figures of run
+``bench-period-1100``, with the same survivor.
+
 Not checked
 -----------
 
