@@ -613,7 +613,8 @@ differed from the new. The two findings are about the tests.
      - ``test=release_queue_full`` of ``wgu_forward_off_tb`` (specification,
        section Forwarding off), which fails on that mutant at 1.0 and
        0.909 ns with eight errors and passes on the RTL; a media reset during
-       the release, the other way the push is refused, is not covered.
+       the release, the other way the push is refused, is covered by
+       ``test=release_media_reset`` (run ``release-media-reset``).
    * - H2
      - Three of the four new covers of the pipeline model counted a read
        stalled on a SEALING group as a decision in every cycle, so a model

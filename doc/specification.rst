@@ -1667,6 +1667,13 @@ sign-off configurations run it as an extra bench.
        exactly one read in the cycle of the release (offset 7 at 1.0 ns, 6 at
        0.909 ns). ``+inject=released`` and ``+inject=media_order`` invert two
        of its expected values (design review H1)
+   * - ``test=release_media_reset``
+     - with the bit at 1, a media reset whose hold reaches the core in the
+       cycle of a waiting read's release, in the next cycle, or in the first
+       cycle of the exit to media, where the push is refused (one attempt
+       each): the read must stay released, reach ``media_rd`` once after the
+       reset and ahead of the read decided behind it, with no read dropped
+       and the counters matching the model
 
 Each checker was seen to fail once on a wrong expected value given by a
 plusarg of the bench (``+inject=``), and four broken versions of the
@@ -1985,7 +1992,9 @@ the design against it at the ports. The testbench takes the ``clk_core`` period 
 ``wgu``, 0.909 ns under ``wgu_1100``). Its ``clk_media`` and ``pclk`` edges and
 every stimulus delay lie on a 5 ps grid, and the ``clk_core`` half period is
 rounded to 5 ps with its edges held 2 ps off that grid, so that no core edge
-shares a time step with another event at any period. At 0.909 ns the clock
+shares a time step with another event at any period. The boundary and
+forwarding-off testbenches keep their clocks the same way, and the boundary
+testbench judges no output before the core reset has acted. At 0.909 ns the clock
 therefore applies 910 ps, which the sign-off command reads as 0.91 ns, within
 its 1% of the stated period. Bounds that the media port sets are taken from
 the stated period. The testbench's runs are these.
