@@ -12,7 +12,6 @@ own checks. It took 75 minutes.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS wgu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    signoff: signed off, every own check passed
