@@ -652,6 +652,15 @@ were not yet committed, the row says so and the record gives the state.
      - \-
      - \-
      - \-
+   * - ``release-2.0`` (``wgu_1100`` and ``wgu``, clean checkout of b1fc834, fresh build)
+     - 4a9a7c5
+     - sign-off of both grades, SIGNOFF PASS for both, record written; own checks pass but the 44 listed extra bench runs
+     - +25.2 (+113.5 at 1.0 GHz)
+     - 0
+     - +13.5
+     - 0 at every global route of the route and ECO stages
+     - 0
+     - 23,644 (final)
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
