@@ -1264,12 +1264,15 @@ Release 2.0
 Release 2.0 is a new base-layer release of the block, sold at two
 ``clk_core`` grades from one layout. Its ports, pin shapes, pin order, die
 and core are those of releases 1.0 to 1.2, so it takes their place in the
-chip. The layout is that of commit 857ad15, which run
-``grade-1100-signoff`` signed off at both grades on a clean checkout of
-6c2a751. The clock latencies, the timing models and the chip sessions below
-are those of run ``views-release-2.0``, in which ``make views`` wrote the
-views again on the released layout and ``make views-table`` wrote the tables
-from them. The other figures are from run ``views-2.0`` unless another run is
+chip. The layout is release 2.0's (tag ``v2.0``, commit 685559f): the
+floorplan, placement, tree and route of commit 857ad15 with the ECO stage of
+commit 2332143, which run ``release-2.0`` built from a clean checkout of
+b1fc834 on a fresh build and signed off at both grades. The clock latencies,
+the timing models and the chip sessions below are those of run
+``views-release-2.0``, in which ``make views`` wrote the views on this layout
+and ``make views-table`` wrote the tables from them. ``make views`` and
+``make views-table`` on a copy of the build of run ``release-2.0`` wrote
+every one of these tables again unchanged, with 0 misses at both grades. The other figures are from run ``views-2.0`` unless another run is
 named.
 
 Speed grades

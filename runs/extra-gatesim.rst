@@ -131,3 +131,15 @@ Not checked
   failed.
 - No input exists in the netlists alone, since the RTL has the scan ports,
   so the holding of such inputs that ``[[inserted]]`` states is not built.
+
+On the release layout
+---------------------
+
+With the boundary bench mended (run ``boundary-random-start``) and the
+forward-off bench's ``test=release_media_reset`` added, the check runs 272
+runs. On the release layout, as an own check of run ``release-2.0``, 228
+passed in 23 s with eight jobs: every boundary run from every start, and
+every forward-off run but those from seed 3, which fail on both netlists at
+both periods with "response beat for unknown read" at 1.4 and 1.5 ns (44
+runs, listed in ``signoff/pending``). The record of run ``release-2.0``
+gives the table.

@@ -174,3 +174,14 @@ and the ``shift`` files and grade 1000 were not run with a chip latency. The
 input hold optimism of 4.2 ps given in the notes is that of run
 ``views-2.0`` and was not measured again. ``make signoff`` was not run,
 because the layout and the sign-off inputs did not change.
+
+Again on the build of run release-2.0
+-------------------------------------
+
+``make views THREADS=4`` and ``make views-table`` were run on 685559f in a
+copy of the build of run ``release-2.0`` (a fresh build of the same layout
+from a clean checkout), with no layout stage redone. Every view was written
+again, the eight SDC checks passed with the same largest differences
+(0.0004 ps at ``media_ack_log``, 0.0010 ps at ``media_wr_valid``), both
+chip sessions gave 0 misses, and every table that ``make views-table`` wrote
+is equal, line for line, to the tables in the integration notes.
