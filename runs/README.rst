@@ -661,6 +661,15 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at every global route of the route and ECO stages
      - 0
      - 23,644 (final)
+   * - ``release-2.0-bars`` (``wgu_1100`` and ``wgu``, clean checkout of 685559f, --release)
+     - 4a9a7c5
+     - both grades under the release bars, SIGNOFF PASS for both, lock and record (23 of 23) pass; every own check passes but the 44 listed extra bench runs
+     - +25.2 (+113.5 at 1.0 GHz)
+     - 0
+     - +13.5
+     - as ``release-2.0``
+     - 0
+     - 23,644 (final)
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
