@@ -315,9 +315,9 @@ check, the flow through placement at 909 ps with the floorplan check, the
 equivalence proof of the placed netlist against the RTL, the sign-off
 command's early checks of the constraints and taps on the placed layout
 under both configurations, and the route stage's overflow count on good and
-bad inputs. `.ci/run` calls it; on a clean clone of 007405a it passed in
-12.8 minutes on four cores, beside a sign-off run on eight others (9.4
-minutes alone on 51a970c). The 1.1 GHz configuration reads `build/wgu_1100/design.json`,
+bad inputs. `.ci/run` calls it; on a clean clone of 693a677 it passed in
+9.2 minutes alone on eight cores, and on a clean clone of 007405a in 12.8
+minutes on four cores beside a sign-off run on eight others. The 1.1 GHz configuration reads `build/wgu_1100/design.json`,
 the design description with `clk_core` at 0.909 ns, which `make
 grade-design` writes and `make ci` and `make signoff` build first, because
 the sign-off command runs every bench at that file's period.
