@@ -146,13 +146,13 @@ module wgu #(
   logic         settings_valid;
   logic         cfg_enable;
   logic         cfg_forward_disable;
-  logic [45:5]  cfg_log_base;
   logic [19:0]  cfg_log_slots;
   logic [15:0]  cfg_timeout;
   logic [5:0]   cfg_open_limit;
   logic         load_pulse;
   logic [31:0]  load_sequence;
   logic [19:0]  load_log_index;
+  logic [45:5]  load_log_base;
   logic         status_loaded;
   logic [5:0]   status_busy_slots;
   logic [31:0]  status_sequence;
@@ -181,7 +181,7 @@ module wgu #(
     end
   end
 
-  // host ports open once the settings are back and every old media write is acknowledged
+  // host ports open once the settings are back and no old media write is outstanding
   logic ports_open;
   logic core_unacked_zero;
 
@@ -201,6 +201,7 @@ module wgu #(
   logic [GROUPS-1:0][4:0]  entry_line_count;
   logic [GROUPS-1:0][31:0] entry_sequence;
   logic [GROUPS-1:0][19:0] entry_log_index;
+  logic [GROUPS-1:0][45:5] entry_log_base;
   logic                    at_limit;
   logic                    seal_valid;
   logic [4:0]              seal_tag;
@@ -236,6 +237,7 @@ module wgu #(
     .load_pulse        (load_pulse),
     .load_sequence     (load_sequence),
     .load_log_index    (load_log_index),
+    .load_log_base     (load_log_base),
     .head_valid        (head_valid),
     .head_open         (head_open),
     .head_tag          (head_tag),
@@ -253,6 +255,7 @@ module wgu #(
     .entry_line_count  (entry_line_count),
     .entry_sequence    (entry_sequence),
     .entry_log_index   (entry_log_index),
+    .entry_log_base    (entry_log_base),
     .at_limit          (at_limit),
     .seal_valid        (seal_valid),
     .seal_tag          (seal_tag),
@@ -425,13 +428,13 @@ module wgu #(
     .rst             (rst_core),
     .test_enable     (scan_en),
     .flush           (media_reset_in_core),
-    .cfg_log_base    (cfg_log_base),
     .queue_push      (queue_push),
     .queue_tag       (queue_tag),
     .entry_base      (entry_base),
     .entry_lines     (entry_lines),
     .entry_sequence  (entry_sequence),
     .entry_log_index (entry_log_index),
+    .entry_log_base  (entry_log_base),
     .record_valid    (record_valid),
     .record_tag      (record_tag),
     .record_addr     (record_addr),
@@ -497,6 +500,7 @@ module wgu #(
   // media write port
   wgu_media_write u_media_write (
     .clk_core          (clk_core),
+    .rst_core          (rst_core),
     .core_clear        (core_clear),
     .test_enable       (scan_en),
     .push_valid        (push_valid),
@@ -577,13 +581,13 @@ module wgu #(
     .settings_valid      (settings_valid),
     .cfg_enable          (cfg_enable),
     .cfg_forward_disable (cfg_forward_disable),
-    .cfg_log_base        (cfg_log_base),
     .cfg_log_slots       (cfg_log_slots),
     .cfg_timeout         (cfg_timeout),
     .cfg_open_limit      (cfg_open_limit),
     .load_pulse          (load_pulse),
     .load_sequence       (load_sequence),
     .load_log_index      (load_log_index),
+    .load_log_base       (load_log_base),
     .status_loaded       (status_loaded),
     .status_media_reset  (media_reset_in_core),
     .status_busy_slots   (status_busy_slots),

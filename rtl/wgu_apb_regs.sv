@@ -24,13 +24,13 @@ module wgu_apb_regs #(
   output logic         settings_valid,
   output logic         cfg_enable,
   output logic         cfg_forward_disable,
-  output logic [45:5]  cfg_log_base,
   output logic [19:0]  cfg_log_slots,
   output logic [15:0]  cfg_timeout,
   output logic [5:0]   cfg_open_limit,
   output logic         load_pulse,
   output logic [31:0]  load_sequence,
   output logic [19:0]  load_log_index,
+  output logic [45:5]  load_log_base,
 
   // core status
   input  logic         status_loaded,
@@ -120,6 +120,7 @@ module wgu_apb_regs #(
   logic                  copy_open;
   logic                  copy_pending;
   logic                  copy_load;
+  logic                  core_reset_held;
 
   logic                  read_request;
   logic                  read_ack_in_apb;
@@ -211,10 +212,11 @@ module wgu_apb_regs #(
     endcase
   end
 
-  // hold a write until the previous copy has been taken, so the copied registers never move under a request
+  // hold a write until the previous copy has been taken, so the copied registers never move under a request.
+  // A core reset opens no copy, and the reload after it takes every write made during it.
   assign access_start = state == IDLE && in_sel && in_enable;
   assign copy_open = copy_request != copy_ack_in_apb;
-  assign write_now = state == WRITE && !copy_open && !copy_pending;
+  assign write_now = state == WRITE && (core_reset_in_apb || (!copy_open && !copy_pending));
   assign core_read_start = access_start && !in_write && is_core && !core_reset_in_apb;
   assign core_read_done = read_request == read_ack_in_apb;
 
@@ -390,11 +392,24 @@ module wgu_apb_regs #(
   end
 
   // copy request
+  // A load written before a core reset is dropped with it, and one written during the reset goes with the reload.
   always_ff @(posedge pclk) begin
-    if (apb_side_clear) begin
+    if (rst_apb) begin
+      core_reset_held <= 1'b0;
+    end else begin
+      core_reset_held <= core_reset_in_apb;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (rst_apb) begin
       copy_request <= 1'b0;
       copy_pending <= 1'b1;
       copy_load <= 1'b0;
+    end else if (core_reset_in_apb) begin
+      copy_request <= 1'b0;
+      copy_pending <= 1'b1;
+      copy_load <= (copy_load & core_reset_held) | (write_now & is_load & in_wdata[0]);
     end else if (write_now && (!is_load || in_wdata[0])) begin
       copy_pending <= 1'b1;
       copy_load <= is_load;
@@ -504,7 +519,7 @@ module wgu_apb_regs #(
     end
   end
 
-  // log placement moves only with a load, so presetn leaves records in the same log
+  // the log size moves only with a load, so presetn leaves records in the same log
   wgu_clock_gate u_placement_gate (
     .clk         (clk_core),
     .enable      (rst_core | (copy_arrived && copy_load)),
@@ -514,10 +529,8 @@ module wgu_apb_regs #(
 
   always_ff @(posedge placement_clk) begin
     if (rst_core) begin
-      cfg_log_base <= '0;
       log_slots_shadow <= 20'd1024;
     end else begin
-      cfg_log_base <= {log_base_high, log_base_low};
       log_slots_shadow <= log_slots;
     end
   end
@@ -532,6 +545,7 @@ module wgu_apb_regs #(
   always_ff @(posedge load_clk) begin
     load_sequence <= seq_start;
     load_log_index <= log_index;
+    load_log_base <= {log_base_high, log_base_low};
   end
 
   assign cfg_log_slots = log_slots_shadow < 20'd64 ? 20'd64 : log_slots_shadow;

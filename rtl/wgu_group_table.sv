@@ -14,6 +14,7 @@ module wgu_group_table
   input  logic                    load_pulse,
   input  logic [31:0]             load_sequence,
   input  logic [19:0]             load_log_index,
+  input  logic [45:5]             load_log_base,
 
   // beat at the write head
   input  logic                    head_valid,
@@ -35,6 +36,7 @@ module wgu_group_table
   output logic [GROUPS-1:0][4:0]  entry_line_count,
   output logic [GROUPS-1:0][31:0] entry_sequence,
   output logic [GROUPS-1:0][19:0] entry_log_index,
+  output logic [GROUPS-1:0][45:5] entry_log_base,
   output logic                    at_limit,
 
   // sealing
@@ -104,10 +106,12 @@ module wgu_group_table
   // sequence number and log index
   logic [31:0] sequence_current;
   logic [19:0] log_current;
+  logic [45:5] log_base_current;
   logic        loaded;
   logic        seal_now;
   logic [19:0] log_last;
   logic        sequence_clk;
+  logic        base_clk;
 
   assign log_last = cfg_log_slots - 20'd1;
 
@@ -137,6 +141,19 @@ module wgu_group_table
       sequence_current <= sequence_current + 32'd1;
       log_current <= (log_current >= log_last) ? 20'd0 : log_current + 20'd1;
     end
+  end
+
+  // The base moves in the cycle that the index does, so a group sealed on either side of a load takes the
+  // base and index of one log.
+  wgu_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (load_pulse),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    log_base_current <= load_log_base;
   end
 
   assign status_loaded = loaded;
@@ -198,6 +215,7 @@ module wgu_group_table
     logic [15:0] deadline_q;
     logic [31:0] sequence_q;
     logic [19:0] log_q;
+    logic [45:5] log_base_q;
     logic [31:0] received_q;
 
     wgu_clock_gate u_open_gate (
@@ -224,6 +242,7 @@ module wgu_group_table
     always_ff @(posedge seal_clk) begin
       sequence_q <= sequence_current;
       log_q <= log_current;
+      log_base_q <= log_base_current;
     end
 
     wgu_clock_gate u_beat_gate (
@@ -243,6 +262,7 @@ module wgu_group_table
     assign entry_deadline[e] = deadline_q;
     assign entry_sequence[e] = sequence_q;
     assign entry_log_index[e] = log_q;
+    assign entry_log_base[e] = log_base_q;
     assign received[e] = received_q;
   end
 

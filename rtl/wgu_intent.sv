@@ -6,7 +6,6 @@ module wgu_intent
   input  logic                    rst,
   input  logic                    test_enable,
   input  logic                    flush,
-  input  logic [45:5]             cfg_log_base,
 
   // record queue, sequence order
   input  logic                    queue_push,
@@ -17,6 +16,7 @@ module wgu_intent
   input  logic [GROUPS-1:0][15:0] entry_lines,
   input  logic [GROUPS-1:0][31:0] entry_sequence,
   input  logic [GROUPS-1:0][19:0] entry_log_index,
+  input  logic [GROUPS-1:0][45:5] entry_log_base,
 
   // record beat
   output logic                    record_valid,
@@ -109,10 +109,12 @@ module wgu_intent
   logic [15:0] head_lines;
   logic [31:0] head_sequence;
   logic [19:0] head_log_index;
+  logic [45:5] head_log_base;
   logic [35:0] build_base;
   logic [15:0] build_lines;
   logic [31:0] build_sequence;
   logic [19:0] build_log_index;
+  logic [45:5] build_log_base;
   logic        build_clk;
 
   assign queue_pop = (queue_count != '0) & (~build_valid | record_take) & ~flush;
@@ -122,12 +124,14 @@ module wgu_intent
     head_lines = '0;
     head_sequence = '0;
     head_log_index = '0;
+    head_log_base = '0;
     for (int e = 0; e < GROUPS; e++) begin
       if (queue_head == 5'(e)) begin
         head_base = head_base | entry_base[e];
         head_lines = head_lines | entry_lines[e];
         head_sequence = head_sequence | entry_sequence[e];
         head_log_index = head_log_index | entry_log_index[e];
+        head_log_base = head_log_base | entry_log_base[e];
       end
     end
   end
@@ -159,6 +163,7 @@ module wgu_intent
     build_lines <= head_lines;
     build_sequence <= head_sequence;
     build_log_index <= head_log_index;
+    build_log_base <= head_log_base;
   end
 
   // crc and log address, both ready two cycles after the fields
@@ -174,7 +179,7 @@ module wgu_intent
   );
 
   always_ff @(posedge clk) begin
-    record_addr <= cfg_log_base + {21'd0, build_log_index};
+    record_addr <= build_log_base + {21'd0, build_log_index};
   end
 
   assign record_valid = build_valid & (build_age == 2'd2);

@@ -107,7 +107,7 @@ module wgu_media_read (
   assign dropped_count = write_binary - read_binary_in_core;
 
   // media side
-  assign send = ~empty & (credits != 6'd0);
+  assign send = ~media_clear & ~empty & (credits != 6'd0);
   assign read_binary_next = read_binary + {4'd0, send};
   assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
 

@@ -1,6 +1,7 @@
 module wgu_media_write (
   // core side
   input  logic         clk_core,
+  input  logic         rst_core,
   input  logic         core_clear,
   input  logic         test_enable,
   input  logic         push_valid,
@@ -303,11 +304,12 @@ module wgu_media_write (
     end
   end
 
+  // The media reset clears the count, so the core keeps reading it through a media reset.
   wgu_sync #(
     .WIDTH (1)
   ) u_unacked_zero_sync (
     .clk      (clk_core),
-    .rst      (core_clear),
+    .rst      (rst_core),
     .async_in (unacked_zero),
     .sync_out (core_unacked_zero)
   );
