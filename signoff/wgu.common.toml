@@ -101,13 +101,16 @@ names = ["host_done_status[1]"]
 reason = "completion status has the codes 0 (committed) and 1 (aborted), so its upper bit stays 0"
 
 # full completion queue, TIMEOUT written while groups are open, port rates, the return path at reset edges, the
-# first forward read after a core reset, and a forward decided in the cycle of its group's release
+# first forward read after a core reset, a forward decided in the cycle of its group's release, records sealed
+# around a LOAD, register writes during a core reset, media reads queued at a core reset, and the host ports after
+# a core reset inside a media reset
 [[extra_bench]]
 top = "wgu_boundary_tb"
 files = ["tb/models/fakeregfile_64x64.sv", "tb/wgu_ref.sv", "tb/wgu_stimulus.sv", "tb/wgu_media_model.sv",
          "tb/wgu_boundary_tb.sv"]
 plusargs = ["+test=done_full", "+test=timeout_write", "+test=rates", "+test=return_path", "+test=first_commit",
-            "+test=forward_at_release"]
+            "+test=forward_at_release", "+test=load_placement", "+test=apb_write_core_reset",
+            "+test=media_read_core_reset", "+test=ports_media_reset"]
 
 # CTRL.FORWARD_DISABLE: the bit flipped by a write and by presetn around forwards, stalls and waits, its counters,
 # reads overtaken after release, each reset alone, the register itself, a workload with the bit at 1, waits

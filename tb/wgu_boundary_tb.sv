@@ -11,6 +11,12 @@ module wgu_boundary_tb;
   localparam int DONE_SLACK_CYCLES = 16;
   localparam int RELEASE_FIRST_OFFSET = 3;
   localparam int RELEASE_OFFSETS = 8;
+  localparam int LOAD_SWEEP_CYCLES = 80;
+  localparam int RESET_WRITE_NS = 3000;
+  localparam int WRITE_WAIT_LIMIT = 6;
+  localparam int READ_RESET_STEPS = 8;
+  localparam int PORTS_OPEN_NS = 500;
+  localparam int TRAINING_RESETS = 3;
 
   // clocks, with edges kept apart as in the main testbench
   real core_period_ns = 1.0;
@@ -330,6 +336,108 @@ module wgu_boundary_tb;
     end
   end
 
+  // log placement of every LOAD, and the records that each log has taken
+  typedef struct {
+    logic [31:0] sequence_start;
+    int index;
+    logic [40:0] base;
+    int slots;
+    int records;
+  } log_t;
+
+  typedef struct {
+    logic [4:0] tag;
+    logic [35:0] base;
+    logic [15:0] lines;
+  } record_group_t;
+
+  log_t logs[$];
+  log_t log_registers;
+  record_group_t record_groups[$];
+  int log_in_use = 0;
+  bit log_check = 0;
+  int records_checked = 0;
+  string record_step = "";
+  logic [40:0] record_addresses [logic [31:0]];
+  bit replays_expected = 0;
+  int records_replayed = 0;
+
+  // A record belongs to the LOAD whose sequence numbers it continues. Records leave in sequence order, so once a
+  // later LOAD has taken a record the earlier ones take no more.
+  function automatic void check_record(logic [45:5] addr, logic [4:0] tag, logic [255:0] data);
+    logic [31:0] sequence_number;
+    logic [40:0] expected;
+    int found;
+    int index;
+    sequence_number = data[83:52];
+    if (replays_expected && record_addresses.exists(sequence_number)) begin
+      records_replayed++;
+      if (addr != record_addresses[sequence_number])
+        fail($sformatf("%sreplayed record of tag %0d with sequence number %08h written at %011h, expected %011h",
+                       record_step, tag, sequence_number, addr, record_addresses[sequence_number]));
+      return;
+    end
+
+    found = -1;
+    foreach (record_groups[i])
+      if (found < 0 && record_groups[i].tag == tag)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("%srecord of tag %0d, sequence number %08h, for no group that the host sent", record_step, tag,
+                     sequence_number));
+    end else begin
+      if (data != record_beat(record_groups[found].base, record_groups[found].lines, sequence_number, tag))
+        fail($sformatf("%srecord of tag %0d, sequence number %08h, does not carry its group's base, bitmap and CRC",
+                       record_step, tag, sequence_number));
+      record_groups.delete(found);
+    end
+
+    for (int l = log_in_use; l < logs.size(); l++)
+      if (sequence_number == logs[l].sequence_start + 32'(logs[l].records)) begin
+        index = (logs[l].index + logs[l].records) % logs[l].slots;
+        expected = logs[l].base + 41'(index);
+        if (addr != expected)
+          fail($sformatf("%srecord of tag %0d with sequence number %08h and index %0d of the log at %011h written at %011h, expected %011h",
+                         record_step, tag, sequence_number, index, logs[l].base, addr, expected));
+        record_addresses[sequence_number] = expected;
+        logs[l].records++;
+        log_in_use = l;
+        records_checked++;
+        return;
+      end
+    fail($sformatf("%srecord of tag %0d carries sequence number %08h, the next of no LOAD in use", record_step, tag,
+                   sequence_number));
+  endfunction
+
+  always @(posedge clk_media)
+    if (log_check && rst_media_n && media_wr_valid && media_wr_log)
+      check_record(media_wr_addr, media_wr_tag, media_wr_data);
+
+  // Media reads queued when rst_core_n falls are lost once the media domain is held, from the third clk_media
+  // edge on. A request launched at that edge is sampled at the fourth.
+  int core_low_edges;
+  bit read_loss_check = 0;
+  bit lost_reads [int];
+
+  always @(posedge clk_media) begin
+    if (rst_core_n)
+      core_low_edges = 0;
+    else
+      core_low_edges++;
+    if (read_loss_check && rst_media_n && media_rd_valid) begin
+      if (!rst_core_n && core_low_edges >= 4)
+        fail($sformatf("media read %03h launched at clk_media edge %0d after rst_core_n fell, with the media domain held in the core reset",
+                       media_rd_id, core_low_edges - 1));
+      else if (lost_reads.exists(int'(media_rd_id))) begin
+        if (!rst_core_n)
+          lost_reads.delete(int'(media_rd_id));
+        else
+          fail($sformatf("media read %03h, queued when rst_core_n fell, was requested after the core reset lost it, so its data comes back",
+                         media_rd_id));
+      end
+    end
+  end
+
   initial begin
     #(WATCHDOG_NS * 1ns);
     fail($sformatf("watchdog: still running after %0d ns", WATCHDOG_NS));
@@ -346,6 +454,8 @@ module wgu_boundary_tb;
   endtask
 
   // register accesses, one at a time
+  int apb_waits = 0;
+
   task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit error);
     int waits;
@@ -368,6 +478,7 @@ module wgu_boundary_tb;
         break;
       end
     end while (!apb_ready);
+    apb_waits = waits;
     rdata = apb_rdata;
     error = apb_slverr;
     #0.3ns;
@@ -501,6 +612,44 @@ module wgu_boundary_tb;
     read_queue.push_back(request);
   endfunction
 
+  function automatic int next_tag(int tag);
+    return tag % (GROUPS - 1) + 1;
+  endfunction
+
+  // a group whose record the log check expects
+  function automatic void push_logged_group(int tag, logic [35:0] base, logic [15:0] lines);
+    record_group_t group;
+    group.tag = 5'(tag);
+    group.base = base;
+    group.lines = lines;
+    record_groups.push_back(group);
+    push_group(tag, base, lines);
+  endfunction
+
+  function automatic log_t random_log();
+    log_t log;
+    log.sequence_start = $urandom;
+    log.slots = $urandom_range(1024, 64);
+    log.index = $urandom_range(3) == 0 ? log.slots - 1 : $urandom_range(log.slots - 1);
+    log.base = wgu_stimulus::random_log_base();
+    log.records = 0;
+    return log;
+  endfunction
+
+  task automatic write_log(log_t log);
+    reg_write(REG_SEQ_START, log.sequence_start);
+    reg_write(REG_LOG_INDEX, log.index);
+    reg_write(REG_LOG_BASE_LO, log.base[31:0]);
+    reg_write(REG_LOG_BASE_HI, 32'(log.base[40:32]));
+    reg_write(REG_LOG_SLOTS, log.slots);
+    log_registers = log;
+  endtask
+
+  task automatic load_log();
+    logs.push_back(log_registers);
+    reg_write(REG_LOAD, 1);
+  endtask
+
   task automatic wait_writes_taken(int limit_cycles, string what);
     for (int i = 0; i < limit_cycles && (write_queue.size() > 0 || host_wr_valid); i++)
       @(posedge clk_core);
@@ -534,6 +683,11 @@ module wgu_boundary_tb;
       phase = ($realtime - core_edge_ns) / core_period_ns;
     end while (phase < 0.39 || phase > 0.49);
     #0.2ns;
+  endtask
+
+  task automatic wait_ready_since(real since_ns);
+    while (!host_wr_ready && $realtime - since_ns < PORTS_OPEN_NS)
+      @(posedge clk_core);
   endtask
 
   task automatic wait_media_idle(int limit_cycles);
@@ -991,6 +1145,486 @@ module wgu_boundary_tb;
       fail("no forward was decided in the cycle of its group's release");
   endtask
 
+  // A record keeps the log placement of the LOAD that gave its sequence number and index. The last beat of a
+  // one-line group comes k core cycles after the LOAD access begins, for every k of the sweep, each time towards
+  // a new log. Then records sealed before a LOAD leave after it, queued behind held credits and replayed after a
+  // media reset.
+  task automatic test_load_placement();
+    int tag;
+    int groups;
+    int held;
+    int checked;
+    start_unit();
+    configure(1024);
+    write_log(random_log());
+    load_log();
+    settle();
+    wait_status(3'b111);
+    log_check = 1;
+
+    tag = 1;
+    groups = 0;
+    for (int i = 0; i < 3; i++) begin
+      push_logged_group(tag, wgu_stimulus::random_base(), wgu_stimulus::random_lines(2));
+      tag = next_tag(tag);
+      groups++;
+    end
+    wait_completions(3, 2000, "groups in the first log");
+
+    for (int k = 0; k < LOAD_SWEEP_CYCLES; k++) begin
+      record_group_t timed;
+      int line;
+
+      // groups in the old log, and the timed group opened
+      record_step = $sformatf("k %0d: ", k);
+      completions.delete();
+      for (int i = 0; i < k % 3; i++) begin
+        push_logged_group(tag, wgu_stimulus::random_base(), wgu_stimulus::random_lines(1 + i));
+        tag = next_tag(tag);
+      end
+      line = $urandom_range(15);
+      timed.tag = 5'(tag);
+      timed.base = wgu_stimulus::random_base();
+      timed.lines = 16'd1 << line;
+      record_groups.push_back(timed);
+      push_beat(tag, timed.base, timed.lines, line, 0, 1);
+      tag = next_tag(tag);
+      groups += k % 3 + 1;
+      wait_writes_taken(400, $sformatf("k %0d, groups before the LOAD", k));
+
+      // new log, then LOAD with the group's last beat k cycles into the access
+      write_log(random_log());
+      fork
+        load_log();
+        begin
+          @(posedge pclk);
+          wait_core(k);
+          push_beat(int'(timed.tag), timed.base, timed.lines, line, 1, 0);
+        end
+      join
+      wait_completions(k % 3 + 1, 2000, $sformatf("k %0d", k));
+      foreach (completions[i])
+        if (completions[i].status != 0)
+          fail($sformatf("k %0d: tag %0d ended with status %0d", k, completions[i].tag, completions[i].status));
+    end
+
+    // records queued behind held write credits across a LOAD
+    record_step = "queued across a LOAD: ";
+    completions.delete();
+    media.hold_write_credits = 1;
+    line_beats_seen[tag] = 0;
+    push_logged_group(tag, wgu_stimulus::random_base(), 16'hffff);
+    wait_core(400);
+    if (line_beats_seen[tag] >= 32)
+      fail("a 16-line group was written with the write credits held");
+    tag = next_tag(tag);
+    checked = records_checked;
+    for (int i = 0; i < 2; i++) begin
+      push_logged_group(tag, wgu_stimulus::random_base(), wgu_stimulus::random_lines(1));
+      tag = next_tag(tag);
+    end
+    groups += 3;
+    wait_writes_taken(400, "groups behind held credits");
+    wait_core(100);
+    write_log(random_log());
+    load_log();
+    settle();
+    if (records_checked != checked)
+      fail($sformatf("%0d records left with the write credits used up, so they did not queue across the LOAD",
+                     records_checked - checked));
+    media.hold_write_credits = 0;
+    wait_completions(3, 4000, "groups behind held credits");
+
+    // a record replayed after a media reset across a LOAD
+    record_step = "replayed across a LOAD: ";
+    completions.delete();
+    held = tag;
+    tag = next_tag(tag);
+    checked = records_checked;
+    media.hold_record[held] = 1;
+    push_logged_group(held, wgu_stimulus::random_base(), wgu_stimulus::random_lines(1));
+    groups++;
+    for (int i = 0; i < 2000 && records_checked == checked; i++)
+      @(posedge clk_core);
+    write_log(random_log());
+    load_log();
+    settle();
+    replays_expected = 1;
+    @(posedge clk_core);
+    #0.3ns;
+    rst_media_n = 0;
+    #100ns;
+    rst_media_n = 1;
+    wait_core(400);
+    media.hold_record[held] = 0;
+    wait_completions(1, 4000, "the group replayed across a LOAD");
+    replays_expected = 0;
+    if (records_replayed != 1)
+      fail($sformatf("%0d records replayed after the media reset, expected 1", records_replayed));
+
+    wait_media_idle(2000);
+    if (records_checked != groups || record_groups.size() != 0)
+      fail($sformatf("%0d records checked for %0d groups, %0d groups without a record", records_checked, groups,
+                     record_groups.size()));
+    $display("%0d records in %0d logs", records_checked, logs.size());
+  endtask
+
+  // Every register write during a core reset ends as at any other time, and the core takes the value with the
+  // reload after the reset, a LOAD too. Each register is written in a reset of its own, five pclk cycles after
+  // rst_core_n falls.
+  task automatic test_apb_write_core_reset();
+    logic [11:0] registers [9];
+    string names [9];
+    bit write_ended;
+    int tag;
+    registers = '{REG_CTRL, REG_SEQ_START, REG_LOG_BASE_LO, REG_LOG_BASE_HI, REG_LOG_INDEX, REG_LOG_SLOTS,
+                  REG_TIMEOUT, REG_OPEN_LIMIT, REG_LOAD};
+    names = '{"CTRL", "SEQ_START", "LOG_BASE_LO", "LOG_BASE_HI", "LOG_INDEX", "LOG_SLOTS", "TIMEOUT", "OPEN_LIMIT",
+              "LOAD"};
+    start_unit();
+    configure(1024);
+    write_log(random_log());
+    load_log();
+    settle();
+    wait_status(3'b111);
+    log_check = 1;
+    tag = 1;
+
+    foreach (registers[r]) begin
+      logic [31:0] value;
+      logic [31:0] rdata;
+      bit error;
+      int groups;
+      int checked;
+      real rose_ns;
+
+      // the value, and the log that the next LOAD takes
+      value = 0;
+      case (registers[r])
+        REG_SEQ_START: begin
+          value = $urandom;
+          log_registers.sequence_start = value;
+        end
+        REG_LOG_BASE_LO: begin
+          value = $urandom;
+          log_registers.base[31:0] = value;
+        end
+        REG_LOG_BASE_HI: begin
+          value = $urandom_range(511);
+          log_registers.base[40:32] = value[8:0];
+        end
+        REG_LOG_INDEX: begin
+          value = $urandom_range(log_registers.slots - 1);
+          log_registers.index = value;
+        end
+        REG_LOG_SLOTS: begin
+          reg_write(REG_LOG_INDEX, 63);
+          log_registers.index = 63;
+          value = 64;
+          log_registers.slots = 64;
+        end
+        REG_TIMEOUT, REG_OPEN_LIMIT, REG_LOAD: value = 1;
+        default: value = 0;
+      endcase
+      if (registers[r] == REG_LOAD)
+        write_log(random_log());
+      settle();
+
+      // the write, five pclk cycles into a 3 us core reset
+      record_step = $sformatf("%s written in the core reset: ", names[r]);
+      write_ended = 0;
+      fork
+        begin
+          @(posedge clk_core);
+          #0.3ns;
+          rst_core_n = 0;
+          #(RESET_WRITE_NS * 1ns);
+          @(posedge clk_core);
+          #0.6ns;
+          rst_core_n = 1;
+        end
+        begin
+          @(negedge rst_core_n);
+          repeat (4) @(posedge pclk);
+          if (registers[r] == REG_LOAD)
+            logs.push_back(log_registers);
+          apb_access(1, registers[r], value, rdata, error);
+          write_ended = 1;
+          if (error)
+            fail($sformatf("write of %s during the core reset ended with slverr", names[r]));
+          if (apb_waits > WRITE_WAIT_LIMIT || rst_core_n)
+            fail($sformatf("write of %s during the core reset took %0d pclk cycles of access phase, expected at most %0d",
+                           names[r], apb_waits, WRITE_WAIT_LIMIT));
+        end
+        begin
+          @(negedge rst_core_n);
+          repeat (7 + WRITE_WAIT_LIMIT) @(posedge pclk);
+          #1ns;
+          if (!write_ended)
+            fail($sformatf("write of %s during the core reset still waits after %0d pclk cycles of access phase",
+                           names[r], WRITE_WAIT_LIMIT));
+        end
+      join
+      rose_ns = $realtime;
+      wait_ports_open("a core reset");
+      $display("%s written during the core reset in %0d pclk cycles of access phase, host ports open %0d ns after the reset",
+               names[r], apb_waits, int'($realtime - rose_ns));
+
+      // the reload after the reset
+      case (registers[r])
+        REG_CTRL: begin
+          wait_status(3'b100);
+          reg_read(REG_CTRL, rdata);
+          if (rdata[0] != 0)
+            fail($sformatf("CTRL reads %08h after the core reset, written 0 during it", rdata));
+          load_log();
+          reg_write(REG_CTRL, 1);
+        end
+        REG_LOAD: ;
+        default: load_log();
+      endcase
+      settle();
+      wait_status(3'b111);
+
+      // the new TIMEOUT aborts a group, and the new OPEN_LIMIT holds back a second group
+      completions.delete();
+      if (registers[r] == REG_TIMEOUT) begin
+        logic [35:0] base;
+        logic [15:0] lines;
+        int age;
+        int limit;
+        base = wgu_stimulus::random_base();
+        lines = wgu_stimulus::random_lines(2);
+        push_beat(tag, base, lines, lowest_line(lines), 0, 1);
+        limit = 64 + ABORT_SPREAD + GROUPS + DONE_SLACK_CYCLES;
+        wait_completions(1, limit + 100, "a group opened under the TIMEOUT written in the core reset");
+        if (completions.size() > 0) begin
+          age = completions[0].cycle - open_cycle[tag];
+          if (completions[0].status != 1 || age < 64 || age > limit)
+            fail($sformatf("tag %0d opened under TIMEOUT 1 completed with status %0d %0d cycles after its opening beat, expected status 1 after 64 to %0d",
+                           tag, completions[0].status, age, limit));
+        end
+        tag = next_tag(tag);
+        reg_write(REG_TIMEOUT, 1024);
+        settle();
+        completions.delete();
+      end
+      if (registers[r] == REG_OPEN_LIMIT) begin
+        int held;
+        held = tag;
+        media.hold_record[held] = 1;
+        push_logged_group(held, wgu_stimulus::random_base(), wgu_stimulus::random_lines(1));
+        tag = next_tag(tag);
+        wait_writes_taken(200, "the group under OPEN_LIMIT 1");
+        push_logged_group(tag, wgu_stimulus::random_base(), wgu_stimulus::random_lines(2));
+        tag = next_tag(tag);
+        wait_core(300);
+        if (completions.size() != 0 || write_queue.size() == 0)
+          fail($sformatf("a second group was taken under OPEN_LIMIT 1 (%0d completions, %0d beats waiting)",
+                         completions.size(), write_queue.size()));
+        media.hold_record[held] = 0;
+        wait_completions(2, 2000, "groups under OPEN_LIMIT 1");
+        reg_write(REG_OPEN_LIMIT, 0);
+        settle();
+        completions.delete();
+      end
+
+      // records in the log of the LOAD after the reset, or during it
+      checked = records_checked;
+      groups = registers[r] == REG_LOG_SLOTS ? 2 : 1;
+      for (int i = 0; i < groups; i++) begin
+        push_logged_group(tag, wgu_stimulus::random_base(), wgu_stimulus::random_lines(1 + i));
+        tag = next_tag(tag);
+      end
+      wait_completions(groups, 2000, $sformatf("groups after the write of %s", names[r]));
+      foreach (completions[i])
+        if (completions[i].status != 0)
+          fail($sformatf("after the write of %s: tag %0d ended with status %0d", names[r], completions[i].tag,
+                         completions[i].status));
+      wait_media_idle(2000);
+      if (records_checked - checked != groups)
+        fail($sformatf("%0d records after the write of %s, expected %0d", records_checked - checked, names[r], groups));
+    end
+  endtask
+
+  // With no read credit in the unit and reads queued towards media, one credit is sampled a few clk_media edges
+  // before rst_core_n falls. No request may leave from the third edge after the fall, where the media domain is
+  // held, and the reads lost with the reset are never requested.
+  task automatic test_media_read_core_reset();
+    logic [11:0] pushed[$];
+    start_unit();
+    configure(1024);
+    media.hold_read_credits = 1;
+    read_loss_check = 1;
+
+    // the initial credits used up
+    for (int i = 0; i < media.read_credits; i++)
+      push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))});
+    wait_core(300);
+    if (media_reads != media.read_credits)
+      fail($sformatf("%0d media reads for %0d initial credits", media_reads, media.read_credits));
+
+    for (int step = 0; step < READ_RESET_STEPS; step++) begin
+      int gap;
+      int queued;
+      gap = step % 4;
+
+      // reads queued with no credit held
+      pushed.delete();
+      for (int i = 0; i < 4; i++) begin
+        push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))});
+        pushed.push_back(next_read_id);
+      end
+      wait_core(200);
+      lost_reads.delete();
+      foreach (pushed[i])
+        if (!media_read_addr.exists(int'(pushed[i])))
+          lost_reads[int'(pushed[i])] = 1;
+      queued = lost_reads.size();
+      if (read_queue.size() != 0 || queued < 3)
+        fail($sformatf("step %0d: %0d reads queued towards media, %0d not taken by the host port", step, queued,
+                       read_queue.size()));
+
+      // one credit sampled gap edges before the last edge ahead of the fall
+      @(posedge clk_media);
+      #0.2ns;
+      media.read_credits_released = 1;
+      repeat (2 + gap) @(posedge clk_media);
+      #(0.2ns + 0.7ns * (step / 4));
+      rst_core_n = 0;
+      #20ns;
+      write_queue.delete();
+      read_queue.delete();
+      host_wr_valid = 0;
+      host_rd_valid = 0;
+      #130ns;
+      @(posedge clk_core);
+      #0.6ns;
+      rst_core_n = 1;
+      if (media.read_credits_released != 0)
+        fail($sformatf("step %0d: the credit was not returned", step));
+      wait_ports_open("a core reset");
+      $display("step %0d: credit sampled %0d clk_media edges ahead of the last edge before the fall, %0d of %0d queued reads requested before the media domain was held",
+               step, gap, queued - lost_reads.size(), queued);
+      reg_write(REG_SEQ_START, $urandom);
+      reg_write(REG_LOAD, 1);
+      settle();
+      wait_status(3'b111);
+    end
+
+    // no lost read later either, once credits flow again
+    media.hold_read_credits = 0;
+    wait_core(500);
+  endtask
+
+  // The media reset clears the count of unacknowledged writes, so a core reset inside it ends once the settings
+  // are reloaded. First at power-up, with the media reset released 3 to 5 us after the other two, then three
+  // times with the unit running.
+  task automatic test_ports_media_reset();
+    int tag;
+    real rose_ns;
+    int media_release_ns;
+
+    // power-up with the controller in training
+    #120ns;
+    rst_core_n = 1;
+    rose_ns = $realtime;
+    #10ns;
+    presetn = 1;
+    media_release_ns = 5 * $urandom_range(1000, 600);
+    fork
+      begin
+        #(media_release_ns * 1ns);
+        rst_media_n = 1;
+      end
+      begin
+        wait_ready_since(rose_ns);
+        if (!host_wr_ready)
+          fail($sformatf("host_wr_ready still 0 %0d ns after rst_core_n rose at power-up, with rst_media_n low",
+                         int'($realtime - rose_ns)));
+        else if (rst_media_n)
+          fail("host_wr_ready rose only after rst_media_n at power-up");
+        else
+          $display("power-up: host ports open %0d ns after rst_core_n rose, rst_media_n low for %0d ns more",
+                   int'($realtime - rose_ns), int'(rose_ns + 10 + media_release_ns - $realtime));
+
+        // configured and written into staging while the media reset lasts
+        configure(1024);
+        completions.delete();
+        push_group(1, wgu_stimulus::random_base(), wgu_stimulus::random_lines(2));
+        wait_writes_taken(200, "power-up, a group during the media reset");
+        if (rst_media_n)
+          fail("power-up: the media reset ended before the check");
+      end
+    join
+    wait_completions(1, 4000, "power-up, the group after the media reset");
+    if (completions.size() > 0 && (completions[0].tag != 1 || completions[0].status != 0))
+      fail($sformatf("power-up: completion of tag %0d status %0d, expected tag 1 committed", completions[0].tag,
+                     completions[0].status));
+
+    tag = 2;
+    for (int round = 0; round < TRAINING_RESETS; round++) begin
+      // traffic, then the media reset with a core reset 50 cycles into it
+      for (int i = 0; i < 4; i++) begin
+        push_group(tag, wgu_stimulus::random_base(), wgu_stimulus::random_lines(4));
+        tag = next_tag(tag);
+      end
+      push_read({wgu_stimulus::random_base(), 4'($urandom_range(15))});
+      wait_core(40);
+      @(posedge clk_core);
+      #0.3ns;
+      rst_media_n = 0;
+      wait_core(50);
+      #0.3ns;
+      rst_core_n = 0;
+      #20ns;
+      write_queue.delete();
+      read_queue.delete();
+      host_wr_valid = 0;
+      host_rd_valid = 0;
+      #80ns;
+      @(posedge clk_core);
+      #0.6ns;
+      rst_core_n = 1;
+      rose_ns = $realtime;
+
+      fork
+        begin
+          #(RESET_WRITE_NS * 1ns);
+          rst_media_n = 1;
+        end
+        begin
+          wait_ready_since(rose_ns);
+          if (!host_wr_ready)
+            fail($sformatf("round %0d: host_wr_ready still 0 %0d ns after the core reset, with rst_media_n low", round,
+                           int'($realtime - rose_ns)));
+          else if (rst_media_n)
+            fail($sformatf("round %0d: host_wr_ready rose only after rst_media_n", round));
+          else
+            $display("round %0d: host ports open %0d ns after the core reset, inside the media reset", round,
+                     int'($realtime - rose_ns));
+
+          // a group taken during the media reset
+          reg_write(REG_SEQ_START, $urandom);
+          reg_write(REG_LOAD, 1);
+          settle();
+          wait_status(3'b111);
+          completions.delete();
+          push_group(tag, wgu_stimulus::random_base(), wgu_stimulus::random_lines(2));
+          wait_writes_taken(200, $sformatf("round %0d, a group during the media reset", round));
+          if (rst_media_n)
+            fail($sformatf("round %0d: the media reset ended before the check", round));
+        end
+      join
+      wait_completions(1, 4000, $sformatf("round %0d, the group after the media reset", round));
+      if (completions.size() > 0 && (completions[0].tag != 5'(tag) || completions[0].status != 0))
+        fail($sformatf("round %0d: completion of tag %0d status %0d, expected tag %0d committed", round,
+                       completions[0].tag, completions[0].status, tag));
+      tag = next_tag(tag);
+      wait_core(200);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "done_full";
@@ -1005,6 +1639,10 @@ module wgu_boundary_tb;
       "return_path": test_return_path();
       "first_commit": test_first_commit();
       "forward_at_release": test_forward_at_release();
+      "load_placement": test_load_placement();
+      "apb_write_core_reset": test_apb_write_core_reset();
+      "media_read_core_reset": test_media_read_core_reset();
+      "ports_media_reset": test_ports_media_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     $display("test %s: %0d beats, %0d reads, %0d completions in the last step, %0d ns", test_name, beats_taken,
