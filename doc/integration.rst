@@ -281,7 +281,11 @@ domain. The chip must observe these rules.
   and replays its writes on that assumption.
 * After ``rst_core_n`` the host ports stay not ready until the settings are
   reloaded and every outstanding media write is acknowledged. Software must
-  then write ``LOAD`` before new groups open.
+  write ``LOAD``, during the reset or after it, before new groups open. The
+  core reset clears ``SEQ_CURRENT`` and ``LOG_CURRENT``, so software takes the
+  sequence number and log index that continue those in use before the reset
+  from its own copy or from the log, and writes them to ``SEQ_START`` and
+  ``LOG_INDEX`` before ``LOAD``.
 * ``scan_en`` and ``test_mode`` are held at 0 in functional operation, because
   ``test_mode`` takes the resets straight from the pins.
 

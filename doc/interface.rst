@@ -136,7 +136,9 @@ Beats are checked in the order in which they are taken.
        and the beat is written to staging.
    * - opening, with an empty bitmap, a bitmap without the beat's line, or a
        tag of ``GROUPS`` or more
-     - Dropped and counted in ``CNT_WRITE_ERRORS``. The slot is unchanged.
+     - Dropped at once and counted in ``CNT_WRITE_ERRORS``, also for a slot
+       that is not FREE and while the unit is not enabled. The slot is
+       unchanged.
    * - opening, slot not FREE, or the unit not enabled, or the number of
        slots that are not FREE at ``OPEN_LIMIT``
      - Waits at the head of the port, and every beat behind it waits too,
@@ -297,12 +299,15 @@ Group completion (west, ``clk_core``)
      - out
      - 0: committed. 1: aborted by the open timeout, nothing written to media.
 
-Completions queue in a FIFO of ``GROUPS`` entries, so they never stall the
-unit. A completion is queued when its slot becomes FREE. After its release or
-abort a slot waits at least two cycles, and until every forward read decided
-against it has read staging, before it becomes FREE. So the order of
-completions follows the order in which slots become FREE, which can differ
-from the order of the last acknowledges.
+Completions queue in a FIFO of ``GROUPS`` entries behind the output
+register. A completion is queued when its slot becomes FREE. After its release
+or abort a slot waits at least two cycles, and until every forward read
+decided against it has read staging, before it becomes FREE. While
+``host_done_ready`` is low the unit holds ``GROUPS`` + 1 completions, one in
+the output register and ``GROUPS`` in the FIFO, and a slot released or aborted
+after that also waits for room in the FIFO. So the order of completions
+follows the order in which slots become FREE, which can differ from the order
+of the last acknowledges.
 
 Return bus (east to west, ``clk_core``)
 ---------------------------------------
@@ -365,10 +370,14 @@ Media write port (east, ``clk_media``)
 The unit holds no credits after a media reset, and the controller returns its
 initial credits with ``media_wr_credit`` pulses, from the first ``clk_media``
 cycle after ``rst_media_n`` rises on. The unit sends a beat only
-while it holds a credit, and holds at most 63. Once it has credits and beats
+while it holds a credit, and holds at most 63. A returned credit can be used
+from the fourth edge after the one that samples its pulse, and
+``media_wr_valid`` can rise at that edge. Once it has credits and beats
 queued it sends one beat every cycle.
 
-Each line goes out as its two beats in consecutive cycles, beat 0 first. Both
+Each line goes out as its two beats in consecutive cycles, beat 0 first, so a
+line starts only while the unit holds two credits. The controller must grant
+at least two write credits and at least one read credit. Both
 beats are held in ``clk_media`` registers before the first is sent, and a
 core reset clears neither these registers nor the logic that sends them, so
 a line that has started always finishes.
@@ -469,8 +478,9 @@ Media acknowledge (east, ``clk_media``)
      - Tag of the group.
 
 Acknowledges may return in any order and are matched by tag. The controller
-must send no acknowledge, after its own reset, for a write it took before
-that reset.
+sends exactly one acknowledge for each write that it takes, a record or a
+whole line, and no other. A write that the controller loses in its own reset
+gets no acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +492,7 @@ that reset.
    * - line, group SEALED, fewer lines acknowledged than sent
      - Counted. When every expected line is acknowledged the group is
        released, its slot is freed and a completion with status 0 is queued.
-   * - any other
+   * - any other, such as the acknowledge of a write sent before a core reset
      - Dropped and counted in ``CNT_ACK_ERRORS``.
 
 The media domain keeps a count of writes sent and not yet acknowledged (a
@@ -493,9 +503,13 @@ have opened again.
 
 An acknowledge sampled at an edge at which the media domain is held in the
 core reset or in the media reset (see `Clocks and resets`_) is dropped and not
-counted. Every other acknowledge has the outcome above. After ``rst_core_n``
-rises no group can match an acknowledge until the host ports have opened
-again, so ``CNT_ACK_ERRORS`` then counts exactly as the table below shows.
+counted. An acknowledge sampled in the last 4 ``clk_media`` cycles before
+``rst_media_n`` falls, or at the first two edges after, can be lost: its write
+is replayed after the reset, and it may or may not be counted in
+``CNT_ACK_ERRORS``. Every other acknowledge has the outcome above. After
+``rst_core_n`` rises no group can match an acknowledge until the host ports
+have opened again, so ``CNT_ACK_ERRORS`` then counts exactly as the table
+below shows.
 
 .. list-table::
    :header-rows: 1
@@ -563,12 +577,40 @@ APB port (north, ``pclk``)
      - out
      - Error, valid with ``apb_ready``.
 
-Every access takes wait states. A write of a setting ends a few ``pclk``
-cycles later. A read of a register held in the core domain waits for a
-handshake with the core and ends about ten ``pclk`` cycles later. A read of a
-core register while the core is in reset ends with ``apb_slverr`` and data 0.
-An unmapped address, a write to a read-only register and a read of ``LOAD``
-end with ``apb_slverr``. ``apb_ready`` is 0 during ``presetn``.
+Every access takes wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - wait states
+     - ends with
+   * - write of a register, ``LOAD`` included
+     - 3
+     -
+   * - read of a register held in the APB domain
+     - 2
+     -
+   * - read of a core register (``STATUS``, ``SEQ_CURRENT``, ``LOG_CURRENT``
+       and the counters), which waits for a handshake with the core
+     - 5
+     -
+   * - read of a core register while the core is in reset
+     - 2
+     - ``apb_slverr``, data 0
+   * - unmapped address, write to a read-only register, read of ``LOAD``
+     - 2
+     - ``apb_slverr``
+
+A write does not wait for the copy of an earlier write, which is always done
+by then. A write whose setup phase is sampled at the first or second ``pclk``
+edge after ``presetn`` rises ends after 5 or 4 wait states, because the
+domain leaves its reset and the reset settings are copied to the core first.
+In the same way a write that starts as the core reset ends can wait up to two
+more states for the reload.
+A write during a core reset ends as at any other time, and the core takes the
+value, and a ``LOAD``, with the reload after the reset. ``apb_ready`` is 0
+during ``presetn``.
 
 Registers
 ~~~~~~~~~
@@ -603,8 +645,10 @@ Registers
      - WO
      - 
      - Writing 1 to bit 0 copies ``SEQ_START``, ``LOG_INDEX``, ``LOG_BASE`` and
-       ``LOG_SLOTS`` into the core. Only this register moves the core's
-       sequence number, log index and log placement.
+       ``LOG_SLOTS`` into the core. Only this register sets the core's
+       sequence number, log index and log placement. ``LOAD`` may be written
+       at any time. A group that has taken its sequence number and log index
+       keeps the log placement of the ``LOAD`` that gave them.
    * - 0x00C
      - ``SEQ_START``
      - RW
@@ -630,7 +674,8 @@ Registers
      - ``LOG_INDEX``
      - RW
      - 0
-     - Bits 19:0, log index taken by ``LOAD``.
+     - Bits 19:0, log index taken by ``LOAD``. It must be below the
+       effective ``LOG_SLOTS``.
    * - 0x020
      - ``TIMEOUT``
      - RW
@@ -648,12 +693,14 @@ Registers
      - ``SEQ_CURRENT``
      - RO
      - 0
-     - Sequence number the next sealing group will take.
+     - Sequence number the next sealing group will take, 0 after a core
+       reset until ``LOAD``.
    * - 0x044
      - ``LOG_CURRENT``
      - RO
      - 0
-     - Log index the next record will take.
+     - Log index the next record will take, 0 after a core reset until
+       ``LOAD``.
    * - 0x050
      - ``CNT_COMMITTED``
      - RO
@@ -705,24 +752,29 @@ Registers
      - ``CNT_MEDIA_RESETS``
      - RO
      - 0
-     - Media resets seen by the core, each followed by a replay.
+     - Media resets seen by the core, each followed by a replay. A media
+       reset that is still asserted when the core reset ends counts once,
+       unless ``presetn`` is then asserted too.
+
+Bits outside a field read 0 and are ignored when written. ``LOG_SLOTS`` and
+``OPEN_LIMIT`` read back as written.
 
 Counters are 32 bits and wrap. They are kept in the core domain and cleared
 by the core reset and by ``presetn``.
 
 The settings (``CTRL``, ``TIMEOUT``, ``OPEN_LIMIT``) live in the APB domain and are copied to the core by a
 request and acknowledge handshake after every write, after the core reset and
-after ``presetn``. A new value takes effect in the core within 20 ``pclk``
-cycles of its write.
+after ``presetn``. Outside a core reset a new value takes effect in the core
+within 20 ``pclk`` cycles of the end of its write.
 
 Forwarding off
 ~~~~~~~~~~~~~~
 
 Release 1.2 adds ``CTRL`` bit 1, ``FORWARD_DISABLE``. It resets to 0, reads
 back at ``CTRL`` and reaches the core through the settings handshake as
-``ENABLE`` does, within 20 ``pclk`` cycles of its write. With the bit at 0 the
-unit behaves exactly as release 1.1.1, and in release 1.1.1 the bit reads 0
-and a write to it has no effect.
+``ENABLE`` does (see `Registers`_). With the bit at 0 the unit behaves exactly
+as release 1.1.1, and in release 1.1.1 the bit reads 0 and a write to it has
+no effect.
 
 A read takes the value that the core holds when the read is decided, that is
 when it enters the decision stage, and keeps it to the end. A later write to
@@ -762,8 +814,11 @@ line whose write of that line was acknowledged before the read reached the
 controller. Both are correct; the order of such a read against later writes
 is free. The wait lasts until the group is released, so it is bounded by the
 time that the memory controller takes to acknowledge the group's line writes
-and not by the unit. The unit's own share after the last acknowledge is at
-most 8 ``clk_core`` cycles.
+and not by the unit. The wait ends, and ``CNT_STALL_CYCLES`` stops counting
+it, at most 8.4 ``clk_core`` cycles after the last line acknowledge is
+sampled. With a read credit held and no read queued ahead of it, the read
+leaves on ``media_rd`` at most 15.2 ``clk_core`` cycles after that
+acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -787,10 +842,12 @@ Log
 ~~~
 
 Record ``k`` of the log is at ``LOG_BASE`` + k (32-byte units), for k from 0
-to ``LOG_SLOTS``-1. After each record the index steps by one and wraps from
-``LOG_SLOTS``-1 to 0. A group may not enter SEALING while the index it would
-take belongs to a group that is SEALING or SEALED. It waits in OPEN until that
-group is released, so no live record is overwritten.
+to ``LOG_SLOTS``-1. The sum is taken modulo 2^41, the range of address bits
+45:5, so a log that passes the top of the address space continues at 0. After
+each record the index steps by one and wraps from ``LOG_SLOTS``-1 to 0. A
+group may not enter SEALING while the index it would take belongs to a group
+that is SEALING or SEALED. It waits in OPEN until that group is released, so
+no live record is overwritten.
 
 The sequence number is 32 bits and wraps from 0xFFFFFFFF to 0. Recovery
 compares sequence numbers modulo 2^32. A record whose lines are not all on
@@ -863,14 +920,14 @@ overtaken without limit by later overlapping groups.
 A SEALED group is released when all its line writes are acknowledged. An
 OPEN group is aborted when its timer passes ``TIMEOUT`` x 64 cycles before it
 completes. The ``TIMEOUT`` that applies is the one the core holds when the
-opening beat is taken, and the group keeps it until it completes or aborts,
-whatever is later written to ``TIMEOUT`` and across ``presetn``. A group that
-opened with ``TIMEOUT`` at 0 therefore never times out, also once ``presetn``
-has restored the reset value, and a group that opened with a nonzero value
-aborts at that value even if ``TIMEOUT`` is 0 by then. The abort happens
-between ``TIMEOUT`` x 64 and ``TIMEOUT`` x 64 + 72 cycles after its opening
-beat was taken. An aborted
-group writes nothing to media and its completion has status 1. A timeout
+opening beat opens its slot, and the group keeps it until it completes or
+aborts, whatever is later written to ``TIMEOUT`` and across ``presetn``. A
+group that opened with ``TIMEOUT`` at 0 therefore never times out, also once
+``presetn`` has restored the reset value, and a group that opened with a
+nonzero value aborts at that value even if ``TIMEOUT`` is 0 by then. The abort
+happens between ``TIMEOUT`` x 64 and ``TIMEOUT`` x 64 + 72 cycles after its
+opening beat opened its slot. An aborted group writes nothing to media and its
+completion has status 1. A timeout
 that falls in the same cycle as the beat that completes the group loses, and
 the group goes on to seal.
 
@@ -904,10 +961,14 @@ out of reset, so no Gray pointer survives on one side alone.
        finishes. The host ports stay not ready until the settings have been
        reloaded from the registers and the media domain's count of
        unacknowledged writes is zero, so that no late acknowledge meets a new
-       group with the same tag. The sequence number and log index are not
-       loaded, ``STATUS.LOADED`` is 0 and opening beats wait until software
-       writes ``LOAD``. ``ENABLE`` keeps its register value and still
-       applies. Counters clear.
+       group with the same tag. A media reset clears that count, so during
+       one the write port opens once the settings are reloaded, while
+       ``host_rd_ready`` stays 0 as long as the read path is held. If
+       ``presetn`` is still asserted, the reload and the ports wait for it to
+       end. The sequence number and log index
+       are cleared, ``STATUS.LOADED`` is 0 and opening beats wait until a
+       ``LOAD`` reaches the core, one written during the reset included.
+       ``ENABLE`` keeps its register value and still applies. Counters clear.
    * - ``rst_media_n``
      - Both sides of every crossing FIFO, the credits and the unacknowledged
        count are cleared. Reads queued towards media are dropped and

@@ -262,8 +262,8 @@ sequence order, and the record is ready two cycles after its fields are
 registered. The CRC is a flat XOR network of up to about 110 inputs on an
 output bit, about seven levels of two-input XOR. It must not be built as the
 bitwise loop of the CRC's definition, which is about a hundred levels deep. The
-log address is an adder of ``LOG_BASE`` and the index. Each takes one of those
-cycles.
+log address is an adder of the group's log base and its index. Each takes one
+of those cycles.
 
 Commit path
 ~~~~~~~~~~~
@@ -381,8 +381,9 @@ be replayed. ``LOG_SLOTS`` is at least 64, twice the largest ``GROUPS``, so
 the log always has more slots than the unit has groups and the hold-back only
 delays a seal until an older group is released.
 
-Only ``LOAD`` sets the sequence number and the log index, and neither the
-core reset nor ``presetn`` restarts them. Recovery orders records by sequence
+Only ``LOAD`` sets the sequence number and the log index. ``presetn`` leaves
+them. The core reset clears them, and no group seals until software writes
+``LOAD``, so no record restarts at zero. Recovery orders records by sequence
 number modulo 2^32, and a record that restarted at zero would be taken as
 older than an incomplete record from before the reset at the same base.
 
@@ -527,8 +528,8 @@ clock, but the unit has none.
      - reset, or ``hold_last`` or ``walk_step`` outside ``media_hold``
    * - conflict matcher
      - decision register (``decision_addr``, ``decision_id``,
-       ``decision_tag``, ``decision_hit``)
-     - 81
+       ``decision_tag``, ``decision_hit``, ``decision_hold``)
+     - 82
      - 1
      - ``decision_load``
    * - conflict matcher
@@ -559,7 +560,7 @@ clock, but the unit has none.
      - ``forward_read``
    * - intent builder
      - ``record_tag`` and the ``build_*`` fields
-     - 109
+     - 150
      - 1
      - ``queue_pop``
    * - intent builder
@@ -574,9 +575,9 @@ clock, but the unit has none.
      - reset or ``flush``, or ``queue_push`` and ``queue_pop``
    * - open-group table
      - slot fields (``base_q``, ``lines_q``, ``count_q``, ``deadline_q``,
-       ``received_q``, ``sequence_q``, ``log_q``), three gates per slot,
-       as in release 1.0
-     - 3,768
+       ``received_q``, ``sequence_q``, ``log_q``, ``log_base_q``), three
+       gates per slot
+     - 4,752
      - 72
      - ``open_early``, ``beat_early`` and ``seal_early`` of the slot
    * - open-group table
@@ -584,6 +585,11 @@ clock, but the unit has none.
      - 52
      - 1
      - reset, ``load_pulse`` or ``seal_now``
+   * - open-group table
+     - ``log_base_current``
+     - 41
+     - 1
+     - ``load_pulse``
    * - open-group table
      - ``tick_count``
      - 16
@@ -610,18 +616,19 @@ clock, but the unit has none.
      - 2
      - reset, or ``free_now`` and ``done_pop``
    * - registers (``clk_core``)
-     - ``cfg_enable``, ``cfg_timeout``, ``open_limit_shadow``
-     - 23
+     - ``cfg_enable``, ``cfg_forward_disable``, ``cfg_timeout``,
+       ``open_limit_shadow``
+     - 24
      - 1
      - either reset of the core side, or ``copy_arrived``
    * - registers (``clk_core``)
-     - ``cfg_log_base``, ``log_slots_shadow``
-     - 61
+     - ``log_slots_shadow``
+     - 20
      - 1
      - ``rst_core``, or ``copy_arrived`` with ``copy_load``
    * - registers (``clk_core``)
-     - ``load_sequence``, ``load_log_index``
-     - 52
+     - ``load_sequence``, ``load_log_index``, ``load_log_base``
+     - 93
      - 1
      - ``copy_arrived`` with ``copy_load``
    * - registers (``clk_core``)
@@ -706,10 +713,10 @@ registers of release 1.0.
      - register bits
      - share
    * - ``clk_core``
-     - 364
-     - 13,698
-     - 16,383
-     - 83.6%
+     - 365
+     - 14,766
+     - 17,453
+     - 84.6%
    * - ``clk_media``
      - 12
      - 1,260
@@ -718,16 +725,16 @@ registers of release 1.0.
    * - ``pclk``
      - 8
      - 140
-     - 234
-     - 59.8%
+     - 236
+     - 59.3%
    * - all
-     - 384
-     - 15,098
-     - 18,397
-     - 82.1%
+     - 385
+     - 16,166
+     - 19,469
+     - 83.0%
 
-The synthesized netlist of the release RTL has these 384 gates, and the clock
-report of the routed layout finds the same 15,098 registers behind them
+The synthesized netlist of the release RTL has these 385 gates, and the clock
+report of the routed layout finds the same 16,166 registers behind them
 (``make clock-report``, which also gives each gate's mean register arrival
 against the port registers' mean). The design review of this plan is in
 *Design review*, section Review of the clock gating
