@@ -310,6 +310,74 @@ if {[reroute_over_nets "eco retune"]} {
   measure_means
 }
 
+# APB input buffers beside their pins
+# The north strip runs along the whole edge, and placement leaves some APB input buffers up to 100 um along
+# it from their pins. The timing model gives the chip's driver that port net without its resistance, so it
+# read input hold up to 7 ps optimistic. Each input buffer more than 10 um from its pin moves to the pin, and
+# then drives the long wire itself, inside the model.
+set north_buffer_reach 10.0
+
+proc pin_distance {bterm inst} {
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set dx [expr {abs(([$pin xMin] + [$pin xMax]) - ([$box xMin] + [$box xMax])) / 2.0}]
+  set dy [expr {abs(([$pin yMin] + [$pin yMax]) - ([$box yMin] + [$box yMax])) / 2.0}]
+  return [expr {($dx + $dy) / $dbu}]
+}
+
+set north_buffers {}
+foreach port [get_ports -filter "direction == input" $port_bands(north)] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] != 1} {
+    error "eco: port [$bterm getName] has [llength $loads] loads, not one port buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[pin_distance $bterm $buffer] > $north_buffer_reach} {
+    lappend north_buffers [list $bterm $buffer]
+  }
+}
+if {[llength $north_buffers] > 0} {
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set top_row_y 0
+  foreach row [$block getRows] {
+    set top_row_y [expr {max($top_row_y, [lindex [$row getOrigin] 1])}]
+  }
+  clear_route_markers
+  open_routed_edits
+  set farthest 0.0
+  foreach entry $north_buffers {
+    lassign $entry bterm buffer
+    set farthest [expr {max($farthest, [pin_distance $bterm $buffer])}]
+    set pin [$bterm getBBox]
+    set width [[$buffer getMaster] getWidth]
+    set x [expr {(([$pin xMin] + [$pin xMax] - $width) / 2 / $site_width) * $site_width}]
+    $buffer setLocation $x $top_row_y
+    $buffer setPlacementStatus PLACED
+  }
+  set edges [route_edits $platform_dir/rcx_patterns.rules]
+  close_routed_edits
+  set after 0.0
+  foreach entry $north_buffers {
+    lassign $entry bterm buffer
+    set after [expr {max($after, [pin_distance $bterm $buffer])}]
+  }
+  puts [format "eco port buffers: %d APB input buffers moved to their pins, farthest %.1f um before and %.1f um after,\
+    %d gcell edges over capacity" [llength $north_buffers] $farthest $after $edges]
+  if {$after > $north_buffer_reach} {
+    error [format "eco port buffers: a buffer lies %.1f um from its pin after legalization" $after]
+  }
+  collect_over_nets
+  reroute_over_nets "eco port buffers"
+  read_extraction 5_1_eco
+  measure_means
+}
+
 # report
 set report $build_dir/reports/5_1_eco.txt
 set out [open $report w]
