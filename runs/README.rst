@@ -670,6 +670,42 @@ were not yet committed, the row says so and the record gives the state.
      - as ``release-2.0``
      - 0
      - 23,644 (final)
+   * - ``port-faults`` (four boundary tests on the RTL of release 2.0 and of the mends)
+     - d9bb1f8, 7d33460
+     - boundary bench on both RTLs, 1.0 and 0.909 ns, four starts: 0 of 32 and 32 of 32 pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``eco-port-buffers`` (the chip session's APB misses; a north strip over the pins, then the ECO move)
+     - 7d33460
+     - strip over the pins: route stage, stopped at the first global route; ECO move: final, views 0 misses
+     - -110.7 placed (strip); +15.2 sign-off (move)
+     - -980.5 placed (strip); 0
+     - +11.8
+     - 2 at the first global route (strip); 0 (move)
+     - 0 (move)
+     - 24,278 (final, move)
+   * - ``views-release-2.1`` (both grades, views on the layout of run ``release-2.1``)
+     - 7d33460
+     - hand-off views, sdc checks within 0.001 ps, chip sessions of both grades with 0 misses
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``release-2.1`` (``wgu_1100`` and ``wgu``, clean checkout of 01b964d, fresh build)
+     - 7d33460
+     - sign-off of both grades, SIGNOFF PASS for both, record written; own checks pass but the 44 listed extra bench runs
+     - +15.2 (+103.5 at 1.0 GHz)
+     - 0
+     - +11.8
+     - 0 at every global route of the route and ECO stages
+     - 0
+     - 24,278 (final)
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing
