@@ -2178,6 +2178,752 @@ block's inputs through the model with 5 ps of margin, or time them flat.
 Not checked: the views of either grade in a timer other than the layout
 tool, the LEF in a chip router and the GDS in a chip's merge.
 
+Release 2.1
+-----------
+
+Release 2.1 mends four faults at the ports of release 2.0 in the RTL (see
+*Interface of the write-group unit*, sections Registers, APB port, and Resets
+of one domain) and takes the place of release 2.0 in the chip. Its ports, pin
+shapes, pin order, die and core are those of releases 1.0 to 2.0, and its
+speed grades, port budgets and hand-off constraints are those of release 2.0.
+The layout is new: the flow of release 2.0 built it from the mended RTL, and
+its ECO stage moves each APB input buffer more than 10 um from its pin to the
+pin, 43 of them, so that the chip's driver sees a short port net. Run
+``release-2.1`` built it from a clean checkout and signed it off at both
+grades. The tables below are those of run ``views-release-2.1``, in which
+``make views`` wrote the views on this layout and ``make views-table`` wrote
+the tables from them.
+
+Clock latencies of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns are those of `Clock latencies`_. The port registers' mean
+differs from the mean of all registers by up to 4.4 ps (``clk_media`` at
+FF), and neither figure changes with the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - latest
+     - mean of all registers
+     - far-end source latency, early / late
+     - port registers
+     - port registers' mean
+     - port registers' mean less the mean of all
+   * - ``clk_core``
+     - SS
+     - 17606
+     - 284.1
+     - 240.7
+     - 221.458 / 259.900
+     - 1231
+     - 238.9
+     - -1.8
+   * - ``clk_media``
+     - SS
+     - 1792
+     - 193.9
+     - 170.3
+     - 156.687 / 183.914
+     - 362
+     - 173.8
+     - +3.5
+   * - ``pclk``
+     - SS
+     - 239
+     - 133.2
+     - 119.3
+     - 108.475 / 130.141
+     - 81
+     - 118.6
+     - -0.7
+   * - ``clk_core``
+     - FF
+     - 17606
+     - 184.6
+     - 149.8
+     - 138.490 / 161.122
+     - 1231
+     - 152.9
+     - +3.1
+   * - ``clk_media``
+     - FF
+     - 1792
+     - 124.9
+     - 103.9
+     - 96.406 / 111.460
+     - 362
+     - 108.3
+     - +4.4
+   * - ``pclk``
+     - FF
+     - 239
+     - 81.9
+     - 70.7
+     - 64.889 / 76.396
+     - 81
+     - 73.5
+     - +2.8
+
+Timing models of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns are those of `Timing models of both grades`_. At 909 ps grade
+1100 leaves 10.8 ps on ``clk_core`` in ``func`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clock
+     - minimum period, ``func`` at SS / FF (ps)
+     - minimum period, ``shift`` at SS / FF (ps)
+     - clock tree at SS (ps)
+     - clock tree at FF (ps)
+   * - 1100
+     - ``clk_core``
+     - 898.2 / 500.2
+     - 1170.9 / 773.0
+     - 151.7 to 272.2
+     - 91.1 to 183.2
+   * - 1100
+     - ``clk_media``
+     - 919.9 / 494.9
+     - 1182.4 / 757.4
+     - 145.1 to 181.8
+     - 89.8 to 117.6
+   * - 1100
+     - ``pclk``
+     - 1517.8 / 870.1
+     - 1517.8 / 870.1
+     - 89.9 to 107.5
+     - 53.8 to 69.1
+   * - 1000
+     - ``clk_core``
+     - 900.9 / 502.9
+     - 1170.9 / 773.0
+     - 151.7 to 272.2
+     - 91.1 to 183.2
+   * - 1000
+     - ``clk_media``
+     - 919.9 / 494.9
+     - 1182.4 / 757.4
+     - 145.1 to 181.8
+     - 89.8 to 117.6
+   * - 1000
+     - ``pclk``
+     - 1517.8 / 870.1
+     - 1517.8 / 870.1
+     - 89.9 to 107.5
+     - 53.8 to 69.1
+
+Hand-off constraints of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight files of both grades was read back on the routed netlist
+with the SPEF of its corner, as in `Hand-off constraints`_: 1,721 ports were
+timed for setup and 1,718 for hold, and the largest difference from the
+committed constraints was 0.001 ps. The reconvergence credit of the outputs
+was not measured again on this layout.
+
+Chip sessions of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip sessions of both grades gave the tables below, with no miss in
+either comparison. Grade 1100:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ports
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - largest at one port
+   * - ``func``
+     - SS
+     - ``host_*``
+     - 13.3 / 13.4 (-0.1)
+     - 68.7 / 68.7 (-0.1)
+     - 142.4 / 143.1 (-0.6)
+     - 63.3 / 63.3 (+0.1)
+     - -2.1 (host_rd_addr[38])
+   * - ``func``
+     - SS
+     - ``return_*``
+     - 93.3 / 93.3 (+0.0)
+     - 86.6 / 85.2 (+1.4)
+     - 164.4 / 164.9 (-0.6)
+     - 49.8 / 49.7 (+0.1)
+     - -4.0 (return_in[59])
+   * - ``func``
+     - SS
+     - ``media_*``
+     - 410.5 / 410.5 (+0.0)
+     - 96.0 / 96.1 (-0.1)
+     - 352.9 / 353.3 (-0.5)
+     - 74.8 / 74.5 (+0.3)
+     - -5.3 (media_rd_credit)
+   * - ``func``
+     - SS
+     - ``apb_*``
+     - 5343.2 / 5343.0 (+0.2)
+     - 59.6 / 60.1 (-0.5)
+     - 5154.9 / 5155.0 (-0.2)
+     - 93.2 / 92.8 (+0.3)
+     - -1.1 (apb_rdata[15])
+   * - ``func``
+     - SS
+     - ``scan_*``
+     - 136.0 / 135.9 (+0.1)
+     - 61.0 / 61.1 (-0.1)
+     - 77.3 / 77.8 (-0.4)
+     - 135.8 / 135.5 (+0.3)
+     - -1.1 (scan_out[19])
+   * - ``func``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 675.3 / 675.7 (-0.3)
+     - \-
+     - \-
+     - \-
+     - +5.3 (rst_media_n)
+   * - ``func``
+     - FF
+     - ``host_*``
+     - 238.6 / 238.6 (-0.0)
+     - 21.5 / 21.6 (-0.0)
+     - 282.5 / 283.1 (-0.6)
+     - 25.1 / 25.2 (-0.0)
+     - -1.9 (host_rd_addr[38])
+   * - ``func``
+     - FF
+     - ``return_*``
+     - 248.6 / 248.6 (-0.0)
+     - 24.9 / 23.6 (+1.3)
+     - 273.1 / 273.2 (-0.0)
+     - 18.0 / 18.0 (-0.0)
+     - +3.6 (return_in[12])
+   * - ``func``
+     - FF
+     - ``media_*``
+     - 548.6 / 548.6 (+0.1)
+     - 31.3 / 31.5 (-0.2)
+     - 504.4 / 504.8 (-0.4)
+     - 32.6 / 32.4 (+0.2)
+     - -4.2 (media_rd_credit)
+   * - ``func``
+     - FF
+     - ``apb_*``
+     - 5534.1 / 5533.7 (+0.4)
+     - 19.0 / 19.7 (-0.7)
+     - 5445.9 / 5446.4 (-0.5)
+     - 44.2 / 43.7 (+0.5)
+     - -0.9 (apb_rdata[9])
+   * - ``func``
+     - FF
+     - ``scan_*``
+     - 295.9 / 295.9 (+0.0)
+     - 27.9 / 28.0 (-0.0)
+     - 269.2 / 269.5 (-0.2)
+     - 60.5 / 60.3 (+0.2)
+     - -1.2 (scan_out[19])
+   * - ``func``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 794.0 / 794.3 (-0.3)
+     - \-
+     - \-
+     - \-
+     - +2.8 (rst_media_n)
+   * - ``shift``
+     - SS
+     - ``host_*``
+     - 5231.6 / 5231.7 (-0.1)
+     - 68.7 / 68.7 (-0.1)
+     - 4910.7 / 4911.4 (-0.6)
+     - 63.3 / 63.3 (+0.1)
+     - -2.1 (host_rd_addr[38])
+   * - ``shift``
+     - SS
+     - ``return_*``
+     - 4411.6 / 4411.6 (+0.0)
+     - 86.6 / 85.2 (+1.4)
+     - 4482.7 / 4483.2 (-0.6)
+     - 49.8 / 49.7 (+0.1)
+     - -4.0 (return_in[59])
+   * - ``shift``
+     - SS
+     - ``media_*``
+     - 5048.0 / 5048.0 (+0.0)
+     - 96.0 / 96.1 (-0.1)
+     - 4990.4 / 4990.8 (-0.5)
+     - 74.8 / 74.5 (+0.3)
+     - -5.3 (media_rd_credit)
+   * - ``shift``
+     - SS
+     - ``apb_*``
+     - 5343.2 / 5343.0 (+0.2)
+     - 59.6 / 60.1 (-0.5)
+     - 5154.9 / 5155.0 (-0.2)
+     - 93.2 / 92.8 (+0.3)
+     - -1.1 (apb_rdata[15])
+   * - ``shift``
+     - SS
+     - ``scan_*``
+     - 5076.9 / 5076.7 (+0.3)
+     - 61.0 / 61.1 (-0.1)
+     - 5028.8 / 5030.0 (-1.1)
+     - 135.8 / 135.5 (+0.3)
+     - -1.1 (scan_out[19])
+   * - ``shift``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 3844.9 / 3845.2 (-0.3)
+     - \-
+     - \-
+     - \-
+     - -0.4 (rst_media_n)
+   * - ``shift``
+     - FF
+     - ``host_*``
+     - 5456.9 / 5456.9 (-0.0)
+     - 21.5 / 21.6 (-0.0)
+     - 5050.8 / 5051.4 (-0.6)
+     - 25.1 / 25.2 (-0.0)
+     - -1.9 (host_rd_addr[38])
+   * - ``shift``
+     - FF
+     - ``return_*``
+     - 4566.9 / 4566.9 (-0.0)
+     - 24.9 / 23.6 (+1.3)
+     - 4591.4 / 4591.5 (-0.0)
+     - 18.0 / 18.0 (-0.0)
+     - +3.6 (return_in[12])
+   * - ``shift``
+     - FF
+     - ``media_*``
+     - 5186.1 / 5186.1 (+0.1)
+     - 31.3 / 31.5 (-0.2)
+     - 5141.9 / 5142.3 (-0.4)
+     - 32.6 / 32.4 (+0.2)
+     - -4.2 (media_rd_credit)
+   * - ``shift``
+     - FF
+     - ``apb_*``
+     - 5534.1 / 5533.7 (+0.4)
+     - 19.0 / 19.7 (-0.7)
+     - 5445.9 / 5446.4 (-0.5)
+     - 44.2 / 43.7 (+0.5)
+     - -0.9 (apb_rdata[9])
+   * - ``shift``
+     - FF
+     - ``scan_*``
+     - 5401.3 / 5400.9 (+0.4)
+     - 27.9 / 28.0 (-0.0)
+     - 5380.4 / 5381.5 (-1.1)
+     - 60.5 / 60.3 (+0.2)
+     - -1.2 (scan_out[19])
+   * - ``shift``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 4455.6 / 4455.8 (-0.3)
+     - \-
+     - \-
+     - \-
+     - -0.3 (rst_core_n)
+
+Grade 1000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ports
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - largest at one port
+   * - ``func``
+     - SS
+     - ``host_*``
+     - 101.6 / 101.7 (-0.1)
+     - 68.7 / 68.7 (-0.1)
+     - 230.7 / 231.4 (-0.6)
+     - 63.3 / 63.3 (+0.1)
+     - -2.1 (host_rd_addr[38])
+   * - ``func``
+     - SS
+     - ``return_*``
+     - 181.6 / 181.6 (+0.0)
+     - 86.6 / 85.2 (+1.4)
+     - 252.7 / 253.2 (-0.6)
+     - 49.8 / 49.7 (+0.1)
+     - -4.0 (return_in[59])
+   * - ``func``
+     - SS
+     - ``media_*``
+     - 410.5 / 410.5 (+0.0)
+     - 96.0 / 96.1 (-0.1)
+     - 352.9 / 353.3 (-0.5)
+     - 74.8 / 74.5 (+0.3)
+     - -5.3 (media_rd_credit)
+   * - ``func``
+     - SS
+     - ``apb_*``
+     - 5343.2 / 5343.0 (+0.2)
+     - 59.6 / 60.1 (-0.5)
+     - 5154.9 / 5155.0 (-0.2)
+     - 93.2 / 92.8 (+0.3)
+     - -1.1 (apb_rdata[15])
+   * - ``func``
+     - SS
+     - ``scan_*``
+     - 224.3 / 224.2 (+0.1)
+     - 61.0 / 61.1 (-0.1)
+     - 165.6 / 166.1 (-0.4)
+     - 135.8 / 135.5 (+0.3)
+     - -1.1 (scan_out[19])
+   * - ``func``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 766.3 / 766.7 (-0.3)
+     - \-
+     - \-
+     - \-
+     - +5.3 (rst_media_n)
+   * - ``func``
+     - FF
+     - ``host_*``
+     - 326.9 / 326.9 (-0.0)
+     - 21.5 / 21.6 (-0.0)
+     - 370.8 / 371.4 (-0.6)
+     - 25.1 / 25.2 (-0.0)
+     - -1.9 (host_rd_addr[38])
+   * - ``func``
+     - FF
+     - ``return_*``
+     - 336.9 / 336.9 (-0.0)
+     - 24.9 / 23.6 (+1.3)
+     - 361.4 / 361.5 (-0.0)
+     - 18.0 / 18.0 (-0.0)
+     - +3.6 (return_in[12])
+   * - ``func``
+     - FF
+     - ``media_*``
+     - 548.6 / 548.6 (+0.1)
+     - 31.3 / 31.5 (-0.2)
+     - 504.4 / 504.8 (-0.4)
+     - 32.6 / 32.4 (+0.2)
+     - -4.2 (media_rd_credit)
+   * - ``func``
+     - FF
+     - ``apb_*``
+     - 5534.1 / 5533.7 (+0.4)
+     - 19.0 / 19.7 (-0.7)
+     - 5445.9 / 5446.4 (-0.5)
+     - 44.2 / 43.7 (+0.5)
+     - -0.9 (apb_rdata[9])
+   * - ``func``
+     - FF
+     - ``scan_*``
+     - 384.2 / 384.2 (+0.0)
+     - 27.9 / 28.0 (-0.0)
+     - 357.5 / 357.8 (-0.2)
+     - 60.5 / 60.3 (+0.2)
+     - -1.2 (scan_out[19])
+   * - ``func``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 885.0 / 885.3 (-0.3)
+     - \-
+     - \-
+     - \-
+     - +2.8 (rst_media_n)
+   * - ``shift``
+     - SS
+     - ``host_*``
+     - 5231.6 / 5231.7 (-0.1)
+     - 68.7 / 68.7 (-0.1)
+     - 4910.7 / 4911.4 (-0.6)
+     - 63.3 / 63.3 (+0.1)
+     - -2.1 (host_rd_addr[38])
+   * - ``shift``
+     - SS
+     - ``return_*``
+     - 4411.6 / 4411.6 (+0.0)
+     - 86.6 / 85.2 (+1.4)
+     - 4482.7 / 4483.2 (-0.6)
+     - 49.8 / 49.7 (+0.1)
+     - -4.0 (return_in[59])
+   * - ``shift``
+     - SS
+     - ``media_*``
+     - 5048.0 / 5048.0 (+0.0)
+     - 96.0 / 96.1 (-0.1)
+     - 4990.4 / 4990.8 (-0.5)
+     - 74.8 / 74.5 (+0.3)
+     - -5.3 (media_rd_credit)
+   * - ``shift``
+     - SS
+     - ``apb_*``
+     - 5343.2 / 5343.0 (+0.2)
+     - 59.6 / 60.1 (-0.5)
+     - 5154.9 / 5155.0 (-0.2)
+     - 93.2 / 92.8 (+0.3)
+     - -1.1 (apb_rdata[15])
+   * - ``shift``
+     - SS
+     - ``scan_*``
+     - 5076.9 / 5076.7 (+0.3)
+     - 61.0 / 61.1 (-0.1)
+     - 5028.8 / 5030.0 (-1.1)
+     - 135.8 / 135.5 (+0.3)
+     - -1.1 (scan_out[19])
+   * - ``shift``
+     - SS
+     - ``rst_*``, ``presetn``
+     - 3844.9 / 3845.2 (-0.3)
+     - \-
+     - \-
+     - \-
+     - -0.4 (rst_media_n)
+   * - ``shift``
+     - FF
+     - ``host_*``
+     - 5456.9 / 5456.9 (-0.0)
+     - 21.5 / 21.6 (-0.0)
+     - 5050.8 / 5051.4 (-0.6)
+     - 25.1 / 25.2 (-0.0)
+     - -1.9 (host_rd_addr[38])
+   * - ``shift``
+     - FF
+     - ``return_*``
+     - 4566.9 / 4566.9 (-0.0)
+     - 24.9 / 23.6 (+1.3)
+     - 4591.4 / 4591.5 (-0.0)
+     - 18.0 / 18.0 (-0.0)
+     - +3.6 (return_in[12])
+   * - ``shift``
+     - FF
+     - ``media_*``
+     - 5186.1 / 5186.1 (+0.1)
+     - 31.3 / 31.5 (-0.2)
+     - 5141.9 / 5142.3 (-0.4)
+     - 32.6 / 32.4 (+0.2)
+     - -4.2 (media_rd_credit)
+   * - ``shift``
+     - FF
+     - ``apb_*``
+     - 5534.1 / 5533.7 (+0.4)
+     - 19.0 / 19.7 (-0.7)
+     - 5445.9 / 5446.4 (-0.5)
+     - 44.2 / 43.7 (+0.5)
+     - -0.9 (apb_rdata[9])
+   * - ``shift``
+     - FF
+     - ``scan_*``
+     - 5401.3 / 5400.9 (+0.4)
+     - 27.9 / 28.0 (-0.0)
+     - 5380.4 / 5381.5 (-1.1)
+     - 60.5 / 60.3 (+0.2)
+     - -1.2 (scan_out[19])
+   * - ``shift``
+     - FF
+     - ``rst_*``, ``presetn``
+     - 4455.6 / 4455.8 (-0.3)
+     - \-
+     - \-
+     - \-
+     - -0.3 (rst_core_n)
+
+The grades differ only in setup slack, 88.3 ps less at 909 ps at every
+``clk_core`` group in ``func`` and 91.0 ps less at the reset pins. The clock
+latencies and the loads of the test controls are the same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - clock
+     - earliest, rise
+     - latest, rise
+     - earliest, fall
+     - latest, fall
+   * - ``func``
+     - SS
+     - ``clk_core``
+     - 158.7 / 158.6 (+0.1)
+     - 270.7 / 270.6 (+0.1)
+     - 159.5 / 159.4 (+0.1)
+     - 280.5 / 280.3 (+0.2)
+   * - ``func``
+     - SS
+     - ``clk_media``
+     - 159.1 / 158.7 (+0.4)
+     - 185.1 / 184.7 (+0.4)
+     - 162.4 / 161.9 (+0.5)
+     - 196.4 / 195.9 (+0.5)
+   * - ``func``
+     - SS
+     - ``pclk``
+     - 111.1 / 110.8 (+0.4)
+     - 127.4 / 126.9 (+0.5)
+     - 113.9 / 113.5 (+0.3)
+     - 130.9 / 130.3 (+0.6)
+   * - ``func``
+     - FF
+     - ``clk_core``
+     - 94.3 / 94.3 (+0.1)
+     - 175.9 / 175.8 (+0.1)
+     - 96.5 / 96.5 (+0.1)
+     - 187.0 / 186.9 (+0.1)
+   * - ``func``
+     - FF
+     - ``clk_media``
+     - 95.9 / 95.6 (+0.3)
+     - 119.3 / 119.0 (+0.3)
+     - 97.9 / 97.5 (+0.4)
+     - 124.2 / 123.8 (+0.5)
+   * - ``func``
+     - FF
+     - ``pclk``
+     - 64.4 / 63.8 (+0.6)
+     - 78.6 / 78.0 (+0.7)
+     - 64.5 / 63.8 (+0.8)
+     - 80.5 / 79.6 (+0.9)
+   * - ``shift``
+     - SS
+     - ``clk_core``
+     - 158.7 / 158.6 (+0.1)
+     - 270.7 / 270.6 (+0.1)
+     - 159.5 / 159.4 (+0.1)
+     - 280.2 / 280.0 (+0.2)
+   * - ``shift``
+     - SS
+     - ``clk_media``
+     - 159.1 / 158.7 (+0.4)
+     - 185.1 / 184.7 (+0.4)
+     - 162.4 / 161.9 (+0.5)
+     - 196.4 / 195.9 (+0.5)
+   * - ``shift``
+     - SS
+     - ``pclk``
+     - 111.1 / 110.8 (+0.4)
+     - 127.4 / 126.9 (+0.5)
+     - 113.9 / 113.5 (+0.3)
+     - 130.9 / 130.3 (+0.6)
+   * - ``shift``
+     - FF
+     - ``clk_core``
+     - 94.3 / 94.3 (+0.1)
+     - 175.9 / 175.8 (+0.1)
+     - 96.5 / 96.5 (+0.1)
+     - 186.9 / 186.8 (+0.1)
+   * - ``shift``
+     - FF
+     - ``clk_media``
+     - 95.9 / 95.6 (+0.3)
+     - 119.3 / 119.0 (+0.3)
+     - 97.9 / 97.5 (+0.4)
+     - 124.2 / 123.8 (+0.5)
+   * - ``shift``
+     - FF
+     - ``pclk``
+     - 64.4 / 63.8 (+0.6)
+     - 78.6 / 78.0 (+0.7)
+     - 64.5 / 63.8 (+0.8)
+     - 80.5 / 79.6 (+0.9)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - pin
+     - smallest load (fF)
+     - largest load (fF)
+     - timing
+   * - ``func``
+     - SS
+     - ``scan_en``
+     - 2.77 / 2.77 (+0.00)
+     - 3.63 / 3.63 (+0.00)
+     - untimed in both
+   * - ``func``
+     - SS
+     - ``test_mode``
+     - 19.59 / 19.59 (+0.00)
+     - 19.77 / 19.77 (+0.00)
+     - untimed in both
+   * - ``func``
+     - FF
+     - ``scan_en``
+     - 3.32 / 3.32 (+0.00)
+     - 4.20 / 4.20 (+0.00)
+     - untimed in both
+   * - ``func``
+     - FF
+     - ``test_mode``
+     - 19.71 / 19.71 (+0.00)
+     - 19.87 / 19.87 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - SS
+     - ``scan_en``
+     - 2.77 / 2.77 (+0.00)
+     - 3.63 / 3.63 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - SS
+     - ``test_mode``
+     - 19.59 / 19.59 (+0.00)
+     - 19.77 / 19.77 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - FF
+     - ``scan_en``
+     - 3.32 / 3.32 (+0.00)
+     - 4.20 / 4.20 (+0.00)
+     - untimed in both
+   * - ``shift``
+     - FF
+     - ``test_mode``
+     - 19.71 / 19.71 (+0.00)
+     - 19.87 / 19.87 (+0.00)
+     - untimed in both
+
+The largest difference at one port is 5.3 ps at an input (``media_rd_credit``
+and ``rst_media_n``, at SS) and 1.1 ps at an output (``scan_out[19]`` and
+``apb_rdata[15]``), within the bounds of 10 and 3 ps, and the clock latencies
+agree within 0.9 ps against 3 ps. The model reads input hold up to 4.7 ps
+optimistic against flat timing at SS and 3.7 ps at FF, both at
+``media_rd_credit``, whose port net runs 82 um to its buffer, for the cause
+given in `Input hold at the block's inputs`_. The APB inputs, up to 7.2 ps
+optimistic on this layout with their buffers where placement left them, read
+no optimism with the buffers at their pins.
+
+Scan chains of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains keep their clocks and ports. Of the 1,067 registers that release
+2.1 adds over release 2.0, 1,066 are clocked by ``clk_core`` and lengthen its
+16 chains to 1,090 or 1,091 flops, and one (``core_reset_held``) by ``pclk``,
+whose two chains hold 118 flops each. The two ``clk_media`` chains keep 890
+flops each. The scan shift
+simulation of the final netlist counted 19,469 flops in 20 chains in run
+``release-2.1`` ("SCAN PASS: 20 chains, 19469 flops"). Test patterns for
+release 2.1 must be built from its own netlist.
+
 Open items
 ----------
 
@@ -2186,8 +2932,8 @@ Open items
 * The hand-off constraints have been read by the layout tool only. Other
   tools may spell their port filters differently.
 * The model's input hold is optimistic against flat timing by the lumped
-  port load, up to 4.2 ps in release 2.0 (7.9 ps in release 1.0, 3.4 ps in
-  releases 1.1.1 and 1.2). The chip must keep 5 ps of hold margin at the
+  port load, up to 4.7 ps in release 2.1 (4.2 ps in release 2.0, 7.9 ps in
+  release 1.0, 3.4 ps in releases 1.1.1 and 1.2). The chip must keep 5 ps of hold margin at the
   block's inputs, or time them flat (see `Input hold at the block's
   inputs`_). Output slacks at the chip lack the reconvergence credit of
   sign-off, up to 32.2 ps at SS in release 2.0 (24.5 ps in release 1.0, see
