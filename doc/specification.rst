@@ -1002,13 +1002,20 @@ unit*, section Resets of one domain. The mechanisms behind it are these.
 * Core reset. The sender registers in ``clk_media``, the credits and the count
   of unacknowledged writes are cleared by ``rst_media`` only. A line whose
   first beat has left is therefore always finished, and a write that was only
-  partly fetched is discarded by ``media_clear``. The count is raised when a
+  partly fetched is discarded by ``media_clear``, which also stops the media
+  read queue from sending a request at the first edge held in reset, before
+  its empty flag rises. The count is raised when a
   record beat or a line's second beat leaves and lowered by each acknowledge,
   which still arrive during a core reset. The host ports open only when the
   core has seen the settings copied again (``settings_valid``) and the count at
   zero (``core_unacked_zero``), and they then stay open until the next core
-  reset. No late acknowledge can then meet a new group with the same tag.
-  ``STATUS.LOADED`` is cleared, and opening beats wait for ``LOAD``.
+  reset. No late acknowledge can then meet a new group with the same tag. The
+  synchronizer of ``core_unacked_zero`` is cleared by the core reset alone, so
+  it follows the count through a media reset. ``STATUS.LOADED`` is cleared,
+  and opening beats wait for ``LOAD``. During the reset a register write ends
+  without waiting for a copy, since none is open, and ``copy_load`` keeps a
+  ``LOAD`` written then for the reload; one written before the reset is
+  dropped with it.
 * Media reset. Both sides of each crossing queue are cleared, with the
   credits, the count and the sender. The read request queue reports the
   entries that its core side held when the clear began, and they are counted
