@@ -706,6 +706,15 @@ were not yet committed, the row says so and the record gives the state.
      - 0 at every global route of the route and ECO stages
      - 0
      - 24,278 (final)
+   * - ``release-2.1-bars`` (``wgu_1100`` and ``wgu``, clean checkout of eb776e5, --release)
+     - 7d33460
+     - both grades under the release bars, SIGNOFF PASS for both, lock and record (23 of 23) pass; every own check passes but the 44 listed extra bench runs
+     - +15.2 (+103.5 at 1.0 GHz)
+     - 0
+     - +11.8
+     - as ``release-2.1``
+     - 0
+     - 24,278 (final)
 
 The overflow column counts global-route edges over their adjusted capacity
 after repair. Each such edge still had free tracks, and detailed routing

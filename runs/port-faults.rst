@@ -1,5 +1,5 @@
 Four faults at the ports (run port-faults)
-=========================================
+==========================================
 
 The RTL of release 2.0 (d9bb1f8) showed four faults at its ports. Each was
 mended in the RTL (7d33460), each has a test of its own in the boundary

@@ -8,9 +8,9 @@ and writes the lines in place only after the record is acknowledged, so each
 group commits all-or-nothing. Reads of a sealed group's lines are forwarded
 from staging unless `CTRL.FORWARD_DISABLE` is set. The block is flat on
 ASAP7 with three asynchronous clocks (`clk_core`, `clk_media` 800 MHz, `pclk`
-100 MHz), twelve macros and about 65,000 placed cells. One layout is sold at
+100 MHz), twelve macros and about 69,500 placed cells. One layout is sold at
 two `clk_core` grades, 1.1 GHz and 1.0 GHz (specification, section Speed
-grades). Registers that load on an enable are clocked through 384 clock
+grades). Registers that load on an enable are clocked through 385 clock
 gates.
 
 ![Floorplan](doc/images/wgu_floorplan.png)
@@ -19,8 +19,52 @@ The floorplan of the release layout: the eight staging SRAMs in two pairs of
 columns around the west and east channels, the register file column at the
 east edge, the west, east and north bands, the port strips and the
 `return_in` box (orange), and the M6 and M7 straps. `make floorplan-image`
-draws it with the signal routing hidden. The routed layout of release 2.0
-(run `release-2.0`) is in `doc/images/wgu_layout.png` (`make layout-image`).
+draws it with the signal routing hidden. The routed layout of release 2.1
+(run `release-2.1`) is in `doc/images/wgu_layout.png` (`make layout-image`).
+
+## Release 2.1
+
+Release 2.1 mends four faults at the ports of release 2.0 in the RTL, and
+its layout is built anew by the flow of release 2.0 from the mended RTL. It
+takes the place of release 2.0 in the chip at both grades, with the same
+ports, pins, outline, budgets and limits.
+
+- A group takes the log base with its index at the seal, so its record is
+  written in the log of the `LOAD` that gave its sequence number and index,
+  also when it is built, queued or replayed after a later `LOAD`. `LOAD`
+  may be written at any time (interface, section Registers).
+- An APB write during a core reset ends as at any other time, and the core
+  takes the value, and a `LOAD`, with the reload after the reset (interface,
+  section APB port).
+- No media read request leaves once the media domain is held in a core
+  reset.
+- The core reads the count of unacknowledged writes through a media reset,
+  which clears it, so after a core reset inside a media reset the host write
+  port opens once the settings are reloaded.
+
+Each mend has a test of its own in the boundary bench (`test=load_placement`,
+`apb_write_core_reset`, `media_read_core_reset`, `ports_media_reset`), which
+fails on the RTL of release 2.0 and passes on that of 2.1 at both periods
+from four starts (run `port-faults`). The main bench, its reference models
+and the forward-off bench are unchanged, and no run of theirs changed its
+verdict. The ECO stage moves each APB input buffer more than 10 um from its
+pin to the pin (43 buffers), which the chip sessions of the new layout needed
+(run `eco-port-buffers`). The layout needs no metal change; release 1.2's
+metal change script, patch, make rules and configuration are kept in
+`eco/release-1.2/`, outside the build and CI, and run at their own commit
+faf609b (tag `v1.2`).
+
+`make signoff THREADS=8 SIGNOFF_ARGS="-j 8 --record"` on a clean checkout of
+01b964d with a fresh build, the lock folder beside it, gave **SIGNOFF PASS**
+for `wgu_1100` and `wgu` and wrote `runs/signoff.csv` (run `release-2.1`).
+Every own check passed but `extra-gatesim`, whose 44 listed forward-off runs
+from seed 3 fail as in release 2.0 (Open items). `make signoff THREADS=8
+SIGNOFF_ARGS="-j 8 --release"` on a clean checkout of eb776e5, the commit
+that holds that file, on the same layout gave **SIGNOFF PASS** under the
+release bars for both, with the lock compared and 23 of 23 figures of each
+configuration within the record's tolerance (run `release-2.1-bars`).
+Release 2.1 is tagged `v2.1` (eb776e5). Its figures are in the table of
+targets below, in `runs/release-2.1.rst` and in `runs/release-2.1-bars.rst`.
 
 ## Release 2.0
 
@@ -41,8 +85,8 @@ one: `make extra-gatesim` fails 44 of its 272 runs, every forward-off bench
 run from one random start, each before the core reset has acted. They are
 listed in `signoff/pending`, so `make signoff-1100` ends with "not signed
 off, every miss is listed in signoff/pending" (Open items). Release 2.0 is
-tagged `v2.0` (685559f). Its figures are in the table of targets below, in
-`runs/release-2.0.rst` and in `runs/release-2.0-bars.rst`.
+tagged `v2.0` (685559f). Its figures are in `runs/release-2.0.rst` and in
+`runs/release-2.0-bars.rst`.
 
 The first part of the release brought the grade:
 
@@ -107,7 +151,7 @@ the release:
   protocol model checked two changes of `FORWARD_DISABLE` within a run to
   the end (run `model-forward-twice`).
 
-The release layout has the floorplan, placement, tree and route of 857ad15
+Release 2.0's layout has the floorplan, placement, tree and route of 857ad15
 and the ECO stage of 2332143, whose routes are held to no overflow; its
 routed DEF before the ECO stage is that of 857ad15. Its setup at SS is
 +25.2 ps at 909 ps, as in run `grade-1100-signoff`.
@@ -178,7 +222,7 @@ spare tie nets had the names of their tie cells, which the sign-off's netlist
 reader refuses, and the floorplan check counted the spare flops as flops the
 chains miss. Both were corrected (6b58ac8) before run `release-1.1.1`.
 
-### Rebuilding releases 1.0 to 2.0
+### Rebuilding releases 1.0 to 2.1
 
 Each release rebuilds from its commit with its own flow and is signed off
 against the locked limits of its time. The sign-off command's lock check
@@ -194,6 +238,7 @@ commits are given too:
 | 1.1.1 | `v1.1.1` | c38032a |
 | 1.2 | `v1.2` | faf609b |
 | 2.0 | `v2.0` | 685559f |
+| 2.1 | `v2.1` | eb776e5 |
 
 ```
 mkdir -p /var/tmp/wgu-releases
@@ -201,9 +246,9 @@ git worktree add /var/tmp/wgu-releases/wgu-1.2 faf609b    # or: v1.2
 make -C /var/tmp/wgu-releases/wgu-1.2 signoff THREADS=8 SIGNOFF_ARGS="-j 12"
 ```
 
-The same commands with 76d24be, d52bd95, c38032a or 685559f start release
-1.0's, 1.1's, 1.1.1's or 2.0's own flow and sign-off. Releases 1.1, 1.1.1, 1.2
-and 2.0 need git in their `make signoff`, to unpack release 1.0 for their
+The same commands with 76d24be, d52bd95, c38032a, 685559f or eb776e5 start
+release 1.0's, 1.1's, 1.1.1's, 2.0's or 2.1's own flow and sign-off. Releases
+1.1, 1.1.1, 1.2, 2.0 and 2.1 need git in their `make signoff`, to unpack release 1.0 for their
 frozen check, and
 release 1.2's `make signoff` builds release 1.1.1's layout, then its metal
 change on it, and signs off both. `make v1.0-layout` on this checkout unpacks
@@ -217,8 +262,8 @@ PASS for `wgu` and `wgu-1.2` with every own check, and all 42 recorded
 figures equal to those of run `release-1.2` (its lock check had no lock
 folder to compare, as above). Release 1.0's own `make signoff` was not run
 again; its layout was rebuilt by `make v1.0-layout` for the frozen checks.
-Release 2.0 is built and signed off by `make signoff` on its own checkout, as
-run `release-2.0` did on a fresh build.
+Releases 2.0 and 2.1 are built and signed off by `make signoff` on their own
+checkouts, as runs `release-2.0` and `release-2.1` did on fresh builds.
 
 ## Release 1.1
 
@@ -268,39 +313,41 @@ consensus term that reads the reset pin.
 
 ## Targets
 
-Release 2.0's figures, from `make signoff` on a clean checkout of b1fc834
-with a fresh build (run `release-2.0`, which wrote `runs/signoff.csv`; the
-release bars in run `release-2.0-bars`). Figures are of the 1.1 GHz grade
-(`wgu_1100`, 909 ps) and, where the row gives two, of the 1.0 GHz grade
-(`wgu`, 1,000 ps) after them. Release 1.2's signed-off figures are in
-`runs/release-1.2.rst`, release 1.1.1's in `runs/release-1.1.1.rst`, release
-1.1's in `runs/release-1.1.rst` and release 1.0's in `runs/release-1.0.rst`.
+Release 2.1's figures, from `make signoff` on a clean checkout of 01b964d
+with a fresh build and the lock folder beside it (run `release-2.1`, which
+wrote `runs/signoff.csv`; the release bars in run `release-2.1-bars`). Figures are of the 1.1 GHz grade (`wgu_1100`,
+909 ps) and, where the row gives two, of the 1.0 GHz grade (`wgu`, 1,000 ps)
+after them. Release 2.0's signed-off figures are in `runs/release-2.0.rst`,
+release 1.2's in `runs/release-1.2.rst`, release 1.1.1's in
+`runs/release-1.1.1.rst`, release 1.1's in `runs/release-1.1.rst` and release
+1.0's in `runs/release-1.0.rst`.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off command, `wgu_1100` (1.1 GHz) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable (lock not compared in this run) | release-2.0, b1fc834 | met |
-| sign-off command, `wgu` (1.0 GHz) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable; its hold margin passes | release-2.0, b1fc834 | met |
-| release bars, both grades | SIGNOFF PASS with `--release` | SIGNOFF PASS for both, 30 checks pass, 4 not applicable; lock passes, record 23 of 23 | release-2.0-bars, 685559f | met |
-| own checks of `make signoff` at 1.1 GHz | every check passes | all but `extra-gatesim`, whose 44 failing runs are listed (Open items) | release-2.0, b1fc834 | open |
-| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +25.2 ps, +264.9 ps; +113.5 ps, +355.9 ps | release-2.0, b1fc834 | met |
-| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +13.5 ps; +13.5 ps | release-2.0, b1fc834 | met |
-| logic power at the workload, `power_mw - macro_power_mw` | at most 22.0 mW; 27.7 mW | 19.66 mW (total 114.5 mW); 18.65 mW (110.2 mW) | release-2.0, b1fc834 | met |
-| static IR drop per rail, at the chip's feed points | 3% | 2.74%; 2.64% | release-2.0, b1fc834 | met |
-| DRC, LVS, routing | clean | clean, 0 routing violations | release-2.0, b1fc834 | met |
-| global routes of the route and ECO stages | no gcell edge over | none (187 nets routed again at the ECO stage) | release-2.0, b1fc834 (eco-route-2.0) | met |
-| ports, pin shapes and order, outline | unchanged from release 1.0 | unchanged (frozen check) | release-2.0, b1fc834 | met |
-| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | release-2.0, b1fc834 | met |
-| placed cells | at most 80,000 | 64,633 | release-2.0, b1fc834 | met |
-| `clk_core` insertion delay at every sink | 350 ps | 258.5 ps latest | release-2.0, b1fc834 | met |
-| skew among unscheduled sinks | 80 ps | 39.4 ps | release-2.0, b1fc834 | met |
-| port and return registers about their mean | 30 ps | 13.6 ps | release-2.0, b1fc834 | met |
-| each scheduled group within 15 ps, hold buffers at most 3.0%, SLVT at most 35%, scan chains, spare reach 40 um | as release 1.2 | hold buffers 2.12% of cell area, SLVT 3.8%, 20 chains of 18,402 flops shift, every register within 40 um of each spare kind, every clock target met | release-2.0, b1fc834 | met |
-| write burst, sustained writes, forwarded reads, forward latency | 1000, 1540, 200, 6; at 1.0 ns 1000, 1400, 200, 6 | 1000, 1442, 200, 5; 1000, 1320, 200, 5 | release-2.0, b1fc834 | met |
-| coverage, lines and branches | 90% | 99.8%, 99.7%; the design's own bench alone, under the release bars, 99.6%, 99.5% | release-2.0, b1fc834; release-2.0-bars, 685559f | met |
-| mutants | the command's bars | 100%, 95% of the control mutants; the design's own bench alone, under the release bars, 100%, 90% (survivors 93 and 111) | release-2.0, b1fc834; release-2.0-bars, 685559f | met |
-| extra benches on both netlists, both periods, four starts | every run passes | 228 of 272; the 44 forward-off runs from seed 3 fail before the core reset acts | release-2.0, b1fc834 | open |
-| hand-off views, chip sessions of both grades | within 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism | 0 misses at both grades: 4.6 ps at an input, 1.0 ps at an output, 0.7 ps at a clock latency, input hold 4.2 ps optimistic | views-release-2.0, c6432e6 | met |
-| placed setup at SS, 909 ps, both modes | at least -45 ps before routing | +7.1 ps (`func`), +4,535.7 ps (`shift`) | grade-1100-place, 857ad15 | met |
+| sign-off command, `wgu_1100` (1.1 GHz) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (lock compared), 5 not applicable | release-2.1, 01b964d | met |
+| sign-off command, `wgu` (1.0 GHz) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (lock compared), 5 not applicable; its hold margin passes | release-2.1, 01b964d | met |
+| release bars, both grades | SIGNOFF PASS with `--release` | SIGNOFF PASS for both, 30 checks pass, 4 not applicable; lock passes, record 23 of 23 | release-2.1-bars, eb776e5 | met |
+| own checks of `make signoff` at 1.1 GHz | every check passes | all but `extra-gatesim`, whose 44 failing runs are listed (Open items) | release-2.1, 01b964d | open |
+| setup, SS 0.63 V 100 C with 5% OCV, `func` and `shift` | no negative slack | +15.2 ps, +213.8 ps; +103.5 ps, +304.8 ps | release-2.1, 01b964d | met |
+| hold, FF 0.77 V 0 C, both modes | at least +10 ps (hold margin) | +11.8 ps; +11.8 ps | release-2.1, 01b964d | met |
+| logic power at the workload, `power_mw - macro_power_mw` | at most 22.0 mW; 27.7 mW | 19.77 mW (total 114.5 mW); 18.77 mW (110.3 mW) | release-2.1, 01b964d | met |
+| static IR drop per rail, at the chip's feed points | 3% | 2.74%; 2.64% | release-2.1, 01b964d | met |
+| DRC, LVS, routing | clean | clean, 0 routing violations | release-2.1, 01b964d | met |
+| global routes of the route and ECO stages | no gcell edge over | none (317 nets routed again after the clock retune, 43 APB input buffers moved) | release-2.1, 01b964d | met |
+| ports, pin shapes and order, outline | unchanged from release 1.0 | unchanged (frozen check) | release-2.1, 01b964d | met |
+| die area (outline goal) | 44,700 um2 | 44,696 um2 (173.34 x 257.85 um) | release-2.1, 01b964d | met |
+| placed cells | at most 80,000 | 69,488 | release-2.1, 01b964d | met |
+| `clk_core` insertion delay at every sink | 350 ps | 284.1 ps latest at SS (clock report), mean 241.8 ps (sign-off) | release-2.1, 01b964d | met |
+| skew among unscheduled sinks | 80 ps | 45.3 ps | release-2.1, 01b964d | met |
+| port and return registers about their mean | 30 ps | 17.1 ps | release-2.1, 01b964d | met |
+| each scheduled group within 15 ps, hold buffers at most 3.0%, SLVT at most 35%, scan chains, spare reach 40 um | as release 1.2 | hold buffers 2.71% of cell area, SLVT 4.3%, 20 chains of 19,469 flops shift, every register within 40 um of each spare kind, every clock target met | release-2.1, 01b964d | met |
+| write burst, sustained writes, forwarded reads, forward latency | 1000, 1540, 200, 6; at 1.0 ns 1000, 1400, 200, 6 | 1000, 1442, 200, 5; 1000, 1320, 200, 5 | release-2.1, 01b964d | met |
+| coverage, lines and branches | 90% | 99.8%, 99.7%; the design's own bench alone, under the release bars, 99.6%, 99.5% | release-2.1, 01b964d; release-2.1-bars, eb776e5 | met |
+| mutants | the command's bars | 100%, 95% of the control mutants; the design's own bench alone, under the release bars, 100%, 90% (survivors 93 and 111) | release-2.1, 01b964d; release-2.1-bars, eb776e5 | met |
+| extra benches on both netlists, both periods, four starts | every run passes | 292 of 336; the 44 forward-off runs from seed 3 fail before the core reset acts | release-2.1, 01b964d | open |
+| the four port faults of release 2.0 | each test fails on release 2.0's RTL and passes | 0 of 32 runs pass on d9bb1f8, 32 of 32 on 7d33460 | port-faults, c39231b | met |
+| hand-off views, chip sessions of both grades | within 10 ps at inputs, 3 ps at outputs and clock latencies, 5 ps of input hold optimism | 0 misses at both grades: 5.3 ps at an input, 1.1 ps at an output, 0.9 ps at a clock latency, input hold 4.7 ps optimistic | views-release-2.1, 74f58ef | met |
+| placed setup at SS, 909 ps, `func` | at least -45 ps before routing | -2.4 ps | release-2.1, 01b964d | met |
 
 ## Test command
 
@@ -316,8 +363,9 @@ equivalence proof of the placed netlist against the RTL, the sign-off
 command's early checks of the constraints and taps on the placed layout
 under both configurations, and the route stage's overflow count on good and
 bad inputs. `.ci/run` calls it; on a clean clone of 693a677 it passed in
-9.2 minutes alone on eight cores, and on a clean clone of 007405a in 12.8
-minutes on four cores beside a sign-off run on eight others. The 1.1 GHz configuration reads `build/wgu_1100/design.json`,
+9.2 minutes alone on eight cores, and on a clean clone of eb776e5 in 20.7
+minutes on seven cores beside a sign-off run on eight others. The 1.1 GHz
+configuration reads `build/wgu_1100/design.json`,
 the design description with `clk_core` at 0.909 ns, which `make
 grade-design` writes and `make ci` and `make signoff` build first, because
 the sign-off command runs every bench at that file's period.
@@ -330,16 +378,16 @@ cell models written from the kit's Liberty and the SRAM models of that check
 (`EXTRA_JOBS`, 8 by default). A netlist's build is redone only when the
 netlist, a bench file or a model changes. `make extra-gatesim-fail` sees it
 fail on a copy of the final netlist whose read decision ignores
-`CTRL.FORWARD_DISABLE`. On the release layout 228 of 272 runs pass in 23 s
-with eight jobs; the 44 that fail are every forward-off run from seed 3, each
-before the core reset has acted (run `release-2.0`, listed in
+`CTRL.FORWARD_DISABLE`. On the layout of release 2.1, 292 of 336 runs pass in
+110 s with eight jobs; the 44 that fail are every forward-off run from seed
+3, each before the core reset has acted (run `release-2.1`, listed in
 `signoff/pending`).
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages at the core period `CORE_PERIOD` (909 ps unless set), each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction and repairs hold there to 11 ps, rerouting what it changes and holding each of its global routes to no gcell edge over |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish` | the flow stages at the core period `CORE_PERIOD` (909 ps unless set), each saving its database in `build/wgu/` and redone only when the content of its inputs changes; `eco` retunes the macro clocks on the routed extraction, moves each APB input buffer more than 10 um from its pin to the pin and repairs hold there to 11 ps, rerouting what it changes and holding each of its global routes to no gcell edge over |
 | `make signoff` | every stage to GDS, then the sign-off command and the project's own checks at 1.1 GHz (`signoff-1100`) and the sign-off command and the hold margin at 1.0 GHz on the same layout (`signoff-1000`); each prints which own checks missed under a key listed in `signoff/pending` and which did not, and fails on an unlisted miss |
 | `make path-table` | the placed SS slack of the rows of the 1.1 GHz path table and every `clk_core` endpoint under zero, in both modes |
 | `make check-floorplan`, `clock-report`, `hold-account`, `macro-hold`, `schedule-neighbors`, `vt-share`, `hold-margin`, `xcheck`, `scan-flush`, `scan-ports`, `spare-check`, `extra-gatesim` | the project's own checks of targets that the sign-off command does not measure |
@@ -378,13 +426,14 @@ testbench inside the sign-off command. `rumur` is needed only for
 | `signoff/` | the sign-off configurations of `wgu_1100` and `wgu`, their common part, the locked limits of each grade, the IR feed points and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | release 1.2's metal change (script, patch, make rules, sign-off configuration) as it stood at faf609b, where it runs; neither the build nor CI reads it |
 
 ## Open items
 
 - Every forward-off bench run from one of the four starts of `make
   extra-gatesim` (seed 3) fails at its first edges, on both netlists at both
-  periods: 44 of its 272 gate-level runs ("response beat for unknown read" at
-  1.4 and 1.5 ns, run `release-2.0`; listed in `signoff/pending`). The bench
+  periods: 44 of its 336 gate-level runs ("response beat for unknown read" at
+  1.4 and 1.5 ns, run `release-2.1`; listed in `signoff/pending`). The bench
   takes a `host_rsp` beat whenever `host_rsp_valid` and `host_rsp_ready` are
   high, and `host_rsp_valid` holds its start value until the core reset has
   acted. The RTL fails the same runs from the same start, and fails every
@@ -394,26 +443,37 @@ testbench inside the sign-off command. `rumur` is needed only for
   "not signed off, every miss is listed" for `wgu_1100` while the sign-off
   command gives SIGNOFF PASS.
 - Two control mutants survive the design's own bench, which the release
-  bars count alone (run `release-2.0-bars`): mutant 93, bit 4 of the done
+  bars count alone (runs `release-2.0-bars` and `release-2.1-bars`): mutant 93, bit 4 of the done
   count dropped in a cycle that pops, which the boundary bench's
   `test=done_full` catches and the locked main bench, which never holds 16
   done groups, does not; and mutant 111, the forward data register's clock
   gate open for one cycle after reset, which no bench catches and whose
   effect at the ports was not traced. With every bench counted one survives
-  (111, run `release-2.0`).
+  (111, run `release-2.1`).
 - The chip must set `clk_core_pin_latency`, `clk_media_pin_latency` and
   `pclk_pin_latency` to its own latency at the block's pins before it reads
   a hand-off SDC; a chip that sets only its clocks' latency reads that much
   hold and setup as slack (integration notes, Hand-off constraints). The
   far-end clocks stand at the mean arrival of all of a clock's registers,
-  and the mean of the port registers lies up to 6.0 ps from it (`clk_media`
-  at FF, run `views-review-2.0`), as the notes give.
-- The timing models read input hold up to 4.2 ps optimistic against flat
-  timing (`apb_addr[3]`; 3.4 ps in releases 1.1.1 and 1.2, 7.9 ps in
-  release 1.0), because a Liberty pin gives the chip's driver the whole port
-  net without its resistance. The comparison fails beyond 5 ps, and the chip
-  must keep that margin on hold at the block's inputs (integration notes,
-  section Release 2.0). The models' delay arcs carry no derate.
+  and the mean of the port registers lies up to 4.4 ps from it (`clk_media`
+  at FF, run `views-release-2.1`), as the notes give.
+- The timing models read input hold up to 4.7 ps optimistic against flat
+  timing (`media_rd_credit`, whose port net runs 82 um to its buffer; 4.2 ps
+  in release 2.0, 3.4 ps in releases 1.1.1 and 1.2, 7.9 ps in release 1.0),
+  because a Liberty pin gives the chip's driver the whole port net without
+  its resistance. The comparison fails beyond 5 ps, and the chip must keep
+  that margin on hold at the block's inputs (integration notes, section
+  Release 2.1). The models' delay arcs carry no derate.
+- The north strip of port registers runs along the whole north edge while
+  the APB pins take a third of it, so placement spreads the APB registers
+  and buffers along the row. The ECO stage moves the APB input buffers to
+  their pins; a strip that spans only the pins, tried from the floorplan,
+  left placed setup at -110.7 ps and the first global route over (run
+  `eco-port-buffers`), so the floorplan keeps the strip as it is. The east
+  inputs were not moved.
+- On the layout of release 2.1 the `clk_core` skew rose from 39.4 to 45.3 ps
+  (limit 80) and the port registers' spread from 13.6 to 17.1 ps (limit 30);
+  which sinks set the two figures was not traced (run `release-2.1`).
 - Two locked figures of the forward-off bench leave little room: the release
   share of 8 core cycles after the last acknowledge (one cycle of margin in
   `test=counters` at 0.909 ns), and the stall counts of
