@@ -362,9 +362,10 @@ check, the flow through placement at 909 ps with the floorplan check, the
 equivalence proof of the placed netlist against the RTL, the sign-off
 command's early checks of the constraints and taps on the placed layout
 under both configurations, and the route stage's overflow count on good and
-bad inputs. `.ci/run` calls it; on a clean clone of 693a677 it passed in
-9.2 minutes alone on eight cores, and on a clean clone of eb776e5 in 20.7
-minutes on seven cores beside a sign-off run on eight others. The 1.1 GHz
+bad inputs. `.ci/run` calls it; on a clean clone of a26faa9 it passed in
+20.3 minutes alone on eight cores (the mutant check 8.1 minutes and the two
+early checks 9.1), and on a clean clone of eb776e5 in 20.7 minutes on seven
+cores beside a sign-off run on eight others. The 1.1 GHz
 configuration reads `build/wgu_1100/design.json`,
 the design description with `clk_core` at 0.909 ns, which `make
 grade-design` writes and `make ci` and `make signoff` build first, because
