@@ -606,8 +606,10 @@ A write does not wait for the copy of an earlier write, which is always done
 by then. A write whose setup phase is sampled at the first or second ``pclk``
 edge after ``presetn`` rises ends after 5 or 4 wait states, because the
 domain leaves its reset and the reset settings are copied to the core first.
-In the same way a write that starts as the core reset ends can wait up to two
-more states for the reload.
+In the same way a write whose setup phase is sampled at the last ``pclk`` edge
+before ``rst_core_n`` rises, or at the first or second edge after it, ends after
+6, 5 or 4 wait states, because the domain leaves the core reset and the
+settings are copied to the core for the reload first.
 A write during a core reset ends as at any other time, and the core takes the
 value, and a ``LOAD``, with the reload after the reset. ``apb_ready`` is 0
 during ``presetn``.
