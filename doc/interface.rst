@@ -503,13 +503,13 @@ have opened again.
 
 An acknowledge sampled at an edge at which the media domain is held in the
 core reset or in the media reset (see `Clocks and resets`_) is dropped and not
-counted. An acknowledge sampled in the last 4 ``clk_media`` cycles before
-``rst_media_n`` falls, or at the first two edges after, can be lost: its write
-is replayed after the reset, and it may or may not be counted in
-``CNT_ACK_ERRORS``. Every other acknowledge has the outcome above. After
-``rst_core_n`` rises no group can match an acknowledge until the host ports
-have opened again, so ``CNT_ACK_ERRORS`` then counts exactly as the table
-below shows.
+counted. An acknowledge sampled in the last 4 ``clk_media`` cycles (5 with
+``test_mode`` at 1) before ``rst_media_n`` falls, or at the first two edges
+after, can be lost: its write is replayed after the reset, and it may or may not
+be counted in ``CNT_ACK_ERRORS``. Every other acknowledge has the outcome
+above. After ``rst_core_n`` rises no group can match an acknowledge until the
+host ports have opened again, so ``CNT_ACK_ERRORS`` then counts exactly as the
+table below shows.
 
 .. list-table::
    :header-rows: 1
